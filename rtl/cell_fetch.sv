@@ -1,0 +1,561 @@
+// Cell fetch of a channel. A reservation gives a start position and a length
+// in bytes. The walk follows the link entries of the range cell by cell, and
+// the issue stage requests the stripes that hold bytes of the range, in the
+// channel's phase and only while the quantum buffer has room for what the
+// stripe will push. A separate scan follows the same links without reading
+// stripes, so that the queue's next position is known long before the range
+// has been read. Cells whose last byte the range covers are released when
+// their read has landed; a shared first cell waits until the other channel's
+// earlier reservation of the queue has landed all its reads.
+module cell_fetch
+  import calypso_pkg::*;
+#(
+  parameter int CHANNEL = 0,
+  parameter int CAPACITY = 32
+) (
+  input  logic clk,
+  input  logic reset,
+
+  // Reservation
+  input  logic start_valid,
+  input  logic [3:0] start_queue,
+  input  logic [15:0] start_bytes,
+  input  logic [9:0] start_cell,
+  input  logic [5:0] start_offset,
+  input  logic start_scan,
+  input  logic [1:0] start_wait_other,
+  input  logic other_done,
+  input  logic [3:0] other_done_queue,
+  output logic fetch_done,
+  output logic [3:0] fetch_done_queue,
+  output logic busy,
+
+  // Position scan
+  output logic scan_done,
+  output logic [3:0] scan_done_queue,
+  output logic [9:0] scan_end_cell,
+  output logic [5:0] scan_end_offset,
+  output logic scan_end_frame_start,
+
+  // Link reads
+  output logic walk_req,
+  output logic [3:0] walk_queue,
+  output logic [9:0] walk_cell,
+  input  logic walk_grant,
+  input  logic walk_valid,
+  input  logic [9:0] walk_next,
+  input  logic walk_last,
+  input  logic [6:0] walk_bytes,
+
+  output logic scan_req,
+  output logic [3:0] scan_queue,
+  output logic [9:0] scan_cell,
+  input  logic scan_grant,
+  input  logic scan_valid,
+  input  logic [9:0] scan_next,
+  input  logic scan_last,
+  input  logic [6:0] scan_bytes,
+
+  // Stripe reads
+  input  logic phase,
+  output logic rd_req,
+  output logic [9:0] rd_cell,
+  output logic [1:0] rd_access,
+  input  logic land,
+  output logic [$clog2(STRIPE_BYTES)-1:0] land_offset,
+  output logic [$clog2(STRIPE_BYTES):0] land_count,
+  output logic land_frame_end,
+  output logic land_range_end,
+  input  logic quantum_pop,
+
+  // Cell release
+  output logic release_valid,
+  output logic [9:0] release_cell,
+  output logic [3:0] release_queue,
+  input  logic release_ready
+);
+
+  localparam int SHIFT = $clog2(STRIPE_BYTES);
+  localparam int COUNT_BITS = SHIFT + 1;
+  localparam int CREDIT_BITS = $clog2(CAPACITY) + 1;
+
+  // Reservations wait in order for the walk. A range whose first cell is
+  // shared with earlier reservations of the other channel counts their
+  // completions down before that cell is released.
+  typedef struct packed {
+    logic [3:0] queue_index;
+    logic [15:0] bytes;
+    logic [9:0] cell_index;
+    logic [5:0] offset;
+    logic [1:0] wait_left;
+  } reservation_t;
+
+  reservation_t pending [2];
+  logic [1:0] pending_count;
+  logic pending_read;
+  logic pending_write;
+  logic reader_active;
+  logic reader_load;
+  logic [3:0] range_queue;
+  logic [1:0] wait_left;
+  logic other_match_range;
+
+  function automatic logic [1:0] count_down(logic [1:0] left, logic [3:0] queue_index, logic done,
+                                            logic [3:0] done_queue);
+    return (done && done_queue == queue_index && left != 2'd0) ? left - 2'd1 : left;
+  endfunction
+
+  assign reader_load = !reader_active && pending_count != 2'd0;
+  assign other_match_range = other_done && other_done_queue == range_queue;
+
+  always_ff @(posedge clk) begin
+    if (start_valid) begin
+      pending[pending_write].queue_index <= start_queue;
+      pending[pending_write].bytes <= start_bytes;
+      pending[pending_write].cell_index <= start_cell;
+      pending[pending_write].offset <= start_offset;
+    end
+    for (int i = 0; i < 2; i++) begin
+      if (start_valid && pending_write == 1'(i))
+        pending[i].wait_left <= count_down(start_wait_other, start_queue, other_done, other_done_queue);
+      else
+        pending[i].wait_left <= count_down(pending[i].wait_left, pending[i].queue_index, other_done,
+                                           other_done_queue);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pending_count <= 2'd0;
+      pending_read <= 1'b0;
+      pending_write <= 1'b0;
+    end else begin
+      if (start_valid)
+        pending_write <= ~pending_write;
+      if (reader_load)
+        pending_read <= ~pending_read;
+      pending_count <= pending_count + 2'(start_valid) - 2'(reader_load);
+    end
+  end
+
+  // Walk
+  logic walk_active;
+  logic walk_pending;
+  logic [5:0] walk_lo;
+  logic [16:0] walk_rem;
+  logic walk_first;
+
+  // Cell records
+  typedef struct packed {
+    logic [9:0] index;
+    logic [5:0] lo;
+    logic [6:0] hi;
+    logic release_cell;
+    logic frame_end;
+    logic range_end;
+    logic shared;
+  } record_t;
+
+  record_t records [2];
+  logic [1:0] record_count;
+  logic record_read;
+  logic record_write;
+  logic record_push;
+  logic record_pop;
+
+  assign walk_queue = range_queue;
+  assign walk_req = walk_active && !walk_pending && record_count < 2'd2;
+
+  logic [6:0] walk_avail;
+  logic walk_ends;
+  logic [6:0] walk_hi;
+  record_t walk_record;
+
+  assign walk_avail = walk_bytes - 7'(walk_lo);
+  assign walk_ends = walk_rem <= 17'(walk_avail);
+  assign walk_hi = walk_ends ? 7'(walk_lo) + walk_rem[6:0] : walk_bytes;
+
+  always_comb begin
+    walk_record.index = walk_cell;
+    walk_record.lo = walk_lo;
+    walk_record.hi = walk_hi;
+    walk_record.release_cell = walk_hi == walk_bytes;
+    walk_record.frame_end = walk_last && walk_hi == walk_bytes;
+    walk_record.range_end = walk_ends;
+    walk_record.shared = walk_first && walk_lo != 6'd0;
+  end
+
+  assign record_push = walk_valid;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      walk_active <= 1'b0;
+      walk_pending <= 1'b0;
+    end else begin
+      if (reader_load)
+        walk_active <= 1'b1;
+      else if (walk_valid && walk_ends)
+        walk_active <= 1'b0;
+      if (walk_req && walk_grant)
+        walk_pending <= 1'b1;
+      else if (walk_valid)
+        walk_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reader_load) begin
+      walk_cell <= pending[pending_read].cell_index;
+      walk_lo <= pending[pending_read].offset;
+      walk_rem <= 17'(pending[pending_read].bytes);
+      walk_first <= 1'b1;
+    end else if (walk_valid && !walk_ends) begin
+      walk_cell <= walk_next;
+      walk_lo <= 6'd0;
+      walk_rem <= walk_rem - 17'(walk_avail);
+      walk_first <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (record_push)
+      records[record_write] <= walk_record;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      record_read <= 1'b0;
+      record_write <= 1'b0;
+      record_count <= 2'd0;
+    end else begin
+      if (record_push)
+        record_write <= ~record_write;
+      if (record_pop)
+        record_read <= ~record_read;
+      record_count <= record_count + 2'(record_push) - 2'(record_pop);
+    end
+  end
+
+  // Stripe issue
+  record_t head;
+  logic [1:0] access;
+  logic access_started;
+  logic [1:0] first_access;
+  logic [1:0] last_access;
+  logic [6:0] hi_last;
+  logic [SHIFT-1:0] sub_lo;
+  logic [SHIFT-1:0] sub_last;
+  logic [COUNT_BITS-1:0] sub_count;
+  logic [1:0] this_access;
+  logic is_last_access;
+  logic [2:0] residue;
+  logic [COUNT_BITS:0] residue_total;
+  logic [CREDIT_BITS-1:0] pushes;
+  logic [CREDIT_BITS-1:0] credit_used;
+  logic [3:0] meta_count;
+  logic [3:0] release_count;
+  logic issue;
+
+  assign head = records[record_read];
+  assign hi_last = head.hi - 7'd1;
+  assign first_access = 2'(7'(head.lo) >> SHIFT);
+  assign last_access = 2'(hi_last >> SHIFT);
+  assign this_access = access_started ? access : first_access;
+  assign is_last_access = this_access == last_access;
+  assign sub_lo = (this_access == first_access) ? head.lo[SHIFT-1:0] : '0;
+  assign sub_last = is_last_access ? hi_last[SHIFT-1:0] : '1;
+  assign sub_count = COUNT_BITS'(sub_last) - COUNT_BITS'(sub_lo) + COUNT_BITS'(1);
+  assign residue_total = (COUNT_BITS+1)'(residue) + (COUNT_BITS+1)'(sub_count);
+
+  // Quanta that this stripe will push, the flush of a range end included
+  always_comb begin
+    pushes = CREDIT_BITS'(residue_total >> 3);
+    if (head.range_end && is_last_access && residue_total[2:0] != 3'd0)
+      pushes = pushes + CREDIT_BITS'(1);
+  end
+
+  // The request is registered, so we decide in the cycle before our phase
+  assign issue = phase != 1'(CHANNEL) && record_count != 2'd0
+                 && (credit_used + pushes) <= CREDIT_BITS'(CAPACITY)
+                 && (meta_count + release_count) <= 4'd6;
+  assign record_pop = issue && is_last_access;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      access_started <= 1'b0;
+      access <= 2'd0;
+      residue <= 3'd0;
+      rd_req <= 1'b0;
+    end else begin
+      rd_req <= issue;
+      if (issue) begin
+        if (is_last_access) begin
+          access_started <= 1'b0;
+        end else begin
+          access_started <= 1'b1;
+          access <= this_access + 2'd1;
+        end
+        residue <= (head.range_end && is_last_access) ? 3'd0 : residue_total[2:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      rd_cell <= head.index;
+      rd_access <= this_access;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      credit_used <= '0;
+    else
+      credit_used <= credit_used + (issue ? pushes : '0) - CREDIT_BITS'(quantum_pop);
+  end
+
+  // Reads in flight
+  typedef struct packed {
+    logic [SHIFT-1:0] offset;
+    logic [COUNT_BITS-1:0] count;
+    logic frame_end;
+    logic range_end;
+    logic release_cell;
+    logic shared;
+    logic [9:0] index;
+  } meta_t;
+
+  meta_t meta [4];
+  logic [1:0] meta_write;
+  logic [1:0] meta_read;
+  meta_t meta_head;
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      meta[meta_write].offset <= sub_lo;
+      meta[meta_write].count <= sub_count;
+      meta[meta_write].frame_end <= head.frame_end && is_last_access;
+      meta[meta_write].range_end <= head.range_end && is_last_access;
+      meta[meta_write].release_cell <= head.release_cell && is_last_access;
+      meta[meta_write].shared <= head.shared;
+      meta[meta_write].index <= head.index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      meta_write <= 2'd0;
+      meta_read <= 2'd0;
+      meta_count <= 4'd0;
+    end else begin
+      if (issue)
+        meta_write <= meta_write + 2'd1;
+      if (land)
+        meta_read <= meta_read + 2'd1;
+      meta_count <= meta_count + 4'(issue) - 4'(land);
+    end
+  end
+
+  assign meta_head = meta[meta_read];
+  assign land_offset = meta_head.offset;
+  assign land_count = meta_head.count;
+  assign land_frame_end = meta_head.frame_end;
+  assign land_range_end = meta_head.range_end;
+
+  // Reservation bookkeeping
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reader_active <= 1'b0;
+      fetch_done <= 1'b0;
+    end else begin
+      fetch_done <= land && meta_head.range_end;
+      if (reader_load)
+        reader_active <= 1'b1;
+      else if (land && meta_head.range_end)
+        reader_active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reader_load) begin
+      range_queue <= pending[pending_read].queue_index;
+      wait_left <= count_down(pending[pending_read].wait_left, pending[pending_read].queue_index, other_done,
+                              other_done_queue);
+    end else begin
+      wait_left <= count_down(wait_left, range_queue, other_done, other_done_queue);
+    end
+    fetch_done_queue <= range_queue;
+  end
+
+  // Released and deferred cells
+  logic still_waiting;
+  logic land_release;
+  logic land_defer;
+
+  assign still_waiting = wait_left > 2'(other_match_range);
+  assign land_release = land && meta_head.release_cell && !(meta_head.shared && still_waiting);
+  assign land_defer = land && meta_head.release_cell && meta_head.shared && still_waiting;
+
+  logic [9:0] deferred_cell [4];
+  logic [3:0] deferred_queue [4];
+  logic [3:0][1:0] deferred_waiting;
+  logic [1:0] deferred_write;
+  logic [1:0] deferred_read;
+  logic [2:0] deferred_count;
+  logic deferred_release;
+
+  assign deferred_release = deferred_count != 3'd0 && deferred_waiting[deferred_read] == 2'd0 && !land_release
+                            && (meta_count + release_count) <= 4'd7;
+
+  always_ff @(posedge clk) begin
+    if (land_defer) begin
+      deferred_cell[deferred_write] <= meta_head.index;
+      deferred_queue[deferred_write] <= range_queue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      deferred_write <= 2'd0;
+      deferred_read <= 2'd0;
+      deferred_count <= 3'd0;
+      deferred_waiting <= '0;
+    end else begin
+      if (land_defer)
+        deferred_write <= deferred_write + 2'd1;
+      if (deferred_release)
+        deferred_read <= deferred_read + 2'd1;
+      deferred_count <= deferred_count + 3'(land_defer) - 3'(deferred_release);
+      for (int i = 0; i < 4; i++) begin
+        if (land_defer && deferred_write == 2'(i))
+          deferred_waiting[i] <= wait_left - 2'(other_match_range);
+        else
+          deferred_waiting[i] <= count_down(deferred_waiting[i], deferred_queue[i], other_done, other_done_queue);
+      end
+    end
+  end
+
+  logic [9:0] release_cells [8];
+  logic [3:0] release_queues [8];
+  logic [2:0] release_write;
+  logic [2:0] release_read;
+  logic release_push;
+  logic release_pop;
+
+  assign release_push = land_release || deferred_release;
+  assign release_pop = release_valid && release_ready;
+
+  always_ff @(posedge clk) begin
+    if (release_push) begin
+      release_cells[release_write] <= land_release ? meta_head.index : deferred_cell[deferred_read];
+      release_queues[release_write] <= land_release ? range_queue : deferred_queue[deferred_read];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      release_write <= 3'd0;
+      release_read <= 3'd0;
+      release_count <= 4'd0;
+    end else begin
+      if (release_push)
+        release_write <= release_write + 3'd1;
+      if (release_pop)
+        release_read <= release_read + 3'd1;
+      release_count <= release_count + 4'(release_push) - 4'(release_pop);
+    end
+  end
+
+  assign release_valid = release_count != 4'd0;
+  assign release_cell = release_cells[release_read];
+  assign release_queue = release_queues[release_read];
+
+  // Position scan. The next entry is requested in the cycle its pointer
+  // arrives, before we know whether the range ends in this cell; a read that
+  // turns out not to be needed is dropped when it returns.
+  logic scan_active;
+  logic scan_pending;
+  logic [9:0] scan_at;
+  logic [5:0] scan_lo;
+  logic [16:0] scan_rem;
+  logic [6:0] scan_avail;
+  logic scan_step;
+
+  always_ff @(posedge clk) begin
+    if (start_valid && start_scan)
+      scan_queue <= start_queue;
+  end
+
+  assign scan_step = scan_valid && scan_active;
+  assign scan_cell = scan_step ? scan_next : scan_at;
+  assign scan_req = scan_active && (!scan_pending || scan_step);
+  assign scan_avail = scan_bytes - 7'(scan_lo);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      scan_active <= 1'b0;
+      scan_pending <= 1'b0;
+      scan_done <= 1'b0;
+    end else begin
+      scan_done <= 1'b0;
+      if (start_valid && start_scan)
+        scan_active <= 1'b1;
+      else if (scan_step && scan_rem <= 17'(scan_avail)) begin
+        scan_active <= 1'b0;
+        scan_done <= 1'b1;
+      end
+      if (scan_req && scan_grant)
+        scan_pending <= 1'b1;
+      else if (scan_valid)
+        scan_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_valid) begin
+      scan_at <= start_cell;
+      scan_lo <= start_offset;
+      scan_rem <= 17'(start_bytes);
+    end else if (scan_step) begin
+      if (scan_rem < 17'(scan_avail)) begin
+        scan_end_cell <= scan_at;
+        scan_end_offset <= scan_lo + scan_rem[5:0];
+        scan_end_frame_start <= 1'b0;
+      end else if (scan_rem == 17'(scan_avail)) begin
+        scan_end_cell <= scan_next;
+        scan_end_offset <= 6'd0;
+        scan_end_frame_start <= scan_last;
+      end else begin
+        scan_at <= scan_next;
+        scan_lo <= 6'd0;
+        scan_rem <= scan_rem - 17'(scan_avail);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    scan_done_queue <= scan_queue;
+  end
+
+  assign busy = scan_active || scan_pending || (2'(reader_active) + pending_count) >= 2'd2
+                || deferred_count >= 3'd3 || release_count >= 4'd5;
+
+  // Fetch invariants
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(start_valid && (scan_active || pending_count == 2'd2)))
+        else $error("reservation while the fetch is busy");
+      assert (!(record_push && record_count == 2'd2))
+        else $error("cell record overflow");
+      assert (!(land && meta_count == 4'd0))
+        else $error("landing without a read in flight");
+      assert (!(issue && phase == 1'(CHANNEL)))
+        else $error("read request outside the channel phase");
+      assert (credit_used <= CREDIT_BITS'(CAPACITY))
+        else $error("quantum credit beyond the buffer");
+      assert (!(land_defer && deferred_count == 3'd4))
+        else $error("deferred release overflow");
+    end
+  end
+
+endmodule

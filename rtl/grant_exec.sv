@@ -1,0 +1,331 @@
+// Grant executor of a channel. It keeps the head grant and the grant behind
+// it in registers, each with a two-stage compare of its start against the
+// local time, and walks the head through expiry, laser on, first reservation
+// and burst start. During the burst it asks the envelope scheduler for further
+// envelopes while the words left allow, and when the burst ends it keeps the
+// laser on only if the next head has already reached its laser lead.
+module grant_exec (
+  input  logic clk,
+  input  logic reset,
+
+  input  logic [31:0] mpcp_time,
+  input  logic [15:0] laser_lead,
+  input  logic [15:0] fetch_lead,
+  input  logic [15:0] sync_words,
+  input  logic [15:0] env_margin,
+
+  // Grant table
+  input  logic table_nonempty,
+  output logic pop_req,
+  input  logic pop_ack,
+  input  logic pop_valid,
+  input  logic [31:0] pop_start,
+  input  logic [15:0] pop_length,
+  input  logic [7:0] pop_llid,
+
+  // Laser
+  input  logic laser_on,
+  output logic laser_set,
+  output logic laser_clear,
+
+  // Formatter
+  output logic burst_start,
+  output logic [15:0] burst_length,
+  output logic [1:0] grant_tag,
+  input  logic burst_done,
+  input  logic sync_done,
+  input  logic idle_used,
+  input  logic [2:0] desc_count,
+
+  // Reservations
+  output logic rsv_req,
+  output logic [3:0] rsv_queue,
+  output logic [15:0] rsv_room,
+  input  logic rsv_ack,
+  input  logic rsv_valid,
+  input  logic [15:0] rsv_bytes,
+  output logic [1:0] rsv_tag,
+  input  logic fetch_busy,
+
+  output logic [1:0] slots_held,
+
+  output logic ev_expired,
+  output logic ev_bursts
+);
+
+  // Slot behind the head
+  logic next_valid;
+  logic [31:0] next_start;
+  logic [15:0] next_length;
+  logic [3:0] next_queue;
+  logic [31:0] next_diff;
+  logic [1:0] next_age;
+  logic fill_pending;
+
+  // Head slot
+  logic head_valid;
+  logic [31:0] head_start;
+  logic [15:0] head_length;
+  logic [3:0] head_queue;
+  logic [31:0] head_diff;
+  logic head_before;
+  logic head_in_laser;
+  logic head_in_fetch;
+  logic [1:0] head_age;
+  logic head_laser;
+  logic head_fetch;
+
+  // Compare of a difference against zero and the leads
+  function automatic logic at_or_past(logic [31:0] diff);
+    return diff[31] || diff == 32'd0;
+  endfunction
+
+  function automatic logic lead_reached(logic [31:0] diff, logic [15:0] lead);
+    return diff[31] || (diff[31:16] == 16'd0 && diff[15:0] <= lead);
+  endfunction
+
+  logic [31:0] next_diff_new;
+  logic next_before_new;
+  logic next_in_laser_new;
+  logic next_in_fetch_new;
+  logic [1:0] next_age_new;
+
+  assign next_diff_new = next_start - mpcp_time;
+  assign next_before_new = at_or_past(next_diff);
+  assign next_in_laser_new = lead_reached(next_diff, laser_lead);
+  assign next_in_fetch_new = lead_reached(next_diff, fetch_lead);
+  assign next_age_new = (next_age == 2'd2) ? 2'd2 : next_age + 2'd1;
+
+  logic head_ready;
+
+  assign head_ready = head_valid && head_age == 2'd2;
+
+  // Head state
+  typedef enum logic [1:0] {
+    HEAD_WAIT,
+    HEAD_BURST,
+    HEAD_ENDING
+  } head_state_t;
+
+  head_state_t state;
+
+  logic expire;
+  logic head_pop;
+  logic head_load;
+  logic fetch_begin;
+  logic keep_laser;
+
+  assign expire = state == HEAD_WAIT && head_ready && !head_laser && head_before;
+  assign head_pop = expire || (state == HEAD_BURST && burst_done);
+  assign head_load = next_valid && (head_pop || !head_valid);
+  assign fetch_begin = (state == HEAD_WAIT || state == HEAD_BURST) && head_ready && !expire && !head_pop
+                       && head_in_fetch && !head_fetch && !waiting;
+  assign burst_start = state == HEAD_WAIT && head_ready && !expire && head_laser && head_before;
+  assign burst_length = head_length;
+  assign laser_set = state == HEAD_WAIT && head_ready && !expire && head_in_laser && !head_laser;
+  assign keep_laser = head_ready && head_in_laser;
+  assign laser_clear = state == HEAD_ENDING && !keep_laser;
+
+  assign pop_req = !next_valid && !fill_pending && table_nonempty;
+
+  // Grants held here still count against the 64 of the table
+  assign slots_held = 2'(head_valid) + 2'(next_valid || fill_pending);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fill_pending <= 1'b0;
+      next_valid <= 1'b0;
+    end else begin
+      if (pop_ack)
+        fill_pending <= 1'b1;
+      else if (pop_valid)
+        fill_pending <= 1'b0;
+      if (pop_valid)
+        next_valid <= 1'b1;
+      else if (head_load)
+        next_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop_valid) begin
+      next_start <= pop_start;
+      next_length <= pop_length;
+      next_queue <= pop_llid[3:0];
+      next_age <= 2'd0;
+    end else begin
+      next_age <= next_age_new;
+    end
+    next_diff <= next_diff_new;
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head_start <= next_start;
+      head_length <= next_length;
+      head_queue <= next_queue;
+      head_diff <= next_diff_new;
+      head_before <= next_before_new;
+      head_in_laser <= next_in_laser_new;
+      head_in_fetch <= next_in_fetch_new;
+      head_age <= next_age_new;
+    end else begin
+      head_diff <= head_start - mpcp_time;
+      head_before <= at_or_past(head_diff);
+      head_in_laser <= lead_reached(head_diff, laser_lead);
+      head_in_fetch <= lead_reached(head_diff, fetch_lead);
+      head_age <= (head_age == 2'd2) ? 2'd2 : head_age + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_valid <= 1'b0;
+      head_laser <= 1'b0;
+      head_fetch <= 1'b0;
+      state <= HEAD_WAIT;
+      grant_tag <= 2'd0;
+    end else begin
+      if (head_load)
+        head_valid <= 1'b1;
+      else if (head_pop)
+        head_valid <= 1'b0;
+
+      if (head_pop)
+        grant_tag <= grant_tag + 2'd1;
+
+      if (head_load)
+        head_fetch <= next_fetch;
+      else if (head_pop)
+        head_fetch <= 1'b0;
+      else if (fetch_begin)
+        head_fetch <= 1'b1;
+
+      case (state)
+        HEAD_WAIT: begin
+          if (head_pop || head_load) begin
+            head_laser <= 1'b0;
+          end else begin
+            if (laser_set)
+              head_laser <= 1'b1;
+            if (burst_start)
+              state <= HEAD_BURST;
+          end
+        end
+        HEAD_BURST: begin
+          // A grant behind that has reached its laser lead keeps the laser
+          // and may begin its burst in the next cycle, so back-to-back
+          // bursts lose no ready slot.
+          if (head_pop) begin
+            if (head_load && next_age != 2'd0 && next_in_laser_new) begin
+              head_laser <= 1'b1;
+              state <= HEAD_WAIT;
+            end else begin
+              head_laser <= 1'b0;
+              state <= HEAD_ENDING;
+            end
+          end
+        end
+        default: begin
+          head_laser <= keep_laser && laser_on;
+          state <= HEAD_WAIT;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ev_expired <= 1'b0;
+      ev_bursts <= 1'b0;
+    end else begin
+      ev_expired <= expire;
+      ev_bursts <= state == HEAD_BURST && burst_done;
+    end
+  end
+
+  // Reservations. The context belongs to the head grant, or, once the head's
+  // burst has no room left for another envelope, to the grant behind it, so
+  // that its first envelope is staged before its burst begins.
+  logic context_active;
+  logic context_next;
+  logic [1:0] context_tag;
+  logic [3:0] context_queue;
+  logic first_envelope;
+  logic waiting;
+  logic settle;
+  logic next_fetch;
+  logic signed [17:0] room;
+  logic signed [17:0] room_effective;
+  logic [13:0] envelope_words;
+  logic response_current;
+  logic head_open;
+  logic next_begin;
+
+  assign room_effective = first_envelope ? room : room - 18'(env_margin);
+  assign head_open = context_active && !context_next && room_effective >= 18'sd2;
+  assign next_begin = state == HEAD_BURST && head_fetch && !head_pop && !head_open && !waiting && !settle
+                      && next_valid && next_age != 2'd0 && next_in_fetch_new && !next_fetch;
+  assign rsv_req = context_active && !waiting && !settle && !fetch_busy && desc_count <= 3'd1
+                   && room_effective >= 18'sd2;
+  assign rsv_queue = context_queue;
+  assign rsv_room = room_effective[15:0];
+  assign envelope_words = 14'((17'(rsv_bytes) + 17'd7) >> 3) + 14'd1;
+  assign response_current = rsv_valid && rsv_tag == context_tag;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      context_active <= 1'b0;
+      context_next <= 1'b0;
+      next_fetch <= 1'b0;
+      first_envelope <= 1'b0;
+      waiting <= 1'b0;
+      settle <= 1'b0;
+      room <= 18'sd0;
+      rsv_tag <= 2'd0;
+    end else begin
+      if (rsv_ack) begin
+        waiting <= 1'b1;
+        rsv_tag <= context_tag;
+      end else if (rsv_valid) begin
+        waiting <= 1'b0;
+      end
+      settle <= rsv_valid;
+
+      if (head_load)
+        next_fetch <= 1'b0;
+      else if (next_begin)
+        next_fetch <= 1'b1;
+
+      if (fetch_begin) begin
+        context_active <= 1'b1;
+        context_next <= 1'b0;
+        context_tag <= grant_tag;
+        context_queue <= head_queue;
+        room <= 18'(head_length) - 18'(sync_words);
+        first_envelope <= 1'b1;
+      end else if (next_begin) begin
+        context_active <= 1'b1;
+        context_next <= 1'b1;
+        context_tag <= grant_tag + 2'd1;
+        context_queue <= next_queue;
+        room <= 18'(next_length) - 18'(sync_words);
+        first_envelope <= 1'b1;
+      end else begin
+        if (head_pop) begin
+          if (context_next)
+            context_next <= 1'b0;
+          else
+            context_active <= 1'b0;
+        end
+        room <= room - (response_current ? 18'(envelope_words) : 18'd0)
+                - ((idle_used && !context_next) ? 18'd1 : 18'd0);
+        // An envelope reserved once the sync words are over keeps the margin
+        // too, because the idles sent while it is fetched use up its room.
+        if (response_current || (sync_done && !context_next))
+          first_envelope <= 1'b0;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,458 @@
+// Link manager. It hands out free cells, keeps the tail of every queue and
+// the link entry of every cell (next cell of the queue, last cell of a frame,
+// bytes in the cell) in four 256x32 macros, cell c in macro c[1:0]. Free cells
+// wait in a small cache per group, filled from a fresh-cell counter until
+// every cell has been used once and from a free list linked through the
+// entries after that, so no entry is read before it is written. The entry of
+// a queue's tail is written only when the next cell of the queue is taken, so
+// a read of the tail is served from the tail registers.
+module link_manager (
+  input  logic clk,
+  input  logic reset,
+
+  // Cells counted from their first word
+  input  logic cell_start_valid,
+  input  logic [3:0] cell_start_queue,
+
+  // Allocation
+  output logic [3:0] free_valid,
+  output logic [3:0][9:0] free_cell,
+  input  logic alloc_valid,
+  input  logic [1:0] alloc_group,
+  input  logic [3:0] alloc_queue,
+  input  logic alloc_last,
+  input  logic [6:0] alloc_bytes,
+
+  // Released cells, one port per channel
+  input  logic [1:0] release_valid,
+  input  logic [1:0][9:0] release_cell,
+  input  logic [1:0][3:0] release_queue,
+  output logic [1:0] release_ready,
+
+  // Entry reads
+  input  logic [3:0] read_req,
+  input  logic [3:0][3:0] read_queue,
+  input  logic [3:0][9:0] read_cell,
+  output logic [3:0] read_grant,
+  output logic [3:0] read_valid,
+  output logic [3:0][9:0] read_next,
+  output logic [3:0] read_last,
+  output logic [3:0][6:0] read_bytes,
+
+  output logic [15:0][10:0] queue_cells,
+  output logic [10:0] free_cells
+);
+
+  localparam int CACHE_DEPTH = 4;
+
+  // Tails
+  logic [15:0][9:0] tail_cell;
+  logic [15:0] tail_valid;
+  logic [15:0] tail_last;
+  logic [15:0][6:0] tail_bytes;
+
+  // Free cell caches
+  logic [3:0][CACHE_DEPTH-1:0][9:0] cache_cells;
+  logic [3:0][1:0] cache_write;
+  logic [3:0][1:0] cache_read;
+  logic [3:0][2:0] cache_count;
+  logic [3:0] cache_push;
+  logic [3:0][9:0] cache_push_cell;
+  logic [3:0] cache_pop;
+  logic [3:0] cache_room;
+
+  logic [10:0] fresh;
+  logic fresh_left;
+  logic [9:0] list_head;
+  logic [10:0] list_count;
+  logic fill_busy;
+  logic [1:0] fill_stage;
+  logic [9:0] fill_cell;
+  logic [3:0] fill_reserved;
+
+  // Macro inputs
+  logic [3:0] macro_enable;
+  logic [3:0] macro_write;
+  logic [3:0][7:0] macro_address;
+  logic [3:0][31:0] macro_data;
+  logic [3:0][31:0] macro_read;
+
+  for (genvar m = 0; m < 4; m++) begin : g_macro
+    sram_256x32 links (
+      .clk(clk),
+      .chip_enable(macro_enable[m]),
+      .write_enable(macro_write[m]),
+      .address(macro_address[m]),
+      .write_data(macro_data[m]),
+      .read_data(macro_read[m])
+    );
+  end
+
+  function automatic logic [31:0] entry(logic [9:0] next, logic last, logic [6:0] bytes);
+    return {14'd0, bytes, last, next};
+  endfunction
+
+  // Ingress write of the previous tail's entry, never delayed
+  logic tail_write;
+  logic [9:0] tail_write_cell;
+  logic [9:0] alloc_cell;
+  logic [3:0] ingress_macro;
+
+  assign alloc_cell = cache_cells[alloc_group][cache_read[alloc_group]];
+  assign tail_write = alloc_valid && tail_valid[alloc_queue];
+  assign tail_write_cell = tail_cell[alloc_queue];
+
+  always_comb begin
+    ingress_macro = 4'd0;
+    if (tail_write)
+      ingress_macro[tail_write_cell[1:0]] = 1'b1;
+  end
+
+  // Release selection, alternating between the channels
+  logic release_turn;
+  logic release_pick;
+  logic release_any;
+  logic [9:0] picked_cell;
+  logic [3:0] picked_queue;
+  logic [1:0] picked_group;
+
+  always_comb begin
+    release_any = release_valid != 2'b00;
+    if (release_valid == 2'b11)
+      release_pick = release_turn;
+    else
+      release_pick = release_valid[1];
+    picked_cell = release_cell[release_pick];
+    picked_queue = release_queue[release_pick];
+    picked_group = picked_cell[1:0];
+  end
+
+  // Fill return from the free list
+  logic fill_return;
+  logic [1:0] fill_group;
+
+  assign fill_return = fill_stage == 2'd2;
+  assign fill_group = fill_cell[1:0];
+
+  always_comb begin
+    for (int g = 0; g < 4; g++)
+      cache_room[g] = (cache_count[g] + 3'(fill_reserved[g])) < 3'(CACHE_DEPTH);
+  end
+
+  logic release_to_cache;
+  logic release_spill;
+  logic release_done;
+  logic fill_issue;
+
+  assign release_to_cache = release_any && cache_room[picked_group]
+                            && !(fill_return && fill_group == picked_group);
+  assign release_spill = release_any && !release_to_cache && !fill_busy && !ingress_macro[picked_group];
+  assign release_done = release_to_cache || release_spill;
+  // The fill must also leave room for a cell pushed into its group in this cycle
+  assign fill_issue = !fresh_left && list_count != 11'd0 && !fill_busy && !release_spill
+                      && (cache_count[list_head[1:0]] + 3'(cache_push[list_head[1:0]])) < 3'(CACHE_DEPTH)
+                      && !ingress_macro[list_head[1:0]];
+
+  always_comb begin
+    release_ready = 2'b00;
+    if (release_done)
+      release_ready[release_pick] = 1'b1;
+  end
+
+  // Cache pushes: fill return first, then a released cell, then a fresh cell
+  logic fresh_push;
+
+  assign fresh_push = fresh_left && cache_room[fresh[1:0]]
+                      && !(fill_return && fill_group == fresh[1:0])
+                      && !(release_to_cache && picked_group == fresh[1:0]);
+
+  always_comb begin
+    cache_push = 4'd0;
+    cache_push_cell = '0;
+    for (int g = 0; g < 4; g++) begin
+      if (fill_return && fill_group == 2'(g)) begin
+        cache_push[g] = 1'b1;
+        cache_push_cell[g] = fill_cell;
+      end else if (release_to_cache && picked_group == 2'(g)) begin
+        cache_push[g] = 1'b1;
+        cache_push_cell[g] = picked_cell;
+      end else if (fresh_push && fresh[1:0] == 2'(g)) begin
+        cache_push[g] = 1'b1;
+        cache_push_cell[g] = fresh[9:0];
+      end
+    end
+    cache_pop = 4'd0;
+    if (alloc_valid)
+      cache_pop[alloc_group] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 4; g++) begin
+      if (cache_push[g])
+        cache_cells[g][cache_write[g]] <= cache_push_cell[g];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cache_write <= '0;
+      cache_read <= '0;
+      cache_count <= '0;
+    end else begin
+      for (int g = 0; g < 4; g++) begin
+        if (cache_push[g])
+          cache_write[g] <= cache_write[g] + 2'd1;
+        if (cache_pop[g])
+          cache_read[g] <= cache_read[g] + 2'd1;
+        cache_count[g] <= cache_count[g] + 3'(cache_push[g]) - 3'(cache_pop[g]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      free_valid[g] = cache_count[g] != 3'd0;
+      free_cell[g] = cache_cells[g][cache_read[g]];
+    end
+  end
+
+  // Fresh counter and free list
+  assign fresh_left = !fresh[10];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fresh <= 11'd0;
+      list_head <= 10'd0;
+      list_count <= 11'd0;
+      fill_busy <= 1'b0;
+      fill_stage <= 2'd0;
+      fill_reserved <= 4'd0;
+    end else begin
+      if (fresh_push)
+        fresh <= fresh + 11'd1;
+
+      if (fill_issue) begin
+        fill_busy <= 1'b1;
+        fill_stage <= 2'd1;
+        fill_cell <= list_head;
+        fill_reserved[list_head[1:0]] <= 1'b1;
+      end else if (fill_stage == 2'd1) begin
+        fill_stage <= 2'd2;
+      end else if (fill_return) begin
+        fill_busy <= 1'b0;
+        fill_stage <= 2'd0;
+        fill_reserved <= 4'd0;
+      end
+
+      if (fill_return)
+        list_head <= macro_read[fill_group][9:0];
+      else if (release_spill)
+        list_head <= picked_cell;
+
+      list_count <= list_count + 11'(release_spill) - 11'(fill_return);
+    end
+  end
+
+  // Entry reads: the tail of the queue is read from the tail registers
+  logic [3:0] bypass;
+  logic [3:0] wants_macro;
+  logic [3:0] list_macro;
+  logic [1:0] read_turn;
+
+  always_comb begin
+    list_macro = 4'd0;
+    if (release_spill)
+      list_macro[picked_group] = 1'b1;
+    if (fill_issue)
+      list_macro[list_head[1:0]] = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      bypass[i] = read_req[i] && tail_valid[read_queue[i]] && tail_cell[read_queue[i]] == read_cell[i];
+      wants_macro[i] = read_req[i] && !bypass[i];
+    end
+  end
+
+  logic [3:0] macro_taken;
+  logic [3:0] client_grant;
+  logic [3:0][1:0] client_macro;
+
+  always_comb begin
+    macro_taken = ingress_macro | list_macro;
+    client_grant = 4'd0;
+    // Scans (odd clients) first, because a scan holds its queue locked
+    for (int step = 0; step < 4; step++) begin
+      int i;
+      i = (step < 2) ? ((int'(read_turn[0]) + step) % 2) * 2 + 1 : ((int'(read_turn[0]) + step) % 2) * 2;
+      if (wants_macro[i] && !macro_taken[read_cell[i][1:0]]) begin
+        client_grant[i] = 1'b1;
+        macro_taken[read_cell[i][1:0]] = 1'b1;
+      end
+    end
+    for (int i = 0; i < 4; i++)
+      client_macro[i] = read_cell[i][1:0];
+  end
+
+  assign read_grant = client_grant | bypass;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      read_turn <= 2'd0;
+    else if (client_grant != 4'd0)
+      read_turn <= read_turn + 2'd1;
+  end
+
+  // Macro input registers
+  logic [3:0] client_hit;
+  logic [3:0][7:0] client_row;
+
+  always_comb begin
+    client_hit = 4'd0;
+    client_row = '0;
+    for (int i = 0; i < 4; i++) begin
+      if (client_grant[i]) begin
+        client_hit[client_macro[i]] = 1'b1;
+        client_row[client_macro[i]] = read_cell[i][9:2];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      macro_enable <= 4'd0;
+      macro_write <= 4'd0;
+    end else begin
+      for (int m = 0; m < 4; m++) begin
+        macro_enable[m] <= ingress_macro[m] || list_macro[m] || client_hit[m];
+        macro_write[m] <= ingress_macro[m] || (release_spill && picked_group == 2'(m));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 4; m++) begin
+      if (ingress_macro[m]) begin
+        macro_address[m] <= tail_write_cell[9:2];
+        macro_data[m] <= entry(alloc_cell, tail_last[alloc_queue], tail_bytes[alloc_queue]);
+      end else if (release_spill && picked_group == 2'(m)) begin
+        macro_address[m] <= picked_cell[9:2];
+        macro_data[m] <= entry(list_head, 1'b0, 7'd0);
+      end else if (fill_issue && list_head[1:0] == 2'(m)) begin
+        macro_address[m] <= list_head[9:2];
+      end else begin
+        macro_address[m] <= client_row[m];
+      end
+    end
+  end
+
+  // Read responses, three cycles after the grant
+  logic [3:0] pending_valid;
+  logic [3:0] pending_bypass;
+  logic [3:0][1:0] pending_macro;
+  logic [3:0][31:0] pending_tail;
+  logic [3:0] landing_valid;
+  logic [3:0] landing_bypass;
+  logic [3:0][1:0] landing_macro;
+  logic [3:0][31:0] landing_tail;
+  logic [3:0][31:0] response;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pending_valid <= 4'd0;
+      landing_valid <= 4'd0;
+      read_valid <= 4'd0;
+    end else begin
+      pending_valid <= read_grant;
+      landing_valid <= pending_valid;
+      read_valid <= landing_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      pending_bypass[i] <= bypass[i];
+      pending_macro[i] <= client_macro[i];
+      pending_tail[i] <= entry(10'd0, tail_last[read_queue[i]], tail_bytes[read_queue[i]]);
+      landing_bypass[i] <= pending_bypass[i];
+      landing_macro[i] <= pending_macro[i];
+      landing_tail[i] <= pending_tail[i];
+      response[i] <= landing_bypass[i] ? landing_tail[i] : macro_read[landing_macro[i]];
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      read_next[i] = response[i][9:0];
+      read_last[i] = response[i][10];
+      read_bytes[i] = response[i][17:11];
+    end
+  end
+
+  // Tails
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tail_valid <= 16'd0;
+    end else begin
+      for (int q = 0; q < 16; q++) begin
+        if (alloc_valid && alloc_queue == 4'(q))
+          tail_valid[q] <= 1'b1;
+        else if (release_done && picked_queue == 4'(q) && tail_cell[q] == picked_cell)
+          tail_valid[q] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (alloc_valid) begin
+      tail_cell[alloc_queue] <= alloc_cell;
+      tail_last[alloc_queue] <= alloc_last;
+      tail_bytes[alloc_queue] <= alloc_bytes;
+    end
+  end
+
+  // Counts
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      release_turn <= 1'b0;
+      queue_cells <= '0;
+      free_cells <= 11'd1024;
+    end else begin
+      if (release_valid == 2'b11 && release_done)
+        release_turn <= ~release_turn;
+      for (int q = 0; q < 16; q++) begin
+        queue_cells[q] <= queue_cells[q] + 11'(cell_start_valid && cell_start_queue == 4'(q))
+                          - 11'(release_done && picked_queue == 4'(q));
+      end
+      free_cells <= free_cells - 11'(cell_start_valid) + 11'(release_done);
+    end
+  end
+
+  // Ownership checks
+  function automatic logic cached(logic [9:0] index);
+    logic found;
+    found = 1'b0;
+    for (int g = 0; g < 4; g++) begin
+      for (int k = 0; k < CACHE_DEPTH; k++) begin
+        if (3'(k) < cache_count[g] && cache_cells[g][2'(cache_read[g] + 2'(k))] == index)
+          found = 1'b1;
+      end
+    end
+    return found;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(alloc_valid && cache_count[alloc_group] == 3'd0))
+        else $error("allocation from an empty cache");
+      assert (!(release_done && cached(picked_cell)))
+        else $error("release of a cell that is already free");
+      assert (!(release_done && list_count != 11'd0 && list_head == picked_cell))
+        else $error("release of the free list head");
+      assert (!(release_done && queue_cells[picked_queue] == 11'd0))
+        else $error("release from a queue that holds no cell");
+      for (int g = 0; g < 4; g++) begin
+        assert (!(cache_push[g] && !cache_pop[g] && cache_count[g] == 3'(CACHE_DEPTH)))
+          else $error("free cell cache overflow");
+      end
+    end
+  end
+
+endmodule
