@@ -1,0 +1,137 @@
+# Calypso-MCRS build
+DESIGN = calypso
+THREADS ?= 8
+PYTHON ?= python3
+
+BUILD ?= build
+SYNTH_DIR ?= $(BUILD)/synth
+FLOW_WORK ?= $(BUILD)/flow
+RTL_FILES ?= rtl/calypso_pkg.sv $(filter-out rtl/calypso_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FLOW_SDC = constraints/flow.sdc
+SDC_FILES = $(FLOW_SDC) constraints/core_clock.sdc
+
+include tools/tools.mk
+
+NETLIST = $(SYNTH_DIR)/$(DESIGN).v
+OUTLINE = $(FLOW_WORK)/outline.mk
+RESULTS = $(abspath $(FLOW_WORK))/results/asap7/$(DESIGN)/base
+REPORTS = $(abspath $(FLOW_WORK))/reports/asap7/$(DESIGN)/base
+FLOORPLAN_DEF = $(FLOW_WORK)/$(DESIGN)_floorplan.def
+PLACED_DEF = $(FLOW_WORK)/$(DESIGN)_placed.def
+
+ASAP7_LEF = $(FLOW_HOME)/platforms/asap7/lef
+LEFS = $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+       $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+       $(ASAP7_LEF)/fakeram_256x64.lef $(ASAP7_LEF)/fakeram7_256x32.lef $(ASAP7_LEF)/fakeram7_64x28.lef
+
+# The platform bars the scan flip-flops and clock gates; the flow must keep and size them.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_WORK)) \
+  CALYPSO_NETLIST=$(abspath $(NETLIST)) CALYPSO_OUTLINE=$(abspath $(OUTLINE)) \
+  NUM_CORES=$(THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+  -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan place image early check-floorplan check-floorplan-fails FORCE
+all: place
+
+# Stage inputs by content
+# A stage runs again when the content of its scripts or settings changes, not their dates.
+define signature
+	@mkdir -p $(@D)
+	@(sha256sum $(1); echo '$(2)') > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+SYNTH_INPUTS = $(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILES) tools/tools.mk
+FLOORPLAN_INPUTS = flow/config.mk flow/outline.py flow/bands.tcl flow/pins.tcl flow/scan_swap.tcl \
+  flow/macro_place.tcl flow/pdn.tcl
+PLACE_INPUTS = flow/config.mk flow/bands.tcl flow/repeaters.tcl flow/pre_global_place.tcl flow/post_global_place.tcl flow/passthrough_place.tcl \
+  flow/port_registers.tcl flow/scan_stitch.tcl flow/post_place.tcl
+
+$(SYNTH_DIR)/inputs.sig: FORCE
+	$(call signature,$(SYNTH_INPUTS),$(SYNTH_LIBS) $(SYNTH_DONT_USE))
+$(FLOW_WORK)/floorplan.sig: FORCE
+	$(call signature,$(FLOORPLAN_INPUTS),$(FLOW_DONT_USE))
+$(FLOW_WORK)/place.sig: FORCE
+	$(call signature,$(PLACE_INPUTS),$(FLOW_DONT_USE))
+
+# Synthesis
+synth: $(NETLIST)
+$(NETLIST): $(SYNTH_DIR)/inputs.sig
+	$(call synthesize,$(SYNTH_DIR))
+
+# Floorplan, macros, pins, scan flip-flops, taps and power grid
+floorplan: $(FLOORPLAN_DEF)
+$(OUTLINE): $(NETLIST) flow/outline.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/outline.py --netlist $(NETLIST) --top $(DESIGN) $(addprefix --lef ,$(LEFS)) --output $@
+
+$(RESULTS)/2_floorplan.odb: $(NETLIST) $(OUTLINE) $(FLOW_WORK)/floorplan.sig
+	rm -rf $(RESULTS) $(REPORTS)
+	mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	echo "source $(abspath $(FLOW_SDC))" > $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) floorplan
+
+$(FLOORPLAN_DEF): $(RESULTS)/2_floorplan.odb flow/write_def.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl RUN_LOG_NAME_STEM=write_floorplan_def \
+	  STAGE_ODB=2_floorplan.odb STAGE_SDC=2_floorplan.sdc STAGE_DEF=$(abspath $@)
+
+# Timing-driven placement, scan stitching and repair
+place: $(PLACED_DEF) $(FLOW_WORK)/place_timing.txt
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(FLOW_WORK)/place.sig
+	rm -f $(RESULTS)/3_* $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+	$(ORFS) place
+
+$(PLACED_DEF): $(RESULTS)/3_place.odb flow/write_def.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl RUN_LOG_NAME_STEM=write_placed_def \
+	  STAGE_ODB=3_place.odb STAGE_SDC=3_place.sdc STAGE_DEF=$(abspath $@)
+
+$(FLOW_WORK)/place_timing.txt: $(RESULTS)/3_place.odb flow/report_timing.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=place_timing \
+	  STAGE_ODB=3_place.odb STAGE_SDC=3_place.sdc > $@
+	grep -A2 -E "^(setup|hold)$$" $@
+	grep "^threshold mix" $@
+
+# Picture of the placed block
+image: $(FLOW_WORK)/$(DESIGN)_placed.png
+$(FLOW_WORK)/$(DESIGN)_placed.png: $(PLACED_DEF) flow/save_image.tcl
+	IMAGE_DEF=$(PLACED_DEF) IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen $(IMAGE_EXE) -exit flow/save_image.tcl \
+	  > $(FLOW_WORK)/image.log 2>&1
+
+# Checks
+check-floorplan: $(PLACED_DEF)
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --netlist $(NETLIST) --top $(DESIGN) \
+	  --config flow/config.mk $(addprefix --lef ,$(LEFS))
+
+# The check must refuse a floorplan with one cell buffer macro turned away from its pin channel.
+check-floorplan-fails: $(PLACED_DEF)
+	sed '0,/fakeram_256x64 + FIXED \(.*\) FN ;/s//fakeram_256x64 + FIXED \1 N ;/' $(PLACED_DEF) > $(FLOW_WORK)/flipped_macro.def
+	! $(PYTHON) scripts/check_floorplan.py --def $(FLOW_WORK)/flipped_macro.def --netlist $(NETLIST) --top $(DESIGN) \
+	  --config flow/config.mk $(addprefix --lef ,$(LEFS)) > $(FLOW_WORK)/flipped_macro.txt
+	grep "^FAIL buffer macros face their pin channel" $(FLOW_WORK)/flipped_macro.txt
+
+early: $(PLACED_DEF)
+	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF)
+
+-include models/models.mk tests/tests.mk
+
+# Continuous integration: the sign-off command on the sources and bench, the flow at full size
+# through placement, the early sign-off of the placed layout and the floorplan checks
+CI_STEPS = ci-function place check-floorplan check-floorplan-fails early
+.PHONY: ci ci-function $(addprefix ci-step-,$(CI_STEPS))
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench

@@ -1,0 +1,60 @@
+# Calypso-MCRS in OpenROAD-flow-scripts, ASAP7
+CALYPSO_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/..)
+FLOW_SCRIPTS = $(CALYPSO_ROOT)/flow
+
+export PLATFORM = asap7
+export DESIGN_NAME = calypso
+export DESIGN_NICKNAME = calypso
+
+# Netlist from synthesis, run outside the flow
+export SYNTH_NETLIST_FILES = $(CALYPSO_NETLIST)
+export SDC_FILE = $(CALYPSO_ROOT)/constraints/flow.sdc
+
+# Libraries
+# LVT is the default threshold and gives the flip-flops and clock buffers. RVT holds the
+# port driver and the clock gate cell that the RTL instantiates. Repair may take SLVT on late
+# paths; the share, at most 28% of the cells, is reported with the timing at each stage.
+export ASAP7_USE_VT = LVT RVT SLVT
+MACRO_NAMES = fakeram_256x64 fakeram7_256x32 fakeram7_64x28
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# Corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan
+# Die and core come from the synthesized area (flow/outline.py).
+include $(CALYPSO_OUTLINE)
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.08
+export MACRO_PLACE_HALO = 1.0 1.08
+
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+
+# Routing layers
+# M8 and M9 carry only the power mesh.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.64
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/pre_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/post_place.tcl
+export SCAN_CHAINS = 12
+
+# Clock tree
+# Port budgets follow the built tree, so the constraints are read again before repair.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export CALYPSO_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT = 100

@@ -1,0 +1,9 @@
+# Timing repair after the clock tree
+# Port budgets count from the mean arrival of the built tree, so the constraints are read
+# again before repair.
+set ::clock_tree_built 1
+source $::env(CALYPSO_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
