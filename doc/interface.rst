@@ -222,8 +222,11 @@ in ``QUEUE_CELLS[q]`` from the frame's first word until they are freed. Its
 bytes count in ``QUEUE_BYTES[q]`` once its last word is stored, and from then on
 the frame can be sent.
 
-``ing_ready`` is high in every cycle outside reset while ``CTRL.ING_EN`` is 1,
-so the sustained ingress rate is one word a cycle (90.2 Gb/s). Clearing
+``ing_ready`` is high in every cycle outside reset while ``CTRL.ING_EN`` is 1
+and the buffer keeps up, so the sustained ingress rate is one word a cycle
+(90.2 Gb/s) for frames of 64 bytes and more. A frame takes a new cell, and the
+buffer writes at most one stripe a cycle, so a run of frames of one or two
+words can make ``ing_ready`` drop for some cycles. Clearing
 ``ING_EN`` only lowers ``ing_ready``. A frame in progress is not cut, and goes
 on once ``ING_EN`` is set again. Because every
 queue is held below its limit and the limits add up to at most the 1024 cells
@@ -292,7 +295,9 @@ as follows, each step in the first cycle in which its condition holds:
    becomes the head.
 2. When ``start - mpcp_time`` is at most ``LASER_LEAD``, ``pcsN_laser_en`` rises.
 3. When ``start - mpcp_time`` is at most ``FETCH_LEAD``, the channel reserves its
-   first envelope and starts fetching its cells.
+   first envelope and starts fetching its cells. For the grant behind the head
+   this step may already come while the head's burst runs, once that burst
+   reserves no more envelopes, so that back-to-back bursts lose no word.
 4. When ``mpcp_time`` is no longer before ``start``, the burst begins. Its
    first ``SYNC_WORDS`` words taken by the PCS are sync words. The burst then
    carries envelopes, and idles where no envelope is ready, until the PCS has
@@ -325,8 +330,10 @@ When a channel reserves an envelope it takes
     ``B = min(QUEUE_BYTES[q], 8 * (W - 1))``
 
 where W is the number of words of the burst not yet used or reserved, less
-``ENV_MARGIN`` for every envelope but the first of the burst. The first
-envelope is reserved at step 3 with ``W = length - SYNC_WORDS``. When B is 0
+``ENV_MARGIN`` for every envelope that is reserved after the burst has begun.
+The first envelope is normally reserved at step 3, before the burst, with
+``W = length - SYNC_WORDS`` and no margin. The margin covers the idles that a
+channel may send while such a late envelope is fetched. When B is 0
 the channel reserves nothing and tries again in each later cycle, while W is at
 least 2. After an envelope is reserved the channel reserves the next one when
 the first has been fetched. A frame can therefore be split between two
@@ -417,7 +424,8 @@ Report stream
 
 While ``CTRL.RPT_EN`` is 1, the report generator sends one word for each queue
 in the order 0, 1, ..., 15, 0, ..., as fast as credits allow and with at least
-``RPT_INTERVAL`` cycles between words. Each word holds the queue's counts as
+``RPT_INTERVAL`` cycles from the start of one word to the start of the next
+(0 and 1 both allow a word in every cycle). Each word holds the queue's counts as
 they were when the word was formed, at most 3 cycles before it is presented.
 
 .. list-table::
@@ -492,7 +500,7 @@ Registers
      - ``RPT_INTERVAL``
      - RW
      - 0
-     - [15:0] least cycles between report words
+     - [15:0] least cycles from one report word to the next
    * - 0x007
      - ``ENV_MARGIN``
      - RW
@@ -630,8 +638,10 @@ new value would exceed 1024. The limit then keeps its value and
 limit under 32 makes its queue drop every frame. A limit that is lowered below
 the queue's present cell count only drops later frames.
 
-Other registers can be written at any time. A new value takes effect in the
-cycle after the write, also for a grant or burst in progress.
+Other registers can be written at any time. A new value reaches the logic
+that uses it at most 4 cycles after the acknowledge, also for a grant or burst
+in progress. A frame, grant or burst that meets the change within those cycles
+may see either value.
 
 Reset
 -----
@@ -691,7 +701,8 @@ Requests that meet
    * - a frame's first word while its queue is at ``QUEUE_LIMIT - 32`` cells
      - taken (the check is strictly greater than)
    * - a ``QUEUE_LIMIT`` write while a frame of that queue arrives
-     - the frame is judged by the limit in force in the cycle of its first word
+     - the frame is judged by the limit that ingress holds in the cycle of its
+       first word, which is the new one from 4 cycles after the acknowledge
    * - a grant whose start lies exactly ``max(LASER_LEAD, FETCH_LEAD)`` ticks ahead
      - accepted
    * - ``mpcp_time`` wrapping from 0xFFFF_FFFF to 0
