@@ -31,6 +31,23 @@ module buf_arbiter
   output logic [GROUP_BITS-1:0] land_group
 );
 
+  // Checks start in the fourth cycle of the first reset, because from a random
+  // start state the reset tree can show up to three cycles of reset at random.
+  // Both variables are written only from an assertion, so synthesis never sees them.
+  // verilator lint_off PROCASSINIT
+  logic [1:0] reset_cycles = 2'd0;
+  logic checks_armed = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    assert (!reset) else begin
+      if (reset_cycles != 2'd3)
+        reset_cycles <= reset_cycles + 2'd1;
+      else
+        checks_armed <= 1'b1;
+    end
+  end
+
   localparam int LAND_STAGES = 4;
 
   logic read_valid;
@@ -143,15 +160,68 @@ module buf_arbiter
   // One access a resource a cycle
   for (genvar n = 0; n < CHANNELS; n++) begin : channel_rules
     always_ff @(posedge clk) begin
-      if (!reset) begin
+      if (checks_armed && !reset) begin
         read_in_own_phase: assert (!rd_req[n] || phase == 1'(n));
         read_access_in_range: assert (!rd_req[n] || int'(rd_access[n]) < ACCESSES);
       end
     end
   end
 
+  // Oldest pending write, which only a read of its own group can hold off
+  logic [GROUPS-1:0] write_oldest;
+  logic [GROUPS-1:0] write_held;
+
+  always_comb begin
+    for (int i = 0; i < GROUPS; i++) begin
+      write_oldest[i] = write_request[i];
+      for (int j = 0; j < GROUPS; j++) begin
+        if (j != i && write_request[j] && write_older[j][i])
+          write_oldest[i] = 1'b0;
+      end
+      write_held[i] = write_oldest[i] && !write_grant[i];
+    end
+  end
+
+  // Channels request a stripe only while fewer than 2 of their stripes are in
+  // flight or staged, so a channel never requests more than once in the 5
+  // cycles before a request. With reads that keep this spacing, the oldest
+  // write waits at most 8 cycles. A unit bench that reads more often may hold
+  // a write longer, and the check then does not apply.
+  function automatic logic spaced(logic [13:0] history);
+    logic kept;
+    kept = 1'b1;
+    for (int i = 0; i < 9; i++) begin
+      if (history[i] && $countones(history[i+1 +: 5]) > 1)
+        kept = 1'b0;
+    end
+    return kept;
+  endfunction
+
+  // verilator lint_off TICKCOUNT
+  for (genvar g = 0; g < GROUPS; g++) begin : write_rules
+    always_ff @(posedge clk) begin
+      if (checks_armed && !reset) begin
+        write_waits_at_most_8: assert (!(write_held[g] && $past(write_held[g], 1) && $past(write_held[g], 2)
+                                          && $past(write_held[g], 3) && $past(write_held[g], 4)
+                                          && $past(write_held[g], 5) && $past(write_held[g], 6)
+                                          && $past(write_held[g], 7) && $past(write_held[g], 8)
+                                          && spaced({$past(rd_req[0], 13), $past(rd_req[0], 12), $past(rd_req[0], 11),
+                                                     $past(rd_req[0], 10), $past(rd_req[0], 9), $past(rd_req[0], 8),
+                                                     $past(rd_req[0], 7), $past(rd_req[0], 6), $past(rd_req[0], 5),
+                                                     $past(rd_req[0], 4), $past(rd_req[0], 3), $past(rd_req[0], 2),
+                                                     $past(rd_req[0], 1), rd_req[0]})
+                                          && spaced({$past(rd_req[1], 13), $past(rd_req[1], 12), $past(rd_req[1], 11),
+                                                     $past(rd_req[1], 10), $past(rd_req[1], 9), $past(rd_req[1], 8),
+                                                     $past(rd_req[1], 7), $past(rd_req[1], 6), $past(rd_req[1], 5),
+                                                     $past(rd_req[1], 4), $past(rd_req[1], 3), $past(rd_req[1], 2),
+                                                     $past(rd_req[1], 1), rd_req[1]})));
+      end
+    end
+  end
+  // verilator lint_on TICKCOUNT
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checks_armed && !reset) begin
       one_write_grant: assert ($countones(write_grant) <= 1);
       command_register_once: assert (!(read_stage_valid[0] && write_stage_valid[0] &&
                                        read_stage_group[0] == write_stage_group[0]));

@@ -60,6 +60,23 @@ module calypso
   output logic pcs1_laser_en
 );
 
+  // Checks start in the fourth cycle of the first reset, because from a random
+  // start state the reset tree can show up to three cycles of reset at random.
+  // Both variables are written only from an assertion, so synthesis never sees them.
+  // verilator lint_off PROCASSINIT
+  logic [1:0] reset_cycles = 2'd0;
+  logic checks_armed = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    assert (!reset[RESET_LINKS]) else begin
+      if (reset_cycles != 2'd3)
+        reset_cycles <= reset_cycles + 2'd1;
+      else
+        checks_armed <= 1'b1;
+    end
+  end
+
   // The scan chains are stitched in layout
   assign scan_out = 12'd0;
 
@@ -289,6 +306,7 @@ module calypso
   logic [1:0] scan_end_frame_start;
   logic [1:0] fetch_done;
   logic [1:0][3:0] fetch_done_queue;
+  logic [1:0] envelope_retired;
 
   env_scheduler scheduler (
     .clk(clk),
@@ -317,6 +335,7 @@ module calypso
     .scan_offset(scan_end_offset),
     .scan_frame_start(scan_end_frame_start),
     .fetch_done(fetch_done),
+    .envelope_retired(envelope_retired),
     .queue_bytes(queue_bytes)
   );
 
@@ -415,6 +434,7 @@ module calypso
       .scan_end_frame_start(scan_end_frame_start[n]),
       .fetch_done(fetch_done[n]),
       .fetch_done_queue(fetch_done_queue[n]),
+      .envelope_retired(envelope_retired[n]),
       .other_done(fetch_done[1 - n]),
       .other_done_queue(fetch_done_queue[1 - n]),
       .link_req(link_req[2*n +: 2]),
@@ -441,7 +461,7 @@ module calypso
 
   // Cells are freed only once no reservation of the other channel still reads them
   always_ff @(posedge clk) begin
-    if (!reset[RESET_LINKS]) begin
+    if (checks_armed && !reset[RESET_LINKS]) begin
       for (int n = 0; n < 2; n++) begin
         assert (!(release_valid[n] && release_ready[n] && rd_req[1-n] && rd_cell[1-n] == release_cell[n]))
           else $error("cell freed while the other channel reads it");

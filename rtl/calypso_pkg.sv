@@ -23,6 +23,12 @@ package calypso_pkg;
   localparam int ACCESS_BITS = 2;
   localparam int STRIPE_BYTES = STRIPE_BITS / 8;
 
+  // Quantum buffer of a channel. It holds the quanta of one stripe and a
+  // flush (9 at 512 bits) beside what the PCS can take, at 3 words in 7
+  // cycles, in the 10 cycles until a stripe requested for the freed room
+  // is pushed.
+  localparam int QUANTUM_CAPACITY = 16;
+
   // Queues and counts
   localparam int QUEUES = 16;
   localparam int QUEUE_BITS = 4;
@@ -112,6 +118,41 @@ package calypso_pkg;
     logic [ROW_BITS-1:0] bank_mask;
     bank_mask = ROW_BITS'(BANKS - 1);
     return BANK_BITS'(group_cell & bank_mask);
+  endfunction
+
+  // Wrap-safe time difference a - b, registered as four byte differences
+  // with their borrows and joined in the next stage, so that no carry chain
+  // longer than a byte sits in the stage of the subtraction.
+  typedef logic [35:0] split_time_t;
+
+  function automatic split_time_t split_difference(logic [31:0] a, logic [31:0] b);
+    split_time_t split;
+    for (int k = 0; k < 4; k++)
+      split[9*k +: 9] = {1'b0, a[8*k +: 8]} - {1'b0, b[8*k +: 8]};
+    return split;
+  endfunction
+
+  function automatic logic [31:0] join_difference(split_time_t split);
+    logic [31:0] difference;
+    logic borrow;
+    borrow = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      difference[8*k +: 8] = split[9*k +: 8] - 8'(borrow);
+      borrow = split[9*k + 8] || (borrow && split[9*k +: 8] == 8'd0);
+    end
+    return difference;
+  endfunction
+
+  // Sum of two byte counts as a carry select at bit 8, because a ripple of 17
+  // bits missed the clock
+  function automatic logic [16:0] sum_select(logic [16:0] a, logic [16:0] b);
+    logic [8:0] low;
+    logic [8:0] high;
+    logic [8:0] high_carry;
+    low = {1'b0, a[7:0]} + {1'b0, b[7:0]};
+    high = a[16:8] + b[16:8];
+    high_carry = a[16:8] + b[16:8] + 9'd1;
+    return {low[8] ? high_carry : high, low[7:0]};
   endfunction
 
 endpackage

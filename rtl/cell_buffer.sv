@@ -25,6 +25,23 @@ module cell_buffer
   output logic [STRIPE_BITS-1:0] land_data
 );
 
+  // Checks start in the fourth cycle of the first reset, because from a random
+  // start state the reset tree can show up to three cycles of reset at random.
+  // Both variables are written only from an assertion, so synthesis never sees them.
+  // verilator lint_off PROCASSINIT
+  logic [1:0] reset_cycles = 2'd0;
+  logic checks_armed = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    assert (!reset) else begin
+      if (reset_cycles != 2'd3)
+        reset_cycles <= reset_cycles + 2'd1;
+      else
+        checks_armed <= 1'b1;
+    end
+  end
+
   localparam int READ_LATENCY = 4;
 
   logic station_valid;
@@ -134,7 +151,7 @@ module cell_buffer
 
   for (genvar n = 0; n < CHANNELS; n++) begin : latency_rules
     always_ff @(posedge clk) begin
-      if (!reset) begin
+      if (checks_armed && !reset) begin
         land_four_cycles_after_request: assert (land[n] == request_history[n][READ_LATENCY-1]);
       end
     end
@@ -142,14 +159,14 @@ module cell_buffer
 
   for (genvar g = 0; g < GROUPS; g++) begin : capture_rules
     always_ff @(posedge clk) begin
-      if (!reset) begin
+      if (checks_armed && !reset) begin
         group_capture_matches_land: assert (capture_valid[g] == (|land && land_group == GROUP_BITS'(g)));
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checks_armed && !reset) begin
       load_only_into_free_group: assert (!load_valid || hold_free[load_cell[GROUP_BITS-1:0]]);
     end
   end

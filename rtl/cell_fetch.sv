@@ -11,7 +11,7 @@ module cell_fetch
   import calypso_pkg::*;
 #(
   parameter int CHANNEL = 0,
-  parameter int CAPACITY = 32
+  parameter int CAPACITY = QUANTUM_CAPACITY
 ) (
   input  logic clk,
   input  logic reset,
@@ -74,6 +74,23 @@ module cell_fetch
   output logic [3:0] release_queue,
   input  logic release_ready
 );
+
+  // Checks start in the fourth cycle of the first reset, because from a random
+  // start state the reset tree can show up to three cycles of reset at random.
+  // Both variables are written only from an assertion, so synthesis never sees them.
+  // verilator lint_off PROCASSINIT
+  logic [1:0] reset_cycles = 2'd0;
+  logic checks_armed = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    assert (!reset) else begin
+      if (reset_cycles != 2'd3)
+        reset_cycles <= reset_cycles + 2'd1;
+      else
+        checks_armed <= 1'b1;
+    end
+  end
 
   localparam int SHIFT = $clog2(STRIPE_BYTES);
   localparam int COUNT_BITS = SHIFT + 1;
@@ -148,12 +165,14 @@ module cell_fetch
   // Cell records
   typedef struct packed {
     logic [9:0] index;
-    logic [5:0] lo;
-    logic [6:0] hi;
     logic release_cell;
     logic frame_end;
     logic range_end;
     logic shared;
+    logic [1:0] first_access;
+    logic [1:0] last_access;
+    logic [SHIFT-1:0] first_lo;
+    logic [SHIFT-1:0] last_hi;
   } record_t;
 
   record_t records [2];
@@ -169,20 +188,24 @@ module cell_fetch
   logic [6:0] walk_avail;
   logic walk_ends;
   logic [6:0] walk_hi;
+  logic [6:0] walk_hi_last;
   record_t walk_record;
 
   assign walk_avail = walk_bytes - 7'(walk_lo);
   assign walk_ends = walk_rem <= 17'(walk_avail);
   assign walk_hi = walk_ends ? 7'(walk_lo) + walk_rem[6:0] : walk_bytes;
+  assign walk_hi_last = walk_hi - 7'd1;
 
   always_comb begin
     walk_record.index = walk_cell;
-    walk_record.lo = walk_lo;
-    walk_record.hi = walk_hi;
     walk_record.release_cell = walk_hi == walk_bytes;
     walk_record.frame_end = walk_last && walk_hi == walk_bytes;
     walk_record.range_end = walk_ends;
     walk_record.shared = walk_first && walk_lo != 6'd0;
+    walk_record.first_access = 2'(7'(walk_lo) >> SHIFT);
+    walk_record.last_access = 2'(walk_hi_last >> SHIFT);
+    walk_record.first_lo = walk_lo[SHIFT-1:0];
+    walk_record.last_hi = walk_hi_last[SHIFT-1:0];
   end
 
   assign record_push = walk_valid;
@@ -240,9 +263,6 @@ module cell_fetch
   record_t head;
   logic [1:0] access;
   logic access_started;
-  logic [1:0] first_access;
-  logic [1:0] last_access;
-  logic [6:0] hi_last;
   logic [SHIFT-1:0] sub_lo;
   logic [SHIFT-1:0] sub_last;
   logic [COUNT_BITS-1:0] sub_count;
@@ -251,19 +271,18 @@ module cell_fetch
   logic [2:0] residue;
   logic [COUNT_BITS:0] residue_total;
   logic [CREDIT_BITS-1:0] pushes;
-  logic [CREDIT_BITS-1:0] credit_used;
+  logic [CREDIT_BITS-1:0] credit_room;
   logic [3:0] meta_count;
   logic [3:0] release_count;
   logic issue;
 
+  // The access range and the byte bounds of a record are worked out as it is
+  // pushed, to keep them off the issue decision.
   assign head = records[record_read];
-  assign hi_last = head.hi - 7'd1;
-  assign first_access = 2'(7'(head.lo) >> SHIFT);
-  assign last_access = 2'(hi_last >> SHIFT);
-  assign this_access = access_started ? access : first_access;
-  assign is_last_access = this_access == last_access;
-  assign sub_lo = (this_access == first_access) ? head.lo[SHIFT-1:0] : '0;
-  assign sub_last = is_last_access ? hi_last[SHIFT-1:0] : '1;
+  assign this_access = access_started ? access : head.first_access;
+  assign is_last_access = this_access == head.last_access;
+  assign sub_lo = access_started ? '0 : head.first_lo;
+  assign sub_last = is_last_access ? head.last_hi : '1;
   assign sub_count = COUNT_BITS'(sub_last) - COUNT_BITS'(sub_lo) + COUNT_BITS'(1);
   assign residue_total = (COUNT_BITS+1)'(residue) + (COUNT_BITS+1)'(sub_count);
 
@@ -274,11 +293,65 @@ module cell_fetch
       pushes = pushes + CREDIT_BITS'(1);
   end
 
-  // The request is registered, so we decide in the cycle before our phase
-  assign issue = phase != 1'(CHANNEL) && record_count != 2'd0
-                 && (credit_used + pushes) <= CREDIT_BITS'(CAPACITY)
+  // A channel issues at most every other cycle, so the stripe of the next
+  // issue is worked out in our own phase, when we never issue, and
+  // registered. The issue decision in the cycle before our phase then only
+  // compares the registered figures. A record pushed into an empty list
+  // waits for the next pair of cycles.
+  typedef struct packed {
+    logic valid;
+    logic [CREDIT_BITS-1:0] pushes;
+    logic last_access;
+    logic [1:0] this_access;
+    logic [2:0] residue;
+    logic [9:0] index;
+    logic [SHIFT-1:0] offset;
+    logic [COUNT_BITS-1:0] count;
+    logic frame_end;
+    logic range_end;
+    logic release_cell;
+    logic shared;
+  } candidate_t;
+
+  candidate_t candidate;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      candidate.valid <= 1'b0;
+    else
+      candidate.valid <= phase == 1'(CHANNEL) && record_count != 2'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    candidate.pushes <= pushes;
+    candidate.last_access <= is_last_access;
+    candidate.this_access <= this_access;
+    candidate.residue <= (head.range_end && is_last_access) ? 3'd0 : residue_total[2:0];
+    candidate.index <= head.index;
+    candidate.offset <= sub_lo;
+    candidate.count <= sub_count;
+    candidate.frame_end <= head.frame_end && is_last_access;
+    candidate.range_end <= head.range_end && is_last_access;
+    candidate.release_cell <= head.release_cell && is_last_access;
+    candidate.shared <= head.shared;
+  end
+
+  // At most 2 stripes are in flight or in the staging register, which bounds
+  // the wait of a write to a group that both channels read.
+  logic staged;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      staged <= 1'b0;
+    else
+      staged <= land;
+  end
+
+  assign issue = phase != 1'(CHANNEL) && candidate.valid
+                 && candidate.pushes <= credit_room
+                 && (meta_count + 4'(staged)) < 4'd2
                  && (meta_count + release_count) <= 4'd6;
-  assign record_pop = issue && is_last_access;
+  assign record_pop = issue && candidate.last_access;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -289,29 +362,29 @@ module cell_fetch
     end else begin
       rd_req <= issue;
       if (issue) begin
-        if (is_last_access) begin
+        if (candidate.last_access) begin
           access_started <= 1'b0;
         end else begin
           access_started <= 1'b1;
-          access <= this_access + 2'd1;
+          access <= candidate.this_access + 2'd1;
         end
-        residue <= (head.range_end && is_last_access) ? 3'd0 : residue_total[2:0];
+        residue <= candidate.residue;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      rd_cell <= head.index;
-      rd_access <= this_access;
+      rd_cell <= candidate.index;
+      rd_access <= candidate.this_access;
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset)
-      credit_used <= '0;
+      credit_room <= CREDIT_BITS'(CAPACITY);
     else
-      credit_used <= credit_used + (issue ? pushes : '0) - CREDIT_BITS'(quantum_pop);
+      credit_room <= credit_room - (issue ? candidate.pushes : '0) + CREDIT_BITS'(quantum_pop);
   end
 
   // Reads in flight
@@ -332,13 +405,13 @@ module cell_fetch
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      meta[meta_write].offset <= sub_lo;
-      meta[meta_write].count <= sub_count;
-      meta[meta_write].frame_end <= head.frame_end && is_last_access;
-      meta[meta_write].range_end <= head.range_end && is_last_access;
-      meta[meta_write].release_cell <= head.release_cell && is_last_access;
-      meta[meta_write].shared <= head.shared;
-      meta[meta_write].index <= head.index;
+      meta[meta_write].offset <= candidate.offset;
+      meta[meta_write].count <= candidate.count;
+      meta[meta_write].frame_end <= candidate.frame_end;
+      meta[meta_write].range_end <= candidate.range_end;
+      meta[meta_write].release_cell <= candidate.release_cell;
+      meta[meta_write].shared <= candidate.shared;
+      meta[meta_write].index <= candidate.index;
     end
   end
 
@@ -442,8 +515,10 @@ module cell_fetch
   logic release_push;
   logic release_pop;
 
+  // The link manager takes released cells from a register, not from the
+  // list select.
   assign release_push = land_release || deferred_release;
-  assign release_pop = release_valid && release_ready;
+  assign release_pop = release_count != 4'd0 && (!release_valid || release_ready);
 
   always_ff @(posedge clk) begin
     if (release_push) begin
@@ -466,9 +541,19 @@ module cell_fetch
     end
   end
 
-  assign release_valid = release_count != 4'd0;
-  assign release_cell = release_cells[release_read];
-  assign release_queue = release_queues[release_read];
+  always_ff @(posedge clk) begin
+    if (reset)
+      release_valid <= 1'b0;
+    else if (!release_valid || release_ready)
+      release_valid <= release_count != 4'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (release_pop) begin
+      release_cell <= release_cells[release_read];
+      release_queue <= release_queues[release_read];
+    end
+  end
 
   // Position scan. The next entry is requested in the cycle its pointer
   // arrives, before we know whether the range ends in this cell; a read that
@@ -542,16 +627,18 @@ module cell_fetch
 
   // Fetch invariants
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checks_armed && !reset) begin
       assert (!(start_valid && (scan_active || pending_count == 2'd2)))
         else $error("reservation while the fetch is busy");
       assert (!(record_push && record_count == 2'd2))
         else $error("cell record overflow");
       assert (!(land && meta_count == 4'd0))
         else $error("landing without a read in flight");
+      assert (meta_count + 4'(staged) <= 4'd2)
+        else $error("more than 2 stripes in flight or staged");
       assert (!(issue && phase == 1'(CHANNEL)))
         else $error("read request outside the channel phase");
-      assert (credit_used <= CREDIT_BITS'(CAPACITY))
+      assert (credit_room <= CREDIT_BITS'(CAPACITY))
         else $error("quantum credit beyond the buffer");
       assert (!(land_defer && deferred_count == 3'd4))
         else $error("deferred release overflow");

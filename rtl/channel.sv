@@ -53,6 +53,7 @@ module channel
   output logic scan_end_frame_start,
   output logic fetch_done,
   output logic [3:0] fetch_done_queue,
+  output logic envelope_retired,
   input  logic other_done,
   input  logic [3:0] other_done_queue,
 
@@ -150,7 +151,6 @@ module channel
   logic [1:0] grant_tag;
   logic burst_done;
   logic idle_used;
-  logic sync_done;
   logic [2:0] desc_count;
   logic [1:0] rsv_tag;
   logic fetch_busy;
@@ -177,7 +177,6 @@ module channel
     .burst_length(burst_length),
     .grant_tag(grant_tag),
     .burst_done(burst_done),
-    .sync_done(sync_done),
     .idle_used(idle_used),
     .desc_count(desc_count),
     .rsv_req(rsv_req),
@@ -326,7 +325,7 @@ module channel
     .burst_length(burst_length),
     .grant_tag(grant_tag),
     .burst_done(burst_done),
-    .sync_done(sync_done),
+    .envelope_retired(envelope_retired),
     .idle_used(idle_used),
     .take(take),
     .word_data(word_data),

@@ -6,7 +6,7 @@
 module env_formatter
   import calypso_pkg::*;
 #(
-  parameter int CAPACITY = 32,
+  parameter int CAPACITY = QUANTUM_CAPACITY,
   parameter int HEADER_THRESHOLD = 8
 ) (
   input  logic clk,
@@ -36,7 +36,7 @@ module env_formatter
   input  logic [15:0] burst_length,
   input  logic [1:0] grant_tag,
   output logic burst_done,
-  output logic sync_done,
+  output logic envelope_retired,
   output logic idle_used,
 
   // PCS word
@@ -48,6 +48,23 @@ module env_formatter
   output logic ev_overrun,
   output logic ev_envelope
 );
+
+  // Checks start in the fourth cycle of the first reset, because from a random
+  // start state the reset tree can show up to three cycles of reset at random.
+  // Both variables are written only from an assertion, so synthesis never sees them.
+  // verilator lint_off PROCASSINIT
+  logic [1:0] reset_cycles = 2'd0;
+  logic checks_armed = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    assert (!reset) else begin
+      if (reset_cycles != 2'd3)
+        reset_cycles <= reset_cycles + 2'd1;
+      else
+        checks_armed <= 1'b1;
+    end
+  end
 
   localparam int LANES = MACROS_PER_BANK;
   localparam int LANE_BITS = $clog2(LANES);
@@ -168,6 +185,11 @@ module env_formatter
   logic [12:0] envelope_left;
   logic [12:0] drain_left;
 
+  // Flags of a nonzero sync and envelope count, kept beside the counts so that
+  // the word choice does not wait for their zero tests
+  logic sync_busy;
+  logic envelope_busy;
+
   logic quanta_staged;
   logic header_ready;
   logic [12:0] staged_needed;
@@ -191,9 +213,9 @@ module env_formatter
   always_comb begin
     if (!burst_active)
       kind = WORD_IDLE;
-    else if (sync_left != 16'd0)
+    else if (sync_busy)
       kind = WORD_SYNC;
-    else if (envelope_left != 13'd0)
+    else if (envelope_busy)
       kind = quanta_staged ? WORD_QUANTUM : WORD_UNDERRUN;
     else if (header_ready)
       kind = WORD_HEADER;
@@ -251,17 +273,22 @@ module env_formatter
       burst_active <= 1'b0;
       words_left <= 16'd0;
       sync_left <= 16'd0;
+      sync_busy <= 1'b0;
       envelope_left <= 13'd0;
+      envelope_busy <= 1'b0;
       drain_left <= 13'd0;
     end else begin
       if (burst_start) begin
         burst_active <= 1'b1;
         words_left <= burst_length;
         sync_left <= sync_words;
+        sync_busy <= sync_words != 16'd0;
       end else if (take && burst_active) begin
         words_left <= words_left - 16'd1;
-        if (kind == WORD_SYNC)
+        if (kind == WORD_SYNC) begin
           sync_left <= sync_left - 16'd1;
+          sync_busy <= sync_left != 16'd1;
+        end
         if (last_word)
           burst_active <= 1'b0;
       end
@@ -269,9 +296,14 @@ module env_formatter
       // An envelope cut by the end of the burst drains its remaining quanta
       if (last_word && envelope_after != 13'd0) begin
         envelope_left <= 13'd0;
+        envelope_busy <= 1'b0;
         drain_left <= envelope_after;
       end else begin
         envelope_left <= envelope_after;
+        if (take_header)
+          envelope_busy <= 1'b1;
+        else if (take_quantum)
+          envelope_busy <= envelope_left != 13'd1;
         if (stale_drop)
           drain_left <= head_quanta;
         else if (drain_pop)
@@ -296,14 +328,14 @@ module env_formatter
   always_ff @(posedge clk) begin
     if (reset) begin
       burst_done <= 1'b0;
-      sync_done <= 1'b0;
+      envelope_retired <= 1'b0;
       idle_used <= 1'b0;
       ev_underrun <= 1'b0;
       ev_overrun <= 1'b0;
       ev_envelope <= 1'b0;
     end else begin
       burst_done <= last_word;
-      sync_done <= (take && kind == WORD_SYNC && sync_left == 16'd1) || (burst_start && sync_words == 16'd0);
+      envelope_retired <= desc_pop;
       idle_used <= take && (kind == WORD_GAP || kind == WORD_UNDERRUN);
       ev_underrun <= take && kind == WORD_UNDERRUN;
       ev_overrun <= (last_word && envelope_after != 13'd0) || stale_drop;
@@ -313,9 +345,11 @@ module env_formatter
 
   // Buffer bounds
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checks_armed && !reset) begin
       assert (int'(quantum_count) + int'(push_count) <= CAPACITY)
         else $error("quantum buffer overflow");
+      assert (sync_busy == (sync_left != 16'd0) && envelope_busy == (envelope_left != 13'd0))
+        else $error("count flags out of step with their counts");
       assert (!(desc_count == 3'(DESC_DEPTH) && build_valid))
         else $error("descriptor buffer overflow");
       assert (!(burst_active && words_left == 16'd0))

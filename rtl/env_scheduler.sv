@@ -5,7 +5,9 @@
 // behind locks its queue until the channel's scan reports where the range
 // ends; a range that takes every byte leaves the position open until the
 // next frame of the queue is published.
-module env_scheduler (
+module env_scheduler
+  import calypso_pkg::*;
+(
   input  logic clk,
   input  logic reset,
 
@@ -41,9 +43,27 @@ module env_scheduler (
   input  logic [1:0] scan_frame_start,
 
   input  logic [1:0] fetch_done,
+  input  logic [1:0] envelope_retired,
 
   output logic [15:0][16:0] queue_bytes
 );
+
+  // Checks start in the fourth cycle of the first reset, because from a random
+  // start state the reset tree can show up to three cycles of reset at random.
+  // Both variables are written only from an assertion, so synthesis never sees them.
+  // verilator lint_off PROCASSINIT
+  logic [1:0] reset_cycles = 2'd0;
+  logic checks_armed = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    assert (!reset) else begin
+      if (reset_cycles != 2'd3)
+        reset_cycles <= reset_cycles + 2'd1;
+      else
+        checks_armed <= 1'b1;
+    end
+  end
 
   // Queue state
   logic [15:0] nonzero;
@@ -72,7 +92,16 @@ module env_scheduler (
   logic s3_channel;
   logic [3:0] s3_queue;
   logic [15:0] s3_bytes;
+  logic [16:0] s3_rest;
   logic s3_all;
+
+  // Envelopes of each channel whose headers are not yet sent, oldest first
+  localparam int UNSENT_DEPTH = 4;
+
+  logic [1:0][UNSENT_DEPTH-1:0] unsent_valid;
+  logic [1:0][UNSENT_DEPTH-1:0][3:0] unsent_queue;
+  logic [1:0][UNSENT_DEPTH-1:0][7:0] unsent_distance;
+  logic [1:0] window_closed;
 
   logic busy;
   logic [1:0] eligible;
@@ -81,8 +110,15 @@ module env_scheduler (
   assign busy = s1_valid || s2_valid || s3_valid;
 
   always_comb begin
+    for (int n = 0; n < 2; n++) begin
+      window_closed[n] = 1'b0;
+      for (int e = 0; e < UNSENT_DEPTH; e++) begin
+        if (unsent_valid[1-n][e] && unsent_distance[1-n][e][7] && unsent_queue[1-n][e] == rsv_queue[n])
+          window_closed[n] = 1'b1;
+      end
+    end
     for (int n = 0; n < 2; n++)
-      eligible[n] = rsv_req[n] && nonzero[rsv_queue[n]] && !locked[rsv_queue[n]];
+      eligible[n] = rsv_req[n] && nonzero[rsv_queue[n]] && !locked[rsv_queue[n]] && !window_closed[n];
     pick = !eligible[0];
   end
 
@@ -140,6 +176,7 @@ module env_scheduler (
     s3_queue <= s2_queue;
     s3_all <= s2_stored <= s2_limit;
     s3_bytes <= (s2_stored <= s2_limit) ? s2_stored[15:0] : s2_limit[15:0];
+    s3_rest <= (s2_stored <= s2_limit) ? 17'd0 : s2_stored - s2_limit;
   end
 
   // Commit
@@ -214,6 +251,46 @@ module env_scheduler (
     end
   end
 
+  // Sequence window. A channel may not reserve from a queue while the other
+  // channel holds an unsent envelope of it 128 or more numbers behind. Each
+  // unsent envelope counts the numbers that its queue has handed out since,
+  // which is the distance to the number of the next reservation.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      unsent_valid <= '0;
+    end else begin
+      for (int n = 0; n < 2; n++) begin
+        logic [UNSENT_DEPTH-1:0] held;
+        logic [UNSENT_DEPTH-1:0][3:0] held_queue;
+        logic [UNSENT_DEPTH-1:0][7:0] held_distance;
+        held = unsent_valid[n];
+        held_queue = unsent_queue[n];
+        held_distance = unsent_distance[n];
+        for (int e = 0; e < UNSENT_DEPTH; e++) begin
+          if (commit && held_queue[e] == s3_queue)
+            held_distance[e] = held_distance[e] + 8'd1;
+        end
+        if (envelope_retired[n]) begin
+          held = held >> 1;
+          held_queue = held_queue >> 4;
+          held_distance = held_distance >> 8;
+        end
+        if (commit && s3_channel == 1'(n)) begin
+          for (int e = UNSENT_DEPTH - 1; e >= 0; e--) begin
+            if (!held[e] && (e == 0 || held[e-1])) begin
+              held[e] = 1'b1;
+              held_queue[e] = s3_queue;
+              held_distance[e] = 8'd1;
+            end
+          end
+        end
+        unsent_valid[n] <= held;
+        unsent_queue[n] <= held_queue;
+        unsent_distance[n] <= held_distance;
+      end
+    end
+  end
+
   // Queue state updates
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -225,7 +302,7 @@ module env_scheduler (
     end else begin
       for (int q = 0; q < 16; q++) begin
         if (commit && s3_queue == 4'(q)) begin
-          queue_bytes[q] <= queue_bytes[q] - 17'(s3_bytes);
+          queue_bytes[q] <= s3_rest;
           nonzero[q] <= !s3_all;
           sequence_number[q] <= sequence_number[q] + 8'd1;
           if (s3_all)
@@ -233,7 +310,7 @@ module env_scheduler (
           else
             locked[q] <= 1'b1;
         end else if (publish && publish_queue == 4'(q)) begin
-          queue_bytes[q] <= queue_bytes[q] + 17'(publish_bytes);
+          queue_bytes[q] <= sum_select(queue_bytes[q], 17'(publish_bytes));
           nonzero[q] <= 1'b1;
           if (open_position[q])
             open_position[q] <= 1'b0;
@@ -265,12 +342,21 @@ module env_scheduler (
 
   // Reservation invariants
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checks_armed && !reset) begin
       assert (!(commit && (s3_bytes == 16'd0 || 17'(s3_bytes) > queue_bytes[s3_queue])))
         else $error("reservation beyond the stored bytes of its queue");
       assert (!(commit && open_position[s3_queue]))
         else $error("reservation from a queue without a position");
       for (int n = 0; n < 2; n++) begin
+        assert (!(commit && s3_channel == 1'(n) && envelope_retired[n] == 1'b0 && unsent_valid[n][UNSENT_DEPTH-1]))
+          else $error("unsent envelope list overflow");
+        assert (!(envelope_retired[n] && !unsent_valid[n][0]))
+          else $error("envelope sent that was never reserved");
+        for (int e = 0; e < UNSENT_DEPTH; e++) begin
+          assert (!(commit && s3_channel != 1'(n) && unsent_valid[n][e] && unsent_queue[n][e] == s3_queue
+                    && unsent_distance[n][e] >= 8'd128))
+            else $error("reservation 128 or more numbers ahead of an unsent envelope of the other channel");
+        end
         assert (!(scan_done[n] && !locked[scan_queue[n]]))
           else $error("scan end for a queue that is not locked");
         assert (!(commit && s3_channel == 1'(n) && outstanding[n][1] && !fetch_done[n]))

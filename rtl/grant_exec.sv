@@ -4,7 +4,9 @@
 // and burst start. During the burst it asks the envelope scheduler for further
 // envelopes while the words left allow, and when the burst ends it keeps the
 // laser on only if the next head has already reached its laser lead.
-module grant_exec (
+module grant_exec
+  import calypso_pkg::*;
+(
   input  logic clk,
   input  logic reset,
 
@@ -33,7 +35,6 @@ module grant_exec (
   output logic [15:0] burst_length,
   output logic [1:0] grant_tag,
   input  logic burst_done,
-  input  logic sync_done,
   input  logic idle_used,
   input  logic [2:0] desc_count,
 
@@ -57,7 +58,9 @@ module grant_exec (
   logic next_valid;
   logic [31:0] next_start;
   logic [15:0] next_length;
+  logic signed [17:0] next_room;
   logic [3:0] next_queue;
+  split_time_t next_split;
   logic [31:0] next_diff;
   logic [1:0] next_age;
   logic fill_pending;
@@ -66,7 +69,9 @@ module grant_exec (
   logic head_valid;
   logic [31:0] head_start;
   logic [15:0] head_length;
+  logic signed [17:0] head_room;
   logic [3:0] head_queue;
+  split_time_t head_split;
   logic [31:0] head_diff;
   logic head_before;
   logic head_in_laser;
@@ -84,13 +89,16 @@ module grant_exec (
     return diff[31] || (diff[31:16] == 16'd0 && diff[15:0] <= lead);
   endfunction
 
-  logic [31:0] next_diff_new;
+  // Time differences are registered as byte pieces and joined where compared
+  split_time_t next_split_new;
   logic next_before_new;
   logic next_in_laser_new;
   logic next_in_fetch_new;
   logic [1:0] next_age_new;
 
-  assign next_diff_new = next_start - mpcp_time;
+  assign next_split_new = split_difference(next_start, mpcp_time);
+  assign next_diff = join_difference(next_split);
+  assign head_diff = join_difference(head_split);
   assign next_before_new = at_or_past(next_diff);
   assign next_in_laser_new = lead_reached(next_diff, laser_lead);
   assign next_in_fetch_new = lead_reached(next_diff, fetch_lead);
@@ -156,7 +164,7 @@ module grant_exec (
     end else begin
       next_age <= next_age_new;
     end
-    next_diff <= next_diff_new;
+    next_split <= next_split_new;
   end
 
   always_ff @(posedge clk) begin
@@ -164,18 +172,25 @@ module grant_exec (
       head_start <= next_start;
       head_length <= next_length;
       head_queue <= next_queue;
-      head_diff <= next_diff_new;
+      head_split <= next_split_new;
       head_before <= next_before_new;
       head_in_laser <= next_in_laser_new;
       head_in_fetch <= next_in_fetch_new;
       head_age <= next_age_new;
     end else begin
-      head_diff <= head_start - mpcp_time;
+      head_split <= split_difference(head_start, mpcp_time);
       head_before <= at_or_past(head_diff);
       head_in_laser <= lead_reached(head_diff, laser_lead);
       head_in_fetch <= lead_reached(head_diff, fetch_lead);
       head_age <= (head_age == 2'd2) ? 2'd2 : head_age + 2'd1;
     end
+  end
+
+  // Room of each grant's burst for its first reservation, registered every
+  // cycle; a slot is read no earlier than the second cycle after its load.
+  always_ff @(posedge clk) begin
+    head_room <= 18'(head_length) - 18'(sync_words);
+    next_room <= 18'(next_length) - 18'(sync_words);
   end
 
   always_ff @(posedge clk) begin
@@ -251,7 +266,7 @@ module grant_exec (
   logic context_next;
   logic [1:0] context_tag;
   logic [3:0] context_queue;
-  logic first_envelope;
+  logic margin_due;
   logic waiting;
   logic settle;
   logic next_fetch;
@@ -262,7 +277,9 @@ module grant_exec (
   logic head_open;
   logic next_begin;
 
-  assign room_effective = first_envelope ? room : room - 18'(env_margin);
+  // Envelopes reserved once the context's own burst has begun keep the margin
+  assign margin_due = context_active && !context_next && state == HEAD_BURST;
+  assign room_effective = margin_due ? room - 18'(env_margin) : room;
   assign head_open = context_active && !context_next && room_effective >= 18'sd2;
   assign next_begin = state == HEAD_BURST && head_fetch && !head_pop && !head_open && !waiting && !settle
                       && next_valid && next_age != 2'd0 && next_in_fetch_new && !next_fetch;
@@ -270,15 +287,25 @@ module grant_exec (
                    && room_effective >= 18'sd2;
   assign rsv_queue = context_queue;
   assign rsv_room = room_effective[15:0];
-  assign envelope_words = 14'((17'(rsv_bytes) + 17'd7) >> 3) + 14'd1;
   assign response_current = rsv_valid && rsv_tag == context_tag;
+
+  // The words of a reservation leave the room one cycle after the response.
+  // No request is raised in that cycle (settle), so none sees the old room.
+  logic response_taken;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      response_taken <= 1'b0;
+    else
+      response_taken <= response_current;
+    envelope_words <= 14'((17'(rsv_bytes) + 17'd7) >> 3) + 14'd1;
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       context_active <= 1'b0;
       context_next <= 1'b0;
       next_fetch <= 1'b0;
-      first_envelope <= 1'b0;
       waiting <= 1'b0;
       settle <= 1'b0;
       room <= 18'sd0;
@@ -302,15 +329,13 @@ module grant_exec (
         context_next <= 1'b0;
         context_tag <= grant_tag;
         context_queue <= head_queue;
-        room <= 18'(head_length) - 18'(sync_words);
-        first_envelope <= 1'b1;
+        room <= head_room;
       end else if (next_begin) begin
         context_active <= 1'b1;
         context_next <= 1'b1;
         context_tag <= grant_tag + 2'd1;
         context_queue <= next_queue;
-        room <= 18'(next_length) - 18'(sync_words);
-        first_envelope <= 1'b1;
+        room <= next_room;
       end else begin
         if (head_pop) begin
           if (context_next)
@@ -318,12 +343,8 @@ module grant_exec (
           else
             context_active <= 1'b0;
         end
-        room <= room - (response_current ? 18'(envelope_words) : 18'd0)
+        room <= room - (response_taken ? 18'(envelope_words) : 18'd0)
                 - ((idle_used && !context_next) ? 18'd1 : 18'd0);
-        // An envelope reserved once the sync words are over keeps the margin
-        // too, because the idles sent while it is fetched use up its room.
-        if (response_current || (sync_done && !context_next))
-          first_envelope <= 1'b0;
       end
     end
   end

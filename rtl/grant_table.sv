@@ -1,9 +1,12 @@
 // Grant port and grant table of a channel. A grant with a credit is checked
 // for range, order and lateness over three pipeline stages and then stored in
 // a circular list in two 64x28 macros. The end of an accepted grant takes a
-// fourth stage (the 16x16 multiply and the add), so we give at most one credit
-// every four cycles, which keeps the order check exact without forwarding.
-module grant_table (
+// fourth and a fifth stage (the product, ticks and end in byte pieces), so
+// we give at most one credit every five cycles, which keeps the order check
+// exact without forwarding.
+module grant_table
+  import calypso_pkg::*;
+(
   input  logic clk,
   input  logic reset,
 
@@ -36,6 +39,23 @@ module grant_table (
   output logic [15:0] pop_length,
   output logic [7:0] pop_llid
 );
+
+  // Checks start in the fourth cycle of the first reset, because from a random
+  // start state the reset tree can show up to three cycles of reset at random.
+  // Both variables are written only from an assertion, so synthesis never sees them.
+  // verilator lint_off PROCASSINIT
+  logic [1:0] reset_cycles = 2'd0;
+  logic checks_armed = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    assert (!reset) else begin
+      if (reset_cycles != 2'd3)
+        reset_cycles <= reset_cycles + 2'd1;
+      else
+        checks_armed <= 1'b1;
+    end
+  end
 
   localparam int ENTRIES = 64;
 
@@ -100,15 +120,18 @@ module grant_table (
     max_lead <= (laser_lead > fetch_lead) ? laser_lead : fetch_lead;
   end
 
+  // Time differences are registered as byte pieces (split_difference) and joined
+  // where they are compared, because a whole 32-bit difference in one cycle
+  // missed the clock.
   // Stage 0: differences and partial products
   logic [31:0] prev_end;
   logic prev_valid;
 
   logic s1_valid;
   logic s1_range_fail;
-  logic [31:0] s1_late_diff;
-  logic [31:0] s1_order_diff;
-  logic [31:0] s1_alive_diff;
+  split_time_t s1_late_split;
+  split_time_t s1_order_split;
+  split_time_t s1_alive_split;
   logic s1_prev_valid;
   logic [23:0] s1_product_low;
   logic [23:0] s1_product_high;
@@ -125,9 +148,9 @@ module grant_table (
 
   always_ff @(posedge clk) begin
     s1_range_fail <= in_llid > 8'd15 || 17'(in_length) < 17'(sync_words) + 17'd2;
-    s1_late_diff <= in_start - mpcp_time;
-    s1_order_diff <= prev_end - in_start;
-    s1_alive_diff <= prev_end - mpcp_time;
+    s1_late_split <= split_difference(in_start, mpcp_time);
+    s1_order_split <= split_difference(prev_end, in_start);
+    s1_alive_split <= split_difference(prev_end, mpcp_time);
     s1_prev_valid <= prev_valid;
     s1_product_low <= 24'(in_length[7:0]) * 24'(grant_scale);
     s1_product_high <= 24'(in_length[15:8]) * 24'(grant_scale);
@@ -140,6 +163,13 @@ module grant_table (
   logic late_fail;
   logic order_fail;
 
+  logic [31:0] s1_late_diff;
+  logic [31:0] s1_order_diff;
+  logic [31:0] s1_alive_diff;
+
+  assign s1_late_diff = join_difference(s1_late_split);
+  assign s1_order_diff = join_difference(s1_order_split);
+  assign s1_alive_diff = join_difference(s1_alive_split);
   assign late_fail = s1_late_diff[31] || (s1_late_diff[31:16] == 16'd0 && s1_late_diff[15:0] < max_lead);
   assign order_fail = s1_prev_valid && !s1_order_diff[31] && s1_order_diff != 32'd0
                       && !s1_alive_diff[31] && s1_alive_diff != 32'd0;
@@ -148,7 +178,10 @@ module grant_table (
   logic s2_range_fail;
   logic s2_order_fail;
   logic s2_late_fail;
-  logic [31:0] s2_product;
+  logic [7:0] s2_product_byte0;
+  logic [8:0] s2_product_sum1;
+  logic [8:0] s2_product_sum2;
+  logic [7:0] s2_product_byte3;
   logic [31:0] s2_start;
   logic [15:0] s2_length;
   logic [7:0] s2_llid;
@@ -164,7 +197,10 @@ module grant_table (
     s2_range_fail <= s1_range_fail;
     s2_order_fail <= order_fail;
     s2_late_fail <= late_fail;
-    s2_product <= 32'(s1_product_low) + (32'(s1_product_high) << 8);
+    s2_product_byte0 <= s1_product_low[7:0];
+    s2_product_sum1 <= 9'(s1_product_low[15:8]) + 9'(s1_product_high[7:0]);
+    s2_product_sum2 <= 9'(s1_product_low[23:16]) + 9'(s1_product_high[15:8]);
+    s2_product_byte3 <= s1_product_high[23:16];
     s2_start <= s1_start;
     s2_length <= s1_length;
     s2_llid <= s1_llid;
@@ -193,7 +229,8 @@ module grant_table (
 
   logic s3_valid;
   logic [31:0] s3_start;
-  logic [16:0] s3_ticks;
+  logic [8:0] s3_ticks_low;
+  logic [8:0] s3_ticks_high;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -204,26 +241,54 @@ module grant_table (
 
   always_ff @(posedge clk) begin
     s3_start <= s2_start;
-    s3_ticks <= 17'(s2_product[31:16]) + 17'(s2_product[15:0] != 16'd0);
+    s3_ticks_low <= 9'(s2_product_sum2[7:0]) + 9'(s2_product_sum1[8])
+                    + 9'({s2_product_sum1[7:0], s2_product_byte0} != 16'd0);
+    s3_ticks_high <= 9'(s2_product_byte3) + 9'(s2_product_sum2[8]);
   end
 
-  // Stage 3: end of the accepted grant. The running compare against the
-  // local time skips one cycle after a new end, whose difference is not ready.
+  // The product, the ticks and the end are carried in byte pieces from stage
+  // to stage, because a carry chain of 16 bits or more missed the clock.
+  // Stage 3: bytes of the end, stage 4: the end of the accepted grant.
+  // Grants come at least 5 cycles apart, so the next grant's order check
+  // still sees this end. The running compare against the local time skips
+  // one cycle after a new end, whose difference is not ready.
+  logic s4_valid;
+  logic [8:0] s4_end_byte0;
+  logic [9:0] s4_end_byte1;
+  logic [15:0] s4_start_high;
+  logic [9:0] end_byte1;
+  split_time_t expiry_split;
   logic [31:0] expiry_diff;
   logic end_fresh;
 
   always_ff @(posedge clk) begin
-    expiry_diff <= prev_end - mpcp_time;
+    if (reset)
+      s4_valid <= 1'b0;
+    else
+      s4_valid <= s3_valid;
   end
+
+  always_ff @(posedge clk) begin
+    s4_end_byte0 <= 9'(s3_start[7:0]) + 9'(s3_ticks_low[7:0]);
+    s4_end_byte1 <= 10'(s3_start[15:8]) + 10'(s3_ticks_high) + 10'(s3_ticks_low[8]);
+    s4_start_high <= s3_start[31:16];
+  end
+
+  always_ff @(posedge clk) begin
+    expiry_split <= split_difference(prev_end, mpcp_time);
+  end
+
+  assign expiry_diff = join_difference(expiry_split);
+  assign end_byte1 = s4_end_byte1 + 10'(s4_end_byte0[8]);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       prev_valid <= 1'b0;
       prev_end <= 32'd0;
       end_fresh <= 1'b0;
-    end else if (s3_valid) begin
+    end else if (s4_valid) begin
       prev_valid <= 1'b1;
-      prev_end <= s3_start + 32'(s3_ticks);
+      prev_end <= {s4_start_high + 16'(end_byte1[9:8]), end_byte1[7:0], s4_end_byte0[7:0]};
       end_fresh <= 1'b1;
     end else begin
       end_fresh <= 1'b0;
@@ -309,7 +374,7 @@ module grant_table (
   assign pop_llid = macro_read[7:0];
 
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checks_armed && !reset) begin
       assert (!(accept && stored == 7'(ENTRIES)))
         else $error("grant table overflow");
     end

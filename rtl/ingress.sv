@@ -57,8 +57,30 @@ module ingress (
   input  logic publish_ready
 );
 
-  localparam int SKID_DEPTH = 16;
-  localparam int WRITTEN_DEPTH = 16;
+  // Checks start in the fourth cycle of the first reset, because from a random
+  // start state the reset tree can show up to three cycles of reset at random.
+  // Both variables are written only from an assertion, so synthesis never sees them.
+  // verilator lint_off PROCASSINIT
+  logic [1:0] reset_cycles = 2'd0;
+  logic checks_armed = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    assert (!reset) else begin
+      if (reset_cycles != 2'd3)
+        reset_cycles <= reset_cycles + 2'd1;
+      else
+        checks_armed <= 1'b1;
+    end
+  end
+
+  // Room for the four words that the credits in flight can bring, the word
+  // written in this cycle and a stall of the framing stage of two cycles
+  localparam int SKID_DEPTH = 8;
+
+  // Cells between hand-off and publication: one in each group's holding
+  // register and a few written ones that wait for the scheduler
+  localparam int WRITTEN_DEPTH = 8;
   localparam int GROUP_HOLD = 3;
 
   // Port registers
@@ -117,10 +139,13 @@ module ingress (
   } word_t;
 
   word_t skid [SKID_DEPTH];
-  logic [3:0] skid_write;
-  logic [3:0] skid_read;
-  logic skid_pop;
+  logic [2:0] skid_write;
+  logic [2:0] skid_read;
+  logic word_pop;
+  logic head_load;
   word_t word;
+  logic word_valid;
+  logic word_over_limit;
 
   always_ff @(posedge clk) begin
     if (credited)
@@ -130,19 +155,47 @@ module ingress (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      skid_write <= 4'd0;
-      skid_read <= 4'd0;
+      skid_write <= 3'd0;
+      skid_read <= 3'd0;
       skid_count <= 5'd0;
     end else begin
       if (credited)
-        skid_write <= skid_write + 4'd1;
-      if (skid_pop)
-        skid_read <= skid_read + 4'd1;
-      skid_count <= skid_count + 5'(credited) - 5'(skid_pop);
+        skid_write <= skid_write + 3'd1;
+      if (head_load)
+        skid_read <= skid_read + 3'd1;
+      skid_count <= skid_count + 5'(credited) - 5'(head_load);
     end
   end
 
-  assign word = skid[skid_read];
+  // Head word register. The limit check is made as the word is loaded, from
+  // the counts of this cycle and the cell that ingress starts in it; while the
+  // word waits, a queue's count can only fall.
+  word_t next_word;
+  logic [3:0] take_queue;
+  logic next_start_same;
+  logic [11:0] next_cells;
+
+  assign next_word = skid[skid_read];
+  assign head_load = skid_count != 5'd0 && (!word_valid || word_pop);
+  assign next_start_same = cell_start_valid && cell_start_queue == next_word.queue_index;
+  assign next_cells = 12'(queue_cells[next_word.queue_index]) + 12'd32;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      word_valid <= 1'b0;
+    else if (head_load)
+      word_valid <= 1'b1;
+    else if (word_pop)
+      word_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      word <= next_word;
+      word_over_limit <= next_start_same ? (next_cells + 12'd1) > 12'(next_word.limit)
+                                         : next_cells > 12'(next_word.limit);
+    end
+  end
 
   // Framing
   logic in_frame;
@@ -163,7 +216,6 @@ module ingress (
 
   logic present;
   logic [3:0] word_bytes;
-  logic [11:0] limit_need;
   logic over_limit;
   logic runt;
   logic take;
@@ -173,10 +225,9 @@ module ingress (
   logic completes;
   logic stall;
 
-  assign present = skid_count != 5'd0;
+  assign present = word_valid;
   assign word_bytes = (word.eof && word.bytes != 3'd0) ? 4'(word.bytes) : 4'd8;
-  assign limit_need = 12'(queue_cells[word.queue_index]) + 12'd32;
-  assign over_limit = limit_need > 12'(word.limit);
+  assign over_limit = word_over_limit;
   assign runt = word.eof && word_bytes < 4'd8;
 
   always_comb begin
@@ -196,7 +247,7 @@ module ingress (
   assign count_after = (take_first ? 12'd0 : frame_count) + 12'(word_bytes);
   assign completes = slot == 3'd7 || word.eof || count_after == 12'd2048;
   assign stall = take && buffer_full[fill_select];
-  assign skid_pop = present && !stall;
+  assign word_pop = present && !stall;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -205,7 +256,7 @@ module ingress (
       frame_full <= 1'b0;
       trunc_counted <= 1'b0;
       frame_count <= 12'd0;
-    end else if (skid_pop) begin
+    end else if (word_pop) begin
       if (!in_frame) begin
         if (word.sof) begin
           frame_queue <= word.queue_index;
@@ -244,24 +295,23 @@ module ingress (
       ev_framing <= 1'b0;
       ev_credit_err <= 1'b0;
     end else begin
-      ev_frames <= skid_pop && take_first;
-      ev_drop_limit <= skid_pop && !in_frame && word.sof && over_limit;
-      ev_runt <= skid_pop && !in_frame && word.sof && !over_limit && runt;
-      ev_trunc <= skid_pop && in_frame && !dropping && frame_full && !trunc_counted;
-      ev_framing <= skid_pop && (in_frame ? word.sof : !word.sof);
+      ev_frames <= word_pop && take_first;
+      ev_drop_limit <= word_pop && !in_frame && word.sof && over_limit;
+      ev_runt <= word_pop && !in_frame && word.sof && !over_limit && runt;
+      ev_trunc <= word_pop && in_frame && !dropping && frame_full && !trunc_counted;
+      ev_framing <= word_pop && (in_frame ? word.sof : !word.sof);
       ev_credit_err <= in_valid && !ready_history[2] && !discard;
     end
   end
 
   // Cell buffers
-  logic [3:0] take_queue;
 
   assign take_queue = take_first ? word.queue_index : frame_queue;
-  assign cell_start_valid = skid_pop && take && slot == 3'd0;
+  assign cell_start_valid = word_pop && take && slot == 3'd0;
   assign cell_start_queue = take_queue;
 
   always_ff @(posedge clk) begin
-    if (skid_pop && take) begin
+    if (word_pop && take) begin
       buffer_data[fill_select][64*slot +: 64] <= word.data;
       if (slot == 3'd0) begin
         buffer_queue[fill_select] <= take_queue;
@@ -317,7 +367,7 @@ module ingress (
         group_recent[i] <= 4'd0;
       load_valid <= 1'b0;
     end else begin
-      if (skid_pop && take && completes) begin
+      if (word_pop && take && completes) begin
         buffer_full[fill_select] <= 1'b1;
         fill_select <= ~fill_select;
       end
@@ -353,8 +403,8 @@ module ingress (
 
   written_t written [WRITTEN_DEPTH];
   logic [WRITTEN_DEPTH-1:0] written_done;
-  logic [3:0] written_write;
-  logic [3:0] written_read;
+  logic [2:0] written_write;
+  logic [2:0] written_read;
   logic written_pop;
   written_t retire;
 
@@ -368,32 +418,48 @@ module ingress (
     end
   end
 
+  // Frames are offered to the scheduler from a register, so that its byte
+  // counts add nothing of the retire select.
+  logic offer_free;
+
   assign retire = written[written_read];
-  assign publish_valid = written_count != 5'd0 && written_done[written_read] && retire.last;
-  assign publish_queue = retire.queue_index;
-  assign publish_bytes = retire.frame_bytes;
-  assign publish_first_cell = retire.first_cell;
+  assign offer_free = !publish_valid || publish_ready;
   assign written_pop = written_count != 5'd0 && written_done[written_read]
-                       && (!retire.last || publish_ready);
+                       && (!retire.last || offer_free);
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      publish_valid <= 1'b0;
+    else if (offer_free)
+      publish_valid <= written_pop && retire.last;
+  end
+
+  always_ff @(posedge clk) begin
+    if (written_pop && retire.last) begin
+      publish_queue <= retire.queue_index;
+      publish_bytes <= retire.frame_bytes;
+      publish_first_cell <= retire.first_cell;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      written_write <= 4'd0;
-      written_read <= 4'd0;
+      written_write <= 3'd0;
+      written_read <= 3'd0;
       written_count <= 5'd0;
       written_done <= '0;
     end else begin
       if (hand_off)
-        written_write <= written_write + 4'd1;
+        written_write <= written_write + 3'd1;
       if (written_pop)
-        written_read <= written_read + 4'd1;
+        written_read <= written_read + 3'd1;
       written_count <= written_count + 5'(hand_off) - 5'(written_pop);
       for (int i = 0; i < WRITTEN_DEPTH; i++) begin
-        logic [3:0] distance;
+        logic [2:0] distance;
         logic occupied;
-        distance = 4'(i) - written_read;
+        distance = 3'(i) - written_read;
         occupied = 5'(distance) < written_count;
-        if (hand_off && written_write == 4'(i))
+        if (hand_off && written_write == 3'(i))
           written_done[i] <= 1'b0;
         else if (written_valid && occupied && written[i].index == written_cell)
           written_done[i] <= 1'b1;
@@ -402,8 +468,8 @@ module ingress (
   end
 
   always_ff @(posedge clk) begin
-    if (!reset) begin
-      assert (!(credited && skid_count == 5'(SKID_DEPTH)))
+    if (checks_armed && !reset) begin
+      assert (!(credited && skid_count == 5'(SKID_DEPTH) && !head_load))
         else $error("ingress skid buffer overflow");
       assert (!(hand_off && !free_valid[chosen]))
         else $error("hand-off without a free cell");

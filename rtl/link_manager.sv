@@ -43,6 +43,23 @@ module link_manager (
   output logic [10:0] free_cells
 );
 
+  // Checks start in the fourth cycle of the first reset, because from a random
+  // start state the reset tree can show up to three cycles of reset at random.
+  // Both variables are written only from an assertion, so synthesis never sees them.
+  // verilator lint_off PROCASSINIT
+  logic [1:0] reset_cycles = 2'd0;
+  logic checks_armed = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    assert (!reset) else begin
+      if (reset_cycles != 2'd3)
+        reset_cycles <= reset_cycles + 2'd1;
+      else
+        checks_armed <= 1'b1;
+    end
+  end
+
   localparam int CACHE_DEPTH = 4;
 
   // Tails
@@ -92,15 +109,37 @@ module link_manager (
     return {14'd0, bytes, last, next};
   endfunction
 
-  // Ingress write of the previous tail's entry, never delayed
+  // Ingress write of the previous tail's entry, never delayed. The cache
+  // gives up the cell in the cycle of the allocation; the tail registers and
+  // the entry write follow one cycle later from a copy of the request, which
+  // keeps the hand-off decision of ingress off the macro ports. No read can
+  // need the new link in that cycle, because the cell's frame is not yet
+  // published.
   logic tail_write;
   logic [9:0] tail_write_cell;
   logic [9:0] alloc_cell;
   logic [3:0] ingress_macro;
+  logic taken_valid;
+  logic [3:0] taken_queue;
+  logic [9:0] taken_cell;
+  logic taken_last;
+  logic [6:0] taken_bytes;
 
   assign alloc_cell = cache_cells[alloc_group][cache_read[alloc_group]];
-  assign tail_write = alloc_valid && tail_valid[alloc_queue];
-  assign tail_write_cell = tail_cell[alloc_queue];
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      taken_valid <= 1'b0;
+    else
+      taken_valid <= alloc_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    taken_queue <= alloc_queue;
+    taken_cell <= alloc_cell;
+    taken_last <= alloc_last;
+    taken_bytes <= alloc_bytes;
+  end
 
   always_comb begin
     ingress_macro = 4'd0;
@@ -152,6 +191,25 @@ module link_manager (
   assign fill_issue = !fresh_left && list_count != 11'd0 && !fill_busy && !release_spill
                       && (cache_count[list_head[1:0]] + 3'(cache_push[list_head[1:0]])) < 3'(CACHE_DEPTH)
                       && !ingress_macro[list_head[1:0]];
+
+  // The tail that the copy will link from, as the tail registers will hold
+  // it: set by an allocation of the same queue now in its second cycle,
+  // cleared by a release of that tail now.
+  logic taken_tail_valid;
+  logic [9:0] taken_tail_cell;
+  logic alloc_after_taken;
+  logic alloc_tail_released;
+
+  assign alloc_after_taken = taken_valid && taken_queue == alloc_queue;
+  assign alloc_tail_released = release_done && picked_queue == alloc_queue && tail_cell[alloc_queue] == picked_cell;
+
+  always_ff @(posedge clk) begin
+    taken_tail_valid <= alloc_after_taken || (tail_valid[alloc_queue] && !alloc_tail_released);
+    taken_tail_cell <= alloc_after_taken ? taken_cell : tail_cell[alloc_queue];
+  end
+
+  assign tail_write = taken_valid && taken_tail_valid;
+  assign tail_write_cell = taken_tail_cell;
 
   always_comb begin
     release_ready = 2'b00;
@@ -253,7 +311,34 @@ module link_manager (
     end
   end
 
-  // Entry reads: the tail of the queue is read from the tail registers
+  // Entry reads: the tail of the queue is read from the tail registers.
+  // Each client compares with a copy of its queue's tail from the cycle
+  // before, which keeps the 16-way select off the macro ports. The copy is
+  // safe because a cell that just became or stopped being a tail belongs to
+  // no published frame, so no read asks for it. A client whose queue has
+  // just changed waits one cycle for its copy.
+  logic [3:0] client_tail_valid;
+  logic [3:0][9:0] client_tail_cell;
+  logic [3:0] client_tail_last;
+  logic [3:0][6:0] client_tail_bytes;
+  logic [3:0][3:0] client_tail_queue;
+  logic [3:0] client_tail_ready;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      client_tail_valid[i] <= tail_valid[read_queue[i]];
+      client_tail_cell[i] <= tail_cell[read_queue[i]];
+      client_tail_last[i] <= tail_last[read_queue[i]];
+      client_tail_bytes[i] <= tail_bytes[read_queue[i]];
+      client_tail_queue[i] <= read_queue[i];
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 4; i++)
+      client_tail_ready[i] = client_tail_queue[i] == read_queue[i];
+  end
+
   logic [3:0] bypass;
   logic [3:0] wants_macro;
   logic [3:0] list_macro;
@@ -266,8 +351,8 @@ module link_manager (
     if (fill_issue)
       list_macro[list_head[1:0]] = 1'b1;
     for (int i = 0; i < 4; i++) begin
-      bypass[i] = read_req[i] && tail_valid[read_queue[i]] && tail_cell[read_queue[i]] == read_cell[i];
-      wants_macro[i] = read_req[i] && !bypass[i];
+      bypass[i] = read_req[i] && client_tail_ready[i] && client_tail_valid[i] && client_tail_cell[i] == read_cell[i];
+      wants_macro[i] = read_req[i] && client_tail_ready[i] && !bypass[i];
     end
   end
 
@@ -331,7 +416,7 @@ module link_manager (
     for (int m = 0; m < 4; m++) begin
       if (ingress_macro[m]) begin
         macro_address[m] <= tail_write_cell[9:2];
-        macro_data[m] <= entry(alloc_cell, tail_last[alloc_queue], tail_bytes[alloc_queue]);
+        macro_data[m] <= entry(taken_cell, tail_last[taken_queue], tail_bytes[taken_queue]);
       end else if (release_spill && picked_group == 2'(m)) begin
         macro_address[m] <= picked_cell[9:2];
         macro_data[m] <= entry(list_head, 1'b0, 7'd0);
@@ -370,7 +455,7 @@ module link_manager (
     for (int i = 0; i < 4; i++) begin
       pending_bypass[i] <= bypass[i];
       pending_macro[i] <= client_macro[i];
-      pending_tail[i] <= entry(10'd0, tail_last[read_queue[i]], tail_bytes[read_queue[i]]);
+      pending_tail[i] <= entry(10'd0, client_tail_last[i], client_tail_bytes[i]);
       landing_bypass[i] <= pending_bypass[i];
       landing_macro[i] <= pending_macro[i];
       landing_tail[i] <= pending_tail[i];
@@ -392,7 +477,7 @@ module link_manager (
       tail_valid <= 16'd0;
     end else begin
       for (int q = 0; q < 16; q++) begin
-        if (alloc_valid && alloc_queue == 4'(q))
+        if (taken_valid && taken_queue == 4'(q))
           tail_valid[q] <= 1'b1;
         else if (release_done && picked_queue == 4'(q) && tail_cell[q] == picked_cell)
           tail_valid[q] <= 1'b0;
@@ -401,14 +486,27 @@ module link_manager (
   end
 
   always_ff @(posedge clk) begin
-    if (alloc_valid) begin
-      tail_cell[alloc_queue] <= alloc_cell;
-      tail_last[alloc_queue] <= alloc_last;
-      tail_bytes[alloc_queue] <= alloc_bytes;
+    if (taken_valid) begin
+      tail_cell[taken_queue] <= taken_cell;
+      tail_last[taken_queue] <= taken_last;
+      tail_bytes[taken_queue] <= taken_bytes;
     end
   end
 
-  // Counts
+  // Counts. A release leaves the counts one cycle after it is taken, which
+  // keeps the release choice off the count adders; a count that is one
+  // high for a cycle only makes the limit check at ingress stricter.
+  logic released;
+  logic [3:0] released_queue;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      released <= 1'b0;
+    else
+      released <= release_done;
+    released_queue <= picked_queue;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       release_turn <= 1'b0;
@@ -419,9 +517,9 @@ module link_manager (
         release_turn <= ~release_turn;
       for (int q = 0; q < 16; q++) begin
         queue_cells[q] <= queue_cells[q] + 11'(cell_start_valid && cell_start_queue == 4'(q))
-                          - 11'(release_done && picked_queue == 4'(q));
+                          - 11'(released && released_queue == 4'(q));
       end
-      free_cells <= free_cells - 11'(cell_start_valid) + 11'(release_done);
+      free_cells <= free_cells - 11'(cell_start_valid) + 11'(released);
     end
   end
 
@@ -439,14 +537,14 @@ module link_manager (
   endfunction
 
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checks_armed && !reset) begin
       assert (!(alloc_valid && cache_count[alloc_group] == 3'd0))
         else $error("allocation from an empty cache");
       assert (!(release_done && cached(picked_cell)))
         else $error("release of a cell that is already free");
       assert (!(release_done && list_count != 11'd0 && list_head == picked_cell))
         else $error("release of the free list head");
-      assert (!(release_done && queue_cells[picked_queue] == 11'd0))
+      assert (!(released && queue_cells[released_queue] == 11'd0))
         else $error("release from a queue that holds no cell");
       for (int g = 0; g < 4; g++) begin
         assert (!(cache_push[g] && !cache_pop[g] && cache_count[g] == 3'(CACHE_DEPTH)))

@@ -34,6 +34,23 @@ module reg_file
   output logic [QUEUES-1:0][15:0] llid
 );
 
+  // Checks start in the fourth cycle of the first reset, because from a random
+  // start state the reset tree can show up to three cycles of reset at random.
+  // Both variables are written only from an assertion, so synthesis never sees them.
+  // verilator lint_off PROCASSINIT
+  logic [1:0] reset_cycles = 2'd0;
+  logic checks_armed = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    assert (!reset) else begin
+      if (reset_cycles != 2'd3)
+        reset_cycles <= reset_cycles + 2'd1;
+      else
+        checks_armed <= 1'b1;
+    end
+  end
+
   localparam int BLOCK_MAIN = 0;
   localparam int BLOCK_QUEUE_LIMIT = 1;
   localparam int BLOCK_LLID = 2;
@@ -357,7 +374,7 @@ module reg_file
   end
 
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checks_armed && !reset) begin
       ack_two_cycles_after_accept: assert (reg_ack == accept_history[1]);
       limit_sum_matches: assert ((CELL_COUNT_BITS+2)'(limit_sum) == total_limit(queue_limit));
       limit_sum_in_range: assert (limit_sum <= LIMIT_TOTAL);

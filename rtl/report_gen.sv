@@ -18,6 +18,23 @@ module report_gen
   input  logic [QUEUES-1:0][BYTE_COUNT_BITS-1:0] queue_bytes
 );
 
+  // Checks start in the fourth cycle of the first reset, because from a random
+  // start state the reset tree can show up to three cycles of reset at random.
+  // Both variables are written only from an assertion, so synthesis never sees them.
+  // verilator lint_off PROCASSINIT
+  logic [1:0] reset_cycles = 2'd0;
+  logic checks_armed = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    assert (!reset) else begin
+      if (reset_cycles != 2'd3)
+        reset_cycles <= reset_cycles + 2'd1;
+      else
+        checks_armed <= 1'b1;
+    end
+  end
+
   logic ready_q;
   logic enable_q;
   logic [15:0] interval_q;
@@ -75,7 +92,7 @@ module report_gen
 
   // Word sent for the queue in turn
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checks_armed && !reset) begin
       word_of_queue_in_turn: assert (!send || word[31:28] == queue);
     end
   end

@@ -22,6 +22,23 @@ module write_sequencer
   output logic [CELL_INDEX_BITS-1:0] written_cell
 );
 
+  // Checks start in the fourth cycle of the first reset, because from a random
+  // start state the reset tree can show up to three cycles of reset at random.
+  // Both variables are written only from an assertion, so synthesis never sees them.
+  // verilator lint_off PROCASSINIT
+  logic [1:0] reset_cycles = 2'd0;
+  logic checks_armed = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    assert (!reset) else begin
+      if (reset_cycles != 2'd3)
+        reset_cycles <= reset_cycles + 2'd1;
+      else
+        checks_armed <= 1'b1;
+    end
+  end
+
   localparam logic [ACCESS_BITS-1:0] LAST_ACCESS = ACCESS_BITS'(ACCESSES - 1);
 
   logic [GROUPS-1:0] occupied;
@@ -126,7 +143,7 @@ module write_sequencer
   // Sequencing rules
   for (genvar g = 0; g < GROUPS; g++) begin : group_rules
     always_ff @(posedge clk) begin
-      if (!reset) begin
+      if (checks_armed && !reset) begin
         load_into_free_group: assert (!loading[g] || !occupied[g]);
         grant_only_pending: assert (!write_grant[g] || pending[g]);
         pending_is_occupied: assert (!pending[g] || occupied[g]);
@@ -135,7 +152,7 @@ module write_sequencer
   end
 
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checks_armed && !reset) begin
       one_write_grant: assert ($countones(write_grant) <= 1);
     end
   end
