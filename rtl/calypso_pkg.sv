@@ -1,6 +1,6 @@
 // Shared sizes, event indices and address map of the block
 `ifndef CALYPSO_STRIPE_BITS
-`define CALYPSO_STRIPE_BITS 512
+`define CALYPSO_STRIPE_BITS 256
 `endif
 
 package calypso_pkg;
