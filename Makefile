@@ -16,8 +16,14 @@ NETLIST = $(SYNTH_DIR)/$(DESIGN).v
 OUTLINE = $(FLOW_WORK)/outline.mk
 RESULTS = $(abspath $(FLOW_WORK))/results/asap7/$(DESIGN)/base
 REPORTS = $(abspath $(FLOW_WORK))/reports/asap7/$(DESIGN)/base
+LOGS = $(abspath $(FLOW_WORK))/logs/asap7/$(DESIGN)/base
 FLOORPLAN_DEF = $(FLOW_WORK)/$(DESIGN)_floorplan.def
 PLACED_DEF = $(FLOW_WORK)/$(DESIGN)_placed.def
+CTS_DEF = $(FLOW_WORK)/$(DESIGN)_cts.def
+GRT_DEF = $(FLOW_WORK)/$(DESIGN)_grt.def
+ROUTED_DEF = $(FLOW_WORK)/$(DESIGN)_routed.def
+FINAL_DEF = $(FLOW_WORK)/$(DESIGN)_final.def
+FINAL_GDS = $(FLOW_WORK)/$(DESIGN)_final.gds
 
 ASAP7_LEF = $(FLOW_HOME)/platforms/asap7/lef
 LEFS = $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
@@ -34,7 +40,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place image early check-floorplan check-floorplan-fails FORCE
+.PHONY: all synth floorplan place cts grt route final gds image image-placed early check-floorplan \
+  check-floorplan-fails FORCE
 all: place
 
 # Stage inputs by content
@@ -51,12 +58,25 @@ FLOORPLAN_INPUTS = flow/config.mk flow/outline.py flow/bands.tcl flow/pins.tcl f
 PLACE_INPUTS = flow/config.mk flow/bands.tcl flow/repeaters.tcl flow/pre_global_place.tcl flow/post_global_place.tcl flow/passthrough_place.tcl \
   flow/port_registers.tcl flow/scan_stitch.tcl flow/post_place.tcl
 
+CTS_INPUTS = flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl $(SDC_FILES)
+GRT_INPUTS = flow/config.mk flow/pre_global_route.tcl $(SDC_FILES)
+ROUTE_INPUTS = flow/config.mk flow/check_route.tcl
+FINAL_INPUTS = flow/config.mk flow/pre_final_report.tcl
+
 $(SYNTH_DIR)/inputs.sig: FORCE
 	$(call signature,$(SYNTH_INPUTS),$(SYNTH_LIBS) $(SYNTH_DONT_USE))
 $(FLOW_WORK)/floorplan.sig: FORCE
 	$(call signature,$(FLOORPLAN_INPUTS),$(FLOW_DONT_USE))
 $(FLOW_WORK)/place.sig: FORCE
 	$(call signature,$(PLACE_INPUTS),$(FLOW_DONT_USE))
+$(FLOW_WORK)/cts.sig: FORCE
+	$(call signature,$(CTS_INPUTS),$(FLOW_DONT_USE))
+$(FLOW_WORK)/grt.sig: FORCE
+	$(call signature,$(GRT_INPUTS),$(FLOW_DONT_USE))
+$(FLOW_WORK)/route.sig: FORCE
+	$(call signature,$(ROUTE_INPUTS),$(FLOW_DONT_USE))
+$(FLOW_WORK)/final.sig: FORCE
+	$(call signature,$(FINAL_INPUTS),$(FLOW_DONT_USE))
 
 # Synthesis
 synth: $(NETLIST)
@@ -93,14 +113,106 @@ $(PLACED_DEF): $(RESULTS)/3_place.odb flow/write_def.tcl
 $(FLOW_WORK)/place_timing.txt: $(RESULTS)/3_place.odb flow/report_timing.tcl
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=place_timing \
 	  STAGE_ODB=3_place.odb STAGE_SDC=3_place.sdc > $@
-	grep -A2 -E "^(setup|hold)$$" $@
+	grep -E "^(setup|hold) " $@
 	grep "^threshold mix" $@
 
-# Picture of the placed block
-image: $(FLOW_WORK)/$(DESIGN)_placed.png
+# Clock tree and repair of setup and hold
+cts: $(CTS_DEF) $(FLOW_WORK)/cts_timing.txt $(FLOW_WORK)/cts_clock.txt
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(FLOW_WORK)/cts.sig
+	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_* $(RESULTS)/route.guide
+	$(ORFS) do-cts
+
+$(CTS_DEF): $(RESULTS)/4_cts.odb flow/write_def.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl RUN_LOG_NAME_STEM=write_cts_def \
+	  STAGE_ODB=4_cts.odb STAGE_SDC=4_cts.sdc STAGE_DEF=$(abspath $@)
+
+# Global route, repair and antenna check
+grt: $(GRT_DEF) $(FLOW_WORK)/grt_timing.txt $(FLOW_WORK)/grt_clock.txt
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(FLOW_WORK)/grt.sig
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_* $(RESULTS)/route.guide
+	$(ORFS) do-5_1_grt
+
+$(GRT_DEF): $(RESULTS)/5_1_grt.odb flow/write_def.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl RUN_LOG_NAME_STEM=write_grt_def \
+	  STAGE_ODB=5_1_grt.odb STAGE_SDC=5_1_grt.sdc STAGE_DEF=$(abspath $@)
+
+# Detailed route and filler cells
+route: $(ROUTED_DEF) $(FLOW_WORK)/route_drc.txt
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(FLOW_WORK)/route.sig
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(ROUTED_DEF): $(RESULTS)/5_route.odb flow/write_def.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl RUN_LOG_NAME_STEM=write_routed_def \
+	  STAGE_ODB=5_route.odb STAGE_SDC=5_route.sdc STAGE_DEF=$(abspath $@)
+
+$(FLOW_WORK)/route_drc.txt: $(RESULTS)/5_route.odb flow/check_route.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_route.tcl RUN_LOG_NAME_STEM=check_route \
+	  STAGE_ODB=5_route.odb STAGE_SDC=5_route.sdc > $@
+	grep "^route:" $@
+	grep -q "^route: 0 router markers, 0 wiring faults, 0 antenna violations, 0 unrouted nets$$" $@
+
+# Metal fill, final database, DEF, netlist and GDS; the final timing comes from extracted wires
+STAGE_REPORTS = $(addprefix $(FLOW_WORK)/,place_timing.txt cts_timing.txt cts_clock.txt grt_timing.txt \
+  grt_clock.txt route_drc.txt final_timing.txt final_clock.txt)
+final: gds $(STAGE_REPORTS) $(FLOW_WORK)/stages.txt
+gds: $(FINAL_DEF) $(FINAL_GDS)
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(FLOW_WORK)/final.sig
+	rm -f $(RESULTS)/6_*
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+$(FINAL_DEF): $(RESULTS)/6_final.gds
+	cp $(RESULTS)/6_final.def $@
+$(FINAL_GDS): $(RESULTS)/6_final.gds
+	cp $< $@
+
+# Timing and clock tree at each stage
+# Placement and the tree are timed on estimated wires, global routing on its routes, the final
+# layout on extracted wires at each corner.
+$(FLOW_WORK)/cts_timing.txt: $(RESULTS)/4_cts.odb flow/report_timing.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=cts_timing \
+	  STAGE_ODB=4_cts.odb STAGE_SDC=4_cts.sdc STAGE_PARASITICS=placement > $@
+	grep -E "^(setup|hold) " $@
+$(FLOW_WORK)/grt_timing.txt: $(RESULTS)/5_1_grt.odb flow/report_timing.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=grt_timing \
+	  STAGE_ODB=5_1_grt.odb STAGE_SDC=5_1_grt.sdc STAGE_PARASITICS=global_routing > $@
+	grep -E "^(setup|hold) " $@
+$(FLOW_WORK)/final_timing.txt: $(RESULTS)/6_final.gds flow/report_timing.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=final_timing \
+	  STAGE_ODB=6_final.odb STAGE_SDC=6_final.sdc STAGE_PARASITICS=extracted > $@
+	grep -E "^(setup|hold) " $@
+
+# One corner a session, as sign-off reads the tree
+define clock_report
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=$(1)_clock_slow \
+	  STAGE_ODB=$(2).odb STAGE_SDC=$(2).sdc STAGE_PARASITICS=$(3) CORNERS=slow > $@
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=$(1)_clock_fast \
+	  STAGE_ODB=$(2).odb STAGE_SDC=$(2).sdc STAGE_PARASITICS=$(3) CORNERS=fast >> $@
+	grep -E "^(insertion|ports .* worst|macros|slew)" $@
+endef
+
+$(FLOW_WORK)/cts_clock.txt: $(RESULTS)/4_cts.odb scripts/clock_report.tcl
+	$(call clock_report,cts,4_cts,placement)
+$(FLOW_WORK)/grt_clock.txt: $(RESULTS)/5_1_grt.odb scripts/clock_report.tcl
+	$(call clock_report,grt,5_1_grt,global_routing)
+$(FLOW_WORK)/final_clock.txt: $(RESULTS)/6_final.gds scripts/clock_report.tcl
+	$(call clock_report,final,6_final,extracted)
+
+# Figures of every stage
+$(FLOW_WORK)/stages.txt: $(STAGE_REPORTS) scripts/stage_summary.py
+	$(PYTHON) scripts/stage_summary.py --work $(FLOW_WORK) --logs $(LOGS) > $@
+	cat $@
+
+# Pictures of the routed and the placed block
+image: $(FLOW_WORK)/$(DESIGN).png
+$(FLOW_WORK)/$(DESIGN).png: $(FINAL_DEF) flow/save_image.tcl
+	IMAGE_DEF=$(FINAL_DEF) IMAGE_PNG=$@ IMAGE_WIDTH=1200 QT_QPA_PLATFORM=offscreen $(IMAGE_EXE) -exit flow/save_image.tcl \
+	  > $(FLOW_WORK)/image.log 2>&1
+
+image-placed: $(FLOW_WORK)/$(DESIGN)_placed.png
 $(FLOW_WORK)/$(DESIGN)_placed.png: $(PLACED_DEF) flow/save_image.tcl
 	IMAGE_DEF=$(PLACED_DEF) IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen $(IMAGE_EXE) -exit flow/save_image.tcl \
-	  > $(FLOW_WORK)/image.log 2>&1
+	  > $(FLOW_WORK)/image_placed.log 2>&1
 
 # Checks
 check-floorplan: $(PLACED_DEF)

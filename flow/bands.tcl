@@ -11,6 +11,10 @@ set ::table_macro_height 6.0
 # so that the macros' M4 pins sit on tracks.
 set ::macro_y_grid 2.16
 
+# Stacked macros stand one grid step apart. A lower macro's clock pin lies 0.3 um below its
+# top edge, and its M4 stub broke the spacing to an abutting macro above.
+set ::stack_gap 2.16
+
 proc floorplan_bands {} {
   set block [ord::get_db_block]
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -23,7 +27,7 @@ proc floorplan_bands {} {
 
   # The south band takes 70% of what the two macro rows leave, and always clears the
   # 42 um link-manager macros with a row halo above them.
-  set free [expr {$y1 - $y0 - 2 * $::macro_height}]
+  set free [expr {$y1 - $y0 - 2 * $::macro_height - $::stack_gap}]
   set south [expr {max(0.70 * $free, $::macro_height + 3.0)}]
   if {$south > $free - 5.0} {
     error "floorplan: core height [expr {$y1 - $y0}] um leaves no north band"
@@ -34,6 +38,6 @@ proc floorplan_bands {} {
     die_width [expr {[$die xMax] / $dbu}] die_height [expr {[$die yMax] / $dbu}] \
     x0 $x0 y0 $y0 x1 $x1 y1 $y1 \
     lower_row $lower_row \
-    upper_row [expr {$lower_row + $::macro_height}] \
-    north [expr {$lower_row + 2 * $::macro_height}]
+    upper_row [expr {$lower_row + $::macro_height + $::stack_gap}] \
+    north [expr {$lower_row + 2 * $::macro_height + $::stack_gap}]
 }

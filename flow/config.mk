@@ -52,9 +52,22 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/post_place.tcl
 export SCAN_CHAINS = 12
 
 # Clock tree
+# LVT buffers from x4 to x16, with skew bounded so that the port registers on all four edges
+# stay near the mean arrival. Slew is held at 60 ps at the slow corner, the limit at typical.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -root_buf BUFx16f_ASAP7_75t_L -max_skew 40 -max_slew 60
+export MIN_CLK_ROUTING_LAYER = M4
+
 # Port budgets follow the built tree, so the constraints are read again before repair.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export CALYPSO_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/pre_final_report.tcl

@@ -89,7 +89,7 @@ dict for {channel names} $tables {
       set x [expr {round(($centre + 0.10 * $core_width) / 0.054) * 0.054}]
       place_block $name $x $y R0
     }
-    set y [expr {$y + $::table_macro_height}]
+    set y [expr {$y + $::table_macro_height + $::stack_gap}]
   }
 }
 

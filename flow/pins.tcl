@@ -36,7 +36,7 @@ proc place_edge {edge pins layers} {
   set index 0
   foreach {name position} $pins {
     set layer [lindex $layers [expr {$index % [llength $layers]}]]
-    set wire [dict get {M4 0.024 M5 0.032 M6 0.032 M7 0.032} $layer]
+    set wire [dict get {M4 0.024 M5 0.024 M6 0.032 M7 0.032} $layer]
     switch $edge {
       west  { set location [list 0 $position]; set size [list 0.2 $wire] }
       east  { set location [list $width $position]; set size [list 0.2 $wire] }

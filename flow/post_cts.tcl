@@ -3,6 +3,8 @@
 # again before repair.
 set ::clock_tree_built 1
 source $::env(CALYPSO_SDC)
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layers {M4 M5}
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

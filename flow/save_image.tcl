@@ -6,5 +6,10 @@ foreach lef {asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a asap7sc7p5t
 }
 read_def $::env(IMAGE_DEF)
 
-save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+set size [list -resolution 0.25]
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set size [list -width $::env(IMAGE_WIDTH)]
+}
+save_image {*}$size -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Misc/Instances/Names false} \
   -display_option {Layers/M8 false} -display_option {Layers/M9 false} $::env(IMAGE_PNG)

@@ -1,0 +1,28 @@
+# Router markers, wiring faults, antennas and unrouted nets of the routed block
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(STAGE_ODB) $::env(STAGE_SDC)
+
+set markers 0
+set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+while {[gets $report line] >= 0} {
+  if {[string match "violation type:*" $line]} {
+    incr markers
+  }
+}
+close $report
+
+set faults [check_wiring]
+set antennas [check_antennas]
+
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+
+report_design_area
+puts "route: $markers router markers, $faults wiring faults, $antennas antenna violations, $unrouted unrouted nets"
