@@ -1,0 +1,450 @@
+// Runs with traffic
+
+task automatic run_ingress();
+  bench_start();
+  run_ingress_case();
+  drain();
+  final_check("ingress case");
+
+  // random frames with every kind of error, words without a credit while ING_EN is 0
+  traffic_defaults();
+  ing_err_pct = 25;
+  ing_allow_nocredit = 1;
+  ing_queues = {0, 1, 2, 3, 4, 5, 6, 7};
+  for (int n = 0; n < 2; n++)
+    chs[n].gen_llids = {0, 1, 2, 3, 4, 5, 6, 7};
+  ing_gen_on = 1;
+  ing_frames_left = 250;
+  channel_generator(0, 40, 500, 30);
+  channel_generator(1, 40, 500, 30);
+  background_reads = 1;
+  while (ing_frames_left != 0) begin
+    wait_cycles(rand_range(300, 900));
+    reg_write_wait(A_CTRL, 32'hE);
+    wait_cycles(rand_range(20, 60));
+    reg_write_wait(A_CTRL, 32'hF);
+  end
+  background_reads = 0;
+  drain();
+  final_check("ingress errors");
+endtask
+
+task automatic fill_table(int n, int count, logic [31:0] first, int length, int spacing);
+  for (int i = 0; i < count; i++)
+    grant_push(n, '{start: first + 32'(i * spacing), length: 16'(length), llid: 8'(n), mode: 2'd0, at: -1, want: -1});
+endtask
+
+task automatic run_grants();
+  int spacing;
+  logic [31:0] value;
+  logic [31:0] first;
+  bench_start();
+  run_grant_case();
+
+  // full tables: every credit is used while the time stands still
+  reg_write_wait(A_SYNC_WORDS, 4);
+  reg_write_wait(A_GRANT_SCALE, 65535);
+  mpcp_frozen = 1;
+  wait_cycles(4);
+  first = mpcp_now + 32'd200;
+  fill_table(0, 66, first, 12, 60);
+  fill_table(1, 66, first + 32'd30, 12, 60);
+  wait_cycles(800);
+  for (int n = 0; n < 2; n++) begin
+    expect_value($sformatf("grants stored in the full table of channel %0d", n), chs[n].pending.size(), 64);
+    for (int k = 0; k <= 5; k++)
+      reg_check(A_GNT + 12'(16 * n + k), counter_expected(A_GNT + 12'(16 * n + k)),
+                $sformatf("channel %0d counter %0d with a full table", n, k));
+  end
+  expect_value("grants still waiting for a credit on channel 0", gnt_words0.size(), 2);
+  expect_value("grants still waiting for a credit on channel 1", gnt_words1.size(), 2);
+  gnt_words0.push_front('{start: first + 32'd9000, length: 16'd12, llid: 8'd0, mode: 2'd1, at: -1, want: V_CREDIT});
+  gnt_words1.push_front('{start: first + 32'd9000, length: 16'd12, llid: 8'd1, mode: 2'd1, at: -1, want: V_CREDIT});
+  wait_cycles(20);
+  reg_check(A_GNT + G_CREDIT, counter_expected(A_GNT + G_CREDIT), "GNT0_CREDIT_ERR for a grant without a credit at a full table");
+  reg_check(A_GNT + 16 + G_CREDIT, counter_expected(A_GNT + 16 + G_CREDIT), "GNT1_CREDIT_ERR");
+  tick_div = 2;
+  mpcp_frozen = 0;
+  wait_channels_idle();
+  reg_check(A_GNT + G_BURSTS, counter_expected(A_GNT + G_BURSTS), "BURSTS0 after the full table");
+  reg_check(A_GNT + 16 + G_BURSTS, counter_expected(A_GNT + 16 + G_BURSTS), "BURSTS1 after the full table");
+
+  // expiry: the time jumps past grants whose laser has not risen
+  mpcp_frozen = 1;
+  wait_cycles(4);
+  first = mpcp_now + 32'd500;
+  fill_table(0, 3, first, 12, 40);
+  fill_table(1, 3, first + 32'd7, 12, 40);
+  wait_cycles(40);
+  jump_delta = 32'd1000;
+  jump_at = cyc + 4;
+  wait_cycles(100);
+  mpcp_frozen = 0;
+  wait_cycles(100);
+  reg_check(A_GNT + G_EXPIRED, counter_expected(A_GNT + G_EXPIRED), "GNT0_EXPIRED after the jump");
+  reg_check(A_GNT + 16 + G_EXPIRED, counter_expected(A_GNT + 16 + G_EXPIRED), "GNT1_EXPIRED after the jump");
+
+  // back-to-back bursts from one queue: the next burst's first envelope is fetched while the last one is sent
+  reg_write_wait(A_SYNC_WORDS, 6);
+  reg_write_wait(A_GRANT_SCALE, 57344);
+  tick_div = 4;
+  for (int n = 0; n < 2; n++) begin
+    chs[n].ready_mode = 0;
+    chs[n].pattern = 7'b0001001;
+  end
+  for (int i = 0; i < 6; i++) begin
+    // then three cycles a tick with random ready, the grants spaced for 3 words in 7 cycles
+    if (i == 3) begin
+      reg_write_wait(A_GRANT_SCALE, 21845);
+      tick_div = 3;
+      for (int n = 0; n < 2; n++) begin
+        chs[n].ready_mode = 1;
+        chs[n].ready_pct = 35;
+      end
+    end
+    for (int q = 2; q < 4; q++)
+      fill_queue(q, 2, 2048);
+    first = mpcp_now + 32'd100;
+    spacing = i < 3 ? int'(grant_end(0, 400, 57344)) : (400 * 7 / 3 + 90) / 3;
+    grant_push(0, '{start: first, length: 16'd400, llid: 8'd2, mode: 2'd0, at: -1, want: V_ACCEPT});
+    grant_push(0, '{start: first + 32'(spacing), length: 16'(i % 3 == 0 ? 26 : i % 3 == 1 ? 60 : 200),
+                    llid: 8'd2, mode: 2'd0, at: -1, want: V_ACCEPT});
+    grant_push(1, '{start: first + 32'd3, length: 16'd400, llid: 8'd3, mode: 2'd0, at: -1, want: V_ACCEPT});
+    grant_push(1, '{start: first + 32'd3 + 32'(spacing), length: 16'd300, llid: 8'd3, mode: 2'd0, at: -1, want: V_ACCEPT});
+    wait_channels_idle();
+    drain();
+  end
+  final_check("back-to-back bursts");
+
+  // traffic across the wrap of the MPCP time, with bad grants among the good ones
+  traffic_defaults();
+  reg_write_wait(A_SYNC_WORDS, 6);
+  reg_write_wait(A_GRANT_SCALE, 20000);
+  tick_div = 3;
+  mpcp_frozen = 1;
+  wait_cycles(4);
+  jump_delta = 32'hFFFF_F000 - mpcp_now;
+  jump_at = cyc + 2;
+  wait_cycles(6);
+  mpcp_frozen = 0;
+  ing_gen_on = 1;
+  ing_frames_left = 200;
+  for (int n = 0; n < 2; n++) begin
+    chs[n].gen_bad_pct = 20;
+    chs[n].gen_nocredit_pct = 2;
+  end
+  channel_generator(0, 20, 400, 60);
+  channel_generator(1, 20, 400, 60);
+  while (!(mpcp_now < 32'h0000_2000 && ing_frames_left == 0))
+    @(negedge clk);
+  drain();
+  final_check("MPCP time wrap");
+
+  // more than 2^31 ticks without a grant, then grants again
+  generators_off();
+  wait_channels_idle();
+  mpcp_frozen = 1;
+  wait_cycles(2);
+  grant_push(0, '{start: mpcp_now + 32'd5000, length: 16'd40, llid: 8'd1, mode: 2'd0, at: -1, want: V_ACCEPT});
+  grant_push(1, '{start: mpcp_now + 32'd6000, length: 16'd40, llid: 8'd1, mode: 2'd0, at: -1, want: V_ACCEPT});
+  wait_cycles(10);
+  mpcp_frozen = 0;
+  tick_step = 32'h1000_0000;
+  tick_div = 1;
+  wait_cycles(12);
+  tick_step = 32'd1;
+  tick_div = 4;
+  wait_cycles(20);
+  ing_gen_on = 1;
+  ing_frames_left = 40;
+  channel_generator(0, 20, 300, 30);
+  channel_generator(1, 20, 300, 30);
+  for (int n = 0; n < 2; n++)
+    chs[n].gen_left = 12;
+  wait_cycles(3000);
+  drain();
+  final_check("after a gap of more than 2^31 ticks");
+endtask
+
+task automatic run_envelopes();
+  bench_start();
+  run_envelope_case();
+  final_check("envelope case");
+
+  // both channels on the same LLIDs, so that frames split between them
+  traffic_defaults();
+  reg_write_wait(A_SYNC_WORDS, 8);
+  ing_queues = {0, 1};
+  ing_gap_max = 30;
+  for (int n = 0; n < 2; n++) begin
+    chs[n].gen_llids = {0, 1};
+    chs[n].ready_pct = 40;
+    chs[n].gap_pct = 1;
+    chs[n].gap_min = 10;
+    chs[n].gap_max = 120;
+  end
+  ing_gen_on = 1;
+  ing_frames_left = 260;
+  channel_generator(0, 30, 260, 10);
+  channel_generator(1, 30, 260, 10);
+  while (ing_frames_left != 0)
+    @(negedge clk);
+  drain(0, 30, 260);
+  final_check("frames split across channels");
+endtask
+
+task automatic fill_queue(int queue, int frames, int length);
+  for (int i = 0; i < frames; i++)
+    queue_frame(queue, length);
+  wait_ingress_done();
+endtask
+
+task automatic queue_frame(int queue, int length);
+  int words;
+  int last;
+  logic [63:0] data;
+  words = (length + 7) / 8;
+  last = length - 8 * (words - 1);
+  for (int w = 0; w < words; w++) begin
+    data = rand64();
+    if (w == 0)
+      data[31:0] = 32'(ing_next_id);
+    if (w == words - 1 && last < 8)
+      data = data & ((64'd1 << (8 * last)) - 1);
+    ing_words.push_back('{data: data, queue: 4'(queue), sof: w == 0, eof: w == words - 1,
+                          bytes: 3'(last), mode: 2'd0, at: -1});
+  end
+  ing_next_id++;
+endtask
+
+task automatic run_queues();
+  int limits [16];
+  int drops;
+  logic [31:0] value;
+  bench_start();
+  traffic_defaults();
+
+  // an empty buffer, then a full one: two frames of 32 cells in each queue
+  reg_check(A_FREE_CELLS, 1024, "FREE_CELLS of the empty buffer");
+  for (int q = 0; q < 16; q++)
+    fill_queue(q, 2, 2048);
+  wait_cycles(40);
+  reg_check(A_FREE_CELLS, 0, "FREE_CELLS of the full buffer");
+  for (int q = 0; q < 16; q++)
+    reg_check(A_QUEUE_CELLS + 12'(q), 64, "QUEUE_CELLS of a full queue");
+  fill_queue(0, 1, 64);
+  fill_queue(9, 1, 8);
+  wait_cycles(20);
+  reg_check(A_ING_DROP_LIMIT, 2, "ING_DROP_LIMIT with the buffer full");
+  reg_check(A_FREE_CELLS, 0, "FREE_CELLS after the drops");
+  drain();
+  final_check("full buffer");
+  reg_check(A_FREE_CELLS, 1024, "FREE_CELLS after the drain");
+
+  // a queue at its limit: taken at QUEUE_LIMIT - 32 cells, dropped above
+  for (int q = 0; q < 16; q++)
+    limits[q] = q == 3 ? 100 : q == 4 ? 28 : q == 5 ? 48 : 60;
+  limits[15] = 1024 - 100 - 28 - 48 - 60 * 12;
+  set_limits(limits);
+  fill_queue(3, 2, 2048);
+  fill_queue(3, 1, 256);
+  fill_queue(3, 1, 64);
+  reg_check(A_QUEUE_CELLS + 12'd3, 69, "QUEUE_CELLS[3] past its limit less 32");
+  fill_queue(3, 1, 100);
+  fill_queue(3, 1, 64);
+  reg_check(A_QUEUE_CELLS + 12'd3, 69, "QUEUE_CELLS[3] after two frames over the limit");
+  fill_queue(3, 1, 2048);
+  reg_check(A_QUEUE_CELLS + 12'd3, 69, "QUEUE_CELLS[3] after a frame over the limit");
+  fill_queue(4, 3, 8);
+  reg_check(A_QUEUE_CELLS + 12'd4, 0, "QUEUE_CELLS[4] with a limit under 32");
+  // a limit lowered below the count only drops later frames
+  reg_write_wait(A_QUEUE_LIMIT + 12'd3, 40);
+  reg_check(A_QUEUE_CELLS + 12'd3, 69, "QUEUE_CELLS[3] after its limit was lowered");
+  fill_queue(3, 1, 64);
+  reg_check(A_QUEUE_CELLS + 12'd3, 69, "QUEUE_CELLS[3] after a frame over the lowered limit");
+  reg_check(A_ING_DROP_LIMIT, counter_expected(A_ING_DROP_LIMIT), "ING_DROP_LIMIT at the limits");
+  drain();
+  final_check("queue limits");
+
+  // every queue but 0 full and never granted, and queue 0 still gets through
+  for (int q = 0; q < 16; q++)
+    limits[q] = 64;
+  set_limits(limits);
+  reg_write_wait(A_QUEUE_LIMIT, 65);
+  reg_check(A_QUEUE_LIMIT, 64, "QUEUE_LIMIT[0] refused beyond 1024");
+  for (int q = 1; q < 16; q++)
+    fill_queue(q, 2, 2048);
+  drops = ing_drop_sure + ing_unsure_dropped + runt_or_drop;
+  traffic_defaults();
+  ing_queues = {0};
+  for (int n = 0; n < 2; n++)
+    chs[n].gen_llids = {0};
+  ing_gen_on = 1;
+  ing_frames_left = 120;
+  ing_len_max = 1024;
+  ing_gap_min = 100;
+  ing_gap_max = 300;
+  channel_generator(0, 100, 600, 20);
+  channel_generator(1, 100, 600, 20);
+  while (ing_frames_left != 0)
+    @(negedge clk);
+  drain(16'hFFFE);
+  final_check("queue 0 among full queues");
+  expect_value("frames of queue 0 dropped", ing_drop_sure + ing_unsure_dropped + runt_or_drop - drops, 0);
+
+  // one queue never granted while the others flow
+  drain(0);
+  traffic_defaults();
+  ing_queues = {0, 1, 2, 3, 5};
+  for (int n = 0; n < 2; n++)
+    chs[n].gen_llids = {0, 1, 2, 3};
+  ing_gen_on = 1;
+  ing_frames_left = 300;
+  channel_generator(0, 40, 400, 20);
+  channel_generator(1, 40, 400, 20);
+  while (ing_frames_left != 0)
+    @(negedge clk);
+  drain(16'h0020);
+  final_check("queue 5 never granted");
+  reg_read_wait(A_QUEUE_CELLS + 12'd5, value);
+  if (value + 32 <= 64)
+    fail($sformatf("queue 5 holds only %0d cells and yet dropped frames", value));
+endtask
+
+task automatic run_reset();
+  int base;
+  int tag;
+  logic [31:0] value;
+  bench_start();
+  traffic_defaults();
+  ing_gen_on = 1;
+  channel_generator(0, 40, 400, 30);
+  channel_generator(1, 40, 400, 30);
+  background_reads = 1;
+
+  // in the middle of a frame and a burst, at the minimum length
+  for (int i = 0; i < 3; i++) begin
+    ing_gen_on = 1;
+    channel_generator(0, 40, 400, 30);
+    channel_generator(1, 40, 400, 30);
+    background_reads = 1;
+    wait_cycles(rand_range(2000, 4000));
+    while (!(ing_in_frame && (chs[0].in_burst || chs[1].in_burst)))
+      @(negedge clk);
+    ing_gen_on = 0;
+    generators_off();
+    do_reset(8, rand_range(1, 3));
+    ing_words.delete();
+    gnt_words0.delete();
+    gnt_words1.delete();
+    background_reads = 0;
+    check_reset_values($sformatf("after reset %0d", i));
+  end
+  background_reads = 0;
+  ing_gen_on = 0;
+  generators_off();
+
+  // a reset starting in each cycle of a register access and of an ingress and a grant transfer
+  for (int k = -3; k <= 3; k++) begin
+    wait_ingress_done();
+    wait_channels_idle(20000);
+    base = cyc + 20;
+    tag = reg_issue(0, A_ID, 0, base);
+    ing_words.push_back('{data: 64'(ing_next_id), queue: 4'd1, sof: 1'b1, eof: 1'b1, bytes: 3'd0, mode: 2'd2, at: base + 1});
+    ing_next_id++;
+    grant_push(0, '{start: mpcp_now + 32'd5000, length: 16'd40, llid: 8'd1, mode: 2'd2, at: base + 1, want: -1});
+    wait_cycle(base + k - 2);
+    do_reset(8, 1);
+    reg_wait(tag, value);
+  end
+
+  // the first cycles after reset: a request at r + 2, a word without a credit at r + 4, a frame at r + 6
+  base = cyc + 10;
+  reset_length = 8;
+  reset_at = base;
+  void'(reg_issue(0, A_CTRL, 0, base + 8 + 1));
+  tag = reg_issue(0, A_CTRL, 0, base + 8 + 2);
+  ing_words.push_back('{data: 64'(ing_next_id), queue: 4'd2, sof: 1'b1, eof: 1'b1, bytes: 3'd0, mode: 2'd2, at: base + 8 + 4});
+  ing_next_id++;
+  queue_frame(2, 100);
+  ing_words[ing_words.size() - 13].at = base + 8 + 6;
+  ing_words[ing_words.size() - 13].mode = 2'd2;
+  grant_push(1, '{start: mpcp_now + 32'd3000, length: 16'd60, llid: 8'd2, mode: 2'd2, at: base + 8 + 6, want: -1});
+  reg_wait(tag, value);
+  expect_value("CTRL read in the first cycle served after reset", value, 32'hF);
+  wait_ingress_done();
+  reg_check(A_ING_CREDIT_ERR, 1, "ING_CREDIT_ERR for a word in the fourth cycle after reset");
+  reg_check(A_ING_FRAMES, 1, "ING_FRAMES for a frame in the sixth cycle after reset");
+  reg_check(A_GNT + 16 + G_ACCEPTED, 1, "GNT1_ACCEPTED for a grant in the sixth cycle after reset");
+
+  // a long reset and two resets back to back
+  do_reset(200);
+  do_reset(8);
+  do_reset(8);
+  traffic_defaults();
+  ing_gen_on = 1;
+  ing_frames_left = 80;
+  channel_generator(0, 40, 400, 30);
+  channel_generator(1, 40, 400, 30);
+  while (ing_frames_left != 0)
+    @(negedge clk);
+  drain();
+  final_check("reset");
+endtask
+
+task automatic run_random();
+  int pick;
+  traffic_defaults();
+  tick_div = rand_range(2, 8);
+  mpcp_now = rand32();
+  bench_start();
+  reg_write_wait(A_SYNC_WORDS, rand_range(2, 16));
+  reg_write_wait(A_ENV_MARGIN, rand_range(16, 24));
+  reg_write_wait(A_GRANT_SCALE, rand_range(1000, 65535));
+  reg_write_wait(A_LASER_LEAD, rand_range(20, 120));
+  reg_write_wait(A_FETCH_LEAD, rand_range(10, 60));
+  reg_write_wait(A_RPT_INTERVAL, rand_range(0, 20));
+  for (int q = 0; q < 16; q++)
+    if (chance(30))
+      reg_write_wait(A_LLID + 12'(q), rand32());
+  rpt_ready_pct = rand_range(20, 100);
+  ing_queues = {};
+  for (int q = 0; q < 16; q++)
+    if (chance(40) || q < 2)
+      ing_queues.push_back(q);
+  ing_err_pct = 5;
+  ing_allow_nocredit = 1;
+  ing_gap_max = rand_range(10, 200);
+  for (int n = 0; n < 2; n++) begin
+    chs[n].gen_llids = ing_queues;
+    chs[n].ready_pct = rand_range(15, 43);
+    chs[n].gap_pct = rand_range(0, 2);
+    chs[n].gap_min = 20;
+    chs[n].gap_max = 300;
+    chs[n].gen_bad_pct = 10;
+    chs[n].gen_nocredit_pct = 1;
+  end
+  $display("BENCH random: %0d cycles a tick, SYNC_WORDS %0d, ENV_MARGIN %0d, GRANT_SCALE %0d, %0d queues",
+           tick_div, cfg_sync_words, cfg_env_margin, cfg_grant_scale, ing_queues.size());
+  ing_gen_on = 1;
+  ing_frames_left = 400;
+  channel_generator(0, 20, 700, 40);
+  channel_generator(1, 20, 700, 40);
+  background_reads = 1;
+  while (ing_frames_left != 0) begin
+    wait_cycles(rand_range(500, 2000));
+    pick = rand_range(0, 3);
+    if (pick == 0) begin
+      reg_write_wait(A_CTRL, 32'hE);
+      wait_cycles(rand_range(10, 50));
+      reg_write_wait(A_CTRL, 32'hF);
+    end else if (pick == 1) begin
+      reg_write_wait(A_CTRL, 32'h7);
+      wait_cycles(rand_range(10, 300));
+      reg_write_wait(A_CTRL, 32'hF);
+    end
+  end
+  background_reads = 0;
+  drain();
+  final_check("random");
+endtask

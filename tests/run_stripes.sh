@@ -1,0 +1,64 @@
+#!/usr/bin/env bash
+# Build the bench at each stripe width given (128 and 256 by default) and run all its runs
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+build=${BENCH_BUILD:-build/tests}
+threads=${THREADS:-4}
+period=${PERIOD_NS:-0.709}
+widths=("$@")
+if [ ${#widths[@]} -eq 0 ]; then
+  widths=(128 256)
+fi
+
+# the runs of the bench, as sign-off runs them at the default width
+runs=(
+  "+test=workload"
+  "+test=registers"
+  "+test=ingress"
+  "+test=grants"
+  "+test=envelopes"
+  "+test=queues"
+  "+test=reset +verilator+rand+reset+2 +verilator+seed+5"
+  "+test=random +seed=1"
+  "+test=random +seed=2"
+  "+test=random +seed=3"
+)
+
+rtl=(rtl/calypso_pkg.sv)
+for file in $(ls rtl/*.sv | sort); do
+  [ "$file" = rtl/calypso_pkg.sv ] || rtl+=("$file")
+done
+rtl+=(rtl/models/*.v)
+
+failed=0
+for width in "${widths[@]}"; do
+  dir=$build/stripe_$width
+  mkdir -p "$dir"
+  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb -Itb \
+      +define+CALYPSO_STRIPE_BITS=$width tb/calypso_tb.sv "${rtl[@]}" \
+      --Mdir "$dir/obj" -o ../bench -j "$threads" > "$dir/build.log" 2>&1; then
+    echo "STRIPE_BITS $width: the bench does not build, see $dir/build.log"
+    failed=1
+    continue
+  fi
+  for run in "${runs[@]}"; do
+    name=$(echo "${run#+}" | sed 's/ +/,/g; s/+//g')
+    log=$dir/$name.log
+    start=$(date +%s.%N)
+    # shellcheck disable=SC2086
+    "$dir/bench" $run +period_ns=$period > "$log" 2>&1
+    status=$?
+    seconds=$(echo "$(date +%s.%N) - $start" | bc)
+    # the simulator's own closing lines start with "- "
+    last=$(grep -v '^- ' "$log" | tail -1)
+    if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error|Assertion failed' "$log"; then
+      printf 'STRIPE_BITS %s %-40s PASS %6.1f s\n' "$width" "$name" "$seconds"
+    else
+      printf 'STRIPE_BITS %s %-40s FAIL %6.1f s  %s\n' "$width" "$name" "$seconds" \
+        "$(grep -m1 -E '^ERROR|%Error|BENCH FAIL' "$log")"
+      failed=1
+    fi
+  done
+done
+exit $failed

@@ -1,0 +1,15 @@
+# The bench at the narrower stripe widths; sign-off builds it at the default width only
+BENCH_BUILD ?= $(BUILD)/tests
+
+.PHONY: test test-stripes test-cases
+
+test: test-cases test-stripes
+
+# the model checks itself, and the case files must be the ones it writes
+test-cases:
+	$(PYTHON) model/calypso_model.py --self-test
+	$(PYTHON) model/calypso_model.py --cases $(BENCH_BUILD)/cases > /dev/null
+	diff -r -q $(BENCH_BUILD)/cases tests/cases
+
+test-stripes:
+	BENCH_BUILD=$(BENCH_BUILD) THREADS=$(THREADS) tests/run_stripes.sh 128 256
