@@ -204,9 +204,10 @@ $(FLOW_WORK)/stages.txt: $(STAGE_REPORTS) scripts/stage_summary.py
 	cat $@
 
 # Pictures of the routed and the placed block
+# doc/images/calypso_routed.png, the README's picture, is a copy of the routed one.
 image: $(FLOW_WORK)/$(DESIGN).png
 $(FLOW_WORK)/$(DESIGN).png: $(FINAL_DEF) flow/save_image.tcl
-	IMAGE_DEF=$(FINAL_DEF) IMAGE_PNG=$@ IMAGE_WIDTH=1200 QT_QPA_PLATFORM=offscreen $(IMAGE_EXE) -exit flow/save_image.tcl \
+	IMAGE_DEF=$(FINAL_DEF) IMAGE_PNG=$@ IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen $(IMAGE_EXE) -exit flow/save_image.tcl \
 	  > $(FLOW_WORK)/image.log 2>&1
 
 image-placed: $(FLOW_WORK)/$(DESIGN)_placed.png
@@ -232,8 +233,9 @@ early: $(PLACED_DEF)
 -include models/models.mk tests/tests.mk
 
 # Continuous integration: the sign-off command on the sources and bench, the flow at full size
-# through placement, the early sign-off of the placed layout and the floorplan checks
-CI_STEPS = ci-function place check-floorplan check-floorplan-fails early
+# through detailed routing and GDS, the early sign-off of the placed layout, the floorplan checks
+# and the extracted slack of the final layout
+CI_STEPS = ci-function final check-floorplan check-floorplan-fails early check-slack
 .PHONY: ci ci-function $(addprefix ci-step-,$(CI_STEPS))
 ci:
 	@passed=0; failed=0; \
@@ -247,3 +249,8 @@ ci:
 
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+
+# No negative setup or hold slack at either corner on the final layout's extracted wires
+check-slack: $(FLOW_WORK)/final_timing.txt
+	grep -E "^(setup|hold) (slow|fast): worst" $<
+	! grep -E "^(setup|hold) (slow|fast): worst -" $<

@@ -1,0 +1,189 @@
+Design review
+=============
+
+The plan was read against the requirements by reviewers who had no part in
+it. They worked concrete cases through it and reported only the faults that
+they could show. Each row gives the failing case, how much it matters, what
+changed in the plan or the specification, and the test or run that covers it.
+A run named in the last column is a run of the top-level testbench unless it
+says otherwise.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 12 28 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Two reads in one cycle on one side bus or bank make the loser wait, so
+       its stripe lands after 6 cycles at 512 bits, 7 at 256 and 9 at 128,
+       where the laser lead and sync accounting assume 5.
+     - blocks a target
+     - Every access is one stripe in one cycle. Channel 0 requests only in
+       even cycles and channel 1 only in odd ones, so reads never wait. A
+       write takes a group that the cycle's read does not use.
+     - assertions in the buffer on every read (lands exactly 5 cycles after
+       its request); runs ``envelopes`` and ``workload`` with both channels on
+       one queue; the read-pipeline model
+   * - 2
+     - Frames padded to whole quanta cap ingress at 48.9 Gb/s for 129-byte
+       frames and 46.6 Gb/s for 65-byte frames, while the channel figures
+       still read 25 Gb/s.
+     - blocks a target
+     - Frames are packed at byte granularity and only an envelope's last
+       quantum is padded. The plan derives the overhead budget for the
+       workload, whose window starts at steady occupancy.
+     - run ``workload`` and its three goals
+   * - 3
+     - A report stream with a registered ready either replaces a word that
+       was not taken or repeats one when ready drops for a cycle.
+     - costs a milestone
+     - Every boundary stream uses a ready latency of 2.
+     - run ``random``, which counts every word exactly once
+   * - 4
+     - A queue whose LLID gets no grant fills all 1024 cells and then stalls
+       ingress for every other queue.
+     - costs a milestone
+     - Per-queue cell limit in a register, checked at a frame's first word;
+       a frame over it is dropped and counted.
+     - run ``queues``
+   * - 5
+     - A held register request runs an access twice, or makes every later
+       acknowledge one access late.
+     - costs a milestone
+     - ``reg_req`` is a one-cycle pulse with one access outstanding and a
+       one-cycle ``reg_ack`` three cycles later.
+     - run ``registers``, with back-to-back accesses and a write-1-to-clear
+       checked once
+   * - 6
+     - A free list in SRAM from an all-ones or random start hands out cells
+       twice or overwrites cells that queues still hold.
+     - costs a milestone
+     - Cells come from a fresh-cell counter before the free list is used,
+       so no SRAM is read before it is written.
+     - gate-level runs of sign-off from random and all-ones starts; run
+       ``reset`` with an ingress word in the first cycle allowed after reset
+   * - 7
+     - A grant that arrives out of start order waits behind a later one, and
+       late or expired grants fire with a short laser lead.
+     - costs a milestone
+     - Grants are checked at the port for range, order and lateness, and at
+       the head for expiry, discarded and counted.
+     - run ``grants``, with the MPCP time wrapping past 0xFFFF_FFFF
+   * - 8
+     - At 128 bits a read and a write to another bank of one group are
+       granted together and the group's single command register loses one.
+     - blocks a target below 512 bits
+     - One access per group per cycle at every stripe width.
+     - the bench built at 128 and 256 bits in the project's own test target
+   * - 9
+     - With ready registered from the count, a grant table at 63 entries
+       takes three more grants and one overwrites the next grant to run.
+     - costs a milestone
+     - Ready latency 2, with the table's room counted for the two grants in
+       flight.
+     - run ``grants`` (full table)
+   * - 10
+     - With ``scan_en`` held at 1 the timer passes no edge through the ASAP7
+       clock gate, so the flow gives the gated registers no shift hold
+       repair.
+     - costs a milestone
+     - The flow's SDC leaves ``scan_en`` free. Only the sign-off modes hold
+       it, and each clock gate's flops stay together in a chain.
+     - sign-off slack in ``shift`` at FF, no violation on the routed
+       layout (runs, routed layout at 256 bits); second review row 1 stays
+       open
+   * - 11
+     - An 8 um pin channel has about 218 vertical tracks for 266 to 275
+       wires while its rows are half full.
+     - costs a milestone
+     - The vertical group buses run on M5 and M7 over the pair's own macro
+       columns.
+     - global-route overflow map (23 tracks, none in the pin channels);
+       the bus-plan check is not built yet
+   * - 12
+     - A 25 um north band has about 682 east-west tracks for the 512-bit
+       write bus, the 160-bit pass-through and its own wiring.
+     - costs a milestone
+     - The pass-through runs on M6 over the upper macro row, with its stages
+       in the bottom rows of the north band.
+     - global route (its 23 tracks of overflow lie in the bottom rows of the
+       north band); the bus-plan check is not built yet
+   * - 13
+     - The bands add up to 164 um, more than the core height that 62% gives
+       for the first area estimate.
+     - minor
+     - Band heights are derived from the outline, with stated floors for the
+       band stack and the macro row.
+     - the floorplan script, run from the synthesized area
+   * - 14
+     - The command bus had only vertical layers, though its east-west leg is
+       21 to 145 um long.
+     - minor
+     - East-west on M4 and M6 in the south band, then up the pin channel on
+       M5 and M7.
+     - the bus-plan check (not built yet)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 12 28 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - With ``scan_en`` held at 1 in the shift sign-off mode, the gated
+       registers get no clock in the timer, so a hold miss between two of
+       their scan flops is reported by neither mode.
+     - costs a milestone
+     - Open. A shift timing run of our own with ``scan_en`` free, on the
+       final netlist and parasitics at both corners, is planned with the
+       first routed layout.
+     - not built yet
+   * - 2
+     - After a gap of more than 2^31 ticks without grants, the order check
+       against a previous end that never expires refuses every valid grant.
+     - costs a milestone
+     - The previous end has a valid bit, cleared by reset and once the MPCP
+       time passes it.
+     - run ``grants`` (gap of more than 2^31 ticks)
+   * - 3
+     - No split order was defined, so the OLT could not rebuild a frame
+       split across the two channels.
+     - costs a milestone
+     - Each envelope header carries a per-queue sequence number, and the
+       receiver orders payloads by it.
+     - run ``envelopes``, whose scoreboard rebuilds frames only from PCS words
+   * - 4
+     - Limits that add up to more than 1024 cells let ungranted queues take
+       every cell, so ingress stalls for a queue that is below its limit.
+     - costs a milestone
+     - A limit write that takes the sum over 1024 is refused and flagged;
+       the reset limits add up to 1024.
+     - run ``queues`` (all other queues full and ungranted); the refused sum in run ``registers``, which fails (listed as open)
+   * - 5
+     - It was not defined whether the grant length covers sync words,
+       headers and FEC parity, so a burst could outlast its grant.
+     - costs a milestone
+     - The length counts every word that the PCS takes in the burst; the
+       parity is the PCS's and lies outside the ready slots.
+     - every run checks each burst's exact length; run ``random``
+       holds the PCS ready low for long gaps
+   * - 6
+     - The ingress figure could count frames that are taken at the port and
+       then dropped.
+     - costs a milestone
+     - The figure counts only frames taken into the buffer, and is checked
+       against the data delivered at the PCS over the same window.
+     - run ``workload``

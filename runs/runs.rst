@@ -1,0 +1,111 @@
+Runs
+====
+
+One row a run that decided something. Slack is at the slow corner (SS, 0.63 V,
+100 C) unless a row says otherwise; placement runs use ideal clocks. Areas are
+standard cells only; the 40 macros add 24,227 um2 to every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 10 12 9 9 9 9 7 9
+
+   * - run
+     - commit
+     - width
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - `stripe width <stripe_width.rst>`_, first RTL
+     - before 73adecb
+     - 512
+     - synthesis
+     - -112 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 14,620
+   * - same
+     - before 73adecb
+     - 256
+     - synthesis
+     - -85 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 12,703
+   * - same
+     - before 73adecb
+     - 128
+     - synthesis
+     - -79 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 11,684
+   * - `stripe width <stripe_width.rst>`_, closed RTL
+     - 6c238eb
+     - 512
+     - synthesis
+     - 0 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 12,911
+   * - same
+     - 6c238eb
+     - 256
+     - synthesis
+     - -18 (estimate, output ports)
+     - 
+     - 
+     - 
+     - 
+     - 10,989
+   * - same
+     - 6c238eb
+     - 128
+     - synthesis
+     - -16 (estimate, output ports)
+     - 
+     - 
+     - 
+     - 
+     - 10,112
+   * - `first placement <place_first.rst>`_
+     - working copy before 6c238eb
+     - 512
+     - placement
+     - +21.6
+     - 0
+     - -2.7
+     - 
+     - 
+     - 13,389 (LEF sizes)
+   * - `placement at 256 bits <place_256.rst>`_
+     - 9dae5c6
+     - 256
+     - placement
+     - +20.1
+     - 0
+     - +17.0 (FF: -0.9)
+     - 0.099 (placer)
+     - 
+     - 11,525 at synthesis; 13,946 placed
+   * - `routed layout <route_256.rst>`_
+     - abde6d3
+     - 256
+     - GDS, sign-off timing
+     - +25.0 (sign-off)
+     - 0
+     - +2.6 (sign-off, FF)
+     - 23 tracks (global route)
+     - 0
+     - 13,873 (38,100 with the macros)
