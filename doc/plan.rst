@@ -1,0 +1,719 @@
+Calypso-MCRS plan
+=================
+
+Calypso-MCRS is the upstream path of our 50G-EPON ONU. Frames from the MAC
+clients are written into a shared buffer of 1024 cells of 64 bytes, queued in
+16 queues, and sent inside the grants of the OLT on two 25G PCS channels as
+envelopes of 8-byte quanta. The block also carries the downstream receive bus
+of the ONU from its west edge to its east edge in exactly three cycles. It is
+one flat level in ASAP7 at 709 ps (1.4104 GHz), with 40 SRAM macros.
+
+What is seen at the ports and in the registers is specified in "Calypso-MCRS
+interface", and this document does not repeat it. Here we describe how the
+block is built, and derive its sizes, margins, floorplan and clocking.
+
+Figures are derived unless they are marked as measured, and a measured figure
+names the run that gave it. Every SRAM timing figure rests on the macros'
+typical-only Liberty views and is an estimate. The only synthesis so far is
+the *trial synthesis*, made to bring up the flow on the RTL with the register
+file and the report generator as rough placeholders, and followed by the
+flow's outline script. It is not yet kept in ``runs/``, and the first full
+synthesis replaces its figures.
+
+Design
+------
+
+Data flow
+~~~~~~~~~
+
+Ingress takes words through its port registers into a skid buffer, applies the
+frame rules and fills one of two 512-bit cell buffers. A full cell is handed to
+the cell buffer together with a free cell of a bank group whose holding
+register is free, which the link manager supplies. The cell passes a register
+station on the write bus into that group's holding register, and the write
+sequencer then asks the arbiter for the cell's ``512/STRIPE_BITS`` write
+accesses. When the last access has passed its macro, the buffer reports the
+cell as written. Once the last cell of a frame is written, ingress publishes
+the frame to the envelope scheduler, and its bytes count in ``QUEUE_BYTES``.
+
+A channel's grant executor compares its head grant with the MPCP time. At the
+fetch lead it asks the envelope scheduler for a byte range of the grant's
+queue. The scheduler answers with the start cell, offset, length and sequence
+number. The channel's cell fetch walks the link entries of the range and
+requests the stripes that hold its bytes, in its own phase. Each stripe lands
+in the channel's staging register 5 cycles after its request. The byte aligner
+shifts the range's bytes into 8-byte quanta, and the envelope formatter sends
+sync words, the header and the quanta on the PCS ready slots. A cell is freed
+once every reservation that covers it has landed its read.
+
+Units
+~~~~~
+
+==================  =====================================  =======================  ========================
+unit                job                                    state                    files
+==================  =====================================  =======================  ========================
+ingress             port registers, skid buffer, frame     two 512-bit cell         ``ingress.sv``
+                    rules, cell limit at the first word,   buffers
+                    whole cells to the buffer, publishing
+link manager        free cells (fresh-cell counter, then   4 x 256x32 macros,       ``link_manager.sv``,
+                    the free list, through a small cache   tail and count           ``sram_256x32.sv``
+                    a group), queue tails, link entries    registers
+envelope scheduler  stored bytes, read position and        per-queue registers      ``env_scheduler.sv``
+                    sequence number of each queue,
+                    reservations in 4 cycles
+cell buffer         write station, write sequencing,       bank-busy stages         ``cell_buffer.sv``,
+                    arbiter, side read buses                                        ``write_sequencer.sv``,
+                                                                                    ``buf_arbiter.sv``,
+                                                                                    ``read_bus.sv``
+bank group (x4)     8 macros with command, holding and     8 x 256x64 macros,       ``bank_group.sv``,
+                    capture registers, one clock gate      526 + S flops            ``sram_256x64.sv``
+channel (x2)        grant port and table, executor, cell   2 x 64x28 macros,        ``channel.sv``,
+                    fetch, staging with its own clock      quantum buffer of        ``grant_table.sv``,
+                    gate, byte aligner, envelope           32 quanta                ``grant_exec.sv``,
+                    formatter with CRC-8, PCS output                                ``cell_fetch.sv``,
+                                                                                    ``staging.sv``,
+                                                                                    ``byte_aligner.sv``,
+                                                                                    ``env_formatter.sv``,
+                                                                                    ``crc8.sv``,
+                                                                                    ``pcs_out.sv``,
+                                                                                    ``sram_64x28.sv``
+register file       register port, configuration,          registers of the map     ``reg_file.sv``
+                    counters and events
+report generator    queue counts on the report stream      round-robin pointer      ``report_gen.sv``
+pass-through        160 bits, 3 stages, no reset or        480 flops                ``passthrough.sv``
+                    enable
+reset tree          registers ``rst_n``, one final flop    2 + 8 flops              ``reset_tree.sv``
+                    a unit
+top                 instances, local time register,                                 ``calypso.sv``,
+                    configuration copies, clock gate                                ``calypso_pkg.sv``,
+                    wrapper                                                         ``clock_gate.sv``
+==================  =====================================  =======================  ========================
+
+The trial synthesis gave 102,331 cells, 24,694 of them registers (measured,
+trial synthesis). That is well above the first estimate of 78,000 and close to
+the roughly 110,000 cells that one sign-off run can take at this level, so we
+watch the count at every synthesis.
+
+Buffer organisation
+-------------------
+
+A cell is 512 bits. It lies in group ``c[1:0]`` of its cell index, so
+consecutive cells go to different groups. Within the group, ``c' = c[9:2]``
+selects bank ``c' mod B`` and rows ``(c' / B) * A + k`` for access k, where
+``M = STRIPE_BITS/64`` macros form a bank, ``B = 512/STRIPE_BITS`` banks share
+a group and a cell takes ``A = 512/STRIPE_BITS`` accesses. Access k carries
+bytes ``k*STRIPE_BITS/8`` up to the next access.
+
+=================  ======  ======  ======
+``STRIPE_BITS``    512     256     128
+=================  ======  ======  ======
+macros a bank      8       4       2
+banks a group      1       2       4
+accesses a cell    1       2       4
+rows a cell        1       2       4
+cells a bank       256     128     64
+rows used a macro  256     256     256
+=================  ======  ======  ======
+
+The arbiter gives at most one access to a group in a cycle, and one write in
+a cycle. Channel 0 may request only in even cycles and channel 1 only in odd
+ones, so a channel reads at most one stripe every two cycles. A write is
+granted in any cycle in which its group is not the group of that cycle's read.
+
+=====================================  ==========  ==========  ==========
+``STRIPE_BITS``                        512         256         128
+=====================================  ==========  ==========  ==========
+read peak a channel (S/2 x 1.4104)     361 Gb/s    181 Gb/s    90.3 Gb/s
+write peak (S x 1.4104)                722 Gb/s    361 Gb/s    181 Gb/s
+channel need (25.79 Gb/s) in cycles    3.6%        7.1%        14.3%
+ingress at 50 Gb/s in cycles           6.9%        13.8%       27.7%
+ingress at 90.2 Gb/s in cycles         12.5%       25%         50%
+=====================================  ==========  ==========  ==========
+
+At 128 bits both channels together read in 28.6% of cycles and block a write
+only in the cycles that read the write's own group. Ingress at its full 90.2
+Gb/s (one word a cycle) then needs 50% of cycles, so 79% of cycles carry an
+access and the bandwidth holds at the narrowest stripe. Because a frame
+starts at a cell boundary and every access of a cell is written, a cell that
+a frame fills only in part costs its whole write time, which a run of frames
+of one or two words makes visible as a drop of ``ing_ready``.
+
+Fixed latencies and timing budgets
+----------------------------------
+
+Common figures
+~~~~~~~~~~~~~~
+
+The budgets below use the following figures at SS (0.63 V, 100 C). All are
+derived from the Liberty views and the platform's layer RC, and none is
+measured yet.
+
+==========================================  ==========  ====================================
+item                                        value       basis
+==========================================  ==========  ====================================
+period less setup uncertainty               684 ps      709 - 25
+clock OCV on the uncommon part of the tree  10 ps       5% either way on about 100 ps
+scan flop clock to Q, late                  95 ps       about 90 ps (SDFHx1, LVT, 6 fF) + 5%
+scan flop setup                             30 ps       SDFHx1, LVT, at 20 to 40 ps slew
+macro clock to output, late (estimate)      240 ps      218 ps in the 256x64 Liberty + 10%
+macro input setup (estimate)                55 ps       50 ps in the Liberty + 10%
+repeated wire on M4 or M6, late             0.63 ps/um  BUFx6f every 80 um, 48 ps a stage,
+                                                        + 5%
+two-input gate, late                        26 ps       AND2 or OR2, LVT
+==========================================  ==========  ====================================
+
+The wire figure comes from the layer RC of M4 (20.3 ohm and 0.19 fF a um) and
+the BUFx6f table (about 0.87 ps a fF). A stage of 80 um has 15 fF of wire and
+1.6 kohm, which gives about 37 ps in the buffer and 11 ps in the wire. M6 has
+about half the resistance, so the figure is slightly pessimistic there.
+Repeaters cannot stand over a macro, so a vertical run over a macro row (42
+um) is left unrepeated. Its delay is about 5 ps on M5 and can be neglected.
+
+Stripe read, 5 cycles
+~~~~~~~~~~~~~~~~~~~~~
+
+A read is never made to wait, so its latency is exactly 5 cycles from every
+group at every stripe width. We count from the cycle in which the channel's
+request is at the arbiter (cycle 0). The stripe is on ``land_data`` in cycle 4
+and in the staging register from cycle 5.
+
+=====  ============================  ===========================================
+cycle  place                         what
+=====  ============================  ===========================================
+0      arbiter, south centre         grant, side bus and bank-busy update,
+                                     command registered at the end of the cycle
+1      wire to the group             command registered in the group's pin
+                                     channel
+2      group                         macro inputs set up, macro clocked at the
+                                     end of the cycle
+3      group                         macro data registered in the capture
+                                     register in the pin channel
+4      read bus                      AND at the group, OR merge, registered in
+                                     the staging register at the centre
+=====  ============================  ===========================================
+
+The farthest groups are 0 and 3. Their outer pin channels are 158 um from the
+centre of the core in the trial outline, and ``land_data`` must reach the staging registers of both channels, which
+sit on either side of the centre. So the farthest hop of cycle 4 is about 165
+um east-west and 50 um north-south, down over the lower macro row and into
+the south band.
+
+=====  =====================================  ======  ==============================  =======
+cycle  path                                   length  delays (ps)                     slack
+=====  =====================================  ======  ==============================  =======
+0      request flop, phase select, group      20 um   95 + 250 (10 levels) + 13 + 30  286 ps
+       compare, oldest write, command mux
+1      arbiter command register to the        210 um  95 + 132 + 30                   417 ps
+       group's command register
+2      command register to 8 macros (buffer   90 um   95 + 57 + 40 + 60 + 55          367 ps
+       tree, stripe select, hold buffers)
+3      macro output, bank select (4 to 1 at   10 um   240 + 45 + 6 + 30               353 ps
+       128 bits), capture register
+4      capture register, AND, two OR levels,  215 um  95 + 26 + 52 + 135 + 30 + 30    306 ps
+       fan-out to both staging registers
+=====  =====================================  ======  ==============================  =======
+
+The slack is 684 - 10 less the delays, and all of it is derived. Every hop has
+at least 40% of the period in reserve, which covers the estimate of the SRAM
+views and the detours of a routed bus. The hop of cycle 1 and the hop of cycle
+4 are the ones that the fixed-latency slack report must give once the block is
+routed.
+
+The arbiter grants and updates its bank-busy stages in one cycle (cycle 0).
+It keeps the group and bank of each read for four cycles and of each write
+for two, and asserts that no command register, bank or side bus is used twice
+in a cycle. A write uses the same command timing, and its holding register
+drives the macro data in cycle 2, so it must not be reloaded before the macro
+edge at the end of that cycle.
+
+Pass-through, 3 cycles
+~~~~~~~~~~~~~~~~~~~~~~
+
+The pass-through has exactly three register stages and no stall, enable or
+reset, so its latency is 3 cycles and constant, also through reset. The
+stages stand as three stations in the bottom rows of the north band, at 28%,
+50% and 72% of the core width. Each station is 8 rows by 20 columns of flops
+(about 32 um wide), with its bits in the order of the pins. The pins stand on
+the west and east edges at the height of the upper macro row, in the same
+order on both edges.
+
+In the trial outline (core from x = 2.16 to 378.0 um, die 380.16 um wide) the
+stations are at x = 107.4, 190.1 and 272.8 um. A bit keeps its place in every
+station, so the middle hops are exactly 82.7 um. The end hops run 107 um to
+the station's centre, up to 16 um more inside the station, and up to 43 um
+north-south from the pin.
+
+=====================  ============  ==========================================  =======
+hop                    length        budget (ps)                                 slack
+=====================  ============  ==========================================  =======
+west pin to stage 1    up to 167 um  684 - 250 outside - 30 skew - 30 setup      239 ps
+                                     = 374, for input buffer 30 and wire 105
+stage 1 to stage 2     82.7 um       684 - 10, for 95 + 52 + 30                  497 ps
+stage 2 to stage 3     82.7 um       as above                                    497 ps
+stage 3 to east pin    up to 167 um  684 - 250 outside - 30 skew = 404, for      174 ps
+                                     95 + 105 + output buffer 30
+=====================  ============  ==========================================  =======
+
+The port budgets count from the mean clock arrival, so a port register that
+arrives up to 30 ps early or late takes that from its hop. The end hops are
+the tight ones, and the output hop has the least room. All figures are
+derived, and the end-to-end slack is not measured yet.
+
+Leads and sync time
+-------------------
+
+The grant executor keeps its head grant and the grant behind it in registers,
+each with a two-stage compare of its start against ``mpcp_time``. The local
+time is registered at the west edge, so a tick at the pins is seen by the
+compares 3 cycles later. Laser on, the first reservation and the burst start
+all come from the same compares, so these 3 cycles do not count between them.
+
+Laser lead
+~~~~~~~~~~
+
+``pcsN_laser_en`` rises one cycle after the compare shows ``start -
+mpcp_time`` at most ``LASER_LEAD``, that is 4 cycles after that tick is at the
+pins. The burst starts when the same compare shows the start reached, and its
+first sync word is at the pins 2 cycles after the next ready. The laser is
+therefore on for ``LASER_LEAD`` ticks plus at least 2 cycles before the first
+word. At the end of a burst the laser stays on when the next head grant has
+already reached its laser lead, and that burst may begin in the next cycle,
+so back-to-back bursts lose no ready slot.
+
+Fetch lead
+~~~~~~~~~~
+
+From the cycle in which the fetch lead is reached to the first quantum in
+the formatter's quantum buffer we count the following register stages in the
+RTL. The count is derived and not measured yet.
+
+=================================================  ======  =========
+step                                               cycles  total
+=================================================  ======  =========
+reservation request raised                         1       1
+scheduler select, read, compare, commit            4       5
+reservation result into the fetch                  1       6
+walk started, first link entry read (3 cycles)     4       10
+cell record stored, stripe issued in our phase     1 to 2  12
+stripe read                                        5       17
+byte aligner shift and push                        2       19
+quantum buffer, header ready at the next take      2       21
+=================================================  ======  =========
+
+So the first quantum is staged about 21 cycles after the reservation, or 25
+when the scheduler is busy with the other channel's reservation. The header
+is due at the ready slot after the last sync word. The PCS gives at most 3
+ready slots in 7 cycles, so slot k of the burst comes at least ``7 * floor(k /
+3) + k mod 3`` cycles after the burst starts, and the header (slot
+``SYNC_WORDS``) at least 36 cycles after for 16 sync words and 8 cycles after
+for 4. With a tick of T cycles the fetch lead must therefore be at least
+
+    ``FETCH_LEAD >= max(1, ceil((25 - 7 * floor(SYNC_WORDS / 3) - SYNC_WORDS mod 3) / T))``
+
+============================  ==========  ===========  ============
+case                          T (cycles)  sync words   least lead
+============================  ==========  ===========  ============
+workload run (1 tick = 7)     7           4            3 ticks
+tick of 16 ns                 22.6        16           1 tick
+tick of 16 ns                 22.6        4            1 tick
+============================  ==========  ===========  ============
+
+The reset value of 32 ticks is far above these. It does not cover one case.
+When both channels take from one queue, a reservation that leaves bytes
+behind locks the queue until its scan has found where the range ends, at
+about 3 cycles a cell, so a range of 256 cells holds the other channel's
+reservation for about 770 cycles. That channel then sends idles, which count
+in the grant's length. For back-to-back bursts the executor reserves the next
+grant's first envelope during the current burst, once that burst has no room
+for another envelope, so the fetch lead matters only for a burst that follows
+a gap.
+
+Sync time
+~~~~~~~~~
+
+A burst begins with ``SYNC_WORDS`` sync words on ready slots. At the sustained
+rate of 2 ready slots in 7 cycles that is 3.5 cycles a word: 56 cycles (39.7
+ns) for the reset value of 16 words, and 14 cycles (9.9 ns) for the 4 words of
+the workload run. Through the range check the grant must be at least
+``SYNC_WORDS + 2`` words long.
+
+Throughput budget
+-----------------
+
+The PCS of each channel takes a 64-bit word on 2 of 7 cycles, so a channel
+has 2/7 x 1.4104 GHz x 64 = 25.79 Gb/s of word slots and both together 51.58
+Gb/s. 50 Gb/s of frame data takes 96.93% of that, which leaves 3.07% of the
+slots for sync words, headers, padding, idles and gaps.
+
+The workload run sets the following, and the budget below is derived for it.
+The figures that the run prints are not measured yet.
+
+====================  ========================================================
+setting               value in the workload run
+====================  ========================================================
+PCS ready             a fixed pattern of 2 in 7 cycles on each channel
+grants                2048 words, back to back, channel 0 on LLID indices 0
+                      and 1, channel 1 on 2 and 3
+tick and scale        1 tick every 7 cycles, ``GRANT_SCALE`` 32768 (half a
+                      tick a word), so a grant lasts 1024 ticks, 7168 cycles
+sync words, margin    ``SYNC_WORDS`` 4, ``ENV_MARGIN`` 16
+frames                64 to 2048 bytes on queues 0 to 3: 10% at 64, 10% at
+                      2048, 10% a multiple of 64, 10% from 64 to 128 and 60%
+                      uniform, a mean of 960 bytes
+offered load          0 to 120 idle cycles after each frame, so about 60 Gb/s
+                      (120 words and 60 idle cycles for 960 bytes)
+queue limits          250 cells for queues 0 to 3, 2 for the others
+window                12 grants a channel (86,016 cycles, 61 us), from the
+                      end of each channel's third burst
+====================  ========================================================
+
+Ingress is offered more than the channels can send, so each queue fills to
+its limit and drops frames at the first word. At steady occupancy a queue
+stays near its limit, between about 218 and 250 cells once frames are dropped,
+that is about 13.6 to 15.6 KB of frame data.
+
+Each burst then carries, in order:
+
+1. 4 sync words.
+2. A first envelope, reserved during the previous burst, that takes every
+   stored byte of its queue (``B = min(QUEUE_BYTES, 8 * 2043)``). It ends
+   at the end of a frame, so its last quantum carries up to 7 bytes of
+   padding.
+3. One or two later envelopes, reserved when the one before has been
+   fetched, each bounded by the words left less ``ENV_MARGIN``. These end at
+   a quantum boundary and carry no padding unless the queue runs empty.
+4. At most ``ENV_MARGIN + 1`` = 17 idles at the end, where the words left
+   are too few for another envelope.
+
+The next burst starts on the next slot. 2048 words at 2 of 7 take exactly the
+7168 cycles of the grant, and the executor starts a back-to-back burst in the
+cycle after the last word, so there is no gap between grants.
+
+==================================  ==================  ===========
+overhead of one burst               words               share
+==================================  ==================  ===========
+sync words                          4                   0.20%
+headers                             2 to 3              0.15%
+idles at the end                    up to 17            0.83%
+padding                             up to 21 bytes      0.13%
+gaps between grants                 0                   0
+total                               up to 26.6          1.30%
+==================================  ==================  ===========
+
+Frame data then takes at least 98.7% of the slots, which is 25.45 Gb/s a
+channel and 50.91 Gb/s for both. That is above the 50 Gb/s goal, with 1.77%
+of the slots in reserve. The channel figure counts headers and quanta but not
+sync words and idles, so it is at least (2048 - 4 - 17) / 2048 x 25.79 =
+25.53 Gb/s against its goal of 25.
+
+Reset
+-----
+
+``rst_n`` is registered at the west edge, registered again, and then fanned
+out through one final flop for each unit (8 in all), which synthesis must
+keep. Say ``rst_n`` is low at the pins from cycle a. The logic is in reset from
+cycle a+3, and the ready outputs are low from a+4, as "Calypso-MCRS
+interface", section "Reset", states. All resets are synchronous, because no
+ASAP7 scan flop has an asynchronous reset. There is one clock and one reset,
+and the pass-through is not reset.
+
+The minimum length of 8 cycles is the sum of what the reset must cover:
+
+=========================================  ======  ==================================
+item                                       cycles  why
+=========================================  ======  ==================================
+reset tree                                 3       pin, spread and local stages
+                                                   before any unit sees reset
+register port access                       3       a request taken just before the
+                                                   reset reaches the register file
+                                                   must leave its 3-cycle pipeline
+words in flight                            2       a credit given in the last cycle
+                                                   before ready falls brings its
+                                                   word 2 cycles later
+total                                      8
+=========================================  ======  ==================================
+
+Within these cycles the configuration copies near the units, which have no
+reset, take the register file's reset values (within 2 cycles). The group
+clock gates are open during reset, so every group's valid flags are cleared,
+and the macro enables are held low, so no macro is written from an old
+command. Reset empties the buffer by setting the fresh-cell counter to 0, so
+no SRAM needs clearing, and it empties the grant tables, the quantum buffers,
+the scheduler's reservations, the bank-busy stages and the queue tails.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline script sizes the core so that macros and standard cells fill 62%
+of it at 2.2:1, with a margin of 2.16 um on every side, and snaps the core to
+the row and site grid. The macros take 24,227 um2 by their LEF sizes: 32 x
+702.2 um2 (256x64, 16.72 x 42 um), 4 x 351.1 um2 (256x32, 8.36 x 42 um) and 4
+x 87.8 um2 (64x28, 14.63 x 6 um).
+
+====================  ===================  ==================================
+item                  value                source
+====================  ===================  ==================================
+standard cells        14,981.7 um2         measured, trial synthesis
+macros                24,227.3 um2         LEF sizes
+core                  375.84 x 168.48 um   trial synthesis, outline script
+die                   380.16 x 172.80 um   trial synthesis, outline script
+utilization           61.92%               trial synthesis, outline script
+====================  ===================  ==================================
+
+The outline is fixed at RTL freeze from the first full synthesis. Two floors
+hold it from below. The 16-column macro row with its 8 pin channels is 331.5
+um wide (16 x 16.72 + 8 x 8), and the macro script needs at least 1 um in each
+of the 5 gaps, so the core must be at least 336.5 um wide. With the outline
+script's margins such a core is 150.7 um high and holds about 7,200 um2 of
+standard cells at 62%. The band stack (north band of about 25 um, two macro
+rows, south band of about 50 um) needs a core height of about 164 um, and that
+core (366 um wide) holds about 13,000 um2 of standard cells. The trial
+synthesis clears both. If a later synthesis gives less than 13,000 um2, the
+north and south bands shrink, and the south band must still clear the 42 um
+link-manager macros. No band and no pin channel may grow at the expense of
+another, because the macro row leaves only about 44 um of the width in the
+trial outline.
+
+Bands
+~~~~~
+
+The band heights are derived from the outline. The south band takes 70% of
+the height that the two macro rows leave, at least 45 um, and the lower row
+starts on a 2.16 um grid (a common multiple of the row height and the M4
+pitch), so that the macros' M4 pins sit on tracks.
+
+==========  ==============  =======================================================
+band        height (trial)  contents
+==========  ==============  =======================================================
+north       24.0 um         ingress port registers and cell buffers, write bus and
+                            its station, pass-through stations in its bottom rows,
+                            report stream
+macro rows  2 x 42 um       groups 0 to 3 from west to east, each 4 columns by 2
+                            rows of 256x64 macros in two facing pairs
+south       60.5 um         arbiter, staging and channels at the centre, grant
+                            tables at the centre plus and minus 10% of the width,
+                            link manager and its macros at a quarter of the width,
+                            register file at the west end
+==========  ==============  =======================================================
+
+In the trial outline the groups start at x = 11.0, 102.8, 194.5 and 286.3 um,
+each 82.9 um wide, with 8.9 um between them and at the ends.
+
+Pin channels
+~~~~~~~~~~~~
+
+The macros have all their pins on one vertical edge (M4) and block M1 to M4.
+They stand in facing pairs, mirrored (MY) and upright (R0), around a pin
+channel of 8 um, which holds the holding and capture bits of the pair's four
+macros and the hold buffers that the macro inputs need (the macro hold time
+is 50 ps). The group's command register and clock gate serve both of its
+channels. A group is two pairs, and the row has 8 pin channels. Edges without pins abut. The vertical group buses run on
+M5 and M7 over the pair's own two macro columns (33 um, about 800 usable
+tracks for about 275 wires at each cross-section), because the channel itself
+has only about 218 usable vertical tracks and its rows are half full.
+
+Pins
+~~~~
+
+=====  ================================================  ================  =========
+edge   interfaces, in order                              place             layers
+=====  ================================================  ================  =========
+west   pass-through in (160)                             upper macro row   M4 and M6
+       grants of both channels and ``mpcp_time`` (148)   lower macro row   M4
+       register port and ``rst_n`` (80)                  south band        M4
+east   pass-through out (160), in the west edge's order  upper macro row   M4 and M6
+north  ingress (75) west of the centre, ``clk`` at the   whole edge        M5
+       centre, report stream (34) east of it, scan pins
+       of chain k in the k-th twelfth of the edge
+south  PCS channel 0 and its laser enable west of the    centre 44%        M5
+       centre, channel 1 east of it (74 each)
+=====  ================================================  ================  =========
+
+The block has 831 port bits (measured, trial synthesis). The pin order given
+to both neighbors is the order of the pass-through bits from north to south:
+lane 0, lane 1, the valid bits and the alignment bits, each from bit 0.
+
+Bus plan
+--------
+
+==============  ==========  ==================================  ==========  ==========================
+bus             width       route                               layers      stations
+==============  ==========  ==================================  ==========  ==========================
+write bus       512         north band east-west to the group,  M4, M6,     write station in the north
+                            then down over the pair's macro     then M5,    band, then the group's
+                            columns                             M7          holding register
+group read bus  S a group   from the capture register down      M5, M7      the group's capture
+                            over the lower macro row into the               register
+                            south band
+side read bus   S each      south band east-west, AND at each   M4, M6      staging registers of both
+(west, east)                group, OR merge to the centre                   channels at the centre
+command bus     14 a group  south band east-west from the       M4, M6,     arbiter's command
+                            arbiter, then up the pin channel    then M5,    register, then the group's
+                                                                M7          command register
+pass-through    160         east-west over the upper macro      M6, jogs    3 stations at 28%, 50% and
+                            row, short jogs to the stations     on M5, M7   72%, bottom rows of the
+                                                                            north band
+==============  ==========  ==================================  ==========  ==========================
+
+S is ``STRIPE_BITS``. Only one stripe lands in a cycle, so at any cut of the south band only one
+side bus of ``STRIPE_BITS`` carries data. A north band of 24 um has 500 M4 and
+375 M6 tracks, less about 50 M6 tracks of power straps. The write bus takes
+about 75% of what is usable there, which is why the pass-through runs over
+the upper macro row, where its 160 bits take under a third of the M6 tracks.
+The repeater spacing assumed above (80 um) is derived. It is not yet fixed by a
+routing script, and the check of the routed database against this table is not
+written yet.
+
+Clocking
+--------
+
+The clock tree is rooted at ``clk`` in the middle of the north edge. Port
+registers stand on all four edges, and their budgets count from the mean
+clock arrival, so the tree is balanced across the whole length. We hold every
+port register to 30 ps of the mean arrival, which is also inside 5% of the
+period (35 ps). The constraints are read again after the tree is built, so
+that the port budgets follow the built tree's mean.
+
+There are 6 clock gates (ICGx1, RVT), all with their test enable on
+``scan_en``. Each bank group's gate clocks its macros and its command, holding
+and capture registers, and is open while a command, read or capture is in
+flight, while a cell is loaded and during reset. It stays open one cycle after
+each stage was loaded, so that the stage's valid flag is cleared before the
+clock stops. Each channel's gate clocks its staging data register and is open
+in the cycle in which a stripe lands.
+
+Every flop is a scan flop. After the floorplan each plain flop is replaced by
+its scan twin with its enable on ``scan_en``. After global placement the flops
+are stitched into 12 chains by location, along vertical strips 7.5 um wide,
+south to north and back, from west to east. The flops behind one clock gate
+stay together in one chain, and the chains are equal in length within one
+flop. With the 24,694 registers of the trial synthesis a chain holds about
+2,058 flops, which shift in about 10.3 us at 200 MHz.
+
+In the sign-off modes ``scan_en`` is held by case analysis, 0 in ``func`` and 1
+in ``shift``. The flow's own constraints leave it free, because with the
+enable held at 1 the timer passes no edge through the ASAP7 clock gate and the
+gated registers would get no shift hold repair. There ``scan_en`` has a
+multicycle path of 7 cycles for setup (6 for hold), because it changes only
+between shift and capture, at the pace of the 5 ns shift clock. A hold miss
+between two gated scan flops in ``shift`` is still reported by neither
+sign-off mode, and our own shift timing run with ``scan_en`` free is planned
+with the first routed layout.
+
+Power
+-----
+
+The grid has M1 and M2 rails on every row (0.54 um pitch), straps on M5 and
+M6 (5.4 um pitch) and M7 (10.8 um), and the main mesh on M8 and M9 (1.6 um
+wide, 10.8 um pitch), which carry no signals. The macros' supply pins run
+east-west on M4 and meet the M5 straps. The straps take about 6% of the M5,
+12% of the M6 and 15% of the M7 tracks.
+
+The static drop must stay within 3% of each rail (21 mV at 0.7 V) with 2.5 mW in each 256x64
+macro and 1 mW in each smaller one. That is 32 x 2.5 + 8 x 1 = 88 mW of
+macro power in a core of 0.063 mm2, about 126 mA at 0.7 V or 1.4 W/mm2 before
+the standard cells. We expect the largest drop at the 256x64 macros (3.6 mA
+each), whose current enters through the M5 straps over their M4 pins. The
+drop of the ONU's grid above the block adds to ours, so the integration budget
+must allow for both. The drop is not measured yet.
+
+Synthesis and the flow are given only LVT and RVT libraries, so no SLVT cell
+is used, well within the limit of 28%. The trial synthesis has LVT and RVT
+cells only (measured).
+
+Ownership and freeing
+---------------------
+
+The buffer's protocol was checked in two Murphi models before the link
+manager, the scheduler and the arbiter were written (see "Protocol models").
+The following rules are part of the design.
+
+1. A cell is handed out first by the fresh-cell counter (0 to 1023), and only
+   then from the free list linked through the link entries, so no SRAM is
+   read before it is written.
+2. A cell is freed only when every reservation that covers any of its bytes
+   has landed its read of the cell. The reservation that covers the cell's
+   last byte frees it, and defers the free while the other channel has an
+   earlier reservation of the same queue that still has to read the cell.
+3. Only the first cell of a reservation can be shared with the other channel,
+   and only when the reservation starts inside it. A channel holds one
+   reservation until all its reads have landed.
+4. Freeing a queue's tail cell empties the queue's list, so the next
+   allocation writes no link entry for the freed cell and becomes the read
+   position.
+5. The reservation that ends a cell takes the next cell from the link entry
+   at once, while it still holds the cell. If the cell is the tail, the link
+   manager sets the read position to the next cell that it allocates for the
+   queue.
+6. A channel does not reserve from a queue while the other channel holds an
+   unsent envelope of that queue 128 or more sequence numbers behind, so the
+   receiver can always order the two channels' envelopes.
+7. ``hold_free`` of a group rises only when no write of that group is in
+   flight, with the ``written`` pulse, not when the last write is granted.
+8. Each channel keeps at most 2 stripes staged or in flight, which bounds the
+   wait of a write to 8 cycles.
+9. The link manager forwards a link entry that is written and read in the
+   same cycle.
+
+Rules 1 to 5, 7 and 9 are in the RTL. Two are not held yet. The envelope
+scheduler has no check of the sequence window of rule 6. The cell fetch
+bounds its reads by the room in its quantum buffer (32 quanta) and by four
+reads in flight, which allows more than 2 stripes, so the wait bound of rule 8
+does not hold for it. The wait is then bounded only by the quantum buffers,
+and two channels whose ranges lie in one group can hold a write off for more
+than 8 cycles.
+
+Verification
+------------
+
+The bench in ``tb/`` is self-checking, written from "Calypso-MCRS interface",
+and runs in Verilator and the simulator. It has eight runs:
+
+============  ===========================================================
+run           what it covers
+============  ===========================================================
+workload      sustained load, prints the three throughput figures
+registers     the map, back-to-back and refused accesses, counters and
+              write-1-to-clear meeting their events, accesses that meet
+              traffic
+ingress       random frames with every kind of error, words without a
+              credit
+grants        full tables, expiry, bad grants across the wrap of the MPCP
+              time, a gap of more than 2^31 ticks
+envelopes     both channels on the same LLIDs, so that frames split
+              between them
+queues        an empty and a full buffer, a queue at its limit, a lowered
+              limit, ungranted queues while others flow
+reset         resets at the minimum length in mid-frame and mid-burst, in
+              each cycle of a transfer, accesses in the first cycles after
+              reset, long and back-to-back resets
+random        mixed random traffic
+============  ===========================================================
+
+The same bench is built at ``STRIPE_BITS`` 128 and 256 in the project's own
+test target, and the reference model in ``model/`` writes the case files of
+``tests/cases/`` and checks itself.
+
+The fixed latencies are checked on every access. The cell buffer asserts that
+a channel's stripe lands exactly 4 cycles after its request (so it is staged
+after 5), that a group's capture matches the landing, and that no command
+register, bank or side bus is used twice in a cycle. The bench compares every
+pass-through output with the input of 3 cycles before, in every cycle. The
+Murphi models of the buffer protocol and the read pipeline run with ``make
+model``, outside CI.
+
+Not run or not measured yet:
+
+* No bench run and no workload figure is recorded in ``runs/``.
+* The first full synthesis, placement, routing and sign-off, so every slack,
+  the port-register skew, the static drop and the bus-plan check.
+* The trial synthesis reports a worst slack of -301 ps with ideal clocks and
+  fan-out wires before repair, and -162 ps by its estimate of the layout, on
+  paths from the ingress skid buffer to the link manager's queue counts
+  (measured, trial synthesis). That path is the first to mend.
+* The bench assertions that bound the write's wait at 8 cycles and a channel
+  to 2 stripes staged or in flight, and rules 6 and 8 in the RTL.
+* Shift-mode hold between gated scan flops with ``scan_en`` free.
