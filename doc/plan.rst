@@ -6,19 +6,16 @@ clients are written into a shared buffer of 1024 cells of 64 bytes, queued in
 16 queues, and sent inside the grants of the OLT on two 25G PCS channels as
 envelopes of 8-byte quanta. The block also carries the downstream receive bus
 of the ONU from its west edge to its east edge in exactly three cycles. It is
-one flat level in ASAP7 at 709 ps (1.4104 GHz), with 40 SRAM macros.
+one flat level in ASAP7 at 709 ps (1.4104 GHz), with 40 SRAM macros, and it is
+built with stripes of 256 bits (``STRIPE_BITS``).
 
 What is seen at the ports and in the registers is specified in "Calypso-MCRS
 interface", and this document does not repeat it. Here we describe how the
 block is built, and derive its sizes, margins, floorplan and clocking.
 
 Figures are derived unless they are marked as measured, and a measured figure
-names the run that gave it. Every SRAM timing figure rests on the macros'
-typical-only Liberty views and is an estimate. The only synthesis so far is
-the *trial synthesis*, made to bring up the flow on the RTL with the register
-file and the report generator as rough placeholders, and followed by the
-flow's outline script. It is not yet kept in ``runs/``, and the first full
-synthesis replaces its figures.
+names the run record that gave it. Every SRAM timing figure rests on the
+macros' typical-only Liberty views and is an estimate.
 
 Design
 ------
@@ -40,11 +37,12 @@ A channel's grant executor compares its head grant with the MPCP time. At the
 fetch lead it asks the envelope scheduler for a byte range of the grant's
 queue. The scheduler answers with the start cell, offset, length and sequence
 number. The channel's cell fetch walks the link entries of the range and
-requests the stripes that hold its bytes, in its own phase. Each stripe lands
-in the channel's staging register 5 cycles after its request. The byte aligner
-shifts the range's bytes into 8-byte quanta, and the envelope formatter sends
-sync words, the header and the quanta on the PCS ready slots. A cell is freed
-once every reservation that covers it has landed its read.
+requests the stripes that hold its bytes, in its own phase and with at most
+2 of its stripes in flight or staged. Each stripe lands in the channel's
+staging register 5 cycles after its request. The byte aligner shifts the
+range's bytes into 8-byte quanta, and the envelope formatter sends sync
+words, the header and the quanta on the PCS ready slots. A cell is freed once
+every reservation that covers it has landed its read.
 
 Units
 ~~~~~
@@ -52,15 +50,16 @@ Units
 ==================  =====================================  =======================  ========================
 unit                job                                    state                    files
 ==================  =====================================  =======================  ========================
-ingress             port registers, skid buffer, frame     two 512-bit cell         ``ingress.sv``
-                    rules, cell limit at the first word,   buffers
-                    whole cells to the buffer, publishing
+ingress             port registers, skid buffer, frame     skid buffer of 8         ``ingress.sv``
+                    rules, cell limit at the first word,   words, two 512-bit cell
+                    whole cells to the buffer, publishing  buffers
 link manager        free cells (fresh-cell counter, then   4 x 256x32 macros,       ``link_manager.sv``,
                     the free list, through a small cache   tail and count           ``sram_256x32.sv``
                     a group), queue tails, link entries    registers
-envelope scheduler  stored bytes, read position and        per-queue registers      ``env_scheduler.sv``
-                    sequence number of each queue,
-                    reservations in 4 cycles
+envelope scheduler  stored bytes, read position and        per-queue registers,     ``env_scheduler.sv``
+                    sequence number of each queue,         4 unsent envelopes a
+                    reservations in 4 cycles, sequence     channel
+                    window
 cell buffer         write station, write sequencing,       bank-busy stages         ``cell_buffer.sv``,
                     arbiter, side read buses                                        ``write_sequencer.sv``,
                                                                                     ``buf_arbiter.sv``,
@@ -69,7 +68,7 @@ bank group (x4)     8 macros with command, holding and     8 x 256x64 macros,   
                     capture registers, one clock gate      526 + S flops            ``sram_256x64.sv``
 channel (x2)        grant port and table, executor, cell   2 x 64x28 macros,        ``channel.sv``,
                     fetch, staging with its own clock      quantum buffer of        ``grant_table.sv``,
-                    gate, byte aligner, envelope           32 quanta                ``grant_exec.sv``,
+                    gate, byte aligner, envelope           16 quanta                ``grant_exec.sv``,
                     formatter with CRC-8, PCS output                                ``cell_fetch.sv``,
                                                                                     ``staging.sv``,
                                                                                     ``byte_aligner.sv``,
@@ -89,10 +88,14 @@ top                 instances, local time register,                             
                     wrapper                                                         ``clock_gate.sv``
 ==================  =====================================  =======================  ========================
 
-The trial synthesis gave 102,331 cells, 24,694 of them registers (measured,
-trial synthesis). That is well above the first estimate of 78,000 and close to
-the roughly 110,000 cells that one sign-off run can take at this level, so we
-watch the count at every synthesis.
+Synthesis at 256 bits gives 75,557 cells, 19,817 of them registers, and
+11,524.7 um2 of standard cells (measured, "Placement at 256 bits"). After
+repair, the clock tree and routing the block has 86,198 cells (measured,
+"Routed layout at 256 bits and sign-off timing"). We chose 256 bits because it
+comes nearest the estimate of 78,000 cells. At 512 bits synthesis gives 92,104
+cells and at 128 bits 71,037 (measured, "Stripe width and the first timing
+closure in synthesis"), all well below the roughly 110,000 cells that one
+sign-off run can take at this level.
 
 Buffer organisation
 -------------------
@@ -117,26 +120,31 @@ rows used a macro  256     256     256
 
 The arbiter gives at most one access to a group in a cycle, and one write in
 a cycle. Channel 0 may request only in even cycles and channel 1 only in odd
-ones, so a channel reads at most one stripe every two cycles. A write is
-granted in any cycle in which its group is not the group of that cycle's read.
+ones. A channel also keeps at most 2 of its stripes in flight or staged, and a
+stripe counts from its request to the cycle after it lands, 6 cycles in all.
+A channel therefore reads at most 2 stripes in 8 cycles. A write is granted in
+any cycle in which its group is not the group of that cycle's read, and with
+reads spaced this way the oldest write waits at most 8 cycles.
 
 =====================================  ==========  ==========  ==========
 ``STRIPE_BITS``                        512         256         128
 =====================================  ==========  ==========  ==========
-read peak a channel (S/2 x 1.4104)     361 Gb/s    181 Gb/s    90.3 Gb/s
+read peak a channel (S/4 x 1.4104)     181 Gb/s    90.3 Gb/s   45.1 Gb/s
 write peak (S x 1.4104)                722 Gb/s    361 Gb/s    181 Gb/s
 channel need (25.79 Gb/s) in cycles    3.6%        7.1%        14.3%
 ingress at 50 Gb/s in cycles           6.9%        13.8%       27.7%
 ingress at 90.2 Gb/s in cycles         12.5%       25%         50%
 =====================================  ==========  ==========  ==========
 
-At 128 bits both channels together read in 28.6% of cycles and block a write
+At 256 bits both channels together read in 14.3% of cycles and block a write
 only in the cycles that read the write's own group. Ingress at its full 90.2
-Gb/s (one word a cycle) then needs 50% of cycles, so 79% of cycles carry an
-access and the bandwidth holds at the narrowest stripe. Because a frame
-starts at a cell boundary and every access of a cell is written, a cell that
-a frame fills only in part costs its whole write time, which a run of frames
-of one or two words makes visible as a drop of ``ing_ready``.
+Gb/s (one word a cycle) then needs 25% of cycles, so about 39% of cycles carry
+an access. At 128 bits that share is 79%, and a channel's read peak of 45.1
+Gb/s is still 1.75 times its need, so the bandwidth holds at the narrowest
+stripe as well. Because a frame starts at a cell boundary and every access of
+a cell is written, a cell that a frame fills only in part costs its whole
+write time, which a run of frames of one or two words makes visible as a drop
+of ``ing_ready``.
 
 Fixed latencies and timing budgets
 ----------------------------------
@@ -192,32 +200,38 @@ cycle  place                         what
                                      the staging register at the centre
 =====  ============================  ===========================================
 
-The farthest groups are 0 and 3. Their outer pin channels are 158 um from the
-centre of the core in the trial outline, and ``land_data`` must reach the staging registers of both channels, which
-sit on either side of the centre. So the farthest hop of cycle 4 is about 165
-um east-west and 50 um north-south, down over the lower macro row and into
-the south band.
+The farthest groups are 0 and 3. Their outer pin channels are 153 um from the
+centre of the core in the built outline, and ``land_data`` must reach the
+staging registers of both channels, which sit on either side of the centre.
+So the farthest hop of cycle 4 is about 160 um east-west and 50 um
+north-south, down over the lower macro row and into the south band.
 
 =====  =====================================  ======  ==============================  =======
 cycle  path                                   length  delays (ps)                     slack
 =====  =====================================  ======  ==============================  =======
 0      request flop, phase select, group      20 um   95 + 250 (10 levels) + 13 + 30  286 ps
        compare, oldest write, command mux
-1      arbiter command register to the        210 um  95 + 132 + 30                   417 ps
+1      arbiter command register to the        205 um  95 + 129 + 30                   420 ps
        group's command register
 2      command register to 8 macros (buffer   90 um   95 + 57 + 40 + 60 + 55          367 ps
        tree, stripe select, hold buffers)
-3      macro output, bank select (4 to 1 at   10 um   240 + 45 + 6 + 30               353 ps
-       128 bits), capture register
-4      capture register, AND, two OR levels,  215 um  95 + 26 + 52 + 135 + 30 + 30    306 ps
+3      macro output, bank select (2 to 1 at   10 um   240 + 45 + 6 + 30               353 ps
+       256 bits), capture register
+4      capture register, AND, two OR levels,  210 um  95 + 26 + 52 + 132 + 30 + 30    309 ps
        fan-out to both staging registers
 =====  =====================================  ======  ==============================  =======
 
-The slack is 684 - 10 less the delays, and all of it is derived. Every hop has
-at least 40% of the period in reserve, which covers the estimate of the SRAM
-views and the detours of a routed bus. The hop of cycle 1 and the hop of cycle
-4 are the ones that the fixed-latency slack report must give once the block is
-routed.
+The slack is 684 - 10 less the delays, and all of it is derived. The bank
+select of cycle 3 is counted with the delay of the 4-to-1 select of 128 bits,
+which covers the 2-to-1 select of 256. Every hop has at least 40% of the
+period in reserve, which covers the estimate of the SRAM views and the detours
+of a routed bus. In the routed layout the placer put the group registers
+outside their pin channels, so the built hops differ from these lengths.
+Sign-off timing of that layout gives at least +25.0 ps of setup slack and +2.6
+ps of hold slack on every path, over both modes and corners (measured, "Routed
+layout at 256 bits and sign-off timing"). The hops of cycles 1 and 4 are the
+ones that the fixed-latency slack report must give, and that report is not
+written yet.
 
 The arbiter grants and updates its bank-busy stages in one cycle (cycle 0).
 It keeps the group and bank of each read for four cycles and of each write
@@ -237,27 +251,36 @@ stages stand as three stations in the bottom rows of the north band, at 28%,
 the west and east edges at the height of the upper macro row, in the same
 order on both edges.
 
-In the trial outline (core from x = 2.16 to 378.0 um, die 380.16 um wide) the
-stations are at x = 107.4, 190.1 and 272.8 um. A bit keeps its place in every
-station, so the middle hops are exactly 82.7 um. The end hops run 107 um to
-the station's centre, up to 16 um more inside the station, and up to 43 um
-north-south from the pin.
+In the built outline (core from x = 2.16 to 360.77 um, die 362.93 um wide)
+the stations are centred at x = 102.6, 181.5 and 260.4 um. A bit keeps its
+place in every station, so the middle hops are about 78.9 um. The end hops run
+102.6 um to the station's centre, up to 16 um more inside the station, and up
+to 44 um north-south from the pin.
+
+Every port of the functional mode is constrained at 390 ps of outside delay,
+because the sign-off limits bind that figure on every port. That is tighter
+than each interface budget (250 ps for the pass-through), and the neighbors
+keep the difference as margin. The budgets below use 390 ps.
 
 =====================  ============  ==========================================  =======
 hop                    length        budget (ps)                                 slack
 =====================  ============  ==========================================  =======
-west pin to stage 1    up to 167 um  684 - 250 outside - 30 skew - 30 setup      239 ps
-                                     = 374, for input buffer 30 and wire 105
-stage 1 to stage 2     82.7 um       684 - 10, for 95 + 52 + 30                  497 ps
-stage 2 to stage 3     82.7 um       as above                                    497 ps
-stage 3 to east pin    up to 167 um  684 - 250 outside - 30 skew = 404, for      174 ps
-                                     95 + 105 + output buffer 30
+west pin to stage 1    up to 163 um  684 - 390 outside - 30 skew - 30 setup      101 ps
+                                     = 234, for input buffer 30 and wire 103
+stage 1 to stage 2     78.9 um       684 - 10, for 95 + 50 + 30                  499 ps
+stage 2 to stage 3     78.9 um       as above                                    499 ps
+stage 3 to east pin    up to 163 um  684 - 390 outside - 30 skew = 264, for      36 ps
+                                     95 + 103 + output buffer 30
 =====================  ============  ==========================================  =======
 
 The port budgets count from the mean clock arrival, so a port register that
 arrives up to 30 ps early or late takes that from its hop. The end hops are
-the tight ones, and the output hop has the least room. All figures are
-derived, and the end-to-end slack is not measured yet.
+the tight ones, and the output hop has the least room. All figures in the
+table are derived. In the routed layout the worst hold path of the block, at
+both corners, runs from a pass-through input into its first station, with
++2.6 ps at the fast corner (measured, "Routed layout at 256 bits and sign-off
+timing"). The end-to-end slack of the pass-through is not reported on its own
+yet.
 
 Leads and sync time
 -------------------
@@ -267,6 +290,12 @@ each with a two-stage compare of its start against ``mpcp_time``. The local
 time is registered at the west edge, so a tick at the pins is seen by the
 compares 3 cycles later. Laser on, the first reservation and the burst start
 all come from the same compares, so these 3 cycles do not count between them.
+
+The grant port gives at most one credit every five cycles. The end of an
+accepted grant takes five pipeline stages, built in byte pieces, and the
+order check of the next grant must see it, so this spacing keeps the check
+exact without forwarding. A full table of 64 grants then takes at least 320
+cycles (0.23 us) to load, far less than one grant of the workload run.
 
 Laser lead
 ~~~~~~~~~~
@@ -346,7 +375,7 @@ Gb/s. 50 Gb/s of frame data takes 96.93% of that, which leaves 3.07% of the
 slots for sync words, headers, padding, idles and gaps.
 
 The workload run sets the following, and the budget below is derived for it.
-The figures that the run prints are not measured yet.
+The figures that the run prints are not kept in a run record yet.
 
 ====================  ========================================================
 setting               value in the workload run
@@ -453,54 +482,57 @@ the row and site grid. The macros take 24,227 um2 by their LEF sizes: 32 x
 702.2 um2 (256x64, 16.72 x 42 um), 4 x 351.1 um2 (256x32, 8.36 x 42 um) and 4
 x 87.8 um2 (64x28, 14.63 x 6 um).
 
-====================  ===================  ==================================
-item                  value                source
-====================  ===================  ==================================
-standard cells        14,981.7 um2         measured, trial synthesis
-macros                24,227.3 um2         LEF sizes
-core                  375.84 x 168.48 um   trial synthesis, outline script
-die                   380.16 x 172.80 um   trial synthesis, outline script
-utilization           61.92%               trial synthesis, outline script
-====================  ===================  ==================================
+====================  ======================  ===================================
+item                  value                   source
+====================  ======================  ===================================
+standard cells        11,524.7 um2            measured, "Placement at 256 bits"
+macros                24,227.3 um2            LEF sizes
+core                  358.614 x 160.650 um    outline script, same run
+die                   362.934 x 164.970 um    outline script, same run
+utilization           62.06%                  outline script, same run
+====================  ======================  ===================================
 
-The outline is fixed at RTL freeze from the first full synthesis. Two floors
-hold it from below. The 16-column macro row with its 8 pin channels is 331.5
-um wide (16 x 16.72 + 8 x 8), and the macro script needs at least 1 um in each
-of the 5 gaps, so the core must be at least 336.5 um wide. With the outline
-script's margins such a core is 150.7 um high and holds about 7,200 um2 of
-standard cells at 62%. The band stack (north band of about 25 um, two macro
-rows, south band of about 50 um) needs a core height of about 164 um, and that
-core (366 um wide) holds about 13,000 um2 of standard cells. The trial
-synthesis clears both. If a later synthesis gives less than 13,000 um2, the
-north and south bands shrink, and the south band must still clear the 42 um
-link-manager macros. No band and no pin channel may grow at the expense of
-another, because the macro row leaves only about 44 um of the width in the
-trial outline.
+The outline is fixed at RTL freeze, which is not declared yet. Two floors hold
+it from below. The 16-column macro row with its 8 pin channels is 331.5 um
+wide (16 x 16.72 + 8 x 8), and the macro script needs at least 1 um in each of
+the 5 gaps, so the core must be at least 336.5 um wide. With the outline
+script's margins such a core is 150.6 um high and holds about 7,200 um2 of
+standard cells at 62%. The band stack that we planned (north band of about 25
+um, two macro rows 2.16 um apart, south band of about 50 um) needs a core
+height of about 161 um, and that core (360 um wide) holds about 11,700 um2 of
+standard cells. The built design clears the first floor but falls just short
+of the second, so the north band comes out at 20.5 um instead of about 25,
+while the south band, which takes 70% of the free height, gets 54.0 um (see
+below). The south band must always clear the 42 um link-manager macros.
+No band and no pin channel may grow at the expense of another, because the
+macro row leaves only 27.1 um of the width.
 
 Bands
 ~~~~~
 
 The band heights are derived from the outline. The south band takes 70% of
-the height that the two macro rows leave, at least 45 um, and the lower row
-starts on a 2.16 um grid (a common multiple of the row height and the M4
-pitch), so that the macros' M4 pins sit on tracks.
+the height that the two macro rows and the 2.16 um between them leave, at
+least 45 um, and the lower row starts on a 2.16 um grid (a common multiple of
+the row height and the M4 pitch), so that the macros' M4 pins sit on tracks.
 
 ==========  ==============  =======================================================
-band        height (trial)  contents
+band        height (built)  contents
 ==========  ==============  =======================================================
-north       24.0 um         ingress port registers and cell buffers, write bus and
+north       20.5 um         ingress port registers and cell buffers, write bus and
                             its station, pass-through stations in its bottom rows,
                             report stream
 macro rows  2 x 42 um       groups 0 to 3 from west to east, each 4 columns by 2
-                            rows of 256x64 macros in two facing pairs
-south       60.5 um         arbiter, staging and channels at the centre, grant
+                            rows of 256x64 macros in two facing pairs, the rows
+                            2.16 um apart
+south       54.0 um         arbiter, staging and channels at the centre, grant
                             tables at the centre plus and minus 10% of the width,
                             link manager and its macros at a quarter of the width,
                             register file at the west end
 ==========  ==============  =======================================================
 
-In the trial outline the groups start at x = 11.0, 102.8, 194.5 and 286.3 um,
-each 82.9 um wide, with 8.9 um between them and at the ends.
+In the built outline the groups start at x = 7.6, 95.9, 184.2 and 272.5 um,
+each 82.9 um wide, with 5.4 um between them and at the ends. The lower macro
+row starts at y = 56.16 um and the upper one at 100.32 um.
 
 Pin channels
 ~~~~~~~~~~~~
@@ -510,10 +542,19 @@ They stand in facing pairs, mirrored (MY) and upright (R0), around a pin
 channel of 8 um, which holds the holding and capture bits of the pair's four
 macros and the hold buffers that the macro inputs need (the macro hold time
 is 50 ps). The group's command register and clock gate serve both of its
-channels. A group is two pairs, and the row has 8 pin channels. Edges without pins abut. The vertical group buses run on
+channels. A group is two pairs, and the row has 8 pin channels. Macros abut
+east-west on their edges without pins. The two rows stand 2.16 um apart,
+because a lower macro's clock pin lies 0.3 um below its top edge and its wire
+broke the spacing to an abutting macro above. The vertical group buses run on
 M5 and M7 over the pair's own two macro columns (33 um, about 800 usable
 tracks for about 275 wires at each cross-section), because the channel itself
 has only about 218 usable vertical tracks and its rows are half full.
+
+In the routed layout the placer put the group's registers outside their pin
+channels (measured, "Routed layout at 256 bits and sign-off timing"), which
+departs from this plan. Holding them at their macro pins raised the global
+route overflow to 3,070 tracks (measured, same run record), so we leave them
+to the placer.
 
 Pins
 ~~~~
@@ -532,9 +573,9 @@ south  PCS channel 0 and its laser enable west of the    centre 44%        M5
        centre, channel 1 east of it (74 each)
 =====  ================================================  ================  =========
 
-The block has 831 port bits (measured, trial synthesis). The pin order given
-to both neighbors is the order of the pass-through bits from north to south:
-lane 0, lane 1, the valid bits and the alignment bits, each from bit 0.
+The block has 831 port bits. The pin order given to both neighbors is the
+order of the pass-through bits from north to south: lane 0, lane 1, the valid
+bits and the alignment bits, each from bit 0.
 
 Bus plan
 --------
@@ -558,14 +599,21 @@ pass-through    160         east-west over the upper macro      M6, jogs    3 st
                                                                             north band
 ==============  ==========  ==================================  ==========  ==========================
 
-S is ``STRIPE_BITS``. Only one stripe lands in a cycle, so at any cut of the south band only one
-side bus of ``STRIPE_BITS`` carries data. A north band of 24 um has 500 M4 and
-375 M6 tracks, less about 50 M6 tracks of power straps. The write bus takes
-about 75% of what is usable there, which is why the pass-through runs over
-the upper macro row, where its 160 bits take under a third of the M6 tracks.
-The repeater spacing assumed above (80 um) is derived. It is not yet fixed by a
-routing script, and the check of the routed database against this table is not
-written yet.
+S is ``STRIPE_BITS``, 256 as built. Only one stripe lands in a cycle, so at
+any cut of the south band only one side bus of S bits carries data. The north
+band of 20.5 um has about 427 M4 and 320 M6 tracks, less about 40 M6 tracks of
+power straps. With the global router's reserve of 15% on these layers the
+write bus takes about 85% of what is usable there, which is why the
+pass-through runs over the upper macro row, where its 160 bits take under a
+third of the M6 tracks. The north band is also where global routing ends with
+23 tracks of overflow, single tracks on M2, M4 and M6 in its bottom rows
+between x = 160 and 250 um, around the middle pass-through station. Detailed
+routing clears them without a marker (measured, "Routed layout at 256 bits and
+sign-off timing"), but their cause is not fixed yet.
+
+The repeater spacing assumed above (80 um) is derived. The flow's repair
+places the repeaters, and the check of the routed database against this table
+is not written yet.
 
 Clocking
 --------
@@ -576,6 +624,14 @@ clock arrival, so the tree is balanced across the whole length. We hold every
 port register to 30 ps of the mean arrival, which is also inside 5% of the
 period (35 ps). The constraints are read again after the tree is built, so
 that the port budgets follow the built tree's mean.
+
+In the routed layout the tree's mean insertion delay is 255 ps at the slow
+corner and 155 ps at the fast one. The port registers lie within 17.4 ps
+(slow) and 17.7 ps (fast) of the mean, and the 40 SRAM clock pins within -4.3
+to +15.7 ps. Register and SRAM clock pins see at most 59.0 ps of slew at the
+slow corner, but 30 inputs of tree buffers on the bank groups' trunks see more
+than 60 ps, up to 85.7 ps (all measured, "Routed layout at 256 bits and
+sign-off timing").
 
 There are 6 clock gates (ICGx1, RVT), all with their test enable on
 ``scan_en``. Each bank group's gate clocks its macros and its command, holding
@@ -590,8 +646,8 @@ its scan twin with its enable on ``scan_en``. After global placement the flops
 are stitched into 12 chains by location, along vertical strips 7.5 um wide,
 south to north and back, from west to east. The flops behind one clock gate
 stay together in one chain, and the chains are equal in length within one
-flop. With the 24,694 registers of the trial synthesis a chain holds about
-2,058 flops, which shift in about 10.3 us at 200 MHz.
+flop. With the 19,817 registers at 256 bits a chain holds 1,651 or 1,652
+flops, which shift in about 8.3 us at 200 MHz.
 
 In the sign-off modes ``scan_en`` is held by case analysis, 0 in ``func`` and 1
 in ``shift``. The flow's own constraints leave it free, because with the
@@ -599,9 +655,12 @@ enable held at 1 the timer passes no edge through the ASAP7 clock gate and the
 gated registers would get no shift hold repair. There ``scan_en`` has a
 multicycle path of 7 cycles for setup (6 for hold), because it changes only
 between shift and capture, at the pace of the 5 ns shift clock. A hold miss
-between two gated scan flops in ``shift`` is still reported by neither
-sign-off mode, and our own shift timing run with ``scan_en`` free is planned
-with the first routed layout.
+between two gated scan flops in ``shift`` is reported by neither sign-off
+mode. The flow's own timing of the routed layout, with ``scan_en`` free,
+shows no hold miss (+2.6 ps at the fast corner, measured, "Routed layout at
+256 bits and sign-off timing"), and since hold does not depend on the period
+it covers these paths. A shift timing run of our own with ``scan_en`` free is
+not made.
 
 Power
 -----
@@ -612,17 +671,19 @@ wide, 10.8 um pitch), which carry no signals. The macros' supply pins run
 east-west on M4 and meet the M5 straps. The straps take about 6% of the M5,
 12% of the M6 and 15% of the M7 tracks.
 
-The static drop must stay within 3% of each rail (21 mV at 0.7 V) with 2.5 mW in each 256x64
-macro and 1 mW in each smaller one. That is 32 x 2.5 + 8 x 1 = 88 mW of
-macro power in a core of 0.063 mm2, about 126 mA at 0.7 V or 1.4 W/mm2 before
-the standard cells. We expect the largest drop at the 256x64 macros (3.6 mA
-each), whose current enters through the M5 straps over their M4 pins. The
-drop of the ONU's grid above the block adds to ours, so the integration budget
-must allow for both. The drop is not measured yet.
+The static drop must stay within 3% of each rail (21 mV at 0.7 V) with 2.5
+mW in each 256x64 macro and 1 mW in each smaller one. That is 32 x 2.5 + 8 x 1
+= 88 mW of macro power in the built core of 0.058 mm2, about 126 mA at 0.7 V
+or 1.5 W/mm2 before the standard cells. We expect the largest drop at the
+256x64 macros (3.6 mA each), whose current enters through the M5 straps over
+their M4 pins. The drop of the ONU's grid above the block adds to ours, so
+the integration budget must allow for both. The drop is not measured yet.
 
-Synthesis and the flow are given only LVT and RVT libraries, so no SLVT cell
-is used, well within the limit of 28%. The trial synthesis has LVT and RVT
-cells only (measured).
+Synthesis uses LVT and RVT cells only. The flow's repair may also use SLVT
+cells, because with LVT and RVT alone the first placement missed the clock by
+175 to 235 ps (measured, "First placement"). The routed layout has 8.0% SLVT
+cells of 86,198 (measured, "Routed layout at 256 bits and sign-off timing"),
+well within the limit of 28%.
 
 Ownership and freeing
 ---------------------
@@ -658,13 +719,14 @@ The following rules are part of the design.
 9. The link manager forwards a link entry that is written and read in the
    same cycle.
 
-Rules 1 to 5, 7 and 9 are in the RTL. Two are not held yet. The envelope
-scheduler has no check of the sequence window of rule 6. The cell fetch
-bounds its reads by the room in its quantum buffer (32 quanta) and by four
-reads in flight, which allows more than 2 stripes, so the wait bound of rule 8
-does not hold for it. The wait is then bounded only by the quantum buffers,
-and two channels whose ranges lie in one group can hold a write off for more
-than 8 cycles.
+All nine rules are held in the RTL. For rule 6 the envelope scheduler keeps
+up to 4 unsent envelopes of each channel, each with the count of sequence
+numbers that its queue has handed out since, and refuses the other channel a
+reservation from that queue once the count reaches 128. For rule 8 the cell
+fetch issues a stripe only while fewer than 2 of its stripes are in flight or
+in the staging register. The scheduler asserts the window, the cell fetch the
+limit of 2 stripes, and the arbiter that the oldest write waits at most 8
+cycles while the reads keep that spacing.
 
 Verification
 ------------
@@ -705,15 +767,17 @@ pass-through output with the input of 3 cycles before, in every cycle. The
 Murphi models of the buffer protocol and the read pipeline run with ``make
 model``, outside CI.
 
-Not run or not measured yet:
+Not run, measured or fixed yet:
 
-* No bench run and no workload figure is recorded in ``runs/``.
-* The first full synthesis, placement, routing and sign-off, so every slack,
-  the port-register skew, the static drop and the bus-plan check.
-* The trial synthesis reports a worst slack of -301 ps with ideal clocks and
-  fan-out wires before repair, and -162 ps by its estimate of the layout, on
-  paths from the ingress skid buffer to the link manager's queue counts
-  (measured, trial synthesis). That path is the first to mend.
-* The bench assertions that bound the write's wait at 8 cycles and a channel
-  to 2 stripes staged or in flight, and rules 6 and 8 in the RTL.
-* Shift-mode hold between gated scan flops with ``scan_en`` free.
+* The bench run ``registers`` fails. Its limit sweep expects the new
+  ``QUEUE_LIMIT`` for a frame whose first word comes just before the write is
+  acknowledged, where "Calypso-MCRS interface" lets either value apply.
+* No workload figure is kept in a run record.
+* The full sign-off run, with simulation of the netlists, coverage, mutants,
+  equivalence, power, the static drop, DRC and LVS.
+* Our own reports of the fixed-latency slack and the bus-plan check, the scan
+  shift simulation and the four-state reset simulation.
+* A shift timing run of our own with ``scan_en`` free.
+* The fixes for three departures of the routed layout: the global-route
+  overflow in the north band, the group registers outside their pin channels,
+  and the tree buffer inputs above 60 ps of slew.

@@ -109,3 +109,13 @@ standard cells only; the 40 macros add 24,227 um2 to every run.
      - 23 tracks (global route)
      - 0
      - 13,873 (38,100 with the macros)
+   * - `testbench at 256 bits <bench_256.rst>`_
+     - ababfa1
+     - 256
+     - RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 8 of 9 runs pass

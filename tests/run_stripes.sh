@@ -35,7 +35,7 @@ failed=0
 for width in "${widths[@]}"; do
   dir=$build/stripe_$width
   mkdir -p "$dir"
-  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb -Itb \
+  if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --top-module tb -Itb \
       +define+CALYPSO_STRIPE_BITS=$width tb/calypso_tb.sv "${rtl[@]}" \
       --Mdir "$dir/obj" -o ../bench -j "$threads" > "$dir/build.log" 2>&1; then
     echo "STRIPE_BITS $width: the bench does not build, see $dir/build.log"
