@@ -449,9 +449,18 @@ module cell_fetch
     end
   end
 
+  // The link manager grants a walk only when this select equals its own copy
+  // from the cycle before. We reset the select, so that the grant is never
+  // unknown in a four-state run before the first range.
+  always_ff @(posedge clk) begin
+    if (reset)
+      range_queue <= 4'd0;
+    else if (reader_load)
+      range_queue <= pending[pending_read].queue_index;
+  end
+
   always_ff @(posedge clk) begin
     if (reader_load) begin
-      range_queue <= pending[pending_read].queue_index;
       wait_left <= count_down(pending[pending_read].wait_left, pending[pending_read].queue_index, other_done,
                               other_done_queue);
     end else begin
@@ -567,7 +576,9 @@ module cell_fetch
   logic scan_step;
 
   always_ff @(posedge clk) begin
-    if (start_valid && start_scan)
+    if (reset)
+      scan_queue <= 4'd0;
+    else if (start_valid && start_scan)
       scan_queue <= start_queue;
   end
 

@@ -343,8 +343,12 @@ module ingress (
     candidates = hold_free & free_valid & ~group_blocked;
     chosen = group_turn;
     for (int step = 3; step >= 0; step--) begin
-      if (candidates[2'(int'(group_turn) + step)])
-        chosen = 2'(int'(group_turn) + step);
+      logic [1:0] group;
+      // The sum must stay unsigned, because a signed 2-bit index of 2 or 3
+      // selects no bit of candidates.
+      group = group_turn + 2'(step);
+      if (candidates[group])
+        chosen = group;
     end
   end
 
