@@ -61,9 +61,10 @@
       "+test=grants",
       "+test=envelopes",
       "+test=queues",
-      "+test=reset",
+      "+test=reset +verilator+rand+reset+2 +verilator+seed+5",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/interface.rst",

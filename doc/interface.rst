@@ -210,7 +210,8 @@ limit allows for one more frame of the maximum length:
 
 A dropped frame is counted once in ``ING_DROP_LIMIT``. A frame is
 also dropped, and counted in ``ING_RUNT``, when it is one word with fewer than 8
-bytes. Words of a taken frame past its 2048th byte are discarded and counted
+bytes. The limit is checked first, so a runt for a queue over its limit counts
+in ``ING_DROP_LIMIT`` only. Words of a taken frame past its 2048th byte are discarded and counted
 once a frame in ``ING_TRUNC``; the stored frame then ends with its 2048th byte.
 A word with ``ing_sof`` inside a frame is taken as a data word of that frame
 (the flag is ignored), and a word without ``ing_sof`` outside a frame is
@@ -327,10 +328,12 @@ of that queue starts with the next frame.
 
 When a channel reserves an envelope it takes
 
-    ``B = min(QUEUE_BYTES[q], 8 * (W - 1))``
+    ``B = min(QUEUE_BYTES[q], 8 * (W - 1), 65528)``
 
 where W is the number of words of the burst not yet used or reserved, less
 ``ENV_MARGIN`` for every envelope that is reserved after the burst has begun.
+The bound of 65528 bytes (8191 quanta) keeps B within the header's 16-bit
+length field.
 The first envelope is normally reserved at step 3, before the burst, with
 ``W = length - SYNC_WORDS`` and no margin. The margin covers the idles that a
 channel may send while such a late envelope is fetched. When B is 0
@@ -392,7 +395,7 @@ The envelope header:
    * - [63:48]
      - LLID (``LLID[q]``)
    * - [47:32]
-     - payload length B in bytes, 1 to 65535
+     - payload length B in bytes, 1 to 65528
    * - [31:24]
      - sequence number of the envelope in its queue
    * - [23:17]

@@ -150,6 +150,14 @@ class Ingress:
             if not sof:
                 self.counts["framing"] += 1
                 return
+            if self.cells[queue] + 32 > self.config.limits[queue]:
+                self.counts["drop"] += 1
+                self.queue = queue
+                self.in_frame = not eof
+                self.truncated = False
+                self.words = 1
+                self.drop = True
+                return
             if eof and count < 8:
                 self.counts["runt"] += 1
                 return
@@ -157,10 +165,6 @@ class Ingress:
             self.in_frame = not eof
             self.truncated = False
             self.words = 1
-            if self.cells[queue] + 32 > self.config.limits[queue]:
-                self.counts["drop"] += 1
-                self.drop = True
-                return
             self.drop = False
             self.counts["frames"] += 1
             self.current = bytearray(data.to_bytes(8, "little")[:count])
@@ -233,7 +237,7 @@ class Envelopes:
 
     def reserve(self, channel, queue, words):
         """One envelope with room for words, or None when the queue holds no bytes."""
-        size = min(self.queue_bytes(queue), 8 * (words - 1))
+        size = min(self.queue_bytes(queue), 8 * (words - 1), 65528)
         if words < 2 or size <= 0:
             return None
         cont = 0 if self.at_frame_start(queue) else 1

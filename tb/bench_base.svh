@@ -54,6 +54,9 @@ localparam int V_RESET = 5;
 localparam int F_TAKEN = 0;
 localparam int F_UNSURE = 1;
 
+// cycles after the acknowledge from which a written value is in force everywhere
+localparam int REG_SETTLE = 4;
+
 // PCS word types
 localparam logic [7:0] CTRL_HEADER = 8'h40;
 localparam logic [7:0] CTRL_SYNC = 8'h80;
@@ -171,8 +174,15 @@ function automatic void shadow_reset();
   for (int q = 0; q < 16; q++) begin
     cfg_limit[q] = 64;
     cfg_llid[q] = 16'(q);
+    limit_low[q] = 64;
+    limit_high[q] = 64;
   end
   cfg_change = cyc;
+endfunction
+
+// the shadow takes a write 2 cycles before its acknowledge, and ingress holds it REG_SETTLE cycles after
+function automatic bit limit_settled(int queue, int u);
+  return u >= limit_change[queue] + 2 + REG_SETTLE;
 endfunction
 
 function automatic int limit_sum();
@@ -214,6 +224,15 @@ function automatic void shadow_write(logic [11:0] addr, logic [31:0] data);
           event_seen[EV_LIMIT_REFUSED] = 1;
           limit_refused++;
         end else begin
+          // ingress may hold any value written since the last one that settled
+          if (limit_settled(addr[3:0], cyc + 1)) begin
+            limit_low[addr[3:0]] = old;
+            limit_high[addr[3:0]] = old;
+          end
+          if (int'(data[10:0]) < limit_low[addr[3:0]])
+            limit_low[addr[3:0]] = data[10:0];
+          if (int'(data[10:0]) > limit_high[addr[3:0]])
+            limit_high[addr[3:0]] = data[10:0];
           cfg_limit[addr[3:0]] = data[10:0];
           limit_change[addr[3:0]] = cyc;
         end
@@ -240,7 +259,7 @@ endfunction
 // expected value of a register that the bench knows exactly, or -1
 function automatic longint static_value(logic [11:0] addr);
   if (addr == A_ID)
-    return longint'(32'hCA15_0000 + STRIPE);
+    return longint'(32'hCA15_0000 + stripe);
   if (addr == A_CTRL)
     return cfg_ctrl;
   if (addr == A_LASER_LEAD)

@@ -33,7 +33,6 @@ function automatic void flush_state();
   ing_trunc = 0;
   ing_framing = 0;
   ing_credit = 0;
-  ing_limit_unsure = 0;
   runt_or_drop = 0;
   for (int n = 0; n < 2; n++) begin
     chs[n].pending.delete();

@@ -105,7 +105,6 @@ function automatic void ingress_drive(int u);
   n_ing_sof = w.sof;
   n_ing_eof = w.eof;
   n_ing_bytes = w.bytes;
-  ing_sent_words++;
   ingress_accept(w, u, credit);
 endfunction
 
@@ -128,12 +127,17 @@ function automatic void ingress_accept(ing_word_t w, int u, bit credit);
       return;
     end
     queue = int'(w.queue);
-    // a runt into a queue over its limit: either count may move
+    // the limit is checked first, so a runt into a queue over its limit is a limit drop
     if (w.eof && nbytes < 8) begin
-      if (limit_verdict(queue, u) == F_TAKEN)
+      status = limit_verdict(queue, u);
+      if (status == F_TAKEN) begin
         ing_runt++;
-      else
+      end else if (status < 0) begin
+        ing_drop_sure++;
+        event_seen[EV_ING_DROP] = 1;
+      end else begin
         runt_or_drop++;
+      end
       return;
     end
     ing_frame_queue = queue;
@@ -215,13 +219,19 @@ endfunction
 function automatic int limit_verdict(int queue, int u);
   int upper;
   int lower;
-  int limit;
+  int low;
+  int high;
   upper = cells_upper(queue);
   lower = cells_lower(queue);
-  limit = cfg_limit[queue];
-  if (upper + 32 <= limit)
+  low = cfg_limit[queue];
+  high = cfg_limit[queue];
+  if (!limit_settled(queue, u)) begin
+    low = limit_low[queue];
+    high = limit_high[queue];
+  end
+  if (upper + 32 <= low)
     return F_TAKEN;
-  if (lower + 32 > limit)
+  if (lower + 32 > high)
     return -1;
   return F_UNSURE;
 endfunction

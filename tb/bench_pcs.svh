@@ -253,7 +253,6 @@ function automatic void payload_quantum(channel_state c, int t, logic [63:0] dat
   qs[e.queue].delivered_bytes += valid;
   if (in_figure_window(t)) begin
     c.window_words++;
-    c.window_bytes += valid;
     window_delivered_bytes += valid;
   end
   c.env_quantum++;

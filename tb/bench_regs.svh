@@ -67,7 +67,6 @@ function automatic void reg_drive(int u);
     return;
   end
   if (u <= reg_last_request + 3) begin
-    protocol_errors++;
     event_seen[EV_REG_PROTOCOL] = 1;
     if (cmd.tag != 0) begin
       reg_results[cmd.tag] = 32'hDEAD_BEEF;

@@ -128,18 +128,45 @@ endtask
 // the limit in force in the cycle of a frame's first word decides it
 task automatic limit_sweep();
   logic [31:0] value;
+  logic [31:0] cells;
   int base;
   int tag;
-  for (int o = -4; o <= 2; o++) begin
+  int id;
+  int status;
+  string verdicts;
+  verdicts = "";
+  reg_read_wait(A_QUEUE_CELLS + 12'd5, cells);
+
+  // a one-word frame o cycles after a write that lowers the limit below one frame
+  for (int o = -2; o <= 9; o++) begin
     reg_write_wait(A_QUEUE_LIMIT + 12'd5, 64);
     wait_cycles(6);
     base = cyc + 12;
-    ing_words.push_back('{data: {32'h0, 32'(ing_next_id)}, queue: 4'd5, sof: 1'b1, eof: 1'b1, bytes: 3'd0, mode: 2'd2, at: base});
+    id = ing_next_id;
     ing_next_id++;
-    tag = reg_issue(1, A_QUEUE_LIMIT + 12'd5, 31, base + o);
+    ing_words.push_back('{data: {32'h0, 32'(id)}, queue: 4'd5, sof: 1'b1, eof: 1'b1, bytes: 3'd0, mode: 2'd2, at: base + o});
+    tag = reg_issue(1, A_QUEUE_LIMIT + 12'd5, 31, base);
     reg_wait(tag, value);
     wait_cycles(20);
+    status = held_status(5, id);
+    reg_read_wait(A_QUEUE_CELLS + 12'd5, value);
+    checks++;
+    if (value != cells && value != cells + 1) begin
+      fail($sformatf("QUEUE_CELLS[5] went from %0d to %0d for a frame of one cell", cells, value));
+    end else if (status == F_UNSURE) begin
+      unsure_settle(5, id, value == cells + 1);
+    end else if (value == cells + 1 && status != F_TAKEN) begin
+      fail($sformatf("a frame %0d cycles after a QUEUE_LIMIT write, %0d after its acknowledge, was taken, though the new limit (31) drops it",
+                     o, o - 3));
+    end else if (value == cells && status == F_TAKEN) begin
+      fail($sformatf("a frame %0d cycles after a QUEUE_LIMIT write, %0d after its acknowledge, was dropped, though the old limit (64) takes it",
+                     o, o - 3));
+    end
+    verdicts = {verdicts, value == cells + 1 ? "T" : "D"};
+    cells = value;
   end
+  $display("BENCH frames 2 cycles before to 9 after a QUEUE_LIMIT write: %s (T taken by the old limit, D dropped by the new)", verdicts);
+
   reg_write_wait(A_QUEUE_LIMIT + 12'd5, 64);
   wait_cycles(30);
   reg_check(A_ING_DROP_LIMIT, counter_expected(A_ING_DROP_LIMIT), "ING_DROP_LIMIT after the limit sweep");
@@ -196,7 +223,7 @@ task automatic run_registers();
   for (int i = 0; i < 5; i++) begin
     a = i == 0 ? A_ID : i == 1 ? A_FREE_CELLS : i == 2 ? A_LIMIT_SUM : i == 3 ? A_QUEUE_CELLS + 12'd3 : A_QUEUE_BYTES + 12'd9;
     reg_write_wait(a, rand32());
-    reg_check(a, i == 0 ? 32'hCA15_0000 + STRIPE : i == 1 ? 1024 : i == 2 ? 1024 : 0, "read-only register");
+    reg_check(a, i == 0 ? 32'hCA15_0000 + stripe : i == 1 ? 1024 : i == 2 ? 1024 : 0, "read-only register");
   end
 
   // the sum of the limits stays within the buffer

@@ -17,25 +17,27 @@ task automatic run_workload();
   longint occupancy_start;
   longint occupancy_end;
   int reads_start;
+  int full;
 
   tick_div = 7;
   mpcp_now = 32'h1000_0000 + rand32() % 32'h1000_0000;
   bench_start();
   traffic_defaults();
   for (int q = 0; q < 16; q++)
-    limits[q] = q < 4 ? 250 : 2;
+    limits[q] = q < 2 ? 500 : q < 14 ? 2 : 0;
   set_limits(limits);
   reg_write_wait(A_SYNC_WORDS, 4);
   reg_write_wait(A_GRANT_SCALE, 32768);
+  ing_queues = {0, 1};
   ing_len_min = 64;
   ing_len_max = 2048;
   ing_gap_min = 0;
-  ing_gap_max = 120;
+  ing_gap_max = 80;
   ing_gen_on = 1;
   for (int n = 0; n < 2; n++) begin
     chs[n].ready_mode = 0;
     chs[n].pattern = n == 0 ? 7'b0001001 : 7'b0010010;
-    chs[n].gen_llids = n == 0 ? '{0, 1} : '{2, 3};
+    chs[n].gen_llids = '{n};
     chs[n].gen_back_to_back = 1;
     channel_generator(n, 2048, 2048, 0);
   end
@@ -47,10 +49,20 @@ task automatic run_workload();
   while (chs[0].bursts < 3 || chs[1].bursts < 3)
     @(negedge clk);
   background_reads = 0;
+  full = 0;
+  while (full != 2'h3 && cyc < 80000) begin
+    for (int q = 0; q < 2; q++) begin
+      reg_read_wait(A_QUEUE_CELLS + 12'(q), value);
+      if (value + 40 >= 500)
+        full[q] = 1'b1;
+    end
+  end
+  if (full != 2'h3)
+    fail("the queues did not reach their limits");
   wait_cycles(8);
   window_start = cyc + 1;
   reads_start = occupancy_reads.size();
-  for (int q = 0; q < 4; q++)
+  for (int q = 0; q < 2; q++)
     occupancy_sample(q, 0);
   window_cycles = 12 * 7168;
   background_reads = 1;
@@ -58,7 +70,7 @@ task automatic run_workload();
   background_reads = 0;
   wait_cycles(8);
   window_end = cyc + 1;
-  for (int q = 0; q < 4; q++)
+  for (int q = 0; q < 2; q++)
     occupancy_sample(q, 1);
   window_cycles = window_end - window_start;
 

@@ -166,9 +166,8 @@ function automatic bit queue_quiet(int queue);
   s = qs[queue];
   if (ing_in_frame && ing_frame_queue == queue)
     return 0;
-  if (cyc - ing_last_word[queue] <= 16 || cyc <= s.reserve_until + 16)
-    return 0;
-  if (ing_limit_unsure)
+  // the write of a frame's last cells can trail its last word, most at 128-bit stripes
+  if (cyc - ing_last_word[queue] <= 100 || cyc <= s.reserve_until + 16)
     return 0;
   foreach (s.frames[i])
     if (s.frames[i].status != F_TAKEN || !s.frames[i].complete)
@@ -227,6 +226,40 @@ function automatic void resolve_queue(int queue, bit drained);
                    queue, s.frames.size(), s.frames[0].id, s.frames[0].length));
 endfunction
 
+// status of a frame that the queue holds, or -1
+function automatic int held_status(int queue, int id);
+  foreach (qs[queue].frames[i])
+    if (qs[queue].frames[i].id == id)
+      return qs[queue].frames[i].status;
+  return -1;
+endfunction
+
+// an unsure frame whose fate the registers have shown
+function automatic void unsure_settle(int queue, int id, bit taken);
+  queue_state s;
+  frame_rec f;
+  s = qs[queue];
+  foreach (s.frames[i]) begin
+    f = s.frames[i];
+    if (f.id != id || f.status != F_UNSURE)
+      continue;
+    if (taken) begin
+      f.status = F_TAKEN;
+      ing_taken++;
+      if (f.complete)
+        s.taken_cells += f.cells;
+    end else begin
+      ing_unsure_dropped++;
+      if (f.truncated)
+        ing_trunc--;
+      event_seen[EV_ING_DROP] = 1;
+      frame_remove(s, f);
+      s.frames.delete(i);
+    end
+    return;
+  end
+endfunction
+
 // QUEUE_BYTES must equal the bytes taken less a whole number of reserved envelopes
 task automatic occupancy_sample(int queue, bit at_end);
   logic [31:0] value;
@@ -263,7 +296,7 @@ function automatic longint occupancy_reserved(occupancy_read r, output bit found
   taken_sure = 0;
   first_unsure = s.hist_length.size();
   for (int k = 0; k < s.hist_length.size(); k++) begin
-    if (s.hist_done_cycle[k] + 12 <= r.cycle) begin
+    if (s.hist_done_cycle[k] + 100 <= r.cycle) begin
       taken_sure += s.hist_length[k];
     end else begin
       first_unsure = k;

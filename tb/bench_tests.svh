@@ -20,11 +20,13 @@ task automatic do_reset(int length, int delay = 1);
 endtask
 
 task automatic bench_start();
+  logic [31:0] id;
   do_reset(10, 1);
-endtask
-
-task automatic reg_write_list(logic [11:0] addr, logic [31:0] data);
-  reg_write_wait(addr, data);
+  reg_read_wait(A_ID, id);
+  if (stripe == 0 && id[31:16] == 16'hCA15 && (id[15:0] == 128 || id[15:0] == 256 || id[15:0] == 512))
+    stripe = id[15:0];
+  expect_value("ID", id, 32'hCA15_0000 + stripe);
+  $display("BENCH STRIPE_BITS %0d", stripe);
 endtask
 
 // limits are lowered before others are raised, so that no write is refused
@@ -262,7 +264,7 @@ initial begin
   for (int b = 0; b < 6; b++)
     event_seen[b] = 0;
   shadow_reset();
-  $display("BENCH test %s, seed %0d, STRIPE_BITS %0d, clock period %0.3f ns", test_name, seed, STRIPE, period_ns);
+  $display("BENCH test %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
   crc_self_test();
   case (test_name)
     "workload": run_workload();

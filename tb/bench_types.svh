@@ -121,8 +121,6 @@ class channel_state;
   int begin_hi;
   int laser_delay;
   logic laser_last;
-  int next_rise;
-  int begin_errors;
   // expected counters
   int accepted;
   int range_err;
@@ -134,7 +132,6 @@ class channel_state;
   int envelopes;
   // figures
   longint window_words;
-  longint window_bytes;
   // generator
   bit gen_on;
   int gen_llids[$];

@@ -3,10 +3,11 @@
 
 module tb;
 
+// The stripe width is given by the define, else taken from ID once after the first reset.
 `ifdef CALYPSO_STRIPE_BITS
-  localparam int STRIPE = `CALYPSO_STRIPE_BITS;
+  int stripe = `CALYPSO_STRIPE_BITS;
 `else
-  localparam int STRIPE = 512;
+  int stripe = 0;
 `endif
 
 `include "bench_types.svh"
@@ -185,6 +186,8 @@ module tb;
   int cfg_limit [16];
   int cfg_llid [16];
   int limit_change [16];
+  int limit_low [16];
+  int limit_high [16];
   int cfg_change = 0;
   int ctrl_change = 0;
   bit event_seen [6];
@@ -207,8 +210,6 @@ module tb;
   int reg_read_cycle [int];
   bit background_reads = 1'b0;
   int background_pct = 5;
-  int protocol_errors = 0;
-  bit reg_req_now = 1'b0;
 
   // Ingress
   ing_word_t ing_words[$];
@@ -230,7 +231,6 @@ module tb;
   frame_rec ing_current;
   int ing_frame_queue = 0;
   int ing_last_word [16];
-  int ing_open_queue = -1;
   int ing_taken = 0;
   int ing_drop_sure = 0;
   int ing_unsure_taken = 0;
@@ -239,8 +239,6 @@ module tb;
   int ing_trunc = 0;
   int ing_framing = 0;
   int ing_credit = 0;
-  int ing_sent_words = 0;
-  bit ing_limit_unsure = 1'b0;
   bit ing_allow_nocredit = 1'b0;
 
   // Scoreboard
