@@ -19,7 +19,7 @@ set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -effort high
+synthesize -effort high -stages $out/stages
 
 write_netlist $out/$::env(SYNTH_TOP).v
 report_cell_usage > $out/cell_usage.txt
