@@ -1,0 +1,57 @@
+# Checks of the final layout against the fixed latencies, the bus plan and the threshold mix
+.PHONY: latency latency-fails check-busplan check-busplan-fails vt-share vt-share-fails
+
+# Slack of every hop of the stripe read and the pass-through, in the functional mode
+# Each corner runs in a session of its own, as sign-off times them.
+LATENCY_MARGIN ?= 0
+define latency_run
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/latency_report.tcl RUN_LOG_NAME_STEM=latency_$(1) \
+	  STAGE_ODB=6_final.odb STAGE_PARASITICS=extracted CORNERS=$(1) LATENCY_MARGIN=$(2)
+endef
+
+latency: $(RESULTS)/6_final.gds scripts/latency_report.tcl
+	$(call latency_run,slow,$(LATENCY_MARGIN)) > $(FLOW_WORK)/latency.txt
+	$(call latency_run,fast,$(LATENCY_MARGIN)) >> $(FLOW_WORK)/latency.txt
+	sed -n '/^Fixed-latency/,/^$$/p;/^latency /p;/^FAIL/p' $(FLOW_WORK)/latency.txt
+	! grep -q "^FAIL" $(FLOW_WORK)/latency.txt
+
+# The check must refuse a layout in which a hop has less slack than a required margin.
+latency-fails: $(RESULTS)/6_final.gds scripts/latency_report.tcl
+	$(call latency_run,slow,150) > $(FLOW_WORK)/latency_margin.txt
+	grep "^FAIL latency" $(FLOW_WORK)/latency_margin.txt
+
+# Stations, layers and repeaters of the buses in the routed layout
+check-busplan: $(RESULTS)/6_final.gds scripts/bus_plan.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/bus_plan.tcl RUN_LOG_NAME_STEM=bus_plan \
+	  STAGE_ODB=6_final.odb > $(FLOW_WORK)/bus_plan.txt
+	sed -n '/^Bus plan check/,$$p' $(FLOW_WORK)/bus_plan.txt
+	! grep -q "^FAIL" $(FLOW_WORK)/bus_plan.txt
+
+# The check must refuse a layout whose middle pass-through station has moved 40 um east.
+MOVED_ODB = $(abspath $(FLOW_WORK))/moved_station.odb
+MOVE_STATION = read_db $$::env(RESULTS_DIR)/6_final.odb; set block [ord::get_db_block]; \
+  set step [expr {40 * [$$block getDbUnitsPerMicron]}]; \
+  foreach inst [$$block getInsts] { if {[string match downstream.stage_middle* [$$inst getName]]} \
+  { lassign [$$inst getLocation] x y; $$inst setLocation [expr {$$x + $$step}] $$y } }; write_db $(MOVED_ODB)
+
+check-busplan-fails: $(RESULTS)/6_final.gds scripts/bus_plan.tcl
+	echo '$(MOVE_STATION)' > $(FLOW_WORK)/move_station.tcl
+	$(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_WORK))/move_station.tcl RUN_LOG_NAME_STEM=move_station
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/bus_plan.tcl RUN_LOG_NAME_STEM=bus_plan_moved \
+	  STAGE_ODB=$(MOVED_ODB) > $(FLOW_WORK)/bus_plan_moved.txt
+	rm -f $(MOVED_ODB)
+	grep "^FAIL bus plan: pass-through stage_middle centred" $(FLOW_WORK)/bus_plan_moved.txt
+
+# SLVT share of the cells
+VT_LIMIT ?= 28
+vt-share: $(RESULTS)/6_final.gds scripts/vt_share.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/vt_share.tcl RUN_LOG_NAME_STEM=vt_share \
+	  STAGE_ODB=6_final.odb VT_LIMIT=$(VT_LIMIT) > $(FLOW_WORK)/vt_share.txt
+	grep "vt share" $(FLOW_WORK)/vt_share.txt
+	! grep -q "^FAIL" $(FLOW_WORK)/vt_share.txt
+
+# The check must refuse the layout against a limit of 1%.
+vt-share-fails: $(RESULTS)/6_final.gds scripts/vt_share.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/vt_share.tcl RUN_LOG_NAME_STEM=vt_share_limit \
+	  STAGE_ODB=6_final.odb VT_LIMIT=1 > $(FLOW_WORK)/vt_share_limit.txt
+	grep "^FAIL vt share" $(FLOW_WORK)/vt_share_limit.txt
