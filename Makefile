@@ -56,7 +56,7 @@ SYNTH_INPUTS = $(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILES) tools/tools.mk
 FLOORPLAN_INPUTS = flow/config.mk flow/outline.py flow/bands.tcl flow/pins.tcl flow/scan_swap.tcl \
   flow/macro_place.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/config.mk flow/bands.tcl flow/repeaters.tcl flow/pre_global_place.tcl flow/post_global_place.tcl flow/passthrough_place.tcl \
-  flow/port_registers.tcl flow/scan_stitch.tcl flow/post_place.tcl
+  flow/port_registers.tcl flow/station_place.tcl flow/scan_stitch.tcl flow/post_place.tcl
 
 CTS_INPUTS = flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl $(SDC_FILES)
 GRT_INPUTS = flow/config.mk flow/pre_global_route.tcl $(SDC_FILES)
@@ -230,27 +230,45 @@ check-floorplan-fails: $(PLACED_DEF)
 early: $(PLACED_DEF)
 	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF)
 
--include models/models.mk tests/tests.mk
+-include models/models.mk tests/tests.mk scripts/checks.mk scripts/scan.mk tools/xcheck.mk tools/eqcheck.mk
 
-# Continuous integration: the sign-off command on the sources and bench, the flow at full size
-# through detailed routing and GDS, the early sign-off of the placed layout, the floorplan checks
-# and the extracted slack of the final layout
-CI_STEPS = ci-function final check-floorplan check-floorplan-fails early check-slack
-.PHONY: ci ci-function $(addprefix ci-step-,$(CI_STEPS))
-ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+# run_steps STEPS: each step in turn, then a count; fails if any step failed
+define run_steps
+	@passed=0; failed=0; failures=""; \
+	for step in $(1); do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; echo "== $$step failed"; fi; \
 	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
+	echo "$(2): $$passed passed, $$failed failed$${failures:+ ($$failures )}"; \
 	test $$failed -eq 0
+endef
+
+# Continuous integration: the sign-off command on the sources, bench, mutants and coverage, the
+# flow at full size through detailed routing and GDS, the early sign-off of the placed layout,
+# the floorplan and scan checks, the extracted slack of the final layout, the equivalence of the
+# routed netlist with the RTL, the scan chains, the four-state reset and the fixed latencies
+CI_STEPS = ci-function final check-floorplan check-floorplan-fails early check-slack eqcheck check-scan \
+  check-reset-x latency vt-share
+.PHONY: ci ci-function check-slack signoff signoff-command
+ci:
+	$(call run_steps,$(CI_STEPS),ci)
 
 ci-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
 
 # No negative setup or hold slack at either corner on the final layout's extracted wires
 check-slack: $(FLOW_WORK)/final_timing.txt
 	grep -E "^(setup|hold) (slow|fast): worst" $<
 	! grep -E "^(setup|hold) (slow|fast): worst -" $<
+
+# Sign-off: the whole command on the routed layout, then the project's own checks of what it
+# does not measure, each also shown to fail on a broken input
+SIGNOFF_STEPS = signoff-command check-floorplan check-floorplan-fails check-slack eqcheck eqcheck-fails \
+  check-scan check-scan-fails check-reset-x check-reset-x-fails latency latency-fails check-busplan \
+  check-busplan-fails vt-share vt-share-fails
+signoff: final
+	$(call run_steps,$(SIGNOFF_STEPS),signoff)
+
+signoff-command: final
+	signoff run signoff/$(DESIGN).toml

@@ -63,7 +63,9 @@ export MIN_CLK_ROUTING_LAYER = M4
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export CALYPSO_SDC = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired with 20 ps in hand: with 10 ps, the extracted wires of the routed layout
+# left one path 0.4 ps short at the slow corner.
+export HOLD_SLACK_MARGIN = 20
 export TNS_END_PERCENT = 100
 
 # Global route
