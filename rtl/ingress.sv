@@ -312,7 +312,12 @@ module ingress (
 
   always_ff @(posedge clk) begin
     if (word_pop && take) begin
-      buffer_data[fill_select][64*slot +: 64] <= word.data;
+      // A constant slice for each slot. Yosys writes a slice at a variable offset as a
+      // part-select with a negative start, which Verilator places at bit 0.
+      for (int k = 0; k < 8; k++) begin
+        if (slot == 3'(k))
+          buffer_data[fill_select][64*k +: 64] <= word.data;
+      end
       if (slot == 3'd0) begin
         buffer_queue[fill_select] <= take_queue;
         buffer_first[fill_select] <= take_first;
