@@ -48,12 +48,12 @@ eqcheck-synth: $(NETLIST)
 	$(call equivalence,synth,$(NETLIST))
 	test "$$(cat $(EQCHECK_WORK)/synth/exit_code)" = 0
 
-# The check must find one AND gate of the final netlist turned into an OR gate, and
-# report it as a difference (exit 1), not as a run without an answer.
-EQCHECK_MUTANT = $(EQCHECK_WORK)/$(DESIGN)_and_to_or.v
-eqcheck-fails: $(RESULTS)/6_final.gds $(NETLIST)
+# The check must find that bit 0 of the middle pass-through station takes the input of bit 100,
+# and report it as a difference (exit 1), not as a run without an answer.
+EQCHECK_MUTANT = $(EQCHECK_WORK)/$(DESIGN)_swapped_input.v
+eqcheck-fails: $(RESULTS)/6_final.gds $(NETLIST) scripts/netlist_swap.py
 	mkdir -p $(EQCHECK_WORK)
-	sed '0,/^ AND2x2_ASAP7_75t_R /s//\ OR2x2_ASAP7_75t_R /' $(RESULTS)/6_final.v > $(EQCHECK_MUTANT)
-	! cmp -s $(RESULTS)/6_final.v $(EQCHECK_MUTANT)
+	$(PYTHON) scripts/netlist_swap.py --netlist $(RESULTS)/6_final.v --register 'downstream.stage_middle[0]' \
+	  --from-register 'downstream.stage_middle[100]' --output $(EQCHECK_MUTANT)
 	$(call equivalence,mutant,$(EQCHECK_MUTANT))
 	test "$$(cat $(EQCHECK_WORK)/mutant/exit_code)" = 1
