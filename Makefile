@@ -13,7 +13,7 @@ SDC_FILES = $(FLOW_SDC) constraints/core_clock.sdc
 include tools/tools.mk
 
 NETLIST = $(SYNTH_DIR)/$(DESIGN).v
-OUTLINE = $(FLOW_WORK)/outline.mk
+OUTLINE = flow/outline.mk
 RESULTS = $(abspath $(FLOW_WORK))/results/asap7/$(DESIGN)/base
 REPORTS = $(abspath $(FLOW_WORK))/reports/asap7/$(DESIGN)/base
 LOGS = $(abspath $(FLOW_WORK))/logs/asap7/$(DESIGN)/base
@@ -53,7 +53,7 @@ define signature
 endef
 
 SYNTH_INPUTS = $(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILES) tools/tools.mk
-FLOORPLAN_INPUTS = flow/config.mk flow/outline.py flow/bands.tcl flow/pins.tcl flow/scan_swap.tcl \
+FLOORPLAN_INPUTS = flow/config.mk flow/outline.mk flow/bands.tcl flow/pins.tcl flow/scan_swap.tcl \
   flow/macro_place.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/config.mk flow/bands.tcl flow/repeaters.tcl flow/pre_global_place.tcl flow/post_global_place.tcl flow/passthrough_place.tcl \
   flow/port_registers.tcl flow/station_place.tcl flow/scan_stitch.tcl flow/post_place.tcl
@@ -85,9 +85,14 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sig
 
 # Floorplan, macros, pins, scan flip-flops, taps and power grid
 floorplan: $(FLOORPLAN_DEF)
-$(OUTLINE): $(NETLIST) flow/outline.py
-	@mkdir -p $(@D)
-	$(PYTHON) flow/outline.py --netlist $(NETLIST) --top $(DESIGN) $(addprefix --lef ,$(LEFS)) --output $@
+# The outline is fixed at RTL freeze. This derives it again from the present netlist, for
+# comparison with the fixed one.
+.PHONY: outline-derived
+outline-derived: $(NETLIST) flow/outline.py
+	@mkdir -p $(FLOW_WORK)
+	$(PYTHON) flow/outline.py --netlist $(NETLIST) --top $(DESIGN) $(addprefix --lef ,$(LEFS)) \
+	  --output $(FLOW_WORK)/outline_derived.mk
+	diff $(OUTLINE) $(FLOW_WORK)/outline_derived.mk || true
 
 $(RESULTS)/2_floorplan.odb: $(NETLIST) $(OUTLINE) $(FLOW_WORK)/floorplan.sig
 	rm -rf $(RESULTS) $(REPORTS)

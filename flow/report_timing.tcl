@@ -27,6 +27,13 @@ foreach scene [sta::scenes] {
   }
 }
 
+# Shift hold: scan_en is free in these constraints, so the scan inputs behind the clock gates are
+# timed here, which neither sign-off mode does with scan_en held
+foreach corner {slow fast} {
+  puts "scan inputs, hold at $corner:"
+  report_checks -path_delay min -corner $corner -to [get_pins */SI] -group_path_count 1 -format end -digits 1
+}
+
 report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
   -fields {slew cap input_pins fanout} -digits 1
 report_checks -path_delay max -corner slow -group_path_count 500 -endpoint_path_count 1 \
