@@ -5,7 +5,7 @@ The block is built flat in ASAP7 with OpenROAD-flow-scripts, from the synthesize
 netlist to a routed and filled GDS. Each stage is a make target that saves its
 database and a DEF, and runs again when the content of its scripts or settings
 changes. Setup is repaired at the slow corner and hold at both corners, with a
-hold margin of 10 ps.
+hold margin of 20 ps.
 
 Stages
 ------
@@ -19,11 +19,15 @@ Stages
    * - ``synth``
      - synthesis at the slow corner, every register kept under its RTL name
    * - ``floorplan``
-     - outline from the synthesized area, pins by edge, scan flip-flops, macros in
-       their bands, taps and the power grid
+     - the outline fixed at RTL freeze (``flow/outline.mk``, derived by
+       ``flow/outline.py`` from the synthesized area), pins by edge, scan
+       flip-flops, macros in their bands, taps and the power grid
    * - ``place``
-     - timing-driven placement with the pass-through stations and output registers
-       held, scan stitching by location, setup repair on ideal clocks
+     - timing-driven placement with the pass-through stations, the bus stations
+       (capture, command and holding registers in their pin channels, arbiter
+       and staging registers at the south centre, write station at the north
+       centre) and the output registers held, scan stitching by location, setup
+       repair on ideal clocks
    * - ``cts``
      - clock tree, then the constraints are read again on the built tree so that the
        port budgets count from its mean arrival, and setup and hold are repaired
@@ -45,7 +49,7 @@ Clock tree
 The tree is rooted at the ``clk`` pin in the middle of the north edge and built
 with LVT buffers from x4 to x16. Its skew is bounded to 40 ps, so that the port
 registers on all four edges arrive near the mean, and the slew at register pins
-is held to 60 ps at the slow corner. The clock wires are estimated with the
+is aimed at 60 ps at the slow corner. The clock wires are estimated with the
 resistance of M4 and M5, on which they are routed, rather than the platform's
 value, which is about 2.5 times higher.
 
@@ -77,10 +81,11 @@ spacing to the macro above (20 router markers).
 Results
 -------
 
-The figures below are from the RTL with 256-bit stripes (19,817 registers,
-86,198 cells after routing), on 8 threads. Slack is in ps, the worst and the
-total negative, with estimated wires up to global routing and extracted ones for
-the final layout. The area counts cells and macros.
+The figures below are from commit 54a9902 (RTL of 808ac20, 256-bit stripes,
+19,817 registers, 92,762 cells after routing without taps and fill), on 8
+threads. Slack is in ps, the worst and the total negative, with estimated wires
+up to global routing and extracted ones for the final layout. The area counts
+cells and macros.
 
 .. list-table::
    :header-rows: 1
@@ -93,36 +98,38 @@ the final layout. The area counts cells and macros.
      - area (um2)
      - run time (s)
    * - place
-     - 20.1 / 0
-     - 17.0 / 0
-     - 133.6 / 0
-     - -0.9 / -9.5 (ideal clock)
-     - 37,789
-     - 50
+     - 15.2 / 0
+     - 21.2 / 0
+     - 137.9 / 0
+     - -0.9 / -1.4 (ideal clock)
+     - 37,953
+     - 65
    * - cts
-     - 12.1 / 0
-     - 17.0 / 0
-     - 122.9 / 0
-     - 10.0 / 0
-     - 37,972
-     - 21
+     - 13.0 / 0
+     - 20.6 / 0
+     - 123.4 / 0
+     - 20.0 / 0
+     - 38,431
+     - 25
    * - grt
-     - 6.8 / 0
-     - 24.6 / 0
-     - 133.1 / 0
-     - 10.1 / 0
-     - 38,100
-     - 15
+     - 7.2 / 0
+     - 29.2 / 0
+     - 137.2 / 0
+     - 19.4 / 0
+     - 38,564
+     - 19
    * - final
-     - 17.0 / 0
-     - 4.5 / 0
-     - 152.2 / 0
-     - 2.6 / 0
-     - 38,100
-     - 26
+     - 24.9 / 0
+     - 16.3 / 0
+     - 142.1 / 0
+     - 8.3 / 0
+     - 38,564
+     - 22
 
-Detailed routing took 16 s and left no marker. The whole flow from the netlist
+Detailed routing took 21 s and left no marker. The whole flow from the netlist
 to the GDS takes about three minutes, with a peak of 2.6 GB in detailed routing.
+The hold slack of the scan inputs, timed with ``scan_en`` free, is +36.6 ps
+(slow) and +16.3 ps (fast).
 
 .. list-table::
    :header-rows: 1
@@ -131,30 +138,28 @@ to the GDS takes about three minutes, with a peak of 2.6 GB in detailed routing.
      - slow
      - fast
    * - mean insertion delay
-     - 255.0 ps
-     - 155.0 ps
+     - 265.7 ps
+     - 165.9 ps
    * - port registers, worst from the mean
-     - 17.4 ps
-     - 17.7 ps
+     - 9.6 ps
+     - 9.3 ps
    * - SRAM clock pins from the mean
-     - -3.1 to +15.7 ps
-     - -4.3 to +10.5 ps
+     - -8.0 to +19.8 ps
+     - -6.0 to +13.1 ps
    * - worst slew at register and SRAM clock pins
-     - 59.0 ps
-     - 38.7 ps
+     - 62.9 ps (1,584 over 60 ps)
+     - 38.8 ps
    * - worst slew at tree cell inputs
-     - 85.7 ps
-     - 72.3 ps
+     - 102.2 ps (10 over 60 ps)
+     - 89.7 ps (4 over 60 ps)
 
 Open items
 ----------
 
-- Global routing ends with 23 tracks over the reserved capacity, single tracks
-  on M6, M4 and M2 in the bottom rows of the north band from x = 160 to 250 um,
-  all within the physical tracks. Detailed routing closes there without a
-  marker.
-- At the slow corner 30 inputs of tree buffers see more than 60 ps of slew (up to
-  86 ps), on the long trunks of the bank groups' trees. The registers and SRAMs
-  behind them stay under 60 ps.
-- Hold at the fast corner is met with 2.6 ps on the pass-through inputs, whose
-  first stage is clocked up to 7 ps after the mean at that corner.
+- Global routing ends with 255 tracks over the reserved capacity, mostly on M6
+  (167), M2 and M4 between x = 100 and 140 um in the south band and the lower
+  macro row, by the east edge of the link-manager macros. Detailed routing
+  closes there without a marker.
+- At the slow corner 1,584 register clock pins see more than 60 ps of slew (up
+  to 62.9 ps), against the tree builder's target of 60 ps there. Sign-off holds
+  clock-pin slew to 60 ps at the typical corner.

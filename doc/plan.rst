@@ -276,11 +276,12 @@ stage 3 to east pin    up to 163 um  684 - 390 outside - 30 skew = 264, for     
 The port budgets count from the mean clock arrival, so a port register that
 arrives up to 30 ps early or late takes that from its hop. The end hops are
 the tight ones, and the output hop has the least room. All figures in the
-table are derived. In the routed layout the worst hold path of the block, at
-both corners, runs from a pass-through input into its first station, with
-+2.6 ps at the fast corner (measured, "Routed layout at 256 bits and sign-off
-timing"). The end-to-end slack of the pass-through is not reported on its own
-yet.
+table are derived. In the routed layout the pass-through has +35.1 ps of
+setup slack end to end at the slow corner, on its output hop, and +12.0 ps of
+hold slack at the fast corner, on its input hop. The stripe read from the
+farthest group (group 0) has at least +82.5 ps of setup and +22.9 ps of hold
+slack on every hop, and from any group at least +47.0 ps and +21.8 ps
+(measured, ``make latency``, "Third full sign-off run").
 
 Leads and sync time
 -------------------
@@ -550,11 +551,12 @@ M5 and M7 over the pair's own two macro columns (33 um, about 800 usable
 tracks for about 275 wires at each cross-section), because the channel itself
 has only about 218 usable vertical tracks and its rows are half full.
 
-In the routed layout the placer put the group's registers outside their pin
-channels (measured, "Routed layout at 256 bits and sign-off timing"), which
-departs from this plan. Holding them at their macro pins raised the global
-route overflow to 3,070 tracks (measured, same run record), so we leave them
-to the placer.
+The flow holds each capture, command and holding register in the pin channel
+of the macros that it serves through global placement, with four rows free at
+each end of the channel, and the routed layout keeps all of them there
+(measured, "Bus stations held at their places"). The placer alone had put the
+holding registers up to 175 um away and half of group 0's capture register
+outside its channel.
 
 Pins
 ~~~~
@@ -605,15 +607,24 @@ band of 20.5 um has about 427 M4 and 320 M6 tracks, less about 40 M6 tracks of
 power straps. With the global router's reserve of 15% on these layers the
 write bus takes about 85% of what is usable there, which is why the
 pass-through runs over the upper macro row, where its 160 bits take under a
-third of the M6 tracks. The north band is also where global routing ends with
-23 tracks of overflow, single tracks on M2, M4 and M6 in its bottom rows
-between x = 160 and 250 um, around the middle pass-through station. Detailed
-routing clears them without a marker (measured, "Routed layout at 256 bits and
-sign-off timing"), but their cause is not fixed yet.
+third of the M6 tracks. The staging and arbiter registers stand at the
+centre of the south band and the write station at the centre of the north
+band, above the middle pass-through station.
 
 The repeater spacing assumed above (80 um) is derived. The flow's repair
-places the repeaters, and the check of the routed database against this table
-is not written yet.
+places the repeaters, and ``make check-busplan`` holds the routed layout to
+this table. In the routed layout every station is in its place but four
+flops of the pass-through stations, which legalization moved up to 1.8 um
+below the band or 1.2 um above the station rows. The check also reports the
+layers of each bus. The
+pass-through keeps 49% of its east-west wire on M6 (53% over the macro rows),
+and the write bus, which fans out from the centre, runs 55% of its wire over
+the macro rows east-west on M6 rather than only down the macro columns. Global routing ends with 255
+tracks of overflow, mostly on M6, M2 and M4 in the south band and the lower
+macro row between x = 100 and 140 um, by the east edge of the link-manager
+macros, which block M1 to M4 there. Detailed routing clears them without a
+marker (measured, "Third full sign-off run"), but their cause is not fixed
+yet.
 
 Clocking
 --------
@@ -657,19 +668,20 @@ multicycle path of 7 cycles for setup (6 for hold), because it changes only
 between shift and capture, at the pace of the 5 ns shift clock. A hold miss
 between two gated scan flops in ``shift`` is reported by neither sign-off
 mode. The flow's own timing of the routed layout, with ``scan_en`` free,
-shows no hold miss (+2.6 ps at the fast corner, measured, "Routed layout at
-256 bits and sign-off timing"), and since hold does not depend on the period
-it covers these paths. A shift timing run of our own with ``scan_en`` free is
-not made.
+reports the hold slack of every scan input: +36.6 ps at the slow corner and
++16.3 ps at the fast one (measured, "Third full sign-off run"). Hold does not
+depend on the period, so this covers the shift paths behind the clock gates.
 
 Power
 -----
 
 The grid has M1 and M2 rails on every row (0.54 um pitch), straps on M5 and
 M6 (5.4 um pitch) and M7 (10.8 um), and the main mesh on M8 and M9 (1.6 um
-wide, 10.8 um pitch), which carry no signals. The macros' supply pins run
-east-west on M4 and meet the M5 straps. The straps take about 6% of the M5,
-12% of the M6 and 15% of the M7 tracks.
+wide, 5.4 um pitch), which carry no signals. The macros' supply pins run
+east-west on M4 and meet the M5 straps. The link-manager macros and the grant
+tables get M5 straps of their own at 1.08 um, and the 6 um tall grant tables
+M6 straps at 2.16 um as well. The core straps take about 6% of the M5, 12% of
+the M6 and 15% of the M7 tracks.
 
 The static drop must stay within 3% of each rail (21 mV at 0.7 V) with 2.5
 mW in each 256x64 macro and 1 mW in each smaller one. That is 32 x 2.5 + 8 x 1
@@ -677,13 +689,22 @@ mW in each 256x64 macro and 1 mW in each smaller one. That is 32 x 2.5 + 8 x 1
 or 1.5 W/mm2 before the standard cells. We expect the largest drop at the
 256x64 macros (3.6 mA each), whose current enters through the M5 straps over
 their M4 pins. The drop of the ONU's grid above the block adds to ours, so
-the integration budget must allow for both. The drop is not measured yet.
+the integration budget must allow for both.
+
+We feed the analysis at the chip's bumps: each rail's bumps stand 50 um
+apart, the other rail's offset by half a pitch, and each 16 um pad joins the
+M9 straps of its rail beneath it. With M8 and M9 at 10.8 um and only the core
+grid's thin M5 straps over the small macros, the drop was 5.3%, worst at the
+grant tables on the south edge (measured, "Second full sign-off run"). With
+the grid above it is 2.75% (19.2 mV) at 196.7 mW, of which sign-off counts
+145.8 mW in the macros, their Liberty power with the 2.5 or 1 mW above added
+(measured, "Third full sign-off run").
 
 Synthesis uses LVT and RVT cells only. The flow's repair may also use SLVT
 cells, because with LVT and RVT alone the first placement missed the clock by
-175 to 235 ps (measured, "First placement"). The routed layout has 8.0% SLVT
-cells of 86,198 (measured, "Routed layout at 256 bits and sign-off timing"),
-well within the limit of 28%.
+175 to 235 ps (measured, "First placement"). The routed layout has 8.17% SLVT
+cells of 92,762 logic cells (measured, ``make vt-share``, "Third full sign-off
+run"), well within the limit of 28%.
 
 Ownership and freeing
 ---------------------
@@ -769,15 +790,12 @@ model``, outside CI.
 
 Not run, measured or fixed yet:
 
-* The bench run ``registers`` fails. Its limit sweep expects the new
-  ``QUEUE_LIMIT`` for a frame whose first word comes just before the write is
-  acknowledged, where "Calypso-MCRS interface" lets either value apply.
-* No workload figure is kept in a run record.
-* The full sign-off run, with simulation of the netlists, coverage, mutants,
-  equivalence, power, the static drop, DRC and LVS.
-* Our own reports of the fixed-latency slack and the bus-plan check, the scan
-  shift simulation and the four-state reset simulation.
-* A shift timing run of our own with ``scan_en`` free.
-* The fixes for three departures of the routed layout: the global-route
-  overflow in the north band, the group registers outside their pin channels,
-  and the tree buffer inputs above 60 ps of slew.
+* At 128 bits the bench's ``envelopes`` run fails: an envelope reserved after
+  its burst began needs one word more than the burst has left, so
+  ``ENV_MARGIN`` 16 does not cover the fetch at that width.
+* Five drawn mutants survive without a test that catches them.
+* Global routing ends with 255 tracks of overflow by the east edge of the
+  link-manager macros, which detailed routing clears; its cause is not fixed.
+* Four pass-through flops lie just outside the north band's bottom rows.
+* At the slow corner 1,584 register clock pins see up to 62.9 ps of slew,
+  above the tree builder's target of 60 ps.

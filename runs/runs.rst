@@ -119,3 +119,43 @@ standard cells only; the 40 macros add 24,227 um2 to every run.
      - 
      - 
      - 8 of 9 runs pass
+   * - `first full sign-off <signoff_first.rst>`_
+     - fa148d8
+     - 256
+     - whole sign-off
+     - +25.0 (sign-off)
+     - 0
+     - +2.6 (sign-off, FF)
+     - 23 tracks (global route)
+     - 0
+     - 13,527 (sign-off)
+   * - `bus stations held <stations.rst>`_
+     - c610010
+     - 256
+     - GDS
+     - +14.3
+     - 0
+     - +10.0 (FF)
+     - 223 tracks (global route)
+     - 0
+     - 38,542 with the macros
+   * - `second full sign-off <signoff_second.rst>`_
+     - c610010
+     - 256
+     - whole sign-off
+     - +17.5 (sign-off)
+     - 0
+     - +12.1 (sign-off, FF)
+     - 223 tracks (global route)
+     - 0
+     - 13,968 (sign-off)
+   * - `third full sign-off <signoff_third.rst>`_
+     - 54a9902
+     - 256
+     - whole sign-off
+     - +26.9 (sign-off)
+     - 0
+     - +1.1 (sign-off, FF)
+     - 255 tracks (global route)
+     - 0
+     - 13,991 (sign-off)
