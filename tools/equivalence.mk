@@ -38,20 +38,20 @@ define equivalence
 	  grep -E "Found difference for|Verdict:" $(EQCHECK_WORK)/$(1)/eqcheck.out | sed 's/^\[[^]]*\] \[info\] \[eqcheck\] //'
 endef
 
-.PHONY: eqcheck eqcheck-synth eqcheck-fails
+.PHONY: equivalence equivalence-synth equivalence-fails
 
-eqcheck: $(RESULTS)/6_final.gds $(NETLIST)
+equivalence: $(RESULTS)/6_final.gds $(NETLIST)
 	$(call equivalence,final,$(RESULTS)/6_final.v)
 	test "$$(cat $(EQCHECK_WORK)/final/exit_code)" = 0
 
-eqcheck-synth: $(NETLIST)
+equivalence-synth: $(NETLIST)
 	$(call equivalence,synth,$(NETLIST))
 	test "$$(cat $(EQCHECK_WORK)/synth/exit_code)" = 0
 
 # The check must find that bit 0 of the middle pass-through station takes the input of bit 100,
 # and report it as a difference (exit 1), not as a run without an answer.
 EQCHECK_MUTANT = $(EQCHECK_WORK)/$(DESIGN)_swapped_input.v
-eqcheck-fails: $(RESULTS)/6_final.gds $(NETLIST) scripts/netlist_swap.py
+equivalence-fails: $(RESULTS)/6_final.gds $(NETLIST) scripts/netlist_swap.py
 	mkdir -p $(EQCHECK_WORK)
 	$(PYTHON) scripts/netlist_swap.py --netlist $(RESULTS)/6_final.v --register 'downstream.stage_middle[0]' \
 	  --from-register 'downstream.stage_middle[100]' --output $(EQCHECK_MUTANT)
