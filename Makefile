@@ -235,7 +235,7 @@ check-floorplan-fails: $(PLACED_DEF)
 early: $(PLACED_DEF)
 	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF)
 
--include models/models.mk tests/tests.mk scripts/checks.mk scripts/scan.mk tools/xcheck.mk tools/eqcheck.mk
+-include models/models.mk tests/tests.mk scripts/checks.mk scripts/scan.mk tools/xcheck.mk tools/equivalence.mk
 
 # run_steps STEPS: each step in turn, then a count; fails if any step failed
 define run_steps
@@ -253,7 +253,7 @@ endef
 # flow at full size through detailed routing and GDS, the early sign-off of the placed layout,
 # the floorplan and scan checks, the extracted slack of the final layout, the equivalence of the
 # routed netlist with the RTL, the scan chains, the four-state reset and the fixed latencies
-CI_STEPS = ci-function final check-floorplan check-floorplan-fails early check-slack eqcheck check-scan \
+CI_STEPS = ci-function final check-floorplan check-floorplan-fails early check-slack equivalence check-scan \
   check-reset-x latency vt-share
 .PHONY: ci ci-function check-slack signoff signoff-command
 ci:
@@ -269,7 +269,7 @@ check-slack: $(FLOW_WORK)/final_timing.txt
 
 # Sign-off: the whole command on the routed layout, then the project's own checks of what it
 # does not measure, each also shown to fail on a broken input
-SIGNOFF_STEPS = signoff-command check-floorplan check-floorplan-fails check-slack eqcheck eqcheck-fails \
+SIGNOFF_STEPS = signoff-command check-floorplan check-floorplan-fails check-slack equivalence equivalence-fails \
   check-scan check-scan-fails check-reset-x check-reset-x-fails latency latency-fails check-busplan \
   check-busplan-fails vt-share vt-share-fails
 signoff: final

@@ -43,20 +43,20 @@ First review
    * - 3
      - A report stream with a registered ready either replaces a word that
        was not taken or repeats one when ready drops for a cycle.
-     - costs a milestone
+     - major
      - Every boundary stream uses a ready latency of 2.
      - run ``random``, which counts every word exactly once
    * - 4
      - A queue whose LLID gets no grant fills all 1024 cells and then stalls
        ingress for every other queue.
-     - costs a milestone
+     - major
      - Per-queue cell limit in a register, checked at a frame's first word;
        a frame over it is dropped and counted.
      - run ``queues``
    * - 5
      - A held register request runs an access twice, or makes every later
        acknowledge one access late.
-     - costs a milestone
+     - major
      - ``reg_req`` is a one-cycle pulse with one access outstanding and a
        one-cycle ``reg_ack`` three cycles later.
      - run ``registers``, with back-to-back accesses and a write-1-to-clear
@@ -64,7 +64,7 @@ First review
    * - 6
      - A free list in SRAM from an all-ones or random start hands out cells
        twice or overwrites cells that queues still hold.
-     - costs a milestone
+     - major
      - Cells come from a fresh-cell counter before the free list is used,
        so no SRAM is read before it is written.
      - gate-level runs of sign-off from random and all-ones starts; run
@@ -72,7 +72,7 @@ First review
    * - 7
      - A grant that arrives out of start order waits behind a later one, and
        late or expired grants fire with a short laser lead.
-     - costs a milestone
+     - major
      - Grants are checked at the port for range, order and lateness, and at
        the head for expiry, discarded and counted.
      - run ``grants``, with the MPCP time wrapping past 0xFFFF_FFFF
@@ -85,7 +85,7 @@ First review
    * - 9
      - With ready registered from the count, a grant table at 63 entries
        takes three more grants and one overwrites the next grant to run.
-     - costs a milestone
+     - major
      - Ready latency 2, with the table's room counted for the two grants in
        flight.
      - run ``grants`` (full table)
@@ -93,7 +93,7 @@ First review
      - With ``scan_en`` held at 1 the timer passes no edge through the ASAP7
        clock gate, so the flow gives the gated registers no shift hold
        repair.
-     - costs a milestone
+     - major
      - The flow's SDC leaves ``scan_en`` free. Only the sign-off modes hold
        it, and each clock gate's flops stay together in a chain.
      - sign-off slack in ``shift`` at FF, no violation on the routed
@@ -102,7 +102,7 @@ First review
    * - 11
      - An 8 um pin channel has about 218 vertical tracks for 266 to 275
        wires while its rows are half full.
-     - costs a milestone
+     - major
      - The vertical group buses run on M5 and M7 over the pair's own macro
        columns.
      - ``make check-busplan`` on the routed layout: capture, command and
@@ -112,7 +112,7 @@ First review
    * - 12
      - A 25 um north band has about 682 east-west tracks for the 512-bit
        write bus, the 160-bit pass-through and its own wiring.
-     - costs a milestone
+     - major
      - The pass-through runs on M6 over the upper macro row, with its stages
        in the bottom rows of the north band.
      - ``make check-busplan``: the pass-through keeps 53% of its wire over
@@ -151,7 +151,7 @@ Second review
      - With ``scan_en`` held at 1 in the shift sign-off mode, the gated
        registers get no clock in the timer, so a hold miss between two of
        their scan flops is reported by neither mode.
-     - costs a milestone
+     - major
      - The flow's own timing leaves ``scan_en`` free and reports the hold
        slack of every scan input on the final layout with extracted wires at
        both corners.
@@ -160,21 +160,21 @@ Second review
    * - 2
      - After a gap of more than 2^31 ticks without grants, the order check
        against a previous end that never expires refuses every valid grant.
-     - costs a milestone
+     - major
      - The previous end has a valid bit, cleared by reset and once the MPCP
        time passes it.
      - run ``grants`` (gap of more than 2^31 ticks)
    * - 3
      - No split order was defined, so the OLT could not rebuild a frame
        split across the two channels.
-     - costs a milestone
+     - major
      - Each envelope header carries a per-queue sequence number, and the
        receiver orders payloads by it.
      - run ``envelopes``, whose scoreboard rebuilds frames only from PCS words
    * - 4
      - Limits that add up to more than 1024 cells let ungranted queues take
        every cell, so ingress stalls for a queue that is below its limit.
-     - costs a milestone
+     - major
      - A limit write that takes the sum over 1024 is refused and flagged;
        the reset limits add up to 1024.
      - run ``queues`` (all other queues full and ungranted); the refused sum
@@ -182,7 +182,7 @@ Second review
    * - 5
      - It was not defined whether the grant length covers sync words,
        headers and FEC parity, so a burst could outlast its grant.
-     - costs a milestone
+     - major
      - The length counts every word that the PCS takes in the burst; the
        parity is the PCS's and lies outside the ready slots.
      - every run checks each burst's exact length; run ``random``
@@ -190,7 +190,7 @@ Second review
    * - 6
      - The ingress figure could count frames that are taken at the port and
        then dropped.
-     - costs a milestone
+     - major
      - The figure counts only frames taken into the buffer, and is checked
        against the data delivered at the PCS over the same window.
      - run ``workload``
