@@ -60,7 +60,7 @@ PLACE_INPUTS = flow/config.mk flow/bands.tcl flow/repeaters.tcl flow/pre_global_
 
 CTS_INPUTS = flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl $(SDC_FILES)
 GRT_INPUTS = flow/config.mk flow/pre_global_route.tcl $(SDC_FILES)
-ROUTE_INPUTS = flow/config.mk flow/check_route.tcl
+ROUTE_INPUTS = flow/config.mk
 FINAL_INPUTS = flow/config.mk flow/pre_final_report.tcl
 
 $(SYNTH_DIR)/inputs.sig: FORCE
@@ -154,8 +154,9 @@ $(ROUTED_DEF): $(RESULTS)/5_route.odb flow/write_def.tcl
 $(FLOW_WORK)/route_drc.txt: $(RESULTS)/5_route.odb flow/check_route.tcl
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_route.tcl RUN_LOG_NAME_STEM=check_route \
 	  STAGE_ODB=5_route.odb STAGE_SDC=5_route.sdc > $@
-	grep "^route:" $@
+	grep -E "^(route|layout):" $@
 	grep -q "^route: 0 router markers, 0 wiring faults, 0 antenna violations, 0 unrouted nets$$" $@
+	grep -q "^layout: 0 placement failures, 0 unconnected supplies$$" $@
 
 # Metal fill, final database, DEF, netlist and GDS; the final timing comes from extracted wires
 STAGE_REPORTS = $(addprefix $(FLOW_WORK)/,place_timing.txt cts_timing.txt cts_clock.txt grt_timing.txt \

@@ -1,4 +1,5 @@
-# Router markers, wiring faults, antennas and unrouted nets of the routed block
+# Router markers, wiring faults, antennas, unrouted nets, illegal placement and unconnected
+# supplies of the routed block
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(STAGE_ODB) $::env(STAGE_SDC)
 
@@ -24,5 +25,15 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+# Every cell and macro on a legal site, and every supply net joined in one piece
+set illegal [catch {check_placement -verbose}]
+set unconnected 0
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} connected] || $connected != 1} {
+    incr unconnected
+  }
+}
+
 report_design_area
 puts "route: $markers router markers, $faults wiring faults, $antennas antenna violations, $unrouted unrouted nets"
+puts "layout: $illegal placement failures, $unconnected unconnected supplies"
