@@ -167,6 +167,7 @@ task automatic run_grants();
 endtask
 
 task automatic run_envelopes();
+  int split_queues [4] = '{0, 5, 10, 15};
   bench_start();
   run_envelope_case();
   final_check("envelope case");
@@ -191,6 +192,31 @@ task automatic run_envelopes();
     @(negedge clk);
   drain(0, 30, 260);
   final_check("frames split across channels");
+
+  // ranges that leave bytes behind, in queues 0, 5, 10 and 15 on each channel
+  traffic_defaults();
+  for (int n = 0; n < 2; n++)
+    foreach (split_queues[i])
+      split_queue(n, split_queues[i]);
+  drain();
+  final_check("ranges that leave bytes behind");
+endtask
+
+// two short bursts on channel n that leave bytes behind, then a long one on the other channel
+task automatic split_queue(int n, int queue);
+  int lengths [3];
+  int channel;
+  lengths = '{cfg_sync_words + 21, cfg_sync_words + 31, cfg_sync_words + 101};
+  fill_queue(queue, 3, 300);
+  for (int k = 0; k < 3; k++) begin
+    channel = k < 2 ? n : 1 - n;
+    grant_push(channel, '{start: mpcp_now + 32'(lead_max() + 40), length: 16'(lengths[k]), llid: 8'(queue),
+                          mode: 2'd0, at: -1, want: V_ACCEPT});
+    wait_channels_idle();
+  end
+  reg_check(A_QUEUE_BYTES + 12'(queue), 0, $sformatf("QUEUE_BYTES[%0d] after a burst with room for its last 500 bytes", queue));
+  if (qs[queue].frames.size() != 0)
+    fail($sformatf("queue %0d: %0d of its 3 frames were not rebuilt after the bursts", queue, qs[queue].frames.size()));
 endtask
 
 task automatic fill_queue(int queue, int frames, int length);
