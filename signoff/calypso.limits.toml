@@ -32,23 +32,8 @@ modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.025]
 
-# register port, report stream, reset and test pins
-[[timing.port]]
-name = "*"
-modes = ["func"]
-input_ns = [0.0, 0.390]
-output_ns = [0.0, 0.390]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5
-
-# every port in scan shift
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 1.5]
-output_ns = [0.0, 1.5]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5
+# Port budgets. For each key the first entry that matches binds, so each interface's
+# budget comes ahead of the entries for every other port.
 
 # MAC ingress
 [[timing.port]]
@@ -86,6 +71,24 @@ output_ns = [0.0, 0.285]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
+# register port, report stream, reset and test pins
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.390]
+output_ns = [0.0, 0.390]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# every port in scan shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 1.5]
+output_ns = [0.0, 1.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
 # sustained load: ingress writes 50 Gb/s, each channel runs full at 25 Gb/s
 [[goal]]
 figure = "bench_ingress_gbps"
@@ -98,3 +101,8 @@ min = 25.0
 [[goal]]
 figure = "bench_ch1_gbps"
 min = 25.0
+
+# outline fixed at RTL freeze: 2.2:1 at 62% starting utilization, die 363.528 x 165.240 um
+[[goal]]
+figure = "die_area_um2"
+max = 60070
