@@ -20,51 +20,42 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # Port budgets, counted from the mean clock arrival at the registers
-# The interface budgets are 250 to 390 ps of outside delay, but the sign-off limits bind
-# 390 ps on every port of this mode, so every port gets 390 ps. That is tighter than each
-# interface budget, and the neighbours keep the margin.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set port_budget 390
 
 # Pass-through, west in and east out
-set_input_delay {*}$outside -max $port_budget [get_ports {ds_in_*}]
+set_input_delay {*}$outside -max 250 [get_ports {ds_in_*}]
 set_input_delay {*}$outside -min 0 [get_ports {ds_in_*}]
-set_output_delay {*}$outside -max $port_budget [get_ports {ds_out_*}]
+set_output_delay {*}$outside -max 250 [get_ports {ds_out_*}]
 set_output_delay {*}$outside -min 0 [get_ports {ds_out_*}]
 
-# Grants and MPCP local time
-set_input_delay {*}$outside -max $port_budget [get_ports {gnt0_* gnt1_* mpcp_*} -filter "direction == input"]
-set_input_delay {*}$outside -min 0 [get_ports {gnt0_* gnt1_* mpcp_*} -filter "direction == input"]
-set_output_delay {*}$outside -max $port_budget [get_ports {gnt0_* gnt1_*} -filter "direction == output"]
-set_output_delay {*}$outside -min 0 [get_ports {gnt0_* gnt1_*} -filter "direction == output"]
-
-# Register port and reset
-set_input_delay {*}$outside -max $port_budget [get_ports {reg_* rst_n} -filter "direction == input"]
-set_input_delay {*}$outside -min 0 [get_ports {reg_* rst_n} -filter "direction == input"]
-set_output_delay {*}$outside -max $port_budget [get_ports {reg_*} -filter "direction == output"]
-set_output_delay {*}$outside -min 0 [get_ports {reg_*} -filter "direction == output"]
+# PCS channels and laser enables
+# The ready inputs come from the same PCS block as the outputs' receiver, so they get its budget.
+set_input_delay {*}$outside -max 285 [get_ports {pcs0_* pcs1_*} -filter "direction == input"]
+set_input_delay {*}$outside -min 0 [get_ports {pcs0_* pcs1_*} -filter "direction == input"]
+set_output_delay {*}$outside -max 285 [get_ports {pcs0_* pcs1_*} -filter "direction == output"]
+set_output_delay {*}$outside -min 0 [get_ports {pcs0_* pcs1_*} -filter "direction == output"]
 
 # MAC ingress
-set_input_delay {*}$outside -max $port_budget [get_ports {ing_*} -filter "direction == input"]
+set_input_delay {*}$outside -max 320 [get_ports {ing_*} -filter "direction == input"]
 set_input_delay {*}$outside -min 0 [get_ports {ing_*} -filter "direction == input"]
-set_output_delay {*}$outside -max $port_budget [get_ports {ing_*} -filter "direction == output"]
+set_output_delay {*}$outside -max 320 [get_ports {ing_*} -filter "direction == output"]
 set_output_delay {*}$outside -min 0 [get_ports {ing_*} -filter "direction == output"]
 
-# Report stream
-set_input_delay {*}$outside -max $port_budget [get_ports {rpt_*} -filter "direction == input"]
-set_input_delay {*}$outside -min 0 [get_ports {rpt_*} -filter "direction == input"]
-set_output_delay {*}$outside -max $port_budget [get_ports {rpt_*} -filter "direction == output"]
-set_output_delay {*}$outside -min 0 [get_ports {rpt_*} -filter "direction == output"]
+# Grants and MPCP local time
+set_input_delay {*}$outside -max 355 [get_ports {gnt0_* gnt1_* mpcp_*} -filter "direction == input"]
+set_input_delay {*}$outside -min 0 [get_ports {gnt0_* gnt1_* mpcp_*} -filter "direction == input"]
+set_output_delay {*}$outside -max 355 [get_ports {gnt0_* gnt1_*} -filter "direction == output"]
+set_output_delay {*}$outside -min 0 [get_ports {gnt0_* gnt1_*} -filter "direction == output"]
 
-# Scan pins
-set_input_delay {*}$outside -max $port_budget [get_ports {scan_en scan_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$outside -max $port_budget [get_ports {scan_out*}]
+# Register port and report stream
+set_input_delay {*}$outside -max 390 [get_ports {reg_* rpt_*} -filter "direction == input"]
+set_input_delay {*}$outside -min 0 [get_ports {reg_* rpt_*} -filter "direction == input"]
+set_output_delay {*}$outside -max 390 [get_ports {reg_* rpt_*} -filter "direction == output"]
+set_output_delay {*}$outside -min 0 [get_ports {reg_* rpt_*} -filter "direction == output"]
+
+# Reset and scan pins
+set_input_delay {*}$outside -max 390 [get_ports {rst_n scan_en scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en scan_in*}]
+set_output_delay {*}$outside -max 390 [get_ports {scan_out*}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out*}]
-
-# PCS channels and laser enables
-set_input_delay {*}$outside -max $port_budget [get_ports {pcs0_* pcs1_*} -filter "direction == input"]
-set_input_delay {*}$outside -min 0 [get_ports {pcs0_* pcs1_*} -filter "direction == input"]
-set_output_delay {*}$outside -max $port_budget [get_ports {pcs0_* pcs1_*} -filter "direction == output"]
-set_output_delay {*}$outside -min 0 [get_ports {pcs0_* pcs1_*} -filter "direction == output"]
