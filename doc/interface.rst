@@ -171,6 +171,16 @@ Ports
      - 1
      - laser enable of the channel
 
+Port timing
+~~~~~~~~~~~
+
+Each interface has its own budget of outside delay, counted from the mean clock
+arrival at the block's registers, with at least 0 ps for hold. The drivers are
+BUFx2 and the loads 5 fF, because both neighbors abut. In scan shift every port
+has 1.5 ns.
+
+.. include:: port_budgets.inc
+
 Streams with a ready latency of 2
 ---------------------------------
 

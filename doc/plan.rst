@@ -257,31 +257,29 @@ place in every station, so the middle hops are about 78.9 um. The end hops run
 102.6 um to the station's centre, up to 16 um more inside the station, and up
 to 44 um north-south from the pin.
 
-Every port of the functional mode is constrained at 390 ps of outside delay,
-because the sign-off limits bind that figure on every port. That is tighter
-than each interface budget (250 ps for the pass-through), and the neighbors
-keep the difference as margin. The budgets below use 390 ps.
+The port budgets are the interfaces' own, as the constraints set them:
 
-=====================  ============  ==========================================  =======
-hop                    length        budget (ps)                                 slack
-=====================  ============  ==========================================  =======
-west pin to stage 1    up to 163 um  684 - 390 outside - 30 skew - 30 setup      101 ps
-                                     = 234, for input buffer 30 and wire 103
-stage 1 to stage 2     78.9 um       684 - 10, for 95 + 50 + 30                  499 ps
-stage 2 to stage 3     78.9 um       as above                                    499 ps
-stage 3 to east pin    up to 163 um  684 - 390 outside - 30 skew = 264, for      36 ps
+.. include:: port_budgets.inc
+
+The pass-through's end hops have 250 ps of outside delay each. Its hops have
+these derived budgets, with 684 ps left of the period after the setup
+uncertainty:
+
+=====================  ============  ==========================================
+hop                    length        budget (ps)
+=====================  ============  ==========================================
+west pin to stage 1    up to 163 um  684 - 250 outside - 30 skew - 30 setup
+                                     = 374, for input buffer 30 and wire 103
+stage 1 to stage 2     78.9 um       684 - 10, for 95 + 50 + 30
+stage 2 to stage 3     78.9 um       as above
+stage 3 to east pin    up to 163 um  684 - 250 outside - 30 skew = 404, for
                                      95 + 103 + output buffer 30
-=====================  ============  ==========================================  =======
+=====================  ============  ==========================================
 
 The port budgets count from the mean clock arrival, so a port register that
 arrives up to 30 ps early or late takes that from its hop. The end hops are
-the tight ones, and the output hop has the least room. All figures in the
-table are derived. In the routed layout the pass-through has +35.1 ps of
-setup slack end to end at the slow corner, on its output hop, and +12.0 ps of
-hold slack at the fast corner, on its input hop. The stripe read from the
-farthest group (group 0) has at least +82.5 ps of setup and +22.9 ps of hold
-slack on every hop, and from any group at least +47.0 ps and +21.8 ps
-(measured, ``make latency``, "Third full sign-off run").
+the tight ones. The measured slack of every hop of both fixed-latency paths is
+given in the README and in the latency record of the signed-off run.
 
 Leads and sync time
 -------------------
