@@ -6,6 +6,10 @@ create_clock -name clk -period 709 [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# Clock-path slew limit, met at the slow corner
+set clock_slew_limit 60
+set_max_transition -clock_path $clock_slew_limit [get_clocks clk]
+
 # On-chip variation
 # The SRAM views are typical only, so they get twice the derate of the cells.
 set_timing_derate -early 0.95 -cell_delay

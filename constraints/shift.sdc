@@ -6,6 +6,10 @@ create_clock -name clk -period 5000 [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# Clock-path slew limit, met at the slow corner
+set clock_slew_limit 60
+set_max_transition -clock_path $clock_slew_limit [get_clocks clk]
+
 # The chains shift while scan_en is held high.
 set_case_analysis 1 [get_ports scan_en]
 
