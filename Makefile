@@ -256,7 +256,7 @@ endef
 # the floorplan and scan checks, the extracted slack of the final layout, the equivalence of the
 # routed netlist with the RTL, the scan chains, the four-state reset and the fixed latencies
 CI_STEPS = ci-function final check-floorplan check-floorplan-fails early check-slack equivalence check-scan \
-  check-reset-x latency vt-share
+  check-reset-x latency vt-share check-clock-slew
 .PHONY: ci ci-function check-slack signoff signoff-command
 ci:
 	$(call run_steps,$(CI_STEPS),ci)
@@ -273,7 +273,7 @@ check-slack: $(FLOW_WORK)/final_timing.txt
 # does not measure, each also shown to fail on a broken input
 SIGNOFF_STEPS = signoff-command check-floorplan check-floorplan-fails check-slack equivalence equivalence-fails \
   check-scan check-scan-fails check-reset-x check-reset-x-fails latency latency-fails check-busplan \
-  check-busplan-fails vt-share vt-share-fails
+  check-busplan-fails vt-share vt-share-fails check-clock-slew check-clock-slew-fails
 signoff: final
 	$(call run_steps,$(SIGNOFF_STEPS),signoff)
 
