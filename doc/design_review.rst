@@ -81,7 +81,8 @@ First review
        granted together and the group's single command register loses one.
      - blocks a target below 512 bits
      - One access per group per cycle at every stripe width.
-     - the bench built at 128 and 256 bits in the project's own test target
+     - the bench built at 128, 256 and 512 bits in the project's own test
+       target
    * - 9
      - With ready registered from the count, a grant table at 63 entries
        takes three more grants and one overwrites the next grant to run.

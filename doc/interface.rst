@@ -331,23 +331,34 @@ When a channel reserves an envelope it takes
     ``B = min(QUEUE_BYTES[q], 8 * (W - 1), 65528)``
 
 where W is the number of words of the burst not yet used or reserved, less
-``ENV_MARGIN`` for every envelope that is reserved after the burst has begun.
+the margin M for every envelope that is reserved after the burst has begun.
 The bound of 65528 bytes (8191 quanta) keeps B within the header's 16-bit
 length field.
 The first envelope is normally reserved at step 3, before the burst, with
 ``W = length - SYNC_WORDS`` and no margin. The margin covers the idles that a
-channel may send while such a late envelope is fetched. When B is 0
+channel may send while such a late envelope is fetched, and it is
+
+    ``M = max(ENV_MARGIN, F)``, with F = 15 at ``STRIPE_BITS`` 128 and 256 and
+    F = 12 at 512.
+
+F is the most words that the PCS can take, at 3 in 7 cycles, from the cycle
+before a later envelope is reserved until its header is ready, where the first
+64 bytes of the envelope lie in full cells ("Calypso-MCRS plan", section
+"Envelope margin"). ``ENV_MARGIN``
+reads back as written, and a value below F acts as F. So an envelope that ends
+inside a frame ends at most M words before the end of its burst. When B is 0
 the channel reserves nothing and tries again in each later cycle, while W is at
 least 2. After an envelope is reserved the channel reserves the next one when
 the first has been fetched. A frame can therefore be split between two
 envelopes at a quantum boundary, on the same channel or on the other.
 
-The header is sent only after the envelope's first payload quanta are staged,
-and its payload quanta then follow with no word between them. If a quantum is
-not staged in time (which the fetch and the PCS rate above exclude), the
-channel sends an idle and counts ``UNDERRUNn``. If an envelope does not fit in
-the words left in its burst, the words beyond the burst are not sent and
-``OVERRUNn`` is counted. Neither counter moves in operation within this
+The header is sent only after the envelope's first ``min(ceil(B / 8), H)``
+payload quanta are staged, with H = 4 at ``STRIPE_BITS`` 128 and 8 at 256 and
+512, and its payload quanta then follow with no word between them. If a
+quantum is not staged in time (which the fetch and the PCS rate above
+exclude), the channel sends an idle and counts ``UNDERRUNn``. If an envelope
+does not fit in the words left in its burst, the words beyond the burst are
+not sent and ``OVERRUNn`` is counted. Neither counter moves in operation within this
 specification.
 
 Reservations of one queue are made one at a time. When both channels reserve
@@ -508,7 +519,8 @@ Registers
      - ``ENV_MARGIN``
      - RW
      - 16
-     - [15:0] words kept free when a later envelope of a burst is reserved
+     - [15:0] words kept free when a later envelope of a burst is reserved;
+       at least 15 act at 128 and 256 bits and 12 at 512
    * - 0x008
      - ``FREE_CELLS``
      - RO

@@ -367,6 +367,65 @@ ns) for the reset value of 16 words, and 14 cycles (9.9 ns) for the 4 words of
 the workload run. Through the range check the grant must be at least
 ``SYNC_WORDS + 2`` words long.
 
+Envelope margin
+~~~~~~~~~~~~~~~
+
+An envelope reserved after its burst has begun is sized for the words left
+less the margin, and the margin must cover every idle that the channel sends
+until that envelope's header goes out. The room that the reservation sees
+counts the words taken up to 2 cycles before it is accepted, so the margin
+covers the words taken from the cycle before the acceptance to the header.
+
+The header waits until ``min(ceil(B / 8), HEADER_QUANTA)`` quanta of its
+envelope are in the quantum buffer. A channel keeps at most two stripes in
+flight or staged, so it issues stripes at c, c+2, c+8, c+10 and so on, and a
+stripe's quanta are counted 9 cycles after its issue. With a whole cell of 8
+quanta at every width, 128 bits needed a second round trip, which kept the
+header 8 cycles longer and let 17 idles pass where the margin was 16. We now
+wait for what two stripes bring, at most a cell:
+
+=========================  ======  ======  ======
+``STRIPE_BITS``            128     256     512
+=========================  ======  ======  ======
+``HEADER_QUANTA``          4       8       8
+stripes, start on a        2       2       1
+stripe boundary
+stripes, any start         3       3       2
+=========================  ======  ======  ======
+
+Counted from the cycle in which the scheduler accepts the request (cycle 0),
+the worst case is the following.
+
+=================================================  ========  ========
+step                                               128, 256  512
+=================================================  ========  ========
+reservation result into the fetch                  4         4
+walk started, link read granted (one cycle more    7         7
+when the queue changed or our scan has the macro)
+first cell record counted                          11        11
+first stripe issued in our phase                   13        13
+last stripe of the header issued                   21        17
+its quanta counted, header ready                   30        26
+=================================================  ========  ========
+
+At 512 bits a start inside a cell puts the second stripe in the next cell,
+whose record comes 4 cycles after the first, so that stripe is issued at c+4.
+At the other widths the third stripe waits for the first two to land and is
+issued at c+8, whether or not the second came from a new cell. In the 31 cycles
+from cycle -1 to cycle 29 the PCS can take at most 3 x 4 + 3 = 15 words, and
+in the 27 cycles to cycle 25 at most 3 x 3 + 3 = 12. The margin in force is
+therefore at least 15 words at 128 and 256 bits and 12 at 512. The channel
+uses the larger of ``ENV_MARGIN`` and this floor, so a smaller register value
+is safe. Because the PCS leaves at least 4 of every 7 cycles without a word,
+the reset value of 16 still covers a header 5 cycles later at 128 and 256 bits
+and 9 cycles later at 512, for example after a link read that lost its macro
+to ingress or to the other channel.
+
+The floor assumes that the header's quanta come from full cells. A frame's
+last cell can hold as little as one byte, and each such cell among the first
+64 bytes of an envelope adds a stripe and about 4 cycles. Neither the floor
+nor the reset value covers a range that starts with several such cells.
+
 Throughput budget
 -----------------
 
@@ -410,8 +469,9 @@ Each burst then carries, in order:
    at the end of a frame, so its last quantum carries up to 7 bytes of
    padding.
 3. One or two later envelopes, reserved when the one before has been
-   fetched, each bounded by the words left less ``ENV_MARGIN``. These end at
-   a quantum boundary and carry no padding unless the queue runs empty.
+   fetched, each bounded by the words left less ``ENV_MARGIN`` (see "Envelope
+   margin" above). These end at a quantum boundary and carry no padding unless
+   the queue runs empty.
 4. At most ``ENV_MARGIN + 1`` = 17 idles at the end, where the words left
    are too few for another envelope.
 
@@ -776,8 +836,8 @@ reset         resets at the minimum length in mid-frame and mid-burst, in
 random        mixed random traffic
 ============  ===========================================================
 
-The same bench is built at ``STRIPE_BITS`` 128 and 256 in the project's own
-test target, and the reference model in ``model/`` writes the case files of
+The same bench is built at ``STRIPE_BITS`` 128, 256 and 512 in the project's
+own test target, and the reference model in ``model/`` writes the case files of
 ``tests/cases/`` and checks itself.
 
 The fixed latencies are checked on every access. The cell buffer asserts that
@@ -790,9 +850,6 @@ model``, outside CI.
 
 Not run, measured or fixed yet:
 
-* At 128 bits the bench's ``envelopes`` run fails: an envelope reserved after
-  its burst began needs one word more than the burst has left, so
-  ``ENV_MARGIN`` 16 does not cover the fetch at that width.
 * Five drawn mutants survive without a test that catches them.
 * Global routing ends with 255 tracks of overflow by the east edge of the
   link-manager macros, which detailed routing clears; its cause is not fixed.

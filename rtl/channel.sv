@@ -99,7 +99,9 @@ module channel
     fetch_lead <= config_fetch_lead;
     sync_words <= config_sync_words;
     grant_scale <= config_grant_scale;
-    env_margin <= config_env_margin;
+    // The register keeps any value, but the margin in force never goes
+    // below the floor that covers the fetch of a later envelope.
+    env_margin <= (config_env_margin < 16'(ENV_MARGIN_FLOOR)) ? 16'(ENV_MARGIN_FLOOR) : config_env_margin;
     llid <= config_llid;
   end
 

@@ -7,7 +7,7 @@ module env_formatter
   import calypso_pkg::*;
 #(
   parameter int CAPACITY = QUANTUM_CAPACITY,
-  parameter int HEADER_THRESHOLD = 8
+  parameter int HEADER_THRESHOLD = HEADER_QUANTA
 ) (
   input  logic clk,
   input  logic reset,
