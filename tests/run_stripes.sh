@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Build the bench at each stripe width given (128 and 256 by default) and run all its runs
+# Build the bench at each stripe width given (all three by default) and run all its runs
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -8,7 +8,7 @@ threads=${THREADS:-4}
 period=${PERIOD_NS:-0.709}
 widths=("$@")
 if [ ${#widths[@]} -eq 0 ]; then
-  widths=(128 256)
+  widths=(128 256 512)
 fi
 
 # the runs of the bench, as sign-off runs them at the default width

@@ -1,4 +1,4 @@
-# The bench at the narrower stripe widths; sign-off builds it at the default width only
+# The bench at every stripe width; sign-off builds it at the default width only
 BENCH_BUILD ?= $(BUILD)/tests
 
 .PHONY: test test-stripes test-cases
@@ -12,4 +12,4 @@ test-cases:
 	diff -r -q $(BENCH_BUILD)/cases tests/cases
 
 test-stripes:
-	BENCH_BUILD=$(BENCH_BUILD) THREADS=$(THREADS) tests/run_stripes.sh 128 256
+	BENCH_BUILD=$(BENCH_BUILD) THREADS=$(THREADS) tests/run_stripes.sh 128 256 512
