@@ -236,7 +236,8 @@ check-floorplan-fails: $(PLACED_DEF)
 early: $(PLACED_DEF)
 	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF)
 
--include models/models.mk tests/tests.mk scripts/checks.mk scripts/scan.mk tools/xcheck.mk tools/equivalence.mk
+-include models/models.mk tests/tests.mk scripts/checks.mk scripts/scan.mk scripts/handoff.mk tools/xcheck.mk \
+  tools/equivalence.mk
 
 # run_steps STEPS: each step in turn, then a count; fails if any step failed
 define run_steps

@@ -1,0 +1,78 @@
+# Hand-off views of the routed block for chip integration
+.PHONY: handoff
+
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_WORK ?= $(BUILD)/handoff_work
+HANDOFF_NAME = $(abspath $(HANDOFF))/$(DESIGN)
+
+# The views are read from the final database as it stands, so no stage of the flow runs here.
+# make final rebuilds that database.
+HANDOFF_ODB = $(RESULTS)/6_final.odb
+HANDOFF_VIEWS = $(addprefix $(HANDOFF)/$(DESIGN),.gds .v .lef _pins.csv _func.sdc _shift.sdc \
+  _ss.spef _ff.spef _ss.lib _ff.lib _budgets.csv)
+
+handoff: $(HANDOFF_VIEWS)
+	grep -h -E "^(clock pin|insertion)" $(HANDOFF_WORK)/timing_slow.txt $(HANDOFF_WORK)/timing_fast.txt
+	$(PYTHON) scripts/handoff_pin_groups.py $(HANDOFF)/$(DESIGN)_pins.csv --edge west --edge east
+
+# Layout and netlist, as the flow wrote them
+$(HANDOFF)/$(DESIGN).gds: $(HANDOFF_ODB)
+	mkdir -p $(@D)
+	cp $(RESULTS)/6_final.gds $@
+$(HANDOFF)/$(DESIGN).v: $(HANDOFF_ODB)
+	mkdir -p $(@D)
+	cp $(RESULTS)/6_final.v $@
+
+# Abstract and pin order
+$(HANDOFF)/$(DESIGN).lef: $(HANDOFF_ODB) scripts/handoff_lef.tcl
+	mkdir -p $(@D) $(HANDOFF_WORK)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/handoff_lef.tcl RUN_LOG_NAME_STEM=handoff_lef \
+	  STAGE_ODB=6_final.odb HANDOFF_LEF=$(abspath $@) > $(HANDOFF_WORK)/lef.txt
+	grep -E "^(supply pin|obstructions)" $(HANDOFF_WORK)/lef.txt
+
+$(HANDOFF)/$(DESIGN)_pins.csv: $(HANDOFF_ODB) scripts/handoff_pins.tcl
+	mkdir -p $(@D) $(HANDOFF_WORK)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/handoff_pins.tcl RUN_LOG_NAME_STEM=handoff_pins \
+	  STAGE_ODB=6_final.odb HANDOFF_PINS=$(abspath $@) > $(HANDOFF_WORK)/pins.txt
+	grep -E "^pins " $(HANDOFF_WORK)/pins.txt
+
+# Constraints of the sign-off modes
+$(HANDOFF)/$(DESIGN)_%.sdc: constraints/%.sdc constraints/core_clock.sdc $(HANDOFF_ODB) scripts/handoff_sdc.tcl
+	mkdir -p $(@D) $(HANDOFF_WORK)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$* \
+	  STAGE_ODB=6_final.odb CORNERS=slow HANDOFF_MODE_SDC=$(abspath $<) HANDOFF_SDC=$(abspath $@) \
+	  > $(HANDOFF_WORK)/sdc_$*.txt
+
+# Functional constraints for the timing models, without the port drivers
+HANDOFF_MODEL_SDC = $(HANDOFF_WORK)/model/func.sdc
+$(HANDOFF_MODEL_SDC): constraints/func.sdc constraints/core_clock.sdc
+	mkdir -p $(@D)
+	sed '/^set_driving_cell/d' constraints/core_clock.sdc > $(@D)/core_clock.sdc
+	cp constraints/func.sdc $@
+	! grep -q set_driving_cell $(@D)/*.sdc
+
+# Parasitics and timing model, one corner a session
+# With both corners loaded, the fast model would get the slow clock-to-output.
+define handoff_timing
+	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/handoff_timing.tcl RUN_LOG_NAME_STEM=handoff_timing_$(1) \
+	  STAGE_ODB=6_final.odb CORNERS=$(1) HANDOFF_MODEL_SDC=$(abspath $(HANDOFF_MODEL_SDC)) \
+	  HANDOFF_SPEF=$(HANDOFF_NAME)_$(2).spef HANDOFF_LIB=$(abspath $(HANDOFF_WORK))/$(DESIGN)_$(2).lib \
+	  HANDOFF_LIBRARY=$(DESIGN)_$(2) > $(HANDOFF_WORK)/timing_$(1).txt
+endef
+
+$(HANDOFF)/$(DESIGN)_ss.spef $(HANDOFF_WORK)/$(DESIGN)_ss.lib &: $(HANDOFF_ODB) $(HANDOFF_MODEL_SDC) scripts/handoff_timing.tcl
+	$(call handoff_timing,slow,ss)
+$(HANDOFF)/$(DESIGN)_ff.spef $(HANDOFF_WORK)/$(DESIGN)_ff.lib &: $(HANDOFF_ODB) $(HANDOFF_MODEL_SDC) scripts/handoff_timing.tcl
+	$(call handoff_timing,fast,ff)
+
+# Port budgets in the models' header and beside them
+# The interface budgets come from the functional constraints, and the figures that the layout
+# was closed to from the routed database's own constraints.
+$(HANDOFF)/$(DESIGN)_ss.lib $(HANDOFF)/$(DESIGN)_ff.lib $(HANDOFF)/$(DESIGN)_budgets.csv &: \
+  $(HANDOFF_WORK)/$(DESIGN)_ss.lib $(HANDOFF_WORK)/$(DESIGN)_ff.lib $(HANDOFF)/$(DESIGN)_func.sdc \
+  scripts/handoff_budgets.py
+	$(PYTHON) scripts/handoff_budgets.py --sdc $(HANDOFF)/$(DESIGN)_func.sdc --closed-sdc $(RESULTS)/6_final.sdc \
+	  --csv $(HANDOFF)/$(DESIGN)_budgets.csv \
+	  --liberty $(HANDOFF_WORK)/$(DESIGN)_ss.lib $(HANDOFF)/$(DESIGN)_ss.lib \
+	  --liberty $(HANDOFF_WORK)/$(DESIGN)_ff.lib $(HANDOFF)/$(DESIGN)_ff.lib
