@@ -1,5 +1,5 @@
 # Hand-off views of the routed block for chip integration
-.PHONY: handoff
+.PHONY: handoff handoff-fails
 
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(BUILD)/handoff_work
@@ -10,8 +10,10 @@ HANDOFF_NAME = $(abspath $(HANDOFF))/$(DESIGN)
 HANDOFF_ODB = $(RESULTS)/6_final.odb
 HANDOFF_VIEWS = $(addprefix $(HANDOFF)/$(DESIGN),.gds .v .lef _pins.csv _func.sdc _shift.sdc \
   _ss.spef _ff.spef _ss.lib _ff.lib _budgets.csv)
+HANDOFF_CHECK = $(PYTHON) scripts/check_handoff.py --top $(DESIGN) --def $(FINAL_DEF)
 
-handoff: $(HANDOFF_VIEWS)
+handoff: $(HANDOFF_VIEWS) scripts/check_handoff.py
+	$(HANDOFF_CHECK) --dir $(HANDOFF)
 	grep -h -E "^(clock pin|insertion)" $(HANDOFF_WORK)/timing_slow.txt $(HANDOFF_WORK)/timing_fast.txt
 	$(PYTHON) scripts/handoff_pin_groups.py $(HANDOFF)/$(DESIGN)_pins.csv --edge west --edge east
 
@@ -76,3 +78,14 @@ $(HANDOFF)/$(DESIGN)_ss.lib $(HANDOFF)/$(DESIGN)_ff.lib $(HANDOFF)/$(DESIGN)_bud
 	  --csv $(HANDOFF)/$(DESIGN)_budgets.csv \
 	  --liberty $(HANDOFF_WORK)/$(DESIGN)_ss.lib $(HANDOFF)/$(DESIGN)_ss.lib \
 	  --liberty $(HANDOFF_WORK)/$(DESIGN)_ff.lib $(HANDOFF)/$(DESIGN)_ff.lib
+
+# The check must refuse a LEF with one pin left out and a wider outline.
+HANDOFF_BROKEN = $(HANDOFF_WORK)/broken
+handoff-fails: $(HANDOFF_VIEWS) scripts/check_handoff.py
+	mkdir -p $(HANDOFF_BROKEN)
+	sed -e '/^  PIN ds_in_lane0\[5\]$$/,/^  END ds_in_lane0\[5\]$$/d' -e 's/^\(  SIZE \)[0-9.]*\( BY\)/\1364.528\2/' \
+	  $(HANDOFF)/$(DESIGN).lef > $(HANDOFF_BROKEN)/$(DESIGN).lef
+	! $(HANDOFF_CHECK) --dir $(HANDOFF) --lef $(HANDOFF_BROKEN)/$(DESIGN).lef > $(HANDOFF_BROKEN)/check.txt
+	grep "^FAIL" $(HANDOFF_BROKEN)/check.txt
+	grep -q "^FAIL lef: ds_in_lane0\[5\] missing" $(HANDOFF_BROKEN)/check.txt
+	grep -q "^FAIL lef: outline" $(HANDOFF_BROKEN)/check.txt
