@@ -1,0 +1,245 @@
+Calypso-MCRS integration
+========================
+
+Calypso-MCRS is the upstream path of the ONU, one flat hard block in ASAP7
+with a single clock at 709 ps (1.41 GHz). It sits between the PCS/FEC block
+to the west and the downstream MAC to the east, and both neighbors abut it.
+Besides its own interfaces it carries the ONU's 160-bit downstream receive
+bus from its west edge to its east edge in exactly 3 cycles.
+
+The hand-off views were made by ``make handoff`` at commit a44ccf7 from the
+routed database of commit 54a9902, whose sign-off is recorded in "Third full
+sign-off run", and each figure below names the run that gave it. The block
+is not signed off yet ("Calypso-MCRS", section "What is closed and what is
+open").
+
+Views
+-----
+
+``make handoff`` writes the views into ``build/handoff/`` and then checks
+them against each other. It reads the final database as it stands and runs
+no stage of the flow again, and takes under a minute.
+
+=========================  ==================================================
+file                       contents
+=========================  ==================================================
+``calypso.gds``            the routed and filled layout
+``calypso.lef``            abstract: outline, signal pins, supply pins on M8
+                           and M9, M1 to M7 blocked over the outline
+``calypso_ss.lib``         timing model at SS (0.63 V, 100 C), functional mode
+``calypso_ff.lib``         timing model at FF (0.77 V, 0 C), functional mode
+``calypso.v``              final netlist
+``calypso_ss.spef``        extracted parasitics, written in the SS session
+``calypso_ff.spef``        extracted parasitics, written in the FF session
+``calypso_func.sdc``       functional mode constraints (``scan_en`` at 0)
+``calypso_shift.sdc``      scan shift constraints (200 MHz, ``scan_en`` at 1)
+``calypso_pins.csv``       every signal pin with direction, edge, layer and
+                           position, in order along each edge
+``calypso_budgets.csv``    port budgets by port, also in the models' header
+=========================  ==================================================
+
+Each timing model is written in a session with only its own corner loaded,
+because with both corners loaded the fast model would get the slow
+clock-to-output delays. The models come from the functional constraints
+without ``set_driving_cell``, since the model writer would otherwise add the
+driver's delay to every arc. ASAP7 has one set of extraction rules, so both
+SPEF files carry the same wires and differ only in the session that wrote
+them.
+
+The check behind ``make handoff`` holds every port of the netlist to the
+LEF, both models and the pin list, each with the same direction, and each LEF
+pin to a layer from M1 to M7 and a shape on the outline. It also compares the
+LEF outline with the die of the final DEF, and requires VDD and VSS pins on
+M8 and M9. ``make handoff-fails`` shows it failing on a copy of the LEF with
+one pin left out and an outline 1 um wider.
+
+Outline and layers
+------------------
+
+The die is 363.528 by 165.240 um, with its origin at the lower left corner,
+and the long axis runs east-west. Signals use M1 to M7, and the LEF blocks
+all seven layers over the whole outline, so the chip routes no signal
+through the block. M8 and M9 hold the block's supply mesh and carry no
+signals. M9 straps run north-south and M8 straps east-west, each 1.6 um wide
+at a pitch of 5.4 um for one rail, with VDD and VSS alternating 2.7 um apart.
+The LEF lists them as the VDD and VSS pins (66 and 67 straps on M9, 29 and 30
+on M8). The chip's grid joins the block on these straps, and no chip signal
+should cross the block on M8 or M9. No keep-out is needed outside the
+outline, because the neighbors abut and the pins lie on the edges.
+
+Pins
+----
+
+Every signal pin is a 0.2 um stub at the die edge. Pins on the west and east
+edges are on M4 (0.024 um wide) and M6 (0.032 um wide), and pins on the north
+and south edges on M5. The complete list is ``calypso_pins.csv``, in order
+along each edge: west and east from north to south, north and south from
+west to east. The tables below group it by port, as printed by ``make
+handoff``.
+
+The pass-through pins stand at the height of the upper macro row, lane 0,
+lane 1, the valid bits and the alignment bits, each from bit 0, with the
+layers alternating. Bit n of ``ds_in_`` and bit n of ``ds_out_`` stand at
+exactly the same height, so both neighbors see one order.
+
+West edge, facing the PCS/FEC block:
+
+===========  =========  ====  ======  ===========  =========
+group        direction  bits  layers  y from (um)  y to (um)
+===========  =========  ====  ======  ===========  =========
+ds_in_lane0  input      72    M4, M6  141.200      123.468
+ds_in_lane1  input      72    M4, M6  123.216      105.468
+ds_in_valid  input      2     M4, M6  105.168      104.940
+ds_in_align  input      14    M4, M6  104.720      101.436
+gnt0_length  input      16    M4      99.180       94.908
+gnt0_llid    input      8     M4      94.620       92.604
+gnt0_ready   output     1     M4      92.364       92.364
+gnt0_start   input      32    M4      92.076       83.244
+gnt0_valid   input      1     M4      82.956       82.956
+gnt1_length  input      16    M4      82.668       78.396
+gnt1_llid    input      8     M4      78.108       76.092
+gnt1_ready   output     1     M4      75.804       75.804
+gnt1_start   input      32    M4      75.516       66.684
+gnt1_valid   input      1     M4      66.396       66.396
+mpcp_time    input      32    M4      66.156       57.324
+rst_n        input      1     M4      53.868       53.868
+reg_ack      output     1     M4      53.244       53.244
+reg_addr     input      12    M4      52.620       45.708
+reg_rdata    output     32    M4      45.084       25.740
+reg_req      input      1     M4      25.116       25.116
+reg_wdata    input      32    M4      24.492       5.100
+reg_write    input      1     M4      4.476        4.476
+===========  =========  ====  ======  ===========  =========
+
+East edge, facing the downstream MAC:
+
+============  =========  ====  ======  ===========  =========
+group         direction  bits  layers  y from (um)  y to (um)
+============  =========  ====  ======  ===========  =========
+ds_out_lane0  output     72    M4, M6  141.200      123.468
+ds_out_lane1  output     72    M4, M6  123.216      105.468
+ds_out_valid  output     2     M4, M6  105.168      104.940
+ds_out_align  output     14    M4, M6  104.720      101.436
+============  =========  ====  ======  ===========  =========
+
+Bus bits run from bit 0 at the first coordinate to the highest bit at the
+last. The north edge holds ingress, the report stream, ``clk`` and the scan
+pins, and the south edge both PCS channels with their laser enables.
+
+Port budgets
+------------
+
+Every port is registered at the boundary. A budget is the delay outside the
+block, counted from the mean clock arrival at the block's registers, so the
+neighbor's launch or capture and its wire must fit in it. The minimum
+outside delay is 0 on every port, so data at an input may change no earlier
+than that mean arrival.
+
+========================================  ==========  ==========
+interface                                 budget      closed at
+========================================  ==========  ==========
+pass-through in and out (``ds_in_``,      250 ps      390 ps
+``ds_out_``)
+PCS channels and laser enables            285 ps      390 ps
+(``pcs0_``, ``pcs1_``)
+MAC ingress (``ing_``)                    320 ps      390 ps
+grants and local time (``gnt0_``,         355 ps      390 ps
+``gnt1_``, ``mpcp_``)
+register port, report stream, reset and   390 ps      390 ps
+scan (``reg_``, ``rpt_``, ``rst_n``,
+``scan_``)
+========================================  ==========  ==========
+
+The routed layout was closed with 390 ps outside on every port, the figure in
+the last column, before the constraints took each interface's own budget. A
+larger outside delay leaves less time inside, so each interface keeps the
+difference as margin on the block's side. In the scan shift mode every port
+has 1.5 ns.
+
+Hold at the inputs relies on the neighbor's driver. With an ideal edge at the
+pins and no driver, the model sessions report negative hold slack from the
+inputs, -6.9 ps at SS on the pass-through's first stage and -2.8 ps at FF on
+``ing_data[49]`` (``make handoff``, commit a44ccf7). Sign-off counts a BUFx2
+driver at every input, whose delay covers this, and reads +15.4 ps at SS and
++1.1 ps at FF as the block's worst hold slack ("Third full sign-off run").
+The models carry these hold checks as tables of the input slew, so the chip's
+timing with its own drivers shows the true margin. A neighbor that drives an
+input straight from a fast flop with a short wire must be checked for it.
+
+Clock
+-----
+
+``clk`` enters on M5 in the middle of the north edge, at x = 181.788 um,
+y = 165.140 um. The tree is balanced over the whole block, and the port
+registers on all four edges lie within 10 ps of the mean arrival. The
+insertion delay below is the arrival at the 19,817 register clock pins,
+midway between the early and the late edge, with 5% derate.
+
+=====================================  =============  =============
+insertion delay                        SS             FF
+=====================================  =============  =============
+ideal edge at ``clk``, mean            251.1 ps       159.0 ps
+ideal edge at ``clk``, range           241.5 to       149.7 to
+                                       265.8 ps       172.6 ps
+BUFx2 driver at ``clk``, mean          265.7 ps       165.9 ps
+port registers from the mean, worst    9.6 ps         9.3 ps
+=====================================  =============  =============
+
+The first two rows are from ``make handoff`` (commit a44ccf7), and the last
+two from the project's clock report on the same database, one corner a
+session. The models carry the tree as clock tree path delays, so the chip
+can balance its own registers against them.
+
+Reset
+-----
+
+``rst_n`` is active low and synchronous to ``clk``, and enters on the west
+edge. It must be low for at least 8 consecutive cycles. What each port does
+during and after reset is specified in "Calypso-MCRS interface", section
+"Reset". The pass-through is not reset and keeps its latency through reset.
+
+Scan
+----
+
+Every flop is a scan flop, in 12 chains of 1,651 or 1,652 flops. Chain k
+runs from ``scan_in[k]`` to ``scan_out[k]``, and both pins stand in the k-th
+twelfth of the north edge, with ``scan_en`` just west of ``clk``. The chains
+shift at 200 MHz in the ``shift`` mode, with ``scan_en`` held at 1, so a
+whole load takes about 8.3 us.
+
+``scan_en`` also drives the test enable of the block's 6 clock gates. It may
+change only between shift and capture. The implementation gives its paths 7
+cycles of the 709 ps clock for setup (4,963 ps), so after each change
+``scan_en`` must be stable at the pin for at least 7 core cycles, one 5 ns
+shift period, before the first clock edge that uses it. Its hold check stays
+at the launch edge. ``make check-scan`` simulates the routed netlist and
+shifts a pattern through every chain, checking each chain's length and
+polarity.
+
+Power
+-----
+
+The block's VDD and VSS come from the chip's bumps onto its M9 straps. The
+static IR-drop figure assumes each rail's bumps on a 50 um grid, the other
+rail's bumps offset by half a pitch in both directions, and a 16 um pad on
+M9 joining every strap of its rail beneath it. VDD bumps stand at 12.5 um
+plus multiples of 50 um in x and y from the lower left corner, and VSS bumps
+at 37.5 um plus multiples of 50 um.
+
+With that feed the block's own drop is 2.75% (19.2 mV) of each rail at
+196.7 mW, against the specification's limit of 3% ("Third full sign-off run",
+commit 54a9902). The drop of the chip's grid and bumps adds to the block's,
+so the chip has 0.25% (1.75 mV at 0.7 V) left for its own share if the 3%
+stands for the sum. A sparser bump grid or pads that miss the straps will
+raise the block's share too.
+
+Bus plan and fixed latencies
+----------------------------
+
+The stripe read takes exactly 5 cycles from every bank group, and the
+pass-through exactly 3 cycles from ``ds_in_`` to ``ds_out_``, constant and
+without stall. The routes, layers and stations of the read buses and the
+pass-through are given in "Calypso-MCRS plan", section "Bus plan", and the
+timing of each hop in sections "Stripe read, 5 cycles" and "Pass-through, 3
+cycles". A neighbor that relies on the pass-through latency can take it as
+fixed at 3 cycles of ``clk``.
