@@ -86,28 +86,46 @@ foreach bit $bits {
   lappend stages $chain
 }
 
+# Station rows: the first 8 rows of the north band that run the whole width of the core
 set rows 8
-set row_height 0.27
-set column_pitch 1.62
-set columns [expr {([llength $stages] + $rows - 1) / $rows}]
-set bottom $y1
+set bottom ""
 foreach row [$block getRows] {
-  set row_y [expr {[[$row getBBox] yMin] / $dbu}]
-  if {$row_y >= $north && $row_y < $bottom} {
+  set box [$row getBBox]
+  set row_y [expr {[$box yMin] / $dbu}]
+  if {$row_y >= $north && [$box xMax] - [$box xMin] >= 0.9 * ($x1 - $x0) * $dbu && ($bottom eq "" || $row_y < $bottom)} {
     set bottom $row_y
+    set row_height [expr {[$box yMax] / $dbu - $row_y}]
   }
 }
+set top [expr {$bottom + ($rows - 1) * $row_height}]
+
+# Slot width: the widest scan flip-flop that repair may choose, and one site to spare
+set slot_width 0.0
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[string match SDFH* [$master getName]]} {
+      set slot_width [expr {max($slot_width, [$master getWidth] / $dbu)}]
+    }
+  }
+}
+set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / $dbu}]
+set slot_width [expr {$slot_width + $site_width}]
+
+# Each stage's bits in the order of the pins, column by column, on legal sites between the
+# tap cells
+source [file join [file dirname [info script]] sites.tcl]
+free_rows
 set core_width [expr {$x1 - $x0}]
+set half_span [expr {[llength $stages] / $rows * $slot_width}]
 foreach stage {0 1 2} share {0.28 0.50 0.72} {
-  set left [expr {$x0 + round(($share * $core_width - $columns * $column_pitch / 2) / 0.054) * 0.054}]
-  set index 0
-  foreach chain $stages {
-    set x [expr {$left + ($index / $rows) * $column_pitch}]
-    set y [expr {$bottom + ($index % $rows) * $row_height}]
-    set flop [lindex $chain $stage]
-    $flop setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $flop setPlacementStatus FIRM
-    incr index
+  set centre [expr {$x0 + $share * $core_width}]
+  set slots [free_slots [expr {$centre - $half_span}] [expr {$centre + $half_span}] $bottom $top $slot_width]
+  set chosen [nearest_slots $slots [llength $stages] $centre [expr {($bottom + $top) / 2}]]
+  set pitch [expr {$slot_width * $dbu}]
+  set keyed [lmap slot $chosen {list [expr {round([lindex $slot 0] / $pitch)}] [lindex $slot 1] $slot}]
+  set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+  foreach chain $stages slot $ordered {
+    hold_in_slot [lindex $chain $stage] $slot $slot_width
   }
 }
-puts "pass-through: [llength $stages] bits in 3 stations"
+puts [format "pass-through: %d bits in 3 stations, rows from %.2f to %.2f um" [llength $stages] $bottom $top]

@@ -12,10 +12,23 @@ set bands [floorplan_bands]
 dict with bands {}
 
 # Hooks are sourced inside a procedure, so what the procedures below share is global.
+source [file join [file dirname [info script]] sites.tcl]
+free_rows
 set ::station_dbu $dbu
-set ::station_row_height 0.27
-set ::station_column_pitch 1.62
-set ::station_taken {}
+set ::station_row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / $dbu}]
+set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / $dbu}]
+
+# Slot width: the widest scan flip-flop that repair may choose, and one site to spare, because
+# the stations stay held through legalization
+set widest 0.0
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[string match SDFH* [$master getName]]} {
+      set widest [expr {max($widest, [$master getWidth] / $dbu)}]
+    }
+  }
+}
+set ::station_column_pitch [expr {$widest + $site_width}]
 
 proc plain_name {inst} {
   string map {\\ {}} [$inst getName]
@@ -110,42 +123,42 @@ dict for {key edges} $channels {
   dict set pin_channels $key [list $left $right]
 }
 
-# Free slots of a channel: columns across its width, rows over both macro rows
-set ::station_channels $pin_channels
-set ::station_rows [list $lower_row $north]
-proc channel_slot {key target_y} {
-  set row_height $::station_row_height
-  set column_pitch $::station_column_pitch
-  lassign $::station_rows lower_row north
-  lassign [dict get $::station_channels $key] left right
-  set columns [expr {int(($right - $left - 0.4) / $column_pitch)}]
-  # Four rows stay free at each end of the channel, so that legalization keeps the registers
-  # within the macro rows.
-  set first_row [expr {int(ceil($lower_row / $row_height)) + 4}]
-  set last_row [expr {int(floor(($north - $row_height) / $row_height)) - 4}]
-  set row [expr {int(round($target_y / $row_height))}]
-  set row [expr {min(max($row, $first_row), $last_row)}]
-  for {set step 0} {$step <= $last_row - $first_row} {incr step} {
-    foreach candidate [list [expr {$row + $step}] [expr {$row - $step}]] {
-      if {$candidate < $first_row || $candidate > $last_row} {
-        continue
-      }
-      for {set column 0} {$column < $columns} {incr column} {
-        if {![dict exists $::station_taken "$key $candidate $column"]} {
-          dict set ::station_taken "$key $candidate $column" 1
-          set x [expr {$left + 0.2 + $column * $column_pitch}]
-          return [list $x [expr {$candidate * $row_height}]]
-        }
-      }
-    }
-  }
-  error "stations: pin channel $key is full"
+# Legal slots of each channel over both macro rows
+# Four rows stay free at each end of the channel, so that the registers stay within the
+# macro rows.
+set ::channel_slots {}
+dict for {key edges} $pin_channels {
+  lassign $edges left right
+  set bottom [expr {$lower_row + 4 * $::station_row_height}]
+  set top [expr {$north - 5 * $::station_row_height}]
+  dict set ::channel_slots $key [free_slots $left $right $bottom $top $::station_column_pitch]
 }
 
-proc hold_at {inst x y} {
+# The free slot of a channel nearest to a height, westmost first within a row
+proc channel_slot {key target_y} {
   set dbu $::station_dbu
-  $inst setLocation [expr {round(round($x / 0.054) * 0.054 * $dbu)}] [expr {round($y * $dbu)}]
-  $inst setPlacementStatus FIRM
+  set slots [dict get $::channel_slots $key]
+  if {![llength $slots]} {
+    error "stations: pin channel $key is full"
+  }
+  set best 0
+  set best_distance 1e12
+  set index 0
+  foreach slot $slots {
+    lassign $slot x y
+    set distance [expr {abs($y - $target_y * $dbu) * 1e4 + $x}]
+    if {$distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  dict set ::channel_slots $key [lreplace $slots $best $best]
+  lindex $slots $best
+}
+
+proc hold_at {inst slot} {
+  hold_in_slot $inst $slot $::station_column_pitch
 }
 
 # Capture registers beside the macro outputs that they take, command and write holding
@@ -185,7 +198,7 @@ foreach group [lsort -integer [dict keys $members]] {
           set nearest $key
         }
       }
-      hold_at $flop {*}[channel_slot $nearest $pin_y]
+      hold_at $flop [channel_slot $nearest $pin_y]
       incr held
     }
   }
@@ -206,7 +219,7 @@ foreach group [array names unplaced] {
     }
   }
   foreach flop $unplaced($group) {
-    hold_at $flop {*}[channel_slot $nearest [expr {($lower_row + $north) / 2.0}]]
+    hold_at $flop [channel_slot $nearest [expr {($lower_row + $north) / 2.0}]]
     incr held
   }
 }
@@ -215,17 +228,19 @@ foreach group [array names unplaced] {
 # west of the centre and channel 1 to the east, as their PCS pins stand
 proc hold_block {flops centre_x top_y rows} {
   set row_height $::station_row_height
-  set column_pitch $::station_column_pitch
-  set columns [expr {([llength $flops] + $rows - 1) / $rows}]
-  set left [expr {$centre_x - $columns * $column_pitch / 2.0}]
-  set index 0
+  set pitch $::station_column_pitch
+  set top [expr {floor($top_y / $row_height) * $row_height - $row_height}]
+  set bottom [expr {$top - ($rows - 1) * $row_height}]
+  set span [expr {([llength $flops] / $rows + 4) * $pitch}]
+  set slots [free_slots [expr {$centre_x - $span}] [expr {$centre_x + $span}] [expr {$bottom - 0.01}] \
+    [expr {$top + 0.01}] $pitch]
+  set chosen [nearest_slots $slots [llength $flops] $centre_x [expr {($bottom + $top) / 2}]]
+  set column [expr {$pitch * $::station_dbu}]
+  set keyed [lmap slot $chosen {list [expr {round([lindex $slot 0] / $column)}] [expr {-[lindex $slot 1]}] $slot}]
+  set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
   set named [lmap flop $flops {list [plain_name $flop] $flop}]
-  foreach pair [lsort -dictionary -index 0 $named] {
-    set flop [lindex $pair 1]
-    set x [expr {$left + ($index / $rows) * $column_pitch}]
-    set y [expr {floor($top_y / $row_height) * $row_height - (1 + $index % $rows) * $row_height}]
-    hold_at $flop $x $y
-    incr index
+  foreach pair [lsort -dictionary -index 0 $named] slot $ordered {
+    hold_at [lindex $pair 1] $slot
   }
   llength $flops
 }
