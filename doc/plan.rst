@@ -165,16 +165,16 @@ scan flop clock to Q, late                  95 ps       about 90 ps (SDFHx1, LVT
 scan flop setup                             30 ps       SDFHx1, LVT, at 20 to 40 ps slew
 macro clock to output, late (estimate)      240 ps      218 ps in the 256x64 Liberty + 10%
 macro input setup (estimate)                55 ps       50 ps in the Liberty + 10%
-repeated wire on M4 or M6, late             0.63 ps/um  BUFx6f every 80 um, 48 ps a stage,
+repeated wire on M4, late                   0.76 ps/um  BUFx4 every 129 um, 726 ps/mm
+                                                        + 5% (see "Repeater spacing")
+repeated wire on M6, late                   0.60 ps/um  BUFx4 every 175 um, 576 ps/mm
                                                         + 5%
 two-input gate, late                        26 ps       AND2 or OR2, LVT
 ==========================================  ==========  ====================================
 
-The wire figure comes from the layer RC of M4 (20.3 ohm and 0.19 fF a um) and
-the BUFx6f table (about 0.87 ps a fF). A stage of 80 um has 15 fF of wire and
-1.6 kohm, which gives about 37 ps in the buffer and 11 ps in the wire. M6 has
-about half the resistance, so the figure is slightly pessimistic there.
-Repeaters cannot stand over a macro, so a vertical run over a macro row (42
+The wire figures come from the layer RC and the BUFx4 table, derived under
+"Bus plan". We count a bus that uses M4 and M6 at the M4 figure, which is
+pessimistic where it runs on M6. Repeaters cannot stand over a macro, so a vertical run over a macro row (42
 um) is left unrepeated. Its delay is about 5 ps on M5 and can be neglected.
 
 Stripe read, 5 cycles
@@ -211,20 +211,20 @@ cycle  path                                   length  delays (ps)               
 =====  =====================================  ======  ==============================  =======
 0      request flop, phase select, group      20 um   95 + 250 (10 levels) + 13 + 30  286 ps
        compare, oldest write, command mux
-1      arbiter command register to the        205 um  95 + 129 + 30                   420 ps
+1      arbiter command register to the        205 um  95 + 156 + 30                   393 ps
        group's command register
 2      command register to 8 macros (buffer   90 um   95 + 57 + 40 + 60 + 55          367 ps
        tree, stripe select, hold buffers)
 3      macro output, bank select (2 to 1 at   10 um   240 + 45 + 6 + 30               353 ps
        256 bits), capture register
-4      capture register, AND, two OR levels,  210 um  95 + 26 + 52 + 132 + 30 + 30    309 ps
+4      capture register, AND, two OR levels,  210 um  95 + 26 + 52 + 160 + 30 + 30    281 ps
        fan-out to both staging registers
 =====  =====================================  ======  ==============================  =======
 
 The slack is 684 - 10 less the delays, and all of it is derived. The bank
 select of cycle 3 is counted with the delay of the 4-to-1 select of 128 bits,
-which covers the 2-to-1 select of 256. Every hop has at least 40% of the
-period in reserve, which covers the estimate of the SRAM views and the detours
+which covers the 2-to-1 select of 256. Every hop has at least 281 ps, about
+40% of the period, in reserve, which covers the estimate of the SRAM views and the detours
 of a routed bus. In the routed layout the placer put the group registers
 outside their pin channels, so the built hops differ from these lengths.
 Sign-off timing of that layout gives at least +25.0 ps of setup slack and +2.6
@@ -247,7 +247,7 @@ The pass-through has exactly three register stages and no stall, enable or
 reset, so its latency is 3 cycles and constant, also through reset. The
 stages stand as three stations in the bottom rows of the north band, at 28%,
 50% and 72% of the core width. Each station is 8 rows by 20 columns of flops
-(about 32 um wide), with its bits in the order of the pins. The pins stand on
+(about 35 um wide), with its bits in the order of the pins. The pins stand on
 the west and east edges at the height of the upper macro row, in the same
 order on both edges.
 
@@ -265,12 +265,12 @@ keep the difference as margin. The budgets below use 390 ps.
 =====================  ============  ==========================================  =======
 hop                    length        budget (ps)                                 slack
 =====================  ============  ==========================================  =======
-west pin to stage 1    up to 163 um  684 - 390 outside - 30 skew - 30 setup      101 ps
-                                     = 234, for input buffer 30 and wire 103
+west pin to stage 1    up to 163 um  684 - 390 outside - 30 skew - 30 setup      106 ps
+                                     = 234, for input buffer 30 and wire 98
 stage 1 to stage 2     78.9 um       684 - 10, for 95 + 50 + 30                  499 ps
 stage 2 to stage 3     78.9 um       as above                                    499 ps
-stage 3 to east pin    up to 163 um  684 - 390 outside - 30 skew = 264, for      36 ps
-                                     95 + 103 + output buffer 30
+stage 3 to east pin    up to 163 um  684 - 390 outside - 30 skew = 264, for      41 ps
+                                     95 + 98 + output buffer 30
 =====================  ============  ==========================================  =======
 
 The port budgets count from the mean clock arrival, so a port register that
@@ -551,10 +551,9 @@ M5 and M7 over the pair's own two macro columns (33 um, about 800 usable
 tracks for about 275 wires at each cross-section), because the channel itself
 has only about 218 usable vertical tracks and its rows are half full.
 
-The flow holds each capture, command and holding register in the pin channel
-of the macros that it serves through global placement, with four rows free at
-each end of the channel, and the routed layout keeps all of them there
-(measured, "Bus stations held at their places"). The placer alone had put the
+The flow places each capture, command and holding register in a legal slot of
+the pin channel of the macros that it serves, with four rows free at each end
+of the channel, and holds it there through the whole flow (see "Bus plan"). The placer alone had put the
 holding registers up to 175 um away and half of group 0's capture register
 outside its channel.
 
@@ -582,49 +581,159 @@ bits and the alignment bits, each from bit 0.
 Bus plan
 --------
 
-==============  ==========  ==================================  ==========  ==========================
-bus             width       route                               layers      stations
-==============  ==========  ==================================  ==========  ==========================
-write bus       512         north band east-west to the group,  M4, M6,     write station in the north
-                            then down over the pair's macro     then M5,    band, then the group's
-                            columns                             M7          holding register
-group read bus  S a group   from the capture register down      M5, M7      the group's capture
-                            over the lower macro row into the               register
-                            south band
-side read bus   S each      south band east-west, AND at each   M4, M6      staging registers of both
-(west, east)                group, OR merge to the centre                   channels at the centre
-command bus     14 a group  south band east-west from the       M4, M6,     arbiter's command
-                            arbiter, then up the pin channel    then M5,    register, then the group's
-                                                                M7          command register
-pass-through    160         east-west over the upper macro      M6, jogs    3 stations at 28%, 50% and
-                            row, short jogs to the stations     on M5, M7   72%, bottom rows of the
-                                                                            north band
-==============  ==========  ==================================  ==========  ==========================
+Seven buses cross the block. The write bus takes a cell from the write station
+at the centre of the north band to the holding registers in the pin channels
+of all four groups. Each group's read bus takes its capture register down to
+the south band, where the west side bus (groups 0 and 1) and the east side bus
+(groups 2 and 3) carry the stripe to the centre, and the merge brings it to
+the staging registers of both channels. The command buses go from the
+arbiter's command register at the south centre to each group's command
+register. The pass-through crosses the whole length in three stations. S is
+``STRIPE_BITS``, 256 as built. Only one stripe lands in a cycle, so at any
+cut of the south band only one side bus of S bits carries data.
 
-S is ``STRIPE_BITS``, 256 as built. Only one stripe lands in a cycle, so at
-any cut of the south band only one side bus of S bits carries data. The north
-band of 20.5 um has about 427 M4 and 320 M6 tracks, less about 40 M6 tracks of
-power straps. With the global router's reserve of 15% on these layers the
-write bus takes about 85% of what is usable there, which is why the
-pass-through runs over the upper macro row, where its 160 bits take under a
-third of the M6 tracks. The staging and arbiter registers stand at the
-centre of the south band and the write station at the centre of the north
-band, above the middle pass-through station.
+Repeater spacing
+~~~~~~~~~~~~~~~~
 
-The repeater spacing assumed above (80 um) is derived. The flow's repair
-places the repeaters, and ``make check-busplan`` holds the routed layout to
-this table. In the routed layout every station is in its place but four
-flops of the pass-through stations, which legalization moved up to 1.8 um
-below the band or 1.2 um above the station rows. The check also reports the
-layers of each bus. The
-pass-through keeps 49% of its east-west wire on M6 (53% over the macro rows),
-and the write bus, which fans out from the centre, runs 55% of its wire over
-the macro rows east-west on M6 rather than only down the macro columns. Global routing ends with 255
-tracks of overflow, mostly on M6, M2 and M4 in the south band and the lower
-macro row between x = 100 and 140 um, by the east edge of the link-manager
-macros, which block M1 to M4 there. Detailed routing clears them without a
-marker (measured, "Third full sign-off run"), but their cause is not fixed
-yet.
+We take the layer RC from the platform's ``set_layer_rc`` values and the
+repeater (BUFx4, LVT) and the station flop (SDFHx1, LVT) from their Liberty
+views at SS. ``make repeater-spacing`` does the arithmetic. The repeater has
+an intrinsic delay t0 = 31.3 ps, a drive resistance Rd = 1.161 kohm (the slope
+of its delay between 11.5 and 46.1 fF) and an input of Cin = 0.526 fF. A
+repeated wire of r and c per um with repeaters every s um then costs, per um,
+
+    f(s) = a / s + b + k s, with a = t0 + Rd Cin, b = Rd c + r Cin, k = r c / 2.
+
+On M6 (r = 11.86 ohm/um, c = 0.1761 fF/um) that gives a = 31.9 ps,
+b = 0.211 ps/um and k = 1.04e-3 ps/um2. The best spacing is sqrt(a / k) =
+175 um, where the wire costs b + 2 sqrt(a k) = 0.576 ps/um (576 ps/mm).
+Because f(s) is flat near its minimum, a wire between two repeaters may be as
+long as 304 um before its delay per mm is 10% worse. The same steps give the
+other layers.
+
+=====  ===========  ============  ============  ==============  ===================
+layer  r (ohm/um)   c (fF/um)     best spacing  delay at best   10% worse beyond
+=====  ===========  ============  ============  ==============  ===================
+M4     20.31        0.1894        129 um        726 ps/mm       220 um
+M5     19.30        0.1716        139 um        669 ps/mm       237 um
+M6     11.86        0.1761        175 um        576 ps/mm       304 um
+M7     12.53        0.1470        186 um        520 ps/mm       321 um
+=====  ===========  ============  ============  ==============  ===================
+
+A hop between two registers has 709 - 25 (uncertainty) - 23.8 (setup) - 62.7
+(clock to output) = 597 ps, or 569 ps after the 5% derate. At 726 ps/mm even
+M4 reaches 784 um in that time, and the longest register hop of any bus is
+about 210 um (cycle 4 of the stripe read), so the budget does not bind the
+spacing. The pass-through's end hops have less, 684 - 390 (outside) - 30
+(skew) - 62.7 - 30 (port buffer) = 171 ps of wire, which reaches 283 um on M6
+against at most 163 um. The spacing is therefore set by delay per mm. Each
+bus is planned with the best spacing of its east-west layer and held to the
+10% length of the worst layer that it uses east-west. A station flop drives
+about 5 kohm, so a repeater stands next to it wherever its hop is longer
+than a few um.
+
+Stations
+~~~~~~~~
+
+Every station is a block of rows named in the table below, found by the
+placement scripts from the rows, sites and tap cells of the floorplan. Each
+flop gets a slot of whole sites as wide as the widest scan flop (SDFHx4)
+plus one site, so that repair may size it up without overlapping its
+neighbour, and the slot lies between tap cells and clear of every fixed cell.
+The stations stay held through legalization, so their flops end exactly in
+their rows. The x window of a block is its centre plus and minus half its
+columns and two spare columns (1.728 um each) for the tap cells. The pin
+channels hold their registers from four rows above the lower macro row to five
+rows below the north band.
+
+.. _bus-stations:
+
+===================  =========================================  ===============  ========================  =============
+station              registers                                  rows             x (um)                    centre x (um)
+===================  =========================================  ===============  ========================  =============
+pass-through west    ``downstream.stage_west``                  ROW_524-ROW_531  82.0-123.4                102.7 +- 10.8
+pass-through middle  ``downstream.stage_middle``                ROW_524-ROW_531  161.0-202.5               181.8 +- 10.8
+pass-through east    ``downstream.stage_east``                  ROW_524-ROW_531  240.1-281.5               260.8 +- 10.8
+write station        ``buffer.station_data``                    ROW_533-ROW_548  150.7-212.9               181.8 +- 10.8
+group 0 command      ``buffer.groups[0].group.command_``        ROW_204-ROW_514  24.4-32.4, 65.9-73.9      -
+group 0 capture      ``buffer.groups[0].group.capture``         ROW_204-ROW_514  24.4-32.4, 65.9-73.9      -
+group 0 holding      ``buffer.groups[0].group.holding``         ROW_204-ROW_514  24.4-32.4, 65.9-73.9      -
+group 1 command      ``buffer.groups[1].group.command_``        ROW_204-ROW_514  112.8-120.8, 154.3-162.3  -
+group 1 capture      ``buffer.groups[1].group.capture``         ROW_204-ROW_514  112.8-120.8, 154.3-162.3  -
+group 1 holding      ``buffer.groups[1].group.holding``         ROW_204-ROW_514  112.8-120.8, 154.3-162.3  -
+group 2 command      ``buffer.groups[2].group.command_``        ROW_204-ROW_514  201.2-209.2, 242.7-250.7  -
+group 2 capture      ``buffer.groups[2].group.capture``         ROW_204-ROW_514  201.2-209.2, 242.7-250.7  -
+group 2 holding      ``buffer.groups[2].group.holding``         ROW_204-ROW_514  201.2-209.2, 242.7-250.7  -
+group 3 command      ``buffer.groups[3].group.command_``        ROW_204-ROW_514  289.7-297.7, 331.1-339.1  -
+group 3 capture      ``buffer.groups[3].group.capture``         ROW_204-ROW_514  289.7-297.7, 331.1-339.1  -
+group 3 holding      ``buffer.groups[3].group.holding``         ROW_204-ROW_514  289.7-297.7, 331.1-339.1  -
+arbiter command      ``buffer.arbiter.command_``                ROW_184-ROW_191  172.3-191.3               181.8 +- 35.9
+channel 0 staging    ``channels[0].upstream.stage.stage_data``  ROW_164-ROW_179  150.5-185.0               167.8 +- 35.9
+channel 1 staging    ``channels[1].upstream.stage.stage_data``  ROW_164-ROW_179  178.5-213.0               195.8 +- 35.9
+===================  =========================================  ===============  ========================  =============
+
+A group's registers may stand in either of its two pin channels. The centre
+tolerance is 3% of the core width (10.8 um) for the pass-through and the
+write station and 10% (35.9 um) for the south centre.
+
+Wires
+~~~~~
+
+Each wire row is a set of nets, from the outputs of the bus's start registers
+through buffers and logic to the next register, macro or port. The
+pass-through also takes the nets from its west pins. The read bus is split by
+where each net's driver stands: the nets that load the staging registers are
+the merge, the nets driven in the macro rows are the group read buses, and the
+others belong to the side bus of their half of the south band. The flow gives
+every bus net a layer range before placement (M5 to M7 for the pass-through,
+M4 to M7 for the others), which repair passes on to the buffers that it
+inserts.
+
+.. _bus-wires:
+
+================  =====  ============  =====  =====  =======  =======  =====
+bus               width  nets          EW     NS     on plan  spacing  limit
+================  =====  ============  =====  =====  =======  =======  =====
+write bus         512    write         M4 M6  M5 M7  90%      129      220
+group read bus    256    read group    M4 M6  M5 M7  90%      129      220
+west side bus     256    read west     M4 M6  M5 M7  90%      129      220
+east side bus     256    read east     M4 M6  M5 M7  90%      129      220
+merge to staging  256    read merge    M4 M6  M5 M7  90%      129      220
+command buses     13     command       M4 M6  M5 M7  90%      129      220
+pass-through      160    pass-through  M6     M5 M7  90%      175      304
+================  =====  ============  =====  =====  =======  =======  =====
+
+EW and NS are the planned layers of the east-west and the north-south wire.
+The bus must keep at least the "on plan" share of its wire of each direction
+on those layers. The rest is the short wire on M2 and M3 that reaches the
+cells' pins, which we allow up to 10% of each direction. Spacing is the best
+spacing of the east-west layer, and limit the 10% length of the worst
+east-west layer. The check measures the longest wire as the routed length from
+a net's driver to its farthest load, so it covers every branch of a net that
+fans out. Width is counted from the registers, 13 command bits a group as
+built (valid, write, 8 row, 2 bank and 1 access bit).
+
+``make check-busplan`` reads both tables from this document and measures the
+routed layout against every row. It also reports each bus's share of wire on
+every layer and where its east-west wire runs, and fails on any signal above
+M7. The routed layout meets every row (measured, "Bus plan against the routed
+layout").
+
+The first plan sent the write bus east-west in the north band and then down
+the pair's macro columns, and the side buses east-west only in the south
+band. The routed buses take M6 over the macro rows for about two thirds of
+their east-west wire instead (write bus 68%, group read buses 79%), because
+their registers stand down the pin channels and M6 over the macros is the
+widest free east-west layer. That route is shorter than going round through
+the bands and leaves the north band's M4 and M6 to the pass-through stations
+and the ingress logic, so the plan now allows it. The pass-through runs 99%
+of its east-west wire on M6, 54% of it along the bottom of the north band
+where its stations stand and 45% over the upper macro row. The north band of
+20.5 um has about 427 M4 and 320 M6 tracks, less about 40 M6 tracks of power
+straps.
+
+Global routing ends with 173 tracks of overflow, which detailed routing
+clears without a marker (measured, same run).
 
 Clocking
 --------
@@ -796,6 +905,5 @@ Not run, measured or fixed yet:
 * Five drawn mutants survive without a test that catches them.
 * Global routing ends with 255 tracks of overflow by the east edge of the
   link-manager macros, which detailed routing clears; its cause is not fixed.
-* Four pass-through flops lie just outside the north band's bottom rows.
 * At the slow corner 1,584 register clock pins see up to 62.9 ps of slew,
   above the tree builder's target of 60 ps.

@@ -1,245 +1,355 @@
-# Routed layout against the bus plan: stations, layers and repeater spacing of each bus
+# Routed layout against the bus plan: every row of the plan's station and wire tables
 source $::env(SCRIPTS_DIR)/load.tcl
-source [file join [file dirname [info script]] .. flow bands.tcl]
-source [file join [file dirname [info script]] .. flow repeaters.tcl]
+set flow_dir [file join [file dirname [info script]] .. flow]
+source [file join $flow_dir bands.tcl]
+source [file join $flow_dir repeaters.tcl]
+source [file join $flow_dir buses.tcl]
 read_db [file join $::env(RESULTS_DIR) $::env(STAGE_ODB)]
 
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set bands [floorplan_bands]
 dict with bands {}
-set core_width [expr {$x1 - $x0}]
-set centre [expr {$x0 + $core_width / 2}]
+set centre [expr {($x0 + $x1) / 2.0}]
 set failures {}
+set unresolved 0
 
-# Station regions and repeater spacing
-set station_shares {0.28 0.50 0.72}
-set station_tolerance 0.03
-# A station is placed as 8 rows and legalization moves some flops by a few rows, also into the
-# gaps between the macro groups just below the band.
-set station_rows 20
-set station_below 1.0
-set centre_tolerance 0.10
-set channel_tolerance 1.0
-set repeater_spacing 80.0
+# Simple table that follows a label line of the plan, as a list of rows of cells
+proc plan_table {path label} {
+  set handle [open $path]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set start [lsearch -exact $lines ".. _$label:"]
+  if {$start < 0} {
+    error "bus plan: no table $label in $path"
+  }
+  set borders 0
+  set rows {}
+  foreach line [lrange $lines [expr {$start + 1}] end] {
+    if {[regexp {^=[= ]+$} $line]} {
+      if {!$borders} {
+        set columns {}
+        foreach match [regexp -all -indices -inline {=+} $line] {
+          lappend columns [lindex $match 0]
+        }
+      }
+      incr borders
+      if {$borders == 3} {
+        break
+      }
+      continue
+    }
+    if {$borders != 2 || [string trim $line] eq ""} {
+      continue
+    }
+    set cells {}
+    foreach first $columns next [lrange $columns 1 end] {
+      set last [expr {$next eq "" ? "end" : $next - 1}]
+      lappend cells [string trim [string range $line $first $last] " `"]
+    }
+    lappend rows $cells
+  }
+  if {![llength $rows]} {
+    error "bus plan: table $label has no rows"
+  }
+  return $rows
+}
 
-# Instances whose name, without escapes, matches a regular expression
-proc instances {pattern} {
+set plan [file join [file dirname [info script]] .. doc plan.rst]
+set station_rows [plan_table $plan bus-stations]
+set wire_rows [plan_table $plan bus-wires]
+
+# Rows by name: the bottom of the first and the top of the last
+proc row_span {first last} {
+  set block [ord::get_db_block]
+  set low ""
+  set high ""
+  foreach row [$block getRows] {
+    set name [$row getName]
+    if {[regexp "^${first}(_\\d+)?\$" $name]} {
+      set low [[$row getBBox] yMin]
+    }
+    if {[regexp "^${last}(_\\d+)?\$" $name]} {
+      set high [[$row getBBox] yMax]
+    }
+  }
+  if {$low eq "" || $high eq ""} {
+    error "bus plan: no rows $first to $last"
+  }
+  list $low $high
+}
+
+# Rows by name that an instance stands in
+proc row_of {inst} {
+  set block [ord::get_db_block]
+  set y [[$inst getBBox] yMin]
+  foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] == $y} {
+      regexp {^(ROW_\d+)} [$row getName] -> name
+      return $name
+    }
+  }
+  return "off rows"
+}
+
+proc plain {inst} {
+  string map {\\ {}} [$inst getName]
+}
+
+# Registers whose plain name begins with a prefix
+proc registers {prefix} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp "^$pattern" [string map {\\ {}} [$inst getName]]]} {
+    if {[[$inst getMaster] isSequential] && [string first $prefix [plain $inst]] == 0} {
       lappend found $inst
     }
   }
   if {![llength $found]} {
-    error "bus plan: no instance matches $pattern"
+    error "bus plan: no register begins with $prefix"
   }
   return $found
 }
 
-proc location {inst} {
-  upvar #0 dbu dbu
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-}
-
-# Centre, extent and count of a set of instances
-proc spread {insts} {
-  set xs {}
-  set ys {}
-  foreach inst $insts {
-    lassign [location $inst] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  dict create count [llength $insts] \
-    x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] \
-    left [tcl::mathfunc::min {*}$xs] right [tcl::mathfunc::max {*}$xs] \
-    bottom [tcl::mathfunc::min {*}$ys] top [tcl::mathfunc::max {*}$ys]
-}
-
-proc station_line {name figures {note ""}} {
-  dict with figures {}
-  puts [format "station %-34s %4d cells, centre (%.1f, %.1f) um, x %.1f to %.1f, y %.1f to %.1f%s" $name $count \
-    $x $y $left $right $bottom $top $note]
-}
-
 # Stations
 puts "Bus plan check of $::env(STAGE_ODB)"
-puts [format "core x %.2f to %.2f um, south band below %.2f um, macro rows %.2f to %.2f um, north band from %.2f um" \
-  $x0 $x1 $lower_row $lower_row $north $north]
 puts ""
-
-# Pass-through stations in the bottom rows of the north band
-set row_top [expr {$north + $station_rows * 0.27 + 0.27}]
-foreach stage {west middle east} share $station_shares {
-  set flops [instances "downstream\\.stage_${stage}\\\["]
-  set figures [spread $flops]
-  set measured [expr {([dict get $figures x] - $x0) / $core_width}]
-  station_line "pass-through stage_$stage" $figures [format ", at %.1f%% of the width (plan %.0f%%)" \
-    [expr {100 * $measured}] [expr {100 * $share}]]
-  if {abs($measured - $share) > $station_tolerance} {
-    lappend failures [format "pass-through stage_%s centred at %.1f%% of the width, plan %.0f%% within %.0f%%" \
-      $stage [expr {100 * $measured}] [expr {100 * $share}] [expr {100 * $station_tolerance}]]
+puts [format "%-26s %5s  %-17s %-17s  %-22s %-22s  %-17s %-9s %s" station cells "planned rows" "measured rows" \
+  "planned x um" "measured x um" "planned centre" measured result]
+foreach row $station_rows {
+  lassign $row name prefix rows x_ranges centre_plan
+  set flops [registers $prefix]
+  lassign [split $rows "-"] first_row last_row
+  lassign [row_span $first_row $last_row] low high
+  set ranges {}
+  foreach range [split [string map {" " ""} $x_ranges] ","] {
+    lappend ranges [lmap value [split $range "-"] {expr {round($value * $dbu)}}]
   }
+
   set outside 0
+  set sum 0.0
+  set left 1e12
+  set right -1e12
+  set bottom_row ""
+  set top_row ""
+  set lowest 1e12
+  set highest -1e12
   foreach flop $flops {
-    lassign [location $flop] x y
-    if {$y < $north - $station_below || $y > $row_top} {
+    set box [$flop getBBox]
+    set inside_x 0
+    foreach range $ranges {
+      lassign $range from to
+      if {[$box xMin] >= $from && [$box xMax] <= $to} {
+        set inside_x 1
+      }
+    }
+    if {!$inside_x || [$box yMin] < $low || [$box yMax] > $high} {
       incr outside
     }
+    set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2.0}]
+    set left [expr {min($left, [$box xMin])}]
+    set right [expr {max($right, [$box xMax])}]
+    if {[$box yMin] < $lowest} {
+      set lowest [$box yMin]
+      set bottom_row [row_of $flop]
+    }
+    if {[$box yMin] > $highest} {
+      set highest [$box yMin]
+      set top_row [row_of $flop]
+    }
   }
+  set measured_centre [expr {$sum / [llength $flops] / $dbu}]
+  set result PASS
   if {$outside} {
-    lappend failures [format "pass-through stage_%s has %d flops outside the north band's bottom %d rows (%.2f to %.2f um)" \
-      $stage $outside $station_rows [expr {$north - $station_below}] $row_top]
+    set result FAIL
+    lappend failures [format "%s has %d of %d registers outside rows %s and x %s um" $name $outside \
+      [llength $flops] $rows $x_ranges]
   }
-}
-
-# Pin channels of each pair: the gap between the pair's two macro columns
-set channels {}
-foreach macro [instances {buffer\.groups\[\d+\]\.group\.macros}] {
-  regexp {groups\\?\[(\d+)\\?\].*macros\\?\[(\d+)\\?\]} [$macro getName] -> group index
-  set box [$macro getBBox]
-  set pair "$group [expr {$index / 4}]"
-  if {[$macro getOrient] eq "MY"} {
-    dict lappend channels $pair left [expr {[$box xMax] / $dbu}]
-  } else {
-    dict lappend channels $pair right [expr {[$box xMin] / $dbu}]
-  }
-}
-set pin_channels {}
-dict for {pair edges} $channels {
-  set left [tcl::mathfunc::max {*}[lmap {key value} $edges {expr {$key eq "left" ? $value : -1e9}}]]
-  set right [tcl::mathfunc::min {*}[lmap {key value} $edges {expr {$key eq "right" ? $value : 1e9}}]]
-  dict set pin_channels $pair [list $left $right]
-}
-set groups [lsort -integer -unique [lmap pair [dict keys $pin_channels] {lindex $pair 0}]]
-foreach pair [lsort -dictionary [dict keys $pin_channels]] {
-  lassign [dict get $pin_channels $pair] left right
-  puts [format "pin channel of group %s pair %s: x %.2f to %.2f um" {*}$pair $left $right]
-}
-
-# Group registers in one of their group's pin channels, within the macro rows
-foreach group $groups {
-  foreach {register pattern} [list command "buffer\\.groups\\\[$group\\\]\\.group\\.command_" \
-                                   capture "buffer\\.groups\\\[$group\\\]\\.group\\.capture" \
-                                   holding "buffer\\.groups\\\[$group\\\]\\.group\\.holding"] {
-    set flops [instances $pattern]
-    set inside 0
-    set farthest 0.0
-    foreach flop $flops {
-      lassign [location $flop] x y
-      set gap 1e9
-      foreach pair [dict keys $pin_channels] {
-        if {[lindex $pair 0] != $group} {
-          continue
-        }
-        lassign [dict get $pin_channels $pair] left right
-        set gap [expr {min($gap, max(0.0, $left - $channel_tolerance - $x, $x - $right - $channel_tolerance))}]
-      }
-      if {$y < $lower_row - $channel_tolerance || $y > $north + $channel_tolerance} {
-        set gap [expr {max($gap, 1e-3)}]
-      }
-      if {$gap == 0.0} {
-        incr inside
-      } else {
-        set farthest [expr {max($farthest, $gap)}]
-      }
-    }
-    station_line "group $group $register register" [spread $flops] \
-      [format ", %d in a pin channel, farthest %.1f um out" $inside $farthest]
-    if {$inside < [llength $flops]} {
-      lappend failures [format "group %s %s register has %d of %d flops outside its pin channels, up to %.1f um away" \
-        $group $register [expr {[llength $flops] - $inside}] [llength $flops] $farthest]
+  set centre_text "-"
+  if {$centre_plan ne "-"} {
+    regexp {([\d.]+)\s*\+-\s*([\d.]+)} $centre_plan -> planned tolerance
+    set centre_text [format "%.1f" $measured_centre]
+    if {abs($measured_centre - $planned) > $tolerance} {
+      set result FAIL
+      lappend failures [format "%s centred at x = %.1f um, planned %s um" $name $measured_centre $centre_plan]
     }
   }
-}
-
-# South centre: the arbiter's command register and the staging registers of both channels
-set south_stations [list "arbiter command register" [instances {buffer\.arbiter\.command_}]]
-foreach channel {0 1} {
-  lappend south_stations "channel $channel staging" [instances "channels\\\[$channel\\\]\\.upstream\\.stage\\.stage_data"]
-}
-foreach {name flops} $south_stations {
-  set figures [spread $flops]
-  set offset [expr {([dict get $figures x] - $centre) / $core_width}]
-  station_line $name $figures [format ", %+.1f%% of the width from the centre" [expr {100 * $offset}]]
-  if {abs($offset) > $centre_tolerance} {
-    lappend failures [format "%s centred %+.1f%% of the width from the centre, plan within %.0f%%" $name \
-      [expr {100 * $offset}] [expr {100 * $centre_tolerance}]]
-  }
-  if {[dict get $figures top] > $lower_row} {
-    lappend failures [format "%s reaches y = %.1f um, above the south band" $name [dict get $figures top]]
-  }
-}
-
-# Write bus station in the north band
-set flops [instances {buffer\.station_data}]
-set figures [spread $flops]
-station_line "write bus station" $figures
-if {[dict get $figures bottom] < $north} {
-  lappend failures [format "write bus station reaches y = %.1f um, below the north band" [dict get $figures bottom]]
+  puts [format "%-26s %5d  %-17s %-17s  %-22s %-22s  %-17s %-9s %s" $name [llength $flops] $rows \
+    "$bottom_row-$top_row" $x_ranges [format "%.1f-%.1f" [expr {$left / $dbu}] [expr {$right / $dbu}]] \
+    $centre_plan $centre_text $result]
 }
 puts ""
 
-# Nets of a bus: from the outputs of its start registers through any logic to the next register,
-# macro or port
-proc bus_nets {starts} {
-  set pending {}
-  foreach inst $starts {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend pending [$iterm getNet]
-      }
-    }
+# Whether a point lies on a segment, and its nearest point on the centre line
+proc touches {segment x y} {
+  lassign $segment layer xa ya xb yb half
+  expr {$x >= min($xa, $xb) - $half && $x <= max($xa, $xb) + $half && \
+    $y >= min($ya, $yb) - $half && $y <= max($ya, $yb) + $half}
+}
+proc project {segment x y} {
+  lassign $segment layer xa ya xb yb
+  if {$ya == $yb} {
+    return [list [expr {min(max($x, min($xa, $xb)), max($xa, $xb))}] $ya]
   }
-  set nets {}
-  while {[llength $pending]} {
-    set net [lindex $pending end]
-    set pending [lrange $pending 0 end-1]
-    if {[dict exists $nets [$net getName]]} {
-      continue
-    }
-    dict set nets [$net getName] $net
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {![$iterm isInputSignal] || [$master isBlock] || [$master isSequential]} {
-        continue
-      }
-      foreach other [$inst getITerms] {
-        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
-          lappend pending [$other getNet]
-        }
-      }
-    }
-  }
-  dict values $nets
+  list $xa [expr {min(max($y, min($ya, $yb)), max($ya, $yb))}]
 }
 
-# Wire length in um by layer and direction, and by part of the floorplan
-proc add_wires {net part_of} {
-  upvar lengths lengths
-  upvar #0 dbu dbu
+# Routed length from the driver of a net to its farthest load, along the wire. Wire segments
+# and vias become a graph on their centre lines, and each pin joins the wire points inside
+# its shapes. Returns "" if a load cannot be reached, so that the caller falls back to the
+# whole length of the net.
+proc farthest_load {net} {
   set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return
-  }
+  set segments {}
+  set vias {}
   set shapes [odb::dbWireShapeItr]
   $shapes begin $wire
   set shape [odb::dbShape]
   while {[$shapes next $shape]} {
     if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      lappend vias [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName] \
+        [expr {([$shape xMin] + [$shape xMax]) / 2}] [expr {([$shape yMin] + [$shape yMax]) / 2}]]
       continue
     }
-    set width [expr {([$shape xMax] - [$shape xMin]) / $dbu}]
-    set height [expr {([$shape yMax] - [$shape yMin]) / $dbu}]
-    set direction [expr {$width >= $height ? "east-west" : "north-south"}]
-    set part [{*}$part_of [expr {([$shape yMin] + [$shape yMax]) / 2.0 / $dbu}]]
-    set key [list $part [[$shape getTechLayer] getName] $direction]
-    set sum [expr {[dict exists $lengths $key] ? [dict get $lengths $key] : 0.0}]
-    dict set lengths $key [expr {$sum + max($width, $height)}]
+    set layer [[$shape getTechLayer] getName]
+    set width [expr {[$shape xMax] - [$shape xMin]}]
+    set height [expr {[$shape yMax] - [$shape yMin]}]
+    if {$width >= $height} {
+      set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+      lappend segments [list $layer [expr {[$shape xMin] + $height / 2}] $y [expr {[$shape xMax] - $height / 2}] $y \
+        [expr {$height / 2}]]
+    } else {
+      set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+      lappend segments [list $layer $x [expr {[$shape yMin] + $width / 2}] $x [expr {[$shape yMax] - $width / 2}] \
+        [expr {$width / 2}]]
+    }
   }
+
+  # Points on each segment: its ends, the ends of other segments and the vias that touch it
+  set points {}
+  set index 0
+  foreach segment $segments {
+    lassign $segment layer xa ya xb yb
+    dict lappend points $index [list $xa $ya] [list $xb $yb]
+    incr index
+  }
+  set edges {}
+  set index 0
+  foreach segment $segments {
+    set other 0
+    foreach candidate $segments {
+      if {$other != $index && [lindex $candidate 0] eq [lindex $segment 0]} {
+        foreach {x y} [lrange $candidate 1 4] {
+          if {[touches $segment $x $y]} {
+            set point [project $segment $x $y]
+            dict lappend points $index $point
+            lappend edges [list "[lindex $segment 0] $point" "[lindex $segment 0] $x $y" 0]
+          }
+        }
+      }
+      incr other
+    }
+    incr index
+  }
+  set via_nodes {}
+  foreach via $vias {
+    lassign $via bottom top x y
+    set joined [list "via $x $y"]
+    set index 0
+    foreach segment $segments {
+      if {[lindex $segment 0] in [list $bottom $top] && [touches $segment $x $y]} {
+        set point [project $segment $x $y]
+        dict lappend points $index $point
+        lappend joined "[lindex $segment 0] $point"
+      }
+      incr index
+    }
+    foreach node [lrange $joined 1 end] {
+      lappend edges [list [lindex $joined 0] $node 0]
+    }
+    lappend via_nodes [list [lindex $joined 0] $x $y]
+  }
+  set index 0
+  foreach segment $segments {
+    set layer [lindex $segment 0]
+    set sorted [lsort -unique [lmap point [dict get $points $index] {format "%012d %012d" {*}$point}]]
+    set previous ""
+    foreach point $sorted {
+      scan $point "%d %d" x y
+      if {$previous ne ""} {
+        lassign $previous px py
+        lappend edges [list "$layer $px $py" "$layer $x $y" [expr {abs($x - $px) + abs($y - $py)}]]
+      }
+      set previous [list $x $y]
+    }
+    incr index
+  }
+
+  # Pins join the vias and wire ends that stand on their shapes
+  set loads {}
+  set driver ""
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set pin "pin [[$iterm getInst] getName] [[$iterm getMTerm] getName]"
+    foreach item $via_nodes {
+      lassign $item node x y
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        lappend edges [list $pin $node 0]
+      }
+    }
+    foreach segment $segments {
+      foreach {x y} [lrange $segment 1 4] {
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+          lappend edges [list $pin "[lindex $segment 0] $x $y" 0]
+        }
+      }
+    }
+    if {[$iterm isOutputSignal]} {
+      set driver $pin
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $pin
+    }
+  }
+  if {$driver eq "" || ![llength $loads]} {
+    return ""
+  }
+
+  # Shortest distances from the driver
+  set next {}
+  foreach edge $edges {
+    lassign $edge a b length
+    dict lappend next $a [list $b $length]
+    dict lappend next $b [list $a $length]
+  }
+  set distance [dict create $driver 0]
+  set queue [list [list 0 $driver]]
+  while {[llength $queue]} {
+    set queue [lsort -integer -index 0 $queue]
+    lassign [lindex $queue 0] here node
+    set queue [lrange $queue 1 end]
+    if {$here > [dict get $distance $node] || ![dict exists $next $node]} {
+      continue
+    }
+    foreach item [dict get $next $node] {
+      lassign $item neighbour length
+      set there [expr {$here + $length}]
+      if {![dict exists $distance $neighbour] || $there < [dict get $distance $neighbour]} {
+        dict set distance $neighbour $there
+        lappend queue [list $there $neighbour]
+      }
+    }
+  }
+  set farthest 0
+  foreach load $loads {
+    if {![dict exists $distance $load]} {
+      return ""
+    }
+    set farthest [expr {max($farthest, [dict get $distance $load])}]
+  }
+  return $farthest
 }
 
 proc part_band {y} {
@@ -247,106 +357,171 @@ proc part_band {y} {
   expr {$y < $lower_row ? "south band" : ($y < $north ? "macro rows" : "north band")}
 }
 
-# Routed length of a net in um, every branch counted
-proc net_length {net} {
+# Wire length by layer and direction of a set of nets, the east-west wire by band, and the
+# longest wire from a driver to a load
+proc wire_figures {nets} {
   upvar #0 dbu dbu
-  set wire [$net getWire]
-  expr {$wire eq "NULL" ? 0.0 : [$wire getLength] / $dbu}
-}
-
-proc report_bus {name starts part_of {extra_nets {}}} {
-  upvar #0 repeater_spacing spacing
-  set nets [concat [bus_nets $starts] $extra_nets]
   set lengths {}
   set longest 0.0
-  set long 0
+  set longest_name ""
   set repeaters 0
-  set total 0.0
+  set bands {}
   foreach net $nets {
-    add_wires $net $part_of
-    set length [net_length $net]
-    set total [expr {$total + $length}]
-    set longest [expr {max($longest, $length)}]
-    if {$length > $spacing} {
-      incr long
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set length [expr {[$wire getLength] / $dbu}]
+    if {$length > $longest} {
+      set farthest [farthest_load $net]
+      if {$farthest eq ""} {
+        incr ::unresolved
+      } else {
+        set length [expr {$farthest / $dbu}]
+      }
+      if {$length > $longest} {
+        set longest $length
+        set longest_name [$net getName]
+      }
     }
     set driver [$net getFirstOutput]
     if {$driver ne "NULL" && [is_repeater [$driver getInst]]} {
       incr repeaters
     }
-  }
-  puts [format "bus %-22s %5d nets, %6.0f um routed, %4d repeaters, longest routed net %.1f um, %d nets over %.0f um" \
-    $name [llength $nets] $total $repeaters $longest $long $spacing]
-  set parts [lsort -unique [lmap key [dict keys $lengths] {lindex $key 0}]]
-  foreach part $parts {
-    set sum 0.0
-    dict for {key value} $lengths {
-      if {[lindex $key 0] eq $part} {
-        set sum [expr {$sum + $value}]
-      }
-    }
-    set shares {}
-    foreach key [lsort -index 1 [dict keys $lengths]] {
-      if {[lindex $key 0] ne $part} {
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    set shape [odb::dbShape]
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
         continue
       }
-      set value [dict get $lengths $key]
-      if {$value >= 0.01 * $sum} {
-        lappend shares [format "%s %s %.0f%%" [lindex $key 1] [lindex $key 2] [expr {100 * $value / $sum}]]
+      set width [expr {([$shape xMax] - [$shape xMin]) / $dbu}]
+      set height [expr {([$shape yMax] - [$shape yMin]) / $dbu}]
+      set direction [expr {$width >= $height ? "EW" : "NS"}]
+      set layer [[$shape getTechLayer] getName]
+      set sum [expr {[dict exists $lengths $layer $direction] ? [dict get $lengths $layer $direction] : 0.0}]
+      dict set lengths $layer $direction [expr {$sum + max($width, $height)}]
+      if {$direction eq "EW"} {
+        set band [part_band [expr {([$shape yMin] + [$shape yMax]) / 2.0 / $dbu}]]
+        dict set bands $band [expr {([dict exists $bands $band] ? [dict get $bands $band] : 0.0) + $width}]
       }
     }
-    puts [format "bus %-22s %-10s %7.0f um: %s" $name $part $sum [join $shares ", "]]
   }
-  return $lengths
+  dict create lengths $lengths longest $longest longest_name $longest_name repeaters $repeaters bands $bands
 }
 
-# Layers and repeaters of each bus
-# The pass-through also takes the nets from its west pins to the first stage.
-set input_nets {}
-foreach bterm [$block getBTerms] {
-  if {[string match ds_in_* [$bterm getName]]} {
-    lappend input_nets [$bterm getNet]
-  }
-}
-set passthrough [report_bus "pass-through" [instances {downstream\.stage_}] part_band $input_nets]
-set read_bus [report_bus "group and side read bus" [instances {buffer\.groups\[\d+\]\.group\.capture\[}] part_band]
-set command_bus [report_bus "command bus" [instances {buffer\.arbiter\.command_}] part_band]
-set write_bus [report_bus "write bus" [instances {buffer\.station_data}] part_band]
-
-# Pass-through on M6 east-west
-set east_west 0.0
-set on_m6 0.0
-dict for {key value} $passthrough {
-  if {[lindex $key 2] eq "east-west"} {
-    set east_west [expr {$east_west + $value}]
-    if {[lindex $key 1] eq "M6"} {
-      set on_m6 [expr {$on_m6 + $value}]
+# The read bus split by where each net's driver stands: the nets that load the staging
+# registers are the merge, the others belong to the group read bus in the macro rows or to
+# the side bus of their half of the south band
+proc read_part {net} {
+  upvar #0 lower_row lower_row centre centre dbu dbu
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match {channels*.upstream.stage.stage_data*} [plain [$iterm getInst]]]} {
+      return merge
     }
   }
-}
-puts [format "pass-through: %.0f%% of its east-west wire is on M6 (plan: mainly M6)" \
-  [expr {100 * $on_m6 / max($east_west, 1e-9)}]]
-
-# Pass-through pins
-set pin_layers {}
-set pin_low 1e9
-set pin_high -1e9
-foreach bterm [$block getBTerms] {
-  if {![regexp {^ds_(in|out)_} [$bterm getName]]} {
-    continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return merge
   }
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      dict incr pin_layers [[$box getTechLayer] getName]
-      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-      set pin_low [expr {min($pin_low, $y)}]
-      set pin_high [expr {max($pin_high, $y)}]
+  set box [[$driver getInst] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  if {$y >= $lower_row} {
+    return group
+  }
+  expr {$x < $centre ? "west" : "east"}
+}
+
+set net_sets {}
+foreach bus {pass-through write command} {
+  dict set net_sets $bus [bus_net_list $bus]
+}
+foreach net [bus_net_list read] {
+  dict lappend net_sets "read [read_part $net]" $net
+}
+
+# Width of each bus in bits, from its registers
+proc bus_width {nets_name} {
+  switch -glob $nets_name {
+    pass-through { llength [registers downstream.stage_west] }
+    write { llength [registers buffer.station_data] }
+    command { expr {[llength [registers buffer.arbiter.command_]] / 4} }
+    read* { llength [registers channels[0].upstream.stage.stage_data] }
+  }
+}
+
+puts [format "%-16s %5s %5s  %-8s %-8s %7s %7s %7s  %9s %9s %9s  %s" bus width nets "EW" "NS" \
+  "on plan" "EW" "NS" spacing limit longest result]
+set measured_layers {}
+foreach row $wire_rows {
+  lassign $row name width nets_name east_west north_south on_plan spacing limit
+  set nets [dict get $net_sets $nets_name]
+  set figures [wire_figures $nets]
+  set lengths [dict get $figures lengths]
+  set totals {EW 0.0 NS 0.0}
+  set planned_totals {EW 0.0 NS 0.0}
+  dict for {layer directions} $lengths {
+    dict for {direction length} $directions {
+      dict set totals $direction [expr {[dict get $totals $direction] + $length}]
+      set planned_layers [expr {$direction eq "EW" ? $east_west : $north_south}]
+      if {$layer in [split $planned_layers " "]} {
+        dict set planned_totals $direction [expr {[dict get $planned_totals $direction] + $length}]
+      }
     }
   }
+  set share_ew [expr {100.0 * [dict get $planned_totals EW] / max([dict get $totals EW], 1e-9)}]
+  set share_ns [expr {100.0 * [dict get $planned_totals NS] / max([dict get $totals NS], 1e-9)}]
+  set minimum [string trimright $on_plan "%"]
+  set longest [dict get $figures longest]
+  set measured_width [bus_width $nets_name]
+
+  set result PASS
+  if {$measured_width != $width} {
+    set result FAIL
+    lappend failures [format "%s is %d bits wide, planned %s" $name $measured_width $width]
+  }
+  foreach direction {EW NS} share [list $share_ew $share_ns] {
+    if {$share < $minimum} {
+      set result FAIL
+      lappend failures [format "%s keeps %.1f%% of its %s wire on %s, planned at least %s" $name $share \
+        $direction [expr {$direction eq "EW" ? $east_west : $north_south}] $on_plan]
+    }
+  }
+  if {$longest > $limit} {
+    set result FAIL
+    lappend failures [format "%s has a net of %.1f um between two cells (%s), limit %s um" $name $longest \
+      [dict get $figures longest_name] $limit]
+  }
+  puts [format "%-16s %5d %5d  %-8s %-8s %6s%% %6.1f%% %6.1f%%  %9s %9s %9.1f  %s" $name $measured_width \
+    [llength $nets] $east_west $north_south $minimum $share_ew $share_ns $spacing $limit $longest $result]
+
+  set total [expr {[dict get $totals EW] + [dict get $totals NS]}]
+  set layer_text {}
+  foreach layer [lsort [dict keys $lengths]] {
+    foreach direction {EW NS} {
+      if {[dict exists $lengths $layer $direction]} {
+        set share [expr {100.0 * [dict get $lengths $layer $direction] / max($total, 1e-9)}]
+        if {$share >= 0.5} {
+          lappend layer_text [format "%s %s %.0f%%" $layer $direction $share]
+        }
+      }
+    }
+  }
+  set band_figures [dict get $figures bands]
+  set band_text [lmap band {"north band" "macro rows" "south band"} {
+    format "%s %.0f%%" $band [expr {100.0 * ([dict exists $band_figures $band] ? [dict get $band_figures $band] : 0.0) \
+      / max([dict get $totals EW], 1e-9)}]
+  }]
+  dict set measured_layers $name [format "%.0f um, %d repeaters: %s; east-west wire in the %s" $total \
+    [dict get $figures repeaters] [join $layer_text ", "] [join $band_text ", "]]
 }
-puts [format "pass-through pins: %s, y %.1f to %.1f um (upper macro row %.1f to %.1f um)" \
-  [join [lmap {layer count} $pin_layers {format "%d on %s" $count $layer}] ", "] $pin_low $pin_high \
-  $upper_row [expr {$upper_row + $::macro_height}]]
+puts "longest: routed length from the driver to its farthest load, or the whole net where the wire\
+  could not be followed ($unresolved nets)"
+puts ""
+dict for {name text} $measured_layers {
+  puts [format "layers %-16s %s" $name $text]
+}
 
 # Signals on the power layers
 set allowed {M1 M2 M3 M4 M5 M6 M7}
@@ -396,5 +571,5 @@ foreach failure $failures {
   puts "FAIL bus plan: $failure"
 }
 if {![llength $failures]} {
-  puts "bus plan: PASS, every station in its region and no signal above M7"
+  puts "bus plan: PASS, [llength $station_rows] stations and [llength $wire_rows] buses within the plan's tolerances"
 }

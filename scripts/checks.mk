@@ -1,5 +1,5 @@
 # Checks of the final layout against the fixed latencies, the bus plan and the threshold mix
-.PHONY: latency latency-fails check-busplan check-busplan-fails vt-share vt-share-fails
+.PHONY: latency latency-fails check-busplan check-busplan-fails vt-share vt-share-fails repeater-spacing
 
 # Slack of every hop of the stripe read and the pass-through, in the functional mode
 # Each corner runs in a session of its own, as sign-off times them.
@@ -20,8 +20,10 @@ latency-fails: $(RESULTS)/6_final.gds scripts/latency_report.tcl
 	$(call latency_run,slow,150) > $(FLOW_WORK)/latency_margin.txt
 	grep "^FAIL latency" $(FLOW_WORK)/latency_margin.txt
 
-# Stations, layers and repeaters of the buses in the routed layout
-check-busplan: $(RESULTS)/6_final.gds scripts/bus_plan.tcl
+# Stations, layers and repeater spacing of the buses in the routed layout, against the
+# tables of the plan
+BUSPLAN_INPUTS = scripts/bus_plan.tcl flow/buses.tcl doc/plan.rst
+check-busplan: $(RESULTS)/6_final.gds $(BUSPLAN_INPUTS)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/bus_plan.tcl RUN_LOG_NAME_STEM=bus_plan \
 	  STAGE_ODB=6_final.odb > $(FLOW_WORK)/bus_plan.txt
 	sed -n '/^Bus plan check/,$$p' $(FLOW_WORK)/bus_plan.txt
@@ -32,15 +34,15 @@ MOVED_ODB = $(abspath $(FLOW_WORK))/moved_station.odb
 MOVE_STATION = read_db $$::env(RESULTS_DIR)/6_final.odb; set block [ord::get_db_block]; \
   set step [expr {40 * [$$block getDbUnitsPerMicron]}]; \
   foreach inst [$$block getInsts] { if {[string match downstream.stage_middle* [$$inst getName]]} \
-  { lassign [$$inst getLocation] x y; $$inst setLocation [expr {$$x + $$step}] $$y } }; write_db $(MOVED_ODB)
+  { lassign [$$inst getLocation] x y; $$inst setPlacementStatus PLACED; $$inst setLocation [expr {$$x + $$step}] $$y } }; write_db $(MOVED_ODB)
 
-check-busplan-fails: $(RESULTS)/6_final.gds scripts/bus_plan.tcl
+check-busplan-fails: $(RESULTS)/6_final.gds $(BUSPLAN_INPUTS)
 	echo '$(MOVE_STATION)' > $(FLOW_WORK)/move_station.tcl
 	$(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_WORK))/move_station.tcl RUN_LOG_NAME_STEM=move_station
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/bus_plan.tcl RUN_LOG_NAME_STEM=bus_plan_moved \
 	  STAGE_ODB=$(MOVED_ODB) > $(FLOW_WORK)/bus_plan_moved.txt
 	rm -f $(MOVED_ODB)
-	grep "^FAIL bus plan: pass-through stage_middle centred" $(FLOW_WORK)/bus_plan_moved.txt
+	grep "^FAIL bus plan: pass-through middle centred" $(FLOW_WORK)/bus_plan_moved.txt
 
 # SLVT share of the cells
 VT_LIMIT ?= 28
@@ -55,3 +57,9 @@ vt-share-fails: $(RESULTS)/6_final.gds scripts/vt_share.tcl
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/vt_share.tcl RUN_LOG_NAME_STEM=vt_share_limit \
 	  STAGE_ODB=6_final.odb VT_LIMIT=1 > $(FLOW_WORK)/vt_share_limit.txt
 	grep "^FAIL vt share" $(FLOW_WORK)/vt_share_limit.txt
+
+# Repeater spacing of the buses from the platform's layer RC and the cells at the slow corner
+repeater-spacing: scripts/repeater_spacing.py
+	$(PYTHON) scripts/repeater_spacing.py --rc $(FLOW_HOME)/platforms/asap7/setRC.tcl \
+	  --buffers $(ASAP7_LIB)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+	  --registers $(ASAP7_LIB)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
