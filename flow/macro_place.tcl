@@ -50,18 +50,25 @@ foreach name $buffer_macros {
 }
 
 # Link manager
-# Two facing pairs on the south edge, between the register file and the channels.
+# Two facing pairs on the south edge, each centred under the macro columns between two pin
+# channels of group 0 and group 1, so that no channel's mouth opens onto a link macro.
 set link_macros [macros_of $block fakeram7_256x32]
 if {[llength $link_macros] != 4} {
   error "floorplan: found [llength $link_macros] link macros, expected 4"
 }
 set link_pair [expr {2 * $::link_macro_width + $::pin_channel}]
-set link_x [expr {round(($x0 + 0.25 * $core_width - $link_pair) / 0.054) * 0.054}]
+set group0_x [expr {round(($x0 + $gap) / 0.054) * 0.054}]
+set group1_x [expr {round(($x0 + $gap + $group_width + $gap) / 0.054) * 0.054}]
+set link_gaps [list \
+  [list [expr {$group0_x + $::macro_width + $::pin_channel}] [expr {$group0_x + $pair_width + $::macro_width}]] \
+  [list [expr {$group0_x + $pair_width + $::macro_width + $::pin_channel}] [expr {$group1_x + $::macro_width}]]]
 foreach name $link_macros {
   regexp {\[(\d+)\\?\][^\[]*$} $name -> index
   set pair [expr {$index / 2}]
   set side [expr {$index % 2}]
-  set x [expr {$link_x + $pair * $link_pair + $side * ($::link_macro_width + $::pin_channel)}]
+  lassign [lindex $link_gaps $pair] left right
+  set pair_x [expr {round((($left + $right) / 2.0 - $link_pair / 2.0) / 0.054) * 0.054}]
+  set x [expr {$pair_x + $side * ($::link_macro_width + $::pin_channel)}]
   place_block $name $x $y0 [expr {$side == 0 ? "MY" : "R0"}]
 }
 
