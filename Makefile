@@ -39,8 +39,13 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
+define newline
+
+
+endef
+
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts grt route final gds image image-placed early check-floorplan \
+.PHONY: all synth floorplan place cts grt route eco final gds image image-placed early check-floorplan \
   check-floorplan-fails FORCE
 all: place
 
@@ -62,6 +67,7 @@ PLACE_INPUTS = flow/config.mk flow/bands.tcl flow/repeaters.tcl flow/pre_global_
 CTS_INPUTS = flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl $(SDC_FILES)
 GRT_INPUTS = flow/config.mk flow/pre_global_route.tcl $(SDC_FILES)
 ROUTE_INPUTS = flow/config.mk
+ECO_INPUTS = flow/config.mk flow/eco.tcl flow/pre_global_route.tcl constraints/func.sdc constraints/core_clock.sdc
 FINAL_INPUTS = flow/config.mk flow/pre_final_report.tcl
 
 $(SYNTH_DIR)/inputs.sig: FORCE
@@ -76,6 +82,8 @@ $(FLOW_WORK)/grt.sig: FORCE
 	$(call signature,$(GRT_INPUTS),$(FLOW_DONT_USE))
 $(FLOW_WORK)/route.sig: FORCE
 	$(call signature,$(ROUTE_INPUTS),$(FLOW_DONT_USE))
+$(FLOW_WORK)/eco.sig: FORCE
+	$(call signature,$(ECO_INPUTS),$(FLOW_DONT_USE) $(ECO_HOLD_MARGIN))
 $(FLOW_WORK)/final.sig: FORCE
 	$(call signature,$(FINAL_INPUTS),$(FLOW_DONT_USE))
 
@@ -159,14 +167,77 @@ $(FLOW_WORK)/route_drc.txt: $(RESULTS)/5_route.odb flow/check_route.tcl
 	grep -q "^route: 0 router markers, 0 wiring faults, 0 antenna violations, 0 unrouted nets$$" $@
 	grep -q "^layout: 0 placement failures, 0 unconnected supplies$$" $@
 
+# Timing ECO on the routed database
+# The ECO times the functional mode on the parasitics that sign-off extracts, and repairs hold
+# with 10 ps in hand. With both corners in one session the port budgets count from a register
+# that is 2 ps later at the fast corner than the one sign-off picks there, so sign-off reads
+# up to 3 ps less.
+ECO_HOLD_MARGIN = 10
+ECO_DIR = $(FLOW_WORK)/eco
+ECO_DEF = $(ECO_DIR)/$(DESIGN)_eco.def
+ECO_REPORTS = $(FLOW_WORK)/eco_timing.txt $(FLOW_WORK)/eco_drc.txt
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+
+# extract DEF SPEF: parasitics as sign-off extracts them
+define extract
+	@mkdir -p $(ECO_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) EXTRACT_LEFS="$(ASAP7_LEF)/asap7_tech_1x_201209.lef $(LEFS)" \
+	EXTRACT_DEF=$(1) EXTRACT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules EXTRACT_SPEF=$(2) \
+	$(EXTRACT_EXE) -no_splash -threads $(THREADS) -exit flow/extract.tcl > $(2:.spef=.log) 2>&1 \
+	  || (tail -20 $(2:.spef=.log); false)
+endef
+
+eco: $(RESULTS)/5_4_eco.odb $(ECO_REPORTS)
+$(ECO_DIR)/routed.spef: $(ROUTED_DEF) flow/extract.tcl
+	$(call extract,$(ROUTED_DEF),$@)
+
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_route.odb $(ECO_DIR)/routed.spef $(FLOW_WORK)/eco.sig
+	rm -f $(RESULTS)/5_4_* $(RESULTS)/6_*
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco STAGE_ODB=5_route.odb \
+	  ECO_SPEF=$(abspath $(ECO_DIR)/routed.spef) ECO_SDC=$(CURDIR)/constraints/func.sdc \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) > $(ECO_DIR)/eco.log
+	grep "^eco:" $(ECO_DIR)/eco.log
+
+$(ECO_DEF): $(RESULTS)/5_4_eco.odb flow/write_def.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl RUN_LOG_NAME_STEM=write_eco_def \
+	  STAGE_ODB=5_4_eco.odb STAGE_SDC=5_route.sdc STAGE_DEF=$(abspath $@)
+$(ECO_DIR)/eco.spef: $(ECO_DEF) flow/extract.tcl
+	$(call extract,$(ECO_DEF),$@)
+
+# Both sign-off modes at each corner, one corner a session, before and after the ECO
+define eco_report
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_report.tcl RUN_LOG_NAME_STEM=eco_$(1)_$(3)_$(4) \
+	  STAGE_ODB=$(2) ECO_SPEF=$(abspath $(ECO_DIR))/$(5) ECO_SDC=$(CURDIR)/constraints/$(3).sdc \
+	  ECO_LABEL=$(1) ECO_MODE=$(3) CORNERS=$(4) >> $@.log
+endef
+
+$(FLOW_WORK)/eco_timing.txt: $(ECO_DIR)/routed.spef $(ECO_DIR)/eco.spef flow/eco_report.tcl
+	rm -f $@.log
+	$(foreach mode,func shift,$(foreach corner,slow fast,\
+	  $(call eco_report,before,5_route.odb,$(mode),$(corner),routed.spef)$(newline)\
+	  $(call eco_report,after,5_4_eco.odb,$(mode),$(corner),eco.spef)$(newline)))
+	grep -E "^(before|after) " $@.log > $@
+	cat $@
+	test $$(grep -c -E "^(before|after) " $@) -eq 8
+
+$(FLOW_WORK)/eco_drc.txt: $(RESULTS)/5_4_eco.odb flow/check_route.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_route.tcl RUN_LOG_NAME_STEM=check_eco \
+	  STAGE_ODB=5_4_eco.odb STAGE_SDC=5_route.sdc STAGE_DRC=5_4_eco_drc.rpt > $@
+	grep -E "^(route|layout):" $@
+	grep -q "^route: 0 router markers, 0 wiring faults, 0 antenna violations, 0 unrouted nets$$" $@
+	grep -q "^layout: 0 placement failures, 0 unconnected supplies$$" $@
+
 # Metal fill, final database, DEF, netlist and GDS; the final timing comes from extracted wires
 STAGE_REPORTS = $(addprefix $(FLOW_WORK)/,place_timing.txt cts_timing.txt cts_clock.txt grt_timing.txt \
-  grt_clock.txt route_drc.txt final_timing.txt final_clock.txt)
+  grt_clock.txt route_drc.txt eco_timing.txt eco_drc.txt final_timing.txt final_clock.txt)
 final: gds $(STAGE_REPORTS) $(FLOW_WORK)/stages.txt
 gds: $(FINAL_DEF) $(FINAL_GDS)
-$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(FLOW_WORK)/final.sig
+# The final stage starts from the ECO's database. Metal fill is off (USE_FILL), so the filled
+# database is that one as it stands.
+$(RESULTS)/6_final.gds: $(RESULTS)/5_4_eco.odb $(FLOW_WORK)/final.sig
 	rm -f $(RESULTS)/6_*
-	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/6_1_fill.odb
+	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 $(FINAL_DEF): $(RESULTS)/6_final.gds
 	cp $(RESULTS)/6_final.def $@

@@ -10,6 +10,9 @@ export OPENROAD_EXE ?= $(shell command -v laypnr)
 # Pictures of layouts, from DEF
 IMAGE_EXE ?= openroad
 
+# Parasitic extraction of a routed DEF for the ECO, with the rules that sign-off uses
+EXTRACT_EXE ?= openroad
+
 # Liberty for synthesis at the slow corner, macros last since the first file sets the units
 ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SYNTH_VTS = LVT RVT
