@@ -4,7 +4,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(STAGE_ODB) $::env(STAGE_SDC)
 
 set markers 0
-set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+set drc_report 5_route_drc.rpt
+if {[info exists ::env(STAGE_DRC)]} {
+  set drc_report $::env(STAGE_DRC)
+}
+set report [open $::env(REPORTS_DIR)/$drc_report]
 while {[gets $report line] >= 0} {
   if {[string match "violation type:*" $line]} {
     incr markers
