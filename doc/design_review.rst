@@ -195,3 +195,61 @@ Second review
      - The figure counts only frames taken into the buffer, and is checked
        against the data delivered at the PCS over the same window.
      - run ``workload``
+
+Closure review
+--------------
+
+The closure work changed the plan in the places below. Each change was read
+against the requirements in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 12 28 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Every port was constrained at 390 ps, the register port's figure, so
+       the hand-off constraints gave the neighbors no interface's own budget.
+     - major
+     - Each interface is constrained at its own budget, from one table that
+       the interface and the plan include.
+     - sign-off's sdc and slack checks; ``make handoff``
+   * - 2
+     - The tree aimed at 60 ps at register pins, and once extracted 229
+       register pins and 15 trunk inputs read 61 to 94 ps at SS.
+     - major
+     - The constraints limit clock-path slew to 60 ps at the slow corner and
+       the tree aims at 55 ps.
+     - ``make check-clock-slew`` at both corners in both modes
+   * - 3
+     - The link-manager macros stood under the mouth of group 1's west pin
+       channel, where its wires met the south band's east-west traffic.
+     - minor
+     - The two link pairs stand centred between the channel mouths of
+       groups 0 and 1.
+     - global-route overflow, recorded in the run table
+   * - 4
+     - Held through legalization, pass-through flops overlapped tap cells,
+       and four were moved out of their station rows.
+     - minor
+     - Station flops are put on legal sites between the tap columns, found
+       by query, and stay fixed.
+     - ``make check-busplan``
+   * - 5
+     - At 128 bits a later envelope's header waited for a whole cell, so an
+       envelope found one word less than it needed.
+     - blocks a target below 512 bits
+     - The header waits for two stripes of quanta, and the margin in force
+       has a floor derived from the fetch at each width.
+     - the bench at 128, 256 and 512 bits in ``make test``
+   * - 6
+     - The flow's own extraction read the port nets up to 2.5 fF heavier than
+       sign-off's, so it saw 7 ps more hold at FF than sign-off did.
+     - major
+     - A scripted ECO extracts as sign-off does and repairs hold with 10 ps
+       in hand on the routed database.
+     - ``make eco`` (``build/flow/eco_timing.txt``) and sign-off's hold

@@ -36,6 +36,9 @@ Stages
    * - ``route``
      - detailed route and filler cells; fails on any router marker, wiring fault,
        antenna violation or unrouted net
+   * - ``eco``
+     - timing ECO on the routed database against the parasitics that sign-off
+       extracts (``flow/eco.tcl``), then the routed checks again on its database
    * - ``final``
      - metal fill, final database and DEF (written before extraction), netlist,
        extracted timing at both corners, GDS, and the table of every stage's figures
@@ -49,7 +52,9 @@ Clock tree
 The tree is rooted at the ``clk`` pin in the middle of the north edge and built
 with LVT buffers from x4 to x16. Its skew is bounded to 40 ps, so that the port
 registers on all four edges arrive near the mean, and the slew at register pins
-is aimed at 60 ps at the slow corner. The clock wires are estimated with the
+is aimed at 55 ps at the slow corner, so that every pin of the tree meets the
+constraints' clock-path limit of 60 ps there once the wires are extracted. The
+clock wires are estimated with the
 resistance of M4 and M5, on which they are routed, rather than the platform's
 value, which is about 2.5 times higher.
 
@@ -77,6 +82,32 @@ The two rows of buffer macros, and the two grant table macros of each channel,
 stand 2.16 um apart rather than abutting. The clock pin of a lower macro lies
 0.3 um below its top edge, and with the macros abutting, its wire broke the
 spacing to the macro above (20 router markers).
+
+ECO
+---
+
+The last repair runs on the routed database and judges what sign-off judges.
+At the fast corner sign-off read +1.1 ps of hold where the flow's own extracted
+timing read +8.3 ps on the same layout and the same path (``ing_data[49]`` into
+its port register). Taking one difference at a time, 4.7 to 4.9 ps of the gap
+came from extraction, because the flow's own estimate gave the port net 8.27 fF
+where sign-off's extraction gives 5.76 fF, and 2.0 ps from the register that the
+port budgets count from, which the timer picks differently with both corners
+loaded. Mode, case analysis and the SRAM derates made no difference.
+
+So ``make eco`` first extracts the routed DEF with the same rules and via
+resistances as sign-off (``flow/extract.tcl``, whose SPEF equals sign-off's apart
+from its header), reads it at both corners with the functional constraints, and
+repairs slew, capacitance, setup and then hold with 10 ps in hand. Ends that the
+repair leaves get a delay cell in front of the pin. Unchanged cells are locked
+while the new and resized ones are legalized, the wires of every net whose pins
+changed are routed again, and fillers go back. The stage writes
+``5_4_eco.odb``, which the final stage reads, and prints its count of violations
+before and after. It runs even when there is nothing to fix. Each sign-off mode
+at each corner is then timed before and after the ECO, one corner a session, in
+``build/flow/eco_timing.txt``, and the routed checks run again on the ECO's
+database. The shift mode is reported but not repaired, because with ``scan_en``
+held at 1 the clock gates pass no edge in the timer.
 
 Results
 -------
