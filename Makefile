@@ -45,7 +45,7 @@ define newline
 endef
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts grt route eco final gds image image-placed early check-floorplan \
+.PHONY: all synth floorplan place cts grt route eco final gds image image-placed image-floorplan early check-floorplan \
   check-floorplan-fails FORCE
 all: place
 
@@ -287,6 +287,13 @@ image: $(FLOW_WORK)/$(DESIGN).png
 $(FLOW_WORK)/$(DESIGN).png: $(FINAL_DEF) flow/save_image.tcl
 	IMAGE_DEF=$(FINAL_DEF) IMAGE_PNG=$@ IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen $(IMAGE_EXE) -exit flow/save_image.tcl \
 	  > $(FLOW_WORK)/image.log 2>&1
+
+# Floorplan picture: macros and the registers of each unit on the final layout, no wires
+LAYOUT_PYTHON ?= $(PYTHON_EXE)
+image-floorplan: $(FLOW_WORK)/$(DESIGN)_floorplan.png
+$(FLOW_WORK)/$(DESIGN)_floorplan.png: $(FINAL_DEF) scripts/floorplan_picture.py
+	$(LAYOUT_PYTHON) scripts/floorplan_picture.py --def $(FINAL_DEF) --output $@ --width 900 \
+	  $(addprefix --lef ,$(filter $(ASAP7_LEF)/fakeram%,$(LEFS)))
 
 image-placed: $(FLOW_WORK)/$(DESIGN)_placed.png
 $(FLOW_WORK)/$(DESIGN)_placed.png: $(PLACED_DEF) flow/save_image.tcl
