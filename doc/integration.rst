@@ -135,26 +135,9 @@ neighbor's launch or capture and its wire must fit in it. The minimum
 outside delay is 0 on every port, so data at an input may change no earlier
 than that mean arrival.
 
-========================================  ==========  ==========
-interface                                 budget      closed at
-========================================  ==========  ==========
-pass-through in and out (``ds_in_``,      250 ps      390 ps
-``ds_out_``)
-PCS channels and laser enables            285 ps      390 ps
-(``pcs0_``, ``pcs1_``)
-MAC ingress (``ing_``)                    320 ps      390 ps
-grants and local time (``gnt0_``,         355 ps      390 ps
-``gnt1_``, ``mpcp_``)
-register port, report stream, reset and   390 ps      390 ps
-scan (``reg_``, ``rpt_``, ``rst_n``,
-``scan_``)
-========================================  ==========  ==========
+.. include:: port_budgets.inc
 
-The routed layout was closed with 390 ps outside on every port, the figure in
-the last column, before the constraints took each interface's own budget. A
-larger outside delay leaves less time inside, so each interface keeps the
-difference as margin on the block's side. In the scan shift mode every port
-has 1.5 ns.
+In the scan shift mode every port has 1.5 ns.
 
 Hold at the inputs relies on the neighbor's driver. With an ideal edge at the
 pins and no driver, the model sessions report negative hold slack from the
