@@ -793,13 +793,21 @@ port register to 30 ps of the mean arrival, which is also inside 5% of the
 period (35 ps). The constraints are read again after the tree is built, so
 that the port budgets follow the built tree's mean.
 
-In the routed layout the tree's mean insertion delay is 255 ps at the slow
-corner and 155 ps at the fast one. The port registers lie within 17.4 ps
-(slow) and 17.7 ps (fast) of the mean, and the 40 SRAM clock pins within -4.3
-to +15.7 ps. Register and SRAM clock pins see at most 59.0 ps of slew at the
-slow corner, but 30 inputs of tree buffers on the bank groups' trunks see more
-than 60 ps, up to 85.7 ps (all measured, "Routed layout at 256 bits and
-sign-off timing").
+The constraints limit the slew on every clock path to 60 ps, and the tree is
+built to meet that at the slow corner, where it is worst. Sign-off holds
+clock pins to 60 ps at the typical corner, so this leaves the typical corner
+with margin, and it keeps the clock edge sharp enough that the register's
+setup and clock-to-output figures stay near their characterized points. The
+tree builder aims at 55 ps at register pins, because a 60 ps aim left a few
+hundred pins and trunk inputs at 61 to 94 ps once the wires were extracted.
+
+In the routed layout of commit 2159ef5 the tree's mean insertion delay is
+290 ps at the slow corner and 175 ps at the fast one, with 1,254 tree cells.
+The port registers lie within 11.5 ps (slow) and 8.2 ps (fast) of the mean,
+and the 40 SRAM clock pins within -8.1 to +14.6 ps. The worst slew on any pin
+of the tree is 52.6 ps at the slow corner (a trunk buffer's input) and 45.1 ps
+at a register clock pin (``make check-clock-slew``, both modes, both
+corners).
 
 There are 6 clock gates (ICGx1, RVT), all with their test enable on
 ``scan_en``. Each bank group's gate clocks its macros and its command, holding
@@ -947,8 +955,9 @@ model``, outside CI.
 
 Not run, measured or fixed yet:
 
-* Five drawn mutants survive without a test that catches them.
-* Global routing ends with 255 tracks of overflow by the east edge of the
-  link-manager macros, which detailed routing clears; its cause is not fixed.
-* At the slow corner 1,584 register clock pins see up to 62.9 ps of slew,
-  above the tree builder's target of 60 ps.
+* Five drawn mutants survive without a test that catches them or a proof
+  that they change nothing at the ports.
+* Global routing ends with 158 tracks of overflow, most of it on M6 over the
+  macro rows inside the pin channels of groups 1 and 2, which detailed
+  routing clears without a marker. The attempts and the cause are in the run
+  record "Global-route overflow".

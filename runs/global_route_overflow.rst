@@ -49,7 +49,7 @@ half-density soft blockages under the 8 mouths     not landed   112       no
 M6 straps 0.288 to 0.160 um wide (+6% M6)          9abcb36      109       yes, IR 2.72%
 pin channels 8 to 10 um, gaps between groups       not landed   124 (120  no
 narrowed, new RTL netlist                                       at 8 um)
-bus nets held to their planned layers              08e7d8e      150       yes, for the
+bus nets held to their planned layers              08e7d8e      158       yes, for the
                                                                           bus plan
 =================================================  ===========  ========  ============
 
@@ -60,7 +60,8 @@ overflow around without lowering it, so channel width and density at the
 mouths are not the cause. The bus layer ranges added about 40 tracks on M6,
 which the bus plan's layers cost.
 
-The overflow stands at 150 tracks, 108 of them on M6 over the macro rows, and
+The overflow stands at 158 tracks after the repair at global route (150
+before it, 108 of those on M6 over the macro rows), and
 detailed routing clears it with no marker. Three further remedies are left:
 duplicating the write-data mux per pair in the RTL, which needs a reason from a
 failing test under the freeze, moving the macro-input hold repair into the
