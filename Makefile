@@ -332,11 +332,12 @@ define run_steps
 endef
 
 # Continuous integration: the sign-off command on the sources, bench, mutants and coverage, the
-# flow at full size through detailed routing and GDS, the early sign-off of the placed layout,
-# the floorplan and scan checks, the extracted slack of the final layout, the equivalence of the
-# routed netlist with the RTL, the scan chains, the four-state reset and the fixed latencies
+# flow at full size through detailed routing, the ECO and GDS, the early sign-off of the placed
+# layout, the floorplan and scan checks, the extracted slack of the final layout, the equivalence
+# of the final netlist with the RTL, the scan chains, the four-state reset, the fixed latencies,
+# the SLVT share, the clock slew and the bus plan
 CI_STEPS = ci-function final check-floorplan check-floorplan-fails early check-slack equivalence check-scan \
-  check-reset-x latency vt-share check-clock-slew
+  check-reset-x latency vt-share check-clock-slew check-busplan
 .PHONY: ci ci-function check-slack signoff signoff-command
 ci:
 	$(call run_steps,$(CI_STEPS),ci)
