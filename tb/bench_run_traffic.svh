@@ -200,6 +200,30 @@ task automatic run_envelopes();
       split_queue(n, split_queues[i]);
   drain();
   final_check("ranges that leave bytes behind");
+
+  // a scan of every queue on each channel while all other queues wait with a read position
+  traffic_defaults();
+  for (int q = 0; q < 16; q++)
+    fill_queue(q, 2, 300);
+  for (int n = 0; n < 2; n++)
+    for (int q = 0; q < 16; q++)
+      scan_among_waiting(n, q);
+  drain();
+  final_check("scans among waiting queues");
+endtask
+
+// one short burst on channel n that leaves bytes of the queue behind, so that its scan ends
+task automatic scan_among_waiting(int n, int queue);
+  logic [31:0] stored;
+  logic [31:0] left;
+  reg_read_wait(A_QUEUE_BYTES + 12'(queue), stored);
+  grant_push(n, '{start: mpcp_now + 32'(lead_max() + 40), length: 16'(cfg_sync_words + 21), llid: 8'(queue),
+                  mode: 2'd0, at: -1, want: V_ACCEPT});
+  wait_channels_idle();
+  reg_read_wait(A_QUEUE_BYTES + 12'(queue), left);
+  if (left == 0 || left >= stored)
+    fail($sformatf("queue %0d: a short burst on channel %0d took %0d of its %0d bytes, so no scan was made",
+                   queue, n, stored - left, stored));
 endtask
 
 // two short bursts on channel n that leave bytes behind, then a long one on the other channel
