@@ -7,11 +7,9 @@ to the west and the downstream MAC to the east, and both neighbors abut it.
 Besides its own interfaces it carries the ONU's 160-bit downstream receive
 bus from its west edge to its east edge in exactly 3 cycles.
 
-The hand-off views were made by ``make handoff`` at commit a44ccf7 from the
-routed database of commit 54a9902, whose sign-off is recorded in "Third full
-sign-off run", and each figure below names the run that gave it. The block
-is not signed off yet ("Calypso-MCRS", section "What is closed and what is
-open").
+The hand-off views were made by ``make handoff`` from the routed database of
+commit 2159ef5, whose whole sign-off run printed SIGNOFF PASS ("Fourth full
+sign-off run"), and each figure below names the run that gave it.
 
 Views
 -----
@@ -139,38 +137,37 @@ than that mean arrival.
 
 In the scan shift mode every port has 1.5 ns.
 
-Hold at the inputs relies on the neighbor's driver. With an ideal edge at the
-pins and no driver, the model sessions report negative hold slack from the
-inputs, -6.9 ps at SS on the pass-through's first stage and -2.8 ps at FF on
-``ing_data[49]`` (``make handoff``, commit a44ccf7). Sign-off counts a BUFx2
-driver at every input, whose delay covers this, and reads +15.4 ps at SS and
-+1.1 ps at FF as the block's worst hold slack ("Third full sign-off run").
-The models carry these hold checks as tables of the input slew, so the chip's
-timing with its own drivers shows the true margin. A neighbor that drives an
-input straight from a fast flop with a short wire must be checked for it.
+Hold at the inputs relies on the neighbor's driver. Sign-off counts a BUFx2
+driver at every input and reads +40.7 ps at SS and +16.4 ps at FF as the
+block's worst hold slack ("Fourth full sign-off run"). With an ideal edge at
+the pins and no driver, the hold margin from the inputs is smaller by that
+driver's delay, which the earlier layout of commit 54a9902 showed as -6.9 ps
+at SS and -2.8 ps at FF (``make handoff``, commit a44ccf7). The models carry
+these hold checks as tables of the input slew, so the chip's timing with its
+own drivers shows the true margin. A neighbor that drives an input straight
+from a fast flop with a short wire must be checked for it.
 
 Clock
 -----
 
 ``clk`` enters on M5 in the middle of the north edge, at x = 181.788 um,
 y = 165.140 um. The tree is balanced over the whole block, and the port
-registers on all four edges lie within 10 ps of the mean arrival. The
+registers on all four edges lie within 12 ps of the mean arrival. The
 insertion delay below is the arrival at the 19,817 register clock pins,
 midway between the early and the late edge, with 5% derate.
 
 =====================================  =============  =============
 insertion delay                        SS             FF
 =====================================  =============  =============
-ideal edge at ``clk``, mean            251.1 ps       159.0 ps
-ideal edge at ``clk``, range           241.5 to       149.7 to
-                                       265.8 ps       172.6 ps
-BUFx2 driver at ``clk``, mean          265.7 ps       165.9 ps
-port registers from the mean, worst    9.6 ps         9.3 ps
+ideal edge at ``clk``, mean            274.8 ps       167.9 ps
+ideal edge at ``clk``, range           262.4 to       160.8 to
+                                       289.3 ps       179.1 ps
+port registers from the mean, worst    11.5 ps        8.2 ps
 =====================================  =============  =============
 
-The first two rows are from ``make handoff`` (commit a44ccf7), and the last
-two from the project's clock report on the same database, one corner a
-session. The models carry the tree as clock tree path delays, so the chip
+The first two rows are from ``make handoff`` on the layout of commit 2159ef5,
+and the last from the project's clock report on the same database, one corner
+a session. The models carry the tree as clock tree path delays, so the chip
 can balance its own registers against them.
 
 Reset
@@ -209,10 +206,10 @@ M9 joining every strap of its rail beneath it. VDD bumps stand at 12.5 um
 plus multiples of 50 um in x and y from the lower left corner, and VSS bumps
 at 37.5 um plus multiples of 50 um.
 
-With that feed the block's own drop is 2.75% (19.2 mV) of each rail at
-196.7 mW, against the specification's limit of 3% ("Third full sign-off run",
-commit 54a9902). The drop of the chip's grid and bumps adds to the block's,
-so the chip has 0.25% (1.75 mV at 0.7 V) left for its own share if the 3%
+With that feed the block's own drop is 2.73% (19.1 mV) of each rail at
+199.0 mW, against the specification's limit of 3% ("Fourth full sign-off
+run", commit 2159ef5). The drop of the chip's grid and bumps adds to the
+block's, so the chip has 0.27% (1.9 mV at 0.7 V) left for its own share if the 3%
 stands for the sum. A sparser bump grid or pads that miss the straps will
 raise the block's share too.
 

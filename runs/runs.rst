@@ -159,3 +159,33 @@ standard cells only; the 40 macros add 24,227 um2 to every run.
      - 255 tracks (global route)
      - 0
      - 13,991 (sign-off)
+   * - `global-route overflow <global_route_overflow.rst>`_, link pairs moved
+     - 9abcb36
+     - 256
+     - global route
+     - 
+     - 
+     - 
+     - 102 tracks
+     - 
+     - 
+   * - `first ECO <eco_first.rst>`_
+     - 296771c
+     - 256
+     - ECO on the routed layout
+     - +21.2 (SS, sign-off's extraction)
+     - 0
+     - +4.5 before, +17.0 after (FF)
+     - 
+     - 0
+     - 
+   * - `fourth full sign-off <signoff_fourth.rst>`_, `bus plan <bus_plan.rst>`_
+     - 2159ef5
+     - 256
+     - whole sign-off, SIGNOFF PASS
+     - +21.4 (sign-off)
+     - 0
+     - +16.4 (sign-off, FF)
+     - 158 tracks (global route)
+     - 0
+     - 14,105 (sign-off)
