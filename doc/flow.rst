@@ -187,10 +187,11 @@ The hold slack of the scan inputs, timed with ``scan_en`` free, is +36.6 ps
 Open items
 ----------
 
-- Global routing ends with 255 tracks over the reserved capacity, mostly on M6
-  (167), M2 and M4 between x = 100 and 140 um in the south band and the lower
-  macro row, by the east edge of the link-manager macros. Detailed routing
-  closes there without a marker.
-- At the slow corner 1,584 register clock pins see more than 60 ps of slew (up
-  to 62.9 ps), against the tree builder's target of 60 ps there. Sign-off holds
-  clock-pin slew to 60 ps at the typical corner.
+- Global routing ends with 158 tracks over the reserved capacity on the
+  layout of commit 2159ef5, 108 of them on M6 over the macro rows inside the
+  pin channels of groups 1 and 2. Detailed routing closes there without a
+  marker. The attempts so far are in the run record "Global-route overflow".
+- The stage table above is from the layout of commit 54a9902. The layout of
+  commit 2159ef5 reads, from ``build/flow/stages.txt``: setup +11.2 ps (SS),
+  hold +35.6 ps (SS) and +18.6 ps (FF) on the flow's own extraction after
+  the ECO, 38,687 um2 of cells and macros, detailed routing in 138 s.
