@@ -358,5 +358,7 @@ SIGNOFF_STEPS = signoff-command check-floorplan check-floorplan-fails check-slac
 signoff: final
 	$(call run_steps,$(SIGNOFF_STEPS),signoff)
 
+# SIGNOFF_ARGS=--release applies the release bars
+SIGNOFF_ARGS ?=
 signoff-command: final
-	signoff run signoff/$(DESIGN).toml
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS)
