@@ -316,7 +316,7 @@ early: $(PLACED_DEF)
 	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF)
 
 -include models/models.mk tests/tests.mk scripts/checks.mk scripts/scan.mk scripts/handoff.mk tools/xcheck.mk \
-  tools/equivalence.mk
+  tools/equivalence.mk tests/mutants.mk
 -include scripts/clock.mk
 
 # run_steps STEPS: each step in turn, then a count; fails if any step failed

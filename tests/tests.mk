@@ -9,7 +9,7 @@ test: test-cases test-stripes
 test-cases:
 	$(PYTHON) model/calypso_model.py --self-test
 	$(PYTHON) model/calypso_model.py --cases $(BENCH_BUILD)/cases > /dev/null
-	diff -r -q $(BENCH_BUILD)/cases tests/cases
+	diff -r -q -x mutants $(BENCH_BUILD)/cases tests/cases
 
 test-stripes:
 	BENCH_BUILD=$(BENCH_BUILD) THREADS=$(THREADS) tests/run_stripes.sh 128 256 512

@@ -1,0 +1,52 @@
+# Proofs for the mutants that the bench cannot catch
+MUTANT_WORK = $(BUILD)/mutant_proofs
+MUTANT_CASES = tests/cases/mutants
+MUTANT_PROOF = $(PYTHON) scripts/mutant_proof.py
+LINK_RTL = rtl/calypso_pkg.sv rtl/link_manager.sv rtl/sram_256x32.sv
+INGRESS_RTL = rtl/calypso_pkg.sv rtl/ingress.sv
+GRANT_EVENTS_RTL = rtl/calypso_pkg.sv rtl/grant_table.sv rtl/reg_file.sv rtl/reset_tree.sv rtl/sram_64x28.sv
+FETCH_RTL = rtl/calypso_pkg.sv rtl/cell_fetch.sv
+
+# Link responses are compared only where read_valid is high, because the response
+# register also loads in cycles without a read. The fetch check below shows that the
+# channels take a response only with its valid.
+LINK_RESPONSES = --qualify read_next=read_valid --qualify read_last=read_valid --qualify read_bytes=read_valid
+
+# Events are compared from cycle 4, the first in which the specification gives the
+# outputs a value after rst_n falls in cycle 0.
+GRANT_EVENTS = --unit grant_table --top grant_events --harness $(MUTANT_CASES)/grant_events.sv \
+  --reset rst_n_request --reset-value 0 --compare-from 4
+
+.PHONY: mutant-proofs mutant-proofs-fails mutant-proofs-open mutant-proof-7 mutant-proof-30 fetch-responses-proof
+
+mutant-proofs: mutant-proof-7 mutant-proof-30 fetch-responses-proof
+
+mutant-proof-7:
+	$(MUTANT_PROOF) --patch $(MUTANT_CASES)/mutant_7.diff $(GRANT_EVENTS) --depth 16 --induction 8 \
+	  --differ grants.ev_accepted \
+	  --assert '(or (= [original.grants.ev_accepted] [mutant.grants.ev_accepted]) (= ((_ extract 0 0) [original.resets.local_stage_n]) #b0))' \
+	  --work $(MUTANT_WORK)/mutant_7 $(GRANT_EVENTS_RTL)
+
+mutant-proof-30:
+	$(MUTANT_PROOF) --patch $(MUTANT_CASES)/mutant_30.diff --unit link_manager $(LINK_RESPONSES) --depth 12 --induction 4 \
+	  --differ 'g_macro[0].links.macro.rd_out' --differ macro_enable --differ response \
+	  --assert '(= ((_ extract 3 1) [original.macro_enable]) ((_ extract 3 1) [mutant.macro_enable]))' \
+	  --work $(MUTANT_WORK)/mutant_30 $(LINK_RTL)
+
+# Channel 1's fetch differs only in the phase that it compares with, which is an input here.
+fetch-responses-proof:
+	$(MUTANT_PROOF) --patch $(MUTANT_CASES)/responses_outside_valid.diff --unit fetch_responses \
+	  --harness $(MUTANT_CASES)/fetch_responses.sv --depth 12 --induction 1 \
+	  --work $(MUTANT_WORK)/fetch_responses $(FETCH_RTL)
+
+# The same check on ingress must find the runt event that mutant 1 loses.
+mutant-proofs-fails:
+	$(MUTANT_PROOF) --patch $(MUTANT_CASES)/mutant_1.diff --unit ingress --compare-from 8 --depth 20 --expect different \
+	  --work $(MUTANT_WORK)/mutant_1 $(INGRESS_RTL)
+
+# Mutants 2 and 102 change what their units show at their ports.
+mutant-proofs-open:
+	$(MUTANT_PROOF) --patch $(MUTANT_CASES)/mutant_2.diff --unit link_manager $(LINK_RESPONSES) --reset-once --compare-from 8 \
+	  --depth 20 --expect different --work $(MUTANT_WORK)/mutant_2 $(LINK_RTL)
+	$(MUTANT_PROOF) --patch $(MUTANT_CASES)/mutant_102.diff --unit ingress --reset-once --compare-from 8 --depth 20 --expect different \
+	  --work $(MUTANT_WORK)/mutant_102 $(INGRESS_RTL)
