@@ -68,3 +68,70 @@ failing test under the freeze, moving the macro-input hold repair into the
 clock tree by clocking the SRAMs earlier than their channel registers, and a
 wider gap between the two macro rows, which would give the macro band east-west
 tracks on M2 and M4.
+
+Second round: the macro band and the router
+-------------------------------------------
+
+Every idea of this round started from the head's netlist and scripts at
+commit e5209db and ran the flow from the floorplan through global route at 4
+threads. Overflow is the router's count after the repair at global route, as
+before; the head gives 158 tracks.
+
+Over the macro rows M6 is the only east-west layer, and the two rows stood
+only 2.16 um apart, so every wire that crosses a group's macros had to climb
+to M6. The first change therefore opened the gap between the two macro rows
+to 8.64 um, where M2 and M4 give about 320 east-west tracks in place of 80,
+with the 6.48 um taken from the bands. The second made M6 itself larger, with
+the M6 straps at twice their pitch (10.8 um), which adds 6% to M6. The third
+was placement density, since the bands hold about 37% of cells on average
+and the placer packs them to 64% where they are needed.
+
+=========================================================  ========  =========================
+change                                                     overflow  slack at global route
+=========================================================  ========  =========================
+none (head, e5209db)                                       158       -16.4 ps SS, +19.7 ps FF hold
+rows 8.64 um apart, gap taken 70/30 from the bands         82        +14.9 ps
+rows 8.64 um apart, gap taken from the south band          77        +14.6 ps
+rows 4.32 um apart, gap taken 70/30 from the bands         93        -12.9 ps
+M6 straps at 10.8 um                                       95        +1.6 ps
+both of the first two                                      105       +20.7 ps
+rows 8.64 um apart (south band) and M6 straps at 10.8 um   81        +8.9 ps
+rows 8.64 um apart (south band), density 0.55              94        +12.6 ps
+rows 8.64 um apart (south band), density 0.50              120       +14.2 ps
+=========================================================  ========  =========================
+
+The row gap halves the overflow and almost empties the macro rows of it. What
+remains sits at the mouths of the pin channels of groups 1 and 2, in the
+south band between x = 170 and 235 um and in the north band above the write
+station. Lower density spreads the same wires over more length and makes it
+worse, and the M6 straps gain nothing once the gap is there.
+
+Two tests asked whether the router rather than the layout sets the floor. On
+the clock-tree database of the 77-track layout, global routing without timing
+stopped after 12 rounds at 65 tracks whether it was allowed 100 or 200, so the
+count is not a matter of rounds. On the same placement, taking out half of
+the M6 strap segments (4% more M6) gave 129 tracks. At this level the count
+moves by tens of tracks with small changes, so differences of 20 between the
+rows above say little, and only the row gap is a clear gain.
+
+The layout with the rows 8.64 um apart went on through detailed routing, the
+ECO and the final report (4 threads):
+
+=====  =================  ==================  =======  ===========================
+stage  setup SS / FF      hold SS / FF        markers  clock slew (own check, SS)
+=====  =================  ==================  =======  ===========================
+final  +23.7 / +160.5 ps  +41.2 / +18.0 ps    0        62.3 ps at one trunk input
+=====  =================  ==================  =======  ===========================
+
+It is better than the head's layout in setup (+11.2 ps in the same report) and
+routes without a marker, but it is not taken yet. One trunk net of the clock
+tree, 183 um long from a BUFx12f at the centre to a branch 63 um west, reaches
+62.3 ps at the slow corner, over the 60 ps limit (the tree's own aim of 55 ps
+for trunks changed nothing), and the bus-plan check fails because the arbiter,
+staging and capture rows of the plan's table moved 24 rows down. Both need
+work on the layout's own scripts and the plan before a sign-off run. The
+remaining overflow, about half of the head's, is still over zero, so the
+target of no overflow at global route is missed by every attempt so far; its
+best figure is 77 tracks, and what limits it is the east-west demand at the
+channel mouths of the two middle groups, where the read data of both pairs,
+the side buses of the outer groups and the write bus turn.

@@ -189,3 +189,13 @@ standard cells only; the 40 macros add 24,227 um2 to every run.
      - 158 tracks (global route)
      - 0
      - 14,105 (sign-off)
+   * - `global-route overflow <global_route_overflow.rst>`_, second round, best layout (macro rows 8.64 um apart)
+     - e5209db and a branch
+     - 256
+     - final report (flow's own timing)
+     - +23.7
+     - 0
+     - +18.0 (FF)
+     - 77 tracks (global route)
+     - 0
+     - 
