@@ -7,9 +7,10 @@ to the west and the downstream MAC to the east, and both neighbors abut it.
 Besides its own interfaces it carries the ONU's 160-bit downstream receive
 bus from its west edge to its east edge in exactly 3 cycles.
 
-The hand-off views were made by ``make handoff`` from the routed database of
-commit 2159ef5, whose whole sign-off run printed SIGNOFF PASS ("Fourth full
-sign-off run"), and each figure below names the run that gave it.
+The hand-off views are those of release 1.0, made by ``make handoff`` from the
+routed database of commit 962cbaa ("Release 1.0 run"). Its layout is the same,
+byte for byte, as that of commit 2159ef5 ("Fourth full sign-off run"), and
+each figure below names the run that gave it.
 
 Views
 -----
@@ -141,8 +142,9 @@ Hold at the inputs relies on the neighbor's driver. Sign-off counts a BUFx2
 driver at every input and reads +40.7 ps at SS and +16.4 ps at FF as the
 block's worst hold slack ("Fourth full sign-off run"). With an ideal edge at
 the pins and no driver, the hold margin from the inputs is smaller by that
-driver's delay, which the earlier layout of commit 54a9902 showed as -6.9 ps
-at SS and -2.8 ps at FF (``make handoff``, commit a44ccf7). The models carry
+driver's delay, and reads -3.7 ps at SS (``scan_in`` into a scan input) and
+-1.5 ps at FF (``ing_data``) in the timing models of release 1.0 (``make
+handoff``, "Release 1.0 run"). The models carry
 these hold checks as tables of the input slew, so the chip's timing with its
 own drivers shows the true margin. A neighbor that drives an input straight
 from a fast flop with a short wire must be checked for it.
@@ -165,10 +167,11 @@ ideal edge at ``clk``, range           262.4 to       160.8 to
 port registers from the mean, worst    11.5 ps        8.2 ps
 =====================================  =============  =============
 
-The first two rows are from ``make handoff`` on the layout of commit 2159ef5,
-and the last from the project's clock report on the same database, one corner
-a session. The models carry the tree as clock tree path delays, so the chip
-can balance its own registers against them.
+The first two rows are from ``make handoff`` in the release 1.0 run (the same
+figures as on the layout of commit 2159ef5), and the last from the project's
+clock report on the layout of commit 2159ef5, one corner a session. The
+models carry the tree as clock tree path delays, so the chip can balance its
+own registers against them.
 
 Reset
 -----

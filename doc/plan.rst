@@ -229,9 +229,13 @@ of a routed bus. In the routed layout the placer put the group registers
 outside their pin channels, so the built hops differ from these lengths.
 Sign-off timing of that layout gives at least +25.0 ps of setup slack and +2.6
 ps of hold slack on every path, over both modes and corners (measured, "Routed
-layout at 256 bits and sign-off timing"). The hops of cycles 1 and 4 are the
-ones that the fixed-latency slack report must give, and that report is not
-written yet.
+layout at 256 bits and sign-off timing"). ``make latency`` reports every hop
+of the stripe read from each group, with extracted wires at SS and FF. On the
+layout of release 1.0 ("Release 1.0 run"), every hop of the read from the
+farthest group (group 0, 184.4 um from the staging registers) has at least
++67.0 ps of setup slack at SS and +24.1 ps of hold slack at FF. Over all four
+groups the worst hops are the side bus of group 2 (+15.1 ps setup) and the
+command register to macro of group 3 (+19.5 ps hold).
 
 The arbiter grants and updates its bank-busy stages in one cycle (cycle 0).
 It keeps the group and bank of each read for four cycles and of each write
@@ -268,8 +272,10 @@ uncertainty:
 =====================  ============  ===================================
 The port budgets count from the mean clock arrival, so a port register that
 arrives up to 30 ps early or late takes that from its hop. The end hops are
-the tight ones. The measured slack of every hop of both fixed-latency paths is
-given in the README and in the latency record of the signed-off run.
+the tight ones. On the layout of release 1.0 every pass-through hop has at
+least +36.5 ps of setup slack at SS (the middle to east stations) and +27.7
+ps of hold slack at FF (the west port to the first station), measured by
+``make latency`` ("Release 1.0 run").
 
 Leads and sync time
 -------------------

@@ -199,3 +199,13 @@ standard cells only; the 40 macros add 24,227 um2 to every run.
      - 77 tracks (global route)
      - 0
      - 
+   * - `release 1.0 <release_1_0.rst>`_, from a clean clone
+     - 962cbaa
+     - 256
+     - whole sign-off with the release bars, SIGNOFF PASS, own checks, hand-off
+     - +21.4 (sign-off)
+     - 0
+     - +16.4 (sign-off, FF)
+     - 158 tracks (global route)
+     - 0
+     - 14,105 (sign-off)
