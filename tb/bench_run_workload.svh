@@ -45,6 +45,21 @@ task automatic run_workload();
   background_reads = 1;
   background_pct = 2;
 
+  // 72-byte frames at one word a cycle, two cells each, while both channels send. Ingress must
+  // keep ing_ready high through this, from the fresh cells into the free list. The queue changes
+  // every 2048 cycles, so that one queue fills while the other drains.
+  ing_len_min = 72;
+  ing_len_max = 72;
+  ing_gap_max = 0;
+  for (int block = 0; block < 12; block++) begin
+    ing_queues = '{block % 2};
+    wait_cycles(2048);
+  end
+  ing_queues = {0, 1};
+  ing_len_min = 64;
+  ing_len_max = 2048;
+  ing_gap_max = 80;
+
   // the buffer is at its steady occupancy once every queue has been served
   while (chs[0].bursts < 3 || chs[1].bursts < 3)
     @(negedge clk);
