@@ -923,7 +923,8 @@ and runs in Verilator and the simulator. It has eight runs:
 ============  ===========================================================
 run           what it covers
 ============  ===========================================================
-workload      sustained load, prints the three throughput figures
+workload      72-byte frames at one word a cycle with ``ing_ready`` held
+              high, then sustained load, prints the three throughput figures
 registers     the map, back-to-back and refused accesses, counters and
               write-1-to-clear meeting their events, accesses that meet
               traffic
@@ -955,8 +956,9 @@ model``, outside CI.
 
 Not run, measured or fixed yet:
 
-* Five drawn mutants survive without a test that catches them or a proof
-  that they change nothing at the ports.
+* One drawn mutant (2, the link manager's tail bypass) survives without a
+  test that catches it or a proof that it changes nothing at the ports. It
+  changes only the timing of link reads, which the interface leaves free.
 * Global routing ends with 158 tracks of overflow, most of it on M6 over the
   macro rows inside the pin channels of groups 1 and 2, which detailed
   routing clears without a marker. The attempts and the cause are in the run

@@ -64,15 +64,57 @@ proof, ``fetch-responses-proof``, shows that this is all that the channels
 see: a copy of the cell fetch that takes its link response in every cycle is
 equal at its ports to the real one, which takes it only with its valid.
 
+Mutant 102 at the block's ports
+-------------------------------
+
+The formal check showed that mutant 102 sends a stripe to another group, so
+we looked for a stream in which that choice reaches the ports. A short probe
+at the ports (not kept) drove frames of one length back to back at one word a
+cycle, with both channels sending back-to-back grants of 2048 words at 2 ready
+slots in 7 cycles. "Calypso-MCRS interface", section "Ingress", requires
+``ing_ready`` to stay high in that case, because it gives one word a cycle for
+frames of 64 bytes and more. The original RTL kept it high at every width and
+length that we tried (65 to 2047 bytes). The mutant let it fall for a few
+cycles at 128 and 256 bits, once the fresh cells were used up and cells came
+from the free list, for example:
+
+==========  ======  =================================  ===========================
+width       frame   queue                              mutant: cycles with
+                                                       ``ing_ready`` low
+==========  ======  =================================  ===========================
+128         72      0 and 1 in blocks of 2048 cycles   45 to 83 in 30,000 cycles
+256         72      0 and 1 in blocks of 2048 cycles   4 to 8 in 30,000 cycles
+256         72      0 or 1 at random                   0
+512         65 to   0 and 1 in blocks of 4096 cycles   0
+            2047
+==========  ======  =================================  ===========================
+
+The ``workload`` run now opens with that stream: 12 blocks of 2048 cycles
+of 72-byte frames at one word a cycle, into queue 0 and queue 1 in turn,
+while both channels send. Each frame takes two cells, so the stream uses
+the 1024 fresh cells and then runs from the free list. The bench's check of
+``ing_ready`` against ``CTRL.ING_EN`` in every cycle stays as it was.
+
+With that opening the original RTL passes all ten runs at 128, 256 and 512
+bits, and the ten runs take 20.0 s at 256 bits. A bench built at 256 bits on
+a copy of the RTL with mutant 102 fails the ``workload`` run with 11 errors,
+the first ``ing_ready is 0 with ING_EN 1`` in cycle 10679. We did not build
+the mutant's bench at 128 bits, where the probe showed the larger fall. At
+512 bits the mutant never lowered ``ing_ready`` in the probe, so the run
+cannot catch it there.
+
 Open
 ----
 
-Mutants 2 and 102 change what their units show at their ports, so no proof of
-equality exists for them at that level. Mutant 2 issues one more macro read,
-and the link manager's ``read_grant`` differs from cycle 11 on. Mutant 102
-writes a stripe to another group than the original would. Both change only
-the order and timing of internal accesses, inside the freedom that the
-specification gives, and in every bench run the block's ports showed the same
-words. Neither is caught by a bench check and neither is proved equal at the
-block's ports, so both stay open. The sign-off command counts both as
-survivors within its bar.
+Mutant 2 makes channel 0's position scan also read the link macro of a tail
+cell that the tail registers serve, which can hold another client's link
+read back by one cycle and moves the read turn. "Calypso-MCRS interface",
+section "Envelopes", fixes no cycle for a reservation or a header (the next
+envelope is reserved once the first has been fetched, and sized by the words
+left then), and section "Grants", step 4 of "Execution", fills a burst with
+idles where no envelope is ready, so such a delay changes only what that
+freedom allows. We ran all ten bench runs at 256 bits on a copy with the
+mutant that printed each extra read, and compared every PCS word taken with
+the original's: the extra read came in 27 cycles, with another client
+waiting for a macro in at most one of them, every PCS word was the same, and
+every run passed.
