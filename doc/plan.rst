@@ -269,7 +269,17 @@ The pass-through's end hops have 250 ps of outside delay each. Its hops have
 these derived budgets, with 684 ps left of the period after the setup
 uncertainty:
 
-=====================  ============  ===================================
+=====================  ============  ==========================================
+hop                    length        budget (ps)
+=====================  ============  ==========================================
+west pin to stage 1    up to 163 um  684 - 250 outside - 30 skew - 30 setup
+                                     = 374, for input buffer 30 and wire 103
+stage 1 to stage 2     78.9 um       684 - 10, for 95 + 50 + 30
+stage 2 to stage 3     78.9 um       as above
+stage 3 to east pin    up to 163 um  684 - 250 outside - 30 skew = 404, for
+                                     95 + 103 + output buffer 30
+=====================  ============  ==========================================
+
 The port budgets count from the mean clock arrival, so a port register that
 arrives up to 30 ps early or late takes that from its hop. The end hops are
 the tight ones. On the layout of release 1.0 every pass-through hop has at

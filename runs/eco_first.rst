@@ -6,16 +6,16 @@ where the flow's own extracted timing read +8.3 ps, on the same path
 (``ing_data[49]`` into ``ingress_unit.in_data[49]``) with the same clock
 arrivals. We took the routed database and changed one thing a session:
 
-================================================================  =============
-session                                                           FF hold (ps)
-================================================================  =============
-flow's way: both corners, flow constraints, flow's own extraction 8.32
-the same with sign-off's SPEF read for each corner                3.64
-both corners, functional constraints, sign-off's SPEF             3.66
-FF alone, functional constraints, sign-off's SPEF                 1.64
-FF alone, flow constraints, sign-off's SPEF                       1.64
-FF alone, functional constraints, flow's own extraction           6.52
-================================================================  =============
+==================================================================  =============
+session                                                             FF hold (ps)
+==================================================================  =============
+flow's way: both corners, flow constraints, flow's own extraction   8.32
+the same with sign-off's SPEF read for each corner                  3.64
+both corners, functional constraints, sign-off's SPEF               3.66
+FF alone, functional constraints, sign-off's SPEF                   1.64
+FF alone, flow constraints, sign-off's SPEF                         1.64
+FF alone, functional constraints, flow's own extraction             6.52
+==================================================================  =============
 
 Extraction accounts for 4.7 to 4.9 ps. On the port net the flow's own
 extraction gave 8.27 fF against sign-off's 5.76 fF, a wire delay of 9.45 ps
