@@ -4,16 +4,30 @@ logic [63:0] crc_cases [0:63];
 logic [127:0] case_records [0:4095];
 
 task automatic crc_self_test();
+  case_file_check("tests/cases/crc8.hex");
   $readmemh("tests/cases/crc8.hex", crc_cases);
   for (int i = 0; i < 64; i++)
     expect_value($sformatf("bench CRC-8 of %014h against the model", crc_cases[i][63:8]),
                  crc8(crc_cases[i][63:8]), crc_cases[i][7:0]);
 endtask
 
+// The files are read relative to the working folder, and $readmemh only warns when one is missing.
+task automatic case_file_check(string path);
+  int file;
+  file = $fopen(path, "r");
+  if (file == 0)
+    fail($sformatf("case file %s cannot be read from the working folder", path));
+  else
+    $fclose(file);
+endtask
+
 task automatic case_load(string path);
+  case_file_check(path);
   for (int i = 0; i < 4096; i++)
     case_records[i] = {8'hFF, 120'h0};
   $readmemh(path, case_records);
+  if (case_records[0][127:120] == 8'hFF)
+    fail($sformatf("case file %s holds no case", path));
 endtask
 
 // a value that the model gives, read from the block and from the bench's own count
