@@ -71,10 +71,12 @@ Known limitations
 - The bus repeaters are placed by the flow's timing repair, not by a script
   at the planned spacing. The bus-plan check holds every bus's longest wire
   between repeaters to the limit that the plan derives from its delay per mm.
-- Two drawn mutants survive the bench. Mutant 2 (the link manager asks for a
-  macro read also when the tail registers serve a scan) changes what the link
-  manager shows and was never seen at the block's ports. Mutant 102 (ingress
-  moves its group pointer in every cycle) changes which group a stripe is
-  written to, and so the order of reads, within what the specification
-  allows. Mutants 7 and 30 are proved equal at their unit's ports
-  (``runs/mutant_proofs.rst``).
+- Two drawn mutants survive the release's bench. Mutant 2 (the link manager
+  asks for a macro read also when the tail registers serve a scan) changes
+  only the timing of link reads, which the interface leaves free, and was
+  never seen at the block's ports. Mutant 102 (ingress moves its group
+  pointer in every cycle) lets ``ing_ready`` fall under a stream of 72-byte
+  frames at 128 and 256 bits, which the release's bench does not send. After
+  the release, the ``workload`` run was given such an opening stream, and it
+  catches mutant 102 at 256 bits. Mutants 7 and 30 are proved equal at their
+  units' ports (``runs/mutant_proofs.rst``).
