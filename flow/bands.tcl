@@ -15,6 +15,9 @@ set ::macro_y_grid 2.16
 # top edge, and its M4 stub broke the spacing to an abutting macro above.
 set ::stack_gap 2.16
 
+# The two macro rows stand apart
+set ::row_gap 8.64
+
 proc floorplan_bands {} {
   set block [ord::get_db_block]
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -28,7 +31,8 @@ proc floorplan_bands {} {
   # The south band takes 70% of what the two macro rows leave, and always clears the
   # 42 um link-manager macros with a row halo above them.
   set free [expr {$y1 - $y0 - 2 * $::macro_height - $::stack_gap}]
-  set south [expr {max(0.70 * $free, $::macro_height + 3.0)}]
+  set south [expr {max(0.70 * $free - ($::row_gap - $::stack_gap), $::macro_height + 3.0)}]
+  set free [expr {$free - ($::row_gap - $::stack_gap)}]
   if {$south > $free - 5.0} {
     error "floorplan: core height [expr {$y1 - $y0}] um leaves no north band"
   }
@@ -38,6 +42,6 @@ proc floorplan_bands {} {
     die_width [expr {[$die xMax] / $dbu}] die_height [expr {[$die yMax] / $dbu}] \
     x0 $x0 y0 $y0 x1 $x1 y1 $y1 \
     lower_row $lower_row \
-    upper_row [expr {$lower_row + $::macro_height + $::stack_gap}] \
-    north [expr {$lower_row + 2 * $::macro_height + $::stack_gap}]
+    upper_row [expr {$lower_row + $::macro_height + $::row_gap}] \
+    north [expr {$lower_row + 2 * $::macro_height + $::row_gap}]
 }
