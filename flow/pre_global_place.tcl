@@ -3,4 +3,5 @@
 source [file join [file dirname [info script]] passthrough_place.tcl]
 source [file join [file dirname [info script]] port_registers.tcl]
 source [file join [file dirname [info script]] station_place.tcl]
+source [file join [file dirname [info script]] row_gap.tcl]
 source [file join [file dirname [info script]] bus_layers.tcl]
