@@ -55,10 +55,12 @@ export SCAN_CHAINS = 12
 # LVT buffers from x4 to x16, with skew bounded so that the port registers on all four edges
 # stay near the mean arrival. The constraints limit clock-path slew to 60 ps, which the tree
 # must meet at the slow corner. The tree aims at 55 ps at register pins, because with 60 a few
-# hundred pins and the trunk inputs came out at 61 to 94 ps once extracted.
+# hundred pins and the trunk inputs came out at 61 to 94 ps once extracted. Tree cells stand
+# at most 60 um apart, because a trunk of 183 um from one BUFx12f reached 62 ps at the slow
+# corner once extracted.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -root_buf BUFx16f_ASAP7_75t_L -max_skew 40 -max_slew 60 -max_sink_slew 55
+  -root_buf BUFx16f_ASAP7_75t_L -max_skew 40 -max_slew 60 -max_sink_slew 55 -distance_between_buffers 60
 export MIN_CLK_ROUTING_LAYER = M4
 
 # Port budgets follow the built tree, so the constraints are read again before repair.
