@@ -253,3 +253,19 @@ against the requirements in the same way.
      - A scripted ECO extracts as sign-off does and repairs hold with 10 ps
        in hand on the routed database.
      - ``make eco`` (``build/flow/eco_timing.txt``) and sign-off's hold
+   * - 7
+     - With the macro rows 2.16 um apart, every wire between a group's two
+       pin channels crossed the macros on M6, the only east-west layer there,
+       and global routing ended with 158 tracks of overflow.
+     - minor
+     - The rows stand 8.64 um apart, the gap taken from the south band, which
+       keeps its 45 um floor. Outside the pin channels the gap is kept free
+       of cells, so that its M2 and M4 tracks carry wires.
+     - global-route overflow, recorded in the run table; ``make
+       check-busplan`` with the south stations' rows moved with the band
+   * - 8
+     - With the rows apart, the tree drove one trunk of 183 um from a
+       single BUFx12f, whose input read 62.3 ps at SS once extracted.
+     - major
+     - Tree cells stand at most 60 um apart.
+     - ``make check-clock-slew`` at both corners in both modes

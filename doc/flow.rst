@@ -78,8 +78,10 @@ keeps a quarter of M2 and M3 in reserve for detailed routing, since the cells' p
 are reached there, and 15% of M4 to M7. Over the macro row M6 is the only
 east-west layer, and it carries about half of all east-west demand.
 
-The two rows of buffer macros, and the two grant table macros of each channel,
-stand 2.16 um apart rather than abutting. The clock pin of a lower macro lies
+The two rows of buffer macros stand 8.64 um apart, and the two grant table
+macros of each channel 2.16 um apart, rather than abutting. Outside the pin
+channels the gap between the macro rows holds soft placement blockages, so
+that it stays free for east-west wires. The clock pin of a lower macro lies
 0.3 um below its top edge, and with the macros abutting, its wire broke the
 spacing to the macro above (20 router markers).
 

@@ -567,18 +567,19 @@ um, two macro rows 2.16 um apart, south band of about 50 um) needs a core
 height of about 161 um, and that core (360 um wide) holds about 11,700 um2 of
 standard cells. The built design clears the first floor but falls just short
 of the second, so the north band comes out at 20.5 um instead of about 25,
-while the south band, which takes 70% of the free height, gets 54.0 um (see
-below). The south band must always clear the 42 um link-manager macros.
+while the south band gets 47.5 um (see below). The south band must always clear the 42 um link-manager macros.
 No band and no pin channel may grow at the expense of another, because the
 macro row leaves only 27.1 um of the width.
 
 Bands
 ~~~~~
 
-The band heights are derived from the outline. The south band takes 70% of
-the height that the two macro rows and the 2.16 um between them leave, at
-least 45 um, and the lower row starts on a 2.16 um grid (a common multiple of
-the row height and the M4 pitch), so that the macros' M4 pins sit on tracks.
+The band heights are derived from the outline. The two macro rows stand
+8.64 um apart. The south band takes 70% of the height that the two macro rows
+and 2.16 um between them would leave, less the other 6.48 um of the gap, and
+is at least 45 um high. The lower row starts on a 2.16 um grid (a common
+multiple of the row height and the M4 pitch), so that the macros' M4 pins sit
+on tracks.
 
 ==========  ==============  =======================================================
 band        height (built)  contents
@@ -588,8 +589,8 @@ north       20.5 um         ingress port registers and cell buffers, write bus a
                             report stream
 macro rows  2 x 42 um       groups 0 to 3 from west to east, each 4 columns by 2
                             rows of 256x64 macros in two facing pairs, the rows
-                            2.16 um apart
-south       54.0 um         arbiter, staging and channels at the centre, grant
+                            8.64 um apart
+south       47.5 um         arbiter, staging and channels at the centre, grant
                             tables at the centre plus and minus 10% of the width,
                             link manager and its macros at a quarter of the width,
                             register file at the west end
@@ -597,7 +598,7 @@ south       54.0 um         arbiter, staging and channels at the centre, grant
 
 In the built outline the groups start at x = 7.6, 95.9, 184.2 and 272.5 um,
 each 82.9 um wide, with 5.4 um between them and at the ends. The lower macro
-row starts at y = 56.16 um and the upper one at 100.32 um.
+row starts at y = 49.68 um and the upper one at 100.32 um.
 
 Pin channels
 ~~~~~~~~~~~~
@@ -608,9 +609,16 @@ channel of 8 um, which holds the holding and capture bits of the pair's four
 macros and the hold buffers that the macro inputs need (the macro hold time
 is 50 ps). The group's command register and clock gate serve both of its
 channels. A group is two pairs, and the row has 8 pin channels. Macros abut
-east-west on their edges without pins. The two rows stand 2.16 um apart,
-because a lower macro's clock pin lies 0.3 um below its top edge and its wire
-broke the spacing to an abutting macro above. The vertical group buses run on
+east-west on their edges without pins. The two rows stand 8.64 um apart.
+Over the macros M6 is the only east-west signal layer, because the macros
+block M1 to M4, and with the rows 2.16 um apart every wire that crossed a
+group's macros had to use it. The gap gives the macro band about 320
+east-west tracks on M2 and M4, which global routing uses for the wires
+between a group's two pin channels. Outside the pin channels the gap is kept
+free of cells by soft placement blockages, because cells placed there took
+those tracks for their own pins. (The rows must stand at least 2.16 um apart
+in any case, because a lower macro's clock pin lies 0.3 um below its top edge
+and its wire broke the spacing to an abutting macro above.) The vertical group buses run on
 M5 and M7 over the pair's own two macro columns (33 um, about 800 usable
 tracks for about 275 wires at each cross-section), because the channel itself
 has only about 218 usable vertical tracks and its rows are half full.
@@ -706,7 +714,10 @@ plus one site, so that repair may size it up without overlapping its
 neighbour, and the slot lies between tap cells and clear of every fixed cell.
 The stations stay held through legalization, so their flops end exactly in
 their rows. The x window of a block is its centre plus and minus half its
-columns and two spare columns (1.728 um each) for the tap cells. The pin
+columns and three spare columns (1.728 um each) for the tap cells. With two
+spare columns, channel 1's staging reached 0.1 um past its window once the
+macro rows stood 8.64 um apart, because the nearest free slots then fell
+further out. The pin
 channels hold their registers from four rows above the lower macro row to five
 rows below the north band.
 
@@ -715,25 +726,25 @@ rows below the north band.
 ===================  =========================================  ===============  ========================  =============
 station              registers                                  rows             x (um)                    centre x (um)
 ===================  =========================================  ===============  ========================  =============
-pass-through west    ``downstream.stage_west``                  ROW_524-ROW_531  82.0-123.4                102.7 +- 10.8
-pass-through middle  ``downstream.stage_middle``                ROW_524-ROW_531  161.0-202.5               181.8 +- 10.8
-pass-through east    ``downstream.stage_east``                  ROW_524-ROW_531  240.1-281.5               260.8 +- 10.8
-write station        ``buffer.station_data``                    ROW_533-ROW_548  150.7-212.9               181.8 +- 10.8
-group 0 command      ``buffer.groups[0].group.command_``        ROW_204-ROW_514  24.4-32.4, 65.9-73.9      -
-group 0 capture      ``buffer.groups[0].group.capture``         ROW_204-ROW_514  24.4-32.4, 65.9-73.9      -
-group 0 holding      ``buffer.groups[0].group.holding``         ROW_204-ROW_514  24.4-32.4, 65.9-73.9      -
-group 1 command      ``buffer.groups[1].group.command_``        ROW_204-ROW_514  112.8-120.8, 154.3-162.3  -
-group 1 capture      ``buffer.groups[1].group.capture``         ROW_204-ROW_514  112.8-120.8, 154.3-162.3  -
-group 1 holding      ``buffer.groups[1].group.holding``         ROW_204-ROW_514  112.8-120.8, 154.3-162.3  -
-group 2 command      ``buffer.groups[2].group.command_``        ROW_204-ROW_514  201.2-209.2, 242.7-250.7  -
-group 2 capture      ``buffer.groups[2].group.capture``         ROW_204-ROW_514  201.2-209.2, 242.7-250.7  -
-group 2 holding      ``buffer.groups[2].group.holding``         ROW_204-ROW_514  201.2-209.2, 242.7-250.7  -
-group 3 command      ``buffer.groups[3].group.command_``        ROW_204-ROW_514  289.7-297.7, 331.1-339.1  -
-group 3 capture      ``buffer.groups[3].group.capture``         ROW_204-ROW_514  289.7-297.7, 331.1-339.1  -
-group 3 holding      ``buffer.groups[3].group.holding``         ROW_204-ROW_514  289.7-297.7, 331.1-339.1  -
-arbiter command      ``buffer.arbiter.command_``                ROW_184-ROW_191  172.3-191.3               181.8 +- 35.9
-channel 0 staging    ``channels[0].upstream.stage.stage_data``  ROW_164-ROW_179  150.5-185.0               167.8 +- 35.9
-channel 1 staging    ``channels[1].upstream.stage.stage_data``  ROW_164-ROW_179  178.5-213.0               195.8 +- 35.9
+pass-through west    ``downstream.stage_west``                  ROW_524-ROW_531  80.3-125.1                102.7 +- 10.8
+pass-through middle  ``downstream.stage_middle``                ROW_524-ROW_531  159.3-204.2               181.8 +- 10.8
+pass-through east    ``downstream.stage_east``                  ROW_524-ROW_531  238.4-283.2               260.8 +- 10.8
+write station        ``buffer.station_data``                    ROW_533-ROW_548  149.0-214.6               181.8 +- 10.8
+group 0 command      ``buffer.groups[0].group.command_``        ROW_180-ROW_514  24.4-32.4, 65.9-73.9      -
+group 0 capture      ``buffer.groups[0].group.capture``         ROW_180-ROW_514  24.4-32.4, 65.9-73.9      -
+group 0 holding      ``buffer.groups[0].group.holding``         ROW_180-ROW_514  24.4-32.4, 65.9-73.9      -
+group 1 command      ``buffer.groups[1].group.command_``        ROW_180-ROW_514  112.8-120.8, 154.3-162.3  -
+group 1 capture      ``buffer.groups[1].group.capture``         ROW_180-ROW_514  112.8-120.8, 154.3-162.3  -
+group 1 holding      ``buffer.groups[1].group.holding``         ROW_180-ROW_514  112.8-120.8, 154.3-162.3  -
+group 2 command      ``buffer.groups[2].group.command_``        ROW_180-ROW_514  201.2-209.2, 242.7-250.7  -
+group 2 capture      ``buffer.groups[2].group.capture``         ROW_180-ROW_514  201.2-209.2, 242.7-250.7  -
+group 2 holding      ``buffer.groups[2].group.holding``         ROW_180-ROW_514  201.2-209.2, 242.7-250.7  -
+group 3 command      ``buffer.groups[3].group.command_``        ROW_180-ROW_514  289.7-297.7, 331.1-339.1  -
+group 3 capture      ``buffer.groups[3].group.capture``         ROW_180-ROW_514  289.7-297.7, 331.1-339.1  -
+group 3 holding      ``buffer.groups[3].group.holding``         ROW_180-ROW_514  289.7-297.7, 331.1-339.1  -
+arbiter command      ``buffer.arbiter.command_``                ROW_160-ROW_167  170.6-193.0               181.8 +- 35.9
+channel 0 staging    ``channels[0].upstream.stage.stage_data``  ROW_140-ROW_155  148.8-186.7               167.8 +- 35.9
+channel 1 staging    ``channels[1].upstream.stage.stage_data``  ROW_140-ROW_155  176.8-214.7               195.8 +- 35.9
 ===================  =========================================  ===============  ========================  =============
 
 A group's registers may stand in either of its two pin channels. The centre

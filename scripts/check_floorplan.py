@@ -13,7 +13,7 @@ import outline  # noqa: E402
 ASPECT = 2.2
 UTILIZATION = 0.62
 MACRO_HEIGHT = 42.0
-STACK_GAP = 2.16
+ROW_GAP = 8.64
 PIN_CHANNEL = (7.5, 8.5)
 PIN_TRACK = 0.048
 CHAINS = 12
@@ -208,7 +208,7 @@ def check_macros(report, design, sizes, core):
                  if abs(box.y0 / PIN_TRACK - round(box.y0 / PIN_TRACK)) > 1e-3]
     report.check(not off_track, "macro pins on M4 tracks", " ".join(plain(n) for n in off_track[:3]))
 
-    # Cell buffer: facing pairs around a pin channel, two rows one grid step apart, groups west to east
+    # Cell buffer: facing pairs around a pin channel, two rows 8.64 um apart, groups west to east
     groups = defaultdict(dict)
     for name, (master, orientation, box) in boxes.items():
         if master == "fakeram_256x64":
@@ -239,8 +239,8 @@ def check_macros(report, design, sizes, core):
                     layout.append(f"group {group} pair {pair} rows differ")
             if pair == 0 and abs(macros[1][1].x1 - macros[4][1].x0) > 1e-3:
                 layout.append(f"group {group} pairs do not abut")
-        if abs(macros[0][1].y0 - macros[2][1].y1 - STACK_GAP) > 1e-3:
-            layout.append(f"group {group} rows are not {STACK_GAP} um apart")
+        if abs(macros[0][1].y0 - macros[2][1].y1 - ROW_GAP) > 1e-3:
+            layout.append(f"group {group} rows are not {ROW_GAP} um apart")
     lefts = [min(box.x0 for _, box in groups[group].values()) for group in sorted(groups)]
     if lefts != sorted(lefts) or sorted(groups) != [0, 1, 2, 3]:
         layout.append("groups are not 0 to 3 from west to east")
