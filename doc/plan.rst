@@ -796,19 +796,20 @@ layout").
 
 The first plan sent the write bus east-west in the north band and then down
 the pair's macro columns, and the side buses east-west only in the south
-band. The routed buses take M6 over the macro rows for about two thirds of
-their east-west wire instead (write bus 68%, group read buses 79%), because
+band. The routed buses take M6 over the macro rows for most of their
+east-west wire instead (write bus 70%, group read buses 88%), because
 their registers stand down the pin channels and M6 over the macros is the
 widest free east-west layer. That route is shorter than going round through
 the bands and leaves the north band's M4 and M6 to the pass-through stations
-and the ingress logic, so the plan now allows it. The pass-through runs 99%
-of its east-west wire on M6, 54% of it along the bottom of the north band
-where its stations stand and 45% over the upper macro row. The north band of
+and the ingress logic, so the plan now allows it. The pass-through runs all
+but 1% of its east-west wire on M6, half of it along the bottom of the north
+band where its stations stand and half over the upper macro row (measured on
+the layout of commit 631638a). The north band of
 20.5 um has about 427 M4 and 320 M6 tracks, less about 40 M6 tracks of power
 straps.
 
-Global routing ends with 173 tracks of overflow, which detailed routing
-clears without a marker (measured, same run).
+Global routing ends with 72 tracks of overflow on that layout, which
+detailed routing clears without a marker.
 
 Clocking
 --------
@@ -827,14 +828,17 @@ with margin, and it keeps the clock edge sharp enough that the register's
 setup and clock-to-output figures stay near their characterized points. The
 tree builder aims at 55 ps at register pins, because a 60 ps aim left a few
 hundred pins and trunk inputs at 61 to 94 ps once the wires were extracted.
+Tree cells stand at most 60 um apart. Without that limit the tree drove a
+trunk of 183 um from one BUFx12f once the macro rows stood apart, and its
+input read 62.3 ps at the slow corner.
 
-In the routed layout of commit 2159ef5 the tree's mean insertion delay is
-290 ps at the slow corner and 175 ps at the fast one, with 1,254 tree cells.
-The port registers lie within 11.5 ps (slow) and 8.2 ps (fast) of the mean,
-and the 40 SRAM clock pins within -8.1 to +14.6 ps. The worst slew on any pin
-of the tree is 52.6 ps at the slow corner (a trunk buffer's input) and 45.1 ps
-at a register clock pin (``make check-clock-slew``, both modes, both
-corners).
+In the routed layout of commit 631638a the tree's mean insertion delay is
+317 ps at the slow corner and 194 ps at the fast one, with 775 tree cells.
+The port registers lie within 8.7 ps (slow) and 8.6 ps (fast) of the mean,
+and the 40 SRAM clock pins within -11.3 to +8.4 ps. The worst slew on any pin
+of the tree is 55.2 ps at the slow corner (a trunk buffer's input) and 46.7 ps
+at a register clock pin (the flow's final report and ``make
+check-clock-slew``, both modes, both corners).
 
 There are 6 clock gates (ICGx1, RVT), all with their test enable on
 ``scan_en``. Each bank group's gate clocks its macros and its command, holding
@@ -986,7 +990,7 @@ Not run, measured or fixed yet:
 * One drawn mutant (2, the link manager's tail bypass) survives without a
   test that catches it or a proof that it changes nothing at the ports. It
   changes only the timing of link reads, which the interface leaves free.
-* Global routing ends with 158 tracks of overflow, most of it on M6 over the
-  macro rows inside the pin channels of groups 1 and 2, which detailed
-  routing clears without a marker. The attempts and the cause are in the run
-  record "Global-route overflow".
+* Global routing ends with 72 tracks of overflow, most of it in the south
+  band below the staging stations and at the mouth of group 2's west pin
+  channel, which detailed routing clears without a marker. The attempts and
+  the cause are in the run record "Global-route overflow".

@@ -135,3 +135,64 @@ target of no overflow at global route is missed by every attempt so far; its
 best figure is 77 tracks, and what limits it is the east-west demand at the
 channel mouths of the two middle groups, where the read data of both pairs,
 the side buses of the outer groups and the write bus turn.
+
+Third round: the gap, the clock tree and the south centre
+---------------------------------------------------------
+
+This round started from the layout with the rows 8.64 um apart (77 tracks)
+and ran the flow through global route at 4 threads, with the netlist of the
+head. The congestion map of that layout showed that the placer had filled the
+gap between the macro rows with link-manager, arbiter and channel registers,
+so the new M2 and M4 tracks served those cells' own pins. The other hot spots
+were the south band just east of the staging stations, where the 512 staging
+outputs run about 60 um east to the two byte aligners (counted from the route
+guides: 196 net crossings of the overflowing cells there), and the north band
+beside the write station.
+
+====================================================  ===========  ========  ========  ===================
+change, each on the 8.64 um rows                      first route  overflow  setup SS  clock trunk slew SS
+====================================================  ===========  ========  ========  ===================
+none (rows 8.64 um apart)                             112          77        +14.6 ps  92.7 ps
+SRAM clocks 45 ps ahead of their registers            100          82        -0.3 ps   75.4 ps
+placement aims at 90% of routing capacity             112          108       +18.2 ps  74.1 ps
+gap kept free of cells outside the pin channels       64           58        +4.9 ps   109.2 ps
+tree cells at most 60 um apart                        112          66        +9.1 ps   59.1 ps
+gap kept free and tree cells at most 60 um apart      92           72        +8.6 ps   60.7 ps
+the same, and half density under the staging outputs  117          96        +12.2 ps  54.1 ps
+the same, and staging stations 32 rows tall           87           67        +2.1 ps   66.0 ps
+the same, and placement density 0.72                  78           99        +14.5 ps  56.4 ps
+the same, and hold repaired with 10 ps in hand        86           94        +9.4 ps   60.8 ps
+====================================================  ===========  ========  ========  ===================
+
+"First route" is the global route of the clock-tree database, before the
+repair at global route; "overflow" is the count after that repair, as in the
+rows above. Slacks and slews are the flow's estimates at global route, which
+read trunk slews 20 to 30 ps higher than the extracted wires do.
+
+Clocking the SRAMs early was meant to remove the hold buffers on the macro
+inputs (about 500 hold chains end on macro pins). The tree builder gave the
+lead by delaying every register instead, so the mean insertion delay rose from
+311 to 424 ps, and the overflow did not fall. Aiming the placement at 90% of
+the routing capacity changed nothing that we could see in the first route.
+Keeping the gap free of cells was the one clear gain: the first route fell
+from 112 to 64 tracks, and the macro band was almost clear of overflow. Half
+density under the staging outputs spread the aligners and made it worse.
+Staging stations twice as tall spread the staging outputs over 8.6 um of
+height instead of 4.3 um, and gained 5 tracks, which is within what small
+changes move. A denser placement (0.72 in place of 0.64) shortened the first
+route's overflow but left more after the repair. Repairing hold with 10 ps in hand
+rather than 20 left 1,352 hold buffers after the tree in place of 4,540, and
+the overflow did not fall, so the hold buffers are not its cause.
+
+The tree change is not about overflow. With the rows apart, the tree drove a
+trunk of 183 um from one BUFx12f, and holding the tree cells to 60 um apart
+kept every trunk input under 60 ps. It also brought the port registers within
+12 ps of the mean (26 ps without it), and its small changes to the hold
+buffers move the overflow by tens of tracks, as the last three rows show.
+
+We adopted the gap kept free of cells and the tree cells at most 60 um apart.
+The remaining overflow lies in the south band between x = 170 and 235 um,
+below the staging stations and at the mouth of group 2's west pin channel,
+where the staging outputs, the east side bus and the channel logic cross; and
+in a few cells by the write station. Every attempt of the three rounds has
+left it above zero, so the target of no overflow at global route is missed.
