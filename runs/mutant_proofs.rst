@@ -103,18 +103,77 @@ the mutant's bench at 128 bits, where the probe showed the larger fall. At
 512 bits the mutant never lowered ``ing_ready`` in the probe, so the run
 cannot catch it there.
 
-Open
-----
+Mutant 2 at the block's ports
+-----------------------------
 
 Mutant 2 makes channel 0's position scan also read the link macro of a tail
-cell that the tail registers serve, which can hold another client's link
-read back by one cycle and moves the read turn. "Calypso-MCRS interface",
-section "Envelopes", fixes no cycle for a reservation or a header (the next
-envelope is reserved once the first has been fetched, and sized by the words
-left then), and section "Grants", step 4 of "Execution", fills a burst with
-idles where no envelope is ready, so such a delay changes only what that
-freedom allows. We ran all ten bench runs at 256 bits on a copy with the
-mutant that printed each extra read, and compared every PCS word taken with
-the original's: the extra read came in 27 cycles, with another client
-waiting for a macro in at most one of them, every PCS word was the same, and
-every run passed.
+cell that the tail registers serve. The read data is never used, because the
+response still comes from the tail registers. Two things change. The macro
+is taken for that cycle, so a walk or the other scan that wants a cell of the
+same group waits one cycle, and the read turn moves, so later ties between
+the two walks and between the two scans go the other way.
+
+We ran the ten bench runs at 256 bits and the ``random`` run with seeds 4 to
+40 on two copies of the RTL, one with the mutant and one without. Both
+copies printed the link manager's grants beside the grants that the other
+version would have given from the same state, and every PCS word taken (a
+probe, not kept). Each tail read by channel 0's scan is a macro request in
+the mutant. The mutant reaches the block's ports in one of these runs:
+
+=====================  ============  ==================  ==================  ==================
+runs                   tail reads    another client      read turn moved     PCS words
+                       by the scan   held back a cycle   by the extra read   differ
+=====================  ============  ==================  ==================  ==================
+the ten bench runs     27            1 (``grants``)      25                  none
+``random``, seeds      58            1 (seed 27)         not counted         seed 33
+4 to 40
+=====================  ============  ==================  ==================  ==================
+
+In the ``grants`` run the extra read held back channel 1's walk read of cell
+0x35E at 71.6 us, and the PCS words of that run stayed the same.
+
+Seed 33 is repeated without the probe by the bench itself. We built it on a
+copy of the RTL with the patch applied and compared the PCS trace with the
+original's:
+
+.. code-block:: none
+
+   bench +test=random +seed=33 +trace=0 +period_ns=0.709
+
+=======  ===========  ===================================  ===================================
+cycle    word of the  original                             mutant
+         burst
+=======  ===========  ===================================  ===================================
+19113    669          idle                                 header ``000f00180900f0a3``
+19114    670          header ``000f00180900f0a3``          quantum 1
+19115    671          quantum 1                            quantum 2
+19120    672          quantum 2                            quantum 3
+19121    673          quantum 3                            idle
+=======  ===========  ===================================  ===================================
+
+The header is that of a 24-byte envelope of queue 15 on channel 1. The
+mutant sends it one ready slot earlier, and the idle that the original sends
+before it comes after it instead. Both runs end with ``BENCH PASS``, and the
+other 64,111 words of the trace are the same.
+
+So mutant 2 is not equal to the design at the block's ports, and no proof of
+equality can be made there, nor at the ports of any part of the block that
+holds the link manager, such as the link manager with the cell fetch units
+that see ``read_grant``. Neither did we find a check that tells it
+apart and that the interface or the plan supports. "Calypso-MCRS interface",
+section "Envelopes", fixes no cycle for a reservation or a header, and
+section "Grants", step 4 of "Execution", fills a burst with idles where no
+envelope is ready. The plan's count of a later envelope's fetch ("Calypso-MCRS
+plan", section "Envelope margin") already lets a link read lose its macro to
+our own scan, to ingress or to the other channel, and an ordinary scan read
+of a cell in the same group holds a walk back in the same way as the extra
+read. A bound that failed only for the mutant would have to forbid that one
+read, which a user of the block cannot see or ask for. In seed 33 the mutant
+is also one slot faster than the design, not slower. Mutant 2 therefore
+stays a survivor, without a test and without a proof.
+
+We did not build the probe at 128 and 512 bits, so the figures above hold for
+256 bits only. The ``random`` run fails with seeds 7 and 28 on the original
+RTL as well as on the mutant, with ``pcs0 envelope ends inside a frame with
+484 words of the burst left, more than ENV_MARGIN 16`` in cycle 67921 (seed 7)
+and 303 words in cycle 29789 (seed 28). We did not look into these failures.
