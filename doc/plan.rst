@@ -974,7 +974,9 @@ Not run, measured or fixed yet:
 
 * One drawn mutant (2, the link manager's tail bypass) survives without a
   test that catches it or a proof that it changes nothing at the ports. It
-  changes only the timing of link reads, which the interface leaves free.
+  changes only the timing of link reads, which the interface leaves free,
+  and in one random run it sends a header one ready slot earlier than the
+  design. The run record "Proofs of the surviving mutants" gives the figures.
 * Global routing ends with 158 tracks of overflow, most of it on M6 over the
   macro rows inside the pin channels of groups 1 and 2, which detailed
   routing clears without a marker. The attempts and the cause are in the run
