@@ -977,6 +977,10 @@ Not run, measured or fixed yet:
   changes only the timing of link reads, which the interface leaves free,
   and in one random run it sends a header one ready slot earlier than the
   design. The run record "Proofs of the surviving mutants" gives the figures.
+* The ``random`` run fails at 256 bits with seeds 7 and 28, which the bench
+  does not run. The bench then finds an envelope of channel 0 that ends
+  inside a frame with more than ``ENV_MARGIN`` words of its burst left. We
+  do not know yet whether the design or the bench is at fault.
 * Global routing ends with 158 tracks of overflow, most of it on M6 over the
   macro rows inside the pin channels of groups 1 and 2, which detailed
   routing clears without a marker. The attempts and the cause are in the run
