@@ -136,7 +136,7 @@ Seed 33 is repeated without the probe by the bench itself. We built it on a
 copy of the RTL with the patch applied and compared the PCS trace with the
 original's:
 
-.. code-block:: none
+.. code-block:: text
 
    bench +test=random +seed=33 +trace=0 +period_ns=0.709
 
