@@ -989,7 +989,13 @@ Not run, measured or fixed yet:
 
 * One drawn mutant (2, the link manager's tail bypass) survives without a
   test that catches it or a proof that it changes nothing at the ports. It
-  changes only the timing of link reads, which the interface leaves free.
+  changes only the timing of link reads, which the interface leaves free,
+  and in one random run it sends a header one ready slot earlier than the
+  design. The run record "Proofs of the surviving mutants" gives the figures.
+* The ``random`` run fails at 256 bits with seeds 7 and 28, which the bench
+  does not run. The bench then finds an envelope of channel 0 that ends
+  inside a frame with more than ``ENV_MARGIN`` words of its burst left. We
+  do not know yet whether the design or the bench is at fault.
 * Global routing ends with 72 tracks of overflow, most of it in the south
   band below the staging stations and at the mouth of group 2's west pin
   channel, which detailed routing clears without a marker. The attempts and
