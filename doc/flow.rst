@@ -189,10 +189,11 @@ The hold slack of the scan inputs, timed with ``scan_en`` free, is +36.6 ps
 Open items
 ----------
 
-- Global routing ends with 158 tracks over the reserved capacity on the
-  layout of commit 2159ef5, 108 of them on M6 over the macro rows inside the
-  pin channels of groups 1 and 2. Detailed routing closes there without a
-  marker. The attempts so far are in the run record "Global-route overflow".
+- Global routing ends with 72 tracks over the reserved capacity on the
+  layout of commit 631638a (158 on that of commit 2159ef5), most of them in
+  the south band below the staging stations. Detailed routing closes there
+  without a marker. The attempts so far are in the run record "Global-route
+  overflow".
 - The stage table above is from the layout of commit 54a9902. The layout of
   commit 2159ef5 reads, from ``build/flow/stages.txt``: setup +11.2 ps (SS),
   hold +35.6 ps (SS) and +18.6 ps (FF) on the flow's own extraction after

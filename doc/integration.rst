@@ -209,10 +209,10 @@ M9 joining every strap of its rail beneath it. VDD bumps stand at 12.5 um
 plus multiples of 50 um in x and y from the lower left corner, and VSS bumps
 at 37.5 um plus multiples of 50 um.
 
-With that feed the block's own drop is 2.73% (19.1 mV) of each rail at
-199.0 mW, against the specification's limit of 3% ("Fourth full sign-off
-run", commit 2159ef5). The drop of the chip's grid and bumps adds to the
-block's, so the chip has 0.27% (1.9 mV at 0.7 V) left for its own share if the 3%
+With that feed the block's own drop is at most 2.74% (19.2 mV, VSS) at
+200.6 mW, against the specification's limit of 3% ("Fifth full sign-off
+run", commit d581864). The drop of the chip's grid and bumps adds to the
+block's, so the chip has 0.26% (1.8 mV at 0.7 V) left for its own share if the 3%
 stands for the sum. A sparser bump grid or pads that miss the straps will
 raise the block's share too.
 

@@ -80,3 +80,7 @@ Known limitations
   the release, the ``workload`` run was given such an opening stream, and it
   catches mutant 102 at 256 bits. Mutants 7 and 30 are proved equal at their
   units' ports (``runs/mutant_proofs.rst``).
+- Found after the release: mutant 2 does reach the block's ports, within the
+  interface's freedom (one random run sends a header one ready slot earlier),
+  and the ``random`` run fails at 256 bits with seeds 7 and 28, which the
+  bench does not run (the README lists both as open).

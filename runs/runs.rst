@@ -209,3 +209,23 @@ standard cells only; the 40 macros add 24,227 um2 to every run.
      - 158 tracks (global route)
      - 0
      - 14,105 (sign-off)
+   * - `global-route overflow <global_route_overflow.rst>`_, third round, adopted layout (gap kept free of cells, tree cells at most 60 um apart)
+     - 631638a
+     - 256
+     - final report (flow's own timing)
+     - +12.1
+     - 0
+     - +18.0 (FF)
+     - 72 tracks (global route)
+     - 0
+     - 
+   * - `fifth full sign-off <signoff_fifth.rst>`_
+     - d581864
+     - 256
+     - whole sign-off, SIGNOFF PASS, own checks
+     - +18.9 (sign-off)
+     - 0
+     - +17.1 (sign-off, FF)
+     - 72 tracks (global route)
+     - 0
+     - 13,958 (sign-off)
