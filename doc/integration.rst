@@ -7,10 +7,10 @@ to the west and the downstream MAC to the east, and both neighbors abut it.
 Besides its own interfaces it carries the ONU's 160-bit downstream receive
 bus from its west edge to its east edge in exactly 3 cycles.
 
-The hand-off views are those of release 1.0, made by ``make handoff`` from the
-routed database of commit 962cbaa ("Release 1.0 run"). Its layout is the same,
-byte for byte, as that of commit 2159ef5 ("Fourth full sign-off run"), and
-each figure below names the run that gave it.
+The hand-off views described here are made by ``make handoff`` from the
+routed database of commit 631638a, whose layout passed the fifth full
+sign-off run. Release 1.0 handed off the views of commit 962cbaa, with the
+macro rows 2.16 um apart. Each figure below names the run that gave it.
 
 Views
 -----
@@ -139,12 +139,12 @@ than that mean arrival.
 In the scan shift mode every port has 1.5 ns.
 
 Hold at the inputs relies on the neighbor's driver. Sign-off counts a BUFx2
-driver at every input and reads +40.7 ps at SS and +16.4 ps at FF as the
-block's worst hold slack ("Fourth full sign-off run"). With an ideal edge at
+driver at every input and reads +41.3 ps at SS and +17.1 ps at FF as the
+block's worst hold slack ("Fifth full sign-off run"). With an ideal edge at
 the pins and no driver, the hold margin from the inputs is smaller by that
-driver's delay, and reads -3.7 ps at SS (``scan_in`` into a scan input) and
--1.5 ps at FF (``ing_data``) in the timing models of release 1.0 (``make
-handoff``, "Release 1.0 run"). The models carry
+driver's delay, and reads +6.3 ps at SS (``scan_in`` into a scan input) and
+-4.0 ps at FF (``ing_data``) in the timing models of the layout of commit
+631638a (``make handoff`` on the fifth sign-off run's layout). The models carry
 these hold checks as tables of the input slew, so the chip's timing with its
 own drivers shows the true margin. A neighbor that drives an input straight
 from a fast flop with a short wire must be checked for it.
@@ -154,22 +154,22 @@ Clock
 
 ``clk`` enters on M5 in the middle of the north edge, at x = 181.788 um,
 y = 165.140 um. The tree is balanced over the whole block, and the port
-registers on all four edges lie within 12 ps of the mean arrival. The
+registers on all four edges lie within 9 ps of the mean arrival. The
 insertion delay below is the arrival at the 19,817 register clock pins,
 midway between the early and the late edge, with 5% derate.
 
 =====================================  =============  =============
 insertion delay                        SS             FF
 =====================================  =============  =============
-ideal edge at ``clk``, mean            274.8 ps       167.9 ps
-ideal edge at ``clk``, range           262.4 to       160.8 to
-                                       289.3 ps       179.1 ps
-port registers from the mean, worst    11.5 ps        8.2 ps
+ideal edge at ``clk``, mean            297.7 ps       185.3 ps
+ideal edge at ``clk``, range           287.8 to       178.1 to
+                                       308.9 ps       193.9 ps
+port registers from the mean, worst    8.7 ps         8.6 ps
 =====================================  =============  =============
 
-The first two rows are from ``make handoff`` in the release 1.0 run (the same
-figures as on the layout of commit 2159ef5), and the last from the project's
-clock report on the layout of commit 2159ef5, one corner a session. The
+The first two rows are from ``make handoff`` on the layout of commit 631638a,
+and the last from the project's clock report on the same layout, one corner a
+session. Release 1.0's layout read 274.8 and 167.9 ps. The
 models carry the tree as clock tree path delays, so the chip can balance its
 own registers against them.
 
