@@ -209,3 +209,13 @@ standard cells only; the 40 macros add 24,227 um2 to every run.
      - 158 tracks (global route)
      - 0
      - 14,105 (sign-off)
+   * - `first envelope sized from the previous burst <first_envelope_room.rst>`_, ``random`` seeds 1 to 60
+     - 14e6246
+     - 128, 256, 512
+     - RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 56, 57 and 57 of 60 seeds pass
