@@ -977,10 +977,26 @@ Not run, measured or fixed yet:
   changes only the timing of link reads, which the interface leaves free,
   and in one random run it sends a header one ready slot earlier than the
   design. The run record "Proofs of the surviving mutants" gives the figures.
-* The ``random`` run fails at 256 bits with seeds 7 and 28, which the bench
-  does not run. The bench then finds an envelope of channel 0 that ends
-  inside a frame with more than ``ENV_MARGIN`` words of its burst left. We
-  do not know yet whether the design or the bench is at fault.
+* The grant executor can size a burst's first envelope with the room of the
+  burst before it, which breaks the sizing rule of "Calypso-MCRS interface",
+  section "Envelopes". ``head_room`` follows ``head_length`` one cycle late,
+  and when a new head grant is already within its fetch lead as it is loaded,
+  the first reservation comes in the very next cycle. This happens behind a
+  burst whose queue ran dry, so that the next grant's first envelope was not
+  reserved during it. The ``random`` run fails this way with seeds 7, 28 and
+  53 at 128, 256 and 512 bits, which the bench does not run. In seed 7 grant
+  126 (653 words) gets the 164 words of grant 124 in cycle 67392, and its
+  envelope ends inside a frame with 484 words of the burst left (cycle
+  67921). In seed 53 the stale room is larger and the burst overruns. The
+  fix, loading ``head_room`` with the head, is not made yet. The run record
+  "First envelope sized from the previous burst" gives the trace.
+* A first envelope that is reserved after its fetch lead but before its burst
+  begins, because its queue was empty until then, takes no margin, and its
+  fetch can outlast the sync words. The ``random`` run with seed 52 at 128
+  bits then sends an idle before the header, and the envelope overruns the
+  burst (cycle 3167). The design follows "Calypso-MCRS interface", section
+  "Envelopes", here, and that section needs the margin for such an envelope
+  too. The same run record proposes the wording.
 * Global routing ends with 158 tracks of overflow, most of it on M6 over the
   macro rows inside the pin channels of groups 1 and 2, which detailed
   routing clears without a marker. The attempts and the cause are in the run
