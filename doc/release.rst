@@ -80,3 +80,10 @@ Known limitations
   the release, the ``workload`` run was given such an opening stream, and it
   catches mutant 102 at 256 bits. Mutants 7 and 30 are proved equal at their
   units' ports (``runs/mutant_proofs.rst``).
+- After the release, the ``random`` run found a fault in the grant executor
+  with seeds 7, 28 and 53, which the release's bench does not run. When a
+  head grant is loaded already within its fetch lead, behind a burst whose
+  queue ran dry, its first envelope is sized with the room of the burst
+  before it. The envelope then stops short of the burst's end with idles
+  after it, or does not fit and overruns the burst. The release's RTL has
+  this fault (run record "First envelope sized from the previous burst").
