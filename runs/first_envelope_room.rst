@@ -132,5 +132,7 @@ copy with the proposed fix             128    1 to 60     59    52
 copy with the proposed fix             256    1 to 60     60    none
 =====================================  =====  ==========  ====  ===============
 
-Not checked: the fix at 512 bits, the fix under the other runs of the bench,
-the fix on a netlist, and the proposed wording on the RTL.
+With the fix, the ten runs that the test target starts also pass at 128 and
+256 bits, and the ``workload`` run measures what the design does (51.198 and
+51.250 Gb/s of ingress, 25.740 Gb/s on each channel). Not checked: the fix at
+512 bits, the fix on a netlist, and the proposed wording on the RTL.
