@@ -116,8 +116,8 @@ The same section also says that an envelope that ends inside a frame ends at
 most M words before the end of its burst. That does not hold for an envelope
 cut at 65528 bytes in a longer burst, so the sentence should read "an
 envelope of fewer than 65528 bytes that ends inside a frame". The bench
-checks the sentence as it stands, and no run of the bench has a grant long
-enough to meet the case.
+checks the sentence as it stands. The ten runs of the test target pass that
+check at every width, so none of them meets the case.
 
 Results
 -------
