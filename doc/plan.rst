@@ -992,10 +992,13 @@ Not run, measured or fixed yet:
   changes only the timing of link reads, which the interface leaves free,
   and in one random run it sends a header one ready slot earlier than the
   design. The run record "Proofs of the surviving mutants" gives the figures.
-* The ``random`` run fails at 256 bits with seeds 7 and 28, which the bench
-  does not run. The bench then finds an envelope of channel 0 that ends
-  inside a frame with more than ``ENV_MARGIN`` words of its burst left. We
-  do not know yet whether the design or the bench is at fault.
+* A first envelope that is reserved after its fetch lead but before its burst
+  begins, because its queue was empty until then, takes no margin, and its
+  fetch can outlast the sync words. The ``random`` run with seed 52 at 128
+  bits then sends an idle before the header, and the envelope overruns the
+  burst (cycle 3167). The design follows "Calypso-MCRS interface", section
+  "Envelopes", here, and that section needs the margin for such an envelope
+  too. The same run record proposes the wording.
 * Global routing ends with 72 tracks of overflow, most of it in the south
   band below the staging stations and at the mouth of group 2's west pin
   channel, which detailed routing clears without a marker. The attempts and
