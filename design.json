@@ -64,7 +64,8 @@
       "+test=reset +verilator+rand+reset+2 +verilator+seed+5",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=random +seed=7"
     ]
   },
   "spec": "doc/interface.rst",

@@ -186,10 +186,15 @@ module grant_exec
     end
   end
 
-  // Room of each grant's burst for its first reservation, registered every
-  // cycle; a slot is read no earlier than the second cycle after its load.
+  // Room of each grant's burst for its first reservation
+  // A head grant can be loaded already inside its fetch lead, and its first
+  // reservation then comes in the next cycle, so the head's room is loaded
+  // with the grant rather than a cycle after it.
   always_ff @(posedge clk) begin
-    head_room <= 18'(head_length) - 18'(sync_words);
+    if (head_load)
+      head_room <= next_room;
+    else
+      head_room <= 18'(head_length) - 18'(sync_words);
     next_room <= 18'(next_length) - 18'(sync_words);
   end
 

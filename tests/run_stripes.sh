@@ -23,6 +23,7 @@ runs=(
   "+test=random +seed=1"
   "+test=random +seed=2"
   "+test=random +seed=3"
+  "+test=random +seed=7"
 )
 
 rtl=(rtl/calypso_pkg.sv)
