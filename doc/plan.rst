@@ -970,7 +970,7 @@ queues        an empty and a full buffer, a queue at its limit, a lowered
 reset         resets at the minimum length in mid-frame and mid-burst, in
               each cycle of a transfer, accesses in the first cycles after
               reset, long and back-to-back resets
-random        mixed random traffic
+random        mixed random traffic, seeds 1, 2, 3 and 7
 ============  ===========================================================
 
 The same bench is built at ``STRIPE_BITS`` 128, 256 and 512 in the project's

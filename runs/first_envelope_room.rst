@@ -75,14 +75,18 @@ specification. All three seeds break the sizing rule. Seeds 7 and 28 show it
 as an envelope that ends too early inside a frame, and seed 53 as an
 overrun.
 
-Proposed fix
-------------
+Fix
+---
 
 Load ``head_room`` from ``next_room`` when the head is loaded, and from
 ``head_length`` otherwise. ``next_room`` is valid from the second cycle after
 the slot behind the head was filled, which is also the earliest load that
 hands the head an age of 2, so the first reservation sees the new grant's
-room. The fix was tried in a copy of the RTL and is not applied.
+room. The fix was first tried in a copy of the RTL, with the figures below,
+and then made at commit 2d15df9. The ``random`` run with seed 7 joined the
+bench there, so that the fault stays caught. Seed 7 fails on the RTL before
+the fix ("pcs0 envelope ends inside a frame with 484 words of the burst left,
+more than ENV_MARGIN 16") and passes with it.
 
 A first envelope reserved late
 ------------------------------
