@@ -189,9 +189,10 @@ The hold slack of the scan inputs, timed with ``scan_en`` free, is +36.6 ps
 Open items
 ----------
 
-- Global routing ends with 72 tracks over the reserved capacity on the
-  layout of commit 631638a (158 on that of commit 2159ef5), most of them in
-  the south band below the staging stations. Detailed routing closes there
+- Global routing ends with 96 tracks over the reserved capacity on the
+  layout of commit 2d15df9 (72 on that of commit 631638a with the same
+  scripts, 158 on that of commit 2159ef5), most of them in the south band
+  below the staging stations. Detailed routing closes there
   without a marker. The attempts so far are in the run record "Global-route
   overflow".
 - The stage table above is from the layout of commit 54a9902. The layout of

@@ -832,11 +832,11 @@ Tree cells stand at most 60 um apart. Without that limit the tree drove a
 trunk of 183 um from one BUFx12f once the macro rows stood apart, and its
 input read 62.3 ps at the slow corner.
 
-In the routed layout of commit 631638a the tree's mean insertion delay is
-317 ps at the slow corner and 194 ps at the fast one, with 775 tree cells.
-The port registers lie within 8.7 ps (slow) and 8.6 ps (fast) of the mean,
-and the 40 SRAM clock pins within -11.3 to +8.4 ps. The worst slew on any pin
-of the tree is 55.2 ps at the slow corner (a trunk buffer's input) and 46.7 ps
+In the routed layout of commit 2d15df9 the tree's mean insertion delay is
+331 ps at the slow corner and 198 ps at the fast one, with 622 tree cells.
+The port registers lie within 8.7 ps (slow) and 4.8 ps (fast) of the mean,
+and the 40 SRAM clock pins within -5.9 to +12.5 ps. The worst slew on any pin
+of the tree is 52.4 ps at the slow corner (a tree buffer's input) and 46.0 ps
 at a register clock pin (the flow's final report and ``make
 check-clock-slew``, both modes, both corners).
 
@@ -999,7 +999,8 @@ Not run, measured or fixed yet:
   burst (cycle 3167). The design follows "Calypso-MCRS interface", section
   "Envelopes", here, and that section needs the margin for such an envelope
   too. The same run record proposes the wording.
-* Global routing ends with 72 tracks of overflow, most of it in the south
+* Global routing ends with 96 tracks of overflow on the layout of commit
+  2d15df9 (72 on that of commit 631638a), most of it in the south
   band below the staging stations and at the mouth of group 2's west pin
   channel, which detailed routing clears without a marker. The attempts and
   the cause are in the run record "Global-route overflow".

@@ -196,3 +196,8 @@ below the staging stations and at the mouth of group 2's west pin channel,
 where the staging outputs, the east side bus and the channel logic cross; and
 in a few cells by the write station. Every attempt of the three rounds has
 left it above zero, so the target of no overflow at global route is missed.
+
+The grant executor's fix (commit 2d15df9) changed the netlist slightly, and
+the same scripts then left 96 tracks (first route 81), in the same places.
+That is the head's figure, and it is within the spread that small changes
+give.

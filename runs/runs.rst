@@ -239,3 +239,13 @@ standard cells only; the 40 macros add 24,227 um2 to every run.
      - 72 tracks (global route)
      - 0
      - 13,958 (sign-off)
+   * - `sixth full sign-off <signoff_sixth.rst>`_, from a clean clone, with the grant executor's fix
+     - 2d15df9
+     - 256
+     - whole sign-off, SIGNOFF PASS, own checks, hand-off
+     - +18.8 (sign-off)
+     - 0
+     - +17.3 (sign-off, FF)
+     - 96 tracks (global route)
+     - 0
+     - 14,048 (sign-off)
