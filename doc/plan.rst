@@ -430,6 +430,18 @@ last cell can hold as little as one byte, and each such cell among the first
 64 bytes of an envelope adds a stripe and about 4 cycles. Neither the floor
 nor the reset value covers a range that starts with several such cells.
 
+A first envelope goes without the margin only while the fetch lead still
+covers it. The fetch lead above counts from step 3 to a reservation accepted
+in cycle 1, or in cycle 5 when the scheduler is busy with the other channel,
+so the executor waives the margin only for an acceptance within 5 cycles of
+step 3 and before the burst begins. For the grant behind the head, step 3
+comes once the head's burst has closed its room, and the words then left in
+that burst (at least M + 2) play the part of the lead. Any other first
+envelope takes the margin, like those reserved during the burst. Seed 52 of
+the ``random`` run at 128 bits shows the case that this closes. Queue 0 was
+empty at step 3, a frame arrived 6 cycles before the burst began, and the
+envelope, sized without the margin, needed 189 words where 188 were left.
+
 Throughput budget
 -----------------
 

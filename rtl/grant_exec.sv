@@ -282,8 +282,18 @@ module grant_exec
   logic head_open;
   logic next_begin;
 
-  // Envelopes reserved once the context's own burst has begun keep the margin
-  assign margin_due = context_active && !context_next && state == HEAD_BURST;
+  // A first envelope goes without the margin only while the fetch lead still
+  // covers it: accepted before its burst begins and within FIRST_GRACE cycles
+  // of the lead being crossed, or of the grant behind starting its fetch during
+  // the head's burst. Any later reservation keeps the margin.
+  localparam logic [2:0] FIRST_GRACE = 3'd5;
+
+  logic head_fetch_seen;
+  logic lead_crossed;
+  logic [2:0] grace;
+
+  assign lead_crossed = head_valid && head_in_fetch && !head_fetch_seen;
+  assign margin_due = context_active && (grace == 3'd0 || (!context_next && state == HEAD_BURST));
   assign room_effective = margin_due ? room - 18'(env_margin) : room;
   assign head_open = context_active && !context_next && room_effective >= 18'sd2;
   assign next_begin = state == HEAD_BURST && head_fetch && !head_pop && !head_open && !waiting && !settle
@@ -304,6 +314,25 @@ module grant_exec
     else
       response_taken <= response_current;
     envelope_words <= 14'((17'(rsv_bytes) + 17'd7) >> 3) + 14'd1;
+  end
+
+  // A head loaded already inside its fetch lead never crosses it
+  always_ff @(posedge clk) begin
+    if (head_load)
+      head_fetch_seen <= 1'b1;
+    else
+      head_fetch_seen <= head_in_fetch;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || (head_pop && !context_next))
+      grace <= 3'd0;
+    else if (lead_crossed || next_begin)
+      grace <= FIRST_GRACE;
+    else if (response_current)
+      grace <= 3'd0;
+    else if (grace != 3'd0)
+      grace <= grace - 3'd1;
   end
 
   always_ff @(posedge clk) begin
