@@ -28,8 +28,9 @@ proc floorplan_bands {} {
   set x1 [expr {[$core xMax] / $dbu}]
   set y1 [expr {[$core yMax] / $dbu}]
 
-  # The south band takes 70% of what the two macro rows leave, and always clears the
-  # 42 um link-manager macros with a row halo above them.
+  # The south band takes 70% of what the two macro rows leave at their closest spacing,
+  # less the wider row gap, and always clears the 42 um link-manager macros with a row
+  # halo above them.
   set free [expr {$y1 - $y0 - 2 * $::macro_height - $::stack_gap}]
   set south [expr {max(0.70 * $free - ($::row_gap - $::stack_gap), $::macro_height + 3.0)}]
   set free [expr {$free - ($::row_gap - $::stack_gap)}]
