@@ -201,3 +201,36 @@ The grant executor's fix (commit 2d15df9) changed the netlist slightly, and
 the same scripts then left 96 tracks (first route 81), in the same places.
 That is the head's figure, and it is within the spread that small changes
 give.
+
+Fourth round: the channel output logic
+--------------------------------------
+
+The staging outputs cross the south band because each channel's byte aligner
+and envelope formatter are placed 60 to 150 um east of their staging station
+and output registers, although both ends of that path stand at the centre. On
+the head's placement (commit 2d15df9) the aligner registers of channel 0 lie
+at x = 235 to 257 um (10th to 90th percentile) and its formatter at 260 to
+291 um, against a station at 158 to 182 um and PCS output registers at 152 to
+176 um. Channel 1 lies further east still. The centre of the band holds the
+scheduler, the cell fetch and the staging stations.
+
+We tried to hold each channel's aligner and formatter in a fence of 50 by 32
+um under its own station, with the netlist and scripts of commit 2d15df9.
+
+====================================================  ============================================
+fence contents                                        result
+====================================================  ============================================
+aligner and formatter registers (2,243 a channel)     placement wirelength 1.10 to 1.52 million
+                                                      um (+38%), first global route 408,271
+                                                      tracks; stopped
+the same, and every gate whose loads are all in the   placement stops at once: the fence would be
+fence (7,682 and 7,877 more)                          109% full
+====================================================  ============================================
+
+With the registers alone in the fence their logic cones stay outside it and
+are dragged apart from them, as the read merge gates were in the first round.
+With the cones included, each channel's output logic needs about 1,740 um2 of
+cells, more than the centre of the south band holds for one channel, and the
+two channels need it side by side. The aligners and formatters therefore take
+the free rows east of the centre, and their 512 staging inputs a channel must
+run there. No fence was kept.
