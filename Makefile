@@ -336,14 +336,28 @@ endef
 # layout, the floorplan and scan checks, the extracted slack of the final layout, the equivalence
 # of the final netlist with the RTL, the scan chains, the four-state reset, the fixed latencies,
 # the SLVT share, the clock slew, the bus plan and the proofs of the mutants that the bench cannot catch
-CI_STEPS = ci-function final check-floorplan check-floorplan-fails early check-slack equivalence check-scan \
+CI_STEPS = final check-floorplan check-floorplan-fails early check-slack equivalence check-scan \
   check-reset-x latency vt-share check-clock-slew check-busplan mutant-proofs mutant-proofs-fails
-.PHONY: ci ci-function check-slack signoff signoff-command
+.PHONY: ci ci-function ci-layout check-slack signoff signoff-command
+
+# The function checks share no file with the layout steps, so they run beside them on cores
+# of their own, and their log is printed when both are done.
+CI_FUNCTION_CORES ?= 6
 ci:
-	$(call run_steps,$(CI_STEPS),ci)
+	@mkdir -p $(BUILD)
+	@$(MAKE) --no-print-directory ci-function > $(BUILD)/ci_function.log 2>&1 & function=$$!; \
+	$(MAKE) --no-print-directory ci-layout; layout=$$?; \
+	wait $$function; status=$$?; \
+	echo "== ci-function"; cat $(BUILD)/ci_function.log; \
+	if [ $$status -eq 0 ]; then echo "ci-function: passed"; else echo "== ci-function failed"; fi; \
+	test $$status -eq 0 && test $$layout -eq 0
+
+ci-layout:
+	$(call run_steps,$(CI_STEPS),ci-layout)
 
 ci-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
+	signoff run signoff/$(DESIGN).toml -j $(CI_FUNCTION_CORES) --only lock,design,bench,mutants,coverage \
+	  --out $(BUILD)/signoff/ci
 
 # No negative setup or hold slack at either corner on the final layout's extracted wires
 check-slack: $(FLOW_WORK)/final_timing.txt
