@@ -234,3 +234,13 @@ cells, more than the centre of the south band holds for one channel, and the
 two channels need it side by side. The aligners and formatters therefore take
 the free rows east of the centre, and their 512 staging inputs a channel must
 run there. No fence was kept.
+
+With the grant executor's second fix (commit b32f101) the head's scripts
+leave 97 tracks after the repair at global route (104 at the first route),
+and the layout routes with no marker. What remains is thin and scattered: 95
+gcells of 0.57 um, none more than 2 tracks over, all but 3 on the horizontal
+layers. Four columns of gcells (x = 120.3, 153.3, 209.2 and 212.6 um) hold 37
+of the tracks, from the south band to the north band, and we have not found
+what narrows the horizontal layers there. The first route of the tree's
+database puts the heaviest gcells in the south band between x = 180 and 220
+um, as before, and the repair at global route moves them.
