@@ -341,12 +341,20 @@ When a channel reserves an envelope it takes
     ``B = min(QUEUE_BYTES[q], 8 * (W - 1), 65528)``
 
 where W is the number of words of the burst not yet used or reserved, less
-the margin M for every envelope that is reserved after the burst has begun.
-The bound of 65528 bytes (8191 quanta) keeps B within the header's 16-bit
-length field.
-The first envelope is normally reserved at step 3, before the burst, with
-``W = length - SYNC_WORDS`` and no margin. The margin covers the idles that a
-channel may send while such a late envelope is fetched, and it is
+the margin M. The bound of 65528 bytes (8191 quanta) keeps B within the
+header's 16-bit length field.
+
+The first envelope of a burst is normally reserved at step 3, before the
+burst, with ``W = length - SYNC_WORDS`` and no margin. It takes no margin only
+when its reservation is accepted before the burst begins and within 5 cycles
+of the cycle in which step 3 is reached, where step 3 comes either as ``start - mpcp_time`` falls to
+``FETCH_LEAD`` or, for the grant behind the head, during the burst before.
+A first envelope that is accepted later takes the margin like every other
+envelope, because its fetch can outlast the sync words. That happens when its
+queue was empty or locked at step 3, or when the grant became the head only
+after ``start - mpcp_time`` had fallen to ``FETCH_LEAD``. The margin covers
+the idles that a channel may send while such a late envelope is fetched, and
+it is
 
     ``M = max(ENV_MARGIN, F)``, with F = 15 at ``STRIPE_BITS`` 128 and 256 and
     F = 12 at 512.
@@ -355,8 +363,9 @@ F is the most words that the PCS can take, at 3 in 7 cycles, from the cycle
 before a later envelope is reserved until its header is ready, where the first
 64 bytes of the envelope lie in full cells ("Calypso-MCRS plan", section
 "Envelope margin"). ``ENV_MARGIN``
-reads back as written, and a value below F acts as F. So an envelope that ends
-inside a frame ends at most M words before the end of its burst. When B is 0
+reads back as written, and a value below F acts as F. So an envelope of fewer
+than 65528 bytes that ends inside a frame ends at most M words before the end
+of its burst. When B is 0
 the channel reserves nothing and tries again in each later cycle, while W is at
 least 2. After an envelope is reserved the channel reserves the next one when
 the first has been fetched. A frame can therefore be split between two
