@@ -261,24 +261,36 @@ function automatic void payload_quantum(channel_state c, int t, logic [63:0] dat
     envelope_done(c);
 endfunction
 
+// end-of-burst margin M
+function automatic int envelope_margin();
+  int floor_words;
+  floor_words = stripe == 512 ? 12 : 15;
+  return cfg_env_margin > floor_words ? cfg_env_margin : floor_words;
+endfunction
+
 function automatic void envelope_done(channel_state c);
   envelope e;
   bit ends_frame;
   int remaining;
+  int margin;
   e = c.env;
   c.env = null;
   ends_frame = e.ends.size() > 0 && e.ends[e.ends.size() - 1] == e.length - 1;
   remaining = c.burst_length - c.word_index;
+  margin = envelope_margin();
   if (!ends_frame) begin
     if (e.length % 8 != 0)
       fail($sformatf("pcs%0d envelope of %0d bytes ends inside a frame but not on a quantum", c.n, e.length));
-    // reserved up to the burst's end, less ENV_MARGIN unless it was reserved at the fetch lead
-    if (remaining > cfg_env_margin)
-      fail($sformatf("pcs%0d envelope ends inside a frame with %0d words of the burst left, more than ENV_MARGIN %0d",
-                     c.n, remaining, cfg_env_margin));
-    if (c.env_count == 1 && c.word_index - (e.length + 7) / 8 - 1 == c.burst_sync && remaining != 0)
-      first_margin++;
-    c.env_closed = 1;
+
+    // cut at the burst's end less the margin, unless cut at 65528 bytes
+    if (e.length < 65528) begin
+      if (remaining > margin)
+        fail($sformatf("pcs%0d envelope of %0d bytes ends inside a frame with %0d words of the burst left, more than M = %0d (ENV_MARGIN %0d)",
+                       c.n, e.length, remaining, margin, cfg_env_margin));
+      if (c.env_count == 1 && c.word_index - (e.length + 7) / 8 - 1 == c.burst_sync && remaining != 0)
+        first_margin++;
+      c.env_closed = 1;
+    end
   end
   envelope_arrive(e);
 endfunction
