@@ -65,7 +65,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=random +seed=7"
+      "+test=random +seed=7",
+      "+test=random +seed=52"
     ]
   },
   "spec": "doc/interface.rst",

@@ -24,6 +24,7 @@ runs=(
   "+test=random +seed=2"
   "+test=random +seed=3"
   "+test=random +seed=7"
+  "+test=random +seed=52"
 )
 
 rtl=(rtl/calypso_pkg.sv)
