@@ -269,3 +269,11 @@ against the requirements in the same way.
      - major
      - Tree cells stand at most 60 um apart.
      - ``make check-clock-slew`` at both corners in both modes
+   * - 9
+     - A first envelope reserved after step 3 but before its burst took no
+       margin. At 128 bits with 3 sync words its fetch outlasted them, and the
+       envelope needed 189 words where 188 were left.
+     - costs a milestone
+     - A first envelope takes no margin only when it is accepted before its
+       burst and within 5 cycles of step 3, which the fetch lead covers.
+     - ``random`` run with seed 52 in the bench at 128, 256 and 512 bits

@@ -982,7 +982,7 @@ queues        an empty and a full buffer, a queue at its limit, a lowered
 reset         resets at the minimum length in mid-frame and mid-burst, in
               each cycle of a transfer, accesses in the first cycles after
               reset, long and back-to-back resets
-random        mixed random traffic, seeds 1, 2, 3 and 7
+random        mixed random traffic, seeds 1, 2, 3, 7 and 52
 ============  ===========================================================
 
 The same bench is built at ``STRIPE_BITS`` 128, 256 and 512 in the project's
@@ -1004,15 +1004,8 @@ Not run, measured or fixed yet:
   changes only the timing of link reads, which the interface leaves free,
   and in one random run it sends a header one ready slot earlier than the
   design. The run record "Proofs of the surviving mutants" gives the figures.
-* A first envelope that is reserved after its fetch lead but before its burst
-  begins, because its queue was empty until then, takes no margin, and its
-  fetch can outlast the sync words. The ``random`` run with seed 52 at 128
-  bits then sends an idle before the header, and the envelope overruns the
-  burst (cycle 3167). The design follows "Calypso-MCRS interface", section
-  "Envelopes", here, and that section needs the margin for such an envelope
-  too. The same run record proposes the wording.
-* Global routing ends with 96 tracks of overflow on the layout of commit
-  2d15df9 (72 on that of commit 631638a), most of it in the south
-  band below the staging stations and at the mouth of group 2's west pin
-  channel, which detailed routing clears without a marker. The attempts and
-  the cause are in the run record "Global-route overflow".
+* Global routing ends with 97 tracks of overflow on the layout of commit
+  b32f101 (72 on that of commit 631638a), spread over 95 gcells with at most
+  2 tracks in any one, which detailed routing clears without a marker. Four
+  rounds of attempts and what we found of the cause are in the run record
+  "Global-route overflow".
