@@ -123,6 +123,29 @@ envelope of fewer than 65528 bytes that ends inside a frame". The bench
 checks the sentence as it stands. The ten runs of the test target pass that
 check at every width, so none of them meets the case.
 
+The margin for a late first envelope
+-----------------------------------
+
+We took the proposed wording into "Calypso-MCRS interface", section
+"Envelopes", in a form that the executor can test in the cycle of the
+acceptance. A first envelope takes no margin only when its reservation is
+accepted before the burst begins and within 5 cycles of step 3, where step 3
+is either the cycle in which ``start - mpcp_time`` falls to ``FETCH_LEAD`` or,
+for the grant behind the head, its start during the head's burst. The 5
+cycles are the acceptance delay that the fetch lead already counts when the
+scheduler is busy with the other channel ("Calypso-MCRS plan", section
+"Fetch lead"). Every other envelope takes the margin, so seed 52's envelope,
+accepted when its frame arrived long after step 3, is now sized with the
+margin.
+
+The executor (commit b32f101) keeps a 3-bit count that starts at 5 when the
+head crosses its fetch lead or when the grant behind starts its fetch, falls
+by one a cycle, and is cleared by the first response. A head that was loaded
+already inside its fetch lead never crosses it, so its first envelope takes
+the margin too. The bench now compares an envelope that ends inside a frame
+with ``M = max(ENV_MARGIN, F)`` and leaves out one cut at 65528 bytes, as the
+section states, and the ``random`` run with seed 52 joined its runs.
+
 Results
 -------
 
@@ -134,7 +157,14 @@ commit 14e6246                         256    1 to 60     57    7, 28, 53
 commit 14e6246                         512    1 to 60     57    7, 28, 53
 copy with the proposed fix             128    1 to 60     59    52
 copy with the proposed fix             256    1 to 60     60    none
+commit b32f101                         128    1 to 60     60    none
+commit b32f101                         256    1 to 60     60    none
+commit b32f101                         512    1 to 60     60    none
 =====================================  =====  ==========  ====  ===============
+
+The rows of commit b32f101 ran with the bench as it stood before its margin
+change, which reads the same for these seeds, because the ``random`` run sets
+``ENV_MARGIN`` between 16 and 24, above F at every width.
 
 With the fix, the ten runs that the test target starts also pass at 128 and
 256 bits, and the ``workload`` run measures what the design does (51.198 and

@@ -249,3 +249,33 @@ standard cells only; the 40 macros add 24,227 um2 to every run.
      - 96 tracks (global route)
      - 0
      - 14,048 (sign-off)
+   * - `first envelope sized from the previous burst <first_envelope_room.rst>`_, late first envelopes take the margin, ``random`` seeds 1 to 60
+     - b32f101
+     - 128, 256, 512
+     - RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 60, 60 and 60 of 60 seeds pass
+   * - `global-route overflow <global_route_overflow.rst>`_, fourth round, channel output logic fenced under its station
+     - not landed
+     - 256
+     - global placement
+     - 
+     - 
+     - 
+     - 408,271 tracks (first route); stopped
+     - 
+     - 
+   * - layout of the late-first-envelope fix, 8 threads
+     - 9b44e0b
+     - 256
+     - final report (flow's own timing)
+     - +19.5
+     - 0
+     - +16.6 (FF)
+     - 97 tracks (global route)
+     - 0
+     - 
