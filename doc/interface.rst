@@ -381,7 +381,11 @@ not sent and ``OVERRUNn`` is counted. Neither counter moves in operation within 
 specification.
 
 Reservations of one queue are made one at a time. When both channels reserve
-from one queue in the same cycle, channel 0 takes the first range. Each queue
+from one queue in the same cycle, channel 0 takes the first range. If channel 0
+leaves bytes behind, channel 1 is accepted only once the end of channel 0's
+range has been found in the queue's cells, more than 5 cycles after step 3, so
+channel 1's envelope takes the margin even when it is the first of its burst.
+Each queue
 numbers its envelopes with an 8-bit sequence number, 0 after reset, that the
 header carries. The OLT rebuilds the byte stream of an LLID by putting the
 payloads of its envelopes from both channels in sequence-number order, and cuts
