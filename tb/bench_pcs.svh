@@ -201,6 +201,8 @@ function automatic void envelope_header(channel_state c, int t, logic [63:0] dat
     fail($sformatf("pcs%0d header carries LLID %04h, LLID[%0d] is %04h", c.n, data[63:48], queue, cfg_llid[queue]));
   if (length == 0)
     fail($sformatf("pcs%0d header with payload length 0", c.n));
+  if (length > 65528)
+    fail($sformatf("pcs%0d header %016h has payload length %0d, above 65528", c.n, data, length));
   if (c.env_closed)
     fail($sformatf("pcs%0d sends an envelope after one that was reserved to the end of the burst", c.n));
   if (words > c.burst_length - c.word_index + 1)
