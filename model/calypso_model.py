@@ -11,6 +11,9 @@ CELL_BYTES = 64
 BUFFER_CELLS = 1024
 MAX_FRAME = 2048
 
+# F of the envelope margin by STRIPE_BITS
+MARGIN_FLOOR = {128: 15, 256: 15, 512: 12}
+
 REG = {
     "CTRL": 0x001, "LASER_LEAD": 0x002, "FETCH_LEAD": 0x003, "SYNC_WORDS": 0x004,
     "GRANT_SCALE": 0x005, "RPT_INTERVAL": 0x006, "ENV_MARGIN": 0x007, "FREE_CELLS": 0x008,
@@ -235,8 +238,17 @@ class Envelopes:
             offset += length
         return offset == self.reserved[queue]
 
-    def reserve(self, channel, queue, words):
+    def margin(self):
+        # The case files serve every stripe width, so M must not depend on it.
+        margins = {max(self.config.env_margin, floor) for floor in MARGIN_FLOOR.values()}
+        if len(margins) != 1:
+            raise ValueError("the envelope margin differs between stripe widths")
+        return margins.pop()
+
+    def reserve(self, channel, queue, words, late=False):
         """One envelope with room for words, or None when the queue holds no bytes."""
+        if late:
+            words -= self.margin()
         size = min(self.queue_bytes(queue), 8 * (words - 1), 65528)
         if words < 2 or size <= 0:
             return None
@@ -247,9 +259,16 @@ class Envelopes:
         self.seq[queue] = (self.seq[queue] + 1) & 0xFF
         return entry
 
-    def grant(self, channel, queue, length):
+    def grant(self, channel, queue, length, late=False):
         """A grant whose queue is complete at its fetch lead: one envelope or none."""
-        return self.reserve(channel, queue, length - self.config.sync_words)
+        return self.reserve(channel, queue, length - self.config.sync_words, late)
+
+    def both(self, queue, length):
+        """Both channels at step 3 in one cycle on one queue."""
+        first = self.grant(0, queue, length)
+        # Channel 1 waits for the end of channel 0's range when bytes are left, so it is late.
+        second = self.grant(1, queue, length, late=self.queue_bytes(queue) > 0)
+        return first, second
 
 
 # Case files
@@ -480,8 +499,7 @@ def envelope_case(path):
         return entry
 
     def both(queue, length, ahead=200):
-        model.grant(0, queue, length)
-        model.grant(1, queue, length)
+        model.both(queue, length)
         case.record(0x08, (2 << 112) | (queue << 104) | (length << 80) | (ahead << 64))
 
     def settle():
@@ -503,7 +521,7 @@ def envelope_case(path):
     settle()
     counts(0)
 
-    case.comment("both channels reserve from one queue in the same cycle: channel 0 first")
+    case.comment("both channels on one queue in one cycle: channel 0 first, channel 1 with the margin")
     frames(1, [500, 500, 500])
     both(1, 40)
     settle()
@@ -580,6 +598,13 @@ def self_test():
     assert envelopes.grant(0, 0, 60) == (0, 1, 1, 344)
     assert envelopes.grant(1, 0, 300) == (0, 2, 1, 829)
     assert envelopes.queue_cells(0) == 0
+    for length in (500, 500, 500):
+        envelopes.store(1, length)
+    first, second = envelopes.both(1, 40)
+    assert first == (1, 0, 0, 184) and second == (1, 1, 1, 56), (first, second)
+    assert envelopes.queue_bytes(1) == 1260, envelopes.queue_bytes(1)
+    envelopes.store(2, 100)
+    assert envelopes.both(2, 40) == ((2, 0, 0, 100), None)
     print("model self-test passed")
 
 
