@@ -351,7 +351,8 @@ of the cycle in which step 3 is reached, where step 3 comes either as ``start - 
 ``FETCH_LEAD`` or, for the grant behind the head, during the burst before.
 A first envelope that is accepted later takes the margin like every other
 envelope, because its fetch can outlast the sync words. That happens when its
-queue was empty or locked at step 3, or when the grant became the head only
+queue was empty at step 3 or held by the other channel's reservation (see
+below), or when the grant became the head only
 after ``start - mpcp_time`` had fallen to ``FETCH_LEAD``. The margin covers
 the idles that a channel may send while such a late envelope is fetched, and
 it is
