@@ -279,3 +279,13 @@ standard cells only; the 40 macros add 24,227 um2 to every run.
      - 97 tracks (global route)
      - 0
      - 
+   * - `seventh full sign-off <signoff_seventh.rst>`_, from a clean clone, with late first envelopes given the margin
+     - e323e03
+     - 256
+     - whole sign-off, SIGNOFF PASS, own checks, hand-off
+     - +25.6 (sign-off)
+     - 0
+     - +17.8 (sign-off, FF)
+     - 97 tracks (global route)
+     - 0
+     - 14,182 (sign-off)

@@ -1,16 +1,16 @@
 name,figure,value
 calypso,bench_ch0_gbps,25.74
 calypso,bench_ch1_gbps,25.74
-calypso,bench_ingress_gbps,51.25
-calypso,cell_area_um2,14048.4
+calypso,bench_ingress_gbps,52.203
+calypso,cell_area_um2,14181.7
 calypso,core_area_um2,57803.8
 calypso,die_area_um2,60069.4
 calypso,excepted_endpoints,0
 calypso,exceptions,2
-calypso,hold_slack_ns,0.017269
+calypso,hold_slack_ns,0.017761
 calypso,period_ns,0.709
-calypso,power_mw,201.173
-calypso,setup_slack_ns,0.018834
-calypso,synth_cells,74642
-calypso,timed_endpoints,85322
-calypso,wire_length_um,1.22263e+06
+calypso,power_mw,201.568
+calypso,setup_slack_ns,0.025631
+calypso,synth_cells,76253
+calypso,timed_endpoints,85354
+calypso,wire_length_um,1.22777e+06
