@@ -114,11 +114,11 @@ held at 1 the clock gates pass no edge in the timer.
 Results
 -------
 
-The figures below are from commit 54a9902 (RTL of 808ac20, 256-bit stripes,
-19,817 registers, 92,762 cells after routing without taps and fill), on 8
-threads. Slack is in ps, the worst and the total negative, with estimated wires
-up to global routing and extracted ones for the final layout. The area counts
-cells and macros.
+The figures below are from commit e323e03 (256-bit stripes, 19,825
+registers, 95,915 cells after routing without taps and fill), on 8 threads,
+in the clone of the seventh full sign-off run. Slack is in ps, the worst and
+the total negative, with estimated wires up to global routing and extracted
+ones for the final layout. The area counts cells and macros.
 
 .. list-table::
    :header-rows: 1
@@ -131,38 +131,39 @@ cells and macros.
      - area (um2)
      - run time (s)
    * - place
-     - 15.2 / 0
-     - 21.2 / 0
-     - 137.9 / 0
-     - -0.9 / -1.4 (ideal clock)
-     - 37,953
-     - 65
+     - 13.4 / 0
+     - 11.7 / 0
+     - 133.3 / 0
+     - -0.9 / -1.9 (ideal clock)
+     - 38,038
+     - 128
    * - cts
-     - 13.0 / 0
-     - 20.6 / 0
-     - 123.4 / 0
+     - 13.9 / 0
+     - 31.5 / 0
+     - 127.1 / 0
      - 20.0 / 0
-     - 38,431
-     - 25
+     - 38,622
+     - 55
    * - grt
-     - 7.2 / 0
-     - 29.2 / 0
-     - 137.2 / 0
+     - 12.9 / 0
+     - 35.0 / 0
+     - 150.8 / 0
      - 19.4 / 0
-     - 38,564
-     - 19
+     - 38,731
+     - 36
    * - final
-     - 24.9 / 0
-     - 16.3 / 0
-     - 142.1 / 0
-     - 8.3 / 0
-     - 38,564
-     - 22
+     - 19.5 / 0
+     - 40.2 / 0
+     - 151.2 / 0
+     - 16.6 / 0
+     - 38,764
+     - 37
 
-Detailed routing took 21 s and left no marker. The whole flow from the netlist
-to the GDS takes about three minutes, with a peak of 2.6 GB in detailed routing.
-The hold slack of the scan inputs, timed with ``scan_en`` free, is +36.6 ps
-(slow) and +16.3 ps (fast).
+Global routing ends with 97 tracks of overflow, and detailed routing took 178
+s and left no marker, with a peak of 3.2 GB. The whole flow from the netlist
+to the GDS takes about 11 minutes, and synthesis under one. The hold slack of
+the scan inputs, timed with ``scan_en`` free, is +40.2 ps (slow) and +18.7 ps
+(fast).
 
 .. list-table::
    :header-rows: 1
@@ -171,31 +172,26 @@ The hold slack of the scan inputs, timed with ``scan_en`` free, is +36.6 ps
      - slow
      - fast
    * - mean insertion delay
-     - 265.7 ps
-     - 165.9 ps
+     - 286.8 ps
+     - 176.6 ps
    * - port registers, worst from the mean
-     - 9.6 ps
-     - 9.3 ps
+     - 9.9 ps
+     - 8.6 ps
    * - SRAM clock pins from the mean
-     - -8.0 to +19.8 ps
-     - -6.0 to +13.1 ps
+     - -8.8 to +11.3 ps
+     - -5.8 to +6.2 ps
    * - worst slew at register and SRAM clock pins
-     - 62.9 ps (1,584 over 60 ps)
-     - 38.8 ps
+     - 46.7 ps
+     - 29.5 ps
    * - worst slew at tree cell inputs
-     - 102.2 ps (10 over 60 ps)
-     - 89.7 ps (4 over 60 ps)
+     - 58.5 ps (785 tree cells)
+     - 40.4 ps
 
 Open items
 ----------
 
-- Global routing ends with 96 tracks over the reserved capacity on the
-  layout of commit 2d15df9 (72 on that of commit 631638a with the same
-  scripts, 158 on that of commit 2159ef5), most of them in the south band
-  below the staging stations. Detailed routing closes there
-  without a marker. The attempts so far are in the run record "Global-route
-  overflow".
-- The stage table above is from the layout of commit 54a9902. The layout of
-  commit 2159ef5 reads, from ``build/flow/stages.txt``: setup +11.2 ps (SS),
-  hold +35.6 ps (SS) and +18.6 ps (FF) on the flow's own extraction after
-  the ECO, 38,687 um2 of cells and macros, detailed routing in 138 s.
+- Global routing ends with 97 tracks over the reserved capacity on the
+  layout of commit e323e03 (72 on that of commit 631638a, 158 on that of
+  commit 2159ef5), spread over 95 gcells with at most 2 tracks in any one.
+  Detailed routing closes there without a marker. The attempts so far are
+  in the run record "Global-route overflow".

@@ -8,7 +8,7 @@ Besides its own interfaces it carries the ONU's 160-bit downstream receive
 bus from its west edge to its east edge in exactly 3 cycles.
 
 The hand-off views described here are made by ``make handoff`` from the
-routed database of commit 2d15df9, whose layout passed the sixth full
+routed database of commit e323e03, whose layout passed the seventh full
 sign-off run. Release 1.0 handed off the views of commit 962cbaa, with the
 macro rows 2.16 um apart. Each figure below names the run that gave it.
 
@@ -139,12 +139,12 @@ than that mean arrival.
 In the scan shift mode every port has 1.5 ns.
 
 Hold at the inputs relies on the neighbor's driver. Sign-off counts a BUFx2
-driver at every input and reads +41.9 ps at SS and +17.3 ps at FF as the
-block's worst hold slack ("Sixth full sign-off run"). With an ideal edge at
+driver at every input and reads +39.9 ps at SS and +17.8 ps at FF as the
+block's worst hold slack ("Seventh full sign-off run"). With an ideal edge at
 the pins and no driver, the hold margin from the inputs is smaller by that
-driver's delay, and reads +25.2 ps at SS and +0.4 ps at FF (both
-``ing_data``) in the timing models of the layout of commit 2d15df9 (``make
-handoff`` in the sixth run's clone). The models carry
+driver's delay, and reads +6.5 ps at SS and +0.5 ps at FF (both
+``ing_data``) in the timing models of the layout of commit e323e03 (``make
+handoff`` in the seventh run's clone). The models carry
 these hold checks as tables of the input slew, so the chip's timing with its
 own drivers shows the true margin. A neighbor that drives an input straight
 from a fast flop with a short wire must be checked for it.
@@ -154,20 +154,20 @@ Clock
 
 ``clk`` enters on M5 in the middle of the north edge, at x = 181.788 um,
 y = 165.140 um. The tree is balanced over the whole block, and the port
-registers on all four edges lie within 10 ps of the mean arrival. The
-insertion delay below is the arrival at the 19,817 register clock pins,
+registers on all four edges lie within about 10 ps of the mean arrival. The
+insertion delay below is the arrival at the 19,825 register clock pins,
 midway between the early and the late edge, with 5% derate.
 
 =====================================  =============  =============
 insertion delay                        SS             FF
 =====================================  =============  =============
-ideal edge at ``clk``, mean            316.0 ps       191.4 ps
-ideal edge at ``clk``, range           303.7 to       184.7 to
-                                       327.8 ps       199.8 ps
-port registers from the mean, worst    8.7 ps         4.8 ps
+ideal edge at ``clk``, mean            272.4 ps       169.8 ps
+ideal edge at ``clk``, range           262.3 to       160.7 to
+                                       287.5 ps       181.7 ps
+port registers from the mean, worst    9.9 ps         8.6 ps
 =====================================  =============  =============
 
-The first two rows are from ``make handoff`` on the layout of commit 2d15df9,
+The first two rows are from ``make handoff`` on the layout of commit e323e03,
 and the last from the project's clock report on the same layout, one corner a
 session. Release 1.0's layout read 274.8 and 167.9 ps. The
 models carry the tree as clock tree path delays, so the chip can balance its
@@ -184,7 +184,7 @@ during and after reset is specified in "Calypso-MCRS interface", section
 Scan
 ----
 
-Every flop is a scan flop, in 12 chains of 1,651 or 1,652 flops. Chain k
+Every flop is a scan flop, in 12 chains of 1,652 or 1,653 flops. Chain k
 runs from ``scan_in[k]`` to ``scan_out[k]``, and both pins stand in the k-th
 twelfth of the north edge, with ``scan_en`` just west of ``clk``. The chains
 shift at 200 MHz in the ``shift`` mode, with ``scan_en`` held at 1, so a
@@ -209,9 +209,9 @@ M9 joining every strap of its rail beneath it. VDD bumps stand at 12.5 um
 plus multiples of 50 um in x and y from the lower left corner, and VSS bumps
 at 37.5 um plus multiples of 50 um.
 
-With that feed the block's own drop is at most 2.74% (19.2 mV, VSS) at
-201.2 mW, against the specification's limit of 3% ("Sixth full sign-off
-run", commit 2d15df9). The drop of the chip's grid and bumps adds to the
+With that feed the block's own drop is at most 2.74% (19.1 mV, VSS) at
+201.6 mW, against the specification's limit of 3% ("Seventh full sign-off
+run", commit e323e03). The drop of the chip's grid and bumps adds to the
 block's, so the chip has 0.26% (1.8 mV at 0.7 V) left for its own share if the 3%
 stands for the sum. A sparser bump grid or pads that miss the straps will
 raise the block's share too.

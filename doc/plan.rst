@@ -844,11 +844,11 @@ Tree cells stand at most 60 um apart. Without that limit the tree drove a
 trunk of 183 um from one BUFx12f once the macro rows stood apart, and its
 input read 62.3 ps at the slow corner.
 
-In the routed layout of commit 2d15df9 the tree's mean insertion delay is
-331 ps at the slow corner and 198 ps at the fast one, with 622 tree cells.
-The port registers lie within 8.7 ps (slow) and 4.8 ps (fast) of the mean,
-and the 40 SRAM clock pins within -5.9 to +12.5 ps. The worst slew on any pin
-of the tree is 52.4 ps at the slow corner (a tree buffer's input) and 46.0 ps
+In the routed layout of commit e323e03 the tree's mean insertion delay is
+287 ps at the slow corner and 177 ps at the fast one, with 785 tree cells.
+The port registers lie within 9.9 ps (slow) and 8.6 ps (fast) of the mean,
+and the 40 SRAM clock pins within -8.8 to +11.3 ps. The worst slew on any pin
+of the tree is 58.5 ps at the slow corner (a tree buffer's input) and 46.7 ps
 at a register clock pin (the flow's final report and ``make
 check-clock-slew``, both modes, both corners).
 
@@ -865,7 +865,7 @@ its scan twin with its enable on ``scan_en``. After global placement the flops
 are stitched into 12 chains by location, along vertical strips 7.5 um wide,
 south to north and back, from west to east. The flops behind one clock gate
 stay together in one chain, and the chains are equal in length within one
-flop. With the 19,817 registers at 256 bits a chain holds 1,651 or 1,652
+flop. With the 19,825 registers at 256 bits a chain holds 1,652 or 1,653
 flops, which shift in about 8.3 us at 200 MHz.
 
 In the sign-off modes ``scan_en`` is held by case analysis, 0 in ``func`` and 1
