@@ -273,7 +273,7 @@ against the requirements in the same way.
      - A first envelope reserved after step 3 but before its burst took no
        margin. At 128 bits with 3 sync words its fetch outlasted them, and the
        envelope needed 189 words where 188 were left.
-     - costs a milestone
+     - major
      - A first envelope takes no margin only when it is accepted before its
        burst and within 5 cycles of step 3, which the fetch lead covers.
      - ``random`` run with seed 52 in the bench at 128, 256 and 512 bits
