@@ -1,10 +1,13 @@
 Design review
 =============
 
-The plan was read against the requirements by reviewers who had no part in
-it. They worked concrete cases through it and reported only the faults that
-they could show. Each row gives the failing case, how much it matters, what
-changed in the plan or the specification, and the test or run that covers it.
+The review is an independent reading of the plan against the requirements.
+Concrete cases were worked through the plan step by step (areas and pin counts
+against the floorplan, budgets across the boundary and the corners, the clock
+and power plans and the design's own hazards), its budgets were recomputed,
+and only faults that a case could show were reported. Each row gives the
+failing case, how much it matters, what changed in the plan or the
+specification, and the test or run that covers it.
 A run named in the last column is a run of the top-level testbench unless it
 says otherwise.
 
