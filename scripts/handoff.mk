@@ -89,3 +89,46 @@ handoff-fails: $(HANDOFF_VIEWS) scripts/check_handoff.py
 	grep "^FAIL" $(HANDOFF_BROKEN)/check.txt
 	grep -q "^FAIL lef: ds_in_lane0\[5\] missing" $(HANDOFF_BROKEN)/check.txt
 	grep -q "^FAIL lef: outline" $(HANDOFF_BROKEN)/check.txt
+
+# Comparison with an earlier hand-off
+# Both folders must hold views that make handoff has written, since this reads them as they
+# are and builds nothing. Status 1 means a pin, the outline or an obstruction changed, so the
+# chip's floorplan or routing must follow. Status 2 means a view is missing or unreadable.
+# Changed arcs and constraints are listed for re-timing and leave the status at 0.
+.PHONY: handoff-diff handoff-diff-fails
+HANDOFF_OLD ?=
+
+# Tolerances
+# The models are written to 0.01 ps, so 1 ps is well clear of rounding.
+HANDOFF_DIFF_TIME_PS ?= 1
+# 0.3 fF moves the neighbor's BUFx2 driver by about 1 ps at SS (3.2 ps/fF).
+HANDOFF_DIFF_CAP_FF ?= 0.3
+HANDOFF_DIFF = $(PYTHON) scripts/handoff_diff.py --top $(DESIGN) \
+  --time-tolerance $(HANDOFF_DIFF_TIME_PS) --cap-tolerance $(HANDOFF_DIFF_CAP_FF)
+
+handoff-diff: scripts/handoff_diff.py
+	@test -n "$(HANDOFF_OLD)" || (echo "handoff-diff: HANDOFF_OLD must name the folder of the earlier views"; false)
+	$(HANDOFF_DIFF) --old $(HANDOFF_OLD) --new $(HANDOFF)
+
+# The comparison must stop a copy of the views with one pin moved in the LEF and the pin list.
+HANDOFF_MOVED = $(BUILD)/handoff_diff_fails
+HANDOFF_MOVED_PIN = reg_req
+HANDOFF_MOVED_DY = 0.288
+HANDOFF_UNCHANGED = .gds .v _ss.spef _ff.spef _ss.lib _ff.lib _func.sdc _shift.sdc _budgets.csv
+
+handoff-diff-fails: scripts/handoff_diff.py
+	rm -rf $(HANDOFF_MOVED)
+	mkdir -p $(HANDOFF_MOVED)
+	for view in $(HANDOFF_UNCHANGED); do ln -s $(abspath $(HANDOFF))/$(DESIGN)$$view $(HANDOFF_MOVED)/$(DESIGN)$$view; done
+	awk -v pin='$(HANDOFF_MOVED_PIN)' -v dy=$(HANDOFF_MOVED_DY) \
+	  '$$1 == "PIN" || $$1 == "END" { inside = ($$1 == "PIN" && $$2 == pin) } inside && $$1 == "RECT" { $$3 = sprintf("%.3f", $$3 + dy); $$5 = sprintf("%.3f", $$5 + dy) } { print }' \
+	  $(HANDOFF)/$(DESIGN).lef > $(HANDOFF_MOVED)/$(DESIGN).lef
+	awk -F, -v OFS=, -v pin='$(HANDOFF_MOVED_PIN)' -v dy=$(HANDOFF_MOVED_DY) \
+	  '$$1 == pin { $$6 = sprintf("%.3f", $$6 + dy) } { print }' \
+	  $(HANDOFF)/$(DESIGN)_pins.csv > $(HANDOFF_MOVED)/$(DESIGN)_pins.csv
+	$(HANDOFF_DIFF) --old $(HANDOFF) --new $(HANDOFF_MOVED) > $(HANDOFF_MOVED)/diff.txt; \
+	  status=$$?; echo "handoff-diff: status $$status"; test $$status -eq 1
+	grep -E "^  moved +$(HANDOFF_MOVED_PIN) |^handoff-diff:" $(HANDOFF_MOVED)/diff.txt
+	test $$(grep -c -E "^  moved +$(HANDOFF_MOVED_PIN) " $(HANDOFF_MOVED)/diff.txt) -eq 2
+	grep -q "^handoff-diff: pins 0 added, 0 removed, 1 moved; outline 0 changed; obstructions 0 shapes changed; arcs moved ss 0, ff 0;" \
+	  $(HANDOFF_MOVED)/diff.txt
