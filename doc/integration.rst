@@ -226,3 +226,36 @@ pass-through are given in "Calypso-MCRS plan", section "Bus plan", and the
 timing of each hop in sections "Stripe read, 5 cycles" and "Pass-through, 3
 cycles". A neighbor that relies on the pass-through latency can take it as
 fixed at 3 cycles of ``clk``.
+
+Comparing two hand-offs
+-----------------------
+
+``make handoff-diff HANDOFF_OLD=<folder>`` compares the views in ``HANDOFF``
+(``build/handoff/`` by default) with an earlier set, so that integration can
+see what a new release asks of it. Both folders must hold views written by
+``make handoff``, because the comparison reads them as they are and builds
+nothing. It is not part of CI.
+
+It lists the pins added, removed or moved (from the LEF and from
+``calypso_pins.csv``), changes of the outline and the obstructions, the arcs
+of each timing model that moved by more than ``HANDOFF_DIFF_TIME_PS`` (1 ps)
+anywhere in their tables, pin capacitance changes above
+``HANDOFF_DIFF_CAP_FF`` (0.3 fF), and the constraint lines that differ in
+each mode. Tables on different indices are compared only over the range that
+both cover. Each clock-to-output arc appears twice, because the models keep
+the early times in a second group with an ``sdf_cond``.
+
+======  =============================================================
+status  meaning
+======  =============================================================
+0       pins, outline and obstructions unchanged, so re-timing with the
+        new models and constraints is enough
+1       a pin, the outline or an obstruction changed, so the chip's
+        floorplan or routing must follow
+2       a view is missing or one of its lines cannot be read, and the
+        message gives the file and line
+======  =============================================================
+
+Make shows the status as ``Error 1`` or ``Error 2``. ``make
+handoff-diff-fails`` moves one pin in a copy of the views and passes only
+when the comparison stops on that pin.
