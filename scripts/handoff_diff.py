@@ -859,8 +859,8 @@ def main():
         constraints = {mode: compare_sdc(mode, old_paths[f"sdc_{mode}"], new_paths[f"sdc_{mode}"])
                        for mode in MODES}
     except (ViewError, OSError, UnicodeDecodeError) as error:
+        sys.stdout.flush()
         print(f"handoff-diff: cannot read the views: {error}", file=sys.stderr)
-        print(f"handoff-diff: cannot read the views: {error}")
         sys.exit(2)
 
     floorplan = bool(pins["added"] or pins["removed"] or pins["moved"] or outline or obstructions)
