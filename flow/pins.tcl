@@ -56,13 +56,17 @@ set bottom [expr {$upper_row + 1.0}]
 place_edge west [spread [lreverse $passthrough_in] $bottom $top] {M4 M6}
 place_edge east [spread [lreverse $passthrough_out] $bottom $top] {M4 M6}
 
+# The west neighbor abuts these pins, so they keep the places of release 1.0. Its macro
+# rows stood at the closest spacing, so its lower row was higher than ours by the difference.
+set release_row [expr {$lower_row + $::row_gap - $::stack_gap}]
+
 # Grants and local time at the lower macro row
 set timing [concat [port_bits gnt0_*] [port_bits gnt1_*] [port_bits mpcp_*]]
-place_edge west [spread [lreverse $timing] [expr {$lower_row + 1.0}] [expr {$upper_row - 1.0}]] {M4}
+place_edge west [spread [lreverse $timing] [expr {$release_row + 1.0}] [expr {$upper_row - 1.0}]] {M4}
 
 # Register port and reset in the south band, beside the register file
 set registers [concat [port_bits rst_n] [port_bits reg_*]]
-place_edge west [spread [lreverse $registers] [expr {$y0 + 2.0}] [expr {$lower_row - 2.0}]] {M4}
+place_edge west [spread [lreverse $registers] [expr {$y0 + 2.0}] [expr {$release_row - 2.0}]] {M4}
 
 # North edge: ingress west of the clock, report stream east of it, scan pins along the whole edge
 set middle [expr {$die_width / 2}]
