@@ -334,3 +334,7 @@ module tb;
 `include "bench_tests.svh"
 
 endmodule
+
+`ifdef CALYPSO_LINK_CHECK
+`include "link_entry_check.svh"
+`endif

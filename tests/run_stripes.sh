@@ -37,8 +37,11 @@ failed=0
 for width in "${widths[@]}"; do
   dir=$build/stripe_$width
   mkdir -p "$dir"
+  # The link-entry check is bound inside the link manager. Only these RTL builds define it,
+  # because the sign-off command's bench may not reach inside the design and its netlists
+  # have no link manager.
   if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --top-module tb -Itb \
-      +define+CALYPSO_STRIPE_BITS=$width tb/calypso_tb.sv "${rtl[@]}" \
+      +define+CALYPSO_STRIPE_BITS=$width +define+CALYPSO_LINK_CHECK tb/calypso_tb.sv "${rtl[@]}" \
       --Mdir "$dir/obj" -o ../bench -j "$threads" > "$dir/build.log" 2>&1; then
     echo "STRIPE_BITS $width: the bench does not build, see $dir/build.log"
     failed=1
