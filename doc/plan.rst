@@ -993,17 +993,23 @@ The fixed latencies are checked on every access. The cell buffer asserts that
 a channel's stripe lands exactly 4 cycles after its request (so it is staged
 after 5), that a group's capture matches the landing, and that no command
 register, bank or side bus is used twice in a cycle. The bench compares every
-pass-through output with the input of 3 cycles before, in every cycle. The
+pass-through output with the input of 3 cycles before, in every cycle. In the
+project's own RTL builds (``tests/run_stripes.sh``) a check bound into the link
+manager fails any read of a link macro for a cell whose entry has not been
+written since the cell was handed out, which holds a queue's tail to its tail
+registers and the link macros to rule 1 of "Ownership and freeing". The
 Murphi models of the buffer protocol and the read pipeline run with ``make
 model``, outside CI.
 
 Not run, measured or fixed yet:
 
-* One drawn mutant (2, the link manager's tail bypass) survives without a
-  test that catches it or a proof that it changes nothing at the ports. It
-  changes only the timing of link reads, which the interface leaves free,
+* One drawn mutant (2, the link manager's tail bypass) survives the sign-off
+  command's bench, and no proof shows that it changes nothing at the ports.
+  It changes only the timing of link reads, which the interface leaves free,
   and in one random run it sends a header one ready slot earlier than the
-  design. The run record "Proofs of the surviving mutants" gives the figures.
+  design. The link-entry check of our own RTL builds catches it, but the
+  sign-off command's builds leave that check out. The run record "Proofs of
+  the surviving mutants" gives the figures.
 * Global routing ends with 97 tracks of overflow on the layout of commit
   b32f101 (72 on that of commit 631638a), spread over 95 gcells with at most
   2 tracks in any one, which detailed routing clears without a marker. Four

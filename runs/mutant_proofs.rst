@@ -170,10 +170,61 @@ of a cell in the same group holds a walk back in the same way as the extra
 read. A bound that failed only for the mutant would have to forbid that one
 read, which a user of the block cannot see or ask for. In seed 33 the mutant
 is also one slot faster than the design, not slower. Mutant 2 therefore
-stays a survivor, without a test and without a proof.
+stays a survivor at the block's ports, without a test there and without a
+proof.
 
 We did not build the probe at 128 and 512 bits, so the figures above hold for
 256 bits only. The ``random`` run fails with seeds 7 and 28 on the original
 RTL as well as on the mutant, with ``pcs0 envelope ends inside a frame with
 484 words of the burst left, more than ENV_MARGIN 16`` in cycle 67921 (seed 7)
 and 303 words in cycle 29789 (seed 28). We did not look into these failures.
+
+Link-entry check
+~~~~~~~~~~~~~~~~
+
+Inside the block the plan does forbid the extra read. In "Protocol models",
+section "Buffer ownership", an allocation writes the old tail's link entry
+from the tail registers, and a reservation takes the frame end of the tail
+from the tail registers. Rule 1 of "Calypso-MCRS plan", section "Ownership
+and freeing", says that no SRAM is read before it is written. So until its
+queue's next cell is allocated, a tail's entry holds nothing of the cell's
+own, and for a cell from the fresh-cell counter it has never been written.
+
+The bench's RTL builds (``tests/run_stripes.sh``) now bind a check of this
+internal interface into the link manager (``tb/link_entry_check.svh``). It
+keeps one bit for each of the 1024 cells, set by a write at a macro port
+(cell ``{address, m}`` for macro m) and cleared when the cell is handed out
+(``alloc_valid`` with ``free_cell[alloc_group]``) or freed (``release_valid``
+and ``release_ready``). Every read at a macro port must find its bit set. A
+free is applied one cycle late, so that a read issued in the cycle of the
+free is judged as it stood then. A walk reads entries that the next
+allocation wrote, and a free-list fill reads the entry that the spill wrote
+when the cell was freed, so neither can fire it. The check does not look at
+the tail registers or the bypass.
+
+The twelve runs at 256 bits, built on a copy of the RTL with a mutant
+applied:
+
+==========  ============  =============================================================
+RTL         runs failed   first failing line of the ``ingress`` run
+==========  ============  =============================================================
+original    0 of 12       (also 0 of 12 at 128 and 512 bits)
+mutant 2    10 of 12      ``[19689000] %Error: link_entry_check.svh:58: ... link macro
+                          read of cell 0x129 for channel 0 scan, but its entry is not
+                          written since the cell was handed out``
+mutant 30   12 of 12      ``[11000] ... link macro read of cell 0x000 for no client,
+                          but its entry is not written since the cell was handed out``
+==========  ============  =============================================================
+
+With mutant 2 only ``workload`` and ``random`` with seed 2 pass, and every
+failing line names channel 0's scan. Mutant 30 fails every run at 11 ns,
+just after the first reset, because macro 0 then reads row 0 for nobody
+before any entry is written. That also breaks rule 1, although the proof above shows
+that no output of the link manager changes.
+
+The sign-off command's builds leave the check out. Its design check counts
+the bind as reaching inside the design (``bench/inside`` failed when the bench
+always included it), its mutant runs simulate one flattened netlist of the
+whole block, and its gate-level builds use the same defines as its RTL
+builds. Mutant 2 therefore still counts as a survivor in the sign-off
+command's mutants check.
