@@ -227,4 +227,5 @@ the bind as reaching inside the design (``bench/inside`` failed when the bench
 always included it), its mutant runs simulate one flattened netlist of the
 whole block, and its gate-level builds use the same defines as its RTL
 builds. Mutant 2 therefore still counts as a survivor in the sign-off
-command's mutants check.
+command's mutants check. On commit 47aa520 that check caught 27 of 30 drawn
+mutants and 20 of 20 in control logic, with 2, 7 and 30 surviving as before.
