@@ -216,6 +216,7 @@ function automatic void envelope_header(channel_state c, int t, logic [63:0] dat
   e.cont = data[16];
   e.length = length;
   e.header_cycle = t;
+  e.idles_before = c.idle_run;
   if (header_logging)
     header_log[c.n].push_back({4'(queue), 8'(e.seq), e.cont, 35'h0, 16'(length)});
   c.env = e;
@@ -289,9 +290,21 @@ function automatic void envelope_done(channel_state c);
       if (remaining > margin)
         fail($sformatf("pcs%0d envelope of %0d bytes ends inside a frame with %0d words of the burst left, more than M = %0d (ENV_MARGIN %0d)",
                        c.n, e.length, remaining, margin, cfg_env_margin));
+
+      // Only the idles before the header can eat into the margin, so they and
+      // the words left add up to at least M. A first envelope sized without
+      // the margin ends with its burst and is not judged here.
+      if (c.env_count > 1 || remaining != 0) begin
+        margin_cuts++;
+        if (remaining + e.idles_before < margin)
+          fail($sformatf("pcs%0d envelope of %0d bytes ends inside a frame with %0d words of the burst left after %0d idles, less than M = %0d (ENV_MARGIN %0d)",
+                         c.n, e.length, remaining, e.idles_before, margin, cfg_env_margin));
+      end
       if (c.env_count == 1 && c.word_index - (e.length + 7) / 8 - 1 == c.burst_sync && remaining != 0)
         first_margin++;
       c.env_closed = 1;
+    end else begin
+      length_cuts++;
     end
   end
   envelope_arrive(e);

@@ -206,6 +206,8 @@ task automatic finish_bench();
   if (late_laser > 0 || first_margin > 0)
     $display("BENCH the laser rose late in %0d cycles for grants that arrived at their lead; %0d first envelopes stopped short of the burst's end",
              late_laser, first_margin);
+  if (margin_cuts > 0 || length_cuts > 0)
+    $display("BENCH %0d envelopes cut at the margin, %0d at 65528 bytes", margin_cuts, length_cuts);
   if (rpt_words > 0)
     $display("BENCH %0d report words, closest %0d cycles apart", rpt_words, rpt_min_gap);
   if (checks < 100)

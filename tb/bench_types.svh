@@ -38,6 +38,7 @@ class envelope;
   bit cont;
   int length;
   int header_cycle;
+  int idles_before;
   byte unsigned data[$];
   int ends[$];
 endclass

@@ -250,6 +250,8 @@ module tb;
   occupancy_read occupancy_by_tag [int];
   int frames_rebuilt = 0;
   int first_margin = 0;
+  int margin_cuts = 0;
+  int length_cuts = 0;
   int late_laser = 0;
   int runt_or_drop = 0;
   bit header_logging = 1'b0;
