@@ -556,6 +556,33 @@ def envelope_case(path):
     settle()
     counts(5)
 
+    # Only a queue that holds the whole buffer reaches 65528 bytes. Its limit takes the
+    # 32nd frame of 2048 bytes at 992 cells, so it holds 65536 bytes, and the 8 bytes
+    # past the cut go in a second envelope of the same burst.
+    case.comment("an envelope cut at 65528 bytes from a queue that holds the whole buffer")
+    limits = [0] * QUEUES
+    limits[6] = BUFFER_CELLS
+    for queue in sorted(range(QUEUES), key=lambda q: limits[q] - config.limits[q]):
+        if config.write_limit(queue, limits[queue]):
+            case.write(REG["QUEUE_LIMIT"] + queue, limits[queue])
+    assert config.limits == limits
+    frames(6, [MAX_FRAME] * (BUFFER_CELLS * CELL_BYTES // MAX_FRAME))
+    case.record(0x0E, 0)
+    case.expect(REG["FREE_CELLS"], BUFFER_CELLS - model.queue_cells(6))
+    length = config.sync_words + 8192 + 40
+    first = grant(0, 6, length)
+    assert first[3] == 65528, first
+    rest = model.reserve(0, 6, length - config.sync_words - 8192, late=True)
+    assert rest == (6, 1, 1, 8), rest
+    settle()
+    counts(6)
+    limits = [64] * QUEUES
+    for queue in sorted(range(QUEUES), key=lambda q: limits[q] - config.limits[q]):
+        if config.write_limit(queue, limits[queue]):
+            case.write(REG["QUEUE_LIMIT"] + queue, limits[queue])
+    assert config.limits == limits
+    case.expect(REG["FREE_CELLS"], BUFFER_CELLS)
+
     for channel in range(2):
         for queue, seq, cont, size in model.headers[channel]:
             case.record(0x0A, (channel << 112) | (queue << 104) | (seq << 96) | (cont << 88) | (size << 64))
@@ -605,6 +632,10 @@ def self_test():
     assert envelopes.queue_bytes(1) == 1260, envelopes.queue_bytes(1)
     envelopes.store(2, 100)
     assert envelopes.both(2, 40) == ((2, 0, 0, 100), None)
+    for _ in range(32):
+        envelopes.store(7, MAX_FRAME)
+    assert envelopes.grant(0, 7, 16 + 8192 + 40) == (7, 0, 0, 65528)
+    assert envelopes.queue_bytes(7) == 8
     print("model self-test passed")
 
 

@@ -147,6 +147,7 @@ task automatic run_envelope_case();
         wait_ingress_done();
         wait_channels_idle();
       end
+      8'h0E: wait_cycles(300);
       8'h0A: begin
         n = int'(r[119:112]);
         if (index[n] >= header_log[n].size()) begin

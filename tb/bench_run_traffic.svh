@@ -171,6 +171,7 @@ task automatic run_envelopes();
   bench_start();
   run_envelope_case();
   final_check("envelope case");
+  expect_value("envelopes cut at 65528 bytes in the envelope case", length_cuts, 1);
 
   // both channels on the same LLIDs, so that frames split between them
   traffic_defaults();
