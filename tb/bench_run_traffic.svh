@@ -168,6 +168,8 @@ endtask
 
 task automatic run_envelopes();
   int split_queues [4] = '{0, 5, 10, 15};
+  int margins [2] = '{0, 8};
+  int cuts;
   bench_start();
   run_envelope_case();
   final_check("envelope case");
@@ -193,6 +195,34 @@ task automatic run_envelopes();
     @(negedge clk);
   drain(0, 30, 260);
   final_check("frames split across channels");
+
+  // ENV_MARGIN under the floor, so that later envelopes are cut F words before the burst's end
+  foreach (margins[k]) begin
+    traffic_defaults();
+    reg_write_wait(A_ENV_MARGIN, margins[k]);
+    reg_check(A_ENV_MARGIN, margins[k], "ENV_MARGIN under the floor");
+    ing_queues = {6, 7};
+    ing_len_min = 600;
+    ing_gap_min = 40;
+    ing_gap_max = 200;
+    for (int n = 0; n < 2; n++) begin
+      chs[n].gen_llids = {6, 7};
+      chs[n].ready_pct = 40;
+    end
+    cuts = margin_cuts;
+    ing_gen_on = 1;
+    ing_frames_left = 60;
+    channel_generator(0, 60, 200, 10);
+    channel_generator(1, 60, 200, 10);
+    while (ing_frames_left != 0)
+      @(negedge clk);
+    drain(0, 60, 200);
+    final_check($sformatf("ENV_MARGIN %0d", margins[k]));
+    $display("BENCH ENV_MARGIN %0d: %0d envelopes cut at the margin", margins[k], margin_cuts - cuts);
+    if (margin_cuts - cuts < 10)
+      fail($sformatf("ENV_MARGIN %0d: only %0d envelopes were cut at the margin, 10 were wanted", margins[k], margin_cuts - cuts));
+  end
+  reg_write_wait(A_ENV_MARGIN, 16);
 
   // ranges that leave bytes behind, in queues 0, 5, 10 and 15 on each channel
   traffic_defaults();
