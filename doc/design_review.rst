@@ -245,7 +245,8 @@ against the requirements in the same way.
      - blocks a target below 512 bits
      - The header waits for two stripes of quanta, and the margin in force
        has a floor derived from the fetch at each width.
-     - the bench at 128, 256 and 512 bits in ``make test``
+     - ``envelopes`` run with ``ENV_MARGIN`` 0 and 8, in the bench at 128,
+       256 and 512 bits in ``make test``
    * - 6
      - The flow's own extraction read the port nets up to 2.5 fF heavier than
        sign-off's, so it saw 7 ps more hold at FF than sign-off did.

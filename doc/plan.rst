@@ -976,7 +976,9 @@ ingress       random frames with every kind of error, words without a
 grants        full tables, expiry, bad grants across the wrap of the MPCP
               time, a gap of more than 2^31 ticks
 envelopes     both channels on the same LLIDs, so that frames split
-              between them
+              between them, an envelope cut at 65528 bytes from a queue
+              that holds the whole buffer, and ``ENV_MARGIN`` 0 and 8,
+              under the floor F
 queues        an empty and a full buffer, a queue at its limit, a lowered
               limit, ungranted queues while others flow
 reset         resets at the minimum length in mid-frame and mid-burst, in
