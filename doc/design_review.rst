@@ -281,3 +281,12 @@ against the requirements in the same way.
      - A first envelope takes no margin only when it is accepted before its
        burst and within 5 cycles of step 3, which the fetch lead covers.
      - ``random`` run with seed 52 in the bench at 128, 256 and 512 bits
+   * - 10
+     - With the rows 8.64 um apart, the west pins of the grants, the local
+       time, the register port and ``rst_n`` followed the lower row down, and
+       227 of them moved by up to 6.48 um from where release 1.0 put them, so
+       a west neighbor built to 1.0 no longer abuts its pins.
+     - major
+     - These pins keep the places of release 1.0, whatever the band heights.
+     - ``make handoff-diff`` against the views of release 1.0: no pin
+       added, removed or moved

@@ -662,6 +662,13 @@ The block has 831 port bits. The pin order given to both neighbors is the
 order of the pass-through bits from north to south: lane 0, lane 1, the valid
 bits and the alignment bits, each from bit 0.
 
+Release 1.0 placed the west pins with the macro rows 2.16 um apart. Since the
+rows stand 8.64 um apart, the lower row is 6.48 um lower, but the grants, the
+local time, the register port and ``rst_n`` keep their places of release 1.0,
+because the west neighbor abuts them. The grants therefore start 7.48 um
+above the lower row's base, and the register port reaches 4.48 um up beside
+it.
+
 Bus plan
 --------
 
