@@ -110,6 +110,7 @@ function automatic void pcs_take(int n, int t, logic [63:0] data, logic [7:0] ct
         if (data != 64'h0)
           fail($sformatf("pcs%0d idle carries %016h", n, data));
         c.idle_run++;
+        c.burst_idles++;
       end
       default: fail($sformatf("pcs%0d word %0d of the burst is %02h/%016h between envelopes", n, c.word_index, ctrl, data));
     endcase
@@ -165,6 +166,7 @@ function automatic void burst_begin(channel_state c, int t, int previous, logic 
   c.env_count = 0;
   c.env_closed = 0;
   c.idle_run = 0;
+  c.burst_idles = 0;
   c.burst_first = t;
   if (c.burst_length == 1)
     burst_done(c, t);
@@ -216,7 +218,7 @@ function automatic void envelope_header(channel_state c, int t, logic [63:0] dat
   e.cont = data[16];
   e.length = length;
   e.header_cycle = t;
-  e.idles_before = c.idle_run;
+  e.idles_before = c.burst_idles;
   if (header_logging)
     header_log[c.n].push_back({4'(queue), 8'(e.seq), e.cont, 35'h0, 16'(length)});
   c.env = e;
@@ -291,13 +293,14 @@ function automatic void envelope_done(channel_state c);
         fail($sformatf("pcs%0d envelope of %0d bytes ends inside a frame with %0d words of the burst left, more than M = %0d (ENV_MARGIN %0d)",
                        c.n, e.length, remaining, margin, cfg_env_margin));
 
-      // Only the idles before the header can eat into the margin, so they and
-      // the words left add up to at least M. A first envelope sized without
-      // the margin ends with its burst and is not judged here.
+      // Only idles sent after the reservation can eat into the margin. The
+      // reservation can come before the previous envelope's header, and the
+      // bench does not see it, so every idle of the burst before this header
+      // is counted. A first envelope sized without the margin is not judged.
       if (c.env_count > 1 || remaining != 0) begin
         margin_cuts++;
         if (remaining + e.idles_before < margin)
-          fail($sformatf("pcs%0d envelope of %0d bytes ends inside a frame with %0d words of the burst left after %0d idles, less than M = %0d (ENV_MARGIN %0d)",
+          fail($sformatf("pcs%0d envelope of %0d bytes ends inside a frame with %0d words of the burst left and %0d idles in the burst before it, less than M = %0d (ENV_MARGIN %0d)",
                          c.n, e.length, remaining, e.idles_before, margin, cfg_env_margin));
       end
       if (c.env_count == 1 && c.word_index - (e.length + 7) / 8 - 1 == c.burst_sync && remaining != 0)

@@ -114,6 +114,7 @@ class channel_state;
   int env_count;
   bit env_closed;
   int idle_run;
+  int burst_idles;
   int last_take;
   int burst_end;
   int previous_end;
