@@ -289,3 +289,33 @@ standard cells only; the 40 macros add 24,227 um2 to every run.
      - 97 tracks (global route)
      - 0
      - 14,182 (sign-off)
+   * - `release 1.1 ECO <eco_1_1.rst>`_, head bench with the RTL of release 1.0, ``random`` seeds 7, 28, 53 and 52
+     - 962cbaa RTL, bench of fe82767
+     - 128, 256, 512
+     - RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4 of 4 seeds fail at 128 bits, 3 of 4 at 256 and 512 (52 passes there)
+   * - release 1.0 views rebuilt from a clean clone of 962cbaa, ``make final`` and ``make handoff``, 8 threads
+     - 962cbaa
+     - 256
+     - hand-off views
+     - +11.2
+     - 0
+     - +18.6 (FF)
+     - 158 tracks (global route)
+     - 0
+     - final DEF and every view but the GDS byte for byte those of the release 1.0 run; the GDS differs only in its date records
+   * - `west pins at their 1.0 places <eco_1_1.rst>`_, flow from the netlist of e323e03, then sign-off slack, routing and clocks
+     - e0987fd
+     - 256
+     - final, hand-off, part of sign-off
+     - +8.3 (sign-off)
+     - 0
+     - +17.4 (sign-off, FF)
+     - 42 tracks (global route)
+     - 0
+     - no pin moved against release 1.0
