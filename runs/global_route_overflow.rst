@@ -244,3 +244,10 @@ of the tracks, from the south band to the north band, and we have not found
 what narrows the horizontal layers there. The first route of the tree's
 database puts the heaviest gcells in the south band between x = 180 and 220
 um, as before, and the repair at global route moves them.
+
+The west pins of the grants, the local time and the register port went back
+to their places of release 1.0 (commit e0987fd), which was not a step
+against the overflow. With the same netlist the repair at global route then
+left 42 tracks on 42 gcell edges (101 at the first route), against 97 with
+the pins 6.48 um lower. The figure moves by tens of tracks with small changes
+of the placement, so we take neither change as a fix.
