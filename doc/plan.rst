@@ -231,11 +231,11 @@ Sign-off timing of that layout gives at least +25.0 ps of setup slack and +2.6
 ps of hold slack on every path, over both modes and corners (measured, "Routed
 layout at 256 bits and sign-off timing"). ``make latency`` reports every hop
 of the stripe read from each group, with extracted wires at SS and FF. On the
-layout of release 1.0 ("Release 1.0 run"), every hop of the read from the
-farthest group (group 0, 184.4 um from the staging registers) has at least
-+67.0 ps of setup slack at SS and +24.1 ps of hold slack at FF. Over all four
-groups the worst hops are the side bus of group 2 (+15.1 ps setup) and the
-command register to macro of group 3 (+19.5 ps hold).
+layout of release 1.1 ("Release 1.1 run"), every hop of the read from the
+farthest group (group 0, 188.2 um from the staging registers) has at least
++49.3 ps of setup slack at SS and +23.5 ps of hold slack at FF. Over all four
+groups the worst hops are the side bus of group 3 (+40.1 ps setup) and the
+request to the arbiter's grant register of group 3 (+21.1 ps hold).
 
 The arbiter grants and updates its bank-busy stages in one cycle (cycle 0).
 It keeps the group and bank of each read for four cycles and of each write
@@ -282,10 +282,10 @@ stage 3 to east pin    up to 163 um  684 - 250 outside - 30 skew = 404, for
 
 The port budgets count from the mean clock arrival, so a port register that
 arrives up to 30 ps early or late takes that from its hop. The end hops are
-the tight ones. On the layout of release 1.0 every pass-through hop has at
-least +36.5 ps of setup slack at SS (the middle to east stations) and +27.7
-ps of hold slack at FF (the west port to the first station), measured by
-``make latency`` ("Release 1.0 run").
+the tight ones. On the layout of release 1.1 every pass-through hop has at
+least +48.0 ps of setup slack at SS (the east station to the east port) and
++24.7 ps of hold slack at FF (the west port to the first station), measured
+by ``make latency`` ("Release 1.1 run").
 
 Leads and sync time
 -------------------
@@ -549,6 +549,21 @@ the scheduler's reservations, the bank-busy stages and the queue tails.
 
 Floorplan
 ---------
+
+.. image:: images/calypso_floorplan.png
+   :width: 480
+   :alt: floorplan of the block, macros in grey, registers coloured by unit:
+         cell buffer groups blue, write station and ingress green,
+         pass-through orange, channel 0 red, channel 1 purple, link manager
+         and scheduler teal, arbiter, register file and report yellow
+
+The picture shows the final layout of release 1.1 without wires: the 40
+macros in grey and the registers of each unit in colour (cell buffer groups
+and their stations in the pin channels blue, the write station and ingress
+green, the three pass-through stations orange, channel 0 red, channel 1
+purple, link manager and scheduler teal, arbiter, register file and report
+yellow). The logic between registers carries no unit name after synthesis
+and is not drawn. ``make image-floorplan`` draws it.
 
 Outline
 ~~~~~~~
@@ -851,13 +866,13 @@ Tree cells stand at most 60 um apart. Without that limit the tree drove a
 trunk of 183 um from one BUFx12f once the macro rows stood apart, and its
 input read 62.3 ps at the slow corner.
 
-In the routed layout of commit e323e03 the tree's mean insertion delay is
-287 ps at the slow corner and 177 ps at the fast one, with 785 tree cells.
-The port registers lie within 9.9 ps (slow) and 8.6 ps (fast) of the mean,
-and the 40 SRAM clock pins within -8.8 to +11.3 ps. The worst slew on any pin
-of the tree is 58.5 ps at the slow corner (a tree buffer's input) and 46.7 ps
+In the routed layout of release 1.1 the tree's mean insertion delay is
+279 ps at the slow corner and 172 ps at the fast one, with 800 tree cells.
+The port registers lie within 12.0 ps (slow) and 7.9 ps (fast) of the mean,
+and the 40 SRAM clock pins within -8.8 to +15.6 ps. The worst slew on any pin
+of the tree is 55.6 ps at the slow corner (a tree buffer's input) and 47.2 ps
 at a register clock pin (the flow's final report and ``make
-check-clock-slew``, both modes, both corners).
+check-clock-slew``, both modes, both corners, "Release 1.1 run").
 
 There are 6 clock gates (ICGx1, RVT), all with their test enable on
 ``scan_en``. Each bank group's gate clocks its macros and its command, holding
@@ -1019,8 +1034,8 @@ Not run, measured or fixed yet:
   design. The link-entry check of our own RTL builds catches it, but the
   sign-off command's builds leave that check out. The run record "Proofs of
   the surviving mutants" gives the figures.
-* Global routing ends with 97 tracks of overflow on the layout of commit
-  b32f101 (72 on that of commit 631638a), spread over 95 gcells with at most
-  2 tracks in any one, which detailed routing clears without a marker. Four
-  rounds of attempts and what we found of the cause are in the run record
-  "Global-route overflow".
+* Global routing ends with 42 tracks of overflow on the layout of release
+  1.1 (97 on that of commit e323e03), on 42 gcell edges with one track each,
+  which detailed routing clears without a marker. Four rounds of attempts
+  and what we found of the cause are in the run record "Global-route
+  overflow".
