@@ -114,11 +114,14 @@ held at 1 the clock gates pass no edge in the timer.
 Results
 -------
 
-The figures below are from commit e323e03 (256-bit stripes, 19,825
-registers, 95,915 cells after routing without taps and fill), on 8 threads,
-in the clone of the seventh full sign-off run. Slack is in ps, the worst and
-the total negative, with estimated wires up to global routing and extracted
-ones for the final layout. The area counts cells and macros.
+The figures below are from the release 1.1 run (commit e9e25cf, 256-bit
+stripes, 19,825 registers), on 8 threads, in a clean clone of the release.
+Slack is in ps, the worst and the total negative, with estimated wires up to
+global routing and extracted ones for the final layout. The area counts cells
+and macros. The final row is the flow's own timing, in which ``scan_en`` is
+free, so the worst setup path at the slow corner is a ``scan_in`` port into
+its first flop (+2.1 ps). Sign-off holds ``scan_en`` at 0 in ``func`` and
+reads +8.3 ps there.
 
 .. list-table::
    :header-rows: 1
@@ -131,38 +134,38 @@ ones for the final layout. The area counts cells and macros.
      - area (um2)
      - run time (s)
    * - place
-     - 13.4 / 0
-     - 11.7 / 0
-     - 133.3 / 0
-     - -0.9 / -1.9 (ideal clock)
-     - 38,038
-     - 128
+     - 11.3 / 0
+     - 21.1 / 0
+     - 130.4 / 0
+     - -2.8 / -6.8 (ideal clock)
+     - 38,040
+     - 133
    * - cts
-     - 13.9 / 0
-     - 31.5 / 0
-     - 127.1 / 0
+     - 15.0 / 0
+     - 40.3 / 0
+     - 129.2 / 0
      - 20.0 / 0
-     - 38,622
-     - 55
+     - 38,668
+     - 67
    * - grt
-     - 12.9 / 0
-     - 35.0 / 0
-     - 150.8 / 0
+     - 9.3 / 0
+     - 33.0 / 0
+     - 139.3 / 0
      - 19.4 / 0
-     - 38,731
-     - 36
+     - 38,808
+     - 88
    * - final
-     - 19.5 / 0
-     - 40.2 / 0
-     - 151.2 / 0
-     - 16.6 / 0
-     - 38,764
-     - 37
+     - 2.1 / 0
+     - 40.7 / 0
+     - 138.1 / 0
+     - 17.7 / 0
+     - 38,839
+     - 42
 
-Global routing ends with 97 tracks of overflow, and detailed routing took 178
-s and left no marker, with a peak of 3.2 GB. The whole flow from the netlist
-to the GDS takes about 11 minutes, and synthesis under one. The hold slack of
-the scan inputs, timed with ``scan_en`` free, is +40.2 ps (slow) and +18.7 ps
+Global routing ends with 42 tracks of overflow, and detailed routing took 205
+s and left no marker, with a peak of 3.1 GB. The whole flow from the netlist
+to the GDS takes about 12 minutes, and synthesis under one. The hold slack of
+the scan inputs, timed with ``scan_en`` free, is +40.7 ps (slow) and +17.7 ps
 (fast).
 
 .. list-table::
@@ -172,26 +175,26 @@ the scan inputs, timed with ``scan_en`` free, is +40.2 ps (slow) and +18.7 ps
      - slow
      - fast
    * - mean insertion delay
-     - 286.8 ps
-     - 176.6 ps
+     - 279.4 ps
+     - 171.8 ps
    * - port registers, worst from the mean
-     - 9.9 ps
-     - 8.6 ps
+     - 12.0 ps
+     - 7.9 ps
    * - SRAM clock pins from the mean
-     - -8.8 to +11.3 ps
-     - -5.8 to +6.2 ps
+     - -8.8 to +15.6 ps
+     - -6.7 to +8.7 ps
    * - worst slew at register and SRAM clock pins
-     - 46.7 ps
-     - 29.5 ps
+     - 47.2 ps
+     - 31.1 ps
    * - worst slew at tree cell inputs
-     - 58.5 ps (785 tree cells)
-     - 40.4 ps
+     - 55.6 ps (800 tree cells)
+     - 37.4 ps
 
 Open items
 ----------
 
-- Global routing ends with 97 tracks over the reserved capacity on the
-  layout of commit e323e03 (72 on that of commit 631638a, 158 on that of
-  commit 2159ef5), spread over 95 gcells with at most 2 tracks in any one.
+- Global routing ends with 42 tracks over the reserved capacity on the
+  layout of release 1.1 (97 on that of commit e323e03, 158 on that of
+  release 1.0), on 42 gcell edges with 1 track each.
   Detailed routing closes there without a marker. The attempts so far are
   in the run record "Global-route overflow".
