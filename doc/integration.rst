@@ -7,10 +7,10 @@ to the west and the downstream MAC to the east, and both neighbors abut it.
 Besides its own interfaces it carries the ONU's 160-bit downstream receive
 bus from its west edge to its east edge in exactly 3 cycles.
 
-The hand-off views described here are made by ``make handoff`` from the
-routed database of commit e323e03, whose layout passed the seventh full
-sign-off run. Release 1.0 handed off the views of commit 962cbaa, with the
-macro rows 2.16 um apart. Each figure below names the run that gave it.
+The hand-off views described here are those of release 1.1, made by ``make
+handoff`` from the routed database of commit e9e25cf in the clone of its
+release run ("Release 1.1 run"). Each figure below names the run that gave
+it. What changed since release 1.0 is in the last sections.
 
 Views
 -----
@@ -140,11 +140,11 @@ In the scan shift mode every port has 1.5 ns.
 
 Hold at the inputs relies on the neighbor's driver. Sign-off counts a BUFx2
 driver at every input and reads +39.9 ps at SS and +17.8 ps at FF as the
-block's worst hold slack ("Seventh full sign-off run"). With an ideal edge at
+block's worst hold slack ("Release 1.1 run"). With an ideal edge at
 the pins and no driver, the hold margin from the inputs is smaller by that
-driver's delay, and reads +6.5 ps at SS and +0.5 ps at FF (both
-``ing_data``) in the timing models of the layout of commit e323e03 (``make
-handoff`` in the seventh run's clone). The models carry
+driver's delay, and reads +18.7 ps at SS (``ds_in_``) and +7.6 ps at FF
+(``ing_data``) in the timing models of release 1.1 (``make handoff`` in the
+release run). The models carry
 these hold checks as tables of the input slew, so the chip's timing with its
 own drivers shows the true margin. A neighbor that drives an input straight
 from a fast flop with a short wire must be checked for it.
@@ -154,21 +154,21 @@ Clock
 
 ``clk`` enters on M5 in the middle of the north edge, at x = 181.788 um,
 y = 165.140 um. The tree is balanced over the whole block, and the port
-registers on all four edges lie within about 10 ps of the mean arrival. The
+registers on all four edges lie within about 12 ps of the mean arrival. The
 insertion delay below is the arrival at the 19,825 register clock pins,
 midway between the early and the late edge, with 5% derate.
 
 =====================================  =============  =============
 insertion delay                        SS             FF
 =====================================  =============  =============
-ideal edge at ``clk``, mean            272.4 ps       169.8 ps
-ideal edge at ``clk``, range           262.3 to       160.7 to
-                                       287.5 ps       181.7 ps
-port registers from the mean, worst    9.9 ps         8.6 ps
+ideal edge at ``clk``, mean            265.1 ps       165.0 ps
+ideal edge at ``clk``, range           250.9 to       155.7 to
+                                       279.8 ps       173.3 ps
+port registers from the mean, worst    12.0 ps        7.9 ps
 =====================================  =============  =============
 
-The first two rows are from ``make handoff`` on the layout of commit e323e03,
-and the last from the project's clock report on the same layout, one corner a
+The first two rows are from ``make handoff`` in the release 1.1 run, and the
+last from the project's clock report on the same layout, one corner a
 session. Release 1.0's layout read 274.8 and 167.9 ps. The
 models carry the tree as clock tree path delays, so the chip can balance its
 own registers against them.
@@ -209,11 +209,10 @@ M9 joining every strap of its rail beneath it. VDD bumps stand at 12.5 um
 plus multiples of 50 um in x and y from the lower left corner, and VSS bumps
 at 37.5 um plus multiples of 50 um.
 
-With that feed the block's own drop is at most 2.74% (19.1 mV, VSS) at
-201.6 mW, against the specification's limit of 3% ("Seventh full sign-off
-run", commit e323e03). The drop of the chip's grid and bumps adds to the
-block's, so the chip has 0.26% (1.8 mV at 0.7 V) left for its own share if the 3%
-stands for the sum. A sparser bump grid or pads that miss the straps will
+With that feed the block's own drop is at most 2.74% (19.2 mV, VSS) at
+201.7 mW, against the specification's limit of 3% ("Release 1.1 run"). The
+drop of the chip's grid and bumps adds to the block's, so the chip has
+0.26% (1.8 mV at 0.7 V) left for its own share if the 3% stands for the sum. A sparser bump grid or pads that miss the straps will
 raise the block's share too.
 
 Bus plan and fixed latencies
@@ -259,3 +258,43 @@ status  meaning
 Make shows the status as ``Error 1`` or ``Error 2``. ``make
 handoff-diff-fails`` moves one pin in a copy of the views and passes only
 when the comparison stops on that pin.
+
+Release 1.1
+-----------
+
+Release 1.1 mends two faults of release 1.0 in the size of a burst's first
+envelope, and its layout is built again from the mended RTL (see the run
+record "Release 1.1: first-envelope ECO"). ``make handoff-diff`` of the 1.1
+views against the 1.0 views, rebuilt from a clean clone of commit 962cbaa,
+gives the following ("Release 1.1 run").
+
+==========================================  ===================================
+item                                        1.1 against 1.0
+==========================================  ===================================
+signal pins added, removed or moved         none (LEF and ``calypso_pins.csv``)
+outline, obstructions, supply straps        unchanged, the LEF is the same file
+port budgets (``calypso_budgets.csv``)      unchanged, the same file
+timing model arcs moved by more than 1 ps   1,627 of 1,630 at SS, 1,591 at FF
+pin capacitance moved by more than 0.3 fF   502 pins at SS, 504 at FF
+constraint lines that differ                1,660 in each mode, only in
+                                            ``-reference_pin``
+netlist, SPEF, GDS                          new
+==========================================  ===================================
+
+The arcs move most at the far corners of their tables (input slews near
+320 ps, loads of 46 to 92 fF), where the output wires of the two layouts
+differ most. The budgets assume a BUFx2 driver and 5 fF, near the other
+corner, and the comparison gives no figure at that point. The tree's insertion delay moved from 274.8 to 265.1 ps at SS and
+from 167.9 to 165.0 ps at FF.
+
+A chip built with release 1.0 therefore keeps its floorplan, its abutment
+with both neighbors and its routing to the block's pins and supply straps. It
+must take the new GDS, netlist, SPEF files and timing models, and time the
+chip again with them. The constraints differ only in the register named as
+the reference of the port budgets (``-reference_pin``), which is the
+register nearest to the tree's mean arrival in each layout, and every budget
+value is the same. At the ports, envelopes are sized by the rules of
+"Calypso-MCRS interface", section "Envelopes", which the 1.0 RTL broke in the
+cases named above. A late first envelope now leaves up to the margin of its
+burst as idles, which an OLT that follows the interface already allows for.
+No register, port or reset rule changed.
