@@ -1,19 +1,25 @@
-Release 1.0
-===========
+Releases
+========
 
-Release 1.0 is the first hand-off of Calypso-MCRS to chip integration: the
-upstream path of the 50G-EPON ONU as one flat ASAP7 block at 709 ps
-(1.41 GHz), with 40 SRAM macros, 256-bit stripes and full scan in 12 chains.
-The release is commit 962cbaa. Its whole sign-off run, from a clean checkout,
-printed SIGNOFF PASS with the release bars, and the record of that run is
-``runs/release_1_0.rst``.
+A release of Calypso-MCRS is a commit of this repository and the views that
+``make handoff`` builds from it. Nothing built is committed, so chip
+integration rebuilds the views from the commit, which gives the same layout at
+the same thread count (8). Each release passed the whole sign-off with the
+release bars in a clean clone of its commit, and its run record gives the
+figures.
 
-Contents
---------
+=======  ==========  ============================  ==========================
+release  commit      run record                    what it brought
+=======  ==========  ============================  ==========================
+1.1      e9e25cf     "Release 1.1 run"             the grant executor's
+                                                   first-envelope faults
+                                                   mended, wider gap between
+                                                   the macro rows
+1.0      962cbaa     "Release 1.0 run"             first hand-off
+=======  ==========  ============================  ==========================
 
-The release is the repository at that commit, and the views that ``make
-handoff`` builds from it. Nothing built is committed, so the views come from a
-rebuild, which gives the same layout at the same thread count.
+Contents of a release
+---------------------
 
 ======================================  ==============================================
 part                                    where
@@ -36,26 +42,117 @@ run records                             ``runs/``
 LEF abstract, the Liberty models at SS and FF, the final netlist, the SPEF
 files of both corners, the SDC of both modes, the pin order for both
 neighbors and the port budgets. The integration notes describe each view and
-how the chip should use it.
+how the chip should use it. ``make handoff-diff HANDOFF_OLD=<folder>``
+compares the views with those of an earlier release.
 
-How it was checked
-------------------
+Release 1.1
+-----------
 
-``make signoff SIGNOFF_ARGS=--release`` ran in a clean clone of the release
-commit, with empty build folders. It synthesized the RTL, ran the flow through
-the ECO and the filled GDS, ran the sign-off command with the release bars,
-and then every own check together with its case that must fail. ``make
-handoff`` then built and checked the views in the same clone. The figures of
-that run are in the README's table of targets and in ``runs/release_1_0.rst``.
+Release 1.1 is commit e9e25cf. It is a functional ECO of release 1.0: it
+mends the first-envelope faults that the ``random`` run found after 1.0, and
+the layout is built again from the mended RTL with the floorplan and clock
+tree changes made since. The run record "Release 1.1: first-envelope ECO"
+gives the fault, the change and the figures of both releases side by side.
+In a clean clone of the commit, ``make signoff SIGNOFF_ARGS=--release``
+printed SIGNOFF PASS and every own check passed, and ``make handoff`` and
+``make handoff-diff`` against 1.0 followed ("Release 1.1 run").
+
+What changed
+~~~~~~~~~~~~
+
+- RTL. A head grant that is loaded already inside its fetch lead now gets
+  its own burst's room for its first envelope (commit 2d15df9), and a first
+  envelope reserved late takes the margin (commit b32f101). Both changes are
+  in ``rtl/grant_exec.sv``. "Calypso-MCRS interface", section "Envelopes",
+  states the rule for a late first envelope and exempts an envelope cut at
+  65528 bytes from the end-of-burst bound.
+- Floorplan. The two macro rows stand 8.64 um apart instead of 2.16 um, and
+  the gap outside the pin channels is kept free of cells, so that M2 and M4
+  carry wires across the macro band. The south band gives up the height.
+  This cut the overflow at global route from 158 tracks to between 42 and
+  97, as the netlist and the pins changed ("Global-route overflow").
+- Clock tree. Tree cells stand at most 60 um apart, so that no trunk wire is
+  long enough to pass the 60 ps clock-path slew limit.
+- Pins. The west pins of the grants, the local time, the register port and
+  ``rst_n`` keep the places that 1.0 gave them, although the lower macro row
+  moved down, because the west neighbor abuts them. No pin of the block
+  moved.
+- Bench. The ``envelopes`` run now sends an envelope cut at 65528 bytes from
+  a queue that holds the whole buffer, and runs traffic with ``ENV_MARGIN`` 0
+  and 8, under the floor F, where an envelope cut at the margin must leave at
+  least M words of the burst, counting the burst's idles before its header.
+  The ``workload`` run opens with a stream of 72-byte frames, which catches
+  mutant 102. The ``random`` runs with seeds 7 and 52 joined the bench, which
+  fails when it can't read a case file. ``make test`` binds a check into the
+  link manager that no link macro read is issued for an entry not written
+  since its cell was handed out, which catches mutant 2.
+- Hand-off. ``make handoff-diff`` compares two hand-offs.
+
+What the chip must change
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing at the pins. ``make handoff-diff`` of the 1.1 views against those of
+1.0 finds no pin added, removed or moved and the same outline, obstructions
+and supply straps, so the chip keeps its floorplan, its abutment with both
+neighbors and its routing to the block. The timing models, the netlist, the
+SPEF files and the GDS are new, so the chip must be timed again with them.
+The constraints differ only in the register named as the reference of the
+port budgets, and every budget is the same. The integration notes, section
+"Release 1.1", give the comparison's figures.
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
+
+- Global routing ends with 42 tracks of overflow, spread thinly, which
+  detailed routing clears with no marker (run record "Global-route
+  overflow").
+- The SRAMs are the platform's abstract macros with typical-only timing views.
+  Every path that touches them, the power figure and the IR drop are
+  estimates, and the macros' power is the specification's figure.
+- Sign-off's equivalence of the RTL with the netlist rests on 20,000 random
+  cycles for 305 of 62,885 compare points, the envelope header registers of
+  both formatters. The project's own check proves the final netlist equal to
+  the RTL with ``scan_en`` at 0.
+- ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the
+  cells' pins and extracted no device. The DRC deck ran on 126 of the die's
+  629 windows, and the 14 rule classes that stock blocks break are not
+  judged.
+- Power comes from a bench run without cell delays, so glitch power is left
+  out.
+- The bus repeaters are placed by the flow's timing repair, not by a script
+  at the planned spacing. The bus-plan check holds every bus's longest wire
+  between repeaters to the limit that the plan derives from its delay per mm.
+- Mutant 2 survives the sign-off command's bench. The project's link-entry
+  check catches it in ``make test``, but the command's runs may not reach
+  inside the design. Mutants 7 and 30 are proved equal at their units' ports.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 962cbaa, the first hand-off of the block to chip
+integration. Its sign-off run from a clean checkout printed SIGNOFF PASS with
+the release bars ("Release 1.0 run").
+
+Known faults
+~~~~~~~~~~~~
+
+After the release, the ``random`` run found a fault in the grant executor with
+seeds 7, 28 and 53, which the release's bench does not run. When a head grant
+is loaded already within its fetch lead, behind a burst whose queue ran dry,
+its first envelope is sized with the room of the burst before it. The
+envelope then stops short of the burst's end with idles after it, or does not
+fit and overruns the burst. Seed 52 at 128 bits showed a second case, a first
+envelope reserved a few cycles before its burst without the margin, whose
+fetch outlasted the sync words and overran the burst by one word. Release 1.1
+mends both (run records "First envelope sized from the previous burst" and
+"Release 1.1: first-envelope ECO").
+
+Known limitations
+~~~~~~~~~~~~~~~~~
 
 - Global routing ends with 158 tracks over the capacity that it keeps in
   reserve, mostly on M6 over the macro rows of the two middle groups.
-  Detailed routing clears it with no marker and sign-off passes. The best
-  floorplan found so far, with the two macro rows 8.64 um apart, halves the
-  overflow but is not in this release (``runs/global_route_overflow.rst``).
+  Detailed routing clears it with no marker and sign-off passes.
 - The SRAMs are the platform's abstract macros with typical-only timing views.
   Every path that touches them, the power figure and the IR drop are
   estimates, and the macros' power is the specification's figure.
@@ -72,21 +169,66 @@ Known limitations
   at the planned spacing. The bus-plan check holds every bus's longest wire
   between repeaters to the limit that the plan derives from its delay per mm.
 - Two drawn mutants survive the release's bench. Mutant 2 (the link manager
-  asks for a macro read also when the tail registers serve a scan) changes
-  only the timing of link reads, which the interface leaves free, and was
-  never seen at the block's ports. Mutant 102 (ingress moves its group
-  pointer in every cycle) lets ``ing_ready`` fall under a stream of 72-byte
-  frames at 128 and 256 bits, which the release's bench does not send. After
-  the release, the ``workload`` run was given such an opening stream, and it
-  catches mutant 102 at 256 bits. Mutants 7 and 30 are proved equal at their
-  units' ports (``runs/mutant_proofs.rst``).
-- Found after the release: mutant 2 does reach the block's ports, within the
-  interface's freedom (one random run sends a header one ready slot earlier).
-- After the release, the ``random`` run found a fault in the grant executor
-  with seeds 7, 28 and 53, which the release's bench does not run. When a
-  head grant is loaded already within its fetch lead, behind a burst whose
-  queue ran dry, its first envelope is sized with the room of the burst
-  before it. The envelope then stops short of the burst's end with idles
-  after it, or does not fit and overruns the burst. The release's RTL has
-  this fault (run record "First envelope sized from the previous burst"), and
-  the RTL after the release is mended (see the README).
+  asks for a macro read also when the tail registers serve a scan) was never
+  seen at the block's ports in the release's runs, and mutant 102 (ingress
+  moves its group pointer in every cycle) lets ``ing_ready`` fall under a
+  stream of 72-byte frames at 128 and 256 bits, which the release's bench
+  does not send. Mutants 7 and 30 are proved equal at their units' ports
+  ("Proofs of the surviving mutants").
+
+RTL freeze and later changes
+----------------------------
+
+The RTL was frozen at commit 808ac20. Synthesis gave 75,315 cells, 19,817 of
+them registers, with 11,518.7 um2 of standard cells (LEF sizes) and
+24,227.3 um2 of macros. The outline was derived at 62% and 2.2:1 from the
+netlist of 42832bb, one change earlier, and is fixed in ``flow/outline.mk``:
+a die of 363.528 x 165.240 um (60,069 um2) and a core of 359.208 x 160.920 um.
+From then on an RTL change needs a reason from a report, a review or a
+failing test. Three followed.
+
+- Commit bf3f240, before release 1.0. The ``envelopes`` run failed at 128
+  bits, because a later envelope's header waited for a whole cell, four
+  stripes and a second read round trip, and found one word less than it
+  needed. The header now waits for two stripes of quanta, and the envelope
+  margin in force has a floor derived from the fetch at each width.
+- Commit 2d15df9, after release 1.0. A head grant loaded already inside its
+  fetch lead had its first envelope sized with the room of the burst before
+  it (``random`` seeds 7, 28 and 53). The executor now loads the head's room
+  with the grant.
+- Commit b32f101, after release 1.0. A first envelope reserved late, a few
+  cycles before its burst, went without the margin and overran the burst by
+  one word (``random`` seed 52 at 128 bits). Such an envelope now takes the
+  margin unless its reservation is accepted before the burst and within 5
+  cycles of the fetch lead.
+
+=========  ==================================  ========  =========
+commit     RTL                                 cells     registers
+=========  ==================================  ========  =========
+808ac20    frozen                              75,315    19,817
+bf3f240    header waits for two stripes        74,877    19,817
+2d15df9    head room loaded with the grant     74,682    19,817
+b32f101    late first envelope takes margin    76,293    19,825
+=========  ==================================  ========  =========
+
+The cell counts are the synthesis script's own, with macros. The sign-off
+command counts without macros, for example 76,253 for b32f101.
+
+Sign-off runs
+-------------
+
+=============================  ========  ==============  =====================================
+run record                     commit    verdict         what it settled
+=============================  ========  ==============  =====================================
+First full sign-off run        fa148d8   FAIL            first run of every check
+Second full sign-off run       c610010   FAIL            bench, mutants and IR drop open
+Third full sign-off run        54a9902   FAIL            every check passed, three stale
+                                                         pending rows
+Fourth full sign-off run       2159ef5   PASS            per-interface budgets, ECO stage
+Release 1.0 run                962cbaa   PASS, release   release 1.0
+Fifth full sign-off run        d581864   PASS            macro rows 8.64 um apart, tree cells
+                                                         60 um apart
+Sixth full sign-off run        2d15df9   PASS            first first-envelope fix
+Seventh full sign-off run      e323e03   PASS            second first-envelope fix
+Release 1.1 run                e9e25cf   PASS, release   release 1.1
+=============================  ========  ==============  =====================================
