@@ -139,7 +139,7 @@ than that mean arrival.
 In the scan shift mode every port has 1.5 ns.
 
 Hold at the inputs relies on the neighbor's driver. Sign-off counts a BUFx2
-driver at every input and reads +39.9 ps at SS and +17.8 ps at FF as the
+driver at every input and reads +40.1 ps at SS and +17.4 ps at FF as the
 block's worst hold slack ("Release 1.1 run"). With an ideal edge at
 the pins and no driver, the hold margin from the inputs is smaller by that
 driver's delay, and reads +18.7 ps at SS (``ds_in_``) and +7.6 ps at FF
@@ -209,11 +209,11 @@ M9 joining every strap of its rail beneath it. VDD bumps stand at 12.5 um
 plus multiples of 50 um in x and y from the lower left corner, and VSS bumps
 at 37.5 um plus multiples of 50 um.
 
-With that feed the block's own drop is at most 2.74% (19.2 mV, VSS) at
-201.7 mW, against the specification's limit of 3% ("Release 1.1 run"). The
-drop of the chip's grid and bumps adds to the block's, so the chip has
-0.26% (1.8 mV at 0.7 V) left for its own share if the 3% stands for the sum. A sparser bump grid or pads that miss the straps will
-raise the block's share too.
+With that feed the block's own drop is at most 2.74% (19.2 mV, VSS) at 201.7
+mW, against the specification's limit of 3% ("Release 1.1 run"). The drop of
+the chip's grid and bumps adds to the block's, so the chip has 0.26% (1.8 mV
+at 0.7 V) left for its own share if the 3% stands for the sum. A sparser bump
+grid or pads that miss the straps will raise the block's share too.
 
 Bus plan and fixed latencies
 ----------------------------
@@ -281,11 +281,11 @@ constraint lines that differ                1,660 in each mode, only in
 netlist, SPEF, GDS                          new
 ==========================================  ===================================
 
-The arcs move most at the far corners of their tables (input slews near
-320 ps, loads of 46 to 92 fF), where the output wires of the two layouts
-differ most. The budgets assume a BUFx2 driver and 5 fF, near the other
-corner, and the comparison gives no figure at that point. The tree's insertion delay moved from 274.8 to 265.1 ps at SS and
-from 167.9 to 165.0 ps at FF.
+The arcs move most at the far corners of their tables (input slews near 320
+ps, loads of 46 to 92 fF), where the output wires of the two layouts differ
+most. The budgets assume a BUFx2 driver and 5 fF, near the other corner, and
+the comparison gives no figure at that point. The tree's insertion delay moved
+from 274.8 to 265.1 ps at SS and from 167.9 to 165.0 ps at FF.
 
 A chip built with release 1.0 therefore keeps its floorplan, its abutment
 with both neighbors and its routing to the block's pins and supply straps. It
