@@ -168,29 +168,29 @@ comparison ended with status 0::
       sdc lines func -1660 +1660, shift -1660 +1660
     handoff-diff: floorplan unchanged, timing changed, re-time the chip
 
-===============================  ==========================================
-view                             difference from 1.0
-===============================  ==========================================
-LEF (pins, outline,              none, the file is the same byte for byte
+==================================  ==========================================
+view                                difference from 1.0
+==================================  ==========================================
+LEF (pins, outline,                 none, the file is the same byte for byte
 obstructions, supply straps)
-pin order (``calypso_pins.csv``)  none, the same byte for byte
-port budgets                     none, the same byte for byte
-timing models                    1,627 of 1,630 arcs at SS and 1,591 at
-                                 FF moved by more than 1 ps somewhere in
-                                 their tables; largest: setup +141.1 ps
-                                 (``ds_in_align[8]``, SS), hold -127.2 ps
-                                 (``ds_in_align[8]``, SS), clock to output
-                                 +169.4 ps (``ds_out_lane1[50]``, SS), output
-                                 transition -393.4 ps (``scan_out[9]``, SS);
-                                 the clock tree paths by 6 to 12 ps; 502
-                                 and 504 pins' capacitance by more than 0.3 fF
-constraints                      1,660 lines in each mode, the port delays,
-                                 differ only in ``-reference_pin``, the
-                                 register nearest the tree's mean arrival
-                                 (``links.cache_cells[120]`` instead of
-                                 ``buffer.arbiter.command_row[15]``)
-netlist, SPEF, GDS               new, since the layout was built again
-===============================  ==========================================
+pin order (``calypso_pins.csv``)    none, the same byte for byte
+port budgets                        none, the same byte for byte
+timing models                       1,627 of 1,630 arcs at SS and 1,591 at
+                                    FF moved by more than 1 ps somewhere in
+                                    their tables; largest: setup +141.1 ps
+                                    (``ds_in_align[8]``, SS), hold -127.2 ps
+                                    (``ds_in_align[8]``, SS), clock to output
+                                    +169.4 ps (``ds_out_lane1[50]``, SS), output
+                                    transition -393.4 ps (``scan_out[9]``, SS);
+                                    the clock tree paths by 6 to 12 ps; 502
+                                    and 504 pins' capacitance by more than 0.3 fF
+constraints                         1,660 lines in each mode, the port delays,
+                                    differ only in ``-reference_pin``, the
+                                    register nearest the tree's mean arrival
+                                    (``links.cache_cells[120]`` instead of
+                                    ``buffer.arbiter.command_row[15]``)
+netlist, SPEF, GDS                  new, since the layout was built again
+==================================  ==========================================
 
 The largest arc changes fall at the far corners of the models' tables, at
 input slews near 320 ps and loads of 46 to 92 fF, where the two layouts'
