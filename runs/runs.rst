@@ -319,3 +319,23 @@ standard cells only; the 40 macros add 24,227 um2 to every run.
      - 42 tracks (global route)
      - 0
      - no pin moved against release 1.0
+   * - sign-off record of the release code (``signoff run --record``), in the clone of d683e7e
+     - d683e7e
+     - 256
+     - whole sign-off, SIGNOFF PASS, figures written to ``signoff.csv``
+     - +8.3 (sign-off)
+     - 0
+     - +17.4 (sign-off, FF)
+     - 42 tracks (global route)
+     - 0
+     - 14,257 (sign-off)
+   * - `release 1.1 <release_1_1.rst>`_, from a clean clone with the release bars, own checks, hand-off and comparison with 1.0
+     - e9e25cf
+     - 256
+     - whole sign-off with the release bars, SIGNOFF PASS, own checks, hand-off and its comparison
+     - +8.3 (sign-off)
+     - 0
+     - +17.4 (sign-off, FF)
+     - 42 tracks (global route)
+     - 0
+     - 14,257 (sign-off)
