@@ -17,6 +17,7 @@
     "rtl/grant_table.sv",
     "rtl/ingress.sv",
     "rtl/link_manager.sv",
+    "rtl/metal_revision.sv",
     "rtl/passthrough.sv",
     "rtl/pcs_out.sv",
     "rtl/read_bus.sv",

@@ -555,6 +555,11 @@ Registers
      - RO
      - 1024
      - [10:0] sum of the 16 queue limits
+   * - 0x00A
+     - ``METAL_REV``
+     - RO
+     - 0
+     - [3:0] metal revision of the layout; see below
    * - 0x010 + q
      - ``QUEUE_LIMIT[q]``
      - RW
@@ -676,6 +681,11 @@ new value would exceed 1024. The limit then keeps its value and
 ``EVENTS.LIMIT_REFUSED`` is set. The reset values add up to exactly 1024. A
 limit under 32 makes its queue drop every frame. A limit that is lowered below
 the queue's present cell count only drops later frames.
+
+``METAL_REV`` tells layouts apart that share their base layers. It reads 0
+in every layout that is built from the RTL. A later fix that changes only
+metal layers sets the bits of its own number, so software can tell it from
+the layout it was made from. ``ID`` does not change with it.
 
 Other registers can be written at any time. A new value reaches the logic
 that uses it at most 4 cycles after the acknowledge, also for a grant or burst

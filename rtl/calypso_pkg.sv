@@ -91,6 +91,7 @@ package calypso_pkg;
   localparam logic [11:0] ADDR_ENV_MARGIN = 12'h007;
   localparam logic [11:0] ADDR_FREE_CELLS = 12'h008;
   localparam logic [11:0] ADDR_LIMIT_SUM = 12'h009;
+  localparam logic [11:0] ADDR_METAL_REV = 12'h00A;
   localparam logic [11:0] ADDR_QUEUE_LIMIT = 12'h010;
   localparam logic [11:0] ADDR_LLID = 12'h020;
   localparam logic [11:0] ADDR_QUEUE_CELLS = 12'h030;
@@ -110,6 +111,7 @@ package calypso_pkg;
 
   // Reset values
   localparam logic [31:0] ID_VALUE = 32'hCA15_0000 + STRIPE_BITS;
+  localparam int METAL_REV_BITS = 4;
   localparam logic [3:0] CTRL_RESET = 4'hF;
   localparam logic [15:0] LASER_LEAD_RESET = 16'd64;
   localparam logic [15:0] FETCH_LEAD_RESET = 16'd32;

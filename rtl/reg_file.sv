@@ -266,6 +266,15 @@ module reg_file
     end
   end
 
+  // Metal revision
+  logic [METAL_REV_BITS-1:0] metal_rev;
+
+  metal_revision #(
+    .BITS(METAL_REV_BITS)
+  ) revision_ties (
+    .revision(metal_rev)
+  );
+
   // Read selection, first stage: one value a block
   logic [31:0] main_value;
   logic counter_hit;
@@ -283,6 +292,7 @@ module reg_file
       4'h7: main_value = 32'(env_margin);
       4'h8: main_value = 32'(free_cells);
       4'h9: main_value = 32'(limit_sum);
+      4'hA: main_value = 32'(metal_rev);
       default: main_value = '0;
     endcase
   end

@@ -1,0 +1,8 @@
+// Simulation model of the TIEHIx1_ASAP7_75t_R tie cell
+module TIEHIx1_ASAP7_75t_R (
+  output H
+);
+
+  assign H = 1'b1;
+
+endmodule

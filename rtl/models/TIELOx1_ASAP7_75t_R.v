@@ -1,0 +1,8 @@
+// Simulation model of the TIELOx1_ASAP7_75t_R tie cell
+module TIELOx1_ASAP7_75t_R (
+  output L
+);
+
+  assign L = 1'b0;
+
+endmodule
