@@ -115,7 +115,7 @@ Decisions
 ~~~~~~~~~
 
 The ownership rule leaves open how the scheduler finds the cell of its next
-read position. We chose the following, and the model checks it:
+read position. The following was chosen, and the model checks it:
 
 1. The scheduler walks the link entries of a range when it reserves it, and
    hands the channel the cells together with their frame ends.
@@ -236,7 +236,7 @@ holding registers waiting.
 
 The first version of the model had 4 write accesses a cell and followed data
 in every bank and the wait of both groups. It ran for 30 minutes and 52
-million states without an error and without finishing, so we cut it to the
+million states without an error and without finishing, so it was cut to the
 size above. It leaves out the rows within a bank, groups 2 and 3 and the east
 side bus, and reads that a channel presents out of its phase.
 

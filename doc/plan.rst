@@ -1,7 +1,7 @@
 Calypso-MCRS plan
 =================
 
-Calypso-MCRS is the upstream path of our 50G-EPON ONU. Frames from the MAC
+Calypso-MCRS is the upstream path of the 50G-EPON ONU. Frames from the MAC
 clients are written into a shared buffer of 1024 cells of 64 bytes, queued in
 16 queues, and sent inside the grants of the OLT on two 25G PCS channels as
 envelopes of 8-byte quanta. The block also carries the downstream receive bus
@@ -10,8 +10,8 @@ one flat level in ASAP7 at 709 ps (1.4104 GHz), with 40 SRAM macros, and it is
 built with stripes of 256 bits (``STRIPE_BITS``).
 
 What is seen at the ports and in the registers is specified in "Calypso-MCRS
-interface", and this document does not repeat it. Here we describe how the
-block is built, and derive its sizes, margins, floorplan and clocking.
+interface", and this document does not repeat it. This plan describes how the
+block is built, and derives its sizes, margins, floorplan and clocking.
 
 Figures are derived unless they are marked as measured, and a measured figure
 names the run record that gave it. Every SRAM timing figure rests on the
@@ -91,7 +91,7 @@ top                 instances, local time register,                             
 Synthesis at 256 bits gives 75,557 cells, 19,817 of them registers, and
 11,524.7 um2 of standard cells (measured, "Placement at 256 bits"). After
 repair, the clock tree and routing the block has 86,198 cells (measured,
-"Routed layout at 256 bits and sign-off timing"). We chose 256 bits because it
+"Routed layout at 256 bits and sign-off timing"). A width of 256 bits was chosen because it
 comes nearest the estimate of 78,000 cells. At 512 bits synthesis gives 92,104
 cells and at 128 bits 71,037 (measured, "Stripe width and the first timing
 closure in synthesis"), all well below the roughly 110,000 cells that one
@@ -173,7 +173,7 @@ two-input gate, late                        26 ps       AND2 or OR2, LVT
 ==========================================  ==========  ====================================
 
 The wire figures come from the layer RC and the BUFx4 table, derived under
-"Bus plan". We count a bus that uses M4 and M6 at the M4 figure, which is
+"Bus plan". A bus that uses M4 and M6 is counted at the M4 figure, which is
 pessimistic where it runs on M6. Repeaters cannot stand over a macro, so a vertical run over a macro row (42
 um) is left unrepeated. Its delay is about 5 ps on M5 and can be neglected.
 
@@ -181,7 +181,7 @@ Stripe read, 5 cycles
 ~~~~~~~~~~~~~~~~~~~~~
 
 A read is never made to wait, so its latency is exactly 5 cycles from every
-group at every stripe width. We count from the cycle in which the channel's
+group at every stripe width. Cycles are counted from the cycle in which the channel's
 request is at the arbiter (cycle 0). The stripe is on ``land_data`` in cycle 4
 and in the staging register from cycle 5.
 
@@ -318,7 +318,7 @@ Fetch lead
 ~~~~~~~~~~
 
 From the cycle in which the fetch lead is reached to the first quantum in
-the formatter's quantum buffer we count the following register stages in the
+the formatter's quantum buffer, the following register stages are counted in the
 RTL. The count is derived and not measured yet.
 
 =================================================  ======  =========
@@ -328,7 +328,7 @@ reservation request raised                         1       1
 scheduler select, read, compare, commit            4       5
 reservation result into the fetch                  1       6
 walk started, first link entry read (3 cycles)     4       10
-cell record stored, stripe issued in our phase     1 to 2  12
+cell record stored, stripe issued in its phase     1 to 2  12
 stripe read                                        5       17
 byte aligner shift and push                        2       19
 quantum buffer, header ready at the next take      2       21
@@ -385,8 +385,8 @@ envelope are in the quantum buffer. A channel keeps at most two stripes in
 flight or staged, so it issues stripes at c, c+2, c+8, c+10 and so on, and a
 stripe's quanta are counted 9 cycles after its issue. With a whole cell of 8
 quanta at every width, 128 bits needed a second round trip, which kept the
-header 8 cycles longer and let 17 idles pass where the margin was 16. We now
-wait for what two stripes bring, at most a cell:
+header 8 cycles longer and let 17 idles pass where the margin was 16. The header now
+waits for what two stripes bring, at most a cell:
 
 =========================  ======  ======  ======
 ``STRIPE_BITS``            128     256     512
@@ -405,9 +405,9 @@ step                                               128, 256  512
 =================================================  ========  ========
 reservation result into the fetch                  4         4
 walk started, link read granted (one cycle more    7         7
-when the queue changed or our scan has the macro)
+when the queue changed or its scan has the macro)
 first cell record counted                          11        11
-first stripe issued in our phase                   13        13
+first stripe issued in the channel's phase         13        13
 last stripe of the header issued                   21        17
 its quanta counted, header ready                   30        26
 =================================================  ========  ========
@@ -589,7 +589,7 @@ it from below. The 16-column macro row with its 8 pin channels is 331.5 um
 wide (16 x 16.72 + 8 x 8), and the macro script needs at least 1 um in each of
 the 5 gaps, so the core must be at least 336.5 um wide. With the outline
 script's margins such a core is 150.6 um high and holds about 7,200 um2 of
-standard cells at 62%. The band stack that we planned (north band of about 25
+standard cells at 62%. The planned band stack (north band of about 25
 um, two macro rows 2.16 um apart, south band of about 50 um) needs a core
 height of about 161 um, and that core (360 um wide) holds about 11,700 um2 of
 standard cells. The built design clears the first floor but falls just short
@@ -701,7 +701,7 @@ cut of the south band only one side bus of S bits carries data.
 Repeater spacing
 ~~~~~~~~~~~~~~~~
 
-We take the layer RC from the platform's ``set_layer_rc`` values and the
+The derivation takes the layer RC from the platform's ``set_layer_rc`` values and the
 repeater (BUFx4, LVT) and the station flop (SDFHx1, LVT) from their Liberty
 views at SS. ``make repeater-spacing`` does the arithmetic. The repeater has
 an intrinsic delay t0 = 31.3 ps, a drive resistance Rd = 1.161 kohm (the slope
@@ -815,7 +815,7 @@ pass-through      160    pass-through  M6     M5 M7  90%      175      304
 EW and NS are the planned layers of the east-west and the north-south wire.
 The bus must keep at least the "on plan" share of its wire of each direction
 on those layers. The rest is the short wire on M2 and M3 that reaches the
-cells' pins, which we allow up to 10% of each direction. Spacing is the best
+cells' pins, which is allowed up to 10% of each direction. Spacing is the best
 spacing of the east-west layer, and limit the 10% length of the worst
 east-west layer. The check measures the longest wire as the routed length from
 a net's driver to its farthest load, so it covers every branch of a net that
@@ -850,8 +850,8 @@ Clocking
 
 The clock tree is rooted at ``clk`` in the middle of the north edge. Port
 registers stand on all four edges, and their budgets count from the mean
-clock arrival, so the tree is balanced across the whole length. We hold every
-port register to 30 ps of the mean arrival, which is also inside 5% of the
+clock arrival, so the tree is balanced across the whole length. Every
+port register is held to 30 ps of the mean arrival, which is also inside 5% of the
 period (35 ps). The constraints are read again after the tree is built, so
 that the port budgets follow the built tree's mean.
 
@@ -916,12 +916,12 @@ the M6 and 15% of the M7 tracks.
 The static drop must stay within 3% of each rail (21 mV at 0.7 V) with 2.5
 mW in each 256x64 macro and 1 mW in each smaller one. That is 32 x 2.5 + 8 x 1
 = 88 mW of macro power in the built core of 0.058 mm2, about 126 mA at 0.7 V
-or 1.5 W/mm2 before the standard cells. We expect the largest drop at the
+or 1.5 W/mm2 before the standard cells. The largest drop is expected at the
 256x64 macros (3.6 mA each), whose current enters through the M5 straps over
-their M4 pins. The drop of the ONU's grid above the block adds to ours, so
+their M4 pins. The drop of the ONU's grid above the block adds to the block's drop, so
 the integration budget must allow for both.
 
-We feed the analysis at the chip's bumps: each rail's bumps stand 50 um
+The analysis is fed at the chip's bumps: each rail's bumps stand 50 um
 apart, the other rail's offset by half a pitch, and each 16 um pad joins the
 M9 straps of its rail beneath it. With M8 and M9 at 10.8 um and only the core
 grid's thin M5 straps over the small macros, the drop was 5.3%, worst at the
@@ -1031,11 +1031,11 @@ Not run, measured or fixed yet:
   command's bench, and no proof shows that it changes nothing at the ports.
   It changes only the timing of link reads, which the interface leaves free,
   and in one random run it sends a header one ready slot earlier than the
-  design. The link-entry check of our own RTL builds catches it, but the
+  design. The link-entry check of the bench's own RTL builds catches it, but the
   sign-off command's builds leave that check out. The run record "Proofs of
   the surviving mutants" gives the figures.
 * Global routing ends with 42 tracks of overflow on the layout of release
   1.1 (97 on that of commit e323e03), on 42 gcell edges with one track each,
   which detailed routing clears without a marker. Four rounds of attempts
-  and what we found of the cause are in the run record "Global-route
+  and what was found of the cause are in the run record "Global-route
   overflow".

@@ -81,8 +81,8 @@ fails:
 Seed 28 fails earlier than with the bench of 1.0 (cycle 29789, an envelope
 that ended 303 words before its burst), on the lower bound of the margin
 check that the bench has had since: a later envelope of the burst ended
-exactly at the burst's end instead of leaving the margin. We did not trace
-it further, and the release's RTL passes the seed at every width.
+exactly at the burst's end instead of leaving the margin. The failure was not
+traced further, and the release's RTL passes the seed at every width.
 Seeds 7 and 52 are runs of the bench, so the fault stays caught at every
 width that ``make test`` builds.
 
@@ -129,7 +129,7 @@ there, and the next from ``reg_wdata[8]`` at +17.7 ps. The worst path of 1.0
 was inside channel 0's grant executor. No target moved: the farthest stripe read keeps more than
 +49 ps on every hop, and the overflow fell from 158 to 42 tracks. The slack
 and the overflow both move by tens of ps and tracks with small changes of
-the placement (run record "Global-route overflow"), so we take neither as
+the placement (run record "Global-route overflow"), so neither is taken as
 the result of one change.
 
 Layout changes that are not the RTL's

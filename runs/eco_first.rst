@@ -4,7 +4,7 @@ First timing ECO
 On the layout of 54a9902, sign-off read +1.1 ps of hold at the fast corner
 where the flow's own extracted timing read +8.3 ps, on the same path
 (``ing_data[49]`` into ``ingress_unit.in_data[49]``) with the same clock
-arrivals. We took the routed database and changed one thing a session:
+arrivals. Each session took the routed database and changed one thing:
 
 ==================================================================  =============
 session                                                             FF hold (ps)

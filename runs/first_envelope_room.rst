@@ -2,7 +2,7 @@ First envelope sized from the previous burst
 ============================================
 
 The ``random`` run failed at 256 bits with seeds 7 and 28, which the bench
-does not run by default. We ran seeds 1 to 60 at 128, 256 and 512 bits on the
+does not run by default. Seeds 1 to 60 were run at 128, 256 and 512 bits on the
 RTL and bench of commit 14e6246, built by Verilator with the RTL's assertions
 on and run with ``+period_ns=0.709``. Seeds 7, 28 and 53 fail at every width
 from one cause in the design. Seed 52 fails at 128 bits only, from a gap in
@@ -107,7 +107,7 @@ The design follows the sizing rule here, but the rule and the promise that
 ``UNDERRUNn`` and ``OVERRUNn`` never move cannot both hold. The fetch lead
 covers a first envelope reserved when step 3 is reached, and the margin
 covers an envelope reserved after the burst has begun, but nothing covers a
-first envelope reserved in between. We propose this wording for "Calypso-MCRS
+first envelope reserved in between. This wording is proposed for "Calypso-MCRS
 interface", section "Envelopes":
 
     W is the number of words of the burst not yet used or reserved, less the
@@ -126,7 +126,7 @@ check at every width, so none of them meets the case.
 The margin for a late first envelope
 -----------------------------------
 
-We took the proposed wording into "Calypso-MCRS interface", section
+The proposed wording was taken into "Calypso-MCRS interface", section
 "Envelopes", in a form that the executor can test in the cycle of the
 acceptance. A first envelope takes no margin only when its reservation is
 accepted before the burst begins and within 5 cycles of step 3, where step 3

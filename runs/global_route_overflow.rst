@@ -3,8 +3,8 @@ Global-route overflow
 
 Global routing of the layout at 54a9902 ended with 255 tracks of overflow (167
 on M6, 42 each on M2 and M4), which detailed routing cleared without a marker.
-We took the constraints at each interface's own budget first (164fb8c), which
-gave 169 tracks, and then judged each idea at global route, with the same
+The constraints were taken at each interface's own budget first (164fb8c), which
+gave 169 tracks, and then each idea was judged at global route, with the same
 netlist unless a row says otherwise. Overflow is the router's total over the
 reserved capacity, in tracks.
 
@@ -173,7 +173,7 @@ Clocking the SRAMs early was meant to remove the hold buffers on the macro
 inputs (about 500 hold chains end on macro pins). The tree builder gave the
 lead by delaying every register instead, so the mean insertion delay rose from
 311 to 424 ps, and the overflow did not fall. Aiming the placement at 90% of
-the routing capacity changed nothing that we could see in the first route.
+the routing capacity changed nothing that could be seen in the first route.
 Keeping the gap free of cells was the one clear gain: the first route fell
 from 112 to 64 tracks, and the macro band was almost clear of overflow. Half
 density under the staging outputs spread the aligners and made it worse.
@@ -190,7 +190,7 @@ kept every trunk input under 60 ps. It also brought the port registers within
 12 ps of the mean (26 ps without it), and its small changes to the hold
 buffers move the overflow by tens of tracks, as the last three rows show.
 
-We adopted the gap kept free of cells and the tree cells at most 60 um apart.
+The gap kept free of cells and the tree cells at most 60 um apart were adopted.
 The remaining overflow lies in the south band between x = 170 and 235 um,
 below the staging stations and at the mouth of group 2's west pin channel,
 where the staging outputs, the east side bus and the channel logic cross; and
@@ -214,7 +214,7 @@ at x = 235 to 257 um (10th to 90th percentile) and its formatter at 260 to
 176 um. Channel 1 lies further east still. The centre of the band holds the
 scheduler, the cell fetch and the staging stations.
 
-We tried to hold each channel's aligner and formatter in a fence of 50 by 32
+An attempt was made to hold each channel's aligner and formatter in a fence of 50 by 32
 um under its own station, with the netlist and scripts of commit 2d15df9.
 
 ====================================================  ============================================
@@ -240,8 +240,8 @@ leave 97 tracks after the repair at global route (104 at the first route),
 and the layout routes with no marker. What remains is thin and scattered: 95
 gcells of 0.57 um, none more than 2 tracks over, all but 3 on the horizontal
 layers. Four columns of gcells (x = 120.3, 153.3, 209.2 and 212.6 um) hold 37
-of the tracks, from the south band to the north band, and we have not found
-what narrows the horizontal layers there. The first route of the tree's
+of the tracks, from the south band to the north band, and what narrows the
+horizontal layers there has not been found. The first route of the tree's
 database puts the heaviest gcells in the south band between x = 180 and 220
 um, as before, and the repair at global route moves them.
 
@@ -250,4 +250,4 @@ to their places of release 1.0 (commit e0987fd), which was not a step
 against the overflow. With the same netlist the repair at global route then
 left 42 tracks on 42 gcell edges (101 at the first route), against 97 with
 the pins 6.48 um lower. The figure moves by tens of tracks with small changes
-of the placement, so we take neither change as a fix.
+of the placement, so neither change is taken as a fix.

@@ -4,7 +4,7 @@ Proofs of the surviving mutants
 After the scheduler's queue match was caught by the ``envelopes`` run, four of
 the sign-off command's 30 drawn mutants still survived the bench: 2, 7, 30 and
 102. A mutant that the bench cannot catch is either equal to the design at
-the ports, or the bench misses a behaviour. So we compared each mutant with
+the ports, or the bench misses a behaviour. So each mutant was compared with
 the original RTL at the ports of the unit that it changes, by a formal check
 and not by argument.
 
@@ -68,13 +68,13 @@ Mutant 102 at the block's ports
 -------------------------------
 
 The formal check showed that mutant 102 sends a stripe to another group, so
-we looked for a stream in which that choice reaches the ports. A short probe
+a stream was sought in which that choice reaches the ports. A short probe
 at the ports (not kept) drove frames of one length back to back at one word a
 cycle, with both channels sending back-to-back grants of 2048 words at 2 ready
 slots in 7 cycles. "Calypso-MCRS interface", section "Ingress", requires
 ``ing_ready`` to stay high in that case, because it gives one word a cycle for
 frames of 64 bytes and more. The original RTL kept it high at every width and
-length that we tried (65 to 2047 bytes). The mutant let it fall for a few
+length tried (65 to 2047 bytes). The mutant let it fall for a few
 cycles at 128 and 256 bits, once the fresh cells were used up and cells came
 from the free list, for example:
 
@@ -98,8 +98,8 @@ the 1024 fresh cells and then runs from the free list. The bench's check of
 With that opening the original RTL passes all ten runs at 128, 256 and 512
 bits, and the ten runs take 20.0 s at 256 bits. A bench built at 256 bits on
 a copy of the RTL with mutant 102 fails the ``workload`` run with 11 errors,
-the first ``ing_ready is 0 with ING_EN 1`` in cycle 10679. We did not build
-the mutant's bench at 128 bits, where the probe showed the larger fall. At
+the first ``ing_ready is 0 with ING_EN 1`` in cycle 10679. The mutant's bench
+was not built at 128 bits, where the probe showed the larger fall. At
 512 bits the mutant never lowered ``ing_ready`` in the probe, so the run
 cannot catch it there.
 
@@ -113,8 +113,8 @@ is taken for that cycle, so a walk or the other scan that wants a cell of the
 same group waits one cycle, and the read turn moves, so later ties between
 the two walks and between the two scans go the other way.
 
-We ran the ten bench runs at 256 bits and the ``random`` run with seeds 4 to
-40 on two copies of the RTL, one with the mutant and one without. Both
+The ten bench runs at 256 bits and the ``random`` run with seeds 4 to
+40 were run on two copies of the RTL, one with the mutant and one without. Both
 copies printed the link manager's grants beside the grants that the other
 version would have given from the same state, and every PCS word taken (a
 probe, not kept). Each tail read by channel 0's scan is a macro request in
@@ -132,8 +132,8 @@ the ten bench runs     27            1 (``grants``)      25                  non
 In the ``grants`` run the extra read held back channel 1's walk read of cell
 0x35E at 71.6 us, and the PCS words of that run stayed the same.
 
-Seed 33 is repeated without the probe by the bench itself. We built it on a
-copy of the RTL with the patch applied and compared the PCS trace with the
+Seed 33 is repeated without the probe by the bench itself. The bench was built on a
+copy of the RTL with the patch applied, and the PCS trace was compared with the
 original's:
 
 .. code-block:: text
@@ -159,13 +159,13 @@ other 64,111 words of the trace are the same.
 So mutant 2 is not equal to the design at the block's ports, and no proof of
 equality can be made there, nor at the ports of any part of the block that
 holds the link manager, such as the link manager with the cell fetch units
-that see ``read_grant``. Neither did we find a check that tells it
+that see ``read_grant``. Nor was a check found that tells it
 apart and that the interface or the plan supports. "Calypso-MCRS interface",
 section "Envelopes", fixes no cycle for a reservation or a header, and
 section "Grants", step 4 of "Execution", fills a burst with idles where no
 envelope is ready. The plan's count of a later envelope's fetch ("Calypso-MCRS
 plan", section "Envelope margin") already lets a link read lose its macro to
-our own scan, to ingress or to the other channel, and an ordinary scan read
+the channel's own scan, to ingress or to the other channel, and an ordinary scan read
 of a cell in the same group holds a walk back in the same way as the extra
 read. A bound that failed only for the mutant would have to forbid that one
 read, which a user of the block cannot see or ask for. In seed 33 the mutant
@@ -173,11 +173,11 @@ is also one slot faster than the design, not slower. Mutant 2 therefore
 stays a survivor at the block's ports, without a test there and without a
 proof.
 
-We did not build the probe at 128 and 512 bits, so the figures above hold for
+The probe was not built at 128 and 512 bits, so the figures above hold for
 256 bits only. The ``random`` run fails with seeds 7 and 28 on the original
 RTL as well as on the mutant, with ``pcs0 envelope ends inside a frame with
 484 words of the burst left, more than ENV_MARGIN 16`` in cycle 67921 (seed 7)
-and 303 words in cycle 29789 (seed 28). We did not look into these failures.
+and 303 words in cycle 29789 (seed 28). These failures were not looked into.
 
 Link-entry check
 ~~~~~~~~~~~~~~~~

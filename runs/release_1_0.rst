@@ -1,8 +1,8 @@
 Release 1.0 run
 ===============
 
-Release 1.0 is commit 962cbaa. We cloned it into an empty folder, with empty
-build folders, and ran ``make signoff SIGNOFF_ARGS=--release`` there at 8
+Release 1.0 is commit 962cbaa. It was cloned into an empty folder, with empty
+build folders, and ``make signoff SIGNOFF_ARGS=--release`` was run there at 8
 threads, and then ``make handoff`` and ``make handoff-fails``. The layout was
 rebuilt from the RTL, and its final DEF is the same file, byte for byte, as
 that of every commit since 2159ef5 (SHA-256 52c2030a...).
@@ -63,7 +63,7 @@ goals                                  51.539, 25.74 and 25.74 Gb/s, die
                                        60,069 um2 (limit 60,070)
 =====================================  ===========================================
 
-The command's notes say what it did not judge, and we repeat them. The SRAM
+The command's notes say what it did not judge, and they are repeated here. The SRAM
 views are typical only, so their paths, the power and the IR drop are
 estimates. ASAP7 has no LVS deck, so the GDS's metal and vias were traced to
 the cells' pins and no device was extracted. The DRC deck ran on 126 of 629

@@ -2,9 +2,9 @@ Release 1.1 run
 ===============
 
 Release 1.1 is commit e9e25cf. Its code is that of commit d683e7e, and the
-commit adds the figures of the sign-off run that recorded them. We cloned it
+commit adds the figures of the sign-off run that recorded them. The release was cloned
 into an empty folder with the lock beside it, with empty build folders, and
-ran ``make signoff SIGNOFF_ARGS=--release`` there at 8 threads (88 minutes), then ``make
+``make signoff SIGNOFF_ARGS=--release`` was run there at 8 threads (88 minutes), then ``make
 handoff``, ``make handoff-fails``, ``make handoff-diff-fails`` and ``make
 handoff-diff`` against the views of release 1.0. The layout was rebuilt from
 the RTL, and its routed DEF is the same file, byte for byte, as that of the

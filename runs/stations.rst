@@ -24,7 +24,7 @@ the pin channel nearest the macro pins that it takes from or drives, at their
 height, with four rows free at each end of the channel; the arbiter's command
 register and both staging registers at the centre of the south band, channel
 0 to the west; the write station at the centre of the north band above the
-middle pass-through station. We went there in steps, judged at global route
+middle pass-through station. That placement was reached in steps, judged at global route
 and after routing:
 
 .. list-table::
@@ -80,7 +80,7 @@ hold end to end. SLVT is on 7.48% of the 92,874 logic cells.
 What got worse is the global route: its overflow grew from 21 to 223 tracks,
 mostly on M6 and M2 between x = 100 and 140 um in the south band and the
 lower macro row, at the east edge of the link-manager macros, which block M1
-to M4. Detailed routing cleared every one (0 markers, 0 unrouted nets), so we
-kept the stations, and the cause of the overflow is open. The write bus also
+to M4. Detailed routing cleared every one (0 markers, 0 unrouted nets), so the
+stations were kept, and the cause of the overflow is open. The write bus also
 departs from the plan's layers: it fans out from the centre over the macro
 rows on M6 (58% of its wire there) rather than only down the macro columns.

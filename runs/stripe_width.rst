@@ -2,7 +2,7 @@ Stripe width and the first timing closure in synthesis
 ======================================================
 
 The specification estimates about 78,000 cells and lets the stripe width take
-128, 256 or 512 bits, so we synthesized the full design at all three widths,
+128, 256 or 512 bits, so the full design was synthesized at all three widths,
 4 threads, slow corner, LVT and RVT cells, 709 ps.
 
 First RTL
