@@ -62,7 +62,7 @@ FLOORPLAN_INPUTS = flow/config.mk flow/outline.mk flow/bands.tcl flow/pins.tcl f
   flow/macro_place.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/config.mk flow/bands.tcl flow/repeaters.tcl flow/pre_global_place.tcl flow/post_global_place.tcl flow/passthrough_place.tcl \
   flow/sites.tcl flow/row_gap.tcl flow/buses.tcl flow/bus_layers.tcl tools/net_layers.tcl \
-  flow/port_registers.tcl flow/station_place.tcl flow/scan_stitch.tcl flow/post_place.tcl
+  flow/port_registers.tcl flow/station_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/post_place.tcl
 
 CTS_INPUTS = flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl $(SDC_FILES)
 GRT_INPUTS = flow/config.mk flow/pre_global_route.tcl $(SDC_FILES)

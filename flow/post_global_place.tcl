@@ -1,5 +1,5 @@
-# After global placement: the held registers are freed for legalization, then the scan
-# chains are stitched by location
+# After global placement: the held registers are freed for legalization, the spare cells are
+# placed, and the scan chains are stitched by location
 # The bus stations stand in legal slots already and stay held, so that no flop leaves its
 # station's rows.
 set block [ord::get_db_block]
@@ -10,4 +10,5 @@ foreach inst [$block getInsts] {
   }
 }
 
+source [file join [file dirname [info script]] spares.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]

@@ -4,8 +4,9 @@
 # reason to move it.
 
 # Free intervals of each row in database units, keyed by the row's bottom edge. An interval
-# is {start end site_width row_height row_origin orientation}.
-proc free_rows {} {
+# is {start end site_width row_height row_origin orientation}. With "hard", soft blockages
+# leave their rows free.
+proc free_rows {{blockages all}} {
   set block [ord::get_db_block]
   set free {}
   foreach row [$block getRows] {
@@ -23,7 +24,9 @@ proc free_rows {} {
     }
   }
   foreach blockage [$block getBlockages] {
-    lappend blocked [$blockage getBBox]
+    if {$blockages eq "all" || ![$blockage isSoft]} {
+      lappend blocked [$blockage getBBox]
+    }
   }
 
   set row_ys [lsort -integer [dict keys $free]]
