@@ -1,5 +1,5 @@
 # Checks of the final layout against the fixed latencies, the bus plan and the threshold mix
-.PHONY: latency latency-fails check-busplan check-busplan-fails vt-share vt-share-fails repeater-spacing
+.PHONY: latency latency-fails check-busplan check-busplan-fails vt-share vt-share-fails repeater-spacing check-spares check-spares-fails
 
 # Slack of every hop of the stripe read and the pass-through, in the functional mode
 # Each corner runs in a session of its own, as sign-off times them.
@@ -57,6 +57,21 @@ vt-share-fails: $(RESULTS)/6_final.gds scripts/vt_share.tcl
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/vt_share.tcl RUN_LOG_NAME_STEM=vt_share_limit \
 	  STAGE_ODB=6_final.odb VT_LIMIT=1 > $(FLOW_WORK)/vt_share_limit.txt
 	grep "^FAIL vt share" $(FLOW_WORK)/vt_share_limit.txt
+
+# Spare cells: held, inputs tied low, outputs open, flip-flops clocked, and as many as the plan
+# gives ("Calypso-MCRS plan", section "Spare cells"), with their area and power
+SPARE_CELLS ?= 612
+check-spares: $(RESULTS)/6_final.gds scripts/spare_report.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/spare_report.tcl RUN_LOG_NAME_STEM=spare_report \
+	  STAGE_ODB=6_final.odb STAGE_SDC=6_final.sdc SPARE_CELLS=$(SPARE_CELLS) > $(FLOW_WORK)/spares.txt
+	grep "^spares:\|^FAIL" $(FLOW_WORK)/spares.txt
+	grep -q "^spares: PASS" $(FLOW_WORK)/spares.txt
+
+# The check must refuse the layout against a plan of one spare more.
+check-spares-fails: $(RESULTS)/6_final.gds scripts/spare_report.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/spare_report.tcl RUN_LOG_NAME_STEM=spare_report_count \
+	  STAGE_ODB=6_final.odb STAGE_SDC=6_final.sdc SPARE_CELLS=$$(($(SPARE_CELLS) + 1)) > $(FLOW_WORK)/spares_count.txt
+	grep "^FAIL spares: [0-9]* spare cells, the plan gives" $(FLOW_WORK)/spares_count.txt
 
 # Repeater spacing of the buses from the platform's layer RC and the cells at the slow corner
 repeater-spacing: scripts/repeater_spacing.py

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Picture of the floorplan from a DEF: macros, bands and the registers of each unit, no wires."""
+"""Picture of the floorplan from a DEF: macros, the registers of each unit and the spare cells, no wires."""
 
 import argparse
 import re
@@ -17,6 +17,8 @@ UNITS = [
     ("link manager and scheduler", r"(links|scheduler)\.", 0x16A085),
     ("arbiter, registers and report", r"(buffer\.arbiter|registers|report)\.", 0xF1C40F),
 ]
+SPARE = re.compile(r"spare_|registers\.revision_ties\.")
+SPARE_COLOUR = 0x000000
 COMPONENT = re.compile(r"^\s*- (\S+) (\S+) .*\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)")
 
 
@@ -59,12 +61,18 @@ def main():
     macros = layout.layer(2, 0)
     top.shapes(outline).insert(db.Box(0, 0, die_x, die_y))
     unit_layers = [layout.layer(10 + index, 0) for index in range(len(UNITS))]
+    spare_layer = layout.layer(30, 0)
     marker = 600
     counts = [0] * len(UNITS)
+    spares = 0
     for name, master, x, y, _ in components:
         if master in sizes:
             width, height = sizes[master]
             top.shapes(macros).insert(db.Box(x, y, x + round(width * 1000), y + round(height * 1000)))
+            continue
+        if SPARE.match(name):
+            top.shapes(spare_layer).insert(db.Box(x, y, x + marker, y + marker))
+            spares += 1
             continue
         if not re.match(r"SDF|DFF", master):
             continue
@@ -88,9 +96,11 @@ def main():
         properties.fill_color = fill if fill is not None else 0xFFFFFF
         properties.dither_pattern = 0 if fill is not None else 1
         view.insert_layer(view.end_layers(), properties)
-    for index, (_, _, colour) in enumerate(UNITS):
+    for source, colour in [(f"{10 + index}/0", colour) for index, (_, _, colour) in enumerate(UNITS)] + [
+        ("30/0", SPARE_COLOUR)
+    ]:
         properties = lay.LayerPropertiesNode()
-        properties.source = f"{10 + index}/0"
+        properties.source = source
         properties.frame_color = colour
         properties.fill_color = colour
         properties.dither_pattern = 0
@@ -100,6 +110,7 @@ def main():
     view.save_image(args.output, args.width, height)
     for (label, _, colour), count in zip(UNITS, counts):
         print(f"#{colour:06x} {label}: {count} registers")
+    print(f"#{SPARE_COLOUR:06x} spare and metal revision cells: {spares}")
 
 
 if __name__ == "__main__":
