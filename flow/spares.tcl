@@ -163,7 +163,67 @@ proc fix_in_slot {inst slot} {
   $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus LOCKED
-  dict set ::site_free $y [cut_interval $intervals $x [expr {$x + [[$inst getMaster] getWidth]}]]
+  set site [lindex $intervals 0 2]
+  dict set ::site_free $y [cut_interval $intervals [expr {$x - $site}] \
+    [expr {$x + [[$inst getMaster] getWidth] + $site}]]
+}
+
+# Placement density after global placement, in bins of 5 um: the area of the movable cells
+# over the free site area of the bin
+set ::density_bin 5.0
+set site_area [dict create]
+dict for {row_y intervals} $::site_free {
+  foreach interval $intervals {
+    lassign $interval start end site height
+    for {set left $start} {$left < $end} {incr left $site} {
+      set key [list [expr {int($left / $dbu / $::density_bin)}] [expr {int($row_y / $dbu / $::density_bin)}]]
+      dict incr site_area $key [expr {$site * $height}]
+    }
+  }
+}
+set cell_area [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  lassign [$inst getLocation] cell_x cell_y
+  set master [$inst getMaster]
+  set key [list [expr {int($cell_x / $dbu / $::density_bin)}] [expr {int($cell_y / $dbu / $::density_bin)}]]
+  dict incr cell_area $key [expr {[$master getWidth] * [$master getHeight]}]
+}
+set ::bin_density [dict create]
+set full_bin [expr {($::density_bin * $dbu) ** 2}]
+dict for {key area} $site_area {
+  if {$area < 0.5 * $full_bin} {
+    continue
+  }
+  set used 0
+  if {[dict exists $cell_area $key]} {
+    set used [dict get $cell_area $key]
+  }
+  dict set ::bin_density $key [expr {double($used) / $area}]
+}
+
+# The least dense bin within a radius (um) of a point, with 0.004 of density for each um of
+# distance, so that a cluster moves at most a few bins to find room
+proc quiet_centre {x y radius} {
+  set best_score 1e9
+  set best [list $x $y]
+  dict for {key density} $::bin_density {
+    lassign $key column row
+    set centre_x [expr {($column + 0.5) * $::density_bin}]
+    set centre_y [expr {($row + 0.5) * $::density_bin}]
+    set distance [expr {abs($centre_x - $x) + abs($centre_y - $y)}]
+    if {$distance > $radius} {
+      continue
+    }
+    set score [expr {$density + 0.004 * $distance}]
+    if {$score < $best_score} {
+      set best_score $score
+      set best [list $centre_x $centre_y]
+    }
+  }
+  return $best
 }
 
 # Clusters: name, centre (um) and mix
@@ -187,12 +247,19 @@ for {set k 0} {$k < 4} {incr k} {
   lappend clusters gap_$k [list $x $gap_y] $spread_mix
 }
 
+# A cluster may leave its centre by this much (um) for a quieter place
+set cluster_radius 20.0
+
 set clock [[$block findBTerm clk] getNet]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set total 0
 set flops 0
 foreach {name centre mix} $clusters {
-  lassign $centre x y
+  lassign [quiet_centre {*}$centre $cluster_radius] x y
+
+  # The bin counts as full from now on, so that the next cluster finds a place of its own
+  set key [list [expr {int($x / $::density_bin)}] [expr {int($y / $::density_bin)}]]
+  dict set ::bin_density $key 1.0
   set cells {}
   dict for {master_name count} $mix {
     set master [$db findMaster $master_name]
@@ -219,10 +286,14 @@ foreach {name centre mix} $clusters {
       } elseif {$pin eq "SE"} {
         $term connect $scan_enable
       } elseif {$pin ne "SI"} {
-        lappend inputs $term
+        lassign [$inst getLocation] input_x input_y
+        lappend inputs [list $input_y $input_x $term]
       }
     }
   }
+
+  # Each tie cell takes the inputs of neighbouring spares in one row, so its net stays short.
+  set inputs [lmap item [lsort -integer -index 1 [lsort -integer -index 0 $inputs]] {lindex $item 2}]
   set ties [expr {([llength $inputs] + $tie_inputs - 1) / $tie_inputs}]
   for {set tie 0} {$tie < $ties} {incr tie} {
     set group [lrange $inputs [expr {$tie * $tie_inputs}] [expr {($tie + 1) * $tie_inputs - 1}]]
