@@ -317,6 +317,22 @@ as follows, each step in the first cycle in which its condition holds:
    the burst, unless the next head grant has reached step 2 by then. The burst
    is counted in ``BURSTSn``.
 
+Step 3 must come early enough for the first envelope's header to be ready at
+the ready slot after the last sync word. The header is ready at most 35
+cycles of ``clk`` after step 3 at ``STRIPE_BITS`` 128 and 256, and 31 at 512,
+and sync word k of the burst (from 0) is taken at least ``7 * floor(k / 3) +
+k mod 3`` cycles after the burst begins. With a tick of T cycles,
+``FETCH_LEAD`` must therefore be at least
+
+    ``ceil((35 - 7 * floor(SYNC_WORDS / 3) - SYNC_WORDS mod 3) / T)``
+
+ticks and at least 1, with 31 in place of 35 at 512 bits. For example it is
+14 ticks with T = 2 and 3 sync words at 256 bits, and with ticks of 16 ns (T
+= 22.6) it is 2 ticks for 4 sync words and 1 tick for 16. With a shorter
+lead the header of a burst's first envelope can come after idles, and the
+burst can end inside that envelope. The reset value of 32 is enough for any
+tick of 2 cycles or more.
+
 So ``length`` counts every word taken in the burst: sync words, envelope
 headers, payload quanta and idles. It does not count the FEC parity, which the
 PCS inserts in cycles where it holds its ready low; the OLT allows for that time
@@ -523,7 +539,8 @@ Registers
      - ``FETCH_LEAD``
      - RW
      - 32
-     - [15:0] ticks from the first reservation to the start of the burst
+     - [15:0] ticks from the first reservation to the start of the burst;
+       see "Execution" for its least value
    * - 0x004
      - ``SYNC_WORDS``
      - RW

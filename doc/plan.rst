@@ -76,8 +76,8 @@ channel (x2)        grant port and table, executor, cell   2 x 64x28 macros,    
                                                                                     ``crc8.sv``,
                                                                                     ``pcs_out.sv``,
                                                                                     ``sram_64x28.sv``
-register file       register port, configuration,          registers of the map     ``reg_file.sv``
-                    counters and events
+register file       register port, configuration,          registers of the map,    ``reg_file.sv``,
+                    counters and events, metal revision    4 tie pairs              ``metal_revision.sv``
 report generator    queue counts on the report stream      round-robin pointer      ``report_gen.sv``
 pass-through        160 bits, 3 stages, no reset or        480 flops                ``passthrough.sv``
                     enable
@@ -336,20 +336,32 @@ quantum buffer, header ready at the next take      2       21
 
 So the first quantum is staged about 21 cycles after the reservation, or 25
 when the scheduler is busy with the other channel's reservation. The header
-is due at the ready slot after the last sync word. The PCS gives at most 3
-ready slots in 7 cycles, so slot k of the burst comes at least ``7 * floor(k /
-3) + k mod 3`` cycles after the burst starts, and the header (slot
+waits for ``HEADER_QUANTA`` quanta, which "Envelope margin" below counts to 30
+cycles after the acceptance at 128 and 256 bits and 26 at 512. A first
+envelope goes without the margin only when it is accepted within 5 cycles of
+step 3, so its header is ready at most 35 cycles after step 3 (31 at 512).
+The header is due at the ready slot after the last sync word. The PCS gives at
+most 3 ready slots in 7 cycles, so slot k of the burst comes at least ``7 *
+floor(k / 3) + k mod 3`` cycles after the burst starts, and the header (slot
 ``SYNC_WORDS``) at least 36 cycles after for 16 sync words and 8 cycles after
 for 4. With a tick of T cycles the fetch lead must therefore be at least
 
-    ``FETCH_LEAD >= max(1, ceil((25 - 7 * floor(SYNC_WORDS / 3) - SYNC_WORDS mod 3) / T))``
+    ``FETCH_LEAD >= max(1, ceil((35 - 7 * floor(SYNC_WORDS / 3) - SYNC_WORDS mod 3) / T))``
+
+with 31 in place of 35 at 512 bits. "Calypso-MCRS interface", section
+"Execution", states this bound. An earlier form of it counted only to the
+first quantum (25 cycles), and seed 1005 of the ``random`` run at 256 bits
+drew a lead of 10 ticks with T = 2 and 3 sync words, which that form allowed
+and this one does not. The header came 2 slots late and the burst ended inside
+its first envelope.
 
 ============================  ==========  ===========  ============
 case                          T (cycles)  sync words   least lead
 ============================  ==========  ===========  ============
-workload run (1 tick = 7)     7           4            3 ticks
+workload run (1 tick = 7)     7           4            4 ticks
+random run, shortest tick     2           2            17 ticks
 tick of 16 ns                 22.6        16           1 tick
-tick of 16 ns                 22.6        4            1 tick
+tick of 16 ns                 22.6        4            2 ticks
 ============================  ==========  ===========  ============
 
 The reset value of 32 ticks is far above these. It does not cover one case.
@@ -935,6 +947,95 @@ cells, because with LVT and RVT alone the first placement missed the clock by
 175 to 235 ps (measured, "First placement"). The routed layout has 8.17% SLVT
 cells of 92,762 logic cells (measured, ``make vt-share``, "Third full sign-off
 run"), well within the limit of 28%.
+
+Spare cells
+-----------
+
+A logic fix after the base layers are out must be made in metal alone, from
+cells that are already placed. The layout carries 612 spare cells and their
+87 tie cells in 15 clusters, placed after global placement and held in place
+to the end. ``flow/spares.tcl`` places them and prints each cluster.
+
+Mix and count
+~~~~~~~~~~~~~
+
+The clusters are sized from the one fix that this block has taken, release
+1.1's change of the grant executor. Synthesised alone, the executor grew from
+1,193 to 1,268 cells and from 273 to 277 registers. The largest additions were
+24 AO32, 20 INV, 16 OA21, 13 AO21, 8 AND2 and 6 NAND2. Made from spares, the
+same change needs a 16-bit select of the room (16 AO22), the margin gated by
+a flag (16 AND2 and an inverter), a 3-bit count with its clear and its compare
+(about 10 gates) and 4 registers. A fix cluster holds that and as much again
+in the kinds that a small change most often takes:
+
+==================  ===========  ============
+cell (LVT)          fix cluster  spread cluster
+==================  ===========  ============
+SDFHx1 (scan flop)  8            2
+AO22x1              16           4
+AND2x2              24           4
+NAND2x1             8            4
+NOR2x1              8            4
+INVx1               8            4
+OR2x2               4            2
+XOR2x1              4            2
+AOI21x1             4
+OAI21x1             4
+BUFx4               4            2
+total               92           28
+==================  ===========  ============
+
+There is a fix cluster at the registers of each channel's grant executor and
+one at the envelope scheduler's, and a spread cluster at the middle of each
+quarter of the width in the south band, in the north band and in the macro
+row gap, where the quarter's middle falls between the two pairs of a group.
+That is 3 x 92 + 12 x 28 = 612 spares, 48 of them flops.
+
+Distance
+~~~~~~~~
+
+A fix reaches its spare over a wire and comes back over another, both driven
+by x1 gates. At SS an x1 gate drives about 5.1 kohm (NAND2x1, the slope of its
+delay between 23 and 46 fF), so an unrepeated M4 wire of L um costs
+5.1 kohm x 0.1894 fF/um x L + 20.31 ohm/um x 0.1894 fF/um x L^2 / 2, that is
+0.97 L + 0.0019 L^2 ps. A fix may take half of a register hop's 569 ps (see
+"Repeater spacing"), 285 ps, for two gates of 26 ps and the two wires, which
+leaves 116 ps a wire, or L = 100 um. A spare may therefore sit up to 100 um of
+wire from the logic that it serves. The spread clusters stand 90 um apart, so
+any cell of the south band lies within 45 + 24 = 69 um of one, any cell of
+the north band within 55 um, and any register of a pin channel within about
+62 um of the gap cluster of its group.
+
+Placement
+~~~~~~~~~
+
+Each cluster finds its centre by query: the mean place of the unit's
+registers after global placement, or the band heights of "Bands". Its cells
+take the free sites nearest the centre, on the row grid and in the row's
+orientation, and are held there, so that legalization packs the logic around
+them. No spare stands in a pin channel, nor within 3 um of a held station or
+port register, so the pass-through and read-bus stations keep their windows.
+The macro row gap is blocked only softly for the placer (see "Pin
+channels"). Its spares take no track until a fix uses them.
+
+Every input of a spare gate and the D input of a spare flop are tied low, at
+most 16 to one tie cell near them. Outputs stay open. Gates and tie cells are
+marked so that repair never sizes or removes them. The spare flops are scan
+flops on the root clock and ``scan_en``, so the tree builder balances them
+with the other registers and the scan stitching puts them in the chains by
+location. They are marked after the tree is built, because the tree builder
+refuses a register that it may not touch. A fix that uses a spare flop
+connects its D input and takes its inverted output QN as a new load, and the
+flop stays in its chain, so no chain is rewired.
+
+Metal revision
+~~~~~~~~~~~~~~
+
+``METAL_REV`` has 4 bits. Each bit is read from a tie-low cell with a
+tie-high cell beside it in the same slot, both held next to the gate that
+reads the bit. A fix sets its revision number by moving each changed bit's
+wire from the tie-low cell to the tie-high cell, a change of a few um of
+metal.
 
 Ownership and freeing
 ---------------------
