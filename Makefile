@@ -45,7 +45,7 @@ define newline
 endef
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts grt route eco final gds image image-placed image-floorplan early check-floorplan \
+.PHONY: all synth floorplan place cts grt route eco eco-metal final gds image image-placed image-floorplan early check-floorplan \
   check-floorplan-fails FORCE
 all: place
 
@@ -180,7 +180,7 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
 # extract DEF SPEF: parasitics as sign-off extracts them
 define extract
-	@mkdir -p $(ECO_DIR)
+	@mkdir -p $(dir $(2))
 	PLATFORM_DIR=$(PLATFORM_DIR) EXTRACT_LEFS="$(ASAP7_LEF)/asap7_tech_1x_201209.lef $(LEFS)" \
 	EXTRACT_DEF=$(1) EXTRACT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules EXTRACT_SPEF=$(2) \
 	$(EXTRACT_EXE) -no_splash -threads $(THREADS) -exit flow/extract.tcl > $(2:.spef=.log) 2>&1 \
@@ -275,6 +275,90 @@ $(FLOW_WORK)/grt_clock.txt: $(RESULTS)/5_1_grt.odb scripts/clock_report.tcl
 	$(call clock_report,grt,5_1_grt,global_routing)
 $(FLOW_WORK)/final_clock.txt: $(RESULTS)/6_final.gds scripts/clock_report.tcl
 	$(call clock_report,final,6_final,extracted)
+
+# Metal-only ECO on the released layout
+# The patch (ECO_PATCH, see the flow notes) takes spare cells, rewires their pins and sets the
+# metal revision on the final database. Only the nets that it touches are routed again, and
+# the stage fails if any cell was added, removed, moved or resized. Every output of the ECO is
+# kept in $(BUILD)/eco_metal.
+# The start is the released layout as it stands: make never builds it here, because a rebuilt
+# layout need not equal the one that was released. The final stage (make final) writes it.
+ECO_PATCH ?=
+ECO_METAL_START ?= $(RESULTS)/6_final.odb
+ECO_METAL_START_DEF ?= $(RESULTS)/6_final.def
+ECO_METAL_WORK = $(abspath $(BUILD))/eco_metal
+ECO_METAL_RESULTS = $(ECO_METAL_WORK)/results/asap7/$(DESIGN)/eco_metal
+ECO_METAL_VIEWS = $(addprefix $(ECO_METAL_WORK)/$(DESIGN)_eco_metal.,def gds sdc v)
+ECO_METAL_ORFS = $(ORFS) WORK_HOME=$(ECO_METAL_WORK) FLOW_VARIANT=eco_metal
+ECO_METAL_FORCE ?= 0
+
+eco-metal: $(ECO_METAL_WORK)/eco_metal.txt
+
+$(ECO_METAL_WORK)/inputs.sig: FORCE
+	@test -n "$(ECO_PATCH)" || (echo "eco-metal: name the patch, as make eco-metal ECO_PATCH=FILE"; false)
+	$(call signature,$(ECO_PATCH) flow/eco_metal.tcl tools/metal_route.tcl,$(abspath $(ECO_METAL_START)) $(ECO_METAL_FORCE))
+
+$(ECO_METAL_RESULTS)/6_1_fill.odb: $(ECO_METAL_START) $(ECO_METAL_WORK)/inputs.sig
+	rm -rf $(ECO_METAL_RESULTS) $(ECO_METAL_WORK)/reports $(ECO_METAL_WORK)/logs $(ECO_METAL_WORK)/objects
+	mkdir -p $(ECO_METAL_RESULTS)
+	cp $(ECO_METAL_START:.odb=.sdc) $(ECO_METAL_RESULTS)/6_1_fill.sdc
+	ln -s $(abspath $(ECO_METAL_START)) $(ECO_METAL_RESULTS)/start.odb
+	$(ECO_METAL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_metal.tcl RUN_LOG_NAME_STEM=6_0_eco_metal \
+	  ECO_START=$(abspath $(ECO_METAL_START)) ECO_START_SDC=$(abspath $(ECO_METAL_START:.odb=.sdc)) \
+	  ECO_PATCH=$(abspath $(ECO_PATCH)) ECO_METAL_FORCE=$(ECO_METAL_FORCE) > $(ECO_METAL_WORK)/eco_metal.log \
+	  || (grep "^eco-metal:" $(ECO_METAL_WORK)/eco_metal.log; false)
+	grep "^eco-metal:" $(ECO_METAL_WORK)/eco_metal.log
+
+# Final database, DEF, netlist and GDS by the flow's own final steps
+$(ECO_METAL_RESULTS)/6_final.gds: $(ECO_METAL_RESULTS)/6_1_fill.odb
+	cp $(ECO_METAL_RESULTS)/6_1_fill.sdc $(ECO_METAL_RESULTS)/6_final.sdc
+	$(ECO_METAL_ORFS) do-6_report do-gds > $(ECO_METAL_WORK)/final.log
+$(ECO_METAL_WORK)/$(DESIGN)_eco_metal.%: $(ECO_METAL_RESULTS)/6_final.gds
+	cp $(ECO_METAL_RESULTS)/6_final.$* $@
+
+$(ECO_METAL_WORK)/route_check.txt: $(ECO_METAL_RESULTS)/6_final.gds flow/check_route.tcl
+	$(ECO_METAL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_route.tcl RUN_LOG_NAME_STEM=check_route \
+	  STAGE_ODB=6_final.odb STAGE_SDC=6_final.sdc STAGE_DRC=6_eco_metal_drc.rpt > $@
+	grep -E "^(route|layout):" $@
+	grep -q "^route: 0 router markers, 0 wiring faults, 0 antenna violations, 0 unrouted nets$$" $@
+	grep -q "^layout: 0 placement failures, 0 unconnected supplies$$" $@
+
+# Both sign-off modes at each corner, before and after, on sign-off's extraction
+$(ECO_METAL_WORK)/start.spef: $(ECO_METAL_START_DEF) flow/extract.tcl
+	$(call extract,$<,$@)
+$(ECO_METAL_WORK)/eco.spef: $(ECO_METAL_WORK)/$(DESIGN)_eco_metal.def flow/extract.tcl
+	$(call extract,$<,$@)
+
+define eco_metal_report
+	$(ECO_METAL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_report.tcl RUN_LOG_NAME_STEM=timing_$(1)_$(3)_$(4) \
+	  STAGE_ODB=$(2) ECO_SPEF=$(ECO_METAL_WORK)/$(5) ECO_SDC=$(CURDIR)/constraints/$(3).sdc \
+	  ECO_LABEL=$(1) ECO_MODE=$(3) CORNERS=$(4) >> $@.log
+endef
+
+$(ECO_METAL_WORK)/timing.txt: $(ECO_METAL_WORK)/start.spef $(ECO_METAL_WORK)/eco.spef flow/eco_report.tcl
+	rm -f $@.log
+	$(foreach mode,func shift,$(foreach corner,slow fast,\
+	  $(call eco_metal_report,before,start.odb,$(mode),$(corner),start.spef)$(newline)\
+	  $(call eco_metal_report,after,6_final.odb,$(mode),$(corner),eco.spef)$(newline)))
+	grep -E "^(before|after) " $@.log > $@
+	test $$(grep -c -E "^(before|after) " $@) -eq 8
+
+$(ECO_METAL_WORK)/clock.txt: $(ECO_METAL_RESULTS)/6_final.gds scripts/clock_report.tcl
+	rm -f $@
+	$(foreach corner,slow fast,$(ECO_METAL_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl \
+	  RUN_LOG_NAME_STEM=clock_$(corner) STAGE_ODB=6_final.odb STAGE_SDC=6_final.sdc \
+	  STAGE_PARASITICS=extracted CORNERS=$(corner) >> $@$(newline))
+	grep -E "^(insertion|ports .* worst|macros|slew)" $@
+
+# Figures of the ECO; a cell added fails it
+$(ECO_METAL_WORK)/eco_metal.txt: $(ECO_METAL_VIEWS) $(ECO_METAL_WORK)/route_check.txt \
+  $(ECO_METAL_WORK)/timing.txt $(ECO_METAL_WORK)/clock.txt
+	(grep -E "^eco-metal: (cells_added|nets_)" $(ECO_METAL_WORK)/eco_metal.log; \
+	  grep -E "^(route|layout):" $(ECO_METAL_WORK)/route_check.txt; \
+	  cat $(ECO_METAL_WORK)/timing.txt; \
+	  grep -E "^(insertion|slew)" $(ECO_METAL_WORK)/clock.txt) > $@
+	cat $@
+	grep -q "^eco-metal: cells_added 0, cells_removed 0, cells_moved 0, cells_resized 0$$" $@
 
 # Figures of every stage
 $(FLOW_WORK)/stages.txt: $(STAGE_REPORTS) scripts/stage_summary.py
