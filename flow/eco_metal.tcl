@@ -39,6 +39,8 @@ set start_cells [placements $block]
 set start_wires [wiring $block]
 
 # Spares and the tie-low nets of their clusters
+# A cluster's tie cells are named spare_<cluster>_tie, or spare_<cluster>_tie_<k> where it has
+# several, so they are told from the spares by their master.
 set spares {}
 set tie_nets {}
 foreach inst [$block getInsts] {
@@ -46,7 +48,7 @@ foreach inst [$block getInsts] {
   if {![string match spare_* $name]} {
     continue
   }
-  if {[string match spare_*_tie $name]} {
+  if {[string match TIELO* [[$inst getMaster] getName]]} {
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
         dict set tie_nets [[$iterm getNet] getName] $name
