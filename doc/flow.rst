@@ -43,6 +43,9 @@ Stages
      - metal fill, final database and DEF (written before extraction), netlist,
        extracted timing at both corners, GDS, and the table of every stage's figures
        in ``build/flow/stages.txt``
+   * - ``eco-metal``
+     - metal-only ECO on the final database with spare cells and the metal
+       revision (see below), written to ``build/eco_metal``
    * - ``image``
      - picture of the routed block, 1200 pixels wide, in ``build/flow/calypso.png``
 
@@ -110,6 +113,174 @@ at each corner is then timed before and after the ECO, one corner a session, in
 ``build/flow/eco_timing.txt``, and the routed checks run again on the ECO's
 database. The shift mode is reported but not repaired, because with ``scan_en``
 held at 1 the clock gates pass no edge in the timer.
+
+Metal-only ECO
+--------------
+
+A fix after tape-out that changes only metal is made on the released layout
+with ``make eco-metal ECO_PATCH=FILE``. The patch takes spare cells that the
+layout already holds, rewires pins and sets the metal revision (``METAL_REV``
+in "Calypso-MCRS interface", section "Registers"). ``flow/eco_metal.tcl``
+applies it to the flow's final database (``6_final.odb``), removes the wires of
+the nets that the patch touched, and routes those again, globally and then in
+detail. The stage adds, removes, moves and resizes no cell. Before it writes
+the database it checks that every instance has the master, location and
+orientation that it had at the start, and fails otherwise. Where a fix needs
+timing repair, the patch does it with spare cells, since the stage runs no
+repair of its own.
+
+The stage never builds its start. ``make final`` writes the released
+database, and a rebuilt one need not equal it.
+
+Spare cells are named ``spare_<cluster>_<master>_<nn>`` (for example
+``spare_ch0_NAND2x1_ASAP7_75t_L_03``) and carry ``dont_touch``. Every input of
+a spare gate is on one of its cluster's tie-low nets, and its outputs are
+unconnected. A cluster has several tie cells (``spare_<cluster>_tie_<k>``, each
+driving ``spare_<cluster>_low_<k>``). Spare flip-flops are ``SDFHx1`` with D on
+a tie-low net, clocked from the tree and stitched into the scan chains. A
+spare counts as free while every input other than ``CLK``, ``SE`` and ``SI`` is
+on a tie-low net.
+
+Patch format
+~~~~~~~~~~~~
+
+A patch is plain text with one edit a line, and ``#`` starts a comment. The
+edits run in order. Instances and nets are named as in the netlist
+(``registers.ctrl[0]$_DFFE_PP_``), and a pin as ``INSTANCE/PIN``. A label
+given by ``take`` stands for its spare in the later lines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - edit
+     - effect
+   * - ``take LABEL MASTER near INSTANCE``
+     - takes the free spare of that master nearest to the instance and names
+       it LABEL; MASTER may hold ``*`` (``NAND2x*``)
+   * - ``take LABEL MASTER near X Y``
+     - the same, nearest to the point (X and Y in um)
+   * - ``net NAME``
+     - makes a new net
+   * - ``connect PIN NET``
+     - connects the pin to the net
+   * - ``connect PIN OTHER``
+     - connects the pin to the net of the pin OTHER
+   * - ``cut PIN``
+     - disconnects the pin from its net
+   * - ``replace OLD NEW``
+     - pin NEW takes the place of pin OLD on its net, and OLD is left
+       unconnected
+   * - ``revision N``
+     - sets ``METAL_REV`` to N (0 to 15)
+   * - ``flip BIT``
+     - flips one bit of ``METAL_REV``
+   * - ``move INSTANCE SITES``
+     - shifts a cell along its row, which the stage then refuses (see below)
+
+Distances are measured between cell centres, along x plus along y, and the
+log gives the spare that each ``take`` found. ``connect`` takes a pin that is
+on a net only if that net is a tie-low net of the spares. Any other pin must
+be cut first, so that no wire is moved by mistake.
+
+Bit i of ``METAL_REV`` reads the net of ``registers.revision_ties.tie[i].low/L``.
+Setting the bit moves that net to ``tie[i].high/H``, whose output is
+unconnected until then, and leaves ``L`` unconnected. Clearing it moves the
+net back.
+
+The stage fails with the patch's line number on a name that does not exist,
+a master with no free spare left, a new net whose name is taken, and a
+second driver on a net. After the last edit it fails on an input pin that the
+patch disconnected and left unconnected, and on a touched net with loads but
+no driver.
+
+``SDFHx1`` has only ``QN``. A new register whose RTL value is x therefore
+takes x at D and gives it to its loads through a spare inverter after ``QN``,
+so that the flop holds x as the synthesized register does. Its ``QN`` already
+drives the next flop's ``SI``, and the inverter becomes one more load on that
+net, which leaves the chain as it was.
+
+Sign-off compares the layout with the synthesized netlist register by
+register and pairs registers by name. The RTL of the change therefore names
+a new register after the spare flip-flop that holds it (the log of a first
+run tells which one ``take`` finds). A scratch run that renamed the spare in
+the layout instead failed the frozen check, which counted the flop as removed
+and a new one as added in both ``placement`` and ``clock_tree``. Without
+either, the new register had no partner and ``equiv`` failed on the register
+that reads it.
+
+This patch sets revision 1 and adds a register that holds ``ctrl[0]`` and
+``ctrl[1]`` (ingress and channel 0 enabled) a cycle later, read at bit 3 of
+``METAL_REV`` in place of its tie:
+
+.. code-block:: text
+
+   revision 1
+   take both NOR2x1_ASAP7_75t_L near registers.ctrl[0]$_DFFE_PP_
+   take flag SDFHx1_ASAP7_75t_L near registers.ctrl[0]$_DFFE_PP_
+   net eco_flag_next
+   connect both/A registers.ctrl[0]$_DFFE_PP_/QN    # NOR of the inverted outputs
+   connect both/B registers.ctrl[1]$_DFFE_PP_/QN
+   connect both/Y eco_flag_next
+   connect flag/D eco_flag_next
+   take flag_out INVx1_ASAP7_75t_L near registers.revision_ties.tie[3].low
+   connect flag_out/A flag/QN
+   replace registers.revision_ties.tie[3].low/L flag_out/Y
+
+On release 1.2 the flop is ``spare_south_0_SDFHx1_ASAP7_75t_L_01``, and the
+RTL change declares the register under that name in ``calypso``. The patch,
+the RTL change and a patch that also moves a cell are kept in
+``tests/cases/`` (``eco_trial.patch``, ``eco_trial_rtl.diff``,
+``eco_moved_cell.patch``), and the run record "Metal-only ECO trial" gives
+the commands and results.
+
+Outputs and checks
+~~~~~~~~~~~~~~~~~~
+
+Everything goes to ``build/eco_metal``. The stage's database is
+``results/asap7/calypso/eco_metal/6_1_fill.odb``, from which the flow's own
+final steps write ``6_final.odb``, the DEF, netlist, SDC and GDS, copied to
+``calypso_eco_metal.def``, ``.gds``, ``.sdc`` and ``.v``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - file
+     - contents
+   * - ``eco_metal.log``
+     - the patch as applied (spares taken, nets moved), the touched nets,
+       ``cells_added``, ``cells_removed``, ``cells_moved``, ``cells_resized``,
+       ``nets_rerouted`` and the router's markers
+   * - ``route_check.txt``
+     - ``flow/check_route.tcl`` on the new database
+   * - ``timing.txt``
+     - setup and hold in both sign-off modes at both corners, before and
+       after, on parasitics extracted as sign-off extracts them
+   * - ``clock.txt``
+     - the clock report at both corners
+   * - ``eco_metal.txt``
+     - the figures of all four; the target fails unless no cell was added,
+       removed, moved or resized
+
+A net counts as rerouted when its wire changed in length, number of segments
+or extent. The router moves the wires of untouched neighbours to make way,
+so ``nets_rerouted`` can exceed the touched nets.
+
+``signoff/calypso_eco.toml`` signs off such a layout with the limits and the
+common settings of the release (``signoff/calypso.common.toml``, which
+``signoff/calypso.toml`` includes too). Its synthesized netlist is that of the
+RTL with the change, so ``equiv`` and ``rtl`` prove the patch. Its
+``[frozen]`` table compares the new DEF with the released one and keeps the
+base layers, placement, pins, pin order, outline and clock tree. Its
+``layers`` names the layers that are compared wire by wire, which are the
+contact layer, the power mesh (V7 to M9) and the pad layer. M1 to M7 and V1
+to V6 are left out, because the ECO's wires and vias lie there and a new V1
+via brings its M1 enclosure.
+
+``move`` and ``ECO_METAL_FORCE=1`` exist to show that sign-off catches a
+moved cell. With ``ECO_METAL_FORCE=1`` the stage writes its database although
+its own check fails.
 
 Results
 -------
