@@ -339,3 +339,13 @@ standard cells only; the 40 macros add 24,227 um2 to every run.
      - 42 tracks (global route)
      - 0
      - 14,257 (sign-off)
+   * - `metal-only ECO trial <eco_metal_trial.rst>`_ on a copy of the release 1.2 layout, revision 1 and a new register in spare cells, in a scratch clone
+     - 2bc47f7, 194b957
+     - 256
+     - ``make eco-metal``, sign-off frozen, equiv, rtl, slack, routing and structure passed; the moved-cell patch failed frozen
+     - +26.8 (sign-off)
+     - 0
+     - +17.6 (sign-off, FF)
+     - 
+     - 0
+     - no cell added, moved or resized; 31 nets rerouted (sign-off)
