@@ -17,12 +17,15 @@ MARGIN_FLOOR = {128: 15, 256: 15, 512: 12}
 REG = {
     "CTRL": 0x001, "LASER_LEAD": 0x002, "FETCH_LEAD": 0x003, "SYNC_WORDS": 0x004,
     "GRANT_SCALE": 0x005, "RPT_INTERVAL": 0x006, "ENV_MARGIN": 0x007, "FREE_CELLS": 0x008,
-    "LIMIT_SUM": 0x009, "QUEUE_LIMIT": 0x010, "LLID": 0x020, "QUEUE_CELLS": 0x030,
+    "LIMIT_SUM": 0x009, "METAL_REV": 0x00A, "QUEUE_LIMIT": 0x010, "LLID": 0x020, "QUEUE_CELLS": 0x030,
     "QUEUE_BYTES": 0x040, "ING_FRAMES": 0x050, "ING_DROP_LIMIT": 0x051, "ING_RUNT": 0x052,
     "ING_TRUNC": 0x053, "ING_FRAMING": 0x054, "ING_CREDIT_ERR": 0x055, "EVENTS": 0x080,
 }
 GNT = {"ACCEPTED": 0, "RANGE_ERR": 1, "ORDER_ERR": 2, "LATE_ERR": 3, "EXPIRED": 4,
        "CREDIT_ERR": 5, "BURSTS": 6, "UNDERRUN": 7, "OVERRUN": 8, "ENVELOPES": 9}
+
+# Layouts built from the RTL read 0. A fix in metal alone sets its own number.
+METAL_REV = 0
 
 ACCEPT, RANGE, ORDER, LATE, CREDIT = 0, 1, 2, 3, 4
 VERDICT_NAMES = ["accept", "range", "order", "late", "credit"]
@@ -30,6 +33,27 @@ VERDICT_NAMES = ["accept", "range", "order", "late", "credit"]
 
 def gnt_reg(channel, name):
     return 0x060 + 16 * channel + GNT[name]
+
+
+def named(addr):
+    if addr <= REG["METAL_REV"]:
+        return True
+    if REG["QUEUE_LIMIT"] <= addr < REG["QUEUE_BYTES"] + QUEUES:
+        return True
+    if REG["ING_FRAMES"] <= addr <= REG["ING_CREDIT_ERR"]:
+        return True
+    if any(gnt_reg(channel, "ACCEPTED") <= addr <= gnt_reg(channel, "ENVELOPES") for channel in range(2)):
+        return True
+    return addr == REG["EVENTS"]
+
+
+def fixed_value(addr):
+    """What a read returns at an address that no write or traffic moves."""
+    if addr == REG["METAL_REV"]:
+        return METAL_REV
+    if not named(addr):
+        return 0
+    raise ValueError("register 0x%03x moves with writes or traffic" % addr)
 
 
 # Header CRC-8: x^8 + x^2 + x + 1, initial 0, no reflection, bit 63 first
@@ -414,6 +438,11 @@ def ingress_case(path):
         if config.write_limit(queue, limits[queue]):
             case.write(REG["QUEUE_LIMIT"] + queue, limits[queue])
     assert config.limits == limits
+
+    case.comment("METAL_REV and the unnamed addresses after it: writes are acknowledged and change nothing")
+    for addr in range(REG["METAL_REV"], REG["QUEUE_LIMIT"]):
+        case.write(addr, 0xFFFFFFFF)
+        case.expect(addr, fixed_value(addr))
     next_id = [1]
 
     def send(data, queue, sof, eof, nbytes, credit=True):
@@ -595,6 +624,8 @@ def self_test():
     assert header(1, 64, 0, 0, 0) & 0xFF == 0xB2
     assert before(0xFFFFFFF0, 0x10) and not before(0x10, 0xFFFFFFF0)
     assert grant_end(0xFFFFFFFF, 1, 10159) == 0
+    assert fixed_value(0x00A) == 0 and fixed_value(0x00B) == 0 and fixed_value(0x00F) == 0
+    assert named(0x00A) and not named(0x00B) and not named(0x056) and named(0x079) and not named(0x07A)
     config = Config()
     ports = GrantPorts(config)
     ports.set_time(1000)

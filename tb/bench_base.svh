@@ -9,6 +9,7 @@ localparam logic [11:0] A_RPT_INTERVAL = 12'h006;
 localparam logic [11:0] A_ENV_MARGIN = 12'h007;
 localparam logic [11:0] A_FREE_CELLS = 12'h008;
 localparam logic [11:0] A_LIMIT_SUM = 12'h009;
+localparam logic [11:0] A_METAL_REV = 12'h00A;
 localparam logic [11:0] A_QUEUE_LIMIT = 12'h010;
 localparam logic [11:0] A_LLID = 12'h020;
 localparam logic [11:0] A_QUEUE_CELLS = 12'h030;
@@ -276,6 +277,8 @@ function automatic longint static_value(logic [11:0] addr);
     return cfg_env_margin;
   if (addr == A_LIMIT_SUM)
     return limit_sum();
+  if (addr == A_METAL_REV)
+    return 0;
   if (addr >= A_QUEUE_LIMIT && addr < A_QUEUE_LIMIT + 16)
     return cfg_limit[addr[3:0]];
   if (addr >= A_LLID && addr < A_LLID + 16)
@@ -286,7 +289,7 @@ function automatic longint static_value(logic [11:0] addr);
 endfunction
 
 function automatic bit mapped(logic [11:0] addr);
-  if (addr <= A_LIMIT_SUM)
+  if (addr <= A_METAL_REV)
     return 1;
   if (addr >= A_QUEUE_LIMIT && addr < A_QUEUE_BYTES + 16)
     return 1;

@@ -36,7 +36,7 @@ task automatic case_expect(logic [127:0] r, string where);
   longint bench;
   addr = r[107:96];
   reg_check(addr, r[31:0], $sformatf("%s: register 0x%03h against the model", where, addr));
-  bench = is_counter(addr) ? counter_expected(addr) : quiet_value(addr);
+  bench = is_counter(addr) ? counter_expected(addr) : read_expectation(addr);
   if (bench != r[31:0])
     fail($sformatf("%s: the bench counts %0d for register 0x%03h, the model %0d", where, bench, addr, r[31:0]));
 endtask

@@ -85,7 +85,7 @@ function automatic logic [11:0] background_address();
   int pick;
   pick = rand_range(0, 9);
   case (pick)
-    0: return 12'(rand_range(0, 9));
+    0: return 12'(rand_range(0, 10));
     1: return A_QUEUE_LIMIT + 12'(rand_range(0, 15));
     2: return A_LLID + 12'(rand_range(0, 15));
     3: return A_QUEUE_CELLS + 12'(rand_range(0, 15));

@@ -5,7 +5,7 @@ task automatic check_reset_values(string where);
   logic [11:0] addresses [$];
   logic [31:0] value;
   longint want;
-  for (logic [11:0] a = 12'h000; a <= 12'h009; a++)
+  for (logic [11:0] a = A_ID; a < A_QUEUE_LIMIT; a++)
     addresses.push_back(a);
   for (int q = 0; q < 16; q++) begin
     addresses.push_back(A_QUEUE_LIMIT + 12'(q));
@@ -31,7 +31,10 @@ task automatic check_reset_values(string where);
       want = 1024;
     if (addresses[i] >= A_QUEUE_CELLS && addresses[i] < A_QUEUE_BYTES + 16 || is_counter(addresses[i]) || addresses[i] == A_EVENTS)
       want = 0;
-    expect_value($sformatf("%s: register 0x%03h", where, addresses[i]), value, want);
+    if (addresses[i] == A_METAL_REV)
+      expect_value($sformatf("%s: METAL_REV", where), value, want);
+    else
+      expect_value($sformatf("%s: register 0x%03h", where, addresses[i]), value, want);
   end
 endtask
 
@@ -180,6 +183,8 @@ task automatic run_registers();
   int tag;
   int tags [$];
   logic [31:0] data;
+  logic [11:0] unnamed [] = '{12'h00B, 12'h00C, 12'h00D, 12'h00E, 12'h00F, 12'h056, 12'h05F, 12'h06A,
+                              12'h07F, 12'h081, 12'h0FF, 12'hFFF};
 
   bench_start();
   check_reset_values("after reset");
@@ -192,11 +197,9 @@ task automatic run_registers();
     reg_write_wait(a, rand32());
     reg_check(a, 0, "unnamed address");
   end
-  for (int i = 0; i < 9; i++) begin
-    a = i == 0 ? 12'h00A : i == 1 ? 12'h00F : i == 2 ? 12'h056 : i == 3 ? 12'h05F : i == 4 ? 12'h06A :
-        i == 5 ? 12'h07F : i == 6 ? 12'h081 : i == 7 ? 12'h0FF : 12'hFFF;
-    reg_write_wait(a, 32'hFFFF_FFFF);
-    reg_check(a, 0, "unnamed address");
+  foreach (unnamed[i]) begin
+    reg_write_wait(unnamed[i], 32'hFFFF_FFFF);
+    reg_check(unnamed[i], 0, "unnamed address");
   end
 
   // read-write registers keep their own bits only
@@ -225,6 +228,10 @@ task automatic run_registers();
     reg_write_wait(a, rand32());
     reg_check(a, i == 0 ? 32'hCA15_0000 + stripe : i == 1 ? 1024 : i == 2 ? 1024 : 0, "read-only register");
   end
+  reg_write_wait(A_METAL_REV, 32'hFFFF_FFFF);
+  reg_check(A_METAL_REV, 0, "METAL_REV after a write of all ones");
+  reg_write_wait(A_METAL_REV, 32'h0000_0005);
+  reg_check(A_METAL_REV, 0, "METAL_REV after a write of 5");
 
   // the sum of the limits stays within the buffer
   reg_write_wait(A_QUEUE_LIMIT, 65);
