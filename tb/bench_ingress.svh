@@ -166,8 +166,10 @@ function automatic void ingress_accept(ing_word_t w, int u, bit credit);
     ing_current.complete = 0;
     qs[queue].frames.push_back(ing_current);
     ingress_append(w.data, nbytes);
-    if (w.eof)
+    if (w.eof) begin
       ingress_complete(u);
+      ing_current = null;
+    end
     return;
   end
   if (w.sof)
@@ -179,7 +181,8 @@ function automatic void ingress_accept(ing_word_t w, int u, bit credit);
     return;
   end
   if (ing_words_in_frame >= 256) begin
-    if (!ing_truncated)
+    // a frame dropped by its limit after its 2048th byte counts no truncation
+    if (!ing_truncated && ing_current.status >= 0)
       ing_trunc++;
     ing_truncated = 1;
     ing_current.truncated = 1;
@@ -187,11 +190,14 @@ function automatic void ingress_accept(ing_word_t w, int u, bit credit);
     ingress_append(w.data, nbytes);
   end
   ing_words_in_frame++;
+  // The stored frame ends with its 2048th byte, so it can be sent before the words past it arrive.
   if (ing_words_in_frame == 256 && !w.eof)
-    ing_current.last_cycle = u;
+    ingress_complete(u);
   if (w.eof) begin
     ing_in_frame = 0;
-    ingress_complete(u);
+    if (!ing_current.complete)
+      ingress_complete(u);
+    ing_current = null;
   end
 endfunction
 
@@ -212,7 +218,6 @@ function automatic void ingress_complete(int u);
   s.upper_cells += ing_current.cells;
   if (ing_current.status == F_TAKEN)
     s.taken_cells += ing_current.cells;
-  ing_current = null;
 endfunction
 
 // taken (F_TAKEN), dropped (-1) or not decidable from the ports (F_UNSURE)
@@ -239,6 +244,10 @@ endfunction
 // Close an open frame so that a drain can finish
 function automatic void ingress_close();
   logic [63:0] data;
+  // A word without a credit waits for ing_ready to drop, which no longer happens once ING_EN stays set.
+  for (int i = ing_words.size() - 1; i >= 0; i--)
+    if (ing_words[i].mode == 2'd1)
+      ing_words.delete(i);
   if (!ing_in_frame && ing_words.size() == 0)
     return;
   data = rand64();

@@ -145,6 +145,7 @@ function automatic void frame_close(int queue);
         ing_trunc--;
       event_seen[EV_ING_DROP] = 1;
       frame_remove(s, f);
+      f.status = -1;
     end else begin
       fail($sformatf("queue %0d: rebuilt frame of %0d bytes (first word %016h) is not frame %0d of %0d bytes%s",
                      queue, s.rebuild_length, s.rebuild_first, f.id, f.length,
