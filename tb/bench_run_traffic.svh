@@ -473,8 +473,17 @@ task automatic run_reset();
   final_check("reset");
 endtask
 
+// The least FETCH_LEAD that covers the fetch of a first envelope: 25 cycles from the lead to its
+// header, less the cycles that the sync words take at 3 ready slots in 7
+function automatic int fetch_lead_floor();
+  int cycles;
+  cycles = 25 - 7 * (int'(cfg_sync_words) / 3) - int'(cfg_sync_words) % 3;
+  return cycles <= tick_div ? 1 : (cycles + tick_div - 1) / tick_div;
+endfunction
+
 task automatic run_random();
   int pick;
+  int lead;
   traffic_defaults();
   tick_div = rand_range(2, 8);
   mpcp_now = rand32();
@@ -483,7 +492,8 @@ task automatic run_random();
   reg_write_wait(A_ENV_MARGIN, rand_range(16, 24));
   reg_write_wait(A_GRANT_SCALE, rand_range(1000, 65535));
   reg_write_wait(A_LASER_LEAD, rand_range(20, 120));
-  reg_write_wait(A_FETCH_LEAD, rand_range(10, 60));
+  lead = rand_range(10, 60);
+  reg_write_wait(A_FETCH_LEAD, lead > fetch_lead_floor() ? lead : fetch_lead_floor());
   reg_write_wait(A_RPT_INTERVAL, rand_range(0, 20));
   for (int q = 0; q < 16; q++)
     if (chance(30))
