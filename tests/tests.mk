@@ -13,3 +13,13 @@ test-cases:
 
 test-stripes:
 	BENCH_BUILD=$(BENCH_BUILD) THREADS=$(THREADS) tests/run_stripes.sh 128 256 512
+
+# The bench on the routed netlist from random start states that sign-off does not use
+GATE_NETLIST ?= $(RESULTS)/6_final.v
+GATE_SEEDS ?= 11 12 13 14 15 16
+GATE_JOBS ?= 4
+
+.PHONY: gate-level
+gate-level:
+	GATE_BUILD=$(BUILD)/gate_level GATE_SEEDS="$(GATE_SEEDS)" GATE_JOBS=$(GATE_JOBS) THREADS=$(THREADS) \
+	  tests/gate_level.sh $(GATE_NETLIST)
