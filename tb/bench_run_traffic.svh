@@ -473,17 +473,10 @@ task automatic run_reset();
   final_check("reset");
 endtask
 
-// The least FETCH_LEAD that covers the fetch of a first envelope: 25 cycles from the lead to its
-// header, less the cycles that the sync words take at 3 ready slots in 7
-function automatic int fetch_lead_floor();
-  int cycles;
-  cycles = 25 - 7 * (int'(cfg_sync_words) / 3) - int'(cfg_sync_words) % 3;
-  return cycles <= tick_div ? 1 : (cycles + tick_div - 1) / tick_div;
-endfunction
-
 task automatic run_random();
   int pick;
-  int lead;
+  int lead_drawn;
+  string raised;
   traffic_defaults();
   tick_div = rand_range(2, 8);
   mpcp_now = rand32();
@@ -492,8 +485,9 @@ task automatic run_random();
   reg_write_wait(A_ENV_MARGIN, rand_range(16, 24));
   reg_write_wait(A_GRANT_SCALE, rand_range(1000, 65535));
   reg_write_wait(A_LASER_LEAD, rand_range(20, 120));
-  lead = rand_range(10, 60);
-  reg_write_wait(A_FETCH_LEAD, lead > fetch_lead_floor() ? lead : fetch_lead_floor());
+  // The lead is drawn before it is raised to the floor, so that every seed keeps its random stream.
+  lead_drawn = rand_range(10, 60);
+  reg_write_wait(A_FETCH_LEAD, lead_drawn < fetch_lead_floor() ? fetch_lead_floor() : lead_drawn);
   reg_write_wait(A_RPT_INTERVAL, rand_range(0, 20));
   for (int q = 0; q < 16; q++)
     if (chance(30))
@@ -515,8 +509,9 @@ task automatic run_random();
     chs[n].gen_bad_pct = 10;
     chs[n].gen_nocredit_pct = 1;
   end
-  $display("BENCH random: %0d cycles a tick, SYNC_WORDS %0d, ENV_MARGIN %0d, GRANT_SCALE %0d, %0d queues",
-           tick_div, cfg_sync_words, cfg_env_margin, cfg_grant_scale, ing_queues.size());
+  raised = cfg_fetch_lead != lead_drawn ? $sformatf(" (raised from %0d)", lead_drawn) : "";
+  $display("BENCH random: %0d cycles a tick, SYNC_WORDS %0d, FETCH_LEAD %0d%s, ENV_MARGIN %0d, GRANT_SCALE %0d, %0d queues",
+           tick_div, cfg_sync_words, cfg_fetch_lead, raised, cfg_env_margin, cfg_grant_scale, ing_queues.size());
   ing_gen_on = 1;
   ing_frames_left = 400;
   channel_generator(0, 20, 700, 40);
