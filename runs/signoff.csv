@@ -2,15 +2,15 @@ name,figure,value
 calypso,bench_ch0_gbps,25.74
 calypso,bench_ch1_gbps,25.74
 calypso,bench_ingress_gbps,52.203
-calypso,cell_area_um2,14256.6
+calypso,cell_area_um2,14160.2
 calypso,core_area_um2,57803.8
 calypso,die_area_um2,60069.4
 calypso,excepted_endpoints,0
 calypso,exceptions,2
-calypso,hold_slack_ns,0.017415
+calypso,hold_slack_ns,0.01763
 calypso,period_ns,0.709
-calypso,power_mw,201.748
-calypso,setup_slack_ns,0.008306
-calypso,synth_cells,76253
-calypso,timed_endpoints,85354
-calypso,wire_length_um,1.25003e+06
+calypso,power_mw,201.712
+calypso,setup_slack_ns,0.026792
+calypso,synth_cells,75637
+calypso,timed_endpoints,85450
+calypso,wire_length_um,1.20619e+06

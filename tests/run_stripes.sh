@@ -25,6 +25,25 @@ runs=(
   "+test=random +seed=3"
   "+test=random +seed=7"
   "+test=random +seed=52"
+  # Seeds that failed once in the random regression over seeds 1001 to 4000. Sign-off takes
+  # twelve runs at most, so they run here. 2031, 2346, 2465, 2676 and 3966 still trip the
+  # link-entry check at some widths.
+  "+test=random +seed=1005"
+  "+test=random +seed=1070"
+  "+test=random +seed=1090"
+  "+test=random +seed=1092"
+  "+test=random +seed=1107"
+  "+test=random +seed=1166"
+  "+test=random +seed=2031"
+  "+test=random +seed=2145"
+  "+test=random +seed=2346"
+  "+test=random +seed=2465"
+  "+test=random +seed=2676"
+  "+test=random +seed=2818"
+  "+test=random +seed=2836"
+  "+test=random +seed=3313"
+  "+test=random +seed=3814"
+  "+test=random +seed=3966"
 )
 
 rtl=(rtl/calypso_pkg.sv)
