@@ -366,7 +366,8 @@ $(FLOW_WORK)/stages.txt: $(STAGE_REPORTS) scripts/stage_summary.py
 	cat $@
 
 # Pictures of the routed and the placed block
-# doc/images/calypso_routed.png, the README's picture, is a copy of the routed one.
+# doc/images/calypso_routed.png, in the plan, is a copy of the routed one, and
+# doc/images/calypso_floorplan.png, the README's picture, of the floorplan picture.
 image: $(FLOW_WORK)/$(DESIGN).png
 $(FLOW_WORK)/$(DESIGN).png: $(FINAL_DEF) flow/save_image.tcl
 	IMAGE_DEF=$(FINAL_DEF) IMAGE_PNG=$@ IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen $(IMAGE_EXE) -exit flow/save_image.tcl \

@@ -71,7 +71,8 @@ def main():
             top.shapes(macros).insert(db.Box(x, y, x + round(width * 1000), y + round(height * 1000)))
             continue
         if SPARE.match(name):
-            top.shapes(spare_layer).insert(db.Box(x, y, x + marker, y + marker))
+            # drawn larger, since a cluster is only a few um across
+            top.shapes(spare_layer).insert(db.Box(x - marker, y - marker, x + 2 * marker, y + 2 * marker))
             spares += 1
             continue
         if not re.match(r"SDF|DFF", master):
