@@ -339,6 +339,56 @@ standard cells only; the 40 macros add 24,227 um2 to every run.
      - 42 tracks (global route)
      - 0
      - 14,257 (sign-off)
+   * - `spare cells <spares_1_2.rst>`_ packed at each cluster's centre
+     - 26bc25e
+     - 256
+     - final layout, flow's reports
+     - +7.1 (flow)
+     - 0
+     - +15.3 (flow, FF)
+     - 95 tracks (global route)
+     - 0
+     - 
+   * - same netlist without spares, scratch
+     - 26bc25e less the spare script
+     - 256
+     - global route
+     - +10.3 (global route)
+     - 0
+     - +19.6 (global route, FF)
+     - 142 tracks (global route)
+     - 
+     - 
+   * - `spare cells <spares_1_2.rst>`_ in the least dense bin near each centre, adopted
+     - 6533e2a
+     - 256
+     - final layout, flow's reports
+     - +24.7 (flow)
+     - 0
+     - +17.9 (flow, FF)
+     - 132 tracks (global route)
+     - 0
+     - 
+   * - sign-off with ``--record`` of the layout with spares and ``METAL_REV``
+     - 3706c2b
+     - 256
+     - whole sign-off, SIGNOFF PASS, 28 checks
+     - +26.8 (sign-off)
+     - 0
+     - +17.6 (sign-off, FF)
+     - 132 tracks (global route)
+     - 0
+     - 14,160 (sign-off)
+   * - `random regression <regression_1_2.rst>`_ over seeds 1001 to 4000
+     - 2253c79 (RTL), benches 8204ee7 to 1ae5d90
+     - 128, 256, 512
+     - bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - five seeds trip the link-entry check, open
    * - `metal-only ECO trial <eco_metal_trial.rst>`_ on a copy of the release 1.2 layout, revision 1 and a new register in spare cells, in a scratch clone
      - 2bc47f7, 194b957
      - 256
