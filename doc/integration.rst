@@ -298,3 +298,36 @@ value is the same. At the ports, envelopes are sized by the rules of
 cases named above. A late first envelope now leaves up to the margin of its
 burst as idles, which an OLT that follows the interface already allows for.
 No register, port or reset rule changed.
+
+Release 1.2, in preparation
+---------------------------
+
+Release 1.2 is not released yet ("Calypso-MCRS releases", section "Release
+1.2, in preparation"). The views of the head's layout differ from those of
+1.1 as follows, so that a chip can plan for it.
+
+- Software. ``ID`` still reads ``0xCA15_0100`` at 256 bits. The new
+  read-only register ``METAL_REV`` (0x00A) reads 0 in every layout built
+  from the RTL, and a later fix made in metal alone sets its own number
+  there. A chip's software tells such a fix from the layout it was made
+  from by reading ``METAL_REV``. On release 1.1 the address is unmapped and
+  also reads 0, so software that must tell 1.1 from 1.2 has to use the
+  chip's own identity.
+- Scan. The 48 spare flops sit in the chains, which hold 1,656 or 1,657
+  flops each instead of 1,652 or 1,653, so the chip's scan patterns must be
+  generated again.
+- Clock. The tree reaches the spare flops too. Its mean insertion delay at
+  the 19,873 register clock pins is 302.7 ps at SS and 186.1 ps at FF in the
+  flow's clock report, against 279.4 and 171.8 ps for release 1.1, and the
+  port registers lie within 11.1 ps of the mean (sign-off).
+- Power. The spares take 0.104 mW at SS, and the sign-off power figure is
+  201.7 mW, as for 1.1.
+
+``make handoff`` on the head's layout and ``make handoff-diff`` against the
+views of release 1.1 (rebuilt in the clone of its release run) found no pin
+added, removed or moved and the same outline and obstructions. 1,629 of
+1,630 arcs moved by more than 1 ps at SS and 1,626 at FF, 554 and 557 pins
+changed capacitance by more than 0.3 fF, and 1,660 constraint lines differ
+in each mode, all only in the register named by ``-reference_pin``. The models' insertion delay with an ideal edge at ``clk`` is
+284.8 ps at SS and 177.9 ps at FF, against 265.1 and 165.0 ps for 1.1. The
+views of release 1.2 will be made again from its release commit.

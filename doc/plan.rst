@@ -569,13 +569,19 @@ Floorplan
          pass-through orange, channel 0 red, channel 1 purple, link manager
          and scheduler teal, arbiter, register file and report yellow
 
-The picture shows the final layout of release 1.1 without wires: the 40
-macros in grey and the registers of each unit in colour (cell buffer groups
-and their stations in the pin channels blue, the write station and ingress
-green, the three pass-through stations orange, channel 0 red, channel 1
-purple, link manager and scheduler teal, arbiter, register file and report
-yellow). The logic between registers carries no unit name after synthesis
-and is not drawn. ``make image-floorplan`` draws it.
+The picture shows the final layout of the head (the release 1.2 candidate)
+without wires: the 40 macros in grey, the registers of each unit in colour
+(cell buffer groups and their stations in the pin channels blue, the write
+station and ingress green, the three pass-through stations orange, channel 0
+red, channel 1 purple, link manager and scheduler teal, arbiter, register
+file and report yellow) and the spare cell clusters and metal revision ties
+in black, drawn larger than they are. The logic between registers carries no
+unit name after synthesis and is not drawn. ``make image-floorplan`` draws
+it, and ``make image`` draws the routed layout below.
+
+.. image:: images/calypso_routed.png
+   :width: 480
+   :alt: routed layout of the same block with its wires
 
 Outline
 ~~~~~~~
@@ -1112,7 +1118,9 @@ random        mixed random traffic, seeds 1, 2, 3, 7 and 52
 
 The same bench is built at ``STRIPE_BITS`` 128, 256 and 512 in the project's
 own test target, and the reference model in ``model/`` writes the case files of
-``tests/cases/`` and checks itself.
+``tests/cases/`` and checks itself. The test target also runs the 16
+``random`` seeds that failed once in the regression before the base layers
+of release 1.2, because the sign-off command takes twelve runs at most.
 
 The fixed latencies are checked on every access. The cell buffer asserts that
 a channel's stripe lands exactly 4 cycles after its request (so it is staged
@@ -1135,8 +1143,19 @@ Not run, measured or fixed yet:
   design. The link-entry check of the bench's own RTL builds catches it, but the
   sign-off command's builds leave that check out. The run record "Proofs of
   the surviving mutants" gives the figures.
-* Global routing ends with 42 tracks of overflow on the layout of release
-  1.1 (97 on that of commit e323e03), on 42 gcell edges with one track each,
+* A channel's position scan requests the next link entry in the cycle in
+  which a response arrives. After a response from the tail registers the
+  next-cell field is 0, so the scan reads cell 0's entry from the macro,
+  unwritten, and drops it, against rule 1 of "Ownership and freeing".
+  ``random`` seeds 2031, 2346, 2465, 2676 and 3966 show it through the
+  link-entry check of the project's own builds, at some widths. Nothing is
+  seen at the ports. The request must not be raised once the range ends in
+  the cell at hand, which puts the range compare into the request path and
+  needs a new layout (run record "Random regression before the base
+  layers").
+* Global routing ends with 132 tracks of overflow on the head's layout with
+  spare cells (42 on that of release 1.1, 97 on that of commit e323e03, 142
+  for the head's netlist without spares), on gcell edges with one track each,
   which detailed routing clears without a marker. Four rounds of attempts
   and what was found of the cause are in the run record "Global-route
   overflow".

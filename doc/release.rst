@@ -45,6 +45,107 @@ neighbors and the port budgets. The integration notes describe each view and
 how the chip should use it. ``make handoff-diff HANDOFF_OLD=<folder>``
 compares the views with those of an earlier release.
 
+Release 1.2, in preparation
+---------------------------
+
+Release 1.2 prepares the block for a fix in metal alone: the layout carries
+spare cells, software can read which metal revision it runs on, and the flow
+has a stage that makes a metal-only change on the routed database. It is a
+base-layer release, built from the RTL in full like 1.1. It is not released
+yet, because the regression before the base layers found a fault in the link
+manager that must be mended in the RTL first (see below).
+
+The head carries all of it. The sign-off command with ``--record`` on the
+layout of commit 3706c2b, which the flow of the head rebuilds byte for byte
+(a clean clone of 3706c2b gave the same final DEF), printed SIGNOFF PASS with
+28 checks passed and wrote ``runs/signoff.csv``. The run with the release
+bars in a clean clone has not been made.
+
+What changed
+~~~~~~~~~~~~
+
+- Register map. ``METAL_REV`` (0x00A, read-only) gives the metal revision in
+  bits [3:0]. It reads 0 in this release. Each bit comes from a tie-low cell
+  with a tie-high cell beside it, so a fix in metal can set its own number.
+  ``ID`` is unchanged (commit 2253c79).
+- Spare cells. 612 spare cells in 15 clusters stand in the layout, held in
+  place, with their inputs tied low and their outputs open: a fix cluster at
+  each grant executor and at the envelope scheduler, sized so that release
+  1.1's change could have been made with it, and 12 smaller clusters spread
+  over the south band, the north band and the macro row gap. The 48 spare
+  flops are scan flops in the chains ("Calypso-MCRS plan", section "Spare
+  cells", and the run record "Spare cells and metal revision").
+- Flow. ``make eco-metal ECO_PATCH=FILE`` applies a patch of spare cells,
+  connections and revision bits to the final database, routes only the
+  touched nets again and checks that no cell was added, moved or resized.
+  ``signoff/calypso_eco.toml`` signs such a change off with the frozen check.
+  A trial on a copy of this layout passed it, and a patch that moved one cell
+  failed it (run record "Metal-only ECO trial").
+- Specification. "Calypso-MCRS interface", section "Execution", states the
+  least ``FETCH_LEAD`` for a tick length and ``SYNC_WORDS``. The plan's
+  bound counted the fetch only to the first quantum, while the header waits
+  for two stripes, and the ``random`` run with seed 1005 drew a lead below
+  the corrected bound and failed. The bench now keeps to the bound (commit
+  1ae5d90).
+- Bench. The ``registers`` run and the model check ``METAL_REV``. Two bench
+  faults that fresh ``random`` seeds found are mended, and the 16 seeds that
+  failed once run in ``make test``. ``make gate-level`` runs the bench on
+  the routed netlist from random start states of its own.
+
+Regression before the base layers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``random`` run was swept over fresh seeds 1001 to 4000 at 128, 256 and
+512 bits on the RTL of the layout (run record "Random regression before the
+base layers"). Five seeds failed at every width on two faults of the bench,
+which are mended. Six failed on a fetch lead below what the design can
+serve, which the interface now forbids and the bench no longer draws. On
+the bench of the head, seeds 1001 to 2000 pass at every width. Five seeds
+(2031, 2346, 2465, 2676 and 3966, at some widths) still trip the link-entry
+check of ``make test``: after a response from the tail registers a channel's
+scan reads cell 0's link entry, which has not been written, against rule 1
+of "Calypso-MCRS plan", section "Ownership and freeing". The data is dropped
+and nothing is seen at the ports, but the read is a fault of the RTL, found
+before the base layers, and is mended before release 1.2.
+
+What the chip must change
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing at the pins is planned to change. The timing models, the netlist,
+the SPEF files and the GDS will be new, each scan chain holds 4 more flops,
+and the tree's insertion delay rises by about 23 ps at SS. The integration
+notes, section "Release 1.2, in preparation", give the figures of the head's
+layout.
+
+Known limitations of the head
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The link-manager read above, until it is mended.
+- Global routing ends with 132 tracks of overflow, spread thinly, which
+  detailed routing clears with no marker. The same netlist without spares
+  gave 142 (run records "Spare cells and metal revision" and "Global-route
+  overflow").
+- The spares' distance rule is derived, not measured on a routed fix, and no
+  fix has used the spares in the release layout.
+- The SRAMs are the platform's abstract macros with typical-only timing views.
+  Every path that touches them, the power figure and the IR drop are
+  estimates, and the macros' power is the specification's figure.
+- Sign-off's equivalence of the RTL with the netlist rests on 20,000 random
+  cycles for 312 of 62,916 compare points, the envelope header registers of
+  both formatters. The project's own check proves the final netlist equal to
+  the RTL with ``scan_en`` at 0.
+- ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the
+  cells' pins and extracted no device. The DRC deck's 14 rule classes that
+  stock blocks break are not judged.
+- Power comes from a bench run without cell delays, so glitch power is left
+  out.
+- The bus repeaters are placed by the flow's timing repair, not by a script
+  at the planned spacing. The bus-plan check holds every bus's longest wire
+  between repeaters to the limit that the plan derives from its delay per mm.
+- Mutant 2 survives the sign-off command's bench. The project's link-entry
+  check catches it in ``make test``. Mutants 7 and 30 are proved equal at
+  their units' ports.
+
 Release 1.1
 -----------
 
@@ -185,7 +286,7 @@ them registers, with 11,518.7 um2 of standard cells (LEF sizes) and
 netlist of 42832bb, one change earlier, and is fixed in ``flow/outline.mk``:
 a die of 363.528 x 165.240 um (60,069 um2) and a core of 359.208 x 160.920 um.
 From then on an RTL change needs a reason from a report, a review or a
-failing test. Three followed.
+failing test. Four followed.
 
 - Commit bf3f240, before release 1.0. The ``envelopes`` run failed at 128
   bits, because a later envelope's header waited for a whole cell, four
@@ -201,6 +302,8 @@ failing test. Three followed.
   one word (``random`` seed 52 at 128 bits). Such an envelope now takes the
   margin unless its reservation is accepted before the burst and within 5
   cycles of the fetch lead.
+- Commit 2253c79, before release 1.2. The ``METAL_REV`` register, so that a
+  fix in metal alone can be told from the layout it was made from.
 
 =========  ==================================  ========  =========
 commit     RTL                                 cells     registers
@@ -209,6 +312,7 @@ commit     RTL                                 cells     registers
 bf3f240    header waits for two stripes        74,877    19,817
 2d15df9    head room loaded with the grant     74,682    19,817
 b32f101    late first envelope takes margin    76,293    19,825
+2253c79    ``METAL_REV`` register              75,677    19,825
 =========  ==================================  ========  =========
 
 The cell counts are the synthesis script's own, with macros. The sign-off
