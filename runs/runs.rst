@@ -339,3 +339,13 @@ standard cells only; the 40 macros add 24,227 um2 to every run.
      - 42 tracks (global route)
      - 0
      - 14,257 (sign-off)
+   * - `gate-level runs of the release 1.2 layout <gate_level_1_2.rst>`_, start seeds 11 to 22
+     - 6533e2a
+     - 256
+     - simulation of the final netlist
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 144 of 144 runs pass
