@@ -2,7 +2,7 @@ Metal-only ECO trial
 ====================
 
 The metal-only ECO stage (``make eco-metal``) and its sign-off configuration
-(``signoff/calypso_eco.toml``) were tried on a copy of the release 1.2 layout
+(``signoff/calypso_eco.toml``) were tried on a copy of the release 1.2 candidate layout
 with spare cells (612 spares in 15 clusters, 48 of them ``SDFHx1``). The
 change was made in a scratch clone of the branch and is not part of the
 design. Both patches and the RTL change are kept in ``tests/cases/``.

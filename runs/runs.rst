@@ -389,7 +389,7 @@ standard cells only; the 40 macros add 24,227 um2 to every run.
      - 
      - 
      - five seeds trip the link-entry check, open
-   * - `metal-only ECO trial <eco_metal_trial.rst>`_ on a copy of the release 1.2 layout, revision 1 and a new register in spare cells, in a scratch clone
+   * - `metal-only ECO trial <eco_metal_trial.rst>`_ on a copy of the release 1.2 candidate layout, revision 1 and a new register in spare cells, in a scratch clone
      - 2bc47f7, 194b957
      - 256
      - ``make eco-metal``, sign-off frozen, equiv, rtl, slack, routing and structure passed; the moved-cell patch failed frozen
@@ -399,3 +399,13 @@ standard cells only; the 40 macros add 24,227 um2 to every run.
      - 
      - 0
      - no cell added, moved or resized; 31 nets rerouted (sign-off)
+   * - `gate-level runs of the release 1.2 candidate layout <gate_level_1_2.rst>`_, start seeds 11 to 22
+     - 6533e2a
+     - 256
+     - simulation of the final netlist
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 144 of 144 runs pass
