@@ -4,7 +4,8 @@ MUTANT_CASES = tests/cases/mutants
 MUTANT_PROOF = $(PYTHON) scripts/mutant_proof.py
 LINK_RTL = rtl/calypso_pkg.sv rtl/link_manager.sv rtl/sram_256x32.sv
 INGRESS_RTL = rtl/calypso_pkg.sv rtl/ingress.sv
-GRANT_EVENTS_RTL = rtl/calypso_pkg.sv rtl/grant_table.sv rtl/reg_file.sv rtl/reset_tree.sv rtl/sram_64x28.sv
+GRANT_EVENTS_RTL = rtl/calypso_pkg.sv rtl/grant_table.sv rtl/reg_file.sv rtl/reset_tree.sv rtl/sram_64x28.sv \
+  rtl/metal_revision.sv rtl/models/TIEHIx1_ASAP7_75t_R.v rtl/models/TIELOx1_ASAP7_75t_R.v
 FETCH_RTL = rtl/calypso_pkg.sv rtl/cell_fetch.sv
 
 # Link responses are compared only where read_valid is high, because the response
