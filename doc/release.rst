@@ -121,6 +121,11 @@ Known limitations of the head
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The link-manager read above, until it is mended.
+- The flow names the ``*xp*`` and ``*x1p*`` cells as not to be used, but
+  timing repair from global placement on uses them anyway: the final netlist
+  of the head holds 21,077 of them (9,505 of them INVxp33, besides the filler
+  cells), and those of 1.0 and 1.1 hold about as many. Sign-off judges the
+  netlist as it is and passes, and the cause is not traced yet.
 - Global routing ends with 132 tracks of overflow, spread thinly, which
   detailed routing clears with no marker. The same netlist without spares
   gave 142 (run records "Spare cells and metal revision" and "Global-route
