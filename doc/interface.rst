@@ -228,8 +228,8 @@ A word with ``ing_sof`` inside a frame is taken as a data word of that frame
 discarded; each such word is counted in ``ING_FRAMING``.
 
 A taken frame is counted in ``ING_FRAMES`` and stored from the start of a new
-cell, 64 bytes a cell, so it uses ``ceil(length / 64)`` cells. The cells count
-in ``QUEUE_CELLS[q]`` from the frame's first word until they are freed. Its
+cell, 64 bytes a cell, so it uses ``ceil(length / 64)`` cells. Each cell of a
+frame counts in ``QUEUE_CELLS[q]`` from its own first word until it is freed. Its
 bytes count in ``QUEUE_BYTES[q]`` once its last word is stored, and from then on
 the frame can be sent.
 
@@ -249,7 +249,8 @@ Grants
 
 A grant gives channel N a burst of ``length`` PCS words that starts at tick
 ``start``. The LLID index selects the queue of that number, and the envelope
-headers of the burst carry ``LLID[index]``. Grants of one channel are executed
+headers of the burst carry ``LLID[index]`` as it was when each envelope was
+reserved. Grants of one channel are executed
 in the order in which they arrive, which is also the order of their start
 times, because out-of-order grants are discarded.
 
@@ -294,6 +295,8 @@ the order check refuse valid grants.
 The table holds 64 grants. ``gntN_ready`` is high only while the table has room
 for the grant that the credit can bring as well as for those already in flight.
 It is low while the channel is disabled (``CTRL.CH0_EN``, ``CTRL.CH1_EN``).
+Clearing ``CHn_EN`` only lowers ``gntN_ready``, and grants already stored run
+as usual.
 
 Execution
 ~~~~~~~~~
@@ -479,8 +482,10 @@ Report stream
 While ``CTRL.RPT_EN`` is 1, the report generator sends one word for each queue
 in the order 0, 1, ..., 15, 0, ..., as fast as credits allow and with at least
 ``RPT_INTERVAL`` cycles from the start of one word to the start of the next
-(0 and 1 both allow a word in every cycle). Each word holds the queue's counts as
-they were when the word was formed, at most 3 cycles before it is presented.
+(0 and 1 both allow a word in every cycle). Clearing ``RPT_EN`` pauses the
+order, which goes on from the next queue when it is set again. Each word holds
+the queue's counts as they were when the word was formed, at most 3 cycles
+before it is presented.
 
 .. list-table::
    :header-rows: 1
@@ -534,7 +539,7 @@ Registers
      - ``LASER_LEAD``
      - RW
      - 64
-     - [15:0] ticks from laser on to the start of the burst
+     - [15:0] ticks from laser on to the start of the burst, at least 1
    * - 0x003
      - ``FETCH_LEAD``
      - RW
@@ -685,6 +690,9 @@ Registers
        ``REG_PROTOCOL``, bit 2 ``ING_DROP``, bit 3 ``GNT0_DISCARD``, bit 4
        ``GNT1_DISCARD``, bit 5 ``CREDIT``
 
+A write keeps only the bits of the register's field. The other bits read 0, and
+the sum that judges a ``QUEUE_LIMIT`` write uses the field's value.
+
 Counters are 16 bits wide, read as [15:0], and stop at 0xFFFF. A write to a
 counter clears it, whatever the data. When a clearing write and an event meet
 in one cycle, the counter reads 1 afterwards. An event sets its ``EVENTS`` bit
@@ -725,8 +733,9 @@ While the logic behind a port is in reset, that port accepts nothing:
   cycle a+4 to cycle r+3, and rise in cycle r+4 when the port is enabled;
 - every credit given before reset is cancelled, and a word at the ingress or
   grant pins from cycle a+2 to cycle r+3 is discarded and not counted;
-- a ``reg_req`` at the pins from cycle a+2 to cycle r+1 is ignored and gets no
-  acknowledge, and one in cycle r+2 or later is served;
+- a ``reg_req`` at the pins in cycle a is served, one from cycle a+1 to cycle
+  r+1 is ignored and gets no acknowledge, and one in cycle r+2 or later is
+  served;
 - ``rpt_valid`` and ``reg_ack`` are low from cycle a+4 to cycle r+3;
 - the PCS outputs present idle words from cycle a+4.
 
