@@ -58,7 +58,7 @@ define signature
 endef
 
 SYNTH_INPUTS = $(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILES) tools/tools.mk
-FLOORPLAN_INPUTS = flow/config.mk flow/outline.mk flow/bands.tcl flow/pins.tcl flow/scan_swap.tcl \
+FLOORPLAN_INPUTS = flow/config.mk flow/outline.mk flow/pre_floorplan.tcl flow/bands.tcl flow/pins.tcl flow/scan_swap.tcl \
   flow/macro_place.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/config.mk flow/bands.tcl flow/repeaters.tcl flow/pre_global_place.tcl flow/post_global_place.tcl flow/passthrough_place.tcl \
   flow/sites.tcl flow/row_gap.tcl flow/buses.tcl flow/bus_layers.tcl tools/net_layers.tcl \

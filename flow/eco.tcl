@@ -65,19 +65,20 @@ repair_design
 repair_timing -setup -setup_margin 0 -skip_last_gasp
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
-# repair_timing can leave a few hold ends behind. Each gets a delay cell in front of its pin.
+# repair_timing can leave a few hold ends behind. Each gets a buffer in front of its pin, an
+# RVT BUFx2 because the delay cells of the kit are on the list of cells not to be used.
 set margin [expr {$::env(ECO_HOLD_MARGIN) * 1e-12}]
-set delay_cells 0
+set end_buffers 0
 foreach path [find_timing_paths -path_delay min -group_path_count 50 -slack_max [expr {$margin * 1e12}]] {
   set pin [get_property $path endpoint]
   if {[get_property $path slack] >= $margin || [get_property $pin is_port]} {
     continue
   }
-  insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [get_full_name $pin] \
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_full_name $pin] \
     -buffer_name eco_hold -net_name eco_hold
-  incr delay_cells
+  incr end_buffers
 }
-puts "eco: $delay_cells delay cells inserted at ends that repair left"
+puts "eco: $end_buffers buffers inserted at ends that repair left"
 
 # Unchanged cells stay where they are while the new and resized ones are legalized.
 set locked {}
