@@ -420,10 +420,10 @@ endef
 # flow at full size through detailed routing, the ECO and GDS, the early sign-off of the placed
 # layout, the floorplan and scan checks, the extracted slack of the final layout, the equivalence
 # of the final netlist with the RTL, the scan chains, the four-state reset, the fixed latencies,
-# the SLVT share, the clock slew, the bus plan, the spare cells and the proofs of the mutants that
-# the bench cannot catch
+# the SLVT share, the clock slew, the bus plan, the spare cells, the cells not to be used and the
+# proofs of the mutants that the bench cannot catch
 CI_STEPS = final check-floorplan check-floorplan-fails early check-slack equivalence check-scan \
-  check-reset-x latency vt-share check-clock-slew check-busplan check-spares mutant-proofs mutant-proofs-fails
+  check-reset-x latency vt-share check-clock-slew check-busplan check-spares check-dont-use mutant-proofs mutant-proofs-fails
 .PHONY: ci ci-function ci-layout check-slack signoff signoff-command
 
 # The function checks share no file with the layout steps, so they run beside them on cores
@@ -455,7 +455,7 @@ check-slack: $(FLOW_WORK)/final_timing.txt
 SIGNOFF_STEPS = signoff-command check-floorplan check-floorplan-fails check-slack equivalence equivalence-fails \
   check-scan check-scan-fails check-reset-x check-reset-x-fails latency latency-fails check-busplan \
   check-busplan-fails vt-share vt-share-fails check-clock-slew check-clock-slew-fails check-spares \
-  check-spares-fails mutant-proofs mutant-proofs-fails mutant-proofs-open
+  check-spares-fails check-dont-use check-dont-use-fails mutant-proofs mutant-proofs-fails mutant-proofs-open
 signoff: final
 	$(call run_steps,$(SIGNOFF_STEPS),signoff)
 

@@ -1,5 +1,6 @@
 # Checks of the final layout against the fixed latencies, the bus plan and the threshold mix
-.PHONY: latency latency-fails check-busplan check-busplan-fails vt-share vt-share-fails repeater-spacing check-spares check-spares-fails
+.PHONY: latency latency-fails check-busplan check-busplan-fails vt-share vt-share-fails repeater-spacing check-spares check-spares-fails \
+  check-dont-use check-dont-use-fails
 
 # Slack of every hop of the stripe read and the pass-through, in the functional mode
 # Each corner runs in a session of its own, as sign-off times them.
@@ -72,6 +73,17 @@ check-spares-fails: $(RESULTS)/6_final.gds scripts/spare_report.tcl
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/spare_report.tcl RUN_LOG_NAME_STEM=spare_report_count \
 	  STAGE_ODB=6_final.odb STAGE_SDC=6_final.sdc SPARE_CELLS=$$(($(SPARE_CELLS) + 1)) > $(FLOW_WORK)/spares_count.txt
 	grep "^FAIL spares: [0-9]* spare cells, the plan gives" $(FLOW_WORK)/spares_count.txt
+
+# No cell of the final netlist is of a master that the flow names as not to be used
+check-dont-use: $(RESULTS)/6_final.gds scripts/dont_use_count.py
+	$(PYTHON) scripts/dont_use_count.py $(RESULTS)/6_final.v $(foreach pattern,$(FLOW_DONT_USE),'$(pattern)') > $(FLOW_WORK)/dont_use.txt; \
+	  status=$$?; tail -1 $(FLOW_WORK)/dont_use.txt; exit $$status
+
+# The check must refuse the netlist with one inverter swapped for a barred size.
+check-dont-use-fails: $(RESULTS)/6_final.gds scripts/dont_use_count.py
+	sed '0,/ INVx1_ASAP7_75t_L /s// INVxp67_ASAP7_75t_L /' $(RESULTS)/6_final.v > $(FLOW_WORK)/dont_use_planted.v
+	! $(PYTHON) scripts/dont_use_count.py $(FLOW_WORK)/dont_use_planted.v $(foreach pattern,$(FLOW_DONT_USE),'$(pattern)') > $(FLOW_WORK)/dont_use_planted.txt
+	grep "^FAIL dont-use: 1 of" $(FLOW_WORK)/dont_use_planted.txt
 
 # Repeater spacing of the buses from the platform's layer RC and the cells at the slow corner
 repeater-spacing: scripts/repeater_spacing.py
