@@ -409,3 +409,13 @@ standard cells only; the 40 macros add 24,227 um2 to every run.
      - 
      - 
      - 144 of 144 runs pass
+   * - `cells not to be used <dont_use_flow.rst>`_, the list in every session that resizes, on the RTL of 6e238b4
+     - 9aa6970
+     - 256
+     - final
+     - +13.3 (flow)
+     - 0
+     - +17.9 (flow, FF)
+     - 105
+     - 0
+     - 14,920; no cell of a barred master (21,083 before)
