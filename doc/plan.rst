@@ -91,11 +91,18 @@ top                 instances, local time register,                             
 Synthesis at 256 bits gives 75,557 cells, 19,817 of them registers, and
 11,524.7 um2 of standard cells (measured, "Placement at 256 bits"). After
 repair, the clock tree and routing the block has 86,198 cells (measured,
-"Routed layout at 256 bits and sign-off timing"). A width of 256 bits was chosen because it
-comes nearest the estimate of 78,000 cells. At 512 bits synthesis gives 92,104
-cells and at 128 bits 71,037 (measured, "Stripe width and the first timing
-closure in synthesis"), all well below the roughly 110,000 cells that one
-sign-off run can take at this level.
+"Routed layout at 256 bits and sign-off timing").
+
+The requirements plan stripes of 512 bits, and the block is built at 256
+bits, which misses the planned width. The width of 256 bits was chosen
+because it comes nearest the estimate of 78,000 cells. At 512 bits synthesis
+gives 92,104 cells and at 128 bits 71,037 (measured, "Stripe width and the
+first timing closure in synthesis"). Both are below the roughly 110,000 cells
+that one sign-off run can take at this level, so the requirements' allowance
+to go below the planned width does not cover the choice. Only 256 bits is laid
+out and signed off. The read buses, the bus plan and the slack from the
+farthest bank are therefore measured at half the planned width, and the
+bench alone runs at 128 and 512 bits.
 
 Buffer organisation
 -------------------
