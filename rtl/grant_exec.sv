@@ -122,12 +122,17 @@ module grant_exec
   logic head_load;
   logic fetch_begin;
   logic keep_laser;
+  logic laser_up;
 
+  // A grant reserves only once its laser is on, because only a grant that
+  // can still expire would take its reserved bytes with it. The first
+  // reservation therefore comes at the smaller of the two leads.
   assign expire = state == HEAD_WAIT && head_ready && !head_laser && head_before;
   assign head_pop = expire || (state == HEAD_BURST && burst_done);
   assign head_load = next_valid && (head_pop || !head_valid);
+  assign laser_up = head_laser || laser_set;
   assign fetch_begin = (state == HEAD_WAIT || state == HEAD_BURST) && head_ready && !expire && !head_pop
-                       && head_in_fetch && !head_fetch && !waiting;
+                       && head_in_fetch && laser_up && !head_fetch && !waiting;
   assign burst_start = state == HEAD_WAIT && head_ready && !expire && head_laser && head_before;
   assign burst_length = head_length;
   assign laser_set = state == HEAD_WAIT && head_ready && !expire && head_in_laser && !head_laser;
@@ -235,9 +240,10 @@ module grant_exec
         HEAD_BURST: begin
           // A grant behind that has reached its laser lead keeps the laser
           // and may begin its burst in the next cycle, so back-to-back
-          // bursts lose no ready slot.
+          // bursts lose no ready slot. One that has reserved keeps it in any
+          // case, so it can never expire.
           if (head_pop) begin
-            if (head_load && next_age != 2'd0 && next_in_laser_new) begin
+            if (head_load && next_age != 2'd0 && (next_in_laser_new || next_fetch)) begin
               head_laser <= 1'b1;
               state <= HEAD_WAIT;
             end else begin
@@ -288,16 +294,18 @@ module grant_exec
   // the head's burst. Any later reservation keeps the margin.
   localparam logic [2:0] FIRST_GRACE = 3'd5;
 
-  logic head_fetch_seen;
+  logic head_step;
+  logic head_step_seen;
   logic lead_crossed;
   logic [2:0] grace;
 
-  assign lead_crossed = head_valid && head_in_fetch && !head_fetch_seen;
+  assign head_step = head_in_fetch && head_in_laser;
+  assign lead_crossed = head_valid && head_step && !head_step_seen;
   assign margin_due = context_active && (grace == 3'd0 || (!context_next && state == HEAD_BURST));
   assign room_effective = margin_due ? room - 18'(env_margin) : room;
   assign head_open = context_active && !context_next && room_effective >= 18'sd2;
   assign next_begin = state == HEAD_BURST && head_fetch && !head_pop && !head_open && !waiting && !settle
-                      && next_valid && next_age != 2'd0 && next_in_fetch_new && !next_fetch;
+                      && next_valid && next_age != 2'd0 && next_in_fetch_new && next_in_laser_new && !next_fetch;
   assign rsv_req = context_active && !waiting && !settle && !fetch_busy && desc_count <= 3'd1
                    && room_effective >= 18'sd2;
   assign rsv_queue = context_queue;
@@ -316,12 +324,12 @@ module grant_exec
     envelope_words <= 14'((17'(rsv_bytes) + 17'd7) >> 3) + 14'd1;
   end
 
-  // A head loaded already inside its fetch lead never crosses it
+  // A head loaded already inside both leads never crosses them
   always_ff @(posedge clk) begin
     if (head_load)
-      head_fetch_seen <= 1'b1;
+      head_step_seen <= 1'b1;
     else
-      head_fetch_seen <= head_in_fetch;
+      head_step_seen <= head_step;
   end
 
   always_ff @(posedge clk) begin
