@@ -42,6 +42,7 @@ module grant_exec
   output logic rsv_req,
   output logic [3:0] rsv_queue,
   output logic [15:0] rsv_room,
+  output logic rsv_grace,
   input  logic rsv_ack,
   input  logic rsv_valid,
   input  logic [15:0] rsv_bytes,
@@ -63,6 +64,9 @@ module grant_exec
   split_time_t next_split;
   logic [31:0] next_diff;
   logic [1:0] next_age;
+  logic next_in_fetch;
+  logic next_in_laser;
+  logic next_at_lead;
   logic fill_pending;
 
   // Head slot
@@ -76,6 +80,7 @@ module grant_exec
   logic head_before;
   logic head_in_laser;
   logic head_in_fetch;
+  logic head_at_lead;
   logic [1:0] head_age;
   logic head_laser;
   logic head_fetch;
@@ -87,6 +92,10 @@ module grant_exec
 
   function automatic logic lead_reached(logic [31:0] diff, logic [15:0] lead);
     return diff[31] || (diff[31:16] == 16'd0 && diff[15:0] <= lead);
+  endfunction
+
+  function automatic logic lead_equal(logic [31:0] diff, logic [15:0] lead);
+    return diff[31:16] == 16'd0 && diff[15:0] == lead;
   endfunction
 
   // Time differences are registered as byte pieces and joined where compared
@@ -170,6 +179,9 @@ module grant_exec
       next_age <= next_age_new;
     end
     next_split <= next_split_new;
+    next_in_fetch <= next_in_fetch_new;
+    next_in_laser <= next_in_laser_new;
+    next_at_lead <= lead_equal(next_diff, fetch_lead) || lead_equal(next_diff, laser_lead);
   end
 
   always_ff @(posedge clk) begin
@@ -181,12 +193,14 @@ module grant_exec
       head_before <= next_before_new;
       head_in_laser <= next_in_laser_new;
       head_in_fetch <= next_in_fetch_new;
+      head_at_lead <= 1'b0;
       head_age <= next_age_new;
     end else begin
       head_split <= split_difference(head_start, mpcp_time);
       head_before <= at_or_past(head_diff);
       head_in_laser <= lead_reached(head_diff, laser_lead);
       head_in_fetch <= lead_reached(head_diff, fetch_lead);
+      head_at_lead <= lead_equal(head_diff, fetch_lead) || lead_equal(head_diff, laser_lead);
       head_age <= (head_age == 2'd2) ? 2'd2 : head_age + 2'd1;
     end
   end
@@ -288,28 +302,50 @@ module grant_exec
   logic head_open;
   logic next_begin;
 
-  // A first envelope goes without the margin only while the fetch lead still
-  // covers it: accepted before its burst begins and within FIRST_GRACE cycles
-  // of the lead being crossed, or of the grant behind starting its fetch during
-  // the head's burst. Any later reservation keeps the margin.
+  // A first envelope goes without the margin only while its fetch is
+  // covered: accepted before its burst begins and within FIRST_GRACE cycles
+  // of step 3, and its header is then ready at most GRACE_CYCLES after step
+  // 3. The head is covered when it crosses its lead exactly, which a jump
+  // of the local time can skip. The grant behind is covered when it crosses
+  // its lead during the head's burst, or by the words left in that burst.
+  // Any later reservation keeps the margin.
   localparam logic [2:0] FIRST_GRACE = 3'd5;
+  localparam int GRACE_CYCLES = HEADER_CYCLES + int'(FIRST_GRACE);
+
+  // Words left in the head's burst that cover the grant behind. Its header
+  // is word (words left + SYNC_WORDS) from the cycle before step 3, and the
+  // PCS, at 3 words in 7 cycles, must not reach it within GRACE_CYCLES + 2
+  // cycles. The room counts neither reserved words nor the idle taken in
+  // that cycle, so it is a lower bound once we add one word.
+  localparam int COVER_SPAN = GRACE_CYCLES + 2;
+  localparam int COVER_WORDS = 3 * (COVER_SPAN / 7) + ((COVER_SPAN % 7 < 3) ? COVER_SPAN % 7 : 3) + 1;
 
   logic head_step;
   logic head_step_seen;
   logic lead_crossed;
+  logic next_ready;
+  logic next_step;
+  logic next_step_seen;
+  logic next_crossed;
+  logic signed [17:0] cover_floor;
+  logic room_covers;
   logic [2:0] grace;
 
   assign head_step = head_in_fetch && head_in_laser;
-  assign lead_crossed = head_valid && head_step && !head_step_seen;
+  assign lead_crossed = head_valid && head_step && !head_step_seen && head_at_lead;
+  assign next_ready = next_valid && next_age == 2'd2;
+  assign next_step = next_in_fetch && next_in_laser;
+  assign next_crossed = next_ready && next_step && !next_step_seen && next_at_lead;
   assign margin_due = context_active && (grace == 3'd0 || (!context_next && state == HEAD_BURST));
   assign room_effective = margin_due ? room - 18'(env_margin) : room;
   assign head_open = context_active && !context_next && room_effective >= 18'sd2;
   assign next_begin = state == HEAD_BURST && head_fetch && !head_pop && !head_open && !waiting && !settle
-                      && next_valid && next_age != 2'd0 && next_in_fetch_new && next_in_laser_new && !next_fetch;
+                      && next_ready && next_step && !next_fetch;
   assign rsv_req = context_active && !waiting && !settle && !fetch_busy && desc_count <= 3'd1
                    && room_effective >= 18'sd2;
   assign rsv_queue = context_queue;
   assign rsv_room = room_effective[15:0];
+  assign rsv_grace = context_active && !margin_due;
   assign response_current = rsv_valid && rsv_tag == context_tag;
 
   // The words of a reservation leave the room one cycle after the response.
@@ -324,18 +360,31 @@ module grant_exec
     envelope_words <= 14'((17'(rsv_bytes) + 17'd7) >> 3) + 14'd1;
   end
 
-  // A head loaded already inside both leads never crosses them
+  // A grant that enters either slot already inside both leads never crosses them
   always_ff @(posedge clk) begin
     if (head_load)
       head_step_seen <= 1'b1;
     else
       head_step_seen <= head_step;
+    if (next_age != 2'd2)
+      next_step_seen <= 1'b1;
+    else
+      next_step_seen <= next_step;
+  end
+
+  // The compare sees the room of the cycle before, and none that a new
+  // context has just loaded.
+  always_ff @(posedge clk) begin
+    cover_floor <= 18'(COVER_WORDS) - 18'(sync_words);
+    room_covers <= !fetch_begin && !next_begin && room >= cover_floor;
   end
 
   always_ff @(posedge clk) begin
     if (reset || (head_pop && !context_next))
       grace <= 3'd0;
-    else if (lead_crossed || next_begin)
+    else if (next_begin)
+      grace <= (next_crossed || room_covers) ? FIRST_GRACE : 3'd0;
+    else if (lead_crossed)
       grace <= FIRST_GRACE;
     else if (response_current)
       grace <= 3'd0;
