@@ -2,7 +2,9 @@
 // in a quantum buffer of interleaved lanes, so that a stripe can push all its
 // quanta in one cycle; envelope descriptors wait with their finished header.
 // On every word that the PCS takes we choose a sync word, a header, a payload
-// quantum or an idle, and we count the burst down to its exact length.
+// quantum or an idle, and we count the burst down to its exact length. A burst
+// started during the one before waits and begins on the next take after its
+// last word.
 module env_formatter
   import calypso_pkg::*;
 #(
@@ -174,9 +176,11 @@ module env_formatter
   assign head_present = desc_count != 3'd0;
   assign head_header = desc_header[desc_read];
   assign head_quanta = desc_quanta[desc_read];
-  // A descriptor of the grant behind the head waits; one of an ended grant is stale
+  // A descriptor of the grant behind the burst waits; one of an ended grant is stale
+  logic [1:0] burst_tag;
+
   assign head_stale = desc_tags[desc_read] != grant_tag && desc_tags[desc_read] != grant_tag + 2'd1;
-  assign head_current = desc_tags[desc_read] == grant_tag;
+  assign head_current = desc_tags[desc_read] == burst_tag;
 
   // Burst and envelope state
   logic burst_active;
@@ -189,6 +193,12 @@ module env_formatter
   // the word choice does not wait for their zero tests
   logic sync_busy;
   logic envelope_busy;
+
+  // Burst waiting behind the current one
+  logic follow_valid;
+  logic [15:0] follow_length;
+  logic follow_now;
+  logic [15:0] follow_words;
 
   logic quanta_staged;
   logic header_ready;
@@ -259,6 +269,8 @@ module env_formatter
                       && !take_header;
   assign quantum_pop = take_quantum || drain_pop;
   assign desc_pop = take_header || stale_drop;
+  assign follow_now = last_word && (follow_valid || burst_start);
+  assign follow_words = follow_valid ? follow_length : burst_length;
 
   always_comb begin
     envelope_after = envelope_left;
@@ -278,9 +290,13 @@ module env_formatter
       envelope_busy <= 1'b0;
       drain_left <= 13'd0;
     end else begin
-      if (burst_start) begin
+      if (burst_start && !burst_active) begin
         burst_active <= 1'b1;
         words_left <= burst_length;
+        sync_left <= sync_words;
+        sync_busy <= sync_words != 16'd0;
+      end else if (follow_now) begin
+        words_left <= follow_words;
         sync_left <= sync_words;
         sync_busy <= sync_words != 16'd0;
       end else if (take && burst_active) begin
@@ -310,6 +326,26 @@ module env_formatter
           drain_left <= drain_left - 13'd1;
       end
     end
+  end
+
+  // A start in the cycle after a last word is that of the grant behind, whose
+  // tag the executor advances in this cycle.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      follow_valid <= 1'b0;
+      burst_tag <= 2'd0;
+    end else begin
+      if (last_word)
+        follow_valid <= 1'b0;
+      else if (burst_start && burst_active)
+        follow_valid <= 1'b1;
+      if (burst_start && !burst_active)
+        burst_tag <= burst_done ? grant_tag + 2'd1 : grant_tag;
+      else if (follow_now)
+        burst_tag <= burst_tag + 2'd1;
+    end
+    if (burst_start)
+      follow_length <= burst_length;
   end
 
   always_ff @(posedge clk) begin
@@ -354,8 +390,8 @@ module env_formatter
         else $error("descriptor buffer overflow");
       assert (!(burst_active && words_left == 16'd0))
         else $error("burst word count below zero");
-      assert (!(burst_start && burst_active))
-        else $error("burst start during a burst");
+      assert (!(burst_start && follow_valid))
+        else $error("second burst waiting behind a burst");
       assert (!(quantum_pop && quantum_count == '0))
         else $error("quantum taken from an empty buffer");
     end

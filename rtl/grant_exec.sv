@@ -2,8 +2,11 @@
 // it in registers, each with a two-stage compare of its start against the
 // local time, and walks the head through expiry, laser on, first reservation
 // and burst start. During the burst it asks the envelope scheduler for further
-// envelopes while the words left allow, and when the burst ends it keeps the
-// laser on only if the next head has already reached its laser lead.
+// envelopes while the words left allow. A grant behind whose start has passed
+// and whose first envelope is reserved is started during the burst, so that
+// the formatter begins it on the next take after the last word. Otherwise the
+// laser stays on at the end of the burst only if the next head has already
+// reached its laser lead.
 module grant_exec
   import calypso_pkg::*;
 (
@@ -67,6 +70,7 @@ module grant_exec
   logic next_in_fetch;
   logic next_in_laser;
   logic next_at_lead;
+  logic next_before;
   logic fill_pending;
 
   // Head slot
@@ -132,6 +136,8 @@ module grant_exec
   logic fetch_begin;
   logic keep_laser;
   logic laser_up;
+  logic chain_start;
+  logic chained;
 
   // A grant reserves only once its laser is on, because only a grant that
   // can still expire would take its reserved bytes with it. The first
@@ -142,13 +148,17 @@ module grant_exec
   assign laser_up = head_laser || laser_set;
   assign fetch_begin = (state == HEAD_WAIT || state == HEAD_BURST) && head_ready && !expire && !head_pop
                        && head_in_fetch && laser_up && !head_fetch && !waiting;
-  assign burst_start = state == HEAD_WAIT && head_ready && !expire && head_laser && head_before;
-  assign burst_length = head_length;
+  assign burst_start = (state == HEAD_WAIT && head_ready && !expire && head_laser && head_before) || chain_start;
+  assign burst_length = (state == HEAD_BURST) ? next_length : head_length;
   assign laser_set = state == HEAD_WAIT && head_ready && !expire && head_in_laser && !head_laser;
   assign keep_laser = head_ready && head_in_laser;
   assign laser_clear = state == HEAD_ENDING && !keep_laser;
 
   assign pop_req = !next_valid && !fill_pending && table_nonempty;
+
+  // Back-to-back start. It may come up to the cycle of burst_done, when the
+  // formatter starts it at once.
+  assign chain_start = state == HEAD_BURST && next_ready && next_fetch && next_before && !chained;
 
   // Grants held here still count against the 64 of the table
   assign slots_held = 2'(head_valid) + 2'(next_valid || fill_pending);
@@ -181,6 +191,7 @@ module grant_exec
     next_split <= next_split_new;
     next_in_fetch <= next_in_fetch_new;
     next_in_laser <= next_in_laser_new;
+    next_before <= next_before_new;
     next_at_lead <= lead_equal(next_diff, fetch_lead) || lead_equal(next_diff, laser_lead);
   end
 
@@ -224,7 +235,13 @@ module grant_exec
       head_fetch <= 1'b0;
       state <= HEAD_WAIT;
       grant_tag <= 2'd0;
+      chained <= 1'b0;
     end else begin
+      if (head_pop)
+        chained <= 1'b0;
+      else if (chain_start)
+        chained <= 1'b1;
+
       if (head_load)
         head_valid <= 1'b1;
       else if (head_pop)
@@ -252,12 +269,14 @@ module grant_exec
           end
         end
         HEAD_BURST: begin
-          // A grant behind that has reached its laser lead keeps the laser
-          // and may begin its burst in the next cycle, so back-to-back
-          // bursts lose no ready slot. One that has reserved keeps it in any
-          // case, so it can never expire.
+          // A grant behind that was started during the burst goes straight
+          // on. One that has reached its laser lead keeps the laser and may
+          // begin in the next cycle, and one that has reserved keeps it in
+          // any case, so it can never expire.
           if (head_pop) begin
-            if (head_load && next_age != 2'd0 && (next_in_laser_new || next_fetch)) begin
+            if (chained || chain_start) begin
+              head_laser <= 1'b1;
+            end else if (head_load && next_age != 2'd0 && (next_in_laser_new || next_fetch)) begin
               head_laser <= 1'b1;
               state <= HEAD_WAIT;
             end else begin
