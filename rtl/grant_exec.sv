@@ -326,8 +326,9 @@ module grant_exec
   // of step 3, and its header is then ready at most GRACE_CYCLES after step
   // 3. The head is covered when it crosses its lead exactly, which a jump
   // of the local time can skip. The grant behind is covered when it crosses
-  // its lead during the head's burst, or by the words left in that burst.
-  // Any later reservation keeps the margin.
+  // its lead during the head's burst, or by the words left in that burst,
+  // of which the room and a count by time give lower bounds. Any later
+  // reservation keeps the margin.
   localparam logic [2:0] FIRST_GRACE = 3'd5;
   localparam int GRACE_CYCLES = HEADER_CYCLES + int'(FIRST_GRACE);
 
@@ -348,6 +349,11 @@ module grant_exec
   logic next_crossed;
   logic signed [17:0] cover_floor;
   logic room_covers;
+  logic [15:0] sure_words;
+  logic [2:0] sure_phase;
+  logic sure_load;
+  logic sure_fresh;
+  logic sure_covers;
   logic [2:0] grace;
 
   assign head_step = head_in_fetch && head_in_laser;
@@ -359,7 +365,7 @@ module grant_exec
   assign room_effective = margin_due ? room - 18'(env_margin) : room;
   assign head_open = context_active && !context_next && room_effective >= 18'sd2;
   assign next_begin = state == HEAD_BURST && head_fetch && !head_pop && !head_open && !waiting && !settle
-                      && next_ready && next_step && !next_fetch;
+                      && !sure_fresh && next_ready && next_step && !next_fetch;
   assign rsv_req = context_active && !waiting && !settle && !fetch_busy && desc_count <= 3'd1
                    && room_effective >= 18'sd2;
   assign rsv_queue = context_queue;
@@ -398,11 +404,31 @@ module grant_exec
     room_covers <= !fetch_begin && !next_begin && room >= cover_floor;
   end
 
+  // Words left in the head's burst, counted down as if the PCS took a word
+  // in 3 of every 7 cycles, which it never exceeds. This bound holds where
+  // the room has been reserved to the end. A back-to-back burst may have
+  // taken a word in the cycle of the pop. The grant behind waits out the
+  // cycle after a load, whose compare still sees the count before it.
+  assign sure_load = (state == HEAD_WAIT && burst_start) || head_pop;
+
+  always_ff @(posedge clk) begin
+    if (sure_load) begin
+      sure_words <= (state == HEAD_WAIT) ? head_length : next_length - 16'd1;
+      sure_phase <= 3'd0;
+    end else begin
+      if (sure_phase < 3'd3 && sure_words != 16'd0)
+        sure_words <= sure_words - 16'd1;
+      sure_phase <= (sure_phase == 3'd6) ? 3'd0 : sure_phase + 3'd1;
+    end
+    sure_fresh <= sure_load;
+    sure_covers <= $signed({2'b00, sure_words}) >= cover_floor;
+  end
+
   always_ff @(posedge clk) begin
     if (reset || (head_pop && !context_next))
       grace <= 3'd0;
     else if (next_begin)
-      grace <= (next_crossed || room_covers) ? FIRST_GRACE : 3'd0;
+      grace <= (next_crossed || room_covers || sure_covers) ? FIRST_GRACE : 3'd0;
     else if (lead_crossed)
       grace <= FIRST_GRACE;
     else if (response_current)
