@@ -311,8 +311,12 @@ pins. The burst starts when the same compare shows the start reached, and its
 first sync word is at the pins 2 cycles after the next ready. The laser is
 therefore on for ``LASER_LEAD`` ticks plus at least 2 cycles before the first
 word. At the end of a burst the laser stays on when the next head grant has
-already reached its laser lead, and that burst may begin in the next cycle,
-so back-to-back bursts lose no ready slot.
+already reached its laser lead. When the start of the grant behind passes
+while the burst runs and its first envelope is reserved, the executor hands
+that burst to the formatter early, at the latest in the cycle of
+``burst_done``, and the formatter begins it on the next ready slot after the
+last word. Back-to-back bursts therefore lose no ready slot, also when the PCS
+takes words in adjacent cycles.
 
 Fetch lead
 ~~~~~~~~~~
@@ -348,9 +352,13 @@ for 4. With a tick of T cycles the fetch lead must therefore be at least
 
     ``FETCH_LEAD >= max(1, ceil((35 - 7 * floor(SYNC_WORDS / 3) - SYNC_WORDS mod 3) / T))``
 
-with 31 in place of 35 at 512 bits. "Calypso-MCRS interface", section
-"Execution", states this bound. An earlier form of it counted only to the
-first quantum (25 cycles), and seed 1005 of the ``random`` run at 256 bits
+with 31 in place of 35 at 512 bits. The first reservation also waits for the
+laser, because a grant whose start passes before its laser rises is
+discarded and must not take reserved bytes with it. Step 3 therefore comes at
+the smaller of ``LASER_LEAD`` and ``FETCH_LEAD``, and the bound holds for that
+smaller lead. "Calypso-MCRS interface", section "Execution", states this
+bound. An earlier form of it counted only to the first quantum (25 cycles),
+and seed 1005 of the ``random`` run at 256 bits
 drew a lead of 10 ticks with T = 2 and 3 sync words, which that form allowed
 and this one does not. The header came 2 slots late and the burst ended inside
 its first envelope.
@@ -371,8 +379,8 @@ about 3 cycles a cell, so a range of 256 cells holds the other channel's
 reservation for about 770 cycles. That channel then sends idles, which count
 in the grant's length. For back-to-back bursts the executor reserves the next
 grant's first envelope during the current burst, once that burst has no room
-for another envelope, so the fetch lead matters only for a burst that follows
-a gap.
+for another envelope and the grant has reached both leads, so the fetch lead
+matters only for a burst that follows a gap.
 
 Sync time
 ~~~~~~~~~
@@ -446,13 +454,33 @@ A first envelope goes without the margin only while the fetch lead still
 covers it. The fetch lead above counts from step 3 to a reservation accepted
 in cycle 1, or in cycle 5 when the scheduler is busy with the other channel,
 so the executor waives the margin only for an acceptance within 5 cycles of
-step 3 and before the burst begins. For the grant behind the head, step 3
-comes once the head's burst has closed its room, and the words then left in
-that burst (at least M + 2) play the part of the lead. Any other first
-envelope takes the margin, like those reserved during the burst. Seed 52 of
-the ``random`` run at 128 bits shows the case that this closes. Queue 0 was
-empty at step 3, a frame arrived 6 cycles before the burst began, and the
-envelope, sized without the margin, needed 189 words where 188 were left.
+step 3 and before the burst begins. For the head, the waiver also needs step
+3 to come in the cycle in which the time difference falls to the smaller
+lead, with the difference equal to that lead, so a jump of ``mpcp_time`` into
+the lead waives nothing.
+
+For the grant behind the head, step 3 comes once the head's burst has
+closed its room and the grant has reached both leads. Its fetch is covered
+when that is the cycle in which it crosses its lead, or when enough words of
+the head's burst are left. Its header is then word W + ``SYNC_WORDS`` of the
+PCS, counted from the cycle before step 3, where W is the words left. At 3
+words in 7 cycles the PCS needs at least 37 cycles for word 17 and 33 for
+word 15, which is the fetch's 35 cycles (31 at 512 bits) plus one for the
+registered compare and one for the take itself. We know two lower bounds of
+W in the executor: the room, which lacks the reserved words and may lack the
+idle of the cycle before, and a count down from the burst's length at 3 words
+in 7 cycles. The executor waives the margin when either bound plus
+``SYNC_WORDS`` reaches 18 words at 128 and 256 bits and 16 at 512, one more
+than the PCS needs. Behind a grant of 3 words with one sync word, for
+example, both bounds stay below this, and the first envelope of a 532-word
+grant behind it takes the margin. Behind a burst of 66 words filled by one
+envelope the room is 0, but the count starts at 66, so the margin is waived.
+
+Any other first envelope takes the margin, like those reserved during the
+burst. Seed 52 of the ``random`` run at 128 bits shows one such case. Queue
+0 was empty at step 3, a frame arrived 6 cycles before the burst began, and
+the envelope, sized without the margin, needed 189 words where 188 were
+left.
 
 Throughput budget
 -----------------
@@ -504,8 +532,8 @@ Each burst then carries, in order:
    are too few for another envelope.
 
 The next burst starts on the next slot. 2048 words at 2 of 7 take exactly the
-7168 cycles of the grant, and the executor starts a back-to-back burst in the
-cycle after the last word, so there is no gap between grants.
+7168 cycles of the grant, and the formatter begins a back-to-back burst on the
+ready slot after the last word, so there is no gap between grants.
 
 ==================================  ==================  ===========
 overhead of one burst               words               share
