@@ -2,8 +2,11 @@
 // it in registers, each with a two-stage compare of its start against the
 // local time, and walks the head through expiry, laser on, first reservation
 // and burst start. During the burst it asks the envelope scheduler for further
-// envelopes while the words left allow, and when the burst ends it keeps the
-// laser on only if the next head has already reached its laser lead.
+// envelopes while the words left allow. A grant behind whose start has passed
+// and whose first envelope is reserved is started during the burst, so that
+// the formatter begins it on the next take after the last word. Otherwise the
+// laser stays on at the end of the burst only if the next head has already
+// reached its laser lead.
 module grant_exec
   import calypso_pkg::*;
 (
@@ -42,6 +45,7 @@ module grant_exec
   output logic rsv_req,
   output logic [3:0] rsv_queue,
   output logic [15:0] rsv_room,
+  output logic rsv_grace,
   input  logic rsv_ack,
   input  logic rsv_valid,
   input  logic [15:0] rsv_bytes,
@@ -63,6 +67,10 @@ module grant_exec
   split_time_t next_split;
   logic [31:0] next_diff;
   logic [1:0] next_age;
+  logic next_in_fetch;
+  logic next_in_laser;
+  logic next_at_lead;
+  logic next_before;
   logic fill_pending;
 
   // Head slot
@@ -76,6 +84,7 @@ module grant_exec
   logic head_before;
   logic head_in_laser;
   logic head_in_fetch;
+  logic head_at_lead;
   logic [1:0] head_age;
   logic head_laser;
   logic head_fetch;
@@ -87,6 +96,10 @@ module grant_exec
 
   function automatic logic lead_reached(logic [31:0] diff, logic [15:0] lead);
     return diff[31] || (diff[31:16] == 16'd0 && diff[15:0] <= lead);
+  endfunction
+
+  function automatic logic lead_equal(logic [31:0] diff, logic [15:0] lead);
+    return diff[31:16] == 16'd0 && diff[15:0] == lead;
   endfunction
 
   // Time differences are registered as byte pieces and joined where compared
@@ -122,19 +135,30 @@ module grant_exec
   logic head_load;
   logic fetch_begin;
   logic keep_laser;
+  logic laser_up;
+  logic chain_start;
+  logic chained;
 
+  // A grant reserves only once its laser is on, because only a grant that
+  // can still expire would take its reserved bytes with it. The first
+  // reservation therefore comes at the smaller of the two leads.
   assign expire = state == HEAD_WAIT && head_ready && !head_laser && head_before;
   assign head_pop = expire || (state == HEAD_BURST && burst_done);
   assign head_load = next_valid && (head_pop || !head_valid);
+  assign laser_up = head_laser || laser_set;
   assign fetch_begin = (state == HEAD_WAIT || state == HEAD_BURST) && head_ready && !expire && !head_pop
-                       && head_in_fetch && !head_fetch && !waiting;
-  assign burst_start = state == HEAD_WAIT && head_ready && !expire && head_laser && head_before;
-  assign burst_length = head_length;
+                       && head_in_fetch && laser_up && !head_fetch && !waiting;
+  assign burst_start = (state == HEAD_WAIT && head_ready && !expire && head_laser && head_before) || chain_start;
+  assign burst_length = (state == HEAD_BURST) ? next_length : head_length;
   assign laser_set = state == HEAD_WAIT && head_ready && !expire && head_in_laser && !head_laser;
   assign keep_laser = head_ready && head_in_laser;
   assign laser_clear = state == HEAD_ENDING && !keep_laser;
 
   assign pop_req = !next_valid && !fill_pending && table_nonempty;
+
+  // Back-to-back start. It may come up to the cycle of burst_done, when the
+  // formatter starts it at once.
+  assign chain_start = state == HEAD_BURST && next_ready && next_fetch && next_before && !chained;
 
   // Grants held here still count against the 64 of the table
   assign slots_held = 2'(head_valid) + 2'(next_valid || fill_pending);
@@ -165,6 +189,10 @@ module grant_exec
       next_age <= next_age_new;
     end
     next_split <= next_split_new;
+    next_in_fetch <= next_in_fetch_new;
+    next_in_laser <= next_in_laser_new;
+    next_before <= next_before_new;
+    next_at_lead <= lead_equal(next_diff, fetch_lead) || lead_equal(next_diff, laser_lead);
   end
 
   always_ff @(posedge clk) begin
@@ -176,12 +204,14 @@ module grant_exec
       head_before <= next_before_new;
       head_in_laser <= next_in_laser_new;
       head_in_fetch <= next_in_fetch_new;
+      head_at_lead <= 1'b0;
       head_age <= next_age_new;
     end else begin
       head_split <= split_difference(head_start, mpcp_time);
       head_before <= at_or_past(head_diff);
       head_in_laser <= lead_reached(head_diff, laser_lead);
       head_in_fetch <= lead_reached(head_diff, fetch_lead);
+      head_at_lead <= lead_equal(head_diff, fetch_lead) || lead_equal(head_diff, laser_lead);
       head_age <= (head_age == 2'd2) ? 2'd2 : head_age + 2'd1;
     end
   end
@@ -205,7 +235,13 @@ module grant_exec
       head_fetch <= 1'b0;
       state <= HEAD_WAIT;
       grant_tag <= 2'd0;
+      chained <= 1'b0;
     end else begin
+      if (head_pop)
+        chained <= 1'b0;
+      else if (chain_start)
+        chained <= 1'b1;
+
       if (head_load)
         head_valid <= 1'b1;
       else if (head_pop)
@@ -233,11 +269,14 @@ module grant_exec
           end
         end
         HEAD_BURST: begin
-          // A grant behind that has reached its laser lead keeps the laser
-          // and may begin its burst in the next cycle, so back-to-back
-          // bursts lose no ready slot.
+          // A grant behind that was started during the burst goes straight
+          // on. One that has reached its laser lead keeps the laser and may
+          // begin in the next cycle, and one that has reserved keeps it in
+          // any case, so it can never expire.
           if (head_pop) begin
-            if (head_load && next_age != 2'd0 && next_in_laser_new) begin
+            if (chained || chain_start) begin
+              head_laser <= 1'b1;
+            end else if (head_load && next_age != 2'd0 && (next_in_laser_new || next_fetch)) begin
               head_laser <= 1'b1;
               state <= HEAD_WAIT;
             end else begin
@@ -282,26 +321,56 @@ module grant_exec
   logic head_open;
   logic next_begin;
 
-  // A first envelope goes without the margin only while the fetch lead still
-  // covers it: accepted before its burst begins and within FIRST_GRACE cycles
-  // of the lead being crossed, or of the grant behind starting its fetch during
-  // the head's burst. Any later reservation keeps the margin.
+  // A first envelope goes without the margin only while its fetch is
+  // covered: accepted before its burst begins and within FIRST_GRACE cycles
+  // of step 3, and its header is then ready at most GRACE_CYCLES after step
+  // 3. The head is covered when it crosses its lead exactly, which a jump
+  // of the local time can skip. The grant behind is covered when it crosses
+  // its lead during the head's burst, or by the words left in that burst,
+  // of which the room and a count by time give lower bounds. Any later
+  // reservation keeps the margin.
   localparam logic [2:0] FIRST_GRACE = 3'd5;
+  localparam int GRACE_CYCLES = HEADER_CYCLES + int'(FIRST_GRACE);
 
-  logic head_fetch_seen;
+  // Words left in the head's burst that cover the grant behind. Its header
+  // is word (words left + SYNC_WORDS) from the cycle before step 3, and the
+  // PCS, at 3 words in 7 cycles, must not reach it within GRACE_CYCLES + 2
+  // cycles. The room counts neither reserved words nor the idle taken in
+  // that cycle, so it is a lower bound once we add one word.
+  localparam int COVER_SPAN = GRACE_CYCLES + 2;
+  localparam int COVER_WORDS = 3 * (COVER_SPAN / 7) + ((COVER_SPAN % 7 < 3) ? COVER_SPAN % 7 : 3) + 1;
+
+  logic head_step;
+  logic head_step_seen;
   logic lead_crossed;
+  logic next_ready;
+  logic next_step;
+  logic next_step_seen;
+  logic next_crossed;
+  logic signed [17:0] cover_floor;
+  logic room_covers;
+  logic [15:0] sure_words;
+  logic [2:0] sure_phase;
+  logic sure_load;
+  logic sure_fresh;
+  logic sure_covers;
   logic [2:0] grace;
 
-  assign lead_crossed = head_valid && head_in_fetch && !head_fetch_seen;
+  assign head_step = head_in_fetch && head_in_laser;
+  assign lead_crossed = head_valid && head_step && !head_step_seen && head_at_lead;
+  assign next_ready = next_valid && next_age == 2'd2;
+  assign next_step = next_in_fetch && next_in_laser;
+  assign next_crossed = next_ready && next_step && !next_step_seen && next_at_lead;
   assign margin_due = context_active && (grace == 3'd0 || (!context_next && state == HEAD_BURST));
   assign room_effective = margin_due ? room - 18'(env_margin) : room;
   assign head_open = context_active && !context_next && room_effective >= 18'sd2;
   assign next_begin = state == HEAD_BURST && head_fetch && !head_pop && !head_open && !waiting && !settle
-                      && next_valid && next_age != 2'd0 && next_in_fetch_new && !next_fetch;
+                      && !sure_fresh && next_ready && next_step && !next_fetch;
   assign rsv_req = context_active && !waiting && !settle && !fetch_busy && desc_count <= 3'd1
                    && room_effective >= 18'sd2;
   assign rsv_queue = context_queue;
   assign rsv_room = room_effective[15:0];
+  assign rsv_grace = context_active && !margin_due;
   assign response_current = rsv_valid && rsv_tag == context_tag;
 
   // The words of a reservation leave the room one cycle after the response.
@@ -316,18 +385,51 @@ module grant_exec
     envelope_words <= 14'((17'(rsv_bytes) + 17'd7) >> 3) + 14'd1;
   end
 
-  // A head loaded already inside its fetch lead never crosses it
+  // A grant that enters either slot already inside both leads never crosses them
   always_ff @(posedge clk) begin
     if (head_load)
-      head_fetch_seen <= 1'b1;
+      head_step_seen <= 1'b1;
     else
-      head_fetch_seen <= head_in_fetch;
+      head_step_seen <= head_step;
+    if (next_age != 2'd2)
+      next_step_seen <= 1'b1;
+    else
+      next_step_seen <= next_step;
+  end
+
+  // The compare sees the room of the cycle before, and none that a new
+  // context has just loaded.
+  always_ff @(posedge clk) begin
+    cover_floor <= 18'(COVER_WORDS) - 18'(sync_words);
+    room_covers <= !fetch_begin && !next_begin && room >= cover_floor;
+  end
+
+  // Words left in the head's burst, counted down as if the PCS took a word
+  // in 3 of every 7 cycles, which it never exceeds. This bound holds where
+  // the room has been reserved to the end. A back-to-back burst may have
+  // taken a word in the cycle of the pop. The grant behind waits out the
+  // cycle after a load, whose compare still sees the count before it.
+  assign sure_load = (state == HEAD_WAIT && burst_start) || head_pop;
+
+  always_ff @(posedge clk) begin
+    if (sure_load) begin
+      sure_words <= (state == HEAD_WAIT) ? head_length : next_length - 16'd1;
+      sure_phase <= 3'd0;
+    end else begin
+      if (sure_phase < 3'd3 && sure_words != 16'd0)
+        sure_words <= sure_words - 16'd1;
+      sure_phase <= (sure_phase == 3'd6) ? 3'd0 : sure_phase + 3'd1;
+    end
+    sure_fresh <= sure_load;
+    sure_covers <= $signed({2'b00, sure_words}) >= cover_floor;
   end
 
   always_ff @(posedge clk) begin
     if (reset || (head_pop && !context_next))
       grace <= 3'd0;
-    else if (lead_crossed || next_begin)
+    else if (next_begin)
+      grace <= (next_crossed || room_covers || sure_covers) ? FIRST_GRACE : 3'd0;
+    else if (lead_crossed)
       grace <= FIRST_GRACE;
     else if (response_current)
       grace <= 3'd0;
