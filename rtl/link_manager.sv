@@ -546,6 +546,10 @@ module link_manager (
         else $error("release of the free list head");
       assert (!(released && queue_cells[released_queue] == 11'd0))
         else $error("release from a queue that holds no cell");
+      assert (!(cell_start_valid && free_cells == 11'd0 && !released))
+        else $error("cell counted with no cell free");
+      assert (free_cells <= 11'd1024)
+        else $error("more free cells than the buffer holds");
       for (int g = 0; g < 4; g++) begin
         assert (!(cache_push[g] && !cache_pop[g] && cache_count[g] == 3'(CACHE_DEPTH)))
           else $error("free cell cache overflow");
