@@ -135,10 +135,10 @@ module ingress (
     logic sof;
     logic eof;
     logic [2:0] bytes;
-    logic [10:0] limit;
   } word_t;
 
   word_t skid [SKID_DEPTH];
+  logic [10:0] skid_limit [SKID_DEPTH];
   logic [2:0] skid_write;
   logic [2:0] skid_read;
   logic word_pop;
@@ -149,8 +149,20 @@ module ingress (
 
   always_ff @(posedge clk) begin
     if (credited)
-      skid[skid_write] <= '{data: in_data, queue_index: in_queue, sof: in_sof, eof: in_eof, bytes: in_bytes,
-                            limit: queue_limit[in_queue]};
+      skid[skid_write] <= '{data: in_data, queue_index: in_queue, sof: in_sof, eof: in_eof, bytes: in_bytes};
+  end
+
+  // A lowered limit also holds for the words that wait in the skid. The
+  // register file can give the room of a lowered limit to a raise from the
+  // fourth cycle after the lowering, so no frame may start under the old
+  // limit after that.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SKID_DEPTH; i++) begin
+      if (credited && skid_write == 3'(i))
+        skid_limit[i] <= queue_limit[in_queue];
+      else if (queue_limit[skid[i].queue_index] < skid_limit[i])
+        skid_limit[i] <= queue_limit[skid[i].queue_index];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -168,17 +180,22 @@ module ingress (
   end
 
   // Head word register. The limit check is made as the word is loaded, from
-  // the counts of this cycle and the cell that ingress starts in it; while the
-  // word waits, a queue's count can only fall.
+  // the counts of this cycle and the cell that ingress starts in it. While the
+  // word waits no cell starts, and the check is repeated against the present
+  // limit, so that a lowered limit also drops a frame that waits.
   word_t next_word;
+  logic [10:0] next_limit;
   logic [3:0] take_queue;
   logic next_start_same;
   logic [11:0] next_cells;
+  logic [11:0] waiting_cells;
 
   assign next_word = skid[skid_read];
+  assign next_limit = skid_limit[skid_read];
   assign head_load = skid_count != 5'd0 && (!word_valid || word_pop);
   assign next_start_same = cell_start_valid && cell_start_queue == next_word.queue_index;
   assign next_cells = 12'(queue_cells[next_word.queue_index]) + 12'd32;
+  assign waiting_cells = 12'(queue_cells[word.queue_index]) + 12'd32;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -192,8 +209,10 @@ module ingress (
   always_ff @(posedge clk) begin
     if (head_load) begin
       word <= next_word;
-      word_over_limit <= next_start_same ? (next_cells + 12'd1) > 12'(next_word.limit)
-                                         : next_cells > 12'(next_word.limit);
+      word_over_limit <= next_start_same ? (next_cells + 12'd1) > 12'(next_limit)
+                                         : next_cells > 12'(next_limit);
+    end else begin
+      word_over_limit <= word_over_limit || waiting_cells > 12'(queue_limit[word.queue_index]);
     end
   end
 
