@@ -1,8 +1,9 @@
 // The register file serves a request in cycle t+1, the cycle in which its port
-// register holds it. Writes take effect at the end of that cycle, and a read
-// takes the values of that cycle into a first selection stage. The second stage
-// picks the block, and the acknowledge leaves its port register in cycle t+3.
-// A request that arrives while one is outstanding is dropped and flagged.
+// register holds it. Writes take effect at the end of that cycle (a raised queue
+// limit three cycles later), and a read takes the values of that cycle into a
+// first selection stage. The second stage picks the block, and the acknowledge
+// leaves its port register in cycle t+3. A request that arrives while one is
+// outstanding is dropped and flagged.
 module reg_file
   import calypso_pkg::*;
 (
@@ -122,37 +123,118 @@ module reg_file
   // Configuration registers
   logic [3:0] ctrl;
   logic [CELL_COUNT_BITS-1:0] limit_sum;
+
+  // Limit writes. Lowering or keeping a limit can never let the queues take
+  // more than the buffer, so such a write takes effect at once. A raise is
+  // judged by the demand of every queue, the larger of its limit and its
+  // cells, plus the cells that the one frame in progress may still add. That
+  // sum takes three more cycles, and the raise takes effect at the end of the
+  // last one, before the next access is served.
   logic limit_write;
   logic [CELL_COUNT_BITS-1:0] limit_old;
   logic [CELL_COUNT_BITS-1:0] limit_new;
-  logic [CELL_COUNT_BITS+1:0] limit_candidate;
-  logic limit_write_q;
+  logic limit_raise;
+  logic limit_lower;
+  logic [CELL_COUNT_BITS-1:0] limit_candidate;
+  logic limit_lower_q;
   logic [3:0] limit_index_q;
   logic [CELL_COUNT_BITS-1:0] limit_new_q;
-  logic [CELL_COUNT_BITS+1:0] limit_candidate_q;
+  logic [CELL_COUNT_BITS-1:0] limit_candidate_q;
+  logic [3:1] raise_stage;
   logic limit_refused;
+  logic limit_accepted;
 
   assign limit_write = write_hit && in_map && block == 4'(BLOCK_QUEUE_LIMIT);
   assign limit_old = queue_limit[index];
   assign limit_new = wdata_q[CELL_COUNT_BITS-1:0];
-  assign limit_candidate = (CELL_COUNT_BITS+2)'(limit_sum) + (CELL_COUNT_BITS+2)'(limit_new) -
-                           (CELL_COUNT_BITS+2)'(limit_old);
+  assign limit_raise = limit_write && limit_new > limit_old;
+  assign limit_lower = limit_write && !limit_raise;
+  assign limit_candidate = limit_sum + limit_new - limit_old;
 
-  // Limit writes take a second cycle for the sum check. No access can read a
-  // limit, the sum or EVENTS before it is done, because the next access is
-  // served three cycles later.
   always_ff @(posedge clk) begin
     if (reset) begin
-      limit_write_q <= 1'b0;
+      limit_lower_q <= 1'b0;
+      raise_stage <= '0;
     end else begin
-      limit_write_q <= limit_write;
+      limit_lower_q <= limit_lower;
+      raise_stage <= {raise_stage[2:1], limit_raise};
     end
-    limit_index_q <= index;
-    limit_new_q <= limit_new;
-    limit_candidate_q <= limit_candidate;
+    if (limit_write) begin
+      limit_index_q <= index;
+      limit_new_q <= limit_new;
+      limit_candidate_q <= limit_candidate;
+    end
   end
 
-  assign limit_refused = limit_write_q && limit_candidate_q > (CELL_COUNT_BITS+2)'(LIMIT_TOTAL);
+  // Demand of each queue under the raised limit
+  logic [QUEUES-1:0][CELL_COUNT_BITS-1:0] limit_next;
+  logic [QUEUES-1:0][CELL_COUNT_BITS:0] headroom;
+  logic [QUEUES-1:0][CELL_COUNT_BITS-1:0] demand_next;
+  logic [QUEUES-1:0][4:0] frame_excess_next;
+  logic [QUEUES-1:0][CELL_COUNT_BITS-1:0] demand;
+  logic [QUEUES-1:0][4:0] frame_excess;
+
+  // The frame in progress has its first cell counted already, so it adds at
+  // most 31 cells. An empty queue can only have a frame that starts in this
+  // cycle, and that frame fits its limit.
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      limit_next[q] = index == 4'(q) ? limit_new : queue_limit[q];
+      headroom[q] = (CELL_COUNT_BITS+1)'(limit_next[q]) - (CELL_COUNT_BITS+1)'(queue_cells[q]);
+      demand_next[q] = headroom[q][CELL_COUNT_BITS] ? queue_cells[q] : limit_next[q];
+      if (queue_cells[q] == '0)
+        frame_excess_next[q] = 5'd0;
+      else if (headroom[q][CELL_COUNT_BITS])
+        frame_excess_next[q] = 5'd31;
+      else if (headroom[q][CELL_COUNT_BITS-1:5] != '0)
+        frame_excess_next[q] = 5'd0;
+      else
+        frame_excess_next[q] = ~headroom[q][4:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (limit_raise) begin
+      demand <= demand_next;
+      frame_excess <= frame_excess_next;
+    end
+  end
+
+  // Demand sum, two adder levels a cycle
+  logic [3:0][CELL_COUNT_BITS+1:0] demand_quarter;
+  logic [CELL_COUNT_BITS+3:0] demand_total;
+
+  always_ff @(posedge clk) begin
+    if (raise_stage[1]) begin
+      for (int k = 0; k < 4; k++) begin
+        demand_quarter[k] <= ((CELL_COUNT_BITS+2)'(demand[4*k]) + (CELL_COUNT_BITS+2)'(demand[4*k+1])) +
+                             ((CELL_COUNT_BITS+2)'(demand[4*k+2]) + (CELL_COUNT_BITS+2)'(demand[4*k+3]));
+      end
+    end
+    if (raise_stage[2]) begin
+      demand_total <= ((CELL_COUNT_BITS+4)'(demand_quarter[0]) + (CELL_COUNT_BITS+4)'(demand_quarter[1])) +
+                      ((CELL_COUNT_BITS+4)'(demand_quarter[2]) + (CELL_COUNT_BITS+4)'(demand_quarter[3]));
+    end
+  end
+
+  // Verdict. Only one frame is in progress, so the largest excess of any
+  // queue is added: the raise is refused when the total is above 1024, or
+  // within 31 of it and some excess exceeds the room left.
+  logic [4:0] total_room;
+  logic frame_over;
+
+  always_comb begin
+    total_room = 5'd0 - demand_total[4:0];
+    frame_over = 1'b0;
+    for (int q = 0; q < QUEUES; q++) begin
+      frame_over = frame_over | (frame_excess[q] > total_room);
+    end
+  end
+
+  assign limit_refused = raise_stage[3] &&
+                         (demand_total > (CELL_COUNT_BITS+4)'(LIMIT_TOTAL) ||
+                          (demand_total > (CELL_COUNT_BITS+4)'(LIMIT_TOTAL - 11'd31) && frame_over));
+  assign limit_accepted = raise_stage[3] && !limit_refused;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -190,9 +272,14 @@ module reg_file
       if (write_hit && address_q == ADDR_ENV_MARGIN) begin
         env_margin <= wdata_q[15:0];
       end
-      if (limit_write_q && !limit_refused) begin
+      if (limit_lower) begin
+        queue_limit[index] <= limit_new;
+      end
+      if (limit_accepted) begin
         queue_limit[limit_index_q] <= limit_new_q;
-        limit_sum <= limit_candidate_q[CELL_COUNT_BITS-1:0];
+      end
+      if (limit_lower_q || limit_accepted) begin
+        limit_sum <= limit_candidate_q;
       end
       if (write_hit && in_map && block == 4'(BLOCK_LLID)) begin
         llid[index] <= wdata_q[15:0];
@@ -386,7 +473,8 @@ module reg_file
   always_ff @(posedge clk) begin
     if (checks_armed && !reset) begin
       ack_two_cycles_after_accept: assert (reg_ack == accept_history[1]);
-      limit_sum_matches: assert ((CELL_COUNT_BITS+2)'(limit_sum) == total_limit(queue_limit));
+      // LIMIT_SUM follows a lowered limit one cycle later
+      limit_sum_matches: assert (limit_lower_q || (CELL_COUNT_BITS+2)'(limit_sum) == total_limit(queue_limit));
       limit_sum_in_range: assert (limit_sum <= LIMIT_TOTAL);
     end
   end
