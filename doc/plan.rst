@@ -1077,7 +1077,14 @@ The following rules are part of the design.
 9. The link manager forwards a link entry that is written and read in the
    same cycle.
 
-All nine rules are held in the RTL. For rule 6 the envelope scheduler keeps
+All nine rules are held in the RTL. For rule 2 the envelope scheduler keeps,
+for each queue, the channels whose latest reservation holds bytes of the cell
+at the read position. A range that ends inside a cell holds it, and the
+earlier holders keep it when the range lies within that one cell. A
+reservation waits for the other channel's outstanding reservations of the
+queue only when the other channel is among the holders, so a cell that only
+one channel's envelopes hold is freed as soon as that channel has read it.
+For rule 6 the envelope scheduler keeps
 up to 4 unsent envelopes of each channel, each with the count of sequence
 numbers that its queue has handed out since, and refuses the other channel a
 reservation from that queue once the count reaches 128. For rule 8 the cell

@@ -78,6 +78,10 @@ module env_scheduler
   logic [1:0][1:0] outstanding;
   logic [1:0][1:0][3:0] outstanding_queue;
 
+  // Channels whose latest reservation of the queue holds bytes of the cell
+  // at the read position
+  logic [15:0][1:0] position_held;
+
   // Pipeline
   logic s1_valid;
   logic s1_channel;
@@ -186,7 +190,9 @@ module env_scheduler
   assign commit = s3_valid;
   assign publish = publish_valid && publish_ready;
 
-  // Earlier reservations of the queue on the other channel that are still reading
+  // Earlier reservations of the queue on the other channel that are still
+  // reading. They count only when the other channel holds the first cell,
+  // and then all of them, because they land in order and the latest one holds it.
   logic [1:0] other_waits;
   logic other;
 
@@ -198,6 +204,8 @@ module env_scheduler
       other_waits = other_waits + 2'd1;
     if (outstanding[other][1] && outstanding_queue[other][1] == s3_queue)
       other_waits = other_waits + 2'd1;
+    if (!position_held[s3_queue][other])
+      other_waits = 2'd0;
   end
 
   always_ff @(posedge clk) begin
@@ -318,6 +326,38 @@ module env_scheduler
         for (int n = 0; n < 2; n++) begin
           if (scan_done[n] && scan_queue[n] == 4'(q))
             locked[q] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Holders of the position cell. A range that ends inside a cell holds it,
+  // and so do the holders before it when the range lies inside its own
+  // first cell. A range that ends on a cell boundary or takes every byte
+  // leaves a position that nobody holds.
+  logic [1:0] scan_inside;
+  logic [1:0] scan_within_first;
+
+  always_comb begin
+    for (int n = 0; n < 2; n++) begin
+      scan_inside[n] = scan_offset[n] != 6'd0;
+      scan_within_first[n] = scan_inside[n] && scan_cell[n] == position_cell[scan_queue[n]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      position_held <= '0;
+    end else begin
+      for (int q = 0; q < 16; q++) begin
+        if (commit && s3_queue == 4'(q) && s3_all)
+          position_held[q] <= 2'b00;
+        for (int n = 0; n < 2; n++) begin
+          if (scan_done[n] && scan_queue[n] == 4'(q)) begin
+            position_held[q][n] <= scan_inside[n];
+            if (!scan_within_first[n])
+              position_held[q][1-n] <= 1'b0;
+          end
         end
       end
     end
