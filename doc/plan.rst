@@ -1150,16 +1150,6 @@ Not run, measured or fixed yet:
   design. The link-entry check of the bench's own RTL builds catches it, but the
   sign-off command's builds leave that check out. The run record "Proofs of
   the surviving mutants" gives the figures.
-* A channel's position scan requests the next link entry in the cycle in
-  which a response arrives. After a response from the tail registers the
-  next-cell field is 0, so the scan reads cell 0's entry from the macro,
-  unwritten, and drops it, against rule 1 of "Ownership and freeing".
-  ``random`` seeds 2031, 2346, 2465, 2676 and 3966 show it through the
-  link-entry check of the project's own builds, at some widths. Nothing is
-  seen at the ports. The request must not be raised once the range ends in
-  the cell at hand, which puts the range compare into the request path and
-  needs a new layout (run record "Random regression before the base
-  layers").
 * Global routing ends with 132 tracks of overflow on the head's layout with
   spare cells (42 on that of release 1.1, 97 on that of commit e323e03, 142
   for the head's netlist without spares), on gcell edges with one track each,

@@ -565,8 +565,10 @@ module cell_fetch
   end
 
   // Position scan. The next entry is requested in the cycle its pointer
-  // arrives, before we know whether the range ends in this cell; a read that
-  // turns out not to be needed is dropped when it returns.
+  // arrives only when the range is known to go past the cell even if the
+  // cell is full (scan_far). Otherwise the request waits for the registered
+  // range compare and goes out a cycle later, so the scan never reads an
+  // entry past the end of its range, which may not be written yet.
   logic scan_active;
   logic scan_pending;
   logic [9:0] scan_at;
@@ -574,6 +576,7 @@ module cell_fetch
   logic [16:0] scan_rem;
   logic [6:0] scan_avail;
   logic scan_step;
+  logic scan_far;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -584,8 +587,14 @@ module cell_fetch
 
   assign scan_step = scan_valid && scan_active;
   assign scan_cell = scan_step ? scan_next : scan_at;
-  assign scan_req = scan_active && (!scan_pending || scan_step);
+  assign scan_req = scan_active && (!scan_pending || (scan_step && scan_far));
   assign scan_avail = scan_bytes - 7'(scan_lo);
+
+  // scan_far follows the position a cycle late. That is safe because a link
+  // response comes three cycles after its request.
+  always_ff @(posedge clk) begin
+    scan_far <= 17'(scan_lo) + scan_rem > 17'd64;
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -26,8 +26,8 @@ runs=(
   "+test=random +seed=7"
   "+test=random +seed=52"
   # Seeds that failed once in the random regression over seeds 1001 to 4000. Sign-off takes
-  # twelve runs at most, so they run here. 2031, 2346, 2465, 2676 and 3966 still trip the
-  # link-entry check at some widths.
+  # twelve runs at most, so they run here. 2031, 2346, 2465, 2676 and 3966 tripped the
+  # link-entry check through a scan read past the end of its range.
   "+test=random +seed=1005"
   "+test=random +seed=1070"
   "+test=random +seed=1090"
