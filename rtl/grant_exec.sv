@@ -42,6 +42,7 @@ module grant_exec
   output logic rsv_req,
   output logic [3:0] rsv_queue,
   output logic [15:0] rsv_room,
+  output logic rsv_grace,
   input  logic rsv_ack,
   input  logic rsv_valid,
   input  logic [15:0] rsv_bytes,
@@ -383,4 +384,5 @@ module grant_exec
     end
   end
 
+  assign rsv_grace = 1'b0;
 endmodule
