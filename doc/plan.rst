@@ -454,6 +454,16 @@ the ``random`` run at 128 bits shows the case that this closes. Queue 0 was
 empty at step 3, a frame arrived 6 cycles before the burst began, and the
 envelope, sized without the margin, needed 189 words where 188 were left.
 
+The scheduler makes one exception to the waiver. A first envelope that the
+executor gives without the margin (``rsv_grace``) takes it all the same when
+it must wait for the other channel's reads of its first cell, because its
+header can then come after the last sync word even within those 5 cycles.
+The scheduler takes M words off the room before it computes B. It refuses
+such a request while the room is M + 1 words or less, as for any B of 0,
+and judges this from the room of the cycle before, so that the compare stays
+off the acknowledge. The room does not move while the waiver lasts, so the
+copy is exact.
+
 Throughput budget
 -----------------
 

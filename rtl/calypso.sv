@@ -289,6 +289,7 @@ module calypso
   logic [1:0] rsv_req;
   logic [1:0][3:0] rsv_queue;
   logic [1:0][15:0] rsv_room;
+  logic [1:0] rsv_grace;
   logic [1:0] rsv_ack;
   logic [1:0] rsv_valid;
   logic [15:0] rsv_bytes;
@@ -319,6 +320,7 @@ module calypso
     .rsv_req(rsv_req),
     .rsv_queue(rsv_queue),
     .rsv_room(rsv_room),
+    .rsv_grace(rsv_grace),
     .rsv_ack(rsv_ack),
     .rsv_valid(rsv_valid),
     .rsv_bytes(rsv_bytes),
@@ -336,7 +338,8 @@ module calypso
     .scan_frame_start(scan_end_frame_start),
     .fetch_done(fetch_done),
     .envelope_retired(envelope_retired),
-    .queue_bytes(queue_bytes)
+    .queue_bytes(queue_bytes),
+    .config_env_margin(env_margin)
   );
 
   // Cell buffer
@@ -417,6 +420,7 @@ module calypso
       .rsv_req(rsv_req[n]),
       .rsv_queue(rsv_queue[n]),
       .rsv_room(rsv_room[n]),
+      .rsv_grace(rsv_grace[n]),
       .rsv_ack(rsv_ack[n]),
       .rsv_valid(rsv_valid[n]),
       .rsv_bytes(rsv_bytes),

@@ -22,6 +22,7 @@ module env_scheduler
   input  logic [1:0] rsv_req,
   input  logic [1:0][3:0] rsv_queue,
   input  logic [1:0][15:0] rsv_room,
+  input  logic [1:0] rsv_grace,
   output logic [1:0] rsv_ack,
 
   // Reservation results
@@ -45,7 +46,9 @@ module env_scheduler
   input  logic [1:0] fetch_done,
   input  logic [1:0] envelope_retired,
 
-  output logic [15:0][16:0] queue_bytes
+  output logic [15:0][16:0] queue_bytes,
+
+  input  logic [15:0] config_env_margin
 );
 
   // Checks start in the fourth cycle of the first reset, because from a random
@@ -87,6 +90,7 @@ module env_scheduler
   logic s1_channel;
   logic [3:0] s1_queue;
   logic [15:0] s1_room;
+  logic s1_cut;
   logic s2_valid;
   logic s2_channel;
   logic [3:0] s2_queue;
@@ -113,6 +117,48 @@ module env_scheduler
 
   assign busy = s1_valid || s2_valid || s3_valid;
 
+  // Envelope margin in force
+  logic [15:0] margin;
+  logic [16:0] margin_plus_one;
+
+  always_ff @(posedge clk) begin
+    margin <= (config_env_margin < 16'(ENV_MARGIN_FLOOR)) ? 16'(ENV_MARGIN_FLOOR) : config_env_margin;
+    margin_plus_one <= 17'(margin) + 17'd1;
+  end
+
+  // A first envelope that the executor gives without the margin takes it here
+  // when it will wait for the other channel's reads of its first cell, since
+  // its header can then come after the fetch lead. A room too small for the
+  // margin is refused, judged from the room of the cycle before to keep the
+  // compare off the acknowledge. That holds because the room stays put while
+  // the grace lasts.
+  logic [1:0] other_holds;
+  logic [1:0] cut;
+  logic [1:0] cut_fits;
+  logic [1:0][15:0] room_seen;
+  logic [1:0] grace_seen;
+
+  always_ff @(posedge clk) begin
+    room_seen <= rsv_room;
+    if (reset)
+      grace_seen <= 2'b00;
+    else
+      grace_seen <= rsv_grace;
+  end
+
+  always_comb begin
+    for (int n = 0; n < 2; n++) begin
+      other_holds[n] = 1'b0;
+      for (int k = 0; k < 2; k++) begin
+        if (outstanding[1-n][k] && outstanding_queue[1-n][k] == rsv_queue[n])
+          other_holds[n] = 1'b1;
+      end
+      other_holds[n] = other_holds[n] && position_held[rsv_queue[n]][1-n];
+      cut[n] = rsv_grace[n] && other_holds[n];
+      cut_fits[n] = grace_seen[n] && 17'(room_seen[n]) > margin_plus_one;
+    end
+  end
+
   always_comb begin
     for (int n = 0; n < 2; n++) begin
       window_closed[n] = 1'b0;
@@ -122,7 +168,8 @@ module env_scheduler
       end
     end
     for (int n = 0; n < 2; n++)
-      eligible[n] = rsv_req[n] && nonzero[rsv_queue[n]] && !locked[rsv_queue[n]] && !window_closed[n];
+      eligible[n] = rsv_req[n] && nonzero[rsv_queue[n]] && !locked[rsv_queue[n]] && !window_closed[n]
+                    && (!cut[n] || cut_fits[n]);
     pick = !eligible[0];
   end
 
@@ -146,12 +193,15 @@ module env_scheduler
     s1_channel <= pick;
     s1_queue <= rsv_queue[pick];
     s1_room <= rsv_room[pick];
+    s1_cut <= cut[pick];
   end
 
   // Read the queue and bound the range by the burst room
+  logic [15:0] cut_room;
   logic [18:0] room_bytes;
 
-  assign room_bytes = {s1_room - 16'd1, 3'b000};
+  assign cut_room = 16'(17'(s1_room) - margin_plus_one);
+  assign room_bytes = s1_cut ? {cut_room, 3'b000} : {s1_room - 16'd1, 3'b000};
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -387,6 +437,8 @@ module env_scheduler
         else $error("reservation beyond the stored bytes of its queue");
       assert (!(commit && open_position[s3_queue]))
         else $error("reservation from a queue without a position");
+      assert (!(s1_valid && s1_cut && 17'(s1_room) <= margin_plus_one))
+        else $error("reservation cut by the margin without room for it");
       for (int n = 0; n < 2; n++) begin
         assert (!(commit && s3_channel == 1'(n) && envelope_retired[n] == 1'b0 && unsent_valid[n][UNSENT_DEPTH-1]))
           else $error("unsent envelope list overflow");
