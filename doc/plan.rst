@@ -482,6 +482,16 @@ burst. Seed 52 of the ``random`` run at 128 bits shows one such case. Queue
 the envelope, sized without the margin, needed 189 words where 188 were
 left.
 
+The scheduler makes one exception to the waiver. A first envelope that the
+executor gives without the margin (``rsv_grace``) takes it all the same when
+it must wait for the other channel's reads of its first cell, because its
+header can then come after the last sync word even within those 5 cycles.
+The scheduler takes M words off the room before it computes B. It refuses
+such a request while the room is M + 1 words or less, as for any B of 0,
+and judges this from the room of the cycle before, so that the compare stays
+off the acknowledge. The room does not move while the waiver lasts, so the
+copy is exact.
+
 Throughput budget
 -----------------
 
@@ -1105,7 +1115,14 @@ The following rules are part of the design.
 9. The link manager forwards a link entry that is written and read in the
    same cycle.
 
-All nine rules are held in the RTL. For rule 6 the envelope scheduler keeps
+All nine rules are held in the RTL. For rule 2 the envelope scheduler keeps,
+for each queue, the channels whose latest reservation holds bytes of the cell
+at the read position. A range that ends inside a cell holds it, and the
+earlier holders keep it when the range lies within that one cell. A
+reservation waits for the other channel's outstanding reservations of the
+queue only when the other channel is among the holders, so a cell that only
+one channel's envelopes hold is freed as soon as that channel has read it.
+For rule 6 the envelope scheduler keeps
 up to 4 unsent envelopes of each channel, each with the count of sequence
 numbers that its queue has handed out since, and refuses the other channel a
 reservation from that queue once the count reaches 128. For rule 8 the cell
@@ -1171,16 +1188,6 @@ Not run, measured or fixed yet:
   design. The link-entry check of the bench's own RTL builds catches it, but the
   sign-off command's builds leave that check out. The run record "Proofs of
   the surviving mutants" gives the figures.
-* A channel's position scan requests the next link entry in the cycle in
-  which a response arrives. After a response from the tail registers the
-  next-cell field is 0, so the scan reads cell 0's entry from the macro,
-  unwritten, and drops it, against rule 1 of "Ownership and freeing".
-  ``random`` seeds 2031, 2346, 2465, 2676 and 3966 show it through the
-  link-entry check of the project's own builds, at some widths. Nothing is
-  seen at the ports. The request must not be raised once the range ends in
-  the cell at hand, which puts the range compare into the request path and
-  needs a new layout (run record "Random regression before the base
-  layers").
 * Global routing ends with 132 tracks of overflow on the head's layout with
   spare cells (42 on that of release 1.1, 97 on that of commit e323e03, 142
   for the head's netlist without spares), on gcell edges with one track each,

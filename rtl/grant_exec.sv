@@ -485,4 +485,5 @@ module grant_exec
     end
   end
 
+  assign rsv_grace = 1'b0;
 endmodule
