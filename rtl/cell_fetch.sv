@@ -156,8 +156,13 @@ module cell_fetch
   end
 
   // Walk
+  localparam int RECORDS = 4;
+
   logic walk_active;
   logic walk_pending;
+  logic walk_step;
+  logic walk_more;
+  logic [9:0] walk_at;
   logic [5:0] walk_lo;
   logic [16:0] walk_rem;
   logic walk_first;
@@ -175,15 +180,21 @@ module cell_fetch
     logic [SHIFT-1:0] last_hi;
   } record_t;
 
-  record_t records [2];
-  logic [1:0] record_count;
-  logic record_read;
-  logic record_write;
+  record_t records [RECORDS];
+  logic [2:0] record_count;
+  logic [1:0] record_read;
+  logic [1:0] record_write;
   logic record_push;
   logic record_pop;
 
+  // The next entry is requested in the cycle its pointer arrives, but only
+  // when the range is sure to go on past the cell that returns, so that no
+  // entry outside the range is read. Every entry requested has a record slot.
+  assign walk_step = walk_valid && walk_active;
   assign walk_queue = range_queue;
-  assign walk_req = walk_active && !walk_pending && record_count < 2'd2;
+  assign walk_cell = walk_step ? walk_next : walk_at;
+  assign walk_req = walk_active && (walk_step ? walk_more : !walk_pending)
+                    && (record_count + 3'(walk_step)) < 3'(RECORDS);
 
   logic [6:0] walk_avail;
   logic walk_ends;
@@ -197,7 +208,7 @@ module cell_fetch
   assign walk_hi_last = walk_hi - 7'd1;
 
   always_comb begin
-    walk_record.index = walk_cell;
+    walk_record.index = walk_at;
     walk_record.release_cell = walk_hi == walk_bytes;
     walk_record.frame_end = walk_last && walk_hi == walk_bytes;
     walk_record.range_end = walk_ends;
@@ -208,7 +219,7 @@ module cell_fetch
     walk_record.last_hi = walk_hi_last[SHIFT-1:0];
   end
 
-  assign record_push = walk_valid;
+  assign record_push = walk_step;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -217,7 +228,7 @@ module cell_fetch
     end else begin
       if (reader_load)
         walk_active <= 1'b1;
-      else if (walk_valid && walk_ends)
+      else if (walk_step && walk_ends)
         walk_active <= 1'b0;
       if (walk_req && walk_grant)
         walk_pending <= 1'b1;
@@ -228,16 +239,23 @@ module cell_fetch
 
   always_ff @(posedge clk) begin
     if (reader_load) begin
-      walk_cell <= pending[pending_read].cell_index;
+      walk_at <= pending[pending_read].cell_index;
       walk_lo <= pending[pending_read].offset;
       walk_rem <= 17'(pending[pending_read].bytes);
       walk_first <= 1'b1;
-    end else if (walk_valid && !walk_ends) begin
-      walk_cell <= walk_next;
+    end else if (walk_step && !walk_ends) begin
+      walk_at <= walk_next;
       walk_lo <= 6'd0;
       walk_rem <= walk_rem - 17'(walk_avail);
       walk_first <= 1'b0;
     end
+  end
+
+  // A cell holds at most 64 bytes, so more than that beyond the start offset
+  // means the range goes on. The flag lags the count by a cycle, and the
+  // entry it is used with returns at least 3 cycles after the count moved.
+  always_ff @(posedge clk) begin
+    walk_more <= walk_rem > 17'(7'd64 - 7'(walk_lo));
   end
 
   always_ff @(posedge clk) begin
@@ -247,15 +265,15 @@ module cell_fetch
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      record_read <= 1'b0;
-      record_write <= 1'b0;
-      record_count <= 2'd0;
+      record_read <= 2'd0;
+      record_write <= 2'd0;
+      record_count <= 3'd0;
     end else begin
       if (record_push)
-        record_write <= ~record_write;
+        record_write <= record_write + 2'd1;
       if (record_pop)
-        record_read <= ~record_read;
-      record_count <= record_count + 2'(record_push) - 2'(record_pop);
+        record_read <= record_read + 2'd1;
+      record_count <= record_count + 3'(record_push) - 3'(record_pop);
     end
   end
 
@@ -319,7 +337,7 @@ module cell_fetch
     if (reset)
       candidate.valid <= 1'b0;
     else
-      candidate.valid <= phase == 1'(CHANNEL) && record_count != 2'd0;
+      candidate.valid <= phase == 1'(CHANNEL) && record_count != 3'd0;
   end
 
   always_ff @(posedge clk) begin
@@ -641,7 +659,7 @@ module cell_fetch
     if (checks_armed && !reset) begin
       assert (!(start_valid && (scan_active || pending_count == 2'd2)))
         else $error("reservation while the fetch is busy");
-      assert (!(record_push && record_count == 2'd2))
+      assert (!(record_push && record_count == 3'(RECORDS)))
         else $error("cell record overflow");
       assert (!(land && meta_count == 4'd0))
         else $error("landing without a read in flight");
