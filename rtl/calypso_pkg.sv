@@ -30,15 +30,15 @@ package calypso_pkg;
   localparam int QUANTUM_CAPACITY = 16;
 
   // Quanta staged before an envelope's header is sent. It is what two
-  // stripes bring, at most a cell, because a channel has at most two stripes
-  // in flight. A whole cell at 128 bits would take a second read round trip
-  // and keep a later envelope's header 8 cycles longer.
+  // stripes bring, at most a cell, so that the header of a later envelope
+  // stays within the margin floor below.
   localparam int HEADER_QUANTA = (STRIPE_BITS / 32 < 8) ? STRIPE_BITS / 32 : 8;
 
   // Envelope margin floor. From the reservation of a later envelope to its
-  // header ready takes at most 30 cycles (26 at 512 bits, where the header's
-  // stripe can lie in a second cell), and the PCS takes at most 3 words in 7
-  // cycles from the cycle before the reservation on.
+  // header ready takes at most 26 cycles, and the PCS takes at most 3 words
+  // in 7 cycles from the cycle before the reservation on. The floor at 128
+  // and 256 bits stays at 15 words, the figure for 30 cycles, which leaves 4
+  // cycles in reserve.
   localparam int HEADER_CYCLES = (STRIPE_BITS == 512) ? 26 : 30;
   localparam int HEADER_WINDOW = HEADER_CYCLES + 1;
   localparam int ENV_MARGIN_FLOOR = 3 * (HEADER_WINDOW / 7) + ((HEADER_WINDOW % 7 < 3) ? HEADER_WINDOW % 7 : 3);

@@ -292,6 +292,8 @@ module cell_fetch
   logic [CREDIT_BITS-1:0] credit_room;
   logic [3:0] meta_count;
   logic [3:0] release_count;
+  logic [2:0] slot_used;
+  logic [2:0][1:0] slot_group;
   logic issue;
 
   // The access range and the byte bounds of a record are worked out as it is
@@ -329,6 +331,7 @@ module cell_fetch
     logic range_end;
     logic release_cell;
     logic shared;
+    logic group_held;
   } candidate_t;
 
   candidate_t candidate;
@@ -352,22 +355,30 @@ module cell_fetch
     candidate.range_end <= head.range_end && is_last_access;
     candidate.release_cell <= head.release_cell && is_last_access;
     candidate.shared <= head.shared;
+    candidate.group_held <= slot_used == 3'b111 && slot_group[0] == head.index[1:0]
+                            && slot_group[1] == head.index[1:0] && slot_group[2] == head.index[1:0];
   end
 
-  // At most 2 stripes are in flight or in the staging register, which bounds
-  // the wait of a write to a group that both channels read.
-  logic staged;
-
+  // A channel reads one group in at most 3 of 4 slots in a row. Each cycle of
+  // a write's wait holds a read of its own group, and 7 such cycles in a row
+  // would take 4 slots of one channel, so the oldest write waits at most 6
+  // cycles. Stripes of other groups go in every slot.
   always_ff @(posedge clk) begin
     if (reset)
-      staged <= 1'b0;
-    else
-      staged <= land;
+      slot_used <= 3'b000;
+    else if (phase != 1'(CHANNEL))
+      slot_used <= {slot_used[1:0], issue};
   end
 
+  always_ff @(posedge clk) begin
+    if (phase != 1'(CHANNEL))
+      slot_group <= {slot_group[1:0], candidate.index[1:0]};
+  end
+
+  // The phase keeps at most 3 stripes in flight, which the read list holds.
   assign issue = phase != 1'(CHANNEL) && candidate.valid
+                 && !candidate.group_held
                  && candidate.pushes <= credit_room
-                 && (meta_count + 4'(staged)) < 4'd2
                  && (meta_count + release_count) <= 4'd6;
   assign record_pop = issue && candidate.last_access;
 
@@ -663,8 +674,12 @@ module cell_fetch
         else $error("cell record overflow");
       assert (!(land && meta_count == 4'd0))
         else $error("landing without a read in flight");
-      assert (meta_count + 4'(staged) <= 4'd2)
-        else $error("more than 2 stripes in flight or staged");
+      assert (meta_count <= 4'd3)
+        else $error("more than 3 stripes in flight");
+      assert (!(rd_req && $past(rd_req, 2) && $past(rd_req, 4) && $past(rd_req, 6)
+                && rd_cell[1:0] == $past(rd_cell[1:0], 2) && rd_cell[1:0] == $past(rd_cell[1:0], 4)
+                && rd_cell[1:0] == $past(rd_cell[1:0], 6)))
+        else $error("one group read in 4 slots in a row");
       assert (!(issue && phase == 1'(CHANNEL)))
         else $error("read request outside the channel phase");
       assert (credit_room <= CREDIT_BITS'(CAPACITY))
