@@ -182,39 +182,27 @@ module buf_arbiter
     end
   end
 
-  // Channels request a stripe only while fewer than 2 of their stripes are in
-  // flight or staged, so a channel never requests more than once in the 5
-  // cycles before a request. With reads that keep this spacing, the oldest
-  // write waits at most 8 cycles. A unit bench that reads more often may hold
-  // a write longer, and the check then does not apply.
-  function automatic logic spaced(logic [13:0] history);
-    logic kept;
-    kept = 1'b1;
-    for (int i = 0; i < 9; i++) begin
-      if (history[i] && $countones(history[i+1 +: 5]) > 1)
-        kept = 1'b0;
-    end
-    return kept;
-  endfunction
+  // A channel reads one group in at most 3 of 4 slots in a row, so seven
+  // cycles in a row with a read of the write's group take 4 slots of one
+  // channel on that group, and the oldest write waits at most 6 cycles. A
+  // unit bench that reads one group more often may hold a write longer, and
+  // the check then does not apply.
+  logic [GROUPS-1:0] read_of_group;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++)
+      read_of_group[g] = read_valid && read_group == GROUP_BITS'(g);
+  end
 
   // verilator lint_off TICKCOUNT
   for (genvar g = 0; g < GROUPS; g++) begin : write_rules
     always_ff @(posedge clk) begin
       if (checks_armed && !reset) begin
-        write_waits_at_most_8: assert (!(write_held[g] && $past(write_held[g], 1) && $past(write_held[g], 2)
+        write_waits_at_most_6: assert (!(write_held[g] && $past(write_held[g], 1) && $past(write_held[g], 2)
                                           && $past(write_held[g], 3) && $past(write_held[g], 4)
                                           && $past(write_held[g], 5) && $past(write_held[g], 6)
-                                          && $past(write_held[g], 7) && $past(write_held[g], 8)
-                                          && spaced({$past(rd_req[0], 13), $past(rd_req[0], 12), $past(rd_req[0], 11),
-                                                     $past(rd_req[0], 10), $past(rd_req[0], 9), $past(rd_req[0], 8),
-                                                     $past(rd_req[0], 7), $past(rd_req[0], 6), $past(rd_req[0], 5),
-                                                     $past(rd_req[0], 4), $past(rd_req[0], 3), $past(rd_req[0], 2),
-                                                     $past(rd_req[0], 1), rd_req[0]})
-                                          && spaced({$past(rd_req[1], 13), $past(rd_req[1], 12), $past(rd_req[1], 11),
-                                                     $past(rd_req[1], 10), $past(rd_req[1], 9), $past(rd_req[1], 8),
-                                                     $past(rd_req[1], 7), $past(rd_req[1], 6), $past(rd_req[1], 5),
-                                                     $past(rd_req[1], 4), $past(rd_req[1], 3), $past(rd_req[1], 2),
-                                                     $past(rd_req[1], 1), rd_req[1]})));
+                                          && !(read_of_group[g] && $past(read_of_group[g], 2)
+                                               && $past(read_of_group[g], 4) && $past(read_of_group[g], 6))));
       end
     end
   end
