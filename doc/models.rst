@@ -264,6 +264,12 @@ stripe in every cycle. With 3 stripes and a drain of one stripe every 4
 cycles, the run passed 12 million states in 5 minutes without an error but did
 not finish, so that case is not proved.
 
+The RTL now bounds the wait by another rule. No channel reads one group in 4
+of its slots in a row, so seven cycles in a row that read the write's group
+cannot happen, and the oldest write waits at most 6 cycles. The model still
+holds each channel to 2 stripes and does not check this rule, which rests on
+the bench assertions below.
+
 .. list-table:: Bench cases from these counterexamples
    :header-rows: 1
    :widths: 30 70
@@ -278,8 +284,9 @@ not finish, so that case is not proved.
    * - write starvation
      - Both channels read cells of one group back to back while ingress
        writes to that group, with the PCS ready high in every cycle it may be.
-       A bench assertion bounds the write's wait at 8 cycles, and another
-       holds every channel to 2 stripes staged or in flight.
+       A bench assertion bounds the write's wait at 6 cycles, and another
+       holds every channel to reading one group in at most 3 of 4 slots in
+       a row.
 
 What the specification and the RTL must take up
 -----------------------------------------------

@@ -37,8 +37,8 @@ A channel's grant executor compares its head grant with the MPCP time. At the
 fetch lead it asks the envelope scheduler for a byte range of the grant's
 queue. The scheduler answers with the start cell, offset, length and sequence
 number. The channel's cell fetch walks the link entries of the range and
-requests the stripes that hold its bytes, in its own phase and with at most
-2 of its stripes in flight or staged. Each stripe lands in the channel's
+requests the stripes that hold its bytes, in its own phase and never from one
+group in 4 of its slots in a row. Each stripe lands in the channel's
 staging register 5 cycles after its request. The byte aligner shifts the
 range's bytes into 8-byte quanta, and the envelope formatter sends sync
 words, the header and the quanta on the PCS ready slots. A cell is freed once
@@ -120,16 +120,18 @@ rows used a macro  256     256     256
 
 The arbiter gives at most one access to a group in a cycle, and one write in
 a cycle. Channel 0 may request only in even cycles and channel 1 only in odd
-ones. A channel also keeps at most 2 of its stripes in flight or staged, and a
-stripe counts from its request to the cycle after it lands, 6 cycles in all.
-A channel therefore reads at most 2 stripes in 8 cycles. A write is granted in
-any cycle in which its group is not the group of that cycle's read, and with
-reads spaced this way the oldest write waits at most 8 cycles.
+ones. A channel may use every one of its slots, but it never reads one group
+in 4 of its slots in a row, so it reads up to 4 stripes in 8 cycles, and 3
+when all its stripes lie in one group. A write is granted in any cycle in
+which its group is not the group of that cycle's read. Seven cycles in a row
+that read the write's group would need 4 slots in a row of one channel on
+that group, so the oldest write waits at most 6 cycles. The phase alone keeps
+at most 3 stripes of a channel in flight.
 
 =====================================  ==========  ==========  ==========
 ``STRIPE_BITS``                        512         256         128
 =====================================  ==========  ==========  ==========
-read peak a channel (S/4 x 1.4104)     181 Gb/s    90.3 Gb/s   45.1 Gb/s
+read peak a channel (S/2 x 1.4104)     361 Gb/s    181 Gb/s    90.3 Gb/s
 write peak (S x 1.4104)                722 Gb/s    361 Gb/s    181 Gb/s
 channel need (25.79 Gb/s) in cycles    3.6%        7.1%        14.3%
 ingress at 50 Gb/s in cycles           6.9%        13.8%       27.7%
@@ -139,9 +141,9 @@ ingress at 90.2 Gb/s in cycles         12.5%       25%         50%
 At 256 bits both channels together read in 14.3% of cycles and block a write
 only in the cycles that read the write's own group. Ingress at its full 90.2
 Gb/s (one word a cycle) then needs 25% of cycles, so about 39% of cycles carry
-an access. At 128 bits that share is 79%, and a channel's read peak of 45.1
-Gb/s is still 1.75 times its need, so the bandwidth holds at the narrowest
-stripe as well. Because a frame starts at a cell boundary and every access of
+an access. At 128 bits that share is 79%, and a channel's read peak of 90.3
+Gb/s is 3.5 times its need, so the bandwidth holds at the narrowest stripe as
+well. Because a frame starts at a cell boundary and every access of
 a cell is written, a cell that a frame fills only in part costs its whole
 write time, which a run of frames of one or two words makes visible as a drop
 of ``ing_ready``.
@@ -393,12 +395,9 @@ counts the words taken up to 2 cycles before it is accepted, so the margin
 covers the words taken from the cycle before the acceptance to the header.
 
 The header waits until ``min(ceil(B / 8), HEADER_QUANTA)`` quanta of its
-envelope are in the quantum buffer. A channel keeps at most two stripes in
-flight or staged, so it issues stripes at c, c+2, c+8, c+10 and so on, and a
-stripe's quanta are counted 9 cycles after its issue. With a whole cell of 8
-quanta at every width, 128 bits needed a second round trip, which kept the
-header 8 cycles longer and let 17 idles pass where the margin was 16. The header now
-waits for what two stripes bring, at most a cell:
+envelope are in the quantum buffer. A channel issues its stripes at c, c+2,
+c+4 and so on, and a stripe's quanta are counted 9 cycles after its issue.
+``HEADER_QUANTA`` is what two stripes bring, at most a cell:
 
 =========================  ======  ======  ======
 ``STRIPE_BITS``            128     256     512
@@ -420,27 +419,26 @@ walk started, link read granted (one cycle more    7         7
 when the queue changed or its scan has the macro)
 first cell record counted                          11        11
 first stripe issued in the channel's phase         13        13
-last stripe of the header issued                   21        17
-its quanta counted, header ready                   30        26
+last stripe of the header issued                   17        17
+its quanta counted, header ready                   26        26
 =================================================  ========  ========
 
-At 512 bits a start inside a cell puts the second stripe in the next cell,
-whose record comes 4 cycles after the first, so that stripe is issued at c+4.
-At the other widths the third stripe waits for the first two to land and is
-issued at c+8, whether or not the second came from a new cell. In the 31 cycles
-from cycle -1 to cycle 29 the PCS can take at most 3 x 4 + 3 = 15 words, and
-in the 27 cycles to cycle 25 at most 3 x 3 + 3 = 12. The margin in force is
-therefore at least 15 words at 128 and 256 bits and 12 at 512. The channel
-uses the larger of ``ENV_MARGIN`` and this floor, so a smaller register value
-is safe. Because the PCS leaves at least 4 of every 7 cycles without a word,
-the reset value of 16 still covers a header 5 cycles later at 128 and 256 bits
-and 9 cycles later at 512, for example after a link read that lost its macro
-to ingress or to the other channel.
+A start inside a cell can put the last of these stripes in the next cell,
+whose record comes 3 cycles after the first, which is still in time for c+4.
+In the 27 cycles from cycle -1 to cycle 25 the PCS can take at most 3 x 3 + 3
+= 12 words. The floor in force is 15 words at 128 and 256 bits, the figure
+for a header ready in cycle 30, and 12 at 512, so it covers this count with 4
+cycles to spare at the narrower widths. The channel uses the larger of
+``ENV_MARGIN`` and this floor, so a smaller register value is safe. Because
+the PCS leaves at least 4 of every 7 cycles without a word, the reset value of
+16 still covers a header 9 cycles later at every width, for example after a
+link read that lost its macro to ingress or to the other channel.
 
 The floor assumes that the header's quanta come from full cells. A frame's
 last cell can hold as little as one byte, and each such cell among the first
-64 bytes of an envelope adds a stripe and about 4 cycles. Neither the floor
-nor the reset value covers a range that starts with several such cells.
+64 bytes of an envelope adds a stripe and about 3 cycles, the walk's loop
+(see "Fetch rate" below). Neither the floor nor the reset value covers a range
+that starts with several such cells.
 
 A first envelope goes without the margin only while the fetch lead still
 covers it. The fetch lead above counts from step 3 to a reservation accepted
@@ -453,6 +451,53 @@ envelope takes the margin, like those reserved during the burst. Seed 52 of
 the ``random`` run at 128 bits shows the case that this closes. Queue 0 was
 empty at step 3, a frame arrived 6 cycles before the burst began, and the
 envelope, sized without the margin, needed 189 words where 188 were left.
+
+Fetch rate
+~~~~~~~~~~
+
+Once an envelope's header is out, its quanta must follow on every ready slot,
+so the fetch has to bring the range's bytes at least as fast as the PCS takes
+them. Every frame starts a new cell, and every cell costs one link read and
+one stripe for each access that holds bytes of the range. A run of short
+frames is therefore the hard case. With frames of 8 bytes each quantum is a
+cell of its own, and at 3 ready cycles in 7 the PCS takes 3.43 cells in 8
+cycles.
+
+The walk asks for the next link entry in the cycle in which the entry of the
+cell before arrives, and the entry comes back 3 cycles after its grant, so the
+walk reads a cell every 3 cycles while its macro is free. Ingress writes,
+free-list traffic and scans go first at a link macro, and each cycle that the
+walk loses there adds a cycle to its loop. A range that leaves bytes behind
+also has a position scan, which follows the same links at the same pace and
+asks for the same entries, so the walk often loses a cycle to it. The issue
+stage can use every one of the channel's slots, one every 2 cycles, but a
+fourth slot in a row on one group stays empty. The quantum buffer's credit
+never binds for short cells, because a stripe's pushes come back about 10
+cycles after its credit is taken.
+
+=========================================  ===================
+bound on one channel                       in 8 cycles
+=========================================  ===================
+link read loop, 3 cycles a cell            2.67 cells
+request phase                              4 stripes
+range in one group, 3 slots in 4           3 stripes
+PCS at 2 in 7, frames of 8 bytes           2.29 cells
+PCS at 3 in 7, frames of 8 bytes           3.43 cells
+=========================================  ===================
+
+With the PCS taking r words a cycle and cells of b bytes on average, the walk
+keeps up when b is at least 24 r. At 2 ready cycles in 7 that holds for every
+frame length while the walk has its macro, with 17% to spare for frames of 8
+bytes. At 3 ready cycles in 7 it needs 10.3 bytes a cell, so a run of frames
+of 8 to 10 bytes falls behind the PCS. Its envelope then shows idles
+(``UNDERRUNn``), and because the envelope was sized for the words left, it
+also runs past its burst (``OVERRUNn``). The stripes keep up at 3 in 7 for
+every frame length while the cells of a range change group. A range whose
+cells all lie in one group gets 3 slots in 4, which leaves frames of 17 and 18
+bytes at 128 bits 7% and 2% short. A link read loop of 2 cycles, with walks
+ahead of the free-list writes at the macros, would cover every frame length.
+It needs the entry in the cycle that the macro delivers it, which the link
+manager does not give.
 
 Throughput budget
 -----------------
@@ -1072,8 +1117,8 @@ The following rules are part of the design.
    receiver can always order the two channels' envelopes.
 7. ``hold_free`` of a group rises only when no write of that group is in
    flight, with the ``written`` pulse, not when the last write is granted.
-8. Each channel keeps at most 2 stripes staged or in flight, which bounds the
-   wait of a write to 8 cycles.
+8. No channel reads one group in 4 of its slots in a row, which bounds the
+   wait of a write to 6 cycles.
 9. The link manager forwards a link entry that is written and read in the
    same cycle.
 
@@ -1081,10 +1126,10 @@ All nine rules are held in the RTL. For rule 6 the envelope scheduler keeps
 up to 4 unsent envelopes of each channel, each with the count of sequence
 numbers that its queue has handed out since, and refuses the other channel a
 reservation from that queue once the count reaches 128. For rule 8 the cell
-fetch issues a stripe only while fewer than 2 of its stripes are in flight or
-in the staging register. The scheduler asserts the window, the cell fetch the
-limit of 2 stripes, and the arbiter that the oldest write waits at most 8
-cycles while the reads keep that spacing.
+fetch keeps the groups of its last three slots and holds a stripe whose
+group they all share. The scheduler asserts the window, the cell fetch that
+no group is read in 4 of its slots in a row, and the arbiter that the oldest
+write waits at most 6 cycles while the reads keep that rule.
 
 Verification
 ------------
