@@ -96,9 +96,13 @@ class Config:
         self.limits = [64] * QUEUES
         self.llid = list(range(QUEUES))
 
-    def write_limit(self, queue, value):
+    def write_limit(self, queue, value, held=None):
+        """Refused when the limits, each raised to the cells that its queue holds, add up to more than the buffer."""
         value &= 0x7FF
-        if sum(self.limits) - self.limits[queue] + value > BUFFER_CELLS:
+        held = held or [0] * QUEUES
+        limits = list(self.limits)
+        limits[queue] = value
+        if sum(max(limit, cells) for limit, cells in zip(limits, held)) > BUFFER_CELLS:
             return False
         self.limits[queue] = value
         return True
@@ -435,7 +439,7 @@ def ingress_case(path):
     limits[3] = 64
     limits[15] = BUFFER_CELLS - sum(limits[:15])
     for queue in sorted(range(QUEUES), key=lambda q: limits[q] - config.limits[q]):
-        if config.write_limit(queue, limits[queue]):
+        if config.write_limit(queue, limits[queue], model.cells):
             case.write(REG["QUEUE_LIMIT"] + queue, limits[queue])
     assert config.limits == limits
 
@@ -592,7 +596,7 @@ def envelope_case(path):
     limits = [0] * QUEUES
     limits[6] = BUFFER_CELLS
     for queue in sorted(range(QUEUES), key=lambda q: limits[q] - config.limits[q]):
-        if config.write_limit(queue, limits[queue]):
+        if config.write_limit(queue, limits[queue], [model.queue_cells(q) for q in range(QUEUES)]):
             case.write(REG["QUEUE_LIMIT"] + queue, limits[queue])
     assert config.limits == limits
     frames(6, [MAX_FRAME] * (BUFFER_CELLS * CELL_BYTES // MAX_FRAME))
@@ -607,7 +611,7 @@ def envelope_case(path):
     counts(6)
     limits = [64] * QUEUES
     for queue in sorted(range(QUEUES), key=lambda q: limits[q] - config.limits[q]):
-        if config.write_limit(queue, limits[queue]):
+        if config.write_limit(queue, limits[queue], [model.queue_cells(q) for q in range(QUEUES)]):
             case.write(REG["QUEUE_LIMIT"] + queue, limits[queue])
     assert config.limits == limits
     case.expect(REG["FREE_CELLS"], BUFFER_CELLS)
@@ -644,6 +648,14 @@ def self_test():
     for index in range(3):
         ingress.word(index, 1, True, True, 0)
     assert ingress.cells[1] == 33 and ingress.counts["drop"] == 2
+    # a lowered limit keeps the cells that its queue holds, and a raised one must fit beside them
+    lowered = Config()
+    lowered.limits = [512, 512] + [0] * (QUEUES - 2)
+    held = [512] + [0] * (QUEUES - 1)
+    assert lowered.write_limit(0, 32, held) and lowered.limits[0] == 32
+    assert not lowered.write_limit(1, 992, held) and lowered.limits[1] == 512
+    assert lowered.write_limit(1, 512, held)
+    assert not lowered.write_limit(2, 1, held)
     config.limits[2] = 40
     ingress.word(1, 2, True, True, 0)
     ingress.word(1, 2, True, True, 0)
