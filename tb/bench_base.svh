@@ -186,6 +186,26 @@ function automatic bit limit_settled(int queue, int u);
   return u >= limit_change[queue] + 2 + REG_SETTLE;
 endfunction
 
+// Each queue counts with the larger of its limit and the cells that it holds, and a frame in
+// progress with the 32 cells that it may take. Where the bench's bounds on the cells give two
+// verdicts, the write cannot be judged.
+function automatic bit limit_write_refused(int queue, int value);
+  int upper = 0;
+  int lower = 0;
+  int limit;
+  int frame;
+  for (int q = 0; q < 16; q++) begin
+    limit = q == queue ? value : cfg_limit[q];
+    frame = ing_in_frame && !ing_drop && ing_frame_queue == q ? 32 : 0;
+    upper += cells_upper(q) + frame > limit ? cells_upper(q) + frame : limit;
+    lower += cells_lower(q) + frame > limit ? cells_lower(q) + frame : limit;
+  end
+  if ((upper > 1024) != (lower > 1024))
+    fail($sformatf("a write of %0d to QUEUE_LIMIT[%0d] meets cell counts that the bench knows only as %0d to %0d in all",
+                   value, queue, lower, upper));
+  return upper > 1024;
+endfunction
+
 function automatic int limit_sum();
   int sum = 0;
   for (int q = 0; q < 16; q++)
@@ -232,7 +252,7 @@ function automatic void shadow_write(logic [11:0] addr, logic [31:0] data);
     default: begin
       if (addr >= A_QUEUE_LIMIT && addr < A_QUEUE_LIMIT + 16) begin
         old = cfg_limit[addr[3:0]];
-        if (limit_sum() - old + int'(data[10:0]) > 1024) begin
+        if (limit_write_refused(addr[3:0], int'(data[10:0]))) begin
           event_seen[EV_LIMIT_REFUSED] = 1;
           limit_refused++;
         end else begin
