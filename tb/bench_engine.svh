@@ -84,12 +84,23 @@ function automatic void ingress_ready_check(int t);
   if (ports_quiet(t)) begin
     if (s_ing_ready !== 1'b0)
       fail("ing_ready is high in reset");
+    ing_ready_low_run = 0;
     return;
   end
-  if (t - ctrl_change <= 4)
+  if (t - ctrl_change <= 4) begin
+    ing_ready_low_run = 0;
     return;
+  end
+  if (cfg_ctrl[0] && s_ing_ready === 1'b0) begin
+    ing_ready_low_run++;
+    if (ing_ready_low_run <= ing_ready_low_allowed)
+      return;
+  end else begin
+    ing_ready_low_run = 0;
+  end
   if (s_ing_ready !== logic'(cfg_ctrl[0]))
-    fail($sformatf("ing_ready is %b with ING_EN %0d", s_ing_ready, cfg_ctrl[0]));
+    fail($sformatf("ing_ready is %b with ING_EN %0d%s", s_ing_ready, cfg_ctrl[0],
+                   ing_ready_low_allowed > 0 ? $sformatf(", low for %0d cycles in a row", ing_ready_low_run) : ""));
 endfunction
 
 function automatic void monitor_cycle(int t);

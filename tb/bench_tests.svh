@@ -243,6 +243,7 @@ endtask
 `include "bench_run_workload.svh"
 `include "bench_run_registers.svh"
 `include "bench_run_traffic.svh"
+`include "bench_run_limit_lowered.svh"
 
 initial begin
   string name;
@@ -277,6 +278,7 @@ initial begin
     "queues": run_queues();
     "reset": run_reset();
     "random": run_random();
+    "limit_lowered": run_limit_lowered();
     default: fail($sformatf("unknown test %s", test_name));
   endcase
   finish_bench();

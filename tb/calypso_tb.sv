@@ -214,6 +214,8 @@ module tb;
   // Ingress
   ing_word_t ing_words[$];
   logic [7:0] ing_ready_history = '0;
+  int ing_ready_low_allowed = 0;
+  int ing_ready_low_run = 0;
   bit ing_gen_on = 1'b0;
   int ing_queues[$];
   int ing_len_min = 8;
