@@ -244,6 +244,7 @@ endtask
 `include "bench_run_registers.svh"
 `include "bench_run_traffic.svh"
 `include "bench_run_limit_lowered.svh"
+`include "bench_run_shared_queue_wait.svh"
 
 initial begin
   string name;
@@ -279,6 +280,7 @@ initial begin
     "reset": run_reset();
     "random": run_random();
     "limit_lowered": run_limit_lowered();
+    "shared_queue_wait": run_shared_queue_wait();
     default: fail($sformatf("unknown test %s", test_name));
   endcase
   finish_bench();
