@@ -245,6 +245,7 @@ endtask
 `include "bench_run_traffic.svh"
 `include "bench_run_limit_lowered.svh"
 `include "bench_run_shared_queue_wait.svh"
+`include "bench_run_shared_cell_free.svh"
 
 initial begin
   string name;
@@ -281,6 +282,7 @@ initial begin
     "random": run_random();
     "limit_lowered": run_limit_lowered();
     "shared_queue_wait": run_shared_queue_wait();
+    "shared_cell_free": run_shared_cell_free();
     default: fail($sformatf("unknown test %s", test_name));
   endcase
   finish_bench();

@@ -28,6 +28,7 @@ runs=(
   # directed runs beyond the twelve of sign-off
   "+test=limit_lowered"
   "+test=shared_queue_wait"
+  "+test=shared_cell_free"
   # Seeds that failed once in the random regression over seeds 1001 to 4000. Sign-off takes
   # twelve runs at most, so they run here. 2031, 2346, 2465, 2676 and 3966 still trip the
   # link-entry check at some widths.
