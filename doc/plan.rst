@@ -1121,6 +1121,14 @@ own test target, and the reference model in ``model/`` writes the case files of
 ``tests/cases/`` and checks itself. The test target also runs the 16
 ``random`` seeds that failed once in the regression before the base layers
 of release 1.2, because the sign-off command takes twelve runs at most.
+Three directed runs go there for the same reason. ``limit_lowered`` lowers a
+full queue's limit below its cells and checks that a raise of another queue
+which would give those cells away is refused. ``shared_queue_wait`` gives
+channel 0 short grants of a queue while channel 1 sends a long envelope of the
+same queue, and checks that each of them carries an envelope.
+``shared_cell_free`` checks that cells which only channel 0's envelopes cover
+are freed once channel 0 has read them, while channel 1's range of that queue
+is still in flight.
 
 The fixed latencies are checked on every access. The cell buffer asserts that
 a channel's stripe lands exactly 4 cycles after its request (so it is staged
