@@ -243,6 +243,9 @@ endtask
 `include "bench_run_workload.svh"
 `include "bench_run_registers.svh"
 `include "bench_run_traffic.svh"
+`include "bench_run_limit_lowered.svh"
+`include "bench_run_shared_queue_wait.svh"
+`include "bench_run_shared_cell_free.svh"
 
 initial begin
   string name;
@@ -277,6 +280,9 @@ initial begin
     "queues": run_queues();
     "reset": run_reset();
     "random": run_random();
+    "limit_lowered": run_limit_lowered();
+    "shared_queue_wait": run_shared_queue_wait();
+    "shared_cell_free": run_shared_cell_free();
     default: fail($sformatf("unknown test %s", test_name));
   endcase
   finish_bench();
