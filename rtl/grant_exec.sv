@@ -485,5 +485,4 @@ module grant_exec
     end
   end
 
-  assign rsv_grace = 1'b0;
 endmodule
