@@ -387,13 +387,13 @@ $(FLOW_WORK)/$(DESIGN)_placed.png: $(PLACED_DEF) flow/save_image.tcl
 
 # Checks
 check-floorplan: $(PLACED_DEF)
-	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --netlist $(NETLIST) --top $(DESIGN) \
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --netlist $(NETLIST) --outline $(OUTLINE) --top $(DESIGN) \
 	  --config flow/config.mk $(addprefix --lef ,$(LEFS))
 
 # The check must refuse a floorplan with one cell buffer macro turned away from its pin channel.
 check-floorplan-fails: $(PLACED_DEF)
 	sed '0,/fakeram_256x64 + FIXED \(.*\) FN ;/s//fakeram_256x64 + FIXED \1 N ;/' $(PLACED_DEF) > $(FLOW_WORK)/flipped_macro.def
-	! $(PYTHON) scripts/check_floorplan.py --def $(FLOW_WORK)/flipped_macro.def --netlist $(NETLIST) --top $(DESIGN) \
+	! $(PYTHON) scripts/check_floorplan.py --def $(FLOW_WORK)/flipped_macro.def --netlist $(NETLIST) --outline $(OUTLINE) --top $(DESIGN) \
 	  --config flow/config.mk $(addprefix --lef ,$(LEFS)) > $(FLOW_WORK)/flipped_macro.txt
 	grep "^FAIL buffer macros face their pin channel" $(FLOW_WORK)/flipped_macro.txt
 

@@ -165,16 +165,31 @@ class Report:
             self.failures += 1
 
 
-def check_outline(report, design, core, cells, macros):
+def frozen_areas(path):
+    """Standard-cell and macro area of the netlist that sized the outline at RTL freeze."""
+    with open(path) as outline_file:
+        for line in outline_file:
+            match = re.match(r"#\s*standard cells ([0-9.]+) um2, macros ([0-9.]+) um2", line)
+            if match:
+                return float(match.group(1)), float(match.group(2))
+    raise SystemExit(f"{path}: no line with the standard-cell and macro area of RTL freeze")
+
+
+def check_outline(report, design, core, frozen, cells, macros):
     dbu = design["dbu"]
     x0, y0, x1, y1 = (value / dbu for value in design["die"])
     width, height = x1 - x0, y1 - y0
     report.check(width > height and abs(width / height - ASPECT) < ASPECT * TOLERANCE,
                  "outline is 2.2:1, long axis east-west", f"{width:.3f} x {height:.3f} um")
+
+    # The starting utilization sizes the outline, which is fixed at RTL freeze, so it is judged
+    # with the netlist of that freeze. Later RTL fixes fill the fixed core further.
     core_area = (core.x1 - core.x0) * (core.y1 - core.y0)
-    utilization = (cells + macros) / core_area
-    report.check(abs(utilization - UTILIZATION) < 0.005, "starting utilization 62%",
-                 f"{100 * utilization:.2f}% of the core ({cells:.0f} um2 of cells, {macros:.0f} um2 of macros)")
+    utilization = (frozen[0] + frozen[1]) / core_area
+    report.check(abs(utilization - UTILIZATION) < 0.005, "starting utilization 62% at RTL freeze",
+                 f"{100 * utilization:.2f}% of the core ({frozen[0]:.0f} um2 of cells, {frozen[1]:.0f} um2 of macros)")
+    print(f"note: the present netlist fills {100 * (cells + macros) / core_area:.2f}% of the fixed core "
+          f"({cells:.0f} um2 of cells, {macros:.0f} um2 of macros)")
 
 
 def macro_boxes(design, sizes):
@@ -462,7 +477,8 @@ def check_scan(report, design, directions):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--netlist", required=True, help="the synthesized netlist, for the starting utilization")
+    parser.add_argument("--netlist", required=True, help="the synthesized netlist, for its utilization")
+    parser.add_argument("--outline", required=True, help="the outline file, with the area of RTL freeze")
     parser.add_argument("--top", default="calypso")
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", action="append", required=True)
@@ -478,7 +494,7 @@ def main():
     cells, macros = outline.netlist_area(args.netlist, args.top, args.lef)
 
     report = Report()
-    check_outline(report, design, core, cells, macros)
+    check_outline(report, design, core, frozen_areas(args.outline), cells, macros)
     boxes, groups = check_macros(report, design, sizes, core)
     check_keepouts(report, design, sizes, boxes, float(settings.get("MACRO_ROWS_HALO_X", 0)),
                    float(settings.get("MACRO_ROWS_HALO_Y", 0)))
