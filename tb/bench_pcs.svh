@@ -48,6 +48,7 @@ function automatic void pcs_drive(int n, int u);
   slack = pcs_slack(c);
   case (c.ready_mode)
     0: ready = slack < 0 ? 1'b1 : c.pattern[u % 7];
+    2: ready = c.pattern[u % 7];
     default: begin
       if (slack < 0) begin
         ready = 1'b1;
