@@ -120,6 +120,10 @@ function automatic void pcs_take(int n, int t, logic [63:0] data, logic [7:0] ct
     burst_done(c, t);
 endfunction
 
+// A burst whose start has passed HELD_GUARD cycles before the last word of the burst before it
+// is held by that burst, which the compares need the guard to see.
+localparam int HELD_GUARD = 8;
+
 function automatic void burst_begin(channel_state c, int t, int previous, logic [63:0] data);
   grant_rec g;
   int low;
@@ -140,18 +144,22 @@ function automatic void burst_begin(channel_state c, int t, int previous, logic 
     return;
   end
   void'(c.pending.pop_front());
-  low = previous - g.start_cycle + 1;
-  high = t - g.start_cycle;
-  if (low < c.begin_lo)
-    low = c.begin_lo;
-  if (high > c.begin_hi)
-    high = c.begin_hi;
-  if (low > high) begin
-    fail($sformatf("pcs%0d burst of grant %0d begins %0d cycles after its start, outside the %0d to %0d cycles of the other bursts",
-                   c.n, g.id, t - g.start_cycle, c.begin_lo, c.begin_hi));
-  end else begin
-    c.begin_lo = low;
-    c.begin_hi = high;
+
+  // A burst whose start passed while the one before ran is placed by that burst's end
+  if (g.start_cycle > c.burst_end - HELD_GUARD) begin
+    low = previous - g.start_cycle + 1;
+    high = t - g.start_cycle;
+    if (low < c.begin_lo)
+      low = c.begin_lo;
+    if (high > c.begin_hi)
+      high = c.begin_hi;
+    if (low > high) begin
+      fail($sformatf("pcs%0d burst of grant %0d begins %0d cycles after its start, outside the %0d to %0d cycles of the other bursts",
+                     c.n, g.id, t - g.start_cycle, c.begin_lo, c.begin_hi));
+    end else begin
+      c.begin_lo = low;
+      c.begin_hi = high;
+    end
   end
   if (data != SYNC_DATA)
     fail($sformatf("pcs%0d sync word carries %016h", c.n, data));
