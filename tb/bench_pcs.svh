@@ -89,6 +89,8 @@ function automatic void pcs_take(int n, int t, logic [63:0] data, logic [7:0] ct
     return;
   end
   if (!c.in_burst) begin
+    if (previous == c.burst_end)
+      held_burst_check(c, ctrl);
     if (ctrl == CTRL_SYNC) begin
       burst_begin(c, t, previous, data);
     end else begin
@@ -179,6 +181,20 @@ function automatic void burst_begin(channel_state c, int t, int previous, logic 
   c.burst_first = t;
   if (c.burst_length == 1)
     burst_done(c, t);
+endfunction
+
+// the first take after the last word of a burst belongs to the burst that it held
+function automatic void held_burst_check(channel_state c, logic [7:0] ctrl);
+  grant_rec g;
+  g = live_grant(c, 0);
+  if (g == null || g.start_cycle < 0 || g.laser_cycle < 0)
+    return;
+  if (g.start_cycle > c.burst_end - HELD_GUARD || g.laser_cycle > c.burst_end - HELD_GUARD)
+    return;
+  held_bursts++;
+  if (ctrl != CTRL_SYNC)
+    fail($sformatf("pcs%0d takes %02h in the first slot after the last word of a burst (cycle %0d), though grant %0d started %0d cycles before that word",
+                   c.n, ctrl, c.burst_end, g.id, c.burst_end - g.start_cycle));
 endfunction
 
 function automatic void burst_overdue(channel_state c, int t);
