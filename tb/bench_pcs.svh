@@ -232,6 +232,14 @@ function automatic void envelope_header(channel_state c, int t, logic [63:0] dat
     fail($sformatf("pcs%0d header %016h has payload length %0d, above 65528", c.n, data, length));
   if (c.env_closed)
     fail($sformatf("pcs%0d sends an envelope after one that was reserved to the end of the burst", c.n));
+
+  // a first envelope whose header follows idles must have been sized with the margin
+  if (c.env_count == 0 && c.word_index > c.burst_sync + 1 && cfg_fetch_lead >= fetch_lead_floor()) begin
+    late_first_headers++;
+    if (length > 8 * (c.burst_length - c.burst_sync - 1 - envelope_margin()))
+      fail($sformatf("pcs%0d first envelope of a burst of %0d words has %0d bytes, more than the margin allows (M = %0d), and its header comes %0d words after the last sync word",
+                     c.n, c.burst_length, length, envelope_margin(), c.word_index - c.burst_sync - 1));
+  end
   if (words > c.burst_length - c.word_index + 1)
     fail($sformatf("pcs%0d envelope %0d of the burst (%0d words, %0d bytes) needs %0d words, %0d are left; %0d idles before it, the burst began %0d cycles after the last one",
                    c.n, c.env_count + 1, c.burst_length, length, words, c.burst_length - c.word_index + 1,

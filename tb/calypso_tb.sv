@@ -254,6 +254,7 @@ module tb;
   int length_cuts = 0;
   int late_laser = 0;
   int held_bursts = 0;
+  int late_first_headers = 0;
   int runt_or_drop = 0;
   bit header_logging = 1'b0;
   logic [63:0] header_log [2][$];
