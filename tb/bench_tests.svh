@@ -243,6 +243,10 @@ endtask
 `include "bench_run_workload.svh"
 `include "bench_run_registers.svh"
 `include "bench_run_traffic.svh"
+`include "bench_run_behind_short_burst.svh"
+`include "bench_run_behind_short_burst_lead32.svh"
+`include "bench_run_behind_short_burst_tick3.svh"
+`include "bench_run_behind_short_burst_shared.svh"
 
 initial begin
   string name;
@@ -277,6 +281,10 @@ initial begin
     "queues": run_queues();
     "reset": run_reset();
     "random": run_random();
+    "behind_short_burst": run_behind_short_burst();
+    "behind_short_burst_lead32": run_behind_short_burst_lead32();
+    "behind_short_burst_tick3": run_behind_short_burst_tick3();
+    "behind_short_burst_shared": run_behind_short_burst_shared();
     default: fail($sformatf("unknown test %s", test_name));
   endcase
   finish_bench();

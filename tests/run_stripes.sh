@@ -44,6 +44,11 @@ runs=(
   "+test=random +seed=3313"
   "+test=random +seed=3814"
   "+test=random +seed=3966"
+  # first envelopes behind short bursts, back-to-back bursts, small cells and expired grants
+  "+test=behind_short_burst"
+  "+test=behind_short_burst_lead32"
+  "+test=behind_short_burst_tick3"
+  "+test=behind_short_burst_shared"
 )
 
 rtl=(rtl/calypso_pkg.sv)

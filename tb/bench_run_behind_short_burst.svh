@@ -1,0 +1,56 @@
+// A grant behind a short burst
+
+// one queue gets room for long runs of small frames, the others share what is left
+task automatic queue_room(int queue, int cells);
+  int limits [16];
+  for (int q = 0; q < 16; q++)
+    limits[q] = q == queue ? cells : (1024 - cells) / 15;
+  set_limits(limits);
+endtask
+
+task automatic fixed_ready(logic [6:0] pattern);
+  for (int n = 0; n < 2; n++) begin
+    chs[n].ready_mode = 2;
+    chs[n].pattern = pattern;
+  end
+endtask
+
+// A fetch lead below 0 asks for the least value at this tick and width
+task automatic short_burst_setup(int sync_words, int laser_lead, int fetch_lead, int scale);
+  reg_write_wait(A_SYNC_WORDS, sync_words);
+  reg_write_wait(A_LASER_LEAD, laser_lead);
+  reg_write_wait(A_FETCH_LEAD, fetch_lead < 0 ? fetch_lead_floor() : fetch_lead);
+  reg_write_wait(A_GRANT_SCALE, scale);
+  $display("BENCH %0d cycles a tick, SYNC_WORDS %0d, LASER_LEAD %0d, FETCH_LEAD %0d (least %0d), GRANT_SCALE %0d",
+           tick_div, cfg_sync_words, cfg_laser_lead, cfg_fetch_lead, fetch_lead_floor(), cfg_grant_scale);
+endtask
+
+// a short grant on channel 0, then a long one that starts gap ticks after its end
+task automatic short_burst_pair(int head_length, int next_length, int gap);
+  logic [31:0] start;
+  start = mpcp_now + 32'(lead_max() + 20);
+  grant_push(0, '{start: start, length: 16'(head_length), llid: 8'd0, mode: 2'd0, at: -1, want: V_ACCEPT});
+  start = grant_end(start, head_length, cfg_grant_scale) + 32'(gap);
+  grant_push(0, '{start: start, length: 16'(next_length), llid: 8'd0, mode: 2'd0, at: -1, want: V_ACCEPT});
+  wait_channels_idle();
+endtask
+
+// The long grant's first envelope is reserved while the 3-word burst runs. Each round moves the
+// ready pattern one cycle against the ticks.
+task automatic run_behind_short_burst();
+  tick_div = 7;
+  bench_start();
+  traffic_defaults();
+  queue_room(0, 500);
+  short_burst_setup(1, 9, 5, 32768);
+  fill_queue(0, 12, 2048);
+  for (int shift = 0; shift < 7; shift++) begin
+    fixed_ready(7'b0001001 << shift | 7'b0001001 >> (7 - shift));
+    if (shift > 0)
+      fill_queue(0, 2, 2048);
+    short_burst_pair(3, 532, 1);
+  end
+  drain();
+  final_check("grant behind a 3-word burst");
+  $display("BENCH %0d first envelopes with idles before their header", late_first_headers);
+endtask
