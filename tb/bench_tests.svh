@@ -247,6 +247,7 @@ endtask
 `include "bench_run_behind_short_burst_lead32.svh"
 `include "bench_run_behind_short_burst_tick3.svh"
 `include "bench_run_behind_short_burst_shared.svh"
+`include "bench_run_back_to_back.svh"
 
 initial begin
   string name;
@@ -285,6 +286,7 @@ initial begin
     "behind_short_burst_lead32": run_behind_short_burst_lead32();
     "behind_short_burst_tick3": run_behind_short_burst_tick3();
     "behind_short_burst_shared": run_behind_short_burst_shared();
+    "back_to_back": run_back_to_back();
     default: fail($sformatf("unknown test %s", test_name));
   endcase
   finish_bench();

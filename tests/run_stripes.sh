@@ -49,6 +49,7 @@ runs=(
   "+test=behind_short_burst_lead32"
   "+test=behind_short_burst_tick3"
   "+test=behind_short_burst_shared"
+  "+test=back_to_back"
 )
 
 rtl=(rtl/calypso_pkg.sv)
