@@ -248,6 +248,7 @@ endtask
 `include "bench_run_behind_short_burst_tick3.svh"
 `include "bench_run_behind_short_burst_shared.svh"
 `include "bench_run_back_to_back.svh"
+`include "bench_run_small_cells.svh"
 
 initial begin
   string name;
@@ -287,6 +288,8 @@ initial begin
     "behind_short_burst_tick3": run_behind_short_burst_tick3();
     "behind_short_burst_shared": run_behind_short_burst_shared();
     "back_to_back": run_back_to_back();
+    "small_cells": run_small_cells();
+    "small_cells_fast": run_small_cells_fast();
     default: fail($sformatf("unknown test %s", test_name));
   endcase
   finish_bench();

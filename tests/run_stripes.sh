@@ -50,6 +50,8 @@ runs=(
   "+test=behind_short_burst_tick3"
   "+test=behind_short_burst_shared"
   "+test=back_to_back"
+  "+test=small_cells"
+  "+test=small_cells_fast"
 )
 
 rtl=(rtl/calypso_pkg.sv)
