@@ -249,6 +249,7 @@ endtask
 `include "bench_run_behind_short_burst_shared.svh"
 `include "bench_run_back_to_back.svh"
 `include "bench_run_small_cells.svh"
+`include "bench_run_expired_reserved.svh"
 
 initial begin
   string name;
@@ -290,6 +291,7 @@ initial begin
     "back_to_back": run_back_to_back();
     "small_cells": run_small_cells();
     "small_cells_fast": run_small_cells_fast();
+    "expired_reserved": run_expired_reserved();
     default: fail($sformatf("unknown test %s", test_name));
   endcase
   finish_bench();

@@ -52,6 +52,7 @@ runs=(
   "+test=back_to_back"
   "+test=small_cells"
   "+test=small_cells_fast"
+  "+test=expired_reserved"
 )
 
 rtl=(rtl/calypso_pkg.sv)
