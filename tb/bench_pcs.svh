@@ -48,6 +48,7 @@ function automatic void pcs_drive(int n, int u);
   slack = pcs_slack(c);
   case (c.ready_mode)
     0: ready = slack < 0 ? 1'b1 : c.pattern[u % 7];
+    2: ready = c.pattern[u % 7];
     default: begin
       if (slack < 0) begin
         ready = 1'b1;
@@ -88,6 +89,8 @@ function automatic void pcs_take(int n, int t, logic [63:0] data, logic [7:0] ct
     return;
   end
   if (!c.in_burst) begin
+    if (previous == c.burst_end)
+      held_burst_check(c, ctrl);
     if (ctrl == CTRL_SYNC) begin
       burst_begin(c, t, previous, data);
     end else begin
@@ -119,6 +122,10 @@ function automatic void pcs_take(int n, int t, logic [63:0] data, logic [7:0] ct
     burst_done(c, t);
 endfunction
 
+// A burst whose start has passed HELD_GUARD cycles before the last word of the burst before it
+// is held by that burst, which the compares need the guard to see.
+localparam int HELD_GUARD = 8;
+
 function automatic void burst_begin(channel_state c, int t, int previous, logic [63:0] data);
   grant_rec g;
   int low;
@@ -139,18 +146,22 @@ function automatic void burst_begin(channel_state c, int t, int previous, logic 
     return;
   end
   void'(c.pending.pop_front());
-  low = previous - g.start_cycle + 1;
-  high = t - g.start_cycle;
-  if (low < c.begin_lo)
-    low = c.begin_lo;
-  if (high > c.begin_hi)
-    high = c.begin_hi;
-  if (low > high) begin
-    fail($sformatf("pcs%0d burst of grant %0d begins %0d cycles after its start, outside the %0d to %0d cycles of the other bursts",
-                   c.n, g.id, t - g.start_cycle, c.begin_lo, c.begin_hi));
-  end else begin
-    c.begin_lo = low;
-    c.begin_hi = high;
+
+  // A burst whose start passed while the one before ran is placed by that burst's end
+  if (g.start_cycle > c.burst_end - HELD_GUARD) begin
+    low = previous - g.start_cycle + 1;
+    high = t - g.start_cycle;
+    if (low < c.begin_lo)
+      low = c.begin_lo;
+    if (high > c.begin_hi)
+      high = c.begin_hi;
+    if (low > high) begin
+      fail($sformatf("pcs%0d burst of grant %0d begins %0d cycles after its start, outside the %0d to %0d cycles of the other bursts",
+                     c.n, g.id, t - g.start_cycle, c.begin_lo, c.begin_hi));
+    end else begin
+      c.begin_lo = low;
+      c.begin_hi = high;
+    end
   end
   if (data != SYNC_DATA)
     fail($sformatf("pcs%0d sync word carries %016h", c.n, data));
@@ -170,6 +181,20 @@ function automatic void burst_begin(channel_state c, int t, int previous, logic 
   c.burst_first = t;
   if (c.burst_length == 1)
     burst_done(c, t);
+endfunction
+
+// the first take after the last word of a burst belongs to the burst that it held
+function automatic void held_burst_check(channel_state c, logic [7:0] ctrl);
+  grant_rec g;
+  g = live_grant(c, 0);
+  if (g == null || g.start_cycle < 0 || g.laser_cycle < 0)
+    return;
+  if (g.start_cycle > c.burst_end - HELD_GUARD || g.laser_cycle > c.burst_end - HELD_GUARD)
+    return;
+  held_bursts++;
+  if (ctrl != CTRL_SYNC)
+    fail($sformatf("pcs%0d takes %02h in the first slot after the last word of a burst (cycle %0d), though grant %0d started %0d cycles before that word",
+                   c.n, ctrl, c.burst_end, g.id, c.burst_end - g.start_cycle));
 endfunction
 
 function automatic void burst_overdue(channel_state c, int t);
@@ -207,6 +232,14 @@ function automatic void envelope_header(channel_state c, int t, logic [63:0] dat
     fail($sformatf("pcs%0d header %016h has payload length %0d, above 65528", c.n, data, length));
   if (c.env_closed)
     fail($sformatf("pcs%0d sends an envelope after one that was reserved to the end of the burst", c.n));
+
+  // a first envelope whose header follows idles must have been sized with the margin
+  if (c.env_count == 0 && c.word_index > c.burst_sync + 1 && cfg_fetch_lead >= fetch_lead_floor()) begin
+    late_first_headers++;
+    if (length > 8 * (c.burst_length - c.burst_sync - 1 - envelope_margin()))
+      fail($sformatf("pcs%0d first envelope of a burst of %0d words has %0d bytes, more than the margin allows (M = %0d), and its header comes %0d words after the last sync word",
+                     c.n, c.burst_length, length, envelope_margin(), c.word_index - c.burst_sync - 1));
+  end
   if (words > c.burst_length - c.word_index + 1)
     fail($sformatf("pcs%0d envelope %0d of the burst (%0d words, %0d bytes) needs %0d words, %0d are left; %0d idles before it, the burst began %0d cycles after the last one",
                    c.n, c.env_count + 1, c.burst_length, length, words, c.burst_length - c.word_index + 1,

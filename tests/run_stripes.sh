@@ -48,6 +48,15 @@ runs=(
   "+test=random +seed=3313"
   "+test=random +seed=3814"
   "+test=random +seed=3966"
+  # first envelopes behind short bursts, back-to-back bursts, small cells and expired grants
+  "+test=behind_short_burst"
+  "+test=behind_short_burst_lead32"
+  "+test=behind_short_burst_tick3"
+  "+test=behind_short_burst_shared"
+  "+test=back_to_back"
+  "+test=small_cells"
+  "+test=small_cells_fast"
+  "+test=expired_reserved"
 )
 
 rtl=(rtl/calypso_pkg.sv)
