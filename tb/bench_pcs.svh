@@ -147,8 +147,10 @@ function automatic void burst_begin(channel_state c, int t, int previous, logic 
   end
   void'(c.pending.pop_front());
 
-  // A burst whose start passed while the one before ran is placed by that burst's end
-  if (g.start_cycle > c.burst_end - HELD_GUARD) begin
+  // A burst whose start passed while the one before ran is placed by that burst's end. One
+  // whose usual begin fell inside that burst and that takes the first slot after it is on time.
+  if (g.start_cycle > c.burst_end - HELD_GUARD
+      && !(previous == c.burst_end && g.start_cycle + c.begin_hi <= c.burst_end)) begin
     low = previous - g.start_cycle + 1;
     high = t - g.start_cycle;
     if (low < c.begin_lo)
