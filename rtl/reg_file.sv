@@ -200,20 +200,65 @@ module reg_file
     end
   end
 
-  // Demand sum, two adder levels a cycle
-  logic [3:0][CELL_COUNT_BITS+1:0] demand_quarter;
-  logic [CELL_COUNT_BITS+3:0] demand_total;
+  // Demand sum. Carry-save rows take the 16 demands down to 3 in the first
+  // cycle and to 2 in the second, so each cycle has at most one carry chain.
+  localparam int TOTAL_BITS = CELL_COUNT_BITS + 4;
+
+  function automatic logic [TOTAL_BITS-1:0] carries(logic [TOTAL_BITS-1:0] a, logic [TOTAL_BITS-1:0] b,
+                                                     logic [TOTAL_BITS-1:0] c);
+    return ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  logic [15:0][TOTAL_BITS-1:0] row_16;
+  logic [10:0][TOTAL_BITS-1:0] row_11;
+  logic [7:0][TOTAL_BITS-1:0] row_8;
+  logic [5:0][TOTAL_BITS-1:0] row_6;
+  logic [3:0][TOTAL_BITS-1:0] row_4;
+  logic [2:0][TOTAL_BITS-1:0] row_3;
+  logic [2:0][TOTAL_BITS-1:0] demand_rows;
+  logic [TOTAL_BITS-1:0] demand_total;
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++)
+      row_16[q] = TOTAL_BITS'(demand[q]);
+
+    for (int g = 0; g < 5; g++) begin
+      row_11[2*g] = row_16[3*g] ^ row_16[3*g+1] ^ row_16[3*g+2];
+      row_11[2*g+1] = carries(row_16[3*g], row_16[3*g+1], row_16[3*g+2]);
+    end
+    row_11[10] = row_16[15];
+
+    for (int g = 0; g < 3; g++) begin
+      row_8[2*g] = row_11[3*g] ^ row_11[3*g+1] ^ row_11[3*g+2];
+      row_8[2*g+1] = carries(row_11[3*g], row_11[3*g+1], row_11[3*g+2]);
+    end
+    row_8[6] = row_11[9];
+    row_8[7] = row_11[10];
+
+    for (int g = 0; g < 2; g++) begin
+      row_6[2*g] = row_8[3*g] ^ row_8[3*g+1] ^ row_8[3*g+2];
+      row_6[2*g+1] = carries(row_8[3*g], row_8[3*g+1], row_8[3*g+2]);
+    end
+    row_6[4] = row_8[6];
+    row_6[5] = row_8[7];
+
+    for (int g = 0; g < 2; g++) begin
+      row_4[2*g] = row_6[3*g] ^ row_6[3*g+1] ^ row_6[3*g+2];
+      row_4[2*g+1] = carries(row_6[3*g], row_6[3*g+1], row_6[3*g+2]);
+    end
+
+    row_3[0] = row_4[0] ^ row_4[1] ^ row_4[2];
+    row_3[1] = carries(row_4[0], row_4[1], row_4[2]);
+    row_3[2] = row_4[3];
+  end
 
   always_ff @(posedge clk) begin
     if (raise_stage[1]) begin
-      for (int k = 0; k < 4; k++) begin
-        demand_quarter[k] <= ((CELL_COUNT_BITS+2)'(demand[4*k]) + (CELL_COUNT_BITS+2)'(demand[4*k+1])) +
-                             ((CELL_COUNT_BITS+2)'(demand[4*k+2]) + (CELL_COUNT_BITS+2)'(demand[4*k+3]));
-      end
+      demand_rows <= row_3;
     end
     if (raise_stage[2]) begin
-      demand_total <= ((CELL_COUNT_BITS+4)'(demand_quarter[0]) + (CELL_COUNT_BITS+4)'(demand_quarter[1])) +
-                      ((CELL_COUNT_BITS+4)'(demand_quarter[2]) + (CELL_COUNT_BITS+4)'(demand_quarter[3]));
+      demand_total <= (demand_rows[0] ^ demand_rows[1] ^ demand_rows[2]) +
+                      carries(demand_rows[0], demand_rows[1], demand_rows[2]);
     end
   end
 
@@ -232,8 +277,8 @@ module reg_file
   end
 
   assign limit_refused = raise_stage[3] &&
-                         (demand_total > (CELL_COUNT_BITS+4)'(LIMIT_TOTAL) ||
-                          (demand_total > (CELL_COUNT_BITS+4)'(LIMIT_TOTAL - 11'd31) && frame_over));
+                         (demand_total > TOTAL_BITS'(LIMIT_TOTAL) ||
+                          (demand_total > TOTAL_BITS'(LIMIT_TOTAL - 11'd31) && frame_over));
   assign limit_accepted = raise_stage[3] && !limit_refused;
 
   always_ff @(posedge clk) begin
