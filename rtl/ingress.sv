@@ -155,13 +155,27 @@ module ingress (
   // A lowered limit also holds for the words that wait in the skid. The
   // register file can give the room of a lowered limit to a raise from the
   // fourth cycle after the lowering, so no frame may start under the old
-  // limit after that.
+  // limit after that. Each entry keeps its queue one-hot, which makes the
+  // select of the present limit a flat AND-OR.
+  logic [15:0] skid_queue_hot [SKID_DEPTH];
+  logic [SKID_DEPTH-1:0][10:0] skid_present;
+
+  always_comb begin
+    for (int i = 0; i < SKID_DEPTH; i++) begin
+      skid_present[i] = '0;
+      for (int q = 0; q < 16; q++)
+        skid_present[i] = skid_present[i] | (queue_limit[q] & {11{skid_queue_hot[i][q]}});
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < SKID_DEPTH; i++) begin
-      if (credited && skid_write == 3'(i))
+      if (credited && skid_write == 3'(i)) begin
         skid_limit[i] <= queue_limit[in_queue];
-      else if (queue_limit[skid[i].queue_index] < skid_limit[i])
-        skid_limit[i] <= queue_limit[skid[i].queue_index];
+        skid_queue_hot[i] <= 16'd1 << in_queue;
+      end else if (skid_present[i] < skid_limit[i]) begin
+        skid_limit[i] <= skid_present[i];
+      end
     end
   end
 
