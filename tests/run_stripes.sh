@@ -6,6 +6,9 @@ cd "$(dirname "$0")/.."
 build=${BENCH_BUILD:-build/tests}
 threads=${THREADS:-4}
 period=${PERIOD_NS:-0.709}
+# The C++ of the bench is built without optimization: at the simulator's default level one
+# file of it takes about 40 minutes to compile, and 2 minutes without, for runs about half as fast.
+BENCH_MAKEFLAGS=${BENCH_MAKEFLAGS-OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0}
 widths=("$@")
 if [ ${#widths[@]} -eq 0 ]; then
   widths=(128 256 512)
@@ -55,6 +58,8 @@ runs=(
   "+test=behind_short_burst_shared"
   "+test=back_to_back"
   "+test=small_cells"
+  # A listed miss: frames of 8 bytes with the PCS ready in 3 of 7 cycles outrun the link-entry
+  # walk of 3 cycles a cell, and the envelope gets idles ("Calypso-MCRS interface", "Envelopes").
   "+test=small_cells_fast"
   "+test=expired_reserved"
 )
@@ -74,7 +79,8 @@ for width in "${widths[@]}"; do
   # have no link manager.
   if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --top-module tb -Itb \
       +define+CALYPSO_STRIPE_BITS=$width +define+CALYPSO_LINK_CHECK tb/calypso_tb.sv "${rtl[@]}" \
-      --Mdir "$dir/obj" -o ../bench -j "$threads" > "$dir/build.log" 2>&1; then
+      --Mdir "$dir/obj" -o ../bench -j "$threads" ${BENCH_MAKEFLAGS:+-MAKEFLAGS "$BENCH_MAKEFLAGS"} \
+      > "$dir/build.log" 2>&1; then
     echo "STRIPE_BITS $width: the bench does not build, see $dir/build.log"
     failed=1
     continue
