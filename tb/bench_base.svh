@@ -252,7 +252,6 @@ function automatic void shadow_write(logic [11:0] addr, logic [31:0] data);
     default: begin
       if (addr >= A_QUEUE_LIMIT && addr < A_QUEUE_LIMIT + 16) begin
         old = cfg_limit[addr[3:0]];
-        limit_write_at = cyc;
         if (limit_write_refused(addr[3:0], int'(data[10:0]))) begin
           event_seen[EV_LIMIT_REFUSED] = 1;
           limit_refused++;

@@ -79,7 +79,6 @@ function automatic void sample_outputs();
 endfunction
 
 function automatic void ingress_ready_check(int t);
-  int allowed;
   if (!live)
     return;
   if (ports_quiet(t)) begin
@@ -92,20 +91,16 @@ function automatic void ingress_ready_check(int t);
     ing_ready_low_run = 0;
     return;
   end
-  // a QUEUE_LIMIT write may hold ingress while it waits for the channels' reads
-  allowed = ing_ready_low_allowed;
-  if (t - limit_write_at <= 24 && allowed < 8)
-    allowed = 8;
   if (cfg_ctrl[0] && s_ing_ready === 1'b0) begin
     ing_ready_low_run++;
-    if (ing_ready_low_run <= allowed)
+    if (ing_ready_low_run <= ing_ready_low_allowed)
       return;
   end else begin
     ing_ready_low_run = 0;
   end
   if (s_ing_ready !== logic'(cfg_ctrl[0]))
     fail($sformatf("ing_ready is %b with ING_EN %0d%s", s_ing_ready, cfg_ctrl[0],
-                   allowed > 0 ? $sformatf(", low for %0d cycles in a row", ing_ready_low_run) : ""));
+                   ing_ready_low_allowed > 0 ? $sformatf(", low for %0d cycles in a row", ing_ready_low_run) : ""));
 endfunction
 
 function automatic void monitor_cycle(int t);

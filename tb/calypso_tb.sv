@@ -216,7 +216,6 @@ module tb;
   logic [7:0] ing_ready_history = '0;
   int ing_ready_low_allowed = 0;
   int ing_ready_low_run = 0;
-  int limit_write_at = -100;
   bit ing_gen_on = 1'b0;
   int ing_queues[$];
   int ing_len_min = 8;
