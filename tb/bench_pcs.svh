@@ -124,7 +124,7 @@ endfunction
 
 // A burst whose start has passed HELD_GUARD cycles before the last word of the burst before it
 // is held by that burst, which the compares need the guard to see.
-localparam int HELD_GUARD = 8;
+localparam int HELD_GUARD = 4;
 
 function automatic void burst_begin(channel_state c, int t, int previous, logic [63:0] data);
   grant_rec g;
