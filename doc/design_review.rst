@@ -179,10 +179,13 @@ Second review
      - Limits that add up to more than 1024 cells let ungranted queues take
        every cell, so ingress stalls for a queue that is below its limit.
      - major
-     - A limit write that takes the sum over 1024 is refused and flagged;
-       the reset limits add up to 1024.
+     - A raise of a limit that takes the demand over 1024 is refused and
+       flagged, where each queue counts with the larger of its limit and its
+       cells, and a frame in progress with the cells it may still take; the
+       reset limits add up to 1024.
      - run ``queues`` (all other queues full and ungranted); the refused sum
-       in run ``registers``
+       in run ``registers``; a limit lowered below its queue's cells in run
+       ``limit_lowered`` of the test target
    * - 5
      - It was not defined whether the grant length covers sync words,
        headers and FEC parity, so a burst could outlast its grant.

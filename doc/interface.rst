@@ -231,18 +231,33 @@ A taken frame is counted in ``ING_FRAMES`` and stored from the start of a new
 cell, 64 bytes a cell, so it uses ``ceil(length / 64)`` cells. Each cell of a
 frame counts in ``QUEUE_CELLS[q]`` from its own first word until it is freed. Its
 bytes count in ``QUEUE_BYTES[q]`` once its last word is stored, and from then on
-the frame can be sent.
+the frame can be sent. A cell counts in ``QUEUE_CELLS[q]`` at most N cycles
+after its first word is at the pins, and a frame's bytes in ``QUEUE_BYTES[q]``
+at most M cycles after its last word:
 
-``ing_ready`` is high in every cycle outside reset while ``CTRL.ING_EN`` is 1
-and the buffer keeps up, so the sustained ingress rate is one word a cycle
-(90.2 Gb/s) for frames of 64 bytes and more. A frame takes a new cell, and the
-buffer writes at most one stripe a cycle, so a run of frames of one or two
-words can make ``ing_ready`` drop for some cycles. Clearing
+=================  =====  =====
+``STRIPE_BITS``    N      M
+=================  =====  =====
+128                204    274
+256                132    178
+512                123    166
+=================  =====  =====
+
+With no earlier cell waiting for the buffer and the scheduler idle, a cell
+counts 4 cycles after its first word, and a frame's bytes 11 + 512 /
+``STRIPE_BITS`` cycles after its last word.
+
+``ing_ready`` is high in every cycle outside reset while ``CTRL.ING_EN`` is 1,
+but for two causes. A frame takes a new cell, and the buffer writes at most
+one stripe a cycle, so a run of frames of one or two words can make
+``ing_ready`` drop for some cycles. ``ing_ready`` can also drop while a cell
+write waits for the channels' reads, at most 6 cycles a write, so one word a
+cycle (90.2 Gb/s) is the average rate for frames of 64 bytes and more. Clearing
 ``ING_EN`` only lowers ``ing_ready``. A frame in progress is not cut, and goes
-on once ``ING_EN`` is set again. Because every
-queue is held below its limit and the limits add up to at most the 1024 cells
-of the buffer (see ``QUEUE_LIMIT``), the block never runs out of cells and
-never stalls ingress for that reason.
+on once ``ING_EN`` is set again. Because a queue takes a frame only one frame
+below its limit, and a limit is raised only while the demand fits the 1024
+cells of the buffer (see ``QUEUE_LIMIT``), the block never runs out of cells
+and never stalls ingress for that reason.
 
 Grants
 ------
@@ -306,26 +321,39 @@ as follows, each step in the first cycle in which its condition holds:
 
 1. If ``start`` is no longer after ``mpcp_time`` before the laser was raised,
    the grant is discarded and counted in ``GNTn_EXPIRED``, and the next grant
-   becomes the head.
+   becomes the head. A grant whose laser lead and start are reached in the
+   same cycle, as when ``mpcp_time`` jumps past both, is discarded as expired.
+   A grant whose start passes while it waits behind a burst runs right after
+   that burst when the laser stays on for it (step 5), and is discarded as
+   expired otherwise. A discarded grant has reserved nothing, so the bytes of
+   its queue go out in later grants.
 2. When ``start - mpcp_time`` is at most ``LASER_LEAD``, ``pcsN_laser_en`` rises.
-3. When ``start - mpcp_time`` is at most ``FETCH_LEAD``, the channel reserves its
-   first envelope and starts fetching its cells. For the grant behind the head
+3. When ``start - mpcp_time`` is at most ``FETCH_LEAD`` and the laser is on, the
+   channel reserves its first envelope and starts fetching its cells, so this
+   step comes at the smaller of the two leads. For the grant behind the head
    this step may already come while the head's burst runs, once that burst
-   reserves no more envelopes, so that back-to-back bursts lose no word.
+   reserves no more envelopes and the grant has reached its laser lead.
 4. When ``mpcp_time`` is no longer before ``start``, the burst begins. Its
-   first ``SYNC_WORDS`` words taken by the PCS are sync words. The burst then
-   carries envelopes, and idles where no envelope is ready, until the PCS has
-   taken exactly ``length`` words since the burst began.
-5. ``pcsN_laser_en`` falls in the second cycle after the PCS took the last word of
-   the burst, unless the next head grant has reached step 2 by then. The burst
-   is counted in ``BURSTSn``.
+   first word is the word for the first ``pcsN_ready`` at or after cycle s + 3,
+   where s is the first cycle in which ``mpcp_time`` at the pins is no longer
+   before ``start``, or the first word that the PCS takes after the last word
+   L of the burst before, whichever comes later. A burst whose start passed in
+   cycle L - 4 or earlier thus begins in the first slot after L, so
+   back-to-back bursts lose no ready slot. Its first ``SYNC_WORDS`` words taken
+   by the PCS are sync words. The burst then carries envelopes, and idles where
+   no envelope is ready, until the PCS has taken exactly ``length`` words since
+   the burst began.
+5. ``pcsN_laser_en`` falls in cycle L + 2, where L is the cycle in which the
+   PCS took the last word of the burst, unless the next grant was at the grant
+   pins in cycle L - 8 or earlier and its laser-lead tick was at the pins in
+   cycle L - 2 or earlier. The burst is counted in ``BURSTSn``.
 
 Step 3 must come early enough for the first envelope's header to be ready at
 the ready slot after the last sync word. The header is ready at most 35
 cycles of ``clk`` after step 3 at ``STRIPE_BITS`` 128 and 256, and 31 at 512,
 and sync word k of the burst (from 0) is taken at least ``7 * floor(k / 3) +
-k mod 3`` cycles after the burst begins. With a tick of T cycles,
-``FETCH_LEAD`` must therefore be at least
+k mod 3`` cycles after the burst begins. With a tick of T cycles, the
+smaller of ``LASER_LEAD`` and ``FETCH_LEAD`` must therefore be at least
 
     ``ceil((35 - 7 * floor(SYNC_WORDS / 3) - SYNC_WORDS mod 3) / T)``
 
@@ -366,15 +394,24 @@ header's 16-bit length field.
 The first envelope of a burst is normally reserved at step 3, before the
 burst, with ``W = length - SYNC_WORDS`` and no margin. It takes no margin only
 when its reservation is accepted before the burst begins and within 5 cycles
-of the cycle in which step 3 is reached, where step 3 comes either as ``start - mpcp_time`` falls to
-``FETCH_LEAD`` or, for the grant behind the head, during the burst before.
-A first envelope that is accepted later takes the margin like every other
-envelope, because its fetch can outlast the sync words. That happens when its
-queue was empty at step 3 or held by the other channel's reservation (see
-below), or when the grant became the head only
-after ``start - mpcp_time`` had fallen to ``FETCH_LEAD``. The margin covers
-the idles that a channel may send while such a late envelope is fetched, and
-it is
+of the cycle in which step 3 is reached, when it starts in no cell that holds
+bytes of a reservation of the other channel whose reads have not all landed,
+and when step 3 came in one of these ways:
+
+- for the head grant, in the cycle in which ``start - mpcp_time`` fell to the
+  smaller of the two leads (not where ``mpcp_time`` jumped past that value);
+- for the grant behind the head, in the cycle in which it reached both leads
+  during the burst before;
+- for the grant behind the head, during the burst before while that burst
+  still had at least 17 words to take, counted with the grant's own
+  ``SYNC_WORDS`` (15 at 512 bits). The block can take the margin here too.
+
+Every other first envelope takes the margin like every other envelope,
+because its fetch can outlast the sync words. That happens when its queue was
+empty at step 3 or held by the other channel's reservation (see below), or
+when the grant became the head only after ``start - mpcp_time`` had fallen to
+the smaller lead. The margin covers the idles that a channel may send while
+such a late envelope is fetched, and it is
 
     ``M = max(ENV_MARGIN, F)``, with F = 15 at ``STRIPE_BITS`` 128 and 256 and
     F = 12 at 512.
@@ -394,11 +431,17 @@ envelopes at a quantum boundary, on the same channel or on the other.
 The header is sent only after the envelope's first ``min(ceil(B / 8), H)``
 payload quanta are staged, with H = 4 at ``STRIPE_BITS`` 128 and 8 at 256 and
 512, and its payload quanta then follow with no word between them. If a
-quantum is not staged in time (which the fetch and the PCS rate above
-exclude), the channel sends an idle and counts ``UNDERRUNn``. If an envelope
-does not fit in the words left in its burst, the words beyond the burst are
-not sent and ``OVERRUNn`` is counted. Neither counter moves in operation within this
-specification.
+quantum is not staged in time, the channel sends an idle and counts
+``UNDERRUNn``. If an envelope does not fit in the words left in its burst, the
+words beyond the burst are not sent and ``OVERRUNn`` is counted.
+
+The fetch keeps up with the PCS for every frame length at 2 ready cycles in
+7, and at 3 in 7 while the cells of a range hold at least 11 bytes on
+average. A run of frames of 8 to 10 bytes with the PCS ready in 3 of 7
+cycles can leave idles inside an envelope, and the envelope can then run past
+its burst. At 128 bits the same can happen for frames of 17 and 18 bytes
+whose cells all lie in one bank group. Outside these cases neither counter
+moves in operation within this specification.
 
 Reservations of one queue are made one at a time. When both channels reserve
 from one queue in the same cycle, channel 0 takes the first range. If channel 0
@@ -473,6 +516,8 @@ Buffer and cells
 
 A cell is freed, and leaves ``QUEUE_CELLS``, once every envelope that holds any
 of its bytes has read it. A cell can hold bytes of envelopes on both channels.
+A cell that only one channel's envelopes hold is freed once that channel has
+read it, whatever the other channel has in flight.
 Which free cell a frame gets is not visible at the ports, and neither is the
 order in which the two channels read the buffer.
 
@@ -701,11 +746,22 @@ in the same cycle as the counter moves: ``ING_DROP`` with ``ING_DROP_LIMIT``,
 channel n, and ``CREDIT`` with any credit error. When a write of 1 and an event
 meet on one ``EVENTS`` bit, the bit stays set.
 
-A write to ``QUEUE_LIMIT[q]`` is refused when the sum of the 16 limits with the
-new value would exceed 1024. The limit then keeps its value and
-``EVENTS.LIMIT_REFUSED`` is set. The reset values add up to exactly 1024. A
-limit under 32 makes its queue drop every frame. A limit that is lowered below
-the queue's present cell count only drops later frames.
+A write to ``QUEUE_LIMIT[q]`` that lowers the limit or keeps it is always
+accepted. A write that raises it is refused when the demand of the 16 queues,
+counted with the new value for queue q, would exceed 1024. The demand is the
+sum over the queues of the larger of ``QUEUE_LIMIT`` and ``QUEUE_CELLS``, plus F
+for a frame that may be in progress. F is the largest, over the queues that
+hold at least one cell, of ``min(31, max(0, QUEUE_CELLS + 31 - QUEUE_LIMIT))``,
+and all counts are those of cycle t+1. A refused write keeps the old value and
+sets ``EVENTS.LIMIT_REFUSED``. An accepted raise is in force from the end of
+cycle t+4, later than other writes. The reset values add up to exactly 1024.
+A limit under 32 makes its queue drop every frame. A limit that is lowered
+below the queue's cell count only drops later frames, and the queue then only
+shrinks until it is again one frame below its limit. The queues therefore
+never hold more than the 1024 cells. For example, with limits of 512 for
+queues 0 and 1 and 512 cells in queue 0, a write of 32 to ``QUEUE_LIMIT[0]``
+is accepted, and a later write of 992 to ``QUEUE_LIMIT[1]`` is refused while
+queue 0 holds more than one cell.
 
 ``METAL_REV`` tells layouts apart that share their base layers. It reads 0
 in every layout that is built from the RTL. A later fix that changes only
@@ -776,8 +832,9 @@ Requests that meet
    * - a frame's first word while its queue is at ``QUEUE_LIMIT - 32`` cells
      - taken (the check is strictly greater than)
    * - a ``QUEUE_LIMIT`` write while a frame of that queue arrives
-     - the frame is judged by the limit that ingress holds in the cycle of its
-       first word, which is the new one from 4 cycles after the acknowledge
+     - the frame is judged by the old or the new limit, and every frame that
+       ingress starts to store from 4 cycles after the acknowledge on, also
+       one whose first word waited at the input, by the new one
    * - a grant whose start lies exactly ``max(LASER_LEAD, FETCH_LEAD)`` ticks ahead
      - accepted
    * - ``mpcp_time`` wrapping from 0xFFFF_FFFF to 0

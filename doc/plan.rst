@@ -309,16 +309,14 @@ Laser lead
 
 ``pcsN_laser_en`` rises one cycle after the compare shows ``start -
 mpcp_time`` at most ``LASER_LEAD``, that is 4 cycles after that tick is at the
-pins. The burst starts when the same compare shows the start reached, and its
-first sync word is at the pins 2 cycles after the next ready. The laser is
-therefore on for ``LASER_LEAD`` ticks plus at least 2 cycles before the first
-word. At the end of a burst the laser stays on when the next head grant has
-already reached its laser lead. When the start of the grant behind passes
-while the burst runs and its first envelope is reserved, the executor hands
-that burst to the formatter early, at the latest in the cycle of
-``burst_done``, and the formatter begins it on the next ready slot after the
-last word. Back-to-back bursts therefore lose no ready slot, also when the PCS
-takes words in adjacent cycles.
+pins. The burst start comes from the same compare, so the laser is on for
+``LASER_LEAD`` ticks plus at least 2 cycles before the first word. When the
+start of the grant behind passes while a burst runs and its first envelope is
+reserved, the executor hands that burst to the formatter early, at the latest
+in the cycle of ``burst_done``, and the formatter switches to it on the last
+word. Back-to-back bursts therefore lose no ready slot, also when the PCS
+takes words in adjacent cycles. The cycles at the pins are stated in
+"Calypso-MCRS interface", section "Execution".
 
 Fetch lead
 ~~~~~~~~~~
