@@ -37,8 +37,8 @@ A channel's grant executor compares its head grant with the MPCP time. At the
 fetch lead it asks the envelope scheduler for a byte range of the grant's
 queue. The scheduler answers with the start cell, offset, length and sequence
 number. The channel's cell fetch walks the link entries of the range and
-requests the stripes that hold its bytes, in its own phase and with at most
-2 of its stripes in flight or staged. Each stripe lands in the channel's
+requests the stripes that hold its bytes, in its own phase and never from one
+group in 4 of its slots in a row. Each stripe lands in the channel's
 staging register 5 cycles after its request. The byte aligner shifts the
 range's bytes into 8-byte quanta, and the envelope formatter sends sync
 words, the header and the quanta on the PCS ready slots. A cell is freed once
@@ -127,16 +127,18 @@ rows used a macro  256     256     256
 
 The arbiter gives at most one access to a group in a cycle, and one write in
 a cycle. Channel 0 may request only in even cycles and channel 1 only in odd
-ones. A channel also keeps at most 2 of its stripes in flight or staged, and a
-stripe counts from its request to the cycle after it lands, 6 cycles in all.
-A channel therefore reads at most 2 stripes in 8 cycles. A write is granted in
-any cycle in which its group is not the group of that cycle's read, and with
-reads spaced this way the oldest write waits at most 8 cycles.
+ones. A channel may use every one of its slots, but it never reads one group
+in 4 of its slots in a row, so it reads up to 4 stripes in 8 cycles, and 3
+when all its stripes lie in one group. A write is granted in any cycle in
+which its group is not the group of that cycle's read. Seven cycles in a row
+that read the write's group would need 4 slots in a row of one channel on
+that group, so the oldest write waits at most 6 cycles. The phase alone keeps
+at most 3 stripes of a channel in flight.
 
 =====================================  ==========  ==========  ==========
 ``STRIPE_BITS``                        512         256         128
 =====================================  ==========  ==========  ==========
-read peak a channel (S/4 x 1.4104)     181 Gb/s    90.3 Gb/s   45.1 Gb/s
+read peak a channel (S/2 x 1.4104)     361 Gb/s    181 Gb/s    90.3 Gb/s
 write peak (S x 1.4104)                722 Gb/s    361 Gb/s    181 Gb/s
 channel need (25.79 Gb/s) in cycles    3.6%        7.1%        14.3%
 ingress at 50 Gb/s in cycles           6.9%        13.8%       27.7%
@@ -146,9 +148,9 @@ ingress at 90.2 Gb/s in cycles         12.5%       25%         50%
 At 256 bits both channels together read in 14.3% of cycles and block a write
 only in the cycles that read the write's own group. Ingress at its full 90.2
 Gb/s (one word a cycle) then needs 25% of cycles, so about 39% of cycles carry
-an access. At 128 bits that share is 79%, and a channel's read peak of 45.1
-Gb/s is still 1.75 times its need, so the bandwidth holds at the narrowest
-stripe as well. Because a frame starts at a cell boundary and every access of
+an access. At 128 bits that share is 79%, and a channel's read peak of 90.3
+Gb/s is 3.5 times its need, so the bandwidth holds at the narrowest stripe as
+well. Because a frame starts at a cell boundary and every access of
 a cell is written, a cell that a frame fills only in part costs its whole
 write time, which a run of frames of one or two words makes visible as a drop
 of ``ing_ready``.
@@ -314,12 +316,14 @@ Laser lead
 
 ``pcsN_laser_en`` rises one cycle after the compare shows ``start -
 mpcp_time`` at most ``LASER_LEAD``, that is 4 cycles after that tick is at the
-pins. The burst starts when the same compare shows the start reached, and its
-first sync word is at the pins 2 cycles after the next ready. The laser is
-therefore on for ``LASER_LEAD`` ticks plus at least 2 cycles before the first
-word. At the end of a burst the laser stays on when the next head grant has
-already reached its laser lead, and that burst may begin in the next cycle,
-so back-to-back bursts lose no ready slot.
+pins. The burst start comes from the same compare, so the laser is on for
+``LASER_LEAD`` ticks plus at least 2 cycles before the first word. When the
+start of the grant behind passes while a burst runs and its first envelope is
+reserved, the executor hands that burst to the formatter early, at the latest
+in the cycle of ``burst_done``, and the formatter switches to it on the last
+word. Back-to-back bursts therefore lose no ready slot, also when the PCS
+takes words in adjacent cycles. The cycles at the pins are stated in
+"Calypso-MCRS interface", section "Execution".
 
 Fetch lead
 ~~~~~~~~~~
@@ -355,9 +359,13 @@ for 4. With a tick of T cycles the fetch lead must therefore be at least
 
     ``FETCH_LEAD >= max(1, ceil((35 - 7 * floor(SYNC_WORDS / 3) - SYNC_WORDS mod 3) / T))``
 
-with 31 in place of 35 at 512 bits. "Calypso-MCRS interface", section
-"Execution", states this bound. An earlier form of it counted only to the
-first quantum (25 cycles), and seed 1005 of the ``random`` run at 256 bits
+with 31 in place of 35 at 512 bits. The first reservation also waits for the
+laser, because a grant whose start passes before its laser rises is
+discarded and must not take reserved bytes with it. Step 3 therefore comes at
+the smaller of ``LASER_LEAD`` and ``FETCH_LEAD``, and the bound holds for that
+smaller lead. "Calypso-MCRS interface", section "Execution", states this
+bound. An earlier form of it counted only to the first quantum (25 cycles),
+and seed 1005 of the ``random`` run at 256 bits
 drew a lead of 10 ticks with T = 2 and 3 sync words, which that form allowed
 and this one does not. The header came 2 slots late and the burst ended inside
 its first envelope.
@@ -378,8 +386,8 @@ about 3 cycles a cell, so a range of 256 cells holds the other channel's
 reservation for about 770 cycles. That channel then sends idles, which count
 in the grant's length. For back-to-back bursts the executor reserves the next
 grant's first envelope during the current burst, once that burst has no room
-for another envelope, so the fetch lead matters only for a burst that follows
-a gap.
+for another envelope and the grant has reached both leads, so the fetch lead
+matters only for a burst that follows a gap.
 
 Sync time
 ~~~~~~~~~
@@ -400,12 +408,9 @@ counts the words taken up to 2 cycles before it is accepted, so the margin
 covers the words taken from the cycle before the acceptance to the header.
 
 The header waits until ``min(ceil(B / 8), HEADER_QUANTA)`` quanta of its
-envelope are in the quantum buffer. A channel keeps at most two stripes in
-flight or staged, so it issues stripes at c, c+2, c+8, c+10 and so on, and a
-stripe's quanta are counted 9 cycles after its issue. With a whole cell of 8
-quanta at every width, 128 bits needed a second round trip, which kept the
-header 8 cycles longer and let 17 idles pass where the margin was 16. The header now
-waits for what two stripes bring, at most a cell:
+envelope are in the quantum buffer. A channel issues its stripes at c, c+2,
+c+4 and so on, and a stripe's quanta are counted 9 cycles after its issue.
+``HEADER_QUANTA`` is what two stripes bring, at most a cell:
 
 =========================  ======  ======  ======
 ``STRIPE_BITS``            128     256     512
@@ -427,39 +432,115 @@ walk started, link read granted (one cycle more    7         7
 when the queue changed or its scan has the macro)
 first cell record counted                          11        11
 first stripe issued in the channel's phase         13        13
-last stripe of the header issued                   21        17
-its quanta counted, header ready                   30        26
+last stripe of the header issued                   17        17
+its quanta counted, header ready                   26        26
 =================================================  ========  ========
 
-At 512 bits a start inside a cell puts the second stripe in the next cell,
-whose record comes 4 cycles after the first, so that stripe is issued at c+4.
-At the other widths the third stripe waits for the first two to land and is
-issued at c+8, whether or not the second came from a new cell. In the 31 cycles
-from cycle -1 to cycle 29 the PCS can take at most 3 x 4 + 3 = 15 words, and
-in the 27 cycles to cycle 25 at most 3 x 3 + 3 = 12. The margin in force is
-therefore at least 15 words at 128 and 256 bits and 12 at 512. The channel
-uses the larger of ``ENV_MARGIN`` and this floor, so a smaller register value
-is safe. Because the PCS leaves at least 4 of every 7 cycles without a word,
-the reset value of 16 still covers a header 5 cycles later at 128 and 256 bits
-and 9 cycles later at 512, for example after a link read that lost its macro
-to ingress or to the other channel.
+A start inside a cell can put the last of these stripes in the next cell,
+whose record comes 3 cycles after the first, which is still in time for c+4.
+In the 27 cycles from cycle -1 to cycle 25 the PCS can take at most 3 x 3 + 3
+= 12 words. The floor in force is 15 words at 128 and 256 bits, the figure
+for a header ready in cycle 30, and 12 at 512, so it covers this count with 4
+cycles to spare at the narrower widths. The channel uses the larger of
+``ENV_MARGIN`` and this floor, so a smaller register value is safe. Because
+the PCS leaves at least 4 of every 7 cycles without a word, the reset value of
+16 still covers a header 9 cycles later at every width, for example after a
+link read that lost its macro to ingress or to the other channel.
 
 The floor assumes that the header's quanta come from full cells. A frame's
 last cell can hold as little as one byte, and each such cell among the first
-64 bytes of an envelope adds a stripe and about 4 cycles. Neither the floor
-nor the reset value covers a range that starts with several such cells.
+64 bytes of an envelope adds a stripe and about 3 cycles, the walk's loop
+(see "Fetch rate" below). Neither the floor nor the reset value covers a range
+that starts with several such cells.
 
 A first envelope goes without the margin only while the fetch lead still
 covers it. The fetch lead above counts from step 3 to a reservation accepted
 in cycle 1, or in cycle 5 when the scheduler is busy with the other channel,
 so the executor waives the margin only for an acceptance within 5 cycles of
-step 3 and before the burst begins. For the grant behind the head, step 3
-comes once the head's burst has closed its room, and the words then left in
-that burst (at least M + 2) play the part of the lead. Any other first
-envelope takes the margin, like those reserved during the burst. Seed 52 of
-the ``random`` run at 128 bits shows the case that this closes. Queue 0 was
-empty at step 3, a frame arrived 6 cycles before the burst began, and the
-envelope, sized without the margin, needed 189 words where 188 were left.
+step 3 and before the burst begins. For the head, the waiver also needs step
+3 to come in the cycle in which the time difference falls to the smaller
+lead, with the difference equal to that lead, so a jump of ``mpcp_time`` into
+the lead waives nothing.
+
+For the grant behind the head, step 3 comes once the head's burst has
+closed its room and the grant has reached both leads. Its fetch is covered
+when that is the cycle in which it crosses its lead, or when enough words of
+the head's burst are left. Its header is then word W + ``SYNC_WORDS`` of the
+PCS, counted from the cycle before step 3, where W is the words left. At 3
+words in 7 cycles the PCS needs at least 37 cycles for word 17 and 33 for
+word 15, which is the fetch's 35 cycles (31 at 512 bits) plus one for the
+registered compare and one for the take itself. We know two lower bounds of
+W in the executor: the room, which lacks the reserved words and may lack the
+idle of the cycle before, and a count down from the burst's length at 3 words
+in 7 cycles. The executor waives the margin when either bound plus
+``SYNC_WORDS`` reaches 18 words at 128 and 256 bits and 16 at 512, one more
+than the PCS needs. Behind a grant of 3 words with one sync word, for
+example, both bounds stay below this, and the first envelope of a 532-word
+grant behind it takes the margin. Behind a burst of 66 words filled by one
+envelope the room is 0, but the count starts at 66, so the margin is waived.
+
+Any other first envelope takes the margin, like those reserved during the
+burst. Seed 52 of the ``random`` run at 128 bits shows one such case. Queue
+0 was empty at step 3, a frame arrived 6 cycles before the burst began, and
+the envelope, sized without the margin, needed 189 words where 188 were
+left.
+
+The scheduler makes one exception to the waiver. A first envelope that the
+executor gives without the margin (``rsv_grace``) takes it all the same when
+it must wait for the other channel's reads of its first cell, because its
+header can then come after the last sync word even within those 5 cycles.
+The scheduler takes M words off the room before it computes B. It refuses
+such a request while the room is M + 1 words or less, as for any B of 0,
+and judges this from the room of the cycle before, so that the compare stays
+off the acknowledge. The room does not move while the waiver lasts, so the
+copy is exact.
+
+Fetch rate
+~~~~~~~~~~
+
+Once an envelope's header is out, its quanta must follow on every ready slot,
+so the fetch has to bring the range's bytes at least as fast as the PCS takes
+them. Every frame starts a new cell, and every cell costs one link read and
+one stripe for each access that holds bytes of the range. A run of short
+frames is therefore the hard case. With frames of 8 bytes each quantum is a
+cell of its own, and at 3 ready cycles in 7 the PCS takes 3.43 cells in 8
+cycles.
+
+The walk asks for the next link entry in the cycle in which the entry of the
+cell before arrives, and the entry comes back 3 cycles after its grant, so the
+walk reads a cell every 3 cycles while its macro is free. Ingress writes,
+free-list traffic and scans go first at a link macro, and each cycle that the
+walk loses there adds a cycle to its loop. A range that leaves bytes behind
+also has a position scan, which follows the same links at the same pace and
+asks for the same entries, so the walk often loses a cycle to it. The issue
+stage can use every one of the channel's slots, one every 2 cycles, but a
+fourth slot in a row on one group stays empty. The quantum buffer's credit
+never binds for short cells, because a stripe's pushes come back about 10
+cycles after its credit is taken.
+
+=========================================  ===================
+bound on one channel                       in 8 cycles
+=========================================  ===================
+link read loop, 3 cycles a cell            2.67 cells
+request phase                              4 stripes
+range in one group, 3 slots in 4           3 stripes
+PCS at 2 in 7, frames of 8 bytes           2.29 cells
+PCS at 3 in 7, frames of 8 bytes           3.43 cells
+=========================================  ===================
+
+With the PCS taking r words a cycle and cells of b bytes on average, the walk
+keeps up when b is at least 24 r. At 2 ready cycles in 7 that holds for every
+frame length while the walk has its macro, with 17% to spare for frames of 8
+bytes. At 3 ready cycles in 7 it needs 10.3 bytes a cell, so a run of frames
+of 8 to 10 bytes falls behind the PCS. Its envelope then shows idles
+(``UNDERRUNn``), and because the envelope was sized for the words left, it
+also runs past its burst (``OVERRUNn``). The stripes keep up at 3 in 7 for
+every frame length while the cells of a range change group. A range whose
+cells all lie in one group gets 3 slots in 4, which leaves frames of 17 and 18
+bytes at 128 bits 7% and 2% short. A link read loop of 2 cycles, with walks
+ahead of the free-list writes at the macros, would cover every frame length.
+It needs the entry in the cycle that the macro delivers it, which the link
+manager does not give.
 
 Throughput budget
 -----------------
@@ -511,8 +592,8 @@ Each burst then carries, in order:
    are too few for another envelope.
 
 The next burst starts on the next slot. 2048 words at 2 of 7 take exactly the
-7168 cycles of the grant, and the executor starts a back-to-back burst in the
-cycle after the last word, so there is no gap between grants.
+7168 cycles of the grant, and the formatter begins a back-to-back burst on the
+ready slot after the last word, so there is no gap between grants.
 
 ==================================  ==================  ===========
 overhead of one burst               words               share
@@ -1079,19 +1160,26 @@ The following rules are part of the design.
    receiver can always order the two channels' envelopes.
 7. ``hold_free`` of a group rises only when no write of that group is in
    flight, with the ``written`` pulse, not when the last write is granted.
-8. Each channel keeps at most 2 stripes staged or in flight, which bounds the
-   wait of a write to 8 cycles.
+8. No channel reads one group in 4 of its slots in a row, which bounds the
+   wait of a write to 6 cycles.
 9. The link manager forwards a link entry that is written and read in the
    same cycle.
 
-All nine rules are held in the RTL. For rule 6 the envelope scheduler keeps
+All nine rules are held in the RTL. For rule 2 the envelope scheduler keeps,
+for each queue, the channels whose latest reservation holds bytes of the cell
+at the read position. A range that ends inside a cell holds it, and the
+earlier holders keep it when the range lies within that one cell. A
+reservation waits for the other channel's outstanding reservations of the
+queue only when the other channel is among the holders, so a cell that only
+one channel's envelopes hold is freed as soon as that channel has read it.
+For rule 6 the envelope scheduler keeps
 up to 4 unsent envelopes of each channel, each with the count of sequence
 numbers that its queue has handed out since, and refuses the other channel a
 reservation from that queue once the count reaches 128. For rule 8 the cell
-fetch issues a stripe only while fewer than 2 of its stripes are in flight or
-in the staging register. The scheduler asserts the window, the cell fetch the
-limit of 2 stripes, and the arbiter that the oldest write waits at most 8
-cycles while the reads keep that spacing.
+fetch keeps the groups of its last three slots and holds a stripe whose
+group they all share. The scheduler asserts the window, the cell fetch that
+no group is read in 4 of its slots in a row, and the arbiter that the oldest
+write waits at most 6 cycles while the reads keep that rule.
 
 Verification
 ------------
@@ -1128,6 +1216,14 @@ own test target, and the reference model in ``model/`` writes the case files of
 ``tests/cases/`` and checks itself. The test target also runs the 16
 ``random`` seeds that failed once in the regression before the base layers
 of release 1.2, because the sign-off command takes twelve runs at most.
+Three directed runs go there for the same reason. ``limit_lowered`` lowers a
+full queue's limit below its cells and checks that a raise of another queue
+which would give those cells away is refused. ``shared_queue_wait`` gives
+channel 0 short grants of a queue while channel 1 sends a long envelope of the
+same queue, and checks that each of them carries an envelope.
+``shared_cell_free`` checks that cells which only channel 0's envelopes cover
+are freed once channel 0 has read them, while channel 1's range of that queue
+is still in flight.
 
 The fixed latencies are checked on every access. The cell buffer asserts that
 a channel's stripe lands exactly 4 cycles after its request (so it is staged
@@ -1150,16 +1246,6 @@ Not run, measured or fixed yet:
   design. The link-entry check of the bench's own RTL builds catches it, but the
   sign-off command's builds leave that check out. The run record "Proofs of
   the surviving mutants" gives the figures.
-* A channel's position scan requests the next link entry in the cycle in
-  which a response arrives. After a response from the tail registers the
-  next-cell field is 0, so the scan reads cell 0's entry from the macro,
-  unwritten, and drops it, against rule 1 of "Ownership and freeing".
-  ``random`` seeds 2031, 2346, 2465, 2676 and 3966 show it through the
-  link-entry check of the project's own builds, at some widths. Nothing is
-  seen at the ports. The request must not be raised once the range ends in
-  the cell at hand, which puts the range compare into the request path and
-  needs a new layout (run record "Random regression before the base
-  layers").
 * Global routing ends with 132 tracks of overflow on the head's layout with
   spare cells (42 on that of release 1.1, 97 on that of commit e323e03, 142
   for the head's netlist without spares), on gcell edges with one track each,

@@ -156,8 +156,13 @@ module cell_fetch
   end
 
   // Walk
+  localparam int RECORDS = 4;
+
   logic walk_active;
   logic walk_pending;
+  logic walk_step;
+  logic walk_more;
+  logic [9:0] walk_at;
   logic [5:0] walk_lo;
   logic [16:0] walk_rem;
   logic walk_first;
@@ -175,15 +180,21 @@ module cell_fetch
     logic [SHIFT-1:0] last_hi;
   } record_t;
 
-  record_t records [2];
-  logic [1:0] record_count;
-  logic record_read;
-  logic record_write;
+  record_t records [RECORDS];
+  logic [2:0] record_count;
+  logic [1:0] record_read;
+  logic [1:0] record_write;
   logic record_push;
   logic record_pop;
 
+  // The next entry is requested in the cycle its pointer arrives, but only
+  // when the range is sure to go on past the cell that returns, so that no
+  // entry outside the range is read. Every entry requested has a record slot.
+  assign walk_step = walk_valid && walk_active;
   assign walk_queue = range_queue;
-  assign walk_req = walk_active && !walk_pending && record_count < 2'd2;
+  assign walk_cell = walk_step ? walk_next : walk_at;
+  assign walk_req = walk_active && (walk_step ? walk_more : !walk_pending)
+                    && (record_count + 3'(walk_step)) < 3'(RECORDS);
 
   logic [6:0] walk_avail;
   logic walk_ends;
@@ -197,7 +208,7 @@ module cell_fetch
   assign walk_hi_last = walk_hi - 7'd1;
 
   always_comb begin
-    walk_record.index = walk_cell;
+    walk_record.index = walk_at;
     walk_record.release_cell = walk_hi == walk_bytes;
     walk_record.frame_end = walk_last && walk_hi == walk_bytes;
     walk_record.range_end = walk_ends;
@@ -208,7 +219,7 @@ module cell_fetch
     walk_record.last_hi = walk_hi_last[SHIFT-1:0];
   end
 
-  assign record_push = walk_valid;
+  assign record_push = walk_step;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -217,7 +228,7 @@ module cell_fetch
     end else begin
       if (reader_load)
         walk_active <= 1'b1;
-      else if (walk_valid && walk_ends)
+      else if (walk_step && walk_ends)
         walk_active <= 1'b0;
       if (walk_req && walk_grant)
         walk_pending <= 1'b1;
@@ -228,16 +239,23 @@ module cell_fetch
 
   always_ff @(posedge clk) begin
     if (reader_load) begin
-      walk_cell <= pending[pending_read].cell_index;
+      walk_at <= pending[pending_read].cell_index;
       walk_lo <= pending[pending_read].offset;
       walk_rem <= 17'(pending[pending_read].bytes);
       walk_first <= 1'b1;
-    end else if (walk_valid && !walk_ends) begin
-      walk_cell <= walk_next;
+    end else if (walk_step && !walk_ends) begin
+      walk_at <= walk_next;
       walk_lo <= 6'd0;
       walk_rem <= walk_rem - 17'(walk_avail);
       walk_first <= 1'b0;
     end
+  end
+
+  // A cell holds at most 64 bytes, so more than that beyond the start offset
+  // means the range goes on. The flag lags the count by a cycle, and the
+  // entry it is used with returns at least 3 cycles after the count moved.
+  always_ff @(posedge clk) begin
+    walk_more <= walk_rem > 17'(7'd64 - 7'(walk_lo));
   end
 
   always_ff @(posedge clk) begin
@@ -247,15 +265,15 @@ module cell_fetch
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      record_read <= 1'b0;
-      record_write <= 1'b0;
-      record_count <= 2'd0;
+      record_read <= 2'd0;
+      record_write <= 2'd0;
+      record_count <= 3'd0;
     end else begin
       if (record_push)
-        record_write <= ~record_write;
+        record_write <= record_write + 2'd1;
       if (record_pop)
-        record_read <= ~record_read;
-      record_count <= record_count + 2'(record_push) - 2'(record_pop);
+        record_read <= record_read + 2'd1;
+      record_count <= record_count + 3'(record_push) - 3'(record_pop);
     end
   end
 
@@ -274,6 +292,8 @@ module cell_fetch
   logic [CREDIT_BITS-1:0] credit_room;
   logic [3:0] meta_count;
   logic [3:0] release_count;
+  logic [2:0] slot_used;
+  logic [2:0][1:0] slot_group;
   logic issue;
 
   // The access range and the byte bounds of a record are worked out as it is
@@ -311,6 +331,7 @@ module cell_fetch
     logic range_end;
     logic release_cell;
     logic shared;
+    logic group_held;
   } candidate_t;
 
   candidate_t candidate;
@@ -319,7 +340,7 @@ module cell_fetch
     if (reset)
       candidate.valid <= 1'b0;
     else
-      candidate.valid <= phase == 1'(CHANNEL) && record_count != 2'd0;
+      candidate.valid <= phase == 1'(CHANNEL) && record_count != 3'd0;
   end
 
   always_ff @(posedge clk) begin
@@ -334,22 +355,30 @@ module cell_fetch
     candidate.range_end <= head.range_end && is_last_access;
     candidate.release_cell <= head.release_cell && is_last_access;
     candidate.shared <= head.shared;
+    candidate.group_held <= slot_used == 3'b111 && slot_group[0] == head.index[1:0]
+                            && slot_group[1] == head.index[1:0] && slot_group[2] == head.index[1:0];
   end
 
-  // At most 2 stripes are in flight or in the staging register, which bounds
-  // the wait of a write to a group that both channels read.
-  logic staged;
-
+  // A channel reads one group in at most 3 of 4 slots in a row. Each cycle of
+  // a write's wait holds a read of its own group, and 7 such cycles in a row
+  // would take 4 slots of one channel, so the oldest write waits at most 6
+  // cycles. Stripes of other groups go in every slot.
   always_ff @(posedge clk) begin
     if (reset)
-      staged <= 1'b0;
-    else
-      staged <= land;
+      slot_used <= 3'b000;
+    else if (phase != 1'(CHANNEL))
+      slot_used <= {slot_used[1:0], issue};
   end
 
+  always_ff @(posedge clk) begin
+    if (phase != 1'(CHANNEL))
+      slot_group <= {slot_group[1:0], candidate.index[1:0]};
+  end
+
+  // The phase keeps at most 3 stripes in flight, which the read list holds.
   assign issue = phase != 1'(CHANNEL) && candidate.valid
+                 && !candidate.group_held
                  && candidate.pushes <= credit_room
-                 && (meta_count + 4'(staged)) < 4'd2
                  && (meta_count + release_count) <= 4'd6;
   assign record_pop = issue && candidate.last_access;
 
@@ -565,8 +594,10 @@ module cell_fetch
   end
 
   // Position scan. The next entry is requested in the cycle its pointer
-  // arrives, before we know whether the range ends in this cell; a read that
-  // turns out not to be needed is dropped when it returns.
+  // arrives only when the range is known to go past the cell even if the
+  // cell is full (scan_far). Otherwise the request waits for the registered
+  // range compare and goes out a cycle later, so the scan never reads an
+  // entry past the end of its range, which may not be written yet.
   logic scan_active;
   logic scan_pending;
   logic [9:0] scan_at;
@@ -574,6 +605,7 @@ module cell_fetch
   logic [16:0] scan_rem;
   logic [6:0] scan_avail;
   logic scan_step;
+  logic scan_far;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -584,8 +616,14 @@ module cell_fetch
 
   assign scan_step = scan_valid && scan_active;
   assign scan_cell = scan_step ? scan_next : scan_at;
-  assign scan_req = scan_active && (!scan_pending || scan_step);
+  assign scan_req = scan_active && (!scan_pending || (scan_step && scan_far));
   assign scan_avail = scan_bytes - 7'(scan_lo);
+
+  // scan_far follows the position a cycle late. That is safe because a link
+  // response comes three cycles after its request.
+  always_ff @(posedge clk) begin
+    scan_far <= 17'(scan_lo) + scan_rem > 17'd64;
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -641,12 +679,16 @@ module cell_fetch
     if (checks_armed && !reset) begin
       assert (!(start_valid && (scan_active || pending_count == 2'd2)))
         else $error("reservation while the fetch is busy");
-      assert (!(record_push && record_count == 2'd2))
+      assert (!(record_push && record_count == 3'(RECORDS)))
         else $error("cell record overflow");
       assert (!(land && meta_count == 4'd0))
         else $error("landing without a read in flight");
-      assert (meta_count + 4'(staged) <= 4'd2)
-        else $error("more than 2 stripes in flight or staged");
+      assert (meta_count <= 4'd3)
+        else $error("more than 3 stripes in flight");
+      assert (!(rd_req && $past(rd_req, 2) && $past(rd_req, 4) && $past(rd_req, 6)
+                && rd_cell[1:0] == $past(rd_cell[1:0], 2) && rd_cell[1:0] == $past(rd_cell[1:0], 4)
+                && rd_cell[1:0] == $past(rd_cell[1:0], 6)))
+        else $error("one group read in 4 slots in a row");
       assert (!(issue && phase == 1'(CHANNEL)))
         else $error("read request outside the channel phase");
       assert (credit_room <= CREDIT_BITS'(CAPACITY))

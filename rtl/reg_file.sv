@@ -1,8 +1,9 @@
 // The register file serves a request in cycle t+1, the cycle in which its port
-// register holds it. Writes take effect at the end of that cycle, and a read
-// takes the values of that cycle into a first selection stage. The second stage
-// picks the block, and the acknowledge leaves its port register in cycle t+3.
-// A request that arrives while one is outstanding is dropped and flagged.
+// register holds it. Writes take effect at the end of that cycle (a raised queue
+// limit three cycles later), and a read takes the values of that cycle into a
+// first selection stage. The second stage picks the block, and the acknowledge
+// leaves its port register in cycle t+3. A request that arrives while one is
+// outstanding is dropped and flagged.
 module reg_file
   import calypso_pkg::*;
 (
@@ -122,37 +123,163 @@ module reg_file
   // Configuration registers
   logic [3:0] ctrl;
   logic [CELL_COUNT_BITS-1:0] limit_sum;
+
+  // Limit writes. Lowering or keeping a limit can never let the queues take
+  // more than the buffer, so such a write takes effect at once. A raise is
+  // judged by the demand of every queue, the larger of its limit and its
+  // cells, plus the cells that the one frame in progress may still add. That
+  // sum takes three more cycles, and the raise takes effect at the end of the
+  // last one, before the next access is served.
   logic limit_write;
   logic [CELL_COUNT_BITS-1:0] limit_old;
   logic [CELL_COUNT_BITS-1:0] limit_new;
-  logic [CELL_COUNT_BITS+1:0] limit_candidate;
-  logic limit_write_q;
+  logic limit_raise;
+  logic limit_lower;
+  logic [CELL_COUNT_BITS-1:0] limit_candidate;
+  logic limit_lower_q;
   logic [3:0] limit_index_q;
   logic [CELL_COUNT_BITS-1:0] limit_new_q;
-  logic [CELL_COUNT_BITS+1:0] limit_candidate_q;
+  logic [CELL_COUNT_BITS-1:0] limit_candidate_q;
+  logic [3:1] raise_stage;
   logic limit_refused;
+  logic limit_accepted;
 
   assign limit_write = write_hit && in_map && block == 4'(BLOCK_QUEUE_LIMIT);
   assign limit_old = queue_limit[index];
   assign limit_new = wdata_q[CELL_COUNT_BITS-1:0];
-  assign limit_candidate = (CELL_COUNT_BITS+2)'(limit_sum) + (CELL_COUNT_BITS+2)'(limit_new) -
-                           (CELL_COUNT_BITS+2)'(limit_old);
+  assign limit_raise = limit_write && limit_new > limit_old;
+  assign limit_lower = limit_write && !limit_raise;
+  assign limit_candidate = limit_sum + limit_new - limit_old;
 
-  // Limit writes take a second cycle for the sum check. No access can read a
-  // limit, the sum or EVENTS before it is done, because the next access is
-  // served three cycles later.
   always_ff @(posedge clk) begin
     if (reset) begin
-      limit_write_q <= 1'b0;
+      limit_lower_q <= 1'b0;
+      raise_stage <= '0;
     end else begin
-      limit_write_q <= limit_write;
+      limit_lower_q <= limit_lower;
+      raise_stage <= {raise_stage[2:1], limit_raise};
     end
-    limit_index_q <= index;
-    limit_new_q <= limit_new;
-    limit_candidate_q <= limit_candidate;
+    if (limit_write) begin
+      limit_index_q <= index;
+      limit_new_q <= limit_new;
+      limit_candidate_q <= limit_candidate;
+    end
   end
 
-  assign limit_refused = limit_write_q && limit_candidate_q > (CELL_COUNT_BITS+2)'(LIMIT_TOTAL);
+  // Demand of each queue under the raised limit
+  logic [QUEUES-1:0][CELL_COUNT_BITS-1:0] limit_next;
+  logic [QUEUES-1:0][CELL_COUNT_BITS:0] headroom;
+  logic [QUEUES-1:0][CELL_COUNT_BITS-1:0] demand_next;
+  logic [QUEUES-1:0][4:0] frame_excess_next;
+  logic [QUEUES-1:0][CELL_COUNT_BITS-1:0] demand;
+  logic [QUEUES-1:0][4:0] frame_excess;
+
+  // The frame in progress has its first cell counted already, so it adds at
+  // most 31 cells. An empty queue can only have a frame that starts in this
+  // cycle, and that frame fits its limit.
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      limit_next[q] = index == 4'(q) ? limit_new : queue_limit[q];
+      headroom[q] = (CELL_COUNT_BITS+1)'(limit_next[q]) - (CELL_COUNT_BITS+1)'(queue_cells[q]);
+      demand_next[q] = headroom[q][CELL_COUNT_BITS] ? queue_cells[q] : limit_next[q];
+      if (queue_cells[q] == '0)
+        frame_excess_next[q] = 5'd0;
+      else if (headroom[q][CELL_COUNT_BITS])
+        frame_excess_next[q] = 5'd31;
+      else if (headroom[q][CELL_COUNT_BITS-1:5] != '0)
+        frame_excess_next[q] = 5'd0;
+      else
+        frame_excess_next[q] = ~headroom[q][4:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (limit_raise) begin
+      demand <= demand_next;
+      frame_excess <= frame_excess_next;
+    end
+  end
+
+  // Demand sum. Carry-save rows take the 16 demands down to 3 in the first
+  // cycle and to 2 in the second, so each cycle has at most one carry chain.
+  localparam int TOTAL_BITS = CELL_COUNT_BITS + 4;
+
+  function automatic logic [TOTAL_BITS-1:0] carries(logic [TOTAL_BITS-1:0] a, logic [TOTAL_BITS-1:0] b,
+                                                     logic [TOTAL_BITS-1:0] c);
+    return ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  logic [15:0][TOTAL_BITS-1:0] row_16;
+  logic [10:0][TOTAL_BITS-1:0] row_11;
+  logic [7:0][TOTAL_BITS-1:0] row_8;
+  logic [5:0][TOTAL_BITS-1:0] row_6;
+  logic [3:0][TOTAL_BITS-1:0] row_4;
+  logic [2:0][TOTAL_BITS-1:0] row_3;
+  logic [2:0][TOTAL_BITS-1:0] demand_rows;
+  logic [TOTAL_BITS-1:0] demand_total;
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++)
+      row_16[q] = TOTAL_BITS'(demand[q]);
+
+    for (int g = 0; g < 5; g++) begin
+      row_11[2*g] = row_16[3*g] ^ row_16[3*g+1] ^ row_16[3*g+2];
+      row_11[2*g+1] = carries(row_16[3*g], row_16[3*g+1], row_16[3*g+2]);
+    end
+    row_11[10] = row_16[15];
+
+    for (int g = 0; g < 3; g++) begin
+      row_8[2*g] = row_11[3*g] ^ row_11[3*g+1] ^ row_11[3*g+2];
+      row_8[2*g+1] = carries(row_11[3*g], row_11[3*g+1], row_11[3*g+2]);
+    end
+    row_8[6] = row_11[9];
+    row_8[7] = row_11[10];
+
+    for (int g = 0; g < 2; g++) begin
+      row_6[2*g] = row_8[3*g] ^ row_8[3*g+1] ^ row_8[3*g+2];
+      row_6[2*g+1] = carries(row_8[3*g], row_8[3*g+1], row_8[3*g+2]);
+    end
+    row_6[4] = row_8[6];
+    row_6[5] = row_8[7];
+
+    for (int g = 0; g < 2; g++) begin
+      row_4[2*g] = row_6[3*g] ^ row_6[3*g+1] ^ row_6[3*g+2];
+      row_4[2*g+1] = carries(row_6[3*g], row_6[3*g+1], row_6[3*g+2]);
+    end
+
+    row_3[0] = row_4[0] ^ row_4[1] ^ row_4[2];
+    row_3[1] = carries(row_4[0], row_4[1], row_4[2]);
+    row_3[2] = row_4[3];
+  end
+
+  always_ff @(posedge clk) begin
+    if (raise_stage[1]) begin
+      demand_rows <= row_3;
+    end
+    if (raise_stage[2]) begin
+      demand_total <= (demand_rows[0] ^ demand_rows[1] ^ demand_rows[2]) +
+                      carries(demand_rows[0], demand_rows[1], demand_rows[2]);
+    end
+  end
+
+  // Verdict. Only one frame is in progress, so the largest excess of any
+  // queue is added: the raise is refused when the total is above 1024, or
+  // within 31 of it and some excess exceeds the room left.
+  logic [4:0] total_room;
+  logic frame_over;
+
+  always_comb begin
+    total_room = 5'd0 - demand_total[4:0];
+    frame_over = 1'b0;
+    for (int q = 0; q < QUEUES; q++) begin
+      frame_over = frame_over | (frame_excess[q] > total_room);
+    end
+  end
+
+  assign limit_refused = raise_stage[3] &&
+                         (demand_total > TOTAL_BITS'(LIMIT_TOTAL) ||
+                          (demand_total > TOTAL_BITS'(LIMIT_TOTAL - 11'd31) && frame_over));
+  assign limit_accepted = raise_stage[3] && !limit_refused;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -190,9 +317,14 @@ module reg_file
       if (write_hit && address_q == ADDR_ENV_MARGIN) begin
         env_margin <= wdata_q[15:0];
       end
-      if (limit_write_q && !limit_refused) begin
+      if (limit_lower) begin
+        queue_limit[index] <= limit_new;
+      end
+      if (limit_accepted) begin
         queue_limit[limit_index_q] <= limit_new_q;
-        limit_sum <= limit_candidate_q[CELL_COUNT_BITS-1:0];
+      end
+      if (limit_lower_q || limit_accepted) begin
+        limit_sum <= limit_candidate_q;
       end
       if (write_hit && in_map && block == 4'(BLOCK_LLID)) begin
         llid[index] <= wdata_q[15:0];
@@ -386,7 +518,8 @@ module reg_file
   always_ff @(posedge clk) begin
     if (checks_armed && !reset) begin
       ack_two_cycles_after_accept: assert (reg_ack == accept_history[1]);
-      limit_sum_matches: assert ((CELL_COUNT_BITS+2)'(limit_sum) == total_limit(queue_limit));
+      // LIMIT_SUM follows a lowered limit one cycle later
+      limit_sum_matches: assert (limit_lower_q || (CELL_COUNT_BITS+2)'(limit_sum) == total_limit(queue_limit));
       limit_sum_in_range: assert (limit_sum <= LIMIT_TOTAL);
     end
   end

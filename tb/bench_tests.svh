@@ -243,6 +243,16 @@ endtask
 `include "bench_run_workload.svh"
 `include "bench_run_registers.svh"
 `include "bench_run_traffic.svh"
+`include "bench_run_limit_lowered.svh"
+`include "bench_run_shared_queue_wait.svh"
+`include "bench_run_shared_cell_free.svh"
+`include "bench_run_behind_short_burst.svh"
+`include "bench_run_behind_short_burst_lead32.svh"
+`include "bench_run_behind_short_burst_tick3.svh"
+`include "bench_run_behind_short_burst_shared.svh"
+`include "bench_run_back_to_back.svh"
+`include "bench_run_small_cells.svh"
+`include "bench_run_expired_reserved.svh"
 
 initial begin
   string name;
@@ -277,6 +287,17 @@ initial begin
     "queues": run_queues();
     "reset": run_reset();
     "random": run_random();
+    "limit_lowered": run_limit_lowered();
+    "shared_queue_wait": run_shared_queue_wait();
+    "shared_cell_free": run_shared_cell_free();
+    "behind_short_burst": run_behind_short_burst();
+    "behind_short_burst_lead32": run_behind_short_burst_lead32();
+    "behind_short_burst_tick3": run_behind_short_burst_tick3();
+    "behind_short_burst_shared": run_behind_short_burst_shared();
+    "back_to_back": run_back_to_back();
+    "small_cells": run_small_cells();
+    "small_cells_fast": run_small_cells_fast();
+    "expired_reserved": run_expired_reserved();
     default: fail($sformatf("unknown test %s", test_name));
   endcase
   finish_bench();

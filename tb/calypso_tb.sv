@@ -214,6 +214,8 @@ module tb;
   // Ingress
   ing_word_t ing_words[$];
   logic [7:0] ing_ready_history = '0;
+  int ing_ready_low_allowed = 0;
+  int ing_ready_low_run = 0;
   bit ing_gen_on = 1'b0;
   int ing_queues[$];
   int ing_len_min = 8;
@@ -253,6 +255,8 @@ module tb;
   int margin_cuts = 0;
   int length_cuts = 0;
   int late_laser = 0;
+  int held_bursts = 0;
+  int late_first_headers = 0;
   int runt_or_drop = 0;
   bit header_logging = 1'b0;
   logic [63:0] header_log [2][$];
