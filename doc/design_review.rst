@@ -293,3 +293,60 @@ against the requirements in the same way.
      - These pins keep the places of release 1.0, whatever the band heights.
      - ``make handoff-diff`` against the views of release 1.0: no pin
        added, removed or moved
+
+Release 1.2 review
+------------------
+
+Release 1.2 mended seven faults of the RTL and changed the plan in the cell
+fetch (a rule on bank groups in place of the window of 2 stripes), the grant
+executor (the first reservation after the laser, the margin waiver behind a
+short burst, the early start of back-to-back bursts), the envelope
+scheduler (the wait for a shared first cell) and the register file (the
+limit demand). These changes were read against the requirements in the same
+way. The write's wait of 6 cycles, one access per group per cycle, the read
+latency of 5 cycles, the ingress rate, the fetch-rate table, the header
+timing at 128 and 256 bits, the margin waiver's thresholds, the laser
+condition of step 3, the holders of a shared cell and the limit demand were
+worked through without a fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 12 28 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A grant that reaches the grant pins 10 to 8 cycles before the last
+       word L of the burst before, with its start already passed (16 sync
+       words, leads of 2 ticks of one cycle, PCS ready on 3 adjacent
+       cycles of 7), begins 1 or 2 ready slots after the first slot after L,
+       although the laser stays on.
+     - major
+     - None in the RTL of this release. The interface states the begin for a
+       grant that reaches the pins after cycle L - 11, and the plan limits
+       its claim of no lost slot to earlier grants.
+     - a directed run of the review at 256 bits, not in the bench
+   * - 2
+     - A frame whose first word waits at the input while its queue's limit is
+       raised is still judged by the old limit (12 of 12 trials dropped at
+       256 bits).
+     - minor
+     - None in the RTL. The safe side of the limit invariant. The interface
+       says that such a frame can be judged by the old limit.
+     - a directed run of the review at 256 bits, not in the bench
+   * - 3
+     - At 512 bits a start inside a cell with three cycles lost on the first
+       two link reads puts a later envelope's header in cycle 28, and the PCS
+       can take 13 words by then, one more than the floor F of 12.
+     - minor
+     - None. 512 bits is not laid out. The plan states the case.
+     - derived only
+   * - 4
+     - The plan counted 33 cycles for word 15 of the PCS (it is 35) and kept
+       30 cycles for a header that the new fetch has ready in 26.
+     - minor
+     - Both figures corrected in the plan.
+     - reading

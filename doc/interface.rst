@@ -251,8 +251,9 @@ counts 4 cycles after its first word, and a frame's bytes 11 + 512 /
 but for two causes. A frame takes a new cell, and the buffer writes at most
 one stripe a cycle, so a run of frames of one or two words can make
 ``ing_ready`` drop for some cycles. ``ing_ready`` can also drop while a cell
-write waits for the channels' reads, at most 6 cycles a write, so one word a
-cycle (90.2 Gb/s) is the average rate for frames of 64 bytes and more. Clearing
+write waits for the channels' reads, at most 6 cycles for each of the
+``512 / STRIPE_BITS`` stripes of a cell, so one word a cycle (90.2 Gb/s) is the
+average rate for frames of 64 bytes and more. Clearing
 ``ING_EN`` only lowers ``ing_ready``. A frame in progress is not cut, and goes
 on once ``ING_EN`` is set again. Because a queue takes a frame only one frame
 below its limit, and a limit is raised only while the demand fits the 1024
@@ -338,11 +339,15 @@ as follows, each step in the first cycle in which its condition holds:
    where s is the first cycle in which ``mpcp_time`` at the pins is no longer
    before ``start``, or the first word that the PCS takes after the last word
    L of the burst before, whichever comes later. A burst whose start passed in
-   cycle L - 4 or earlier thus begins in the first slot after L, so
-   back-to-back bursts lose no ready slot. Its first ``SYNC_WORDS`` words taken
-   by the PCS are sync words. The burst then carries envelopes, and idles where
-   no envelope is ready, until the PCS has taken exactly ``length`` words since
-   the burst began.
+   cycle L - 4 or earlier and whose grant was at the grant pins in cycle L - 11
+   or earlier thus begins in the first slot after L, so back-to-back bursts
+   lose no ready slot. For a grant that reached the grant pins later, the
+   second of these words is the word for the first ``pcsN_ready`` at or after
+   cycle L (grant in cycle L - 10), or at or after cycle L + 1 (grant in cycle
+   L - 9 or L - 8). Its first ``SYNC_WORDS`` words taken by the PCS are sync
+   words. The burst then carries envelopes, and idles where no envelope is
+   ready, until the PCS has taken exactly ``length`` words since the burst
+   began.
 5. ``pcsN_laser_en`` falls in cycle L + 2, where L is the cycle in which the
    PCS took the last word of the burst, unless the next grant was at the grant
    pins in cycle L - 8 or earlier and its laser-lead tick was at the pins in
@@ -832,9 +837,11 @@ Requests that meet
    * - a frame's first word while its queue is at ``QUEUE_LIMIT - 32`` cells
      - taken (the check is strictly greater than)
    * - a ``QUEUE_LIMIT`` write while a frame of that queue arrives
-     - the frame is judged by the old or the new limit, and every frame that
-       ingress starts to store from 4 cycles after the acknowledge on, also
-       one whose first word waited at the input, by the new one
+     - the frame is judged by the old or the new limit. A lowered limit
+       judges every frame that ingress starts to store from 4 cycles after the
+       acknowledge on, also one whose first word waited at the input. A frame
+       whose first word waited at the input while a limit was raised can
+       still be judged by the old limit
    * - a grant whose start lies exactly ``max(LASER_LEAD, FETCH_LEAD)`` ticks ahead
      - accepted
    * - ``mpcp_time`` wrapping from 0xFFFF_FFFF to 0

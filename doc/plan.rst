@@ -319,10 +319,12 @@ mpcp_time`` at most ``LASER_LEAD``, that is 4 cycles after that tick is at the
 pins. The burst start comes from the same compare, so the laser is on for
 ``LASER_LEAD`` ticks plus at least 2 cycles before the first word. When the
 start of the grant behind passes while a burst runs and its first envelope is
-reserved, the executor hands that burst to the formatter early, at the latest
-in the cycle of ``burst_done``, and the formatter switches to it on the last
-word. Back-to-back bursts therefore lose no ready slot, also when the PCS
-takes words in adjacent cycles. The cycles at the pins are stated in
+reserved, the executor hands that burst to the formatter early, and the
+formatter switches to it on the last word. Back-to-back bursts therefore lose
+no ready slot, also when the PCS takes words in adjacent cycles, when the
+grant behind reached the grant pins at least 11 cycles before the last word.
+A grant that comes later reaches the executor's compares after the switch,
+and its burst begins one or two ready slots later. The cycles at the pins are stated in
 "Calypso-MCRS interface", section "Execution".
 
 Fetch lead
@@ -347,8 +349,10 @@ quantum buffer, header ready at the next take      2       21
 
 So the first quantum is staged about 21 cycles after the reservation, or 25
 when the scheduler is busy with the other channel's reservation. The header
-waits for ``HEADER_QUANTA`` quanta, which "Envelope margin" below counts to 30
-cycles after the acceptance at 128 and 256 bits and 26 at 512. A first
+waits for ``HEADER_QUANTA`` quanta, which "Envelope margin" below counts to 26
+cycles after the acceptance when the walk gets its link macro at once. The
+margin floor and the least fetch lead still allow 30 cycles at 128 and 256
+bits and 26 at 512. A first
 envelope goes without the margin only when it is accepted within 5 cycles of
 step 3, so its header is ready at most 35 cycles after step 3 (31 at 512).
 The header is due at the ready slot after the last sync word. The PCS gives at
@@ -442,7 +446,11 @@ In the 27 cycles from cycle -1 to cycle 25 the PCS can take at most 3 x 3 + 3
 = 12 words. The floor in force is 15 words at 128 and 256 bits, the figure
 for a header ready in cycle 30, and 12 at 512, so it covers this count with 4
 cycles to spare at the narrower widths. The channel uses the larger of
-``ENV_MARGIN`` and this floor, so a smaller register value is safe. Because
+``ENV_MARGIN`` and this floor. At 512 bits the floor has one cycle to spare
+only: a start inside a cell with one lost cycle on the first link read and
+two on the second puts the header in cycle 28, and the PCS can take 13 words
+in cycles -1 to 27, one more than the floor. That width is not laid out, and
+the case is derived, not simulated. Because
 the PCS leaves at least 4 of every 7 cycles without a word, the reset value of
 16 still covers a header 9 cycles later at every width, for example after a
 link read that lost its macro to ingress or to the other channel.
@@ -467,8 +475,8 @@ closed its room and the grant has reached both leads. Its fetch is covered
 when that is the cycle in which it crosses its lead, or when enough words of
 the head's burst are left. Its header is then word W + ``SYNC_WORDS`` of the
 PCS, counted from the cycle before step 3, where W is the words left. At 3
-words in 7 cycles the PCS needs at least 37 cycles for word 17 and 33 for
-word 15, which is the fetch's 35 cycles (31 at 512 bits) plus one for the
+words in 7 cycles the PCS needs at least 37 cycles for word 17, and 35 for
+word 15, which covers the fetch's 35 cycles (31 at 512 bits) plus one for the
 registered compare and one for the take itself. We know two lower bounds of
 W in the executor: the room, which lacks the reserved words and may lack the
 idle of the cycle before, and a count down from the burst's length at 3 words
