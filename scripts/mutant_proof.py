@@ -111,6 +111,8 @@ def main():
                         help="also run temporal induction over this many steps, for a proof without bound")
     parser.add_argument("--depth", type=int, required=True)
     parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--solver", default="z3", choices=["z3", "yices"],
+                        help="yices only for --expect different: a difference that it finds is a trace of its own")
     parser.add_argument("--expect", choices=["equal", "different"], default="equal")
     parser.add_argument("--work", required=True)
     parser.add_argument("rtl", nargs="+")
@@ -231,7 +233,9 @@ def main():
           f"{len(outputs)} outputs compared from cycle {args.compare_from}, "
           f"{args.reset} held for {args.reset_cycles} cycles, depth {args.depth}")
 
-    result = run(["yosys-smtbmc", "-s", "z3", "--presat", "-t", str(args.depth), "--smtc", "miter.smtc",
+    if args.solver != "z3" and args.expect != "different":
+        sys.exit("mutant_proof: a proof of equality runs on z3")
+    result = run(["yosys-smtbmc", "-s", args.solver, "--presat", "-t", str(args.depth), "--smtc", "miter.smtc",
                   "--dump-vcd", "difference.vcd", "miter.smt2"], work / "smtbmc.log", work, args.timeout)
     seconds = time.time() - started
     log = (work / "smtbmc.log").read_text()
