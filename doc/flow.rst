@@ -49,6 +49,12 @@ Stages
    * - ``image``
      - picture of the routed block, 1200 pixels wide, in ``build/flow/calypso.png``
 
+The flow's list of cells not to be used (``*x1p*``, ``*xp*`` and ``DFFHQx4``)
+holds only in the session that sets it, so every stage that resizes or
+inserts cells sets it, the floorplan stage through its ``PRE_FLOORPLAN`` hook.
+``make check-dont-use`` counts the cells of those masters in the final
+netlist and fails on any.
+
 Clock tree
 ----------
 
@@ -104,7 +110,8 @@ So ``make eco`` first extracts the routed DEF with the same rules and via
 resistances as sign-off (``flow/extract.tcl``, whose SPEF equals sign-off's apart
 from its header), reads it at both corners with the functional constraints, and
 repairs slew, capacitance, setup and then hold with 10 ps in hand. Ends that the
-repair leaves get a delay cell in front of the pin. Unchanged cells are locked
+repair leaves get an RVT ``BUFx2`` in front of the pin, because the kit's
+delay cells are among the cells not to be used. Unchanged cells are locked
 while the new and resized ones are legalized, the wires of every net whose pins
 changed are routed again, and fillers go back. The stage writes
 ``5_4_eco.odb``, which the final stage reads, and prints its count of violations
@@ -227,7 +234,8 @@ This patch sets revision 1 and adds a register that holds ``ctrl[0]`` and
    connect flag_out/A flag/QN
    replace registers.revision_ties.tie[3].low/L flag_out/Y
 
-On release 1.2 the flop is ``spare_south_0_SDFHx1_ASAP7_75t_L_01``, and the
+On the candidate layout of commit 3706c2b, where the trial ran, the flop is
+``spare_south_0_SDFHx1_ASAP7_75t_L_01``, and the
 RTL change declares the register under that name in ``calypso``. The patch,
 the RTL change and a patch that also moves a cell are kept in
 ``tests/cases/`` (``eco_trial.patch``, ``eco_trial_rtl.diff``,

@@ -299,12 +299,11 @@ cases named above. A late first envelope now leaves up to the margin of its
 burst as idles, which an OLT that follows the interface already allows for.
 No register, port or reset rule changed.
 
-Release 1.2, in preparation
----------------------------
+Release 1.2, candidate
+----------------------
 
-Release 1.2 is not released yet ("Calypso-MCRS releases", section "Release
-1.2, in preparation"). The views of the head's layout differ from those of
-1.1 as follows, so that a chip can plan for it.
+The views of the release 1.2 candidate ("Calypso-MCRS releases", section
+"Release 1.2, candidate") differ from those of 1.1 as follows.
 
 - Software. ``ID`` still reads ``0xCA15_0100`` at 256 bits. The new
   read-only register ``METAL_REV`` (0x00A) reads 0 in every layout built
@@ -312,22 +311,28 @@ Release 1.2 is not released yet ("Calypso-MCRS releases", section "Release
   there. A chip's software tells such a fix from the layout it was made
   from by reading ``METAL_REV``. On release 1.1 the address is unmapped and
   also reads 0, so software that must tell 1.1 from 1.2 has to use the
-  chip's own identity.
-- Scan. The 48 spare flops sit in the chains, which hold 1,656 or 1,657
-  flops each instead of 1,652 or 1,653, so the chip's scan patterns must be
-  generated again.
-- Clock. The tree reaches the spare flops too. Its mean insertion delay at
-  the 19,873 register clock pins is 302.7 ps at SS and 186.1 ps at FF in the
-  flow's clock report, against 279.4 and 171.8 ps for release 1.1, and the
-  port registers lie within 11.1 ps of the mean (sign-off).
-- Power. The spares take 0.104 mW at SS, and the sign-off power figure is
-  201.7 mW, as for 1.1.
+  chip's own identity. A write that raises ``QUEUE_LIMIT`` is now judged by
+  the cells that the queues hold, and a lowering is always accepted
+  ("Calypso-MCRS interface", section "Registers"), so software that moves
+  cells from one queue's limit to another's should lower first, and expect
+  a refusal while the lowered queue still holds its cells.
+- Grants. A grant's first envelope is reserved only once its laser is on,
+  so the least fetch lead applies to the smaller of ``LASER_LEAD`` and
+  ``FETCH_LEAD``, and ``LASER_LEAD`` must be at least 1 (section
+  "Execution").
+- Scan. The chains hold 1,724 or 1,725 flops each, 20,690 in all with the
+  48 spare flops, against 1,652 or 1,653 in 1.1, so the chip's scan patterns
+  must be generated again.
+- Clock. The mean insertion delay at the 20,690 register clock pins is
+  329.2 ps at SS and 198.1 ps at FF in the flow's clock report, against
+  279.4 and 171.8 ps for release 1.1. The timing models give 339.9 ps at SS
+  and 205.6 ps at FF with an ideal edge at ``clk``.
 
-``make handoff`` on the head's layout and ``make handoff-diff`` against the
-views of release 1.1 (rebuilt in the clone of its release run) found no pin
-added, removed or moved and the same outline and obstructions. 1,629 of
-1,630 arcs moved by more than 1 ps at SS and 1,626 at FF, 554 and 557 pins
-changed capacitance by more than 0.3 fF, and 1,660 constraint lines differ
-in each mode, all only in the register named by ``-reference_pin``. The models' insertion delay with an ideal edge at ``clk`` is
-284.8 ps at SS and 177.9 ps at FF, against 265.1 and 165.0 ps for 1.1. The
-views of release 1.2 will be made again from its release commit.
+In the clean clone of the candidate run, ``make handoff`` and ``make
+handoff-diff`` against the views of release 1.1 (rebuilt from its commit
+e9e25cf at 8 threads) found no pin added, removed or moved and the same
+outline and obstructions. All 1,630 arcs moved by more than 1 ps at both
+corners, most at the far ends of the tables (an input slew of 80 ps and a
+load of 92 fF), 562 pins changed capacitance by more than 0.3 fF, and 1,660
+constraint lines differ in each mode, only in the register named by
+``-reference_pin``. The chip must be timed again with the new models.

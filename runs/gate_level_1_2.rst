@@ -136,3 +136,20 @@ Not covered
   removed 47 of the 48 spare flip-flops, which have no load.
 - The scan mode. ``scan_en`` stays at 0; ``make check-scan`` shifts the chains.
 - Stripe widths other than 256 bits, and the synthesized netlist.
+
+Release layout
+--------------
+
+The netlist of the release 1.2 layout (``6_final.v``, sha256 75a84bf0...,
+the same file in the clean clone of the release run) needed a model of
+``ICGx8DC``, to which timing repair now sizes one clock gate (commit
+f640bd5). ``make gate-level GATE_SEEDS="11 12" GATE_JOBS=2 THREADS=2`` then
+built the bench on it in 86 minutes, with the machine shared with the
+sign-off run, and ran the twelve runs from start seeds 11 and 12:
+
+.. code-block:: text
+
+   gate-level: 12 runs from 2 start states in 224 s with 2 jobs
+   gate-level: 24 passed, 0 failed
+
+Start seeds 13 to 22 were not run on this netlist.
