@@ -311,15 +311,13 @@ The views of the release 1.2 candidate ("Calypso-MCRS releases", section
   there. A chip's software tells such a fix from the layout it was made
   from by reading ``METAL_REV``. On release 1.1 the address is unmapped and
   also reads 0, so software that must tell 1.1 from 1.2 has to use the
-  chip's own identity. A write that raises ``QUEUE_LIMIT`` is now judged by
-  the cells that the queues hold, and a lowering is always accepted
-  ("Calypso-MCRS interface", section "Registers"), so software that moves
-  cells from one queue's limit to another's should lower first, and expect
-  a refusal while the lowered queue still holds its cells.
-- Grants. A grant's first envelope is reserved only once its laser is on,
-  so the least fetch lead applies to the smaller of ``LASER_LEAD`` and
-  ``FETCH_LEAD``, and ``LASER_LEAD`` must be at least 1 (section
-  "Execution").
+  chip's own identity. The rule that refuses a ``QUEUE_LIMIT`` write
+  changed ("Calypso-MCRS interface", section "Registers"), so software that
+  moves cells from one queue's limit to another's should lower first.
+- Grants. Step 3 of the interface's section "Execution" changed, and with it
+  the least fetch lead, and ``LASER_LEAD`` has a least value (section
+  "Registers"). Firmware that sets the leads should be checked against
+  both.
 - Scan. The chains hold 1,724 or 1,725 flops each, 20,690 in all with the
   48 spare flops, against 1,652 or 1,653 in 1.1, so the chip's scan patterns
   must be generated again.
