@@ -1224,7 +1224,18 @@ own test target, and the reference model in ``model/`` writes the case files of
 ``tests/cases/`` and checks itself. The test target also runs the 16
 ``random`` seeds that failed once in the regression before the base layers
 of release 1.2, because the sign-off command takes twelve runs at most.
-Three directed runs go there for the same reason. ``limit_lowered`` lowers a
+Eleven directed runs go there for the same reason. ``behind_short_burst``
+and its three variants (``_lead32``, ``_tick3``, ``_shared``) reserve a long
+grant's first envelope during a short burst and check that a header that
+follows idles belongs to an envelope sized with the margin.
+``back_to_back`` chains grants whose starts pass while the burst before
+runs, with the PCS ready in adjacent cycles, and checks that each takes the
+first slot after the last word. ``small_cells`` and ``small_cells_fast``
+send frames that fill few bytes of their cells, at 2 and at 3 ready cycles in
+7; the second is a listed miss, because the link walk cannot keep up with
+frames of 8 bytes at 3 in 7. ``expired_reserved`` makes grants expire after
+their fetch lead and checks that their queue's bytes go out later.
+``limit_lowered`` lowers a
 full queue's limit below its cells and checks that a raise of another queue
 which would give those cells away is refused. ``shared_queue_wait`` gives
 channel 0 short grants of a queue while channel 1 sends a long envelope of the
@@ -1254,9 +1265,17 @@ Not run, measured or fixed yet:
   design. The link-entry check of the bench's own RTL builds catches it, but the
   sign-off command's builds leave that check out. The run record "Proofs of
   the surviving mutants" gives the figures.
-* Global routing ends with 132 tracks of overflow on the head's layout with
-  spare cells (42 on that of release 1.1, 97 on that of commit e323e03, 142
-  for the head's netlist without spares), on gcell edges with one track each,
+* ``small_cells_fast`` fails at every width: frames of 8 to 10 bytes with the
+  PCS ready in 3 of 7 cycles outrun the link walk of 3 cycles a cell ("Fetch
+  rate").
+* A grant that reaches the grant pins 10 to 8 cycles before the last word of
+  the burst before begins 1 or 2 ready slots after the first slot after it
+  ("Design review", section "Release 1.2 review").
+* The bounded searches of mutants 1 and 102 on ingress run only in ``make
+  mutant-proofs-ingress`` and had not ended after 45 minutes.
+* Global routing ends with 163 tracks of overflow on the head's layout (132
+  on the candidate of commit 3706c2b, 42 on that of release 1.1), on gcell
+  edges with one track each,
   which detailed routing clears without a marker. Four rounds of attempts
   and what was found of the cause are in the run record "Global-route
   overflow".

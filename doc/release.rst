@@ -45,21 +45,22 @@ neighbors and the port budgets. The integration notes describe each view and
 how the chip should use it. ``make handoff-diff HANDOFF_OLD=<folder>``
 compares the views with those of an earlier release.
 
-Release 1.2, in preparation
----------------------------
+Release 1.2, candidate
+----------------------
 
-Release 1.2 prepares the block for a fix in metal alone: the layout carries
-spare cells, software can read which metal revision it runs on, and the flow
-has a stage that makes a metal-only change on the routed database. It is a
-base-layer release, built from the RTL in full like 1.1. It is not released
-yet, because the regression before the base layers found a fault in the link
-manager that must be mended in the RTL first (see below).
-
-The head carries all of it. The sign-off command with ``--record`` on the
-layout of commit 3706c2b, which the flow of the head rebuilds byte for byte
-(a clean clone of 3706c2b gave the same final DEF), printed SIGNOFF PASS with
-28 checks passed and wrote ``runs/signoff.csv``. The run with the release
-bars in a clean clone has not been made.
+Release 1.2 is a base-layer release built from the RTL in full. It prepares
+the block for a fix in metal alone (spare cells, a metal
+revision register, a metal-only ECO stage), mends seven faults of the RTL that
+broke the interface with legal input and a read of an unwritten link entry,
+and makes the flow's list of cells not to be used hold in every session. The
+head is its candidate. In a clean clone of commit f73e211, whose layout the
+head's flow rebuilds byte for byte (final DEF sha256 3da8e4e1...), every own
+check passed, and the sign-off command with ``--record`` had passed every
+check that it had ended, the timing among them, while its bench, mutants,
+coverage, gate-level, DRC, IR-drop, power, routing and clock checks still ran
+(run record "Release 1.2 candidate run"). That run, the record it writes and
+the run with the release bars are still to be made, so 1.2 is not released
+yet.
 
 What changed
 ~~~~~~~~~~~~
@@ -67,81 +68,82 @@ What changed
 - Register map. ``METAL_REV`` (0x00A, read-only) gives the metal revision in
   bits [3:0]. It reads 0 in this release. Each bit comes from a tie-low cell
   with a tie-high cell beside it, so a fix in metal can set its own number.
-  ``ID`` is unchanged (commit 2253c79).
+  ``ID`` is unchanged.
 - Spare cells. 612 spare cells in 15 clusters stand in the layout, held in
   place, with their inputs tied low and their outputs open: a fix cluster at
-  each grant executor and at the envelope scheduler, sized so that release
-  1.1's change could have been made with it, and 12 smaller clusters spread
-  over the south band, the north band and the macro row gap. The 48 spare
-  flops are scan flops in the chains ("Calypso-MCRS plan", section "Spare
-  cells", and the run record "Spare cells and metal revision").
-- Flow. ``make eco-metal ECO_PATCH=FILE`` applies a patch of spare cells,
-  connections and revision bits to the final database, routes only the
-  touched nets again and checks that no cell was added, moved or resized.
-  ``signoff/calypso_eco.toml`` signs such a change off with the frozen check.
-  A trial on a copy of this layout passed it, and a patch that moved one cell
-  failed it (run record "Metal-only ECO trial").
-- Specification. "Calypso-MCRS interface", section "Execution", states the
-  least ``FETCH_LEAD`` for a tick length and ``SYNC_WORDS``. The plan's
-  bound counted the fetch only to the first quantum, while the header waits
-  for two stripes, and the ``random`` run with seed 1005 drew a lead below
-  the corrected bound and failed. The bench now keeps to the bound (commit
-  1ae5d90).
-- Bench. The ``registers`` run and the model check ``METAL_REV``. Two bench
-  faults that fresh ``random`` seeds found are mended, and the 16 seeds that
-  failed once run in ``make test``. ``make gate-level`` runs the bench on
-  the routed netlist from random start states of its own.
-
-Regression before the base layers
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The ``random`` run was swept over fresh seeds 1001 to 4000 at 128, 256 and
-512 bits on the RTL of the layout (run record "Random regression before the
-base layers"). Five seeds failed at every width on two faults of the bench,
-which are mended. Six failed on a fetch lead below what the design can
-serve, which the interface now forbids and the bench no longer draws. On
-the bench of the head, seeds 1001 to 2000 pass at every width. Five seeds
-(2031, 2346, 2465, 2676 and 3966, at some widths) still trip the link-entry
-check of ``make test``: after a response from the tail registers a channel's
-scan reads cell 0's link entry, which has not been written, against rule 1
-of "Calypso-MCRS plan", section "Ownership and freeing". The data is dropped
-and nothing is seen at the ports, but the read is a fault of the RTL, found
-before the base layers, and is mended before release 1.2.
+  each grant executor and at the envelope scheduler, and 12 smaller clusters
+  spread over the south band, the north band and the macro row gap. The 48
+  spare flops are scan flops in the chains ("Calypso-MCRS plan", section
+  "Spare cells").
+- Metal-only ECO. ``make eco-metal ECO_PATCH=FILE`` applies a patch of spare
+  cells, connections and revision bits to the final database, routes only
+  the touched nets again and checks that no cell was added, moved or
+  resized. ``signoff/calypso_eco.toml`` signs such a change off with the
+  frozen check. The trial patches in ``tests/cases/`` (``eco_trial.patch``,
+  ``eco_moved_cell.patch`` and ``eco_trial_rtl.diff``) were run on the layout
+  of commit 3706c2b, the candidate before the mends below (run record
+  "Metal-only ECO trial"). They stay outside the build and CI, and were not
+  run on the release layout.
+- RTL mends, each with a run of ``make test`` that fails on the RTL of
+  commit 6e238b4 (run record "Mends of the base layers for release 1.2"):
+  a grant's first reservation waits for its laser, so a grant that expires
+  holds no bytes; the margin waiver of the grant behind a short burst holds
+  only where the words left cover its fetch; a back-to-back burst starts in
+  the first slot after the last word; the cell fetch follows a rule on bank
+  groups in place of a window of 2 stripes and walks its link entries in 3
+  cycles a cell; a reservation waits for the other channel only when that
+  channel holds its first cell; a raise of ``QUEUE_LIMIT`` is judged by the
+  cells that the queues hold; a channel's scan reads no link entry past its
+  range.
+- Specification. "Calypso-MCRS interface" states the mended rules and the
+  rules that a reader had to guess: the least fetch lead, the exact begin and
+  laser cycles of a burst, the paths of the margin waiver, the fetch rate,
+  the limit demand, the counting delays of ``QUEUE_CELLS`` and
+  ``QUEUE_BYTES``, and others.
+- Flow. The list of cells not to be used (``*xp*``, ``*x1p*`` and
+  ``DFFHQx4``) now holds in the floorplan and detailed-placement sessions
+  too, and the timing ECO buffers hold ends with RVT ``BUFx2``. The release
+  1.1 netlist held 21,077 cells of those masters; this one holds none
+  (``make check-dont-use``, run record "Cells not to be used, in every
+  session that resizes").
+- Bench and checks. 11 directed runs joined ``make test``, which now builds
+  the bench without C++ optimization. ``check-floorplan`` judges the
+  starting utilization with the netlist of RTL freeze. ``make gate-level``
+  runs the bench on the routed netlist from random start states.
 
 What the chip must change
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Nothing at the pins is planned to change. The timing models, the netlist,
-the SPEF files and the GDS will be new, each scan chain holds 4 more flops,
-and the tree's insertion delay rises by about 23 ps at SS. The integration
-notes, section "Release 1.2, in preparation", give the figures of the head's
-layout.
+Nothing at the pins. The integration notes, section "Release 1.2,
+candidate", list
+what software, scan and clock see, and the comparison of the views with
+those of release 1.1: no pin added, removed or moved, the same outline and
+obstructions, and new timing models, so the chip must be timed again.
 
-Known limitations of the head
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Known limitations
+~~~~~~~~~~~~~~~~~
 
-- The link-manager read above, until it is mended.
-- The flow names the ``*xp*`` and ``*x1p*`` cells as not to be used, but
-  timing repair from global placement on uses them anyway: the final netlist
-  of the head holds 21,077 of them (9,505 of them INVxp33, besides the filler
-  cells), and those of 1.0 and 1.1 hold about as many. Sign-off judges the
-  netlist as it is and passes, and the cause is not traced yet.
-- Global routing ends with 132 tracks of overflow, spread thinly, which
-  detailed routing clears with no marker. The same netlist without spares
-  gave 142 (run records "Spare cells and metal revision" and "Global-route
-  overflow").
+- The stripe width is 256 bits, which misses the planned 512 ("Calypso-MCRS
+  plan", section "Design"). Only 256 bits is laid out.
+- Frames of 8 to 10 bytes in a run, with the PCS ready in 3 of 7 cycles,
+  outrun the link walk, so envelopes over them get idles and can run past
+  their burst; at 128 bits also frames of 17 and 18 bytes whose cells lie in
+  one bank group ("Calypso-MCRS interface", section "Envelopes"). The
+  ``small_cells_fast`` run of ``make test`` fails on it at every width.
+- A grant that reaches the grant pins 10 to 8 cycles before the last word of
+  the burst before begins 1 or 2 ready slots late, and a frame that waits at
+  the input while its queue's limit is raised can be judged by the old limit
+  ("Design review", section "Release 1.2 review").
+- Global routing ends with 163 tracks of overflow, spread thinly, which
+  detailed routing clears with no marker.
 - The spares' distance rule is derived, not measured on a routed fix, and no
   fix has used the spares in the release layout.
 - The SRAMs are the platform's abstract macros with typical-only timing views.
   Every path that touches them, the power figure and the IR drop are
   estimates, and the macros' power is the specification's figure.
-- Sign-off's equivalence of the RTL with the netlist rests on 20,000 random
-  cycles for 312 of 62,916 compare points, the envelope header registers of
-  both formatters. The project's own check proves the final netlist equal to
-  the RTL with ``scan_en`` at 0.
 - ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the
-  cells' pins and extracted no device. The DRC deck's 14 rule classes that
-  stock blocks break are not judged.
+  cells' pins and extracted no device. The DRC deck's rule classes that stock
+  blocks break are not judged.
 - Power comes from a bench run without cell delays, so glitch power is left
   out.
 - The bus repeaters are placed by the flow's timing repair, not by a script
@@ -149,7 +151,9 @@ Known limitations of the head
   between repeaters to the limit that the plan derives from its delay per mm.
 - Mutant 2 survives the sign-off command's bench. The project's link-entry
   check catches it in ``make test``. Mutants 7 and 30 are proved equal at
-  their units' ports.
+  their units' ports. The searches that show mutants 1 and 102 changing what
+  ingress shows at its ports no longer end within 15 minutes
+  (``make mutant-proofs-ingress``, outside sign-off and CI).
 
 Release 1.1
 -----------

@@ -419,3 +419,23 @@ standard cells only; the 40 macros add 24,227 um2 to every run.
      - 105
      - 0
      - 14,920; no cell of a barred master (21,083 before)
+   * - `mends of the base layers for release 1.2 <mends_1_2.rst>`_, the bench's new runs on 6e238b4 and on the mended RTL, random seeds 1001 to 1400
+     - 6e238b4, 90003f3, 939c8e8
+     - 128, 256, 512
+     - bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every new run fails on 6e238b4 and passes on the mended RTL but the listed miss ``small_cells_fast``; 1,200 of 1,200 seeds pass
+   * - `release 1.2 candidate run <release_1_2_candidate.rst>`_, clean clone, every own check, ``signoff run --record`` up to its timing checks
+     - f73e211
+     - 256
+     - final, sign-off timing
+     - +8.2 (sign-off)
+     - 0
+     - +17.5 (sign-off, FF)
+     - 163
+     - 0
+     - 15,976 (flow, cells and macros 40,203)
