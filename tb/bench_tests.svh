@@ -243,6 +243,10 @@ endtask
 `include "bench_run_workload.svh"
 `include "bench_run_registers.svh"
 `include "bench_run_traffic.svh"
+// The directed runs of the project's test target. Sign-off builds the bench without them,
+// because it runs only its twelve runs, and with them the largest file that the simulator
+// generates grows by half (18 to 28 MB) and takes over an hour to compile.
+`ifdef CALYPSO_DIRECTED_RUNS
 `include "bench_run_limit_lowered.svh"
 `include "bench_run_shared_queue_wait.svh"
 `include "bench_run_shared_cell_free.svh"
@@ -253,6 +257,7 @@ endtask
 `include "bench_run_back_to_back.svh"
 `include "bench_run_small_cells.svh"
 `include "bench_run_expired_reserved.svh"
+`endif
 
 initial begin
   string name;
@@ -287,6 +292,7 @@ initial begin
     "queues": run_queues();
     "reset": run_reset();
     "random": run_random();
+`ifdef CALYPSO_DIRECTED_RUNS
     "limit_lowered": run_limit_lowered();
     "shared_queue_wait": run_shared_queue_wait();
     "shared_cell_free": run_shared_cell_free();
@@ -298,6 +304,7 @@ initial begin
     "small_cells": run_small_cells();
     "small_cells_fast": run_small_cells_fast();
     "expired_reserved": run_expired_reserved();
+`endif
     default: fail($sformatf("unknown test %s", test_name));
   endcase
   finish_bench();

@@ -78,7 +78,7 @@ for width in "${widths[@]}"; do
   # because the sign-off command's bench may not reach inside the design and its netlists
   # have no link manager.
   if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --top-module tb -Itb \
-      +define+CALYPSO_STRIPE_BITS=$width +define+CALYPSO_LINK_CHECK tb/calypso_tb.sv "${rtl[@]}" \
+      +define+CALYPSO_STRIPE_BITS=$width +define+CALYPSO_LINK_CHECK +define+CALYPSO_DIRECTED_RUNS tb/calypso_tb.sv "${rtl[@]}" \
       --Mdir "$dir/obj" -o ../bench -j "$threads" ${BENCH_MAKEFLAGS:+-MAKEFLAGS "$BENCH_MAKEFLAGS"} \
       > "$dir/build.log" 2>&1; then
     echo "STRIPE_BITS $width: the bench does not build, see $dir/build.log"
