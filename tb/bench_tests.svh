@@ -240,6 +240,23 @@ task automatic traffic_defaults();
   gen_max_pending = 6;
 endtask
 
+task automatic fixed_ready(logic [6:0] pattern);
+  for (int n = 0; n < 2; n++) begin
+    chs[n].ready_mode = 2;
+    chs[n].pattern = pattern;
+  end
+endtask
+
+// A fetch lead below 0 asks for the least value at this tick and width
+task automatic short_burst_setup(int sync_words, int laser_lead, int fetch_lead, int scale);
+  reg_write_wait(A_SYNC_WORDS, sync_words);
+  reg_write_wait(A_LASER_LEAD, laser_lead);
+  reg_write_wait(A_FETCH_LEAD, fetch_lead < 0 ? fetch_lead_floor() : fetch_lead);
+  reg_write_wait(A_GRANT_SCALE, scale);
+  $display("BENCH %0d cycles a tick, SYNC_WORDS %0d, LASER_LEAD %0d, FETCH_LEAD %0d (least %0d), GRANT_SCALE %0d",
+           tick_div, cfg_sync_words, cfg_laser_lead, cfg_fetch_lead, fetch_lead_floor(), cfg_grant_scale);
+endtask
+
 `include "bench_run_workload.svh"
 `include "bench_run_registers.svh"
 `include "bench_run_traffic.svh"
