@@ -34,6 +34,87 @@ task automatic fill_table(int n, int count, logic [31:0] first, int length, int 
     grant_push(n, '{start: first + 32'(i * spacing), length: 16'(length), llid: 8'(n), mode: 2'd0, at: -1, want: -1});
 endtask
 
+// Three grants on channel 0: a long one, a short one that starts while the long burst runs, and
+// a long one that reaches its fetch lead 8 words before the first burst ends. The time then
+// stands still until the short burst is over, so the third grant becomes the grant behind the
+// head already inside both leads. It reached them with two grants ahead of it, and the burst
+// before its own has fewer than 17 words, so its first envelope takes the margin.
+task automatic lead_two_grants_behind();
+  int lengths [4] = '{60, 6, 60, 32};
+  int queues [4] = '{4, 5, 6, 6};
+  int frames [3] = '{440, 8, 400};
+  logic [31:0] start [4];
+  int first;
+  int bursts;
+  int deadline;
+  int want;
+  bit found;
+  string sizes;
+  traffic_defaults();
+  tick_div = 7;
+  fixed_ready(7'b0000111);
+  short_burst_setup(4, 6, 4, 8738);
+  for (int i = 0; i < 3; i++) begin
+    fill_queue(queues[i], 1, frames[i]);
+    wait_queue_bytes(queues[i], frames[i]);
+  end
+
+  mpcp_frozen = 1;
+  wait_cycles(2);
+  start[0] = mpcp_now + 32'(lead_max() + 4);
+  start[1] = grant_end(start[0], lengths[0], cfg_grant_scale);
+  start[2] = start[1] + 32'(cfg_laser_lead);
+  start[3] = grant_end(start[2], lengths[2], cfg_grant_scale) + 32'd2;
+  first = gnt_next_id;
+  bursts = chs[0].bursts;
+  for (int i = 0; i < 4; i++)
+    grant_push(0, '{start: start[i], length: 16'(lengths[i]), llid: 8'(queues[i]), mode: 2'd0, at: -1, want: V_ACCEPT});
+  while (grant_queue_size(0) > 0)
+    @(negedge clk);
+  header_log[0].delete();
+  header_logging = 1;
+  mpcp_frozen = 0;
+
+  // one tick short of the third grant's fetch lead
+  while (time_diff(start[2], mpcp_now) > cfg_fetch_lead + 1)
+    @(negedge clk);
+  mpcp_frozen = 1;
+  checks++;
+  if (!(chs[0].in_burst && chs[0].burst.id == first && chs[0].burst_length - chs[0].word_index > 8)) begin
+    fail("the first of three grants is not in its burst one tick before the third grant's fetch lead");
+  end else begin
+    while (chs[0].burst_length - chs[0].word_index > 8)
+      @(negedge clk);
+    jump_delta = 32'd1;
+    jump_at = cyc + 1;
+    deadline = cyc + 200;
+    while (chs[0].bursts < bursts + 2 && cyc < deadline)
+      @(negedge clk);
+    wait_cycles(4);
+  end
+  mpcp_frozen = 0;
+  wait_channels_idle();
+  header_logging = 0;
+
+  // first envelope of queue 6
+  sizes = "";
+  foreach (header_log[0][i])
+    sizes = {sizes, $sformatf(" %0d", header_log[0][i][15:0])};
+  $display("BENCH grants two behind the head: envelopes of%s bytes", sizes);
+  want = 8 * (lengths[2] - cfg_sync_words - envelope_margin() - 1);
+  found = 0;
+  foreach (header_log[0][i]) begin
+    if (!found && header_log[0][i][63:60] == 4'(queues[2])) begin
+      expect_value("payload length of the first envelope of a grant that reached its leads two grants behind the head",
+                   header_log[0][i][15:0], want);
+      found = 1;
+    end
+  end
+  if (!found)
+    fail("the grant that reached its leads two grants behind the head sent no envelope");
+  final_check("grant that reached its leads two grants behind the head");
+endtask
+
 task automatic run_grants();
   int spacing;
   logic [31:0] value;
@@ -164,6 +245,8 @@ task automatic run_grants();
   wait_cycles(3000);
   drain();
   final_check("after a gap of more than 2^31 ticks");
+
+  lead_two_grants_behind();
 endtask
 
 task automatic run_envelopes();
@@ -278,6 +361,17 @@ task automatic fill_queue(int queue, int frames, int length);
   for (int i = 0; i < frames; i++)
     queue_frame(queue, length);
   wait_ingress_done();
+endtask
+
+// QUEUE_BYTES once the queue's last frame is counted
+task automatic wait_queue_bytes(int queue, int want);
+  logic [31:0] value;
+  int deadline;
+  deadline = cyc + 300;
+  do
+    reg_read_wait(A_QUEUE_BYTES + 12'(queue), value);
+  while (value != want && cyc < deadline);
+  expect_value($sformatf("QUEUE_BYTES[%0d] once its frames are stored", queue), value, want);
 endtask
 
 task automatic queue_frame(int queue, int length);
