@@ -249,6 +249,59 @@ task automatic run_grants();
   lead_two_grants_behind();
 endtask
 
+// Channel 1 takes all 1024 bytes of queue 9 in one envelope, and its PCS then holds its ready low
+// inside that envelope. Channel 0's first envelope starts in the cell of the next frame, which
+// holds no byte of channel 1's range, so it takes no margin while channel 1 still reads the queue.
+task automatic own_cell_first_envelope();
+  int queue = 9;
+  int lengths [3];
+  logic [31:0] start;
+  int deadline;
+  traffic_defaults();
+  fixed_ready(7'b0000111);
+  short_burst_setup(4, 6, 4, 10159);
+  lengths = '{cfg_sync_words + 1 + 1024 / 8, 40, 32};
+  fill_queue(queue, 1, 1024);
+  wait_queue_bytes(queue, 1024);
+  header_log[0].delete();
+  header_log[1].delete();
+  header_logging = 1;
+  grant_push(1, '{start: mpcp_now + 32'(lead_max() + 4), length: 16'(lengths[0]), llid: 8'(queue), mode: 2'd0, at: -1, want: V_ACCEPT});
+  while (!(chs[1].in_burst && chs[1].env != null))
+    @(negedge clk);
+  chs[1].pattern = 7'b0000000;
+
+  fill_queue(queue, 1, 300);
+  wait_queue_bytes(queue, 300);
+  start = mpcp_now + 32'(lead_max() + 4);
+  grant_push(0, '{start: start, length: 16'(lengths[1]), llid: 8'(queue), mode: 2'd0, at: -1, want: V_ACCEPT});
+  start = grant_end(start, lengths[1], cfg_grant_scale) + 32'd2;
+  grant_push(0, '{start: start, length: 16'(lengths[2]), llid: 8'(queue), mode: 2'd0, at: -1, want: V_ACCEPT});
+  deadline = cyc + 400;
+  while (header_log[0].size() == 0 && cyc < deadline)
+    @(negedge clk);
+  checks++;
+  if (!(chs[1].in_burst && chs[1].env != null && chs[1].env.seq == header_log[1][0][59:52]))
+    fail("channel 1 is no longer inside its envelope of queue 9 when channel 0 sends its first header");
+  chs[1].pattern = 7'b0000111;
+  wait_channels_idle();
+  header_logging = 0;
+
+  $display("BENCH queue 9 in a cell of its own: %0d and %0d headers, the first of %0d and %0d bytes",
+           header_log[0].size(), header_log[1].size(), header_log[0].size() > 0 ? header_log[0][0][15:0] : 0,
+           header_log[1].size() > 0 ? header_log[1][0][15:0] : 0);
+  checks++;
+  if (header_log[0].size() == 0 || header_log[1].size() == 0) begin
+    fail($sformatf("channels 0 and 1 sent %0d and %0d headers of queue 9", header_log[0].size(), header_log[1].size()));
+  end else begin
+    expect_value("payload length of channel 1's envelope of queue 9", header_log[1][0][15:0],
+                 8 * (lengths[0] - cfg_sync_words - 1));
+    expect_value("payload length of channel 0's first envelope, in a cell of its own", header_log[0][0][15:0],
+                 8 * (lengths[1] - cfg_sync_words - 1));
+  end
+  final_check("first envelope in a cell of its own");
+endtask
+
 task automatic run_envelopes();
   int split_queues [4] = '{0, 5, 10, 15};
   int margins [2] = '{0, 8};
@@ -324,6 +377,8 @@ task automatic run_envelopes();
       scan_among_waiting(n, q);
   drain();
   final_check("scans among waiting queues");
+
+  own_cell_first_envelope();
 endtask
 
 // one short burst on channel n that leaves bytes of the queue behind, so that its scan ends
