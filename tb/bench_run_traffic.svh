@@ -112,7 +112,6 @@ task automatic lead_two_grants_behind();
   end
   if (!found)
     fail("the grant that reached its leads two grants behind the head sent no envelope");
-  final_check("grant that reached its leads two grants behind the head");
 endtask
 
 task automatic run_grants();
@@ -244,9 +243,8 @@ task automatic run_grants();
     chs[n].gen_left = 12;
   wait_cycles(3000);
   drain();
-  final_check("after a gap of more than 2^31 ticks");
-
   lead_two_grants_behind();
+  final_check("after a gap of more than 2^31 ticks and a grant two behind the head");
 endtask
 
 // Channel 1 takes all 1024 bytes of queue 9 in one envelope, and its PCS then holds its ready low
@@ -299,7 +297,6 @@ task automatic own_cell_first_envelope();
     expect_value("payload length of channel 0's first envelope, in a cell of its own", header_log[0][0][15:0],
                  8 * (lengths[1] - cfg_sync_words - 1));
   end
-  final_check("first envelope in a cell of its own");
 endtask
 
 task automatic run_envelopes();
@@ -376,9 +373,8 @@ task automatic run_envelopes();
     for (int q = 0; q < 16; q++)
       scan_among_waiting(n, q);
   drain();
-  final_check("scans among waiting queues");
-
   own_cell_first_envelope();
+  final_check("scans among waiting queues and a first envelope in a cell of its own");
 endtask
 
 // one short burst on channel n that leaves bytes of the queue behind, so that its scan ends
