@@ -419,9 +419,9 @@ task automatic wait_queue_bytes(int queue, int want);
   logic [31:0] value;
   int deadline;
   deadline = cyc + 300;
-  do
+  reg_read_wait(A_QUEUE_BYTES + 12'(queue), value);
+  while (value != want && cyc < deadline)
     reg_read_wait(A_QUEUE_BYTES + 12'(queue), value);
-  while (value != want && cyc < deadline);
   expect_value($sformatf("QUEUE_BYTES[%0d] once its frames are stored", queue), value, want);
 endtask
 
