@@ -1206,11 +1206,15 @@ registers     the map, back-to-back and refused accesses, counters and
 ingress       random frames with every kind of error, words without a
               credit
 grants        full tables, expiry, bad grants across the wrap of the MPCP
-              time, a gap of more than 2^31 ticks
+              time, a gap of more than 2^31 ticks, and a grant that reaches
+              both leads with two grants ahead of it, whose first envelope
+              must take the margin
 envelopes     both channels on the same LLIDs, so that frames split
               between them, an envelope cut at 65528 bytes from a queue
-              that holds the whole buffer, and ``ENV_MARGIN`` 0 and 8,
-              under the floor F
+              that holds the whole buffer, ``ENV_MARGIN`` 0 and 8,
+              under the floor F, and a first envelope that starts in a
+              cell holding none of the other channel's range, which takes
+              no margin while that channel still reads the queue
 queues        an empty and a full buffer, a queue at its limit, a lowered
               limit, ungranted queues while others flow
 reset         resets at the minimum length in mid-frame and mid-burst, in
