@@ -299,11 +299,11 @@ cases named above. A late first envelope now leaves up to the margin of its
 burst as idles, which an OLT that follows the interface already allows for.
 No register, port or reset rule changed.
 
-Release 1.2, candidate
-----------------------
+Release 1.2
+-----------
 
-The views of the release 1.2 candidate ("Calypso-MCRS releases", section
-"Release 1.2, candidate") differ from those of 1.1 as follows.
+The views of release 1.2 ("Calypso-MCRS releases", section "Release 1.2")
+differ from those of 1.1 as follows.
 
 - Software. ``ID`` still reads ``0xCA15_0100`` at 256 bits. The new
   read-only register ``METAL_REV`` (0x00A) reads 0 in every layout built
@@ -326,7 +326,7 @@ The views of the release 1.2 candidate ("Calypso-MCRS releases", section
   279.4 and 171.8 ps for release 1.1. The timing models give 339.9 ps at SS
   and 205.6 ps at FF with an ideal edge at ``clk``.
 
-In the clean clone of the candidate run, ``make handoff`` and ``make
+In the clean clone of the release run, ``make handoff`` and ``make
 handoff-diff`` against the views of release 1.1 (rebuilt from its commit
 e9e25cf at 8 threads) found no pin added, removed or moved and the same
 outline and obstructions. All 1,630 arcs moved by more than 1 ps at both

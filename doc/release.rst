@@ -5,12 +5,17 @@ A release of Calypso-MCRS is a commit of this repository and the views that
 ``make handoff`` builds from it. Nothing built is committed, so chip
 integration rebuilds the views from the commit, which gives the same layout at
 the same thread count (8). Each release passed the whole sign-off with the
-release bars in a clean clone of its commit, and its run record gives the
+release bars in a clone of its commit, and its run record gives the
 figures.
 
 =======  ==========  ============================  ==========================
 release  commit      run record                    what it brought
 =======  ==========  ============================  ==========================
+1.2      394273f     "Release 1.2 run"             spare cells and a metal
+                                                   revision for fixes in
+                                                   metal, seven RTL faults
+                                                   mended, the don't-use
+                                                   list in every session
 1.1      e9e25cf     "Release 1.1 run"             the grant executor's
                                                    first-envelope faults
                                                    mended, wider gap between
@@ -45,22 +50,19 @@ neighbors and the port budgets. The integration notes describe each view and
 how the chip should use it. ``make handoff-diff HANDOFF_OLD=<folder>``
 compares the views with those of an earlier release.
 
-Release 1.2, candidate
-----------------------
+Release 1.2
+-----------
 
-Release 1.2 is a base-layer release built from the RTL in full. It prepares
-the block for a fix in metal alone (spare cells, a metal
+Release 1.2 is commit 394273f, a base-layer release built from the RTL in
+full. It prepares the block for a fix in metal alone (spare cells, a metal
 revision register, a metal-only ECO stage), mends seven faults of the RTL that
 broke the interface with legal input and a read of an unwritten link entry,
-and makes the flow's list of cells not to be used hold in every session. The
-head is its candidate. In a clean clone of commit f73e211, whose layout the
-head's flow rebuilds byte for byte (final DEF sha256 3da8e4e1...), every own
-check passed, and the sign-off command with ``--record`` had passed every
-check that it had ended, the timing among them, while its bench, mutants,
-coverage, gate-level, DRC, IR-drop, power, routing and clock checks still ran
-(run record "Release 1.2 candidate run"). That run, the record it writes and
-the run with the release bars are still to be made, so 1.2 is not released
-yet.
+and makes the flow's list of cells not to be used hold in every session. Its
+layout is that of commit f73e211 (final DEF sha256 3da8e4e1...), which no
+later commit changed. In a clone of the commit, ``make signoff
+SIGNOFF_ARGS=--release`` printed SIGNOFF PASS and every own check passed,
+and ``make handoff`` and ``make handoff-diff`` against 1.1 followed (run
+record "Release 1.2 run").
 
 What changed
 ~~~~~~~~~~~~
@@ -107,15 +109,17 @@ What changed
   (``make check-dont-use``, run record "Cells not to be used, in every
   session that resizes").
 - Bench and checks. 11 directed runs joined ``make test``, which now builds
-  the bench without C++ optimization. ``check-floorplan`` judges the
+  the bench without C++ optimization. The ``grants`` and ``envelopes`` runs
+  check the margin of a grant that reaches its leads two grants behind the
+  head and of a first envelope in a cell that the other channel's range does
+  not hold, which catch two mutants of the mended RTL. ``check-floorplan`` judges the
   starting utilization with the netlist of RTL freeze. ``make gate-level``
   runs the bench on the routed netlist from random start states.
 
 What the chip must change
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Nothing at the pins. The integration notes, section "Release 1.2,
-candidate", list
+Nothing at the pins. The integration notes, section "Release 1.2", list
 what software, scan and clock see, and the comparison of the views with
 those of release 1.1: no pin added, removed or moved, the same outline and
 obstructions, and new timing models, so the chip must be timed again.
@@ -150,8 +154,8 @@ Known limitations
   at the planned spacing. The bus-plan check holds every bus's longest wire
   between repeaters to the limit that the plan derives from its delay per mm.
 - Mutant 2 survives the sign-off command's bench. The project's link-entry
-  check catches it in ``make test``. Mutants 7 and 30 are proved equal at
-  their units' ports. The searches that show mutants 1 and 102 changing what
+  check catches it in ``make test``. Survivors 7 and 31 are proved equal at
+  their units' ports (31 is the change of mutant 30 in the draw of 1.1). The searches that show mutants 1 and 102 changing what
   ingress shows at its ports no longer end within 15 minutes
   (``make mutant-proofs-ingress``, outside sign-off and CI).
 

@@ -439,3 +439,13 @@ standard cells only; the 40 macros add 24,227 um2 to every run.
      - 163
      - 0
      - 15,976 (flow, cells and macros 40,203)
+   * - `release 1.2 run <release_1_2.rst>`_, the two mutant cases, ``signoff run --record``, then ``make signoff`` with the release bars, hand-off and its comparison with 1.1
+     - f64aae3, 394273f
+     - 256
+     - sign-off, SIGNOFF PASS
+     - +8.2 (sign-off)
+     - 0
+     - +17.5 (sign-off, FF)
+     - 163
+     - 0
+     - 15,621 (sign-off); 27 of 30 and 18 of 20 mutants
