@@ -149,6 +149,14 @@ runs pass at each of 128, 256 and 512 bits, and ``small_cells_fast`` fails as
 the listed miss (``pcs0 word c0/0000000000000000 inside an envelope is not a
 payload quantum``).
 
+CI
+--
+
+A dry run of CI on commit b340a6c, in a fresh clone with the lock beside it
+and an empty HOME, passed in 32 minutes: ``ci-layout: 16 passed, 0 failed``,
+with the same final DEF, and ``ci-function: passed`` (bench 15 of 15,
+coverage, mutants 2 of 2).
+
 Not run
 -------
 
