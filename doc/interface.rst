@@ -244,7 +244,7 @@ at most M cycles after its last word:
 =================  =====  =====
 
 With no earlier cell waiting for the buffer and the scheduler idle, a cell
-counts 4 cycles after its first word, and a frame's bytes 11 + 512 /
+counts 4 cycles after its first word, and a frame's bytes 10 + 1024 /
 ``STRIPE_BITS`` cycles after its last word.
 
 ``ing_ready`` is high in every cycle outside reset while ``CTRL.ING_EN`` is 1,
@@ -323,7 +323,8 @@ as follows, each step in the first cycle in which its condition holds:
 1. If ``start`` is no longer after ``mpcp_time`` before the laser was raised,
    the grant is discarded and counted in ``GNTn_EXPIRED``, and the next grant
    becomes the head. A grant whose laser lead and start are reached in the
-   same cycle, as when ``mpcp_time`` jumps past both, is discarded as expired.
+   same cycle while no burst keeps the laser on for it, as when ``mpcp_time``
+   jumps past both, is discarded as expired.
    A grant whose start passes while it waits behind a burst runs right after
    that burst when the laser stays on for it (step 5), and is discarded as
    expired otherwise. A discarded grant has reserved nothing, so the bytes of

@@ -368,11 +368,7 @@ laser, because a grant whose start passes before its laser rises is
 discarded and must not take reserved bytes with it. Step 3 therefore comes at
 the smaller of ``LASER_LEAD`` and ``FETCH_LEAD``, and the bound holds for that
 smaller lead. "Calypso-MCRS interface", section "Execution", states this
-bound. An earlier form of it counted only to the first quantum (25 cycles),
-and seed 1005 of the ``random`` run at 256 bits
-drew a lead of 10 ticks with T = 2 and 3 sync words, which that form allowed
-and this one does not. The header came 2 slots late and the burst ended inside
-its first envelope.
+bound.
 
 ============================  ==========  ===========  ============
 case                          T (cycles)  sync words   least lead

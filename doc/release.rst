@@ -299,7 +299,7 @@ them registers, with 11,518.7 um2 of standard cells (LEF sizes) and
 netlist of 42832bb, one change earlier, and is fixed in ``flow/outline.mk``:
 a die of 363.528 x 165.240 um (60,069 um2) and a core of 359.208 x 160.920 um.
 From then on an RTL change needs a reason from a report, a review or a
-failing test. Four followed.
+failing test. These followed.
 
 - Commit bf3f240, before release 1.0. The ``envelopes`` run failed at 128
   bits, because a later envelope's header waited for a whole cell, four
@@ -317,6 +317,9 @@ failing test. Four followed.
   cycles of the fetch lead.
 - Commit 2253c79, before release 1.2. The ``METAL_REV`` register, so that a
   fix in metal alone can be told from the layout it was made from.
+- Commit f73e211, release 1.2. Seven faults that broke the interface with
+  legal input, and a scan's read of an unwritten link entry, each shown by a
+  failing run of ``make test`` (section "Release 1.2", "What changed").
 
 =========  ==================================  ========  =========
 commit     RTL                                 cells     registers
@@ -326,6 +329,7 @@ bf3f240    header waits for two stripes        74,877    19,817
 2d15df9    head room loaded with the grant     74,682    19,817
 b32f101    late first envelope takes margin    76,293    19,825
 2253c79    ``METAL_REV`` register              75,677    19,825
+f73e211    release 1.2 mends                   81,777    20,642
 =========  ==================================  ========  =========
 
 The cell counts are the synthesis script's own, with macros. The sign-off
@@ -348,4 +352,7 @@ Fifth full sign-off run        d581864   PASS            macro rows 8.64 um apar
 Sixth full sign-off run        2d15df9   PASS            first first-envelope fix
 Seventh full sign-off run      e323e03   PASS            second first-envelope fix
 Release 1.1 run                e9e25cf   PASS, release   release 1.1
+Release 1.2 candidate run      f73e211   no verdict      the mended RTL laid out, own
+                                                         checks, record not ended
+Release 1.2 run                394273f   PASS, release   release 1.2
 =============================  ========  ==============  =====================================
