@@ -510,13 +510,30 @@ module cell_fetch
   logic [9:0] deferred_cell [4];
   logic [3:0] deferred_queue [4];
   logic [3:0][1:0] deferred_waiting;
+  logic [3:0] deferred_valid;
+  logic [3:0] deferred_ended;
   logic [1:0] deferred_write;
   logic [1:0] deferred_read;
   logic [2:0] deferred_count;
   logic deferred_release;
 
-  assign deferred_release = deferred_count != 3'd0 && deferred_waiting[deferred_read] == 2'd0 && !land_release
-                            && (meta_count + release_count) <= 4'd7;
+  // A held cell waits for the other channel's reservations of its own queue,
+  // and those land in the other channel's order, not in ours. So we release
+  // any held cell whose wait has ended, the lowest slot first, and a new
+  // held cell takes the lowest free slot.
+  always_comb begin
+    deferred_write = 2'd0;
+    deferred_read = 2'd0;
+    for (int i = 3; i >= 0; i--) begin
+      deferred_ended[i] = deferred_valid[i] && deferred_waiting[i] == 2'd0;
+      if (!deferred_valid[i])
+        deferred_write = 2'(i);
+      if (deferred_ended[i])
+        deferred_read = 2'(i);
+    end
+  end
+
+  assign deferred_release = deferred_ended != 4'd0 && !land_release && (meta_count + release_count) <= 4'd7;
 
   always_ff @(posedge clk) begin
     if (land_defer) begin
@@ -527,16 +544,17 @@ module cell_fetch
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      deferred_write <= 2'd0;
-      deferred_read <= 2'd0;
+      deferred_valid <= 4'd0;
       deferred_count <= 3'd0;
       deferred_waiting <= '0;
     end else begin
-      if (land_defer)
-        deferred_write <= deferred_write + 2'd1;
-      if (deferred_release)
-        deferred_read <= deferred_read + 2'd1;
       deferred_count <= deferred_count + 3'(land_defer) - 3'(deferred_release);
+      for (int i = 0; i < 4; i++) begin
+        if (land_defer && deferred_write == 2'(i))
+          deferred_valid[i] <= 1'b1;
+        else if (deferred_release && deferred_read == 2'(i))
+          deferred_valid[i] <= 1'b0;
+      end
       for (int i = 0; i < 4; i++) begin
         if (land_defer && deferred_write == 2'(i))
           deferred_waiting[i] <= wait_left - 2'(other_match_range);
