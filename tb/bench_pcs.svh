@@ -88,10 +88,16 @@ function automatic void pcs_take(int n, int t, logic [63:0] data, logic [7:0] ct
       fail($sformatf("pcs%0d presents %02h/%016h in reset, not an idle", n, ctrl, data));
     return;
   end
+  // Without sync words a burst shows only by its timing, so it begins at the take that step 4
+  // gives and its first word is parsed like any other.
+  if (!c.in_burst && cfg_sync_words == 0 && burst_due(c, t)) begin
+    burst_begin(c, t, previous, SYNC_DATA);
+    c.word_index = 0;
+  end
   if (!c.in_burst) begin
-    if (previous == c.burst_end)
+    if (previous == c.burst_end && cfg_sync_words > 0)
       held_burst_check(c, ctrl);
-    if (ctrl == CTRL_SYNC) begin
+    if (ctrl == CTRL_SYNC && cfg_sync_words > 0) begin
       burst_begin(c, t, previous, data);
     end else begin
       if (ctrl != CTRL_IDLE || data != 64'h0)
@@ -183,6 +189,23 @@ function automatic void burst_begin(channel_state c, int t, int previous, logic 
   c.burst_first = t;
   if (c.burst_length == 1)
     burst_done(c, t);
+endfunction
+
+// The first word of a burst is the take of the first ready at or after s + 3, and not before the
+// first take after the last word L of the burst before. A grant that reached the grant pins in
+// L - 10 waits for the ready of L, and one that came later for the ready of L + 1.
+function automatic bit burst_due(channel_state c, int t);
+  grant_rec g;
+  int ready_from;
+  g = live_grant(c, 0);
+  if (g == null || g.start_cycle < 0)
+    return 0;
+  ready_from = g.start_cycle + 3;
+  if (g.accept_cycle == c.burst_end - 10 && ready_from < c.burst_end)
+    ready_from = c.burst_end;
+  if (g.accept_cycle > c.burst_end - 10 && ready_from < c.burst_end + 1)
+    ready_from = c.burst_end + 1;
+  return t - 2 >= ready_from && t > c.burst_end;
 endfunction
 
 // the first take after the last word of a burst belongs to the burst that it held
