@@ -274,6 +274,8 @@ endtask
 `include "bench_run_back_to_back.svh"
 `include "bench_run_small_cells.svh"
 `include "bench_run_expired_reserved.svh"
+`include "bench_chain.svh"
+`include "bench_run_chain_after_3_words.svh"
 `endif
 
 initial begin
@@ -321,6 +323,7 @@ initial begin
     "small_cells": run_small_cells();
     "small_cells_fast": run_small_cells_fast();
     "expired_reserved": run_expired_reserved();
+    "chain_after_3_words": run_chain_after_3_words();
 `endif
     default: fail($sformatf("unknown test %s", test_name));
   endcase
