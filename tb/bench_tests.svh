@@ -276,6 +276,7 @@ endtask
 `include "bench_run_expired_reserved.svh"
 `include "bench_chain.svh"
 `include "bench_run_chain_after_3_words.svh"
+`include "bench_run_chain_after_2_words.svh"
 `endif
 
 initial begin
@@ -324,6 +325,7 @@ initial begin
     "small_cells_fast": run_small_cells_fast();
     "expired_reserved": run_expired_reserved();
     "chain_after_3_words": run_chain_after_3_words();
+    "chain_after_2_words": run_chain_after_2_words();
 `endif
     default: fail($sformatf("unknown test %s", test_name));
   endcase

@@ -62,8 +62,9 @@ runs=(
   # walk of 3 cycles a cell, and the envelope gets idles ("Calypso-MCRS interface", "Envelopes").
   "+test=small_cells_fast"
   "+test=expired_reserved"
-  # bursts behind 3-word bursts, with the PCS ready in adjacent cycles
+  # bursts behind 3-word and 2-word bursts, with the PCS ready in adjacent cycles
   "+test=chain_after_3_words"
+  "+test=chain_after_2_words"
 )
 
 rtl=(rtl/calypso_pkg.sv)
