@@ -277,6 +277,7 @@ endtask
 `include "bench_chain.svh"
 `include "bench_run_chain_after_3_words.svh"
 `include "bench_run_chain_after_2_words.svh"
+`include "bench_run_chain_cut_512.svh"
 `endif
 
 initial begin
@@ -326,6 +327,7 @@ initial begin
     "expired_reserved": run_expired_reserved();
     "chain_after_3_words": run_chain_after_3_words();
     "chain_after_2_words": run_chain_after_2_words();
+    "chain_cut_512": run_chain_cut_512();
 `endif
     default: fail($sformatf("unknown test %s", test_name));
   endcase

@@ -62,9 +62,10 @@ runs=(
   # walk of 3 cycles a cell, and the envelope gets idles ("Calypso-MCRS interface", "Envelopes").
   "+test=small_cells_fast"
   "+test=expired_reserved"
-  # bursts behind 3-word and 2-word bursts, with the PCS ready in adjacent cycles
+  # bursts behind 3-word and 2-word bursts, and first envelopes of back-to-back bursts at 512 bits
   "+test=chain_after_3_words"
   "+test=chain_after_2_words"
+  "+test=chain_cut_512"
 )
 
 rtl=(rtl/calypso_pkg.sv)
