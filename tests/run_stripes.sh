@@ -62,6 +62,8 @@ runs=(
   # walk of 3 cycles a cell, and the envelope gets idles ("Calypso-MCRS interface", "Envelopes").
   "+test=small_cells_fast"
   "+test=expired_reserved"
+  # Frames of 8 to 10 bytes with the PCS ready in 3 of 7 cycles, at every width.
+  "+test=small_cells_8_10"
 )
 
 rtl=(rtl/calypso_pkg.sv)
