@@ -275,6 +275,7 @@ endtask
 `include "bench_run_small_cells.svh"
 `include "bench_run_expired_reserved.svh"
 `include "bench_run_small_cells_8_10.svh"
+`include "bench_run_margin_floor_512.svh"
 `endif
 
 initial begin
@@ -323,6 +324,7 @@ initial begin
     "small_cells_fast": run_small_cells_fast();
     "expired_reserved": run_expired_reserved();
     "small_cells_8_10": run_small_cells_8_10();
+    "margin_floor_512": run_margin_floor_512();
 `endif
     default: fail($sformatf("unknown test %s", test_name));
   endcase

@@ -64,6 +64,9 @@ runs=(
   "+test=expired_reserved"
   # Frames of 8 to 10 bytes with the PCS ready in 3 of 7 cycles, at every width.
   "+test=small_cells_8_10"
+  # Envelopes sized with the margin floor over frames of 11 to 40 bytes. The draw of seed 1
+  # cuts quanta at 512 bits, and the same input must pass at 128 and 256.
+  "+test=margin_floor_512 +seed=1"
 )
 
 rtl=(rtl/calypso_pkg.sv)
