@@ -276,6 +276,7 @@ endtask
 `include "bench_run_expired_reserved.svh"
 `include "bench_run_small_cells_8_10.svh"
 `include "bench_run_margin_floor_512.svh"
+`include "bench_run_held_cell_order.svh"
 `endif
 
 initial begin
@@ -325,6 +326,7 @@ initial begin
     "expired_reserved": run_expired_reserved();
     "small_cells_8_10": run_small_cells_8_10();
     "margin_floor_512": run_margin_floor_512();
+    "held_cell_order": run_held_cell_order();
 `endif
     default: fail($sformatf("unknown test %s", test_name));
   endcase

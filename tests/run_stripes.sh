@@ -67,6 +67,8 @@ runs=(
   # Envelopes sized with the margin floor over frames of 11 to 40 bytes. The draw of seed 1
   # cuts quanta at 512 bits, and the same input must pass at 128 and 256.
   "+test=margin_floor_512 +seed=1"
+  # A shared first cell of queue 6 that must be freed while one of queue 4 still waits.
+  "+test=held_cell_order"
 )
 
 rtl=(rtl/calypso_pkg.sv)
