@@ -278,6 +278,9 @@ endtask
 `include "bench_run_chain_after_3_words.svh"
 `include "bench_run_chain_after_2_words.svh"
 `include "bench_run_chain_cut_512.svh"
+`include "bench_run_small_cells_8_10.svh"
+`include "bench_run_margin_floor_512.svh"
+`include "bench_run_held_cell_order.svh"
 `endif
 
 initial begin
@@ -328,6 +331,9 @@ initial begin
     "chain_after_3_words": run_chain_after_3_words();
     "chain_after_2_words": run_chain_after_2_words();
     "chain_cut_512": run_chain_cut_512();
+    "small_cells_8_10": run_small_cells_8_10();
+    "margin_floor_512": run_margin_floor_512();
+    "held_cell_order": run_held_cell_order();
 `endif
     default: fail($sformatf("unknown test %s", test_name));
   endcase

@@ -66,6 +66,13 @@ runs=(
   "+test=chain_after_3_words"
   "+test=chain_after_2_words"
   "+test=chain_cut_512"
+  # Frames of 8 to 10 bytes with the PCS ready in 3 of 7 cycles, at every width.
+  "+test=small_cells_8_10"
+  # Envelopes sized with the margin floor over frames of 11 to 40 bytes. The draw of seed 1
+  # cuts quanta at 512 bits, and the same input must pass at 128 and 256.
+  "+test=margin_floor_512 +seed=1"
+  # A shared first cell of queue 6 that must be freed while one of queue 4 still waits.
+  "+test=held_cell_order"
 )
 
 rtl=(rtl/calypso_pkg.sv)
