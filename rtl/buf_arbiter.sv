@@ -4,6 +4,8 @@
 // access a cycle. Grants are registered as one command a group at the end of
 // the cycle, and each access then holds its group's command register in the
 // next cycle, its bank in the one after, and its side bus three cycles later.
+// When the oldest write has waited, its group is flagged to one channel, which
+// leaves its next slot on that group to the write.
 module buf_arbiter
   import calypso_pkg::*;
 (
@@ -28,7 +30,8 @@ module buf_arbiter
   output logic [GROUPS-1:0][ACCESS_BITS-1:0] command_access,
 
   output logic [CHANNELS-1:0] land,
-  output logic [GROUP_BITS-1:0] land_group
+  output logic [GROUP_BITS-1:0] land_group,
+  output logic [GROUPS-1:0] write_waiting
 );
 
   // Checks start in the fourth cycle of the first reset, because from a random
@@ -182,16 +185,42 @@ module buf_arbiter
     end
   end
 
-  // A channel reads one group in at most 3 of 4 slots in a row, so seven
-  // cycles in a row with a read of the write's group take 4 slots of one
-  // channel on that group, and the oldest write waits at most 6 cycles. A
-  // unit bench that reads one group more often may hold a write longer, and
-  // the check then does not apply.
+  // Slot yield for a waiting write. The oldest write is held only by a read
+  // of its own group, and the reads of the next two cycles are already
+  // decided. In the third or fourth cycle of a wait we flag the group, picking
+  // the cycle whose read three cycles on falls to the channel whose turn it is
+  // to yield. That channel's cell fetch then leaves its slot on the group
+  // free, so the write goes in by the seventh cycle, and the channels take
+  // turns in giving up a slot.
   logic [GROUPS-1:0] read_of_group;
+  logic [GROUPS-1:0] wait_now;
+  logic [2:0] wait_length;
+  logic yield_channel;
+  logic yield_now;
 
   always_comb begin
-    for (int g = 0; g < GROUPS; g++)
+    for (int g = 0; g < GROUPS; g++) begin
       read_of_group[g] = read_valid && read_group == GROUP_BITS'(g);
+      wait_now[g] = write_oldest[g] && read_of_group[g];
+    end
+  end
+
+  assign yield_now = |wait_now && (wait_length == 3'd2 || wait_length == 3'd3) && phase != yield_channel;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      wait_length <= 3'd0;
+      yield_channel <= 1'b0;
+      write_waiting <= '0;
+    end else begin
+      if (!(|wait_now))
+        wait_length <= 3'd0;
+      else
+        wait_length <= wait_length + 3'd1;
+      if (yield_now)
+        yield_channel <= ~yield_channel;
+      write_waiting <= yield_now ? wait_now : '0;
+    end
   end
 
   // verilator lint_off TICKCOUNT
@@ -200,13 +229,20 @@ module buf_arbiter
       if (checks_armed && !reset) begin
         write_waits_at_most_6: assert (!(write_held[g] && $past(write_held[g], 1) && $past(write_held[g], 2)
                                           && $past(write_held[g], 3) && $past(write_held[g], 4)
-                                          && $past(write_held[g], 5) && $past(write_held[g], 6)
-                                          && !(read_of_group[g] && $past(read_of_group[g], 2)
-                                               && $past(read_of_group[g], 4) && $past(read_of_group[g], 6))));
+                                          && $past(write_held[g], 5) && $past(write_held[g], 6)));
       end
     end
   end
   // verilator lint_on TICKCOUNT
+
+  // No read of a flagged group two cycles after its flag
+  for (genvar n = 0; n < CHANNELS; n++) begin : yield_rules
+    always_ff @(posedge clk) begin
+      if (checks_armed && !reset && !$past(reset, 2)) begin
+        slot_left_to_write: assert (!(rd_req[n] && $past(write_waiting[rd_cell[n][GROUP_BITS-1:0]], 2)));
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (checks_armed && !reset) begin

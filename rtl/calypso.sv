@@ -349,6 +349,7 @@ module calypso
   logic [1:0][1:0] rd_access;
   logic [1:0] land;
   logic [STRIPE_BITS-1:0] land_data;
+  logic [3:0] write_waiting;
 
   cell_buffer buffer (
     .clk(clk),
@@ -365,7 +366,8 @@ module calypso
     .rd_cell(rd_cell),
     .rd_access(rd_access),
     .land(land),
-    .land_data(land_data)
+    .land_data(land_data),
+    .write_waiting(write_waiting)
   );
 
   // Channels
@@ -459,6 +461,7 @@ module calypso
       .rd_access(rd_access[n]),
       .land(land[n]),
       .land_data(land_data),
+      .write_waiting(write_waiting),
       .events(events[EV_CHANNEL_BASE + n*EV_CHANNEL_STRIDE +: EV_CHANNEL_STRIDE])
     );
   end

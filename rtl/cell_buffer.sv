@@ -22,7 +22,8 @@ module cell_buffer
   input  logic [CHANNELS-1:0][CELL_INDEX_BITS-1:0] rd_cell,
   input  logic [CHANNELS-1:0][ACCESS_BITS-1:0] rd_access,
   output logic [CHANNELS-1:0] land,
-  output logic [STRIPE_BITS-1:0] land_data
+  output logic [STRIPE_BITS-1:0] land_data,
+  output logic [GROUPS-1:0] write_waiting
 );
 
   // Checks start in the fourth cycle of the first reset, because from a random
@@ -111,7 +112,8 @@ module cell_buffer
     .command_bank(command_bank),
     .command_access(command_access),
     .land(land),
-    .land_group(land_group)
+    .land_group(land_group),
+    .write_waiting(write_waiting)
   );
 
   for (genvar g = 0; g < GROUPS; g++) begin : groups

@@ -62,6 +62,7 @@ module cell_fetch
   output logic [9:0] rd_cell,
   output logic [1:0] rd_access,
   input  logic land,
+  input  logic [3:0] write_waiting,
   output logic [$clog2(STRIPE_BYTES)-1:0] land_offset,
   output logic [$clog2(STRIPE_BYTES):0] land_count,
   output logic land_frame_end,
@@ -292,8 +293,6 @@ module cell_fetch
   logic [CREDIT_BITS-1:0] credit_room;
   logic [3:0] meta_count;
   logic [3:0] release_count;
-  logic [2:0] slot_used;
-  logic [2:0][1:0] slot_group;
   logic issue;
 
   // The access range and the byte bounds of a record are worked out as it is
@@ -355,24 +354,8 @@ module cell_fetch
     candidate.range_end <= head.range_end && is_last_access;
     candidate.release_cell <= head.release_cell && is_last_access;
     candidate.shared <= head.shared;
-    candidate.group_held <= slot_used == 3'b111 && slot_group[0] == head.index[1:0]
-                            && slot_group[1] == head.index[1:0] && slot_group[2] == head.index[1:0];
-  end
-
-  // A channel reads one group in at most 3 of 4 slots in a row. Each cycle of
-  // a write's wait holds a read of its own group, and 7 such cycles in a row
-  // would take 4 slots of one channel, so the oldest write waits at most 6
-  // cycles. Stripes of other groups go in every slot.
-  always_ff @(posedge clk) begin
-    if (reset)
-      slot_used <= 3'b000;
-    else if (phase != 1'(CHANNEL))
-      slot_used <= {slot_used[1:0], issue};
-  end
-
-  always_ff @(posedge clk) begin
-    if (phase != 1'(CHANNEL))
-      slot_group <= {slot_group[1:0], candidate.index[1:0]};
+    // slot left to a write that the arbiter flags as waiting
+    candidate.group_held <= write_waiting[head.index[1:0]];
   end
 
   // The phase keeps at most 3 stripes in flight, which the read list holds.
@@ -685,10 +668,8 @@ module cell_fetch
         else $error("landing without a read in flight");
       assert (meta_count <= 4'd3)
         else $error("more than 3 stripes in flight");
-      assert (!(rd_req && $past(rd_req, 2) && $past(rd_req, 4) && $past(rd_req, 6)
-                && rd_cell[1:0] == $past(rd_cell[1:0], 2) && rd_cell[1:0] == $past(rd_cell[1:0], 4)
-                && rd_cell[1:0] == $past(rd_cell[1:0], 6)))
-        else $error("one group read in 4 slots in a row");
+      assert (!(rd_req && $past(write_waiting[rd_cell[1:0]], 2)))
+        else $error("read of a group left to a waiting write");
       assert (!(issue && phase == 1'(CHANNEL)))
         else $error("read request outside the channel phase");
       assert (credit_room <= CREDIT_BITS'(CAPACITY))

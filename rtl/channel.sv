@@ -81,6 +81,7 @@ module channel
   output logic [1:0] rd_access,
   input  logic land,
   input  logic [STRIPE_BITS-1:0] land_data,
+  input  logic [3:0] write_waiting,
 
   output logic [EV_CHANNEL_STRIDE-1:0] events
 );
@@ -246,6 +247,7 @@ module channel
     .rd_cell(rd_cell),
     .rd_access(rd_access),
     .land(land),
+    .write_waiting(write_waiting),
     .land_offset(land_offset),
     .land_count(land_count),
     .land_frame_end(land_frame_end),
