@@ -37,12 +37,12 @@ A channel's grant executor compares its head grant with the MPCP time. At the
 fetch lead it asks the envelope scheduler for a byte range of the grant's
 queue. The scheduler answers with the start cell, offset, length and sequence
 number. The channel's cell fetch walks the link entries of the range and
-requests the stripes that hold its bytes, in its own phase and never from one
-group in 4 of its slots in a row. Each stripe lands in the channel's
-staging register 5 cycles after its request. The byte aligner shifts the
-range's bytes into 8-byte quanta, and the envelope formatter sends sync
-words, the header and the quanta on the PCS ready slots. A cell is freed once
-every reservation that covers it has landed its read.
+requests the stripes that hold its bytes in its own phase, but leaves a slot
+to a write that the arbiter flags as waiting. Each stripe lands in the
+channel's staging register 5 cycles after its request. The byte aligner
+shifts the range's bytes into 8-byte quanta, and the envelope formatter sends
+sync words, the header and the quanta on the PCS ready slots. A cell is freed
+once every reservation that covers it has landed its read.
 
 Units
 ~~~~~
@@ -127,13 +127,25 @@ rows used a macro  256     256     256
 
 The arbiter gives at most one access to a group in a cycle, and one write in
 a cycle. Channel 0 may request only in even cycles and channel 1 only in odd
-ones. A channel may use every one of its slots, but it never reads one group
-in 4 of its slots in a row, so it reads up to 4 stripes in 8 cycles, and 3
-when all its stripes lie in one group. A write is granted in any cycle in
-which its group is not the group of that cycle's read. Seven cycles in a row
-that read the write's group would need 4 slots in a row of one channel on
-that group, so the oldest write waits at most 6 cycles. The phase alone keeps
-at most 3 stripes of a channel in flight.
+ones, so a channel reads up to 4 stripes in 8 cycles. A write is granted in
+any cycle in which its group is not the group of that cycle's read. While
+only one channel reads the oldest write's group, the write goes in the other
+channel's slot, so it waits at most one cycle and no read gives way to it.
+
+The oldest write waits longer only while both channels read its group. The
+reads of the two cycles after a wait begins are already decided when the
+arbiter sees it, so the arbiter flags the group in the third or the fourth
+cycle of the wait, whichever puts the read three cycles later on the channel
+whose turn it is to give way. That channel's cell fetch leaves the slot
+empty, the write goes in, and the turn passes to the other channel. The slot
+stays empty even if the write has gone in before it, in a cycle that read
+another group. A wait
+that begins in cycle 0 with channel 0 to give way, for example, is flagged in
+cycle 3, and the write goes in in cycle 6. The oldest write therefore waits
+at most 6 cycles. If both channels read one group in every slot and a write of
+that group is always waiting, a write goes in every 7 cycles, and each
+channel gives up one slot in 14 cycles and keeps 6 of its 7 slots. The phase
+alone keeps at most 3 stripes of a channel in flight.
 
 =====================================  ==========  ==========  ==========
 ``STRIPE_BITS``                        512         256         128
@@ -521,8 +533,8 @@ free-list traffic and scans go first at a link macro, and each cycle that the
 walk loses there adds a cycle to its loop. A range that leaves bytes behind
 also has a position scan, which follows the same links at the same pace and
 asks for the same entries, so the walk often loses a cycle to it. The issue
-stage can use every one of the channel's slots, one every 2 cycles, but a
-fourth slot in a row on one group stays empty. The quantum buffer's credit
+stage can use every one of the channel's slots, one every 2 cycles, but for
+those that it leaves to a waiting write. The quantum buffer's credit
 never binds for short cells, because a stripe's pushes come back about 10
 cycles after its credit is taken.
 
@@ -531,7 +543,7 @@ bound on one channel                       in 8 cycles
 =========================================  ===================
 link read loop, 3 cycles a cell            2.67 cells
 request phase                              4 stripes
-range in one group, 3 slots in 4           3 stripes
+range in one group, writes always waiting  3.43 stripes
 PCS at 2 in 7, frames of 8 bytes           2.29 cells
 PCS at 3 in 7, frames of 8 bytes           3.43 cells
 =========================================  ===================
@@ -543,9 +555,11 @@ bytes. At 3 ready cycles in 7 it needs 10.3 bytes a cell, so a run of frames
 of 8 to 10 bytes falls behind the PCS. Its envelope then shows idles
 (``UNDERRUNn``), and because the envelope was sized for the words left, it
 also runs past its burst (``OVERRUNn``). The stripes keep up at 3 in 7 for
-every frame length while the cells of a range change group. A range whose
-cells all lie in one group gets 3 slots in 4, which leaves frames of 17 and 18
-bytes at 128 bits 7% and 2% short. A link read loop of 2 cycles, with walks
+every frame length while no other channel reads the range's group. When both
+channels read one group and its writes always wait, a channel keeps 3.43
+stripes in 8 cycles. That covers the 3.23 that frames of 17 bytes need at 128
+bits (two stripes a cell), and it leaves no margin for frames of 8 bytes,
+which need exactly 3.43. A link read loop of 2 cycles, with walks
 ahead of the free-list writes at the macros, would cover every frame length.
 It needs the entry in the cycle that the macro delivers it, which the link
 manager does not give.
@@ -1168,8 +1182,9 @@ The following rules are part of the design.
    receiver can always order the two channels' envelopes.
 7. ``hold_free`` of a group rises only when no write of that group is in
    flight, with the ``written`` pulse, not when the last write is granted.
-8. No channel reads one group in 4 of its slots in a row, which bounds the
-   wait of a write to 6 cycles.
+8. A channel leaves its slot on a group free when the arbiter flags that
+   group for a waiting write, and the channels take turns, which bounds the
+   wait of the oldest write to 6 cycles.
 9. The link manager forwards a link entry that is written and read in the
    same cycle.
 
@@ -1183,11 +1198,12 @@ one channel's envelopes hold is freed as soon as that channel has read it.
 For rule 6 the envelope scheduler keeps
 up to 4 unsent envelopes of each channel, each with the count of sequence
 numbers that its queue has handed out since, and refuses the other channel a
-reservation from that queue once the count reaches 128. For rule 8 the cell
-fetch keeps the groups of its last three slots and holds a stripe whose
-group they all share. The scheduler asserts the window, the cell fetch that
-no group is read in 4 of its slots in a row, and the arbiter that the oldest
-write waits at most 6 cycles while the reads keep that rule.
+reservation from that queue once the count reaches 128. For rule 8 the
+arbiter counts the cycles that the oldest write has waited and flags its group
+for one cycle, and the cell fetch then holds a stripe of that group out of its
+next slot. The scheduler asserts the window, the cell fetch and the arbiter
+that no flagged group is read, and the arbiter that the oldest write waits at
+most 6 cycles.
 
 Verification
 ------------
