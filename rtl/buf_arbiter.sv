@@ -239,7 +239,7 @@ module buf_arbiter
   for (genvar n = 0; n < CHANNELS; n++) begin : yield_rules
     always_ff @(posedge clk) begin
       if (checks_armed && !reset && !$past(reset, 2)) begin
-        slot_left_to_write: assert (!(rd_req[n] && $past(write_waiting[rd_cell[n][GROUP_BITS-1:0]], 2)));
+        slot_left_to_write: assert (!(rd_req[n] && |($past(write_waiting, 2) & (GROUPS'(1) << rd_cell[n][GROUP_BITS-1:0]))));
       end
     end
   end

@@ -668,7 +668,7 @@ module cell_fetch
         else $error("landing without a read in flight");
       assert (meta_count <= 4'd3)
         else $error("more than 3 stripes in flight");
-      assert (!(rd_req && $past(write_waiting[rd_cell[1:0]], 2)))
+      assert (!(rd_req && |($past(write_waiting, 2) & (4'd1 << rd_cell[1:0]))))
         else $error("read of a group left to a waiting write");
       assert (!(issue && phase == 1'(CHANNEL)))
         else $error("read request outside the channel phase");
