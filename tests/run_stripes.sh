@@ -62,6 +62,8 @@ runs=(
   # walk of 3 cycles a cell, and the envelope gets idles ("Calypso-MCRS interface", "Envelopes").
   "+test=small_cells_fast"
   "+test=expired_reserved"
+  # frames of 17 and 18 bytes whose cells all lie in one bank group, PCS ready in 3 of 7 cycles
+  "+test=one_group_cells"
 )
 
 rtl=(rtl/calypso_pkg.sv)
