@@ -281,6 +281,7 @@ endtask
 `include "bench_run_small_cells_8_10.svh"
 `include "bench_run_margin_floor_512.svh"
 `include "bench_run_held_cell_order.svh"
+`include "bench_run_one_group_cells.svh"
 `endif
 
 initial begin
@@ -334,6 +335,7 @@ initial begin
     "small_cells_8_10": run_small_cells_8_10();
     "margin_floor_512": run_margin_floor_512();
     "held_cell_order": run_held_cell_order();
+    "one_group_cells": run_one_group_cells();
 `endif
     default: fail($sformatf("unknown test %s", test_name));
   endcase

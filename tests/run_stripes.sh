@@ -73,6 +73,8 @@ runs=(
   "+test=margin_floor_512 +seed=1"
   # A shared first cell of queue 6 that must be freed while one of queue 4 still waits.
   "+test=held_cell_order"
+  # frames of 17 and 18 bytes whose cells all lie in one bank group, PCS ready in 3 of 7 cycles
+  "+test=one_group_cells"
 )
 
 rtl=(rtl/calypso_pkg.sv)
