@@ -300,7 +300,8 @@ Leads and sync time
 -------------------
 
 The grant executor keeps its head grant and the grant behind it in registers,
-each with a two-stage compare of its start against ``mpcp_time``. The local
+each with a two-stage compare of its start against ``mpcp_time``, and a third
+grant read ahead from the table in a register without a compare. The local
 time is registered at the west edge, so a tick at the pins is seen by the
 compares 3 cycles later. Laser on, the first reservation and the burst start
 all come from the same compares, so these 3 cycles do not count between them.
@@ -326,6 +327,22 @@ grant behind reached the grant pins at least 11 cycles before the last word.
 A grant that comes later reaches the executor's compares after the switch,
 and its burst begins one or two ready slots later. The cycles at the pins are stated in
 "Calypso-MCRS interface", section "Execution".
+
+The burst ahead can be as short as 2 words, so the grant behind it must not
+wait for the table. We count from the cycle in which the burst ahead becomes
+the head (cycle 0), which is the cycle after the formatter took the last word
+before it. In cycle 0 the third grant moves into the slot behind the head.
+Its compare is ready in cycle 3, its first reservation begins then, and the
+early start follows in cycle 4. The PCS gives at most 3 ready slots in any 7
+cycles, and the word before cycle 0 is one of them, so a 2-word burst that
+is followed by a ready slot in the next cycle takes its last word in cycle 5
+at the earliest, and a 3-word burst in cycle 6. The earliest end of a 2-word
+burst is in cycle 2, when the laser decision already sees the compare of the
+grant behind it, so that grant keeps the laser and is never discarded as
+expired. The third slot is free again in cycle 1 and a table read takes 3
+cycles, so the grant after that one is behind the head by cycle 4. The burst
+behind cannot take its last word before cycle 7, which leaves that grant the
+same cycles.
 
 Fetch lead
 ~~~~~~~~~~

@@ -6,7 +6,8 @@
 // and whose first envelope is reserved is started during the burst, so that
 // the formatter begins it on the next take after the last word. Otherwise the
 // laser stays on at the end of the burst only if the next head has already
-// reached its laser lead.
+// reached its laser lead. A third grant waits, read ahead from the table, so
+// that the slot behind the head refills in the cycle in which it moves up.
 module grant_exec
   import calypso_pkg::*;
 (
@@ -72,6 +73,15 @@ module grant_exec
   logic next_at_lead;
   logic next_before;
   logic fill_pending;
+
+  // Third grant, read ahead from the table
+  logic third_valid;
+  logic [31:0] third_start;
+  logic [15:0] third_length;
+  logic [3:0] third_queue;
+  logic next_from_third;
+  logic next_from_table;
+  logic third_from_table;
 
   // Head slot
   logic head_valid;
@@ -154,33 +164,57 @@ module grant_exec
   assign keep_laser = head_ready && head_in_laser;
   assign laser_clear = state == HEAD_ENDING && !keep_laser;
 
-  assign pop_req = !next_valid && !fill_pending && table_nonempty;
+  // A short burst behind a back-to-back start can end 2 cycles after the
+  // handover, and its laser decision needs the compare of the grant behind it
+  // by then, so that grant waits in the third slot rather than in the table.
+  assign pop_req = !third_valid && !fill_pending && table_nonempty;
+  assign next_from_third = head_load && third_valid;
+  assign next_from_table = pop_valid && (head_load || !next_valid);
+  assign third_from_table = pop_valid && next_valid && !head_load;
 
   // Back-to-back start. It may come up to the cycle of burst_done, when the
   // formatter starts it at once.
   assign chain_start = state == HEAD_BURST && next_ready && next_fetch && next_before && !chained;
 
   // Grants held here still count against the 64 of the table
-  assign slots_held = 2'(head_valid) + 2'(next_valid || fill_pending);
+  assign slots_held = 2'(head_valid) + 2'(next_valid) + 2'(third_valid || fill_pending);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       fill_pending <= 1'b0;
       next_valid <= 1'b0;
+      third_valid <= 1'b0;
     end else begin
       if (pop_ack)
         fill_pending <= 1'b1;
       else if (pop_valid)
         fill_pending <= 1'b0;
-      if (pop_valid)
+      if (pop_valid || next_from_third)
         next_valid <= 1'b1;
       else if (head_load)
         next_valid <= 1'b0;
+      if (third_from_table)
+        third_valid <= 1'b1;
+      else if (next_from_third)
+        third_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (pop_valid) begin
+      third_start <= pop_start;
+      third_length <= pop_length;
+      third_queue <= pop_llid[3:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (next_from_third) begin
+      next_start <= third_start;
+      next_length <= third_length;
+      next_queue <= third_queue;
+      next_age <= 2'd0;
+    end else if (next_from_table) begin
       next_start <= pop_start;
       next_length <= pop_length;
       next_queue <= pop_llid[3:0];
