@@ -319,24 +319,28 @@ Laser lead
 mpcp_time`` at most ``LASER_LEAD``, that is 4 cycles after that tick is at the
 pins. The burst start comes from the same compare, so the laser is on for
 ``LASER_LEAD`` ticks plus at least 2 cycles before the first word. When the
-start of the grant behind passes while a burst runs and its first envelope is
-reserved, the executor hands that burst to the formatter early, and the
-formatter switches to it on the last word. Back-to-back bursts therefore lose
-no ready slot, also when the PCS takes words in adjacent cycles, when the
-grant behind reached the grant pins at least 11 cycles before the last word.
+start of the grant behind passes while a burst runs, the executor hands that
+burst to the formatter early, one cycle after the grant's compare is ready,
+and the formatter switches to it on the last word. The grant has normally
+reserved its first envelope by then. If the reservation ahead of it was
+still in flight, it reserves once it heads, with the margin. Back-to-back
+bursts therefore lose no ready slot, also when the PCS takes words in
+adjacent cycles, when the grant behind reached the grant pins at least 11
+cycles before the last word.
 A grant that comes later reaches the executor's compares after the switch,
 and its burst begins one or two ready slots later. The cycles at the pins are stated in
 "Calypso-MCRS interface", section "Execution".
 
 The burst ahead can be as short as 2 words, so the grant behind it must not
 wait for the table. We count from the cycle in which the burst ahead becomes
-the head (cycle 0), which is the cycle after the formatter took the last word
-before it. In cycle 0 the third grant moves into the slot behind the head.
-Its compare is ready in cycle 3, its first reservation begins then, and the
-early start follows in cycle 4. The PCS gives at most 3 ready slots in any 7
-cycles, and the word before cycle 0 is one of them, so a 2-word burst that
-is followed by a ready slot in the next cycle takes its last word in cycle 5
-at the earliest, and a 3-word burst in cycle 6. The earliest end of a 2-word
+the head (cycle 0), which is the cycle after the formatter took the last
+word before it. In cycle 0 the third grant moves into the slot behind the
+head. Its compare is ready in cycle 3, its first reservation begins then
+unless the one ahead of it is still in flight, and the early start follows
+in cycle 4 in any case. The PCS gives at most 3 ready slots in any 7 cycles,
+and the word before cycle 0 is one of them, so a 2-word burst that is
+followed by a ready slot in the next cycle takes its last word in cycle 5 at
+the earliest, and a 3-word burst in cycle 6. The earliest end of a 2-word
 burst is in cycle 2, when the laser decision already sees the compare of the
 grant behind it, so that grant keeps the laser and is never discarded as
 expired. The third slot is free again in cycle 1 and a table read takes 3

@@ -3,7 +3,7 @@
 // local time, and walks the head through expiry, laser on, first reservation
 // and burst start. During the burst it asks the envelope scheduler for further
 // envelopes while the words left allow. A grant behind whose start has passed
-// and whose first envelope is reserved is started during the burst, so that
+// is started during the burst, normally after its first reservation, so that
 // the formatter begins it on the next take after the last word. Otherwise the
 // laser stays on at the end of the burst only if the next head has already
 // reached its laser lead. A third grant waits, read ahead from the table, so
@@ -173,8 +173,13 @@ module grant_exec
   assign third_from_table = pop_valid && next_valid && !head_load;
 
   // Back-to-back start. It may come up to the cycle of burst_done, when the
-  // formatter starts it at once.
-  assign chain_start = state == HEAD_BURST && next_ready && next_fetch && next_before && !chained;
+  // formatter starts it at once. It waits one cycle after the compare of the
+  // grant behind is ready, so that a grant that can reserve at once has done
+  // so. One whose reservation is held up by the one ahead of it reserves once
+  // it heads and keeps its slot.
+  logic next_held;
+
+  assign chain_start = state == HEAD_BURST && next_ready && next_held && next_before && !chained;
 
   // Grants held here still count against the 64 of the table
   assign slots_held = 2'(head_valid) + 2'(next_valid) + 2'(third_valid || fill_pending);
@@ -253,10 +258,13 @@ module grant_exec
   // Room of each grant's burst for its first reservation
   // A head grant can be loaded already inside its fetch lead, and its first
   // reservation then comes in the next cycle, so the head's room is loaded
-  // with the grant rather than a cycle after it.
+  // with the grant rather than a cycle after it. A head that reserves only
+  // after its burst has begun loses the idles taken by then.
   always_ff @(posedge clk) begin
     if (head_load)
       head_room <= next_room;
+    else if (state == HEAD_BURST)
+      head_room <= head_room - (idle_used ? 18'd1 : 18'd0);
     else
       head_room <= 18'(head_length) - 18'(sync_words);
     next_room <= 18'(next_length) - 18'(sync_words);
@@ -270,7 +278,10 @@ module grant_exec
       state <= HEAD_WAIT;
       grant_tag <= 2'd0;
       chained <= 1'b0;
+      next_held <= 1'b0;
     end else begin
+      next_held <= next_ready;
+
       if (head_pop)
         chained <= 1'b0;
       else if (chain_start)
@@ -499,7 +510,7 @@ module grant_exec
         context_next <= 1'b0;
         context_tag <= grant_tag;
         context_queue <= head_queue;
-        room <= head_room;
+        room <= head_room - (idle_used ? 18'd1 : 18'd0);
       end else if (next_begin) begin
         context_active <= 1'b1;
         context_next <= 1'b1;
