@@ -3,10 +3,11 @@
 // local time, and walks the head through expiry, laser on, first reservation
 // and burst start. During the burst it asks the envelope scheduler for further
 // envelopes while the words left allow. A grant behind whose start has passed
-// and whose first envelope is reserved is started during the burst, so that
+// is started during the burst, normally after its first reservation, so that
 // the formatter begins it on the next take after the last word. Otherwise the
 // laser stays on at the end of the burst only if the next head has already
-// reached its laser lead.
+// reached its laser lead. A third grant waits, read ahead from the table, so
+// that the slot behind the head refills in the cycle in which it moves up.
 module grant_exec
   import calypso_pkg::*;
 (
@@ -72,6 +73,15 @@ module grant_exec
   logic next_at_lead;
   logic next_before;
   logic fill_pending;
+
+  // Third grant, read ahead from the table
+  logic third_valid;
+  logic [31:0] third_start;
+  logic [15:0] third_length;
+  logic [3:0] third_queue;
+  logic next_from_third;
+  logic next_from_table;
+  logic third_from_table;
 
   // Head slot
   logic head_valid;
@@ -154,33 +164,62 @@ module grant_exec
   assign keep_laser = head_ready && head_in_laser;
   assign laser_clear = state == HEAD_ENDING && !keep_laser;
 
-  assign pop_req = !next_valid && !fill_pending && table_nonempty;
+  // A short burst behind a back-to-back start can end 2 cycles after the
+  // handover, and its laser decision needs the compare of the grant behind it
+  // by then, so that grant waits in the third slot rather than in the table.
+  assign pop_req = !third_valid && !fill_pending && table_nonempty;
+  assign next_from_third = head_load && third_valid;
+  assign next_from_table = pop_valid && (head_load || !next_valid);
+  assign third_from_table = pop_valid && next_valid && !head_load;
 
   // Back-to-back start. It may come up to the cycle of burst_done, when the
-  // formatter starts it at once.
-  assign chain_start = state == HEAD_BURST && next_ready && next_fetch && next_before && !chained;
+  // formatter starts it at once. It waits one cycle after the compare of the
+  // grant behind is ready, so that a grant that can reserve at once has done
+  // so. One whose reservation is held up by the one ahead of it reserves once
+  // it heads and keeps its slot.
+  logic next_held;
+
+  assign chain_start = state == HEAD_BURST && next_ready && next_held && next_before && !chained;
 
   // Grants held here still count against the 64 of the table
-  assign slots_held = 2'(head_valid) + 2'(next_valid || fill_pending);
+  assign slots_held = 2'(head_valid) + 2'(next_valid) + 2'(third_valid || fill_pending);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       fill_pending <= 1'b0;
       next_valid <= 1'b0;
+      third_valid <= 1'b0;
     end else begin
       if (pop_ack)
         fill_pending <= 1'b1;
       else if (pop_valid)
         fill_pending <= 1'b0;
-      if (pop_valid)
+      if (pop_valid || next_from_third)
         next_valid <= 1'b1;
       else if (head_load)
         next_valid <= 1'b0;
+      if (third_from_table)
+        third_valid <= 1'b1;
+      else if (next_from_third)
+        third_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (pop_valid) begin
+      third_start <= pop_start;
+      third_length <= pop_length;
+      third_queue <= pop_llid[3:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (next_from_third) begin
+      next_start <= third_start;
+      next_length <= third_length;
+      next_queue <= third_queue;
+      next_age <= 2'd0;
+    end else if (next_from_table) begin
       next_start <= pop_start;
       next_length <= pop_length;
       next_queue <= pop_llid[3:0];
@@ -219,10 +258,13 @@ module grant_exec
   // Room of each grant's burst for its first reservation
   // A head grant can be loaded already inside its fetch lead, and its first
   // reservation then comes in the next cycle, so the head's room is loaded
-  // with the grant rather than a cycle after it.
+  // with the grant rather than a cycle after it. A head that reserves only
+  // after its burst has begun loses the idles taken by then.
   always_ff @(posedge clk) begin
     if (head_load)
       head_room <= next_room;
+    else if (state == HEAD_BURST)
+      head_room <= head_room - (idle_used ? 18'd1 : 18'd0);
     else
       head_room <= 18'(head_length) - 18'(sync_words);
     next_room <= 18'(next_length) - 18'(sync_words);
@@ -236,7 +278,10 @@ module grant_exec
       state <= HEAD_WAIT;
       grant_tag <= 2'd0;
       chained <= 1'b0;
+      next_held <= 1'b0;
     end else begin
+      next_held <= next_ready;
+
       if (head_pop)
         chained <= 1'b0;
       else if (chain_start)
@@ -465,7 +510,7 @@ module grant_exec
         context_next <= 1'b0;
         context_tag <= grant_tag;
         context_queue <= head_queue;
-        room <= head_room;
+        room <= head_room - (idle_used ? 18'd1 : 18'd0);
       end else if (next_begin) begin
         context_active <= 1'b1;
         context_next <= 1'b1;
