@@ -249,6 +249,7 @@ module calypso
   logic [1:0][3:0] release_queue;
   logic [1:0] release_ready;
   logic [3:0] link_req;
+  logic [3:0] link_ahead;
   logic [3:0][3:0] link_queue;
   logic [3:0][9:0] link_cell;
   logic [3:0] link_grant;
@@ -274,6 +275,7 @@ module calypso
     .release_queue(release_queue),
     .release_ready(release_ready),
     .read_req(link_req),
+    .read_ahead(link_ahead),
     .read_queue(link_queue),
     .read_cell(link_cell),
     .read_grant(link_grant),
@@ -442,6 +444,7 @@ module calypso
       .other_done(fetch_done[1 - n]),
       .other_done_queue(fetch_done_queue[1 - n]),
       .link_req(link_req[2*n +: 2]),
+      .link_ahead(link_ahead[2*n +: 2]),
       .link_queue(link_queue[2*n +: 2]),
       .link_cell(link_cell[2*n +: 2]),
       .link_grant(link_grant[2*n +: 2]),

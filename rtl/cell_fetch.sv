@@ -39,6 +39,7 @@ module cell_fetch
 
   // Link reads
   output logic walk_req,
+  output logic walk_ahead,
   output logic [3:0] walk_queue,
   output logic [9:0] walk_cell,
   input  logic walk_grant,
@@ -48,6 +49,7 @@ module cell_fetch
   input  logic [6:0] walk_bytes,
 
   output logic scan_req,
+  output logic scan_ahead,
   output logic [3:0] scan_queue,
   output logic [9:0] scan_cell,
   input  logic scan_grant,
@@ -161,7 +163,6 @@ module cell_fetch
   logic walk_active;
   logic walk_pending;
   logic walk_step;
-  logic walk_more;
   logic [9:0] walk_at;
   logic [5:0] walk_lo;
   logic [16:0] walk_rem;
@@ -190,11 +191,12 @@ module cell_fetch
   // The next entry is requested in the cycle its pointer arrives, but only
   // when the range is sure to go on past the cell that returns, so that no
   // entry outside the range is read. Every entry requested has a record slot.
+  // walk_ahead says so a cycle early, so that the link manager can read that
+  // entry straight from its response register and grant it in that cycle.
   assign walk_step = walk_valid && walk_active;
   assign walk_queue = range_queue;
   assign walk_cell = walk_step ? walk_next : walk_at;
-  assign walk_req = walk_active && (walk_step ? walk_more : !walk_pending)
-                    && (record_count + 3'(walk_step)) < 3'(RECORDS);
+  assign walk_req = walk_active && (walk_step ? walk_ahead : !walk_pending && record_count != 3'(RECORDS));
 
   logic [6:0] walk_avail;
   logic walk_ends;
@@ -253,9 +255,11 @@ module cell_fetch
 
   // A cell holds at most 64 bytes, so more than that beyond the start offset
   // means the range goes on. The flag lags the count by a cycle, and the
-  // entry it is used with returns at least 3 cycles after the count moved.
+  // entry it is used with returns at least 2 cycles after the count moved.
+  // The record slot is counted as it will stand in the next cycle.
   always_ff @(posedge clk) begin
-    walk_more <= walk_rem > 17'(7'd64 - 7'(walk_lo));
+    walk_ahead <= walk_active && walk_rem > 17'(7'd64 - 7'(walk_lo))
+                  && (record_count + 3'(record_push) - 3'(record_pop)) < 3'(RECORDS - 1);
   end
 
   always_ff @(posedge clk) begin
@@ -617,10 +621,11 @@ module cell_fetch
   assign scan_step = scan_valid && scan_active;
   assign scan_cell = scan_step ? scan_next : scan_at;
   assign scan_req = scan_active && (!scan_pending || (scan_step && scan_far));
+  assign scan_ahead = scan_active && scan_far;
   assign scan_avail = scan_bytes - 7'(scan_lo);
 
   // scan_far follows the position a cycle late. That is safe because a link
-  // response comes three cycles after its request.
+  // response comes at least two cycles after its request.
   always_ff @(posedge clk) begin
     scan_far <= 17'(scan_lo) + scan_rem > 17'd64;
   end

@@ -60,6 +60,7 @@ module channel
 
   // Link entry reads, walk and scan
   output logic [1:0] link_req,
+  output logic [1:0] link_ahead,
   output logic [1:0][3:0] link_queue,
   output logic [1:0][9:0] link_cell,
   input  logic [1:0] link_grant,
@@ -226,6 +227,7 @@ module channel
     .scan_end_offset(scan_end_offset),
     .scan_end_frame_start(scan_end_frame_start),
     .walk_req(link_req[0]),
+    .walk_ahead(link_ahead[0]),
     .walk_queue(link_queue[0]),
     .walk_cell(link_cell[0]),
     .walk_grant(link_grant[0]),
@@ -234,6 +236,7 @@ module channel
     .walk_last(link_last[0]),
     .walk_bytes(link_bytes[0]),
     .scan_req(link_req[1]),
+    .scan_ahead(link_ahead[1]),
     .scan_queue(link_queue[1]),
     .scan_cell(link_cell[1]),
     .scan_grant(link_grant[1]),

@@ -31,6 +31,7 @@ module link_manager (
 
   // Entry reads
   input  logic [3:0] read_req,
+  input  logic [3:0] read_ahead,
   input  logic [3:0][3:0] read_queue,
   input  logic [3:0][9:0] read_cell,
   output logic [3:0] read_grant,
@@ -88,6 +89,8 @@ module link_manager (
   logic [3:0] fill_reserved;
 
   // Macro inputs
+  logic [3:0] access_enable;
+  logic [3:0][7:0] access_address;
   logic [3:0] macro_enable;
   logic [3:0] macro_write;
   logic [3:0][7:0] macro_address;
@@ -340,6 +343,8 @@ module link_manager (
   end
 
   logic [3:0] bypass;
+  logic [3:0] follow_open;
+  logic [3:0] follow;
   logic [3:0] wants_macro;
   logic [3:0] list_macro;
   logic [1:0] read_turn;
@@ -367,7 +372,7 @@ module link_manager (
     for (int step = 0; step < 4; step++) begin
       int i;
       i = (step < 2) ? ((int'(read_turn[0]) + step) % 2) * 2 + 1 : ((int'(read_turn[0]) + step) % 2) * 2;
-      if (wants_macro[i] && !macro_taken[read_cell[i][1:0]]) begin
+      if (wants_macro[i] && !follow_open[i] && !macro_taken[read_cell[i][1:0]]) begin
         client_grant[i] = 1'b1;
         macro_taken[read_cell[i][1:0]] = 1'b1;
       end
@@ -376,7 +381,7 @@ module link_manager (
       client_macro[i] = read_cell[i][1:0];
   end
 
-  assign read_grant = client_grant | bypass;
+  assign read_grant = client_grant | bypass | follow;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -402,11 +407,11 @@ module link_manager (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      macro_enable <= 4'd0;
+      access_enable <= 4'd0;
       macro_write <= 4'd0;
     end else begin
       for (int m = 0; m < 4; m++) begin
-        macro_enable[m] <= ingress_macro[m] || list_macro[m] || client_hit[m];
+        access_enable[m] <= ingress_macro[m] || list_macro[m] || client_hit[m];
         macro_write[m] <= ingress_macro[m] || (release_spill && picked_group == 2'(m));
       end
     end
@@ -415,20 +420,20 @@ module link_manager (
   always_ff @(posedge clk) begin
     for (int m = 0; m < 4; m++) begin
       if (ingress_macro[m]) begin
-        macro_address[m] <= tail_write_cell[9:2];
+        access_address[m] <= tail_write_cell[9:2];
         macro_data[m] <= entry(taken_cell, tail_last[taken_queue], tail_bytes[taken_queue]);
       end else if (release_spill && picked_group == 2'(m)) begin
-        macro_address[m] <= picked_cell[9:2];
+        access_address[m] <= picked_cell[9:2];
         macro_data[m] <= entry(list_head, 1'b0, 7'd0);
       end else if (fill_issue && list_head[1:0] == 2'(m)) begin
-        macro_address[m] <= list_head[9:2];
+        access_address[m] <= list_head[9:2];
       end else begin
-        macro_address[m] <= client_row[m];
+        access_address[m] <= client_row[m];
       end
     end
   end
 
-  // Read responses, three cycles after the grant
+  // Read responses, three cycles after the grant or two after a follow-on read
   logic [3:0] pending_valid;
   logic [3:0] pending_bypass;
   logic [3:0][1:0] pending_macro;
@@ -445,8 +450,8 @@ module link_manager (
       landing_valid <= 4'd0;
       read_valid <= 4'd0;
     end else begin
-      pending_valid <= read_grant;
-      landing_valid <= pending_valid;
+      pending_valid <= client_grant | bypass;
+      landing_valid <= pending_valid | follow;
       read_valid <= landing_valid;
     end
   end
@@ -456,8 +461,8 @@ module link_manager (
       pending_bypass[i] <= bypass[i];
       pending_macro[i] <= client_macro[i];
       pending_tail[i] <= entry(10'd0, client_tail_last[i], client_tail_bytes[i]);
-      landing_bypass[i] <= pending_bypass[i];
-      landing_macro[i] <= pending_macro[i];
+      landing_bypass[i] <= pending_bypass[i] && !follow[i];
+      landing_macro[i] <= follow[i] ? response[i][1:0] : pending_macro[i];
       landing_tail[i] <= pending_tail[i];
       response[i] <= landing_bypass[i] ? landing_tail[i] : macro_read[landing_macro[i]];
     end
@@ -468,6 +473,51 @@ module link_manager (
       read_next[i] = response[i][9:0];
       read_last[i] = response[i][10];
       read_bytes[i] = response[i][17:11];
+    end
+  end
+
+  // Follow-on reads. A response whose client has flagged that its range goes
+  // on past the cell reads the next entry in the same cycle, with the row
+  // driven from the response register straight to the macro pins. That is
+  // allowed only in a cycle in which the macro has no registered access, or
+  // reads the same row, and only for a cell that is not the queue's tail, so
+  // every other user keeps its slot and the tail rule holds. A client that
+  // cannot follow asks through the arbitration.
+  //
+  // Scans go first at the pins as in the arbitration, and nothing else holds
+  // a scan back, so a walk stays behind the scan of its own range. That scan
+  // must read each entry before the walk's landed reads free the cell.
+  logic [3:0] follow_macro;
+  logic [3:0][7:0] follow_row;
+  logic [3:0] follow_claimed;
+
+  always_comb begin
+    follow_open = 4'd0;
+    follow = 4'd0;
+    follow_claimed = 4'd0;
+    follow_macro = 4'd0;
+    follow_row = '0;
+    for (int step = 0; step < 4; step++) begin
+      int i;
+      logic [1:0] m;
+      i = (step < 2) ? step * 2 + 1 : (step - 2) * 2;
+      m = response[i][1:0];
+      follow_open[i] = read_ahead[i] && read_valid[i] && client_tail_ready[i] && !follow_claimed[m]
+                       && (!access_enable[m] || (!macro_write[m] && access_address[m] == response[i][9:2]));
+      if (follow_open[i])
+        follow_claimed[m] = 1'b1;
+      follow[i] = follow_open[i] && !(client_tail_valid[i] && client_tail_cell[i] == response[i][9:0]);
+      if (follow[i]) begin
+        follow_macro[m] = 1'b1;
+        follow_row[m] = response[i][9:2];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      macro_enable[m] = access_enable[m] || follow_macro[m];
+      macro_address[m] = follow_macro[m] ? follow_row[m] : access_address[m];
     end
   end
 
@@ -553,6 +603,12 @@ module link_manager (
       for (int g = 0; g < 4; g++) begin
         assert (!(cache_push[g] && !cache_pop[g] && cache_count[g] == 3'(CACHE_DEPTH)))
           else $error("free cell cache overflow");
+      end
+      for (int i = 0; i < 4; i++) begin
+        assert (!(follow[i] && !read_req[i]))
+          else $error("follow-on read without a request");
+        assert (!(follow[i] && pending_valid[i]))
+          else $error("follow-on read with a read of the client in flight");
       end
     end
   end
