@@ -29,6 +29,7 @@ module fetch_responses
 
   // Link reads
   output logic walk_req,
+  output logic walk_ahead,
   output logic [3:0] walk_queue,
   output logic [9:0] walk_cell,
   input  logic walk_grant,
@@ -38,6 +39,7 @@ module fetch_responses
   input  logic [6:0] walk_bytes,
 
   output logic scan_req,
+  output logic scan_ahead,
   output logic [3:0] scan_queue,
   output logic [9:0] scan_cell,
   input  logic scan_grant,
