@@ -386,9 +386,9 @@ tick of 16 ns                 22.6        4            2 ticks
 The reset value of 32 ticks is far above these. It does not cover one case.
 When both channels take from one queue, a reservation that leaves bytes
 behind locks the queue until its scan has found where the range ends, at
-about 3 cycles a cell, so a range of 256 cells holds the other channel's
-reservation for about 770 cycles. That channel then sends idles, which count
-in the grant's length. For back-to-back bursts the executor reserves the next
+2 to 3 cycles a cell, so a range of 256 cells holds the other channel's
+reservation for about 510 to 770 cycles. That channel then sends idles, which
+count in the grant's length. For back-to-back bursts the executor reserves the next
 grant's first envelope during the current burst, once that burst has no room
 for another envelope and the grant has reached both leads, so the fetch lead
 matters only for a burst that follows a gap.
@@ -515,21 +515,32 @@ cell of its own, and at 3 ready cycles in 7 the PCS takes 3.43 cells in 8
 cycles.
 
 The walk asks for the next link entry in the cycle in which the entry of the
-cell before arrives, and the entry comes back 3 cycles after its grant, so the
-walk reads a cell every 3 cycles while its macro is free. Ingress writes,
-free-list traffic and scans go first at a link macro, and each cycle that the
-walk loses there adds a cycle to its loop. A range that leaves bytes behind
-also has a position scan, which follows the same links at the same pace and
-asks for the same entries, so the walk often loses a cycle to it. The issue
-stage can use every one of the channel's slots, one every 2 cycles, but a
-fourth slot in a row on one group stays empty. The quantum buffer's credit
-never binds for short cells, because a stripe's pushes come back about 10
-cycles after its credit is taken.
+cell before arrives. One cycle ahead, the cell fetch also tells the link
+manager that the range is sure to go on past that cell and that a record slot
+is free. With that flag the link manager reads the next entry in the cycle in
+which the entry arrives, by driving the row from its response register
+through a short mux to the macro pins. The next entry then arrives 2 cycles
+after the one before, so the walk reads a cell every 2 cycles. The scan uses
+the same path with its own flag.
+
+Such a follow-on read takes only a macro cycle without a registered access,
+or one that already reads the same row, and never reads the queue's tail,
+which the tail registers serve. Otherwise the entry is requested through the
+arbitration, where ingress writes and free-list traffic go first, and comes
+back 3 cycles after its grant. Scans go first at the pins as they do in the
+arbitration, and the quantum buffer never holds a scan back, so the scan of a
+range stays ahead of its walk. This matters because the scan must read each
+entry of its range before the walk's landed reads free the cell.
+
+The issue stage can use every one of the channel's slots, one every 2
+cycles, but a fourth slot in a row on one group stays empty. The quantum
+buffer's credit never binds for short cells, because a stripe's pushes come
+back about 10 cycles after its credit is taken.
 
 =========================================  ===================
 bound on one channel                       in 8 cycles
 =========================================  ===================
-link read loop, 3 cycles a cell            2.67 cells
+link read loop, 2 cycles a cell            4 cells
 request phase                              4 stripes
 range in one group, 3 slots in 4           3 stripes
 PCS at 2 in 7, frames of 8 bytes           2.29 cells
@@ -537,18 +548,14 @@ PCS at 3 in 7, frames of 8 bytes           3.43 cells
 =========================================  ===================
 
 With the PCS taking r words a cycle and cells of b bytes on average, the walk
-keeps up when b is at least 24 r. At 2 ready cycles in 7 that holds for every
-frame length while the walk has its macro, with 17% to spare for frames of 8
-bytes. At 3 ready cycles in 7 it needs 10.3 bytes a cell, so a run of frames
-of 8 to 10 bytes falls behind the PCS. Its envelope then shows idles
-(``UNDERRUNn``), and because the envelope was sized for the words left, it
-also runs past its burst (``OVERRUNn``). The stripes keep up at 3 in 7 for
-every frame length while the cells of a range change group. A range whose
-cells all lie in one group gets 3 slots in 4, which leaves frames of 17 and 18
-bytes at 128 bits 7% and 2% short. A link read loop of 2 cycles, with walks
-ahead of the free-list writes at the macros, would cover every frame length.
-It needs the entry in the cycle that the macro delivers it, which the link
-manager does not give.
+keeps up when b is at least 16 r. At 3 ready cycles in 7 that is 6.9 bytes a
+cell, so every frame length is covered while the follow-on reads get their
+macro cycles. Frames of 8 bytes leave 17% to spare, which is one lost macro
+cycle in every 3 cells, and a mix of 8 to 10 bytes (9 bytes a cell on
+average) leaves 31%. The stripes keep up at 3 in 7 for every frame length
+while the cells of a range change group. A range whose cells all lie in one
+group gets 3 slots in 4, which leaves frames of 17 and 18 bytes at 128 bits
+7% and 2% short.
 
 Throughput budget
 -----------------
