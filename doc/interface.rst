@@ -327,14 +327,19 @@ as follows, each step in the first cycle in which its condition holds:
    jumps past both, is discarded as expired.
    A grant whose start passes while it waits behind a burst runs right after
    that burst when the laser stays on for it (step 5), and is discarded as
-   expired otherwise. A discarded grant has reserved nothing, so the bytes of
+   expired otherwise. This holds behind a burst of any length, down to
+   ``SYNC_WORDS`` + 2 words. A discarded grant has reserved nothing, so the bytes of
    its queue go out in later grants.
 2. When ``start - mpcp_time`` is at most ``LASER_LEAD``, ``pcsN_laser_en`` rises.
 3. When ``start - mpcp_time`` is at most ``FETCH_LEAD`` and the laser is on, the
    channel reserves its first envelope and starts fetching its cells, so this
    step comes at the smaller of the two leads. For the grant behind the head
    this step may already come while the head's burst runs, once that burst
-   reserves no more envelopes and the grant has reached its laser lead.
+   reserves no more envelopes and the grant has reached its laser lead. If
+   that reservation cannot begin before the burst ahead ends, because a
+   reservation of that burst is still in flight, this step comes once the
+   grant is the head, after its burst has begun, and its first envelope
+   takes the margin.
 4. When ``mpcp_time`` is no longer before ``start``, the burst begins. Its
    first word is the word for the first ``pcsN_ready`` at or after cycle s + 3,
    where s is the first cycle in which ``mpcp_time`` at the pins is no longer
@@ -342,7 +347,9 @@ as follows, each step in the first cycle in which its condition holds:
    L of the burst before, whichever comes later. A burst whose start passed in
    cycle L - 4 or earlier and whose grant was at the grant pins in cycle L - 11
    or earlier thus begins in the first slot after L, so back-to-back bursts
-   lose no ready slot. For a grant that reached the grant pins later, the
+   lose no ready slot. This holds behind a burst of any length, also one of 2
+   or 3 words, and whether or not the grant's first envelope was reserved
+   before its burst began. For a grant that reached the grant pins later, the
    second of these words is the word for the first ``pcsN_ready`` at or after
    cycle L (grant in cycle L - 10), or at or after cycle L + 1 (grant in cycle
    L - 9 or L - 8). Its first ``SYNC_WORDS`` words taken by the PCS are sync
@@ -352,20 +359,21 @@ as follows, each step in the first cycle in which its condition holds:
 5. ``pcsN_laser_en`` falls in cycle L + 2, where L is the cycle in which the
    PCS took the last word of the burst, unless the next grant was at the grant
    pins in cycle L - 8 or earlier and its laser-lead tick was at the pins in
-   cycle L - 2 or earlier. The burst is counted in ``BURSTSn``.
+   cycle L - 2 or earlier. This holds however short the burst is. The burst
+   is counted in ``BURSTSn``.
 
 Step 3 must come early enough for the first envelope's header to be ready at
-the ready slot after the last sync word. The header is ready at most 35
-cycles of ``clk`` after step 3 at ``STRIPE_BITS`` 128 and 256, and 31 at 512,
-and sync word k of the burst (from 0) is taken at least ``7 * floor(k / 3) +
-k mod 3`` cycles after the burst begins. With a tick of T cycles, the
-smaller of ``LASER_LEAD`` and ``FETCH_LEAD`` must therefore be at least
+the ready slot after the last sync word. The header is ready at most 63
+cycles of ``clk`` after step 3, and sync word k of the burst (from 0) is
+taken at least ``7 * floor(k / 3) + k mod 3`` cycles after the burst begins.
+With a tick of T cycles, the smaller of ``LASER_LEAD`` and ``FETCH_LEAD``
+must therefore be at least
 
-    ``ceil((35 - 7 * floor(SYNC_WORDS / 3) - SYNC_WORDS mod 3) / T)``
+    ``ceil((63 - 7 * floor(SYNC_WORDS / 3) - SYNC_WORDS mod 3) / T)``
 
-ticks and at least 1, with 31 in place of 35 at 512 bits. For example it is
-14 ticks with T = 2 and 3 sync words at 256 bits, and with ticks of 16 ns (T
-= 22.6) it is 2 ticks for 4 sync words and 1 tick for 16. With a shorter
+ticks and at least 1. For example it is 28 ticks with T = 2 and 3 sync
+words, and with ticks of 16 ns (T = 22.6) it is 3 ticks for 4 sync words and
+2 ticks for 16. With a shorter
 lead the header of a burst's first envelope can come after idles, and the
 burst can end inside that envelope. The reset value of 32 is enough for any
 tick of 2 cycles or more.
@@ -409,8 +417,14 @@ and when step 3 came in one of these ways:
 - for the grant behind the head, in the cycle in which it reached both leads
   during the burst before;
 - for the grant behind the head, during the burst before while that burst
-  still had at least 17 words to take, counted with the grant's own
-  ``SYNC_WORDS`` (15 at 512 bits). The block can take the margin here too.
+  still had at least 29 words to take, counted with the grant's own
+  ``SYNC_WORDS``. The block can take the margin here too.
+
+At ``STRIPE_BITS`` 512 the grant behind the head takes no margin in either of
+the last two ways only while ``SYNC_WORDS`` is at least 4. With fewer sync
+words its first envelope takes the margin, because the header's quanta from
+inside a cell need two stripes, which the quantum buffer takes only as the
+envelope ahead drains.
 
 Every other first envelope takes the margin like every other envelope,
 because its fetch can outlast the sync words. That happens when its queue was
@@ -419,14 +433,12 @@ when the grant became the head only after ``start - mpcp_time`` had fallen to
 the smaller lead. The margin covers the idles that a channel may send while
 such a late envelope is fetched, and it is
 
-    ``M = max(ENV_MARGIN, F)``, with F = 15 at ``STRIPE_BITS`` 128 and 256 and
-    F = 12 at 512.
+    ``M = max(ENV_MARGIN, F)``, with F = 27 at every ``STRIPE_BITS``.
 
 F is the most words that the PCS can take, at 3 in 7 cycles, from the cycle
-before a later envelope is reserved until its header is ready, where the first
-64 bytes of the envelope lie in full cells ("Calypso-MCRS plan", section
-"Envelope margin"). ``ENV_MARGIN``
-reads back as written, and a value below F acts as F. So an envelope of fewer
+before a later envelope is reserved until its header is ready, whatever the
+lengths of the frames among the first 64 bytes of the envelope ("Calypso-MCRS
+plan", section "Envelope margin"). ``ENV_MARGIN`` reads back as written, and a value below F acts as F. So an envelope of fewer
 than 65528 bytes that ends inside a frame ends at most M words before the end
 of its burst. When B is 0
 the channel reserves nothing and tries again in each later cycle, while W is at
@@ -441,13 +453,9 @@ quantum is not staged in time, the channel sends an idle and counts
 ``UNDERRUNn``. If an envelope does not fit in the words left in its burst, the
 words beyond the burst are not sent and ``OVERRUNn`` is counted.
 
-The fetch keeps up with the PCS for every frame length at 2 ready cycles in
-7, and at 3 in 7 while the cells of a range hold at least 11 bytes on
-average. A run of frames of 8 to 10 bytes with the PCS ready in 3 of 7
-cycles can leave idles inside an envelope, and the envelope can then run past
-its burst. At 128 bits the same can happen for frames of 17 and 18 bytes
-whose cells all lie in one bank group. Outside these cases neither counter
-moves in operation within this specification.
+The fetch keeps up with the PCS for every frame length and every ready
+pattern that "Streams" allows, whichever bank groups the cells of a range lie
+in, so neither counter moves in operation within this specification.
 
 Reservations of one queue are made one at a time. When both channels reserve
 from one queue in the same cycle, channel 0 takes the first range. If channel 0
@@ -523,7 +531,9 @@ Buffer and cells
 A cell is freed, and leaves ``QUEUE_CELLS``, once every envelope that holds any
 of its bytes has read it. A cell can hold bytes of envelopes on both channels.
 A cell that only one channel's envelopes hold is freed once that channel has
-read it, whatever the other channel has in flight.
+read it, whatever the other channel has in flight. A cell that the other
+channel's envelopes also hold is freed once the last of them has read it,
+whatever other cells wait in the same way.
 Which free cell a frame gets is not visible at the ports, and neither is the
 order in which the two channels read the buffer.
 
@@ -617,7 +627,7 @@ Registers
      - RW
      - 16
      - [15:0] words kept free when a later envelope of a burst is reserved;
-       at least 15 act at 128 and 256 bits and 12 at 512
+       at least 27 act
    * - 0x008
      - ``FREE_CELLS``
      - RO
