@@ -350,11 +350,12 @@ quantum buffer, header ready at the next take      2       21
 So the first quantum is staged about 21 cycles after the reservation, or 25
 when the scheduler is busy with the other channel's reservation. The header
 waits for ``HEADER_QUANTA`` quanta, which "Envelope margin" below counts to 26
-cycles after the acceptance when the walk gets its link macro at once. The
-margin floor and the least fetch lead still allow 30 cycles at 128 and 256
-bits and 26 at 512. A first
+cycles after the acceptance when the walk gets its link macro at once and the
+cells are full, and to 50 cycles at 512 bits for part-filled cells. The
+margin floor and the least fetch lead allow 30 cycles at 128 and 256 bits and
+50 at 512. A first
 envelope goes without the margin only when it is accepted within 5 cycles of
-step 3, so its header is ready at most 35 cycles after step 3 (31 at 512).
+step 3, so its header is ready at most 35 cycles after step 3 (55 at 512).
 The header is due at the ready slot after the last sync word. The PCS gives at
 most 3 ready slots in 7 cycles, so slot k of the burst comes at least ``7 *
 floor(k / 3) + k mod 3`` cycles after the burst starts, and the header (slot
@@ -363,7 +364,7 @@ for 4. With a tick of T cycles the fetch lead must therefore be at least
 
     ``FETCH_LEAD >= max(1, ceil((35 - 7 * floor(SYNC_WORDS / 3) - SYNC_WORDS mod 3) / T))``
 
-with 31 in place of 35 at 512 bits. The first reservation also waits for the
+with 55 in place of 35 at 512 bits. The first reservation also waits for the
 laser, because a grant whose start passes before its laser rises is
 discarded and must not take reserved bytes with it. Step 3 therefore comes at
 the smaller of ``LASER_LEAD`` and ``FETCH_LEAD``, and the bound holds for that
@@ -374,14 +375,15 @@ drew a lead of 10 ticks with T = 2 and 3 sync words, which that form allowed
 and this one does not. The header came 2 slots late and the burst ended inside
 its first envelope.
 
-============================  ==========  ===========  ============
-case                          T (cycles)  sync words   least lead
-============================  ==========  ===========  ============
-workload run (1 tick = 7)     7           4            4 ticks
-random run, shortest tick     2           2            17 ticks
-tick of 16 ns                 22.6        16           1 tick
-tick of 16 ns                 22.6        4            2 ticks
-============================  ==========  ===========  ============
+============================  ==========  ===========  ============  ============
+case                          T (cycles)  sync words   least lead,   least lead,
+                                                       128 and 256   512
+============================  ==========  ===========  ============  ============
+workload run (1 tick = 7)     7           4            4 ticks       7 ticks
+random run, shortest tick     2           2            17 ticks      27 ticks
+tick of 16 ns                 22.6        16           1 tick        1 tick
+tick of 16 ns                 22.6        4            2 ticks       3 ticks
+============================  ==========  ===========  ============  ============
 
 The reset value of 32 ticks is far above these. It does not cover one case.
 When both channels take from one queue, a reservation that leaves bytes
@@ -443,23 +445,45 @@ its quanta counted, header ready                   26        26
 A start inside a cell can put the last of these stripes in the next cell,
 whose record comes 3 cycles after the first, which is still in time for c+4.
 In the 27 cycles from cycle -1 to cycle 25 the PCS can take at most 3 x 3 + 3
-= 12 words. The floor in force is 15 words at 128 and 256 bits, the figure
-for a header ready in cycle 30, and 12 at 512, so it covers this count with 4
-cycles to spare at the narrower widths. The channel uses the larger of
-``ENV_MARGIN`` and this floor. At 512 bits the floor has one cycle to spare
-only: a start inside a cell with one lost cycle on the first link read and
-two on the second puts the header in cycle 28, and the PCS can take 13 words
-in cycles -1 to 27, one more than the floor. That width is not laid out, and
-the case is derived, not simulated. Because
+= 12 words. The floor in force at 128 and 256 bits is 15 words, the figure
+for a header ready in cycle 30, so it covers this count with 4 cycles to
+spare. The channel uses the larger of ``ENV_MARGIN`` and the floor. Because
 the PCS leaves at least 4 of every 7 cycles without a word, the reset value of
-16 still covers a header 9 cycles later at every width, for example after a
+16 still covers a header 9 cycles later at these widths, for example after a
 link read that lost its macro to ingress or to the other channel.
 
-The floor assumes that the header's quanta come from full cells. A frame's
-last cell can hold as little as one byte, and each such cell among the first
-64 bytes of an envelope adds a stripe and about 3 cycles, the walk's loop
-(see "Fetch rate" below). Neither the floor nor the reset value covers a range
-that starts with several such cells.
+This count assumes full cells. Every frame starts a new cell and a frame's
+last cell can hold a single byte, so the first 64 bytes of an envelope can lie
+in many cells. Each cell after the first adds the walk's loop of 3 cycles (see
+"Fetch rate" below), or 4 cycles where the range ends within 64 bytes of the
+start of the cell before, because the walk then asks for the next entry one
+cycle after the pointer arrives. At 512 bits a cell is one stripe, so the walk
+sets the pace, and the floor at that width is derived for part-filled cells.
+With frames of 11 bytes or more the worst case is an envelope of 64 bytes in 8
+cells: the last byte of a full cell, the one-byte tail of the same frame, five
+frames of 11 bytes and 7 bytes of the next. An envelope that ends with a part
+quantum ends a frame, so it has at most 7 cells and is ready 3 cycles sooner,
+flush included.
+
+=================================================  ========
+step, 512 bits, 8 cells                            cycle
+=================================================  ========
+first cell record counted                          11
+second record, a loop of 3 cycles                  14
+records 3 to 8, a loop of 4 cycles each            38
+last stripe of the header issued                   41
+its quanta counted, header ready                   50
+=================================================  ========
+
+In the 51 cycles from cycle -1 to cycle 49 the PCS can take at most 7 x 3 + 2
+= 23 words, which is the floor at 512 bits. Frames of 8 to 10 bytes can put
+the 64 bytes in 10 cells and the header in cycle 58. They fall behind the PCS
+at 3 ready cycles in 7 in any case (see "Fetch rate"), and at 2 in 7 the PCS
+takes at most 18 words in cycles -1 to 57, within the floor. A cycle that a
+link read loses to ingress, to the free list or to a scan after the first read
+adds to this count and is not covered. At 128 and 256 bits the floor still
+counts full cells, so neither it nor the reset value covers a range that
+starts with several part-filled cells at those widths.
 
 A first envelope goes without the margin only while the fetch lead still
 covers it. The fetch lead above counts from step 3 to a reservation accepted
@@ -476,12 +500,13 @@ when that is the cycle in which it crosses its lead, or when enough words of
 the head's burst are left. Its header is then word W + ``SYNC_WORDS`` of the
 PCS, counted from the cycle before step 3, where W is the words left. At 3
 words in 7 cycles the PCS needs at least 37 cycles for word 17, and 35 for
-word 15, which covers the fetch's 35 cycles (31 at 512 bits) plus one for the
-registered compare and one for the take itself. We know two lower bounds of
+word 15, which covers the fetch's 35 cycles plus one for the registered
+compare and one for the take itself. At 512 bits the fetch takes 55 cycles,
+and the PCS needs at least 57 cycles for word 25. We know two lower bounds of
 W in the executor: the room, which lacks the reserved words and may lack the
 idle of the cycle before, and a count down from the burst's length at 3 words
 in 7 cycles. The executor waives the margin when either bound plus
-``SYNC_WORDS`` reaches 18 words at 128 and 256 bits and 16 at 512, one more
+``SYNC_WORDS`` reaches 18 words at 128 and 256 bits and 26 at 512, one more
 than the PCS needs. Behind a grant of 3 words with one sync word, for
 example, both bounds stay below this, and the first envelope of a 532-word
 grant behind it takes the margin. Behind a burst of 66 words filled by one
