@@ -512,6 +512,25 @@ example, both bounds stay below this, and the first envelope of a 532-word
 grant behind it takes the margin. Behind a burst of 66 words filled by one
 envelope the room is 0, but the count starts at 66, so the margin is waived.
 
+At 512 bits these bounds do not cover the end of the head's burst. A stripe
+there pushes up to 8 quanta, and a first envelope that starts inside a cell
+needs two stripes for its header, of up to 7 and 8 quanta. The quantum buffer
+holds 16, so while the envelope ahead fills the buffer to the last word of its
+burst, the second stripe is issued only once the envelope ahead has one
+quantum left. However early the fetch began, the header is then ready up to
+11 cycles after the take of the quantum before that last one: the issue waits
+up to 2 cycles for the credit and the channel's phase, and the quanta are
+counted 9 cycles later. The header is the word ``SYNC_WORDS`` + 2 after that
+take. With 3 sync words the PCS can reach it in 7 + 2 = 9 cycles, and with 4
+in no less than 14. At 512 bits the executor therefore waives the margin for
+the grant behind the head, in both of the ways above, only when
+``SYNC_WORDS`` is at least 4. For example, with 3 sync words and the PCS ready
+in 3 adjacent cycles of 7, the header of a chained grant's first envelope can
+come one slot after the last sync word, so that envelope must be sized with
+the margin. At 128 and 256 bits a stripe pushes at most 4 quanta, so the last
+stripe of the header goes out while the envelope ahead still has 5 quanta to
+send, and the header is at least 14 cycles after that take.
+
 Any other first envelope takes the margin, like those reserved during the
 burst. Seed 52 of the ``random`` run at 128 bits shows one such case. Queue
 0 was empty at step 3, a frame arrived 6 cycles before the burst began, and

@@ -340,6 +340,15 @@ module grant_exec
   localparam int COVER_SPAN = GRACE_CYCLES + 2;
   localparam int COVER_WORDS = 3 * (COVER_SPAN / 7) + ((COVER_SPAN % 7 < 3) ? COVER_SPAN % 7 : 3) + 1;
 
+  // At 512 bits the header of a first envelope that starts inside a cell
+  // needs two stripes of up to 15 quanta, and the quantum buffer takes the
+  // second only once the envelope ahead has one quantum left. Its quanta are
+  // then counted up to 11 cycles after that take, and the header is the word
+  // SYNC_WORDS + 2 after it, which the PCS can reach in 9 cycles with 3 sync
+  // words but not before 14 with 4. With fewer the grant behind keeps the
+  // margin.
+  localparam int DRAIN_SYNC_WORDS = (STRIPE_BITS == 512) ? 4 : 0;
+
   logic head_step;
   logic head_step_seen;
   logic lead_crossed;
@@ -354,6 +363,7 @@ module grant_exec
   logic sure_load;
   logic sure_fresh;
   logic sure_covers;
+  logic drain_covers;
   logic [2:0] grace;
 
   assign head_step = head_in_fetch && head_in_laser;
@@ -404,6 +414,8 @@ module grant_exec
     room_covers <= !fetch_begin && !next_begin && room >= cover_floor;
   end
 
+  assign drain_covers = sync_words >= 16'(DRAIN_SYNC_WORDS);
+
   // Words left in the head's burst, counted down as if the PCS took a word
   // in 3 of every 7 cycles, which it never exceeds. This bound holds where
   // the room has been reserved to the end. A back-to-back burst may have
@@ -428,7 +440,7 @@ module grant_exec
     if (reset || (head_pop && !context_next))
       grace <= 3'd0;
     else if (next_begin)
-      grace <= (next_crossed || room_covers || sure_covers) ? FIRST_GRACE : 3'd0;
+      grace <= (drain_covers && (next_crossed || room_covers || sure_covers)) ? FIRST_GRACE : 3'd0;
     else if (lead_crossed)
       grace <= FIRST_GRACE;
     else if (response_current)
