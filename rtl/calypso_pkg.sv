@@ -34,12 +34,11 @@ package calypso_pkg;
   // stays within the margin floor below.
   localparam int HEADER_QUANTA = (STRIPE_BITS / 32 < 8) ? STRIPE_BITS / 32 : 8;
 
-  // Envelope margin floor. At 512 bits the first 64 bytes of a later
-  // envelope can lie in 8 part-filled cells, and its header is then ready at
-  // most 50 cycles after the reservation. The PCS takes at most 3 words in 7
-  // cycles from the cycle before the reservation on. The floor at 128 and 256
-  // bits stays at 15 words, the figure for 30 cycles, which counts full cells.
-  localparam int HEADER_CYCLES = (STRIPE_BITS == 512) ? 50 : 30;
+  // Envelope margin floor. The first 64 bytes of a later envelope can lie in
+  // up to 10 part-filled cells, one link walk each, and its header is then
+  // ready at most 58 cycles after the reservation. The PCS takes at most 3
+  // words in 7 cycles from the cycle before the reservation on.
+  localparam int HEADER_CYCLES = 58;
   localparam int HEADER_WINDOW = HEADER_CYCLES + 1;
   localparam int ENV_MARGIN_FLOOR = 3 * (HEADER_WINDOW / 7) + ((HEADER_WINDOW % 7 < 3) ? HEADER_WINDOW % 7 : 3);
 
