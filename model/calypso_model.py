@@ -12,7 +12,7 @@ BUFFER_CELLS = 1024
 MAX_FRAME = 2048
 
 # F of the envelope margin by STRIPE_BITS
-MARGIN_FLOOR = {128: 15, 256: 15, 512: 12}
+MARGIN_FLOOR = {128: 27, 256: 27, 512: 27}
 
 REG = {
     "CTRL": 0x001, "LASER_LEAD": 0x002, "FETCH_LEAD": 0x003, "SYNC_WORDS": 0x004,
@@ -556,7 +556,7 @@ def envelope_case(path):
 
     case.comment("both channels on one queue in one cycle: channel 0 first, channel 1 with the margin")
     frames(1, [500, 500, 500])
-    both(1, 40)
+    both(1, 51)
     settle()
     counts(1)
     grant(0, 1, 200)
@@ -670,9 +670,9 @@ def self_test():
     assert envelopes.queue_cells(0) == 0
     for length in (500, 500, 500):
         envelopes.store(1, length)
-    first, second = envelopes.both(1, 40)
-    assert first == (1, 0, 0, 184) and second == (1, 1, 1, 56), (first, second)
-    assert envelopes.queue_bytes(1) == 1260, envelopes.queue_bytes(1)
+    first, second = envelopes.both(1, 51)
+    assert first == (1, 0, 0, 272) and second == (1, 1, 1, 56), (first, second)
+    assert envelopes.queue_bytes(1) == 1172, envelopes.queue_bytes(1)
     envelopes.store(2, 100)
     assert envelopes.both(2, 40) == ((2, 0, 0, 100), None)
     for _ in range(32):
