@@ -217,11 +217,11 @@ function automatic int lead_max();
   return cfg_laser_lead > cfg_fetch_lead ? cfg_laser_lead : cfg_fetch_lead;
 endfunction
 
-// least FETCH_LEAD in ticks for the SYNC_WORDS and tick in force
+// least lead in ticks for the SYNC_WORDS and tick in force
 function automatic int fetch_lead_floor();
   int header_ready;
   int cycles;
-  header_ready = stripe == 512 ? 31 : 35;
+  header_ready = 63;
   cycles = header_ready - 7 * (cfg_sync_words / 3) - cfg_sync_words % 3;
   if (cycles <= tick_div)
     return 1;

@@ -304,7 +304,7 @@ endfunction
 // end-of-burst margin M
 function automatic int envelope_margin();
   int floor_words;
-  floor_words = stripe == 512 ? 12 : 15;
+  floor_words = 27;
   return cfg_env_margin > floor_words ? cfg_env_margin : floor_words;
 endfunction
 

@@ -38,7 +38,7 @@ endtask
 // a long one that reaches its fetch lead 8 words before the first burst ends. The time then
 // stands still until the short burst is over, so the third grant becomes the grant behind the
 // head already inside both leads. It reached them with two grants ahead of it, and the burst
-// before its own has fewer than 17 words, so its first envelope takes the margin.
+// before its own has fewer than 29 words, so its first envelope takes the margin.
 task automatic lead_two_grants_behind();
   int lengths [4] = '{60, 6, 60, 32};
   int queues [4] = '{4, 5, 6, 6};

@@ -2,9 +2,9 @@
 //
 // Both channels take a word in 2 of 7 cycles, 51.58 Gb/s together at 709 ps. Grants are 2048 words,
 // back to back, with 4 sync words, so a burst can lose 4 sync words, 1 or 2 envelope headers and at
-// most ENV_MARGIN + 1 = 17 idles at its end: 23 of 2048 words or 1.1%, within the 3.07% that 50 Gb/s
-// of frame data leaves. The MPCP time runs one tick in 7 cycles and GRANT_SCALE is 32768 (half a tick
-// a word), so that 2048 words take exactly the 1024 ticks of the grant.
+// most M + 1 = 28 idles at its end, with the margin at its floor of 27: 34 of 2048 words or 1.7%,
+// within the 3.07% that 50 Gb/s of frame data leaves. The MPCP time runs one tick in 7 cycles and
+// GRANT_SCALE is 32768 (half a tick a word), so that 2048 words take exactly the 1024 ticks of the grant.
 
 task automatic run_workload();
   int limits [16];
