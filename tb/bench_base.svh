@@ -217,6 +217,10 @@ function automatic int lead_max();
   return cfg_laser_lead > cfg_fetch_lead ? cfg_laser_lead : cfg_fetch_lead;
 endfunction
 
+function automatic int lead_min();
+  return cfg_laser_lead < cfg_fetch_lead ? cfg_laser_lead : cfg_fetch_lead;
+endfunction
+
 // least lead in ticks for the SYNC_WORDS and tick in force
 function automatic int fetch_lead_floor();
   int header_ready;

@@ -235,8 +235,9 @@ function automatic void envelope_header(channel_state c, int t, logic [63:0] dat
   if (c.env_closed)
     fail($sformatf("pcs%0d sends an envelope after one that was reserved to the end of the burst", c.n));
 
-  // a first envelope whose header follows idles must have been sized with the margin
-  if (c.env_count == 0 && c.word_index > c.burst_sync + 1 && cfg_fetch_lead >= fetch_lead_floor()) begin
+  // A first envelope whose header follows idles must have been sized with the margin. Step 3
+  // comes at the smaller of the two leads, so the rule holds only while that one is at least the floor.
+  if (c.env_count == 0 && c.word_index > c.burst_sync + 1 && lead_min() >= fetch_lead_floor()) begin
     late_first_headers++;
     if (length > 8 * (c.burst_length - c.burst_sync - 1 - envelope_margin()))
       fail($sformatf("pcs%0d first envelope of a burst of %0d words has %0d bytes, more than the margin allows (M = %0d), and its header comes %0d words after the last sync word",

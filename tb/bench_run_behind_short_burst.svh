@@ -25,7 +25,7 @@ task automatic run_behind_short_burst();
   bench_start();
   traffic_defaults();
   queue_room(0, 500);
-  short_burst_setup(1, 9, 5, 32768);
+  short_burst_setup(1, 13, -1, 32768);
   fill_queue(0, 12, 2048);
   for (int shift = 0; shift < 7; shift++) begin
     fixed_ready(7'b0001001 << shift | 7'b0001001 >> (7 - shift));

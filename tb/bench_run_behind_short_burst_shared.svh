@@ -25,7 +25,7 @@ task automatic run_behind_short_burst_shared();
   bench_start();
   traffic_defaults();
   queue_room(0, 500);
-  short_burst_setup(4, 40, -1, 10159);
+  short_burst_setup(4, 68, -1, 10159);
   for (int ahead = -3; ahead <= 10; ahead++)
     for (int shift = 0; shift < 7; shift++) begin
       fixed_ready(7'b0000111 << shift | 7'b0000111 >> (7 - shift));

@@ -5,7 +5,7 @@ task automatic run_behind_short_burst_tick3();
   bench_start();
   traffic_defaults();
   queue_room(0, 500);
-  short_burst_setup(4, 10, -1, 65536);
+  short_burst_setup(4, 20, -1, 65536);
   fill_queue(0, 8, 2048);
   for (int shift = 0; shift < 7; shift++) begin
     fixed_ready(7'b0000111 << shift | 7'b0000111 >> (7 - shift));

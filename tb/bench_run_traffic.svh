@@ -257,7 +257,7 @@ task automatic own_cell_first_envelope();
   int deadline;
   traffic_defaults();
   fixed_ready(7'b0000111);
-  short_burst_setup(4, 6, 4, 10159);
+  short_burst_setup(4, 10, -1, 10159);
   lengths = '{cfg_sync_words + 1 + 1024 / 8, 40, 32};
   fill_queue(queue, 1, 1024);
   wait_queue_bytes(queue, 1024);
@@ -620,8 +620,10 @@ endtask
 
 task automatic run_random();
   int pick;
+  int laser_drawn;
   int lead_drawn;
   string raised;
+  string laser_raised;
   traffic_defaults();
   tick_div = rand_range(2, 8);
   mpcp_now = rand32();
@@ -629,8 +631,9 @@ task automatic run_random();
   reg_write_wait(A_SYNC_WORDS, rand_range(2, 16));
   reg_write_wait(A_ENV_MARGIN, rand_range(16, 24));
   reg_write_wait(A_GRANT_SCALE, rand_range(1000, 65535));
-  reg_write_wait(A_LASER_LEAD, rand_range(20, 120));
-  // The lead is drawn before it is raised to the floor, so that every seed keeps its random stream.
+  // The leads are drawn before they are raised to the floor, so that every seed keeps its random stream.
+  laser_drawn = rand_range(20, 120);
+  reg_write_wait(A_LASER_LEAD, laser_drawn < fetch_lead_floor() ? fetch_lead_floor() : laser_drawn);
   lead_drawn = rand_range(10, 60);
   reg_write_wait(A_FETCH_LEAD, lead_drawn < fetch_lead_floor() ? fetch_lead_floor() : lead_drawn);
   reg_write_wait(A_RPT_INTERVAL, rand_range(0, 20));
@@ -655,8 +658,10 @@ task automatic run_random();
     chs[n].gen_nocredit_pct = 1;
   end
   raised = cfg_fetch_lead != lead_drawn ? $sformatf(" (raised from %0d)", lead_drawn) : "";
-  $display("BENCH random: %0d cycles a tick, SYNC_WORDS %0d, FETCH_LEAD %0d%s, ENV_MARGIN %0d, GRANT_SCALE %0d, %0d queues",
-           tick_div, cfg_sync_words, cfg_fetch_lead, raised, cfg_env_margin, cfg_grant_scale, ing_queues.size());
+  laser_raised = cfg_laser_lead != laser_drawn ? $sformatf(" (raised from %0d)", laser_drawn) : "";
+  $display("BENCH random: %0d cycles a tick, SYNC_WORDS %0d, LASER_LEAD %0d%s, FETCH_LEAD %0d%s, ENV_MARGIN %0d, GRANT_SCALE %0d, %0d queues",
+           tick_div, cfg_sync_words, cfg_laser_lead, laser_raised, cfg_fetch_lead, raised, cfg_env_margin, cfg_grant_scale,
+           ing_queues.size());
   ing_gen_on = 1;
   ing_frames_left = 400;
   channel_generator(0, 20, 700, 40);
