@@ -629,7 +629,7 @@ task automatic run_random();
   mpcp_now = rand32();
   bench_start();
   reg_write_wait(A_SYNC_WORDS, rand_range(2, 16));
-  reg_write_wait(A_ENV_MARGIN, rand_range(16, 24));
+  reg_write_wait(A_ENV_MARGIN, rand_range(16, 36));
   reg_write_wait(A_GRANT_SCALE, rand_range(1000, 65535));
   // The leads are drawn before they are raised to the floor, so that every seed keeps its random stream.
   laser_drawn = rand_range(20, 120);
