@@ -1272,7 +1272,7 @@ own test target, and the reference model in ``model/`` writes the case files of
 ``tests/cases/`` and checks itself. The test target also runs the 16
 ``random`` seeds that failed once in the regression before the base layers
 of release 1.2, because the sign-off command takes twelve runs at most.
-Eleven directed runs go there for the same reason. ``behind_short_burst``
+Twelve directed runs go there for the same reason. ``behind_short_burst``
 and its three variants (``_lead32``, ``_tick3``, ``_shared``) reserve a long
 grant's first envelope during a short burst and check that a header that
 follows idles belongs to an envelope sized with the margin.
@@ -1283,6 +1283,10 @@ send frames that fill few bytes of their cells, at 2 and at 3 ready cycles in
 7; the second is a listed miss, because the link walk cannot keep up with
 frames of 8 bytes at 3 in 7. ``expired_reserved`` makes grants expire after
 their fetch lead and checks that their queue's bytes go out later.
+``behind_lead_crossing`` lets the grant behind the head cross its fetch lead
+in the last 12 or 7 words of the burst before, with 2 to 5 sync words, and
+checks that its first envelope takes no margin, except at 512 bits with fewer
+than 4 sync words, where it must take it.
 ``limit_lowered`` lowers a
 full queue's limit below its cells and checks that a raise of another queue
 which would give those cells away is refused. ``shared_queue_wait`` gives

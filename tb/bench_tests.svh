@@ -274,6 +274,7 @@ endtask
 `include "bench_run_back_to_back.svh"
 `include "bench_run_small_cells.svh"
 `include "bench_run_expired_reserved.svh"
+`include "bench_run_behind_lead_crossing.svh"
 `endif
 
 initial begin
@@ -321,6 +322,7 @@ initial begin
     "small_cells": run_small_cells();
     "small_cells_fast": run_small_cells_fast();
     "expired_reserved": run_expired_reserved();
+    "behind_lead_crossing": run_behind_lead_crossing();
 `endif
     default: fail($sformatf("unknown test %s", test_name));
   endcase

@@ -62,6 +62,8 @@ runs=(
   # walk of 3 cycles a cell, and the envelope gets idles ("Calypso-MCRS interface", "Envelopes").
   "+test=small_cells_fast"
   "+test=expired_reserved"
+  # the grant behind the head crossing its leads near the end of the burst before
+  "+test=behind_lead_crossing"
 )
 
 rtl=(rtl/calypso_pkg.sv)
