@@ -282,6 +282,7 @@ endtask
 `include "bench_run_margin_floor_512.svh"
 `include "bench_run_held_cell_order.svh"
 `include "bench_run_one_group_cells.svh"
+`include "bench_run_behind_lead_crossing.svh"
 `endif
 
 initial begin
@@ -336,6 +337,7 @@ initial begin
     "margin_floor_512": run_margin_floor_512();
     "held_cell_order": run_held_cell_order();
     "one_group_cells": run_one_group_cells();
+    "behind_lead_crossing": run_behind_lead_crossing();
 `endif
     default: fail($sformatf("unknown test %s", test_name));
   endcase

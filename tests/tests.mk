@@ -5,11 +5,12 @@ BENCH_BUILD ?= $(BUILD)/tests
 
 test: test-cases test-stripes
 
-# the model checks itself, and the case files must be the ones it writes
+# the model checks itself, and the case files must be the ones it writes (the ECO trial
+# patches beside them are not the model's)
 test-cases:
 	$(PYTHON) model/calypso_model.py --self-test
 	$(PYTHON) model/calypso_model.py --cases $(BENCH_BUILD)/cases > /dev/null
-	diff -r -q -x mutants $(BENCH_BUILD)/cases tests/cases
+	diff -r -q -x mutants -x 'eco_*' $(BENCH_BUILD)/cases tests/cases
 
 test-stripes:
 	BENCH_BUILD=$(BENCH_BUILD) THREADS=$(THREADS) tests/run_stripes.sh 128 256 512
