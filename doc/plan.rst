@@ -384,37 +384,35 @@ So the first quantum is staged about 21 cycles after the reservation, or 25
 when the scheduler is busy with the other channel's reservation. The header
 waits for ``HEADER_QUANTA`` quanta, which "Envelope margin" below counts to 26
 cycles after the acceptance when the walk gets its link macro at once and the
-cells are full, and to 50 cycles at 512 bits for part-filled cells. The
-margin floor and the least fetch lead allow 30 cycles at 128 and 256 bits and
-50 at 512. A first
+cells are full, and to 58 cycles when the header's bytes lie in part-filled
+cells. The margin floor and the least fetch lead allow 58 cycles. A first
 envelope goes without the margin only when it is accepted within 5 cycles of
-step 3, so its header is ready at most 35 cycles after step 3 (55 at 512).
+step 3, so its header is ready at most 63 cycles after step 3.
 The header is due at the ready slot after the last sync word. The PCS gives at
 most 3 ready slots in 7 cycles, so slot k of the burst comes at least ``7 *
 floor(k / 3) + k mod 3`` cycles after the burst starts, and the header (slot
 ``SYNC_WORDS``) at least 36 cycles after for 16 sync words and 8 cycles after
 for 4. With a tick of T cycles the fetch lead must therefore be at least
 
-    ``FETCH_LEAD >= max(1, ceil((35 - 7 * floor(SYNC_WORDS / 3) - SYNC_WORDS mod 3) / T))``
+    ``FETCH_LEAD >= max(1, ceil((63 - 7 * floor(SYNC_WORDS / 3) - SYNC_WORDS mod 3) / T))``
 
-with 55 in place of 35 at 512 bits. The first reservation also waits for the
+The first reservation also waits for the
 laser, because a grant whose start passes before its laser rises is
 discarded and must not take reserved bytes with it. Step 3 therefore comes at
 the smaller of ``LASER_LEAD`` and ``FETCH_LEAD``, and the bound holds for that
 smaller lead. "Calypso-MCRS interface", section "Execution", states this
 bound.
 
-============================  ==========  ===========  ============  ============
-case                          T (cycles)  sync words   least lead,   least lead,
-                                                       128 and 256   512
-============================  ==========  ===========  ============  ============
-workload run (1 tick = 7)     7           4            4 ticks       7 ticks
-random run, shortest tick     2           2            17 ticks      27 ticks
-tick of 16 ns                 22.6        16           1 tick        1 tick
-tick of 16 ns                 22.6        4            2 ticks       3 ticks
-============================  ==========  ===========  ============  ============
+============================  ==========  ===========  ============
+case                          T (cycles)  sync words   least lead
+============================  ==========  ===========  ============
+workload run (1 tick = 7)     7           4            8 ticks
+random run, shortest tick     2           2            31 ticks
+tick of 16 ns                 22.6        16           2 ticks
+tick of 16 ns                 22.6        4            3 ticks
+============================  ==========  ===========  ============
 
-The reset value of 32 ticks is far above these. It does not cover one case.
+The reset value of 32 ticks covers these. It does not cover one case.
 When both channels take from one queue, a reservation that leaves bytes
 behind locks the queue until its scan has found where the range ends, at
 2 to 3 cycles a cell, so a range of 256 cells holds the other channel's
@@ -474,51 +472,43 @@ its quanta counted, header ready                   26        26
 A start inside a cell can put the last of these stripes in the next cell,
 whose record comes 3 cycles after the first, which is still in time for c+4.
 In the 27 cycles from cycle -1 to cycle 25 the PCS can take at most 3 x 3 + 3
-= 12 words. The floor in force at 128 and 256 bits is 15 words, the figure
-for a header ready in cycle 30, so it covers this count with 4 cycles to
-spare. The channel uses the larger of ``ENV_MARGIN`` and the floor. Because
-the PCS leaves at least 4 of every 7 cycles without a word, the reset value of
-16 still covers a header 9 cycles later at these widths, for example after a
-link read that lost its macro to ingress or to the other channel.
+= 12 words.
 
 This count assumes full cells. Every frame starts a new cell and a frame's
 last cell can hold a single byte, so the first 64 bytes of an envelope can lie
-in many cells. Each cell after the first adds the walk's loop of 3 cycles (see
-"Fetch rate" below), or 4 cycles where the range ends within 64 bytes of the
-start of the cell before, because the walk then asks for the next entry one
-cycle after the pointer arrives. At 512 bits a cell is one stripe, so the walk
-sets the pace, and the floor at that width is derived for part-filled cells.
-With frames of 11 bytes or more the worst case is an envelope of 64 bytes in 8
-cells: the last byte of a full cell, the one-byte tail of the same frame, five
-frames of 11 bytes and 7 bytes of the next. An envelope that ends with a part
-quantum ends a frame, so it has at most 7 cells and is ready 3 cycles sooner,
-flush included.
+in as many as 10 cells: the last byte of a full cell, the one-byte tail of the
+same frame, seven frames of 8 bytes and 6 bytes of the next. At 256 and 512
+bits each of these cells holds one stripe of the range, and at 128 bits the
+header's 32 bytes lie in fewer cells, so the walk sets the pace. We count each
+cell after the first with the walk's loop of 3 cycles, the loop when a
+follow-on read loses its macro (see "Fetch rate" below), and 4 cycles where
+the range ends within 64 bytes of the start of the cell before, because the
+walk then asks for the next entry one cycle after the pointer arrives.
 
 =================================================  ========
-step, 512 bits, 8 cells                            cycle
+step, 10 cells                                     cycle
 =================================================  ========
 first cell record counted                          11
 second record, a loop of 3 cycles                  14
-records 3 to 8, a loop of 4 cycles each            38
-last stripe of the header issued                   41
-its quanta counted, header ready                   50
+records 3 to 10, a loop of 4 cycles each           46
+last stripe of the header issued                   49
+its quanta counted, header ready                   58
 =================================================  ========
 
-In the 51 cycles from cycle -1 to cycle 49 the PCS can take at most 7 x 3 + 2
-= 23 words, which is the floor at 512 bits. Frames of 8 to 10 bytes can put
-the 64 bytes in 10 cells and the header in cycle 58. They fall behind the PCS
-at 3 ready cycles in 7 in any case (see "Fetch rate"), and at 2 in 7 the PCS
-takes at most 18 words in cycles -1 to 57, within the floor. A cycle that a
-link read loses to ingress, to the free list or to a scan after the first read
-adds to this count and is not covered. At 128 and 256 bits the floor still
-counts full cells, so neither it nor the reset value covers a range that
-starts with several part-filled cells at those widths.
+In the 59 cycles from cycle -1 to cycle 57 the PCS can take at most 8 x 3 + 3
+= 27 words, which is the floor at every width (``HEADER_CYCLES`` 58 in the
+RTL). The channel uses the larger of ``ENV_MARGIN`` and the floor, so with the
+reset value of 16 the margin in force is 27 words. A link read that loses
+more than its loop to ingress or to the free list adds to this count, and
+with follow-on reads the loop is 2 cycles whenever the macro is free, which
+leaves 19 cycles in reserve for 10 cells.
 
 A first envelope goes without the margin only while the fetch lead still
 covers it. The fetch lead above counts from step 3 to a reservation accepted
 in cycle 1, or in cycle 5 when the scheduler is busy with the other channel,
 so the executor waives the margin only for an acceptance within 5 cycles of
-step 3 and before the burst begins. For the head, the waiver also needs step
+step 3 and before the burst begins. The header is then ready at most 63
+cycles after step 3. For the head, the waiver also needs step
 3 to come in the cycle in which the time difference falls to the smaller
 lead, with the difference equal to that lead, so a jump of ``mpcp_time`` into
 the lead waives nothing.
@@ -528,15 +518,13 @@ closed its room and the grant has reached both leads. Its fetch is covered
 when that is the cycle in which it crosses its lead, or when enough words of
 the head's burst are left. Its header is then word W + ``SYNC_WORDS`` of the
 PCS, counted from the cycle before step 3, where W is the words left. At 3
-words in 7 cycles the PCS needs at least 37 cycles for word 17, and 35 for
-word 15, which covers the fetch's 35 cycles plus one for the registered
-compare and one for the take itself. At 512 bits the fetch takes 55 cycles,
-and the PCS needs at least 57 cycles for word 25. We know two lower bounds of
+words in 7 cycles the PCS needs at least 65 cycles for word 29, which covers
+the fetch's 63 cycles plus one for the registered compare and one for the
+take itself. We know two lower bounds of
 W in the executor: the room, which lacks the reserved words and may lack the
 idle of the cycle before, and a count down from the burst's length at 3 words
 in 7 cycles. The executor waives the margin when either bound plus
-``SYNC_WORDS`` reaches 18 words at 128 and 256 bits and 26 at 512, one more
-than the PCS needs. Behind a grant of 3 words with one sync word, for
+``SYNC_WORDS`` reaches 30 words, one more than the PCS needs. Behind a grant of 3 words with one sync word, for
 example, both bounds stay below this, and the first envelope of a 532-word
 grant behind it takes the margin. Behind a burst of 66 words filled by one
 envelope the room is 0, but the count starts at 66, so the margin is waived.
@@ -1311,7 +1299,7 @@ own test target, and the reference model in ``model/`` writes the case files of
 ``tests/cases/`` and checks itself. The test target also runs the 16
 ``random`` seeds that failed once in the regression before the base layers
 of release 1.2, because the sign-off command takes twelve runs at most.
-Twelve directed runs go there for the same reason. ``behind_short_burst``
+Nineteen directed runs go there for the same reason. ``behind_short_burst``
 and its three variants (``_lead32``, ``_tick3``, ``_shared``) reserve a long
 grant's first envelope during a short burst and check that a header that
 follows idles belongs to an envelope sized with the margin.
@@ -1319,8 +1307,19 @@ follows idles belongs to an envelope sized with the margin.
 runs, with the PCS ready in adjacent cycles, and checks that each takes the
 first slot after the last word. ``small_cells`` and ``small_cells_fast``
 send frames that fill few bytes of their cells, at 2 and at 3 ready cycles in
-7; the second is a listed miss, because the link walk cannot keep up with
-frames of 8 bytes at 3 in 7. ``expired_reserved`` makes grants expire after
+7, and ``small_cells_8_10`` sends 300 frames of 8 to 10 bytes at 3 in 7 into
+one envelope of 2360 bytes, which needs the link walk of 2 cycles a cell.
+``one_group_cells`` sends frames of 17 and 18 bytes whose cells all lie in one
+bank group at 128 bits, where the fetch must keep every slot that no write
+needs. ``margin_floor_512`` sizes later envelopes with the floor over frames
+of 11 to 40 bytes, whose headers come from part-filled cells.
+``chain_after_3_words`` and ``chain_after_2_words`` chain grants behind bursts
+of 3 and 2 words and check that each burst begins in the first slot after the
+one before and that no grant expires, and ``chain_cut_512`` checks the first
+headers of chained bursts at 512 bits with 0 to 3 sync words.
+``held_cell_order`` checks that a first cell held for the other channel's range
+of queue 6 is freed once that range has landed, while one of queue 4 still
+waits. ``expired_reserved`` makes grants expire after
 their fetch lead and checks that their queue's bytes go out later.
 ``behind_lead_crossing`` lets the grant behind the head cross its fetch lead
 in the last 12 or 7 words of the burst before, with 2 to 5 sync words, and
@@ -1356,9 +1355,6 @@ Not run, measured or fixed yet:
   design. The link-entry check of the bench's own RTL builds catches it, but the
   sign-off command's builds leave that check out. The run record "Proofs of
   the surviving mutants" gives the figures.
-* ``small_cells_fast`` fails at every width: frames of 8 to 10 bytes with the
-  PCS ready in 3 of 7 cycles outrun the link walk of 3 cycles a cell ("Fetch
-  rate").
 * A grant that reaches the grant pins 10 to 8 cycles before the last word of
   the burst before begins 1 or 2 ready slots after the first slot after it
   ("Design review", section "Release 1.2 review").
