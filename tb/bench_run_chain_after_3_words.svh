@@ -17,7 +17,10 @@ task automatic run_chain_after_3_words();
     lengths.push_back(120 + i);
   end
   chain_run(lengths);
-  chain_held_check("bursts behind 3-word bursts", lengths.size() - 1);
+  // The first burst begins at its own start, so the start of the grant behind it passes only
+  // in its last cycles and the begin rule promises nothing there. Every later burst runs behind
+  // its start, and each burst behind one of them is judged.
+  chain_held_check("bursts behind 3-word bursts", lengths.size() - 2);
   chain_laser_check("bursts behind 3-word bursts");
   chain_counters_zero("bursts behind 3-word bursts", '{G_EXPIRED, G_UNDERRUN, G_OVERRUN});
 
