@@ -37,12 +37,12 @@ A channel's grant executor compares its head grant with the MPCP time. At the
 fetch lead it asks the envelope scheduler for a byte range of the grant's
 queue. The scheduler answers with the start cell, offset, length and sequence
 number. The channel's cell fetch walks the link entries of the range and
-requests the stripes that hold its bytes, in its own phase and never from one
-group in 4 of its slots in a row. Each stripe lands in the channel's
-staging register 5 cycles after its request. The byte aligner shifts the
-range's bytes into 8-byte quanta, and the envelope formatter sends sync
-words, the header and the quanta on the PCS ready slots. A cell is freed once
-every reservation that covers it has landed its read.
+requests the stripes that hold its bytes in its own phase, but leaves a slot
+to a write that the arbiter flags as waiting. Each stripe lands in the
+channel's staging register 5 cycles after its request. The byte aligner
+shifts the range's bytes into 8-byte quanta, and the envelope formatter sends
+sync words, the header and the quanta on the PCS ready slots. A cell is freed
+once every reservation that covers it has landed its read.
 
 Units
 ~~~~~
@@ -127,13 +127,25 @@ rows used a macro  256     256     256
 
 The arbiter gives at most one access to a group in a cycle, and one write in
 a cycle. Channel 0 may request only in even cycles and channel 1 only in odd
-ones. A channel may use every one of its slots, but it never reads one group
-in 4 of its slots in a row, so it reads up to 4 stripes in 8 cycles, and 3
-when all its stripes lie in one group. A write is granted in any cycle in
-which its group is not the group of that cycle's read. Seven cycles in a row
-that read the write's group would need 4 slots in a row of one channel on
-that group, so the oldest write waits at most 6 cycles. The phase alone keeps
-at most 3 stripes of a channel in flight.
+ones, so a channel reads up to 4 stripes in 8 cycles. A write is granted in
+any cycle in which its group is not the group of that cycle's read. While
+only one channel reads the oldest write's group, the write goes in the other
+channel's slot, so it waits at most one cycle and no read gives way to it.
+
+The oldest write waits longer only while both channels read its group. The
+reads of the two cycles after a wait begins are already decided when the
+arbiter sees it, so the arbiter flags the group in the third or the fourth
+cycle of the wait, whichever puts the read three cycles later on the channel
+whose turn it is to give way. That channel's cell fetch leaves the slot
+empty, the write goes in, and the turn passes to the other channel. The slot
+stays empty even if the write has gone in before it, in a cycle that read
+another group. A wait
+that begins in cycle 0 with channel 0 to give way, for example, is flagged in
+cycle 3, and the write goes in in cycle 6. The oldest write therefore waits
+at most 6 cycles. If both channels read one group in every slot and a write of
+that group is always waiting, a write goes in every 7 cycles, and each
+channel gives up one slot in 14 cycles and keeps 6 of its 7 slots. The phase
+alone keeps at most 3 stripes of a channel in flight.
 
 =====================================  ==========  ==========  ==========
 ``STRIPE_BITS``                        512         256         128
@@ -300,7 +312,8 @@ Leads and sync time
 -------------------
 
 The grant executor keeps its head grant and the grant behind it in registers,
-each with a two-stage compare of its start against ``mpcp_time``. The local
+each with a two-stage compare of its start against ``mpcp_time``, and a third
+grant read ahead from the table in a register without a compare. The local
 time is registered at the west edge, so a tick at the pins is seen by the
 compares 3 cycles later. Laser on, the first reservation and the burst start
 all come from the same compares, so these 3 cycles do not count between them.
@@ -318,14 +331,34 @@ Laser lead
 mpcp_time`` at most ``LASER_LEAD``, that is 4 cycles after that tick is at the
 pins. The burst start comes from the same compare, so the laser is on for
 ``LASER_LEAD`` ticks plus at least 2 cycles before the first word. When the
-start of the grant behind passes while a burst runs and its first envelope is
-reserved, the executor hands that burst to the formatter early, and the
-formatter switches to it on the last word. Back-to-back bursts therefore lose
-no ready slot, also when the PCS takes words in adjacent cycles, when the
-grant behind reached the grant pins at least 11 cycles before the last word.
+start of the grant behind passes while a burst runs, the executor hands that
+burst to the formatter early, one cycle after the grant's compare is ready,
+and the formatter switches to it on the last word. The grant has normally
+reserved its first envelope by then. If the reservation ahead of it was
+still in flight, it reserves once it heads, with the margin. Back-to-back
+bursts therefore lose no ready slot, also when the PCS takes words in
+adjacent cycles, when the grant behind reached the grant pins at least 11
+cycles before the last word.
 A grant that comes later reaches the executor's compares after the switch,
 and its burst begins one or two ready slots later. The cycles at the pins are stated in
 "Calypso-MCRS interface", section "Execution".
+
+The burst ahead can be as short as 2 words, so the grant behind it must not
+wait for the table. We count from the cycle in which the burst ahead becomes
+the head (cycle 0), which is the cycle after the formatter took the last
+word before it. In cycle 0 the third grant moves into the slot behind the
+head. Its compare is ready in cycle 3, its first reservation begins then
+unless the one ahead of it is still in flight, and the early start follows
+in cycle 4 in any case. The PCS gives at most 3 ready slots in any 7 cycles,
+and the word before cycle 0 is one of them, so a 2-word burst that is
+followed by a ready slot in the next cycle takes its last word in cycle 5 at
+the earliest, and a 3-word burst in cycle 6. The earliest end of a 2-word
+burst is in cycle 2, when the laser decision already sees the compare of the
+grant behind it, so that grant keeps the laser and is never discarded as
+expired. The third slot is free again in cycle 1 and a table read takes 3
+cycles, so the grant after that one is behind the head by cycle 4. The burst
+behind cannot take its last word before cycle 7, which leaves that grant the
+same cycles.
 
 Fetch lead
 ~~~~~~~~~~
@@ -350,20 +383,20 @@ quantum buffer, header ready at the next take      2       21
 So the first quantum is staged about 21 cycles after the reservation, or 25
 when the scheduler is busy with the other channel's reservation. The header
 waits for ``HEADER_QUANTA`` quanta, which "Envelope margin" below counts to 26
-cycles after the acceptance when the walk gets its link macro at once. The
-margin floor and the least fetch lead still allow 30 cycles at 128 and 256
-bits and 26 at 512. A first
+cycles after the acceptance when the walk gets its link macro at once and the
+cells are full, and to 58 cycles when the header's bytes lie in part-filled
+cells. The margin floor and the least fetch lead allow 58 cycles. A first
 envelope goes without the margin only when it is accepted within 5 cycles of
-step 3, so its header is ready at most 35 cycles after step 3 (31 at 512).
+step 3, so its header is ready at most 63 cycles after step 3.
 The header is due at the ready slot after the last sync word. The PCS gives at
 most 3 ready slots in 7 cycles, so slot k of the burst comes at least ``7 *
 floor(k / 3) + k mod 3`` cycles after the burst starts, and the header (slot
 ``SYNC_WORDS``) at least 36 cycles after for 16 sync words and 8 cycles after
 for 4. With a tick of T cycles the fetch lead must therefore be at least
 
-    ``FETCH_LEAD >= max(1, ceil((35 - 7 * floor(SYNC_WORDS / 3) - SYNC_WORDS mod 3) / T))``
+    ``FETCH_LEAD >= max(1, ceil((63 - 7 * floor(SYNC_WORDS / 3) - SYNC_WORDS mod 3) / T))``
 
-with 31 in place of 35 at 512 bits. The first reservation also waits for the
+The first reservation also waits for the
 laser, because a grant whose start passes before its laser rises is
 discarded and must not take reserved bytes with it. Step 3 therefore comes at
 the smaller of ``LASER_LEAD`` and ``FETCH_LEAD``, and the bound holds for that
@@ -373,18 +406,18 @@ bound.
 ============================  ==========  ===========  ============
 case                          T (cycles)  sync words   least lead
 ============================  ==========  ===========  ============
-workload run (1 tick = 7)     7           4            4 ticks
-random run, shortest tick     2           2            17 ticks
-tick of 16 ns                 22.6        16           1 tick
-tick of 16 ns                 22.6        4            2 ticks
+workload run (1 tick = 7)     7           4            8 ticks
+random run, shortest tick     2           2            31 ticks
+tick of 16 ns                 22.6        16           2 ticks
+tick of 16 ns                 22.6        4            3 ticks
 ============================  ==========  ===========  ============
 
-The reset value of 32 ticks is far above these. It does not cover one case.
+The reset value of 32 ticks covers these. It does not cover one case.
 When both channels take from one queue, a reservation that leaves bytes
 behind locks the queue until its scan has found where the range ends, at
-about 3 cycles a cell, so a range of 256 cells holds the other channel's
-reservation for about 770 cycles. That channel then sends idles, which count
-in the grant's length. For back-to-back bursts the executor reserves the next
+2 to 3 cycles a cell, so a range of 256 cells holds the other channel's
+reservation for about 510 to 770 cycles. That channel then sends idles, which
+count in the grant's length. For back-to-back bursts the executor reserves the next
 grant's first envelope during the current burst, once that burst has no room
 for another envelope and the grant has reached both leads, so the fetch lead
 matters only for a burst that follows a gap.
@@ -439,29 +472,43 @@ its quanta counted, header ready                   26        26
 A start inside a cell can put the last of these stripes in the next cell,
 whose record comes 3 cycles after the first, which is still in time for c+4.
 In the 27 cycles from cycle -1 to cycle 25 the PCS can take at most 3 x 3 + 3
-= 12 words. The floor in force is 15 words at 128 and 256 bits, the figure
-for a header ready in cycle 30, and 12 at 512, so it covers this count with 4
-cycles to spare at the narrower widths. The channel uses the larger of
-``ENV_MARGIN`` and this floor. At 512 bits the floor has one cycle to spare
-only: a start inside a cell with one lost cycle on the first link read and
-two on the second puts the header in cycle 28, and the PCS can take 13 words
-in cycles -1 to 27, one more than the floor. That width is not laid out, and
-the case is derived, not simulated. Because
-the PCS leaves at least 4 of every 7 cycles without a word, the reset value of
-16 still covers a header 9 cycles later at every width, for example after a
-link read that lost its macro to ingress or to the other channel.
+= 12 words.
 
-The floor assumes that the header's quanta come from full cells. A frame's
-last cell can hold as little as one byte, and each such cell among the first
-64 bytes of an envelope adds a stripe and about 3 cycles, the walk's loop
-(see "Fetch rate" below). Neither the floor nor the reset value covers a range
-that starts with several such cells.
+This count assumes full cells. Every frame starts a new cell and a frame's
+last cell can hold a single byte, so the first 64 bytes of an envelope can lie
+in as many as 10 cells: the last byte of a full cell, the one-byte tail of the
+same frame, seven frames of 8 bytes and 6 bytes of the next. At 256 and 512
+bits each of these cells holds one stripe of the range, and at 128 bits the
+header's 32 bytes lie in fewer cells, so the walk sets the pace. We count each
+cell after the first with the walk's loop of 3 cycles, the loop when a
+follow-on read loses its macro (see "Fetch rate" below), and 4 cycles where
+the range ends within 64 bytes of the start of the cell before, because the
+walk then asks for the next entry one cycle after the pointer arrives.
+
+=================================================  ========
+step, 10 cells                                     cycle
+=================================================  ========
+first cell record counted                          11
+second record, a loop of 3 cycles                  14
+records 3 to 10, a loop of 4 cycles each           46
+last stripe of the header issued                   49
+its quanta counted, header ready                   58
+=================================================  ========
+
+In the 59 cycles from cycle -1 to cycle 57 the PCS can take at most 8 x 3 + 3
+= 27 words, which is the floor at every width (``HEADER_CYCLES`` 58 in the
+RTL). The channel uses the larger of ``ENV_MARGIN`` and the floor, so with the
+reset value of 16 the margin in force is 27 words. A link read that loses
+more than its loop to ingress or to the free list adds to this count, and
+with follow-on reads the loop is 2 cycles whenever the macro is free, which
+leaves 19 cycles in reserve for 10 cells.
 
 A first envelope goes without the margin only while the fetch lead still
 covers it. The fetch lead above counts from step 3 to a reservation accepted
 in cycle 1, or in cycle 5 when the scheduler is busy with the other channel,
 so the executor waives the margin only for an acceptance within 5 cycles of
-step 3 and before the burst begins. For the head, the waiver also needs step
+step 3 and before the burst begins. The header is then ready at most 63
+cycles after step 3. For the head, the waiver also needs step
 3 to come in the cycle in which the time difference falls to the smaller
 lead, with the difference equal to that lead, so a jump of ``mpcp_time`` into
 the lead waives nothing.
@@ -471,17 +518,35 @@ closed its room and the grant has reached both leads. Its fetch is covered
 when that is the cycle in which it crosses its lead, or when enough words of
 the head's burst are left. Its header is then word W + ``SYNC_WORDS`` of the
 PCS, counted from the cycle before step 3, where W is the words left. At 3
-words in 7 cycles the PCS needs at least 37 cycles for word 17, and 35 for
-word 15, which covers the fetch's 35 cycles (31 at 512 bits) plus one for the
-registered compare and one for the take itself. We know two lower bounds of
+words in 7 cycles the PCS needs at least 65 cycles for word 29, which covers
+the fetch's 63 cycles plus one for the registered compare and one for the
+take itself. We know two lower bounds of
 W in the executor: the room, which lacks the reserved words and may lack the
 idle of the cycle before, and a count down from the burst's length at 3 words
 in 7 cycles. The executor waives the margin when either bound plus
-``SYNC_WORDS`` reaches 18 words at 128 and 256 bits and 16 at 512, one more
-than the PCS needs. Behind a grant of 3 words with one sync word, for
+``SYNC_WORDS`` reaches 30 words, one more than the PCS needs. Behind a grant of 3 words with one sync word, for
 example, both bounds stay below this, and the first envelope of a 532-word
 grant behind it takes the margin. Behind a burst of 66 words filled by one
 envelope the room is 0, but the count starts at 66, so the margin is waived.
+
+At 512 bits these bounds do not cover the end of the head's burst. A stripe
+there pushes up to 8 quanta, and a first envelope that starts inside a cell
+needs two stripes for its header, of up to 7 and 8 quanta. The quantum buffer
+holds 16, so while the envelope ahead fills the buffer to the last word of its
+burst, the second stripe is issued only once the envelope ahead has one
+quantum left. However early the fetch began, the header is then ready up to
+11 cycles after the take of the quantum before that last one: the issue waits
+up to 2 cycles for the credit and the channel's phase, and the quanta are
+counted 9 cycles later. The header is the word ``SYNC_WORDS`` + 2 after that
+take. With 3 sync words the PCS can reach it in 7 + 2 = 9 cycles, and with 4
+in no less than 14. At 512 bits the executor therefore waives the margin for
+the grant behind the head, in both of the ways above, only when
+``SYNC_WORDS`` is at least 4. For example, with 3 sync words and the PCS ready
+in 3 adjacent cycles of 7, the header of a chained grant's first envelope can
+come one slot after the last sync word, so that envelope must be sized with
+the margin. At 128 and 256 bits a stripe pushes at most 4 quanta, so the last
+stripe of the header goes out while the envelope ahead still has 5 quanta to
+send, and the header is at least 14 cycles after that take.
 
 Any other first envelope takes the margin, like those reserved during the
 burst. Seed 52 of the ``random`` run at 128 bits shows one such case. Queue
@@ -511,40 +576,48 @@ cell of its own, and at 3 ready cycles in 7 the PCS takes 3.43 cells in 8
 cycles.
 
 The walk asks for the next link entry in the cycle in which the entry of the
-cell before arrives, and the entry comes back 3 cycles after its grant, so the
-walk reads a cell every 3 cycles while its macro is free. Ingress writes,
-free-list traffic and scans go first at a link macro, and each cycle that the
-walk loses there adds a cycle to its loop. A range that leaves bytes behind
-also has a position scan, which follows the same links at the same pace and
-asks for the same entries, so the walk often loses a cycle to it. The issue
-stage can use every one of the channel's slots, one every 2 cycles, but a
-fourth slot in a row on one group stays empty. The quantum buffer's credit
-never binds for short cells, because a stripe's pushes come back about 10
-cycles after its credit is taken.
+cell before arrives. One cycle ahead, the cell fetch also tells the link
+manager that the range is sure to go on past that cell and that a record slot
+is free. With that flag the link manager reads the next entry in the cycle in
+which the entry arrives, by driving the row from its response register
+through a short mux to the macro pins. The next entry then arrives 2 cycles
+after the one before, so the walk reads a cell every 2 cycles. The scan uses
+the same path with its own flag.
+
+Such a follow-on read takes only a macro cycle without a registered access,
+or one that already reads the same row, and never reads the queue's tail,
+which the tail registers serve. Otherwise the entry is requested through the
+arbitration, where ingress writes and free-list traffic go first, and comes
+back 3 cycles after its grant. Scans go first at the pins as they do in the
+arbitration, and the quantum buffer never holds a scan back, so the scan of a
+range stays ahead of its walk. This matters because the scan must read each
+entry of its range before the walk's landed reads free the cell.
+
+The issue stage can use every one of the channel's slots, one every 2
+cycles, but for those that it leaves to a waiting write. The quantum
+buffer's credit never binds for short cells, because a stripe's pushes come
+back about 10 cycles after its credit is taken.
 
 =========================================  ===================
 bound on one channel                       in 8 cycles
 =========================================  ===================
-link read loop, 3 cycles a cell            2.67 cells
+link read loop, 2 cycles a cell            4 cells
 request phase                              4 stripes
-range in one group, 3 slots in 4           3 stripes
+range in one group, writes always waiting  3.43 stripes
 PCS at 2 in 7, frames of 8 bytes           2.29 cells
 PCS at 3 in 7, frames of 8 bytes           3.43 cells
 =========================================  ===================
 
 With the PCS taking r words a cycle and cells of b bytes on average, the walk
-keeps up when b is at least 24 r. At 2 ready cycles in 7 that holds for every
-frame length while the walk has its macro, with 17% to spare for frames of 8
-bytes. At 3 ready cycles in 7 it needs 10.3 bytes a cell, so a run of frames
-of 8 to 10 bytes falls behind the PCS. Its envelope then shows idles
-(``UNDERRUNn``), and because the envelope was sized for the words left, it
-also runs past its burst (``OVERRUNn``). The stripes keep up at 3 in 7 for
-every frame length while the cells of a range change group. A range whose
-cells all lie in one group gets 3 slots in 4, which leaves frames of 17 and 18
-bytes at 128 bits 7% and 2% short. A link read loop of 2 cycles, with walks
-ahead of the free-list writes at the macros, would cover every frame length.
-It needs the entry in the cycle that the macro delivers it, which the link
-manager does not give.
+keeps up when b is at least 16 r. At 3 ready cycles in 7 that is 6.9 bytes a
+cell, so every frame length is covered while the follow-on reads get their
+macro cycles. Frames of 8 bytes leave 17% to spare, which is one lost macro
+cycle in every 3 cells, and a mix of 8 to 10 bytes (9 bytes a cell on
+average) leaves 31%. The stripes keep up at 3 in 7 for every frame length
+while no other channel reads the range's group. When both channels read one
+group and its writes always wait, a channel keeps 3.43 stripes in 8 cycles.
+That covers the 3.23 that frames of 17 bytes need at 128 bits (two stripes a
+cell), and it leaves no margin for frames of 8 bytes, which need exactly 3.43.
 
 Throughput budget
 -----------------
@@ -1164,8 +1237,9 @@ The following rules are part of the design.
    receiver can always order the two channels' envelopes.
 7. ``hold_free`` of a group rises only when no write of that group is in
    flight, with the ``written`` pulse, not when the last write is granted.
-8. No channel reads one group in 4 of its slots in a row, which bounds the
-   wait of a write to 6 cycles.
+8. A channel leaves its slot on a group free when the arbiter flags that
+   group for a waiting write, and the channels take turns, which bounds the
+   wait of the oldest write to 6 cycles.
 9. The link manager forwards a link entry that is written and read in the
    same cycle.
 
@@ -1179,11 +1253,12 @@ one channel's envelopes hold is freed as soon as that channel has read it.
 For rule 6 the envelope scheduler keeps
 up to 4 unsent envelopes of each channel, each with the count of sequence
 numbers that its queue has handed out since, and refuses the other channel a
-reservation from that queue once the count reaches 128. For rule 8 the cell
-fetch keeps the groups of its last three slots and holds a stripe whose
-group they all share. The scheduler asserts the window, the cell fetch that
-no group is read in 4 of its slots in a row, and the arbiter that the oldest
-write waits at most 6 cycles while the reads keep that rule.
+reservation from that queue once the count reaches 128. For rule 8 the
+arbiter counts the cycles that the oldest write has waited and flags its group
+for one cycle, and the cell fetch then holds a stripe of that group out of its
+next slot. The scheduler asserts the window, the cell fetch and the arbiter
+that no flagged group is read, and the arbiter that the oldest write waits at
+most 6 cycles.
 
 Verification
 ------------
@@ -1224,7 +1299,7 @@ own test target, and the reference model in ``model/`` writes the case files of
 ``tests/cases/`` and checks itself. The test target also runs the 16
 ``random`` seeds that failed once in the regression before the base layers
 of release 1.2, because the sign-off command takes twelve runs at most.
-Eleven directed runs go there for the same reason. ``behind_short_burst``
+Nineteen directed runs go there for the same reason. ``behind_short_burst``
 and its three variants (``_lead32``, ``_tick3``, ``_shared``) reserve a long
 grant's first envelope during a short burst and check that a header that
 follows idles belongs to an envelope sized with the margin.
@@ -1232,9 +1307,24 @@ follows idles belongs to an envelope sized with the margin.
 runs, with the PCS ready in adjacent cycles, and checks that each takes the
 first slot after the last word. ``small_cells`` and ``small_cells_fast``
 send frames that fill few bytes of their cells, at 2 and at 3 ready cycles in
-7; the second is a listed miss, because the link walk cannot keep up with
-frames of 8 bytes at 3 in 7. ``expired_reserved`` makes grants expire after
+7, and ``small_cells_8_10`` sends 300 frames of 8 to 10 bytes at 3 in 7 into
+one envelope of 2360 bytes, which needs the link walk of 2 cycles a cell.
+``one_group_cells`` sends frames of 17 and 18 bytes whose cells all lie in one
+bank group at 128 bits, where the fetch must keep every slot that no write
+needs. ``margin_floor_512`` sizes later envelopes with the floor over frames
+of 11 to 40 bytes, whose headers come from part-filled cells.
+``chain_after_3_words`` and ``chain_after_2_words`` chain grants behind bursts
+of 3 and 2 words and check that each burst begins in the first slot after the
+one before and that no grant expires, and ``chain_cut_512`` checks the first
+headers of chained bursts at 512 bits with 0 to 3 sync words.
+``held_cell_order`` checks that a first cell held for the other channel's range
+of queue 6 is freed once that range has landed, while one of queue 4 still
+waits. ``expired_reserved`` makes grants expire after
 their fetch lead and checks that their queue's bytes go out later.
+``behind_lead_crossing`` lets the grant behind the head cross its fetch lead
+in the last 12 or 7 words of the burst before, with 2 to 5 sync words, and
+checks that its first envelope takes no margin, except at 512 bits with fewer
+than 4 sync words, where it must take it.
 ``limit_lowered`` lowers a
 full queue's limit below its cells and checks that a raise of another queue
 which would give those cells away is refused. ``shared_queue_wait`` gives
@@ -1265,9 +1355,6 @@ Not run, measured or fixed yet:
   design. The link-entry check of the bench's own RTL builds catches it, but the
   sign-off command's builds leave that check out. The run record "Proofs of
   the surviving mutants" gives the figures.
-* ``small_cells_fast`` fails at every width: frames of 8 to 10 bytes with the
-  PCS ready in 3 of 7 cycles outrun the link walk of 3 cycles a cell ("Fetch
-  rate").
 * A grant that reaches the grant pins 10 to 8 cycles before the last word of
   the burst before begins 1 or 2 ready slots after the first slot after it
   ("Design review", section "Release 1.2 review").

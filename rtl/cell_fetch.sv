@@ -39,6 +39,7 @@ module cell_fetch
 
   // Link reads
   output logic walk_req,
+  output logic walk_ahead,
   output logic [3:0] walk_queue,
   output logic [9:0] walk_cell,
   input  logic walk_grant,
@@ -48,6 +49,7 @@ module cell_fetch
   input  logic [6:0] walk_bytes,
 
   output logic scan_req,
+  output logic scan_ahead,
   output logic [3:0] scan_queue,
   output logic [9:0] scan_cell,
   input  logic scan_grant,
@@ -62,6 +64,7 @@ module cell_fetch
   output logic [9:0] rd_cell,
   output logic [1:0] rd_access,
   input  logic land,
+  input  logic [3:0] write_waiting,
   output logic [$clog2(STRIPE_BYTES)-1:0] land_offset,
   output logic [$clog2(STRIPE_BYTES):0] land_count,
   output logic land_frame_end,
@@ -161,7 +164,6 @@ module cell_fetch
   logic walk_active;
   logic walk_pending;
   logic walk_step;
-  logic walk_more;
   logic [9:0] walk_at;
   logic [5:0] walk_lo;
   logic [16:0] walk_rem;
@@ -190,11 +192,12 @@ module cell_fetch
   // The next entry is requested in the cycle its pointer arrives, but only
   // when the range is sure to go on past the cell that returns, so that no
   // entry outside the range is read. Every entry requested has a record slot.
+  // walk_ahead says so a cycle early, so that the link manager can read that
+  // entry straight from its response register and grant it in that cycle.
   assign walk_step = walk_valid && walk_active;
   assign walk_queue = range_queue;
   assign walk_cell = walk_step ? walk_next : walk_at;
-  assign walk_req = walk_active && (walk_step ? walk_more : !walk_pending)
-                    && (record_count + 3'(walk_step)) < 3'(RECORDS);
+  assign walk_req = walk_active && (walk_step ? walk_ahead : !walk_pending && record_count != 3'(RECORDS));
 
   logic [6:0] walk_avail;
   logic walk_ends;
@@ -253,9 +256,11 @@ module cell_fetch
 
   // A cell holds at most 64 bytes, so more than that beyond the start offset
   // means the range goes on. The flag lags the count by a cycle, and the
-  // entry it is used with returns at least 3 cycles after the count moved.
+  // entry it is used with returns at least 2 cycles after the count moved.
+  // The record slot is counted as it will stand in the next cycle.
   always_ff @(posedge clk) begin
-    walk_more <= walk_rem > 17'(7'd64 - 7'(walk_lo));
+    walk_ahead <= walk_active && walk_rem > 17'(7'd64 - 7'(walk_lo))
+                  && (record_count + 3'(record_push) - 3'(record_pop)) < 3'(RECORDS - 1);
   end
 
   always_ff @(posedge clk) begin
@@ -292,8 +297,6 @@ module cell_fetch
   logic [CREDIT_BITS-1:0] credit_room;
   logic [3:0] meta_count;
   logic [3:0] release_count;
-  logic [2:0] slot_used;
-  logic [2:0][1:0] slot_group;
   logic issue;
 
   // The access range and the byte bounds of a record are worked out as it is
@@ -355,24 +358,8 @@ module cell_fetch
     candidate.range_end <= head.range_end && is_last_access;
     candidate.release_cell <= head.release_cell && is_last_access;
     candidate.shared <= head.shared;
-    candidate.group_held <= slot_used == 3'b111 && slot_group[0] == head.index[1:0]
-                            && slot_group[1] == head.index[1:0] && slot_group[2] == head.index[1:0];
-  end
-
-  // A channel reads one group in at most 3 of 4 slots in a row. Each cycle of
-  // a write's wait holds a read of its own group, and 7 such cycles in a row
-  // would take 4 slots of one channel, so the oldest write waits at most 6
-  // cycles. Stripes of other groups go in every slot.
-  always_ff @(posedge clk) begin
-    if (reset)
-      slot_used <= 3'b000;
-    else if (phase != 1'(CHANNEL))
-      slot_used <= {slot_used[1:0], issue};
-  end
-
-  always_ff @(posedge clk) begin
-    if (phase != 1'(CHANNEL))
-      slot_group <= {slot_group[1:0], candidate.index[1:0]};
+    // slot left to a write that the arbiter flags as waiting
+    candidate.group_held <= write_waiting[head.index[1:0]];
   end
 
   // The phase keeps at most 3 stripes in flight, which the read list holds.
@@ -510,13 +497,30 @@ module cell_fetch
   logic [9:0] deferred_cell [4];
   logic [3:0] deferred_queue [4];
   logic [3:0][1:0] deferred_waiting;
+  logic [3:0] deferred_valid;
+  logic [3:0] deferred_ended;
   logic [1:0] deferred_write;
   logic [1:0] deferred_read;
   logic [2:0] deferred_count;
   logic deferred_release;
 
-  assign deferred_release = deferred_count != 3'd0 && deferred_waiting[deferred_read] == 2'd0 && !land_release
-                            && (meta_count + release_count) <= 4'd7;
+  // A held cell waits for the other channel's reservations of its own queue,
+  // and those land in the other channel's order, not in ours. So we release
+  // any held cell whose wait has ended, the lowest slot first, and a new
+  // held cell takes the lowest free slot.
+  always_comb begin
+    deferred_write = 2'd0;
+    deferred_read = 2'd0;
+    for (int i = 3; i >= 0; i--) begin
+      deferred_ended[i] = deferred_valid[i] && deferred_waiting[i] == 2'd0;
+      if (!deferred_valid[i])
+        deferred_write = 2'(i);
+      if (deferred_ended[i])
+        deferred_read = 2'(i);
+    end
+  end
+
+  assign deferred_release = deferred_ended != 4'd0 && !land_release && (meta_count + release_count) <= 4'd7;
 
   always_ff @(posedge clk) begin
     if (land_defer) begin
@@ -527,16 +531,17 @@ module cell_fetch
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      deferred_write <= 2'd0;
-      deferred_read <= 2'd0;
+      deferred_valid <= 4'd0;
       deferred_count <= 3'd0;
       deferred_waiting <= '0;
     end else begin
-      if (land_defer)
-        deferred_write <= deferred_write + 2'd1;
-      if (deferred_release)
-        deferred_read <= deferred_read + 2'd1;
       deferred_count <= deferred_count + 3'(land_defer) - 3'(deferred_release);
+      for (int i = 0; i < 4; i++) begin
+        if (land_defer && deferred_write == 2'(i))
+          deferred_valid[i] <= 1'b1;
+        else if (deferred_release && deferred_read == 2'(i))
+          deferred_valid[i] <= 1'b0;
+      end
       for (int i = 0; i < 4; i++) begin
         if (land_defer && deferred_write == 2'(i))
           deferred_waiting[i] <= wait_left - 2'(other_match_range);
@@ -617,10 +622,11 @@ module cell_fetch
   assign scan_step = scan_valid && scan_active;
   assign scan_cell = scan_step ? scan_next : scan_at;
   assign scan_req = scan_active && (!scan_pending || (scan_step && scan_far));
+  assign scan_ahead = scan_active && scan_far;
   assign scan_avail = scan_bytes - 7'(scan_lo);
 
   // scan_far follows the position a cycle late. That is safe because a link
-  // response comes three cycles after its request.
+  // response comes at least two cycles after its request.
   always_ff @(posedge clk) begin
     scan_far <= 17'(scan_lo) + scan_rem > 17'd64;
   end
@@ -685,10 +691,8 @@ module cell_fetch
         else $error("landing without a read in flight");
       assert (meta_count <= 4'd3)
         else $error("more than 3 stripes in flight");
-      assert (!(rd_req && $past(rd_req, 2) && $past(rd_req, 4) && $past(rd_req, 6)
-                && rd_cell[1:0] == $past(rd_cell[1:0], 2) && rd_cell[1:0] == $past(rd_cell[1:0], 4)
-                && rd_cell[1:0] == $past(rd_cell[1:0], 6)))
-        else $error("one group read in 4 slots in a row");
+      assert (!(rd_req && |($past(write_waiting, 2) & (4'd1 << rd_cell[1:0]))))
+        else $error("read of a group left to a waiting write");
       assert (!(issue && phase == 1'(CHANNEL)))
         else $error("read request outside the channel phase");
       assert (credit_room <= CREDIT_BITS'(CAPACITY))

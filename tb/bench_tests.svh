@@ -274,6 +274,15 @@ endtask
 `include "bench_run_back_to_back.svh"
 `include "bench_run_small_cells.svh"
 `include "bench_run_expired_reserved.svh"
+`include "bench_chain.svh"
+`include "bench_run_chain_after_3_words.svh"
+`include "bench_run_chain_after_2_words.svh"
+`include "bench_run_chain_cut_512.svh"
+`include "bench_run_small_cells_8_10.svh"
+`include "bench_run_margin_floor_512.svh"
+`include "bench_run_held_cell_order.svh"
+`include "bench_run_one_group_cells.svh"
+`include "bench_run_behind_lead_crossing.svh"
 `endif
 
 initial begin
@@ -321,6 +330,14 @@ initial begin
     "small_cells": run_small_cells();
     "small_cells_fast": run_small_cells_fast();
     "expired_reserved": run_expired_reserved();
+    "chain_after_3_words": run_chain_after_3_words();
+    "chain_after_2_words": run_chain_after_2_words();
+    "chain_cut_512": run_chain_cut_512();
+    "small_cells_8_10": run_small_cells_8_10();
+    "margin_floor_512": run_margin_floor_512();
+    "held_cell_order": run_held_cell_order();
+    "one_group_cells": run_one_group_cells();
+    "behind_lead_crossing": run_behind_lead_crossing();
 `endif
     default: fail($sformatf("unknown test %s", test_name));
   endcase

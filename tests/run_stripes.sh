@@ -58,10 +58,24 @@ runs=(
   "+test=behind_short_burst_shared"
   "+test=back_to_back"
   "+test=small_cells"
-  # A listed miss: frames of 8 bytes with the PCS ready in 3 of 7 cycles outrun the link-entry
-  # walk of 3 cycles a cell, and the envelope gets idles ("Calypso-MCRS interface", "Envelopes").
+  # frames of 8 bytes with the PCS ready in 3 of 7 cycles, which need the 2-cycle link walk
   "+test=small_cells_fast"
   "+test=expired_reserved"
+  # bursts behind 3-word and 2-word bursts, and first envelopes of back-to-back bursts at 512 bits
+  "+test=chain_after_3_words"
+  "+test=chain_after_2_words"
+  "+test=chain_cut_512"
+  # Frames of 8 to 10 bytes with the PCS ready in 3 of 7 cycles, at every width.
+  "+test=small_cells_8_10"
+  # Envelopes sized with the margin floor over frames of 11 to 40 bytes. The draw of seed 1
+  # cuts quanta at 512 bits, and the same input must pass at 128 and 256.
+  "+test=margin_floor_512 +seed=1"
+  # A shared first cell of queue 6 that must be freed while one of queue 4 still waits.
+  "+test=held_cell_order"
+  # frames of 17 and 18 bytes whose cells all lie in one bank group, PCS ready in 3 of 7 cycles
+  "+test=one_group_cells"
+  # the grant behind the head crossing its leads near the end of the burst before
+  "+test=behind_lead_crossing"
 )
 
 rtl=(rtl/calypso_pkg.sv)
