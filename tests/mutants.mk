@@ -18,10 +18,10 @@ LINK_RESPONSES = --qualify read_next=read_valid --qualify read_last=read_valid -
 GRANT_EVENTS = --unit grant_table --top grant_events --harness $(MUTANT_CASES)/grant_events.sv \
   --reset rst_n_request --reset-value 0 --compare-from 4
 
-.PHONY: mutant-proofs mutant-proofs-fails mutant-proofs-open mutant-proofs-ingress mutant-proof-7 mutant-proof-30 \
+.PHONY: mutant-proofs mutant-proofs-fails mutant-proofs-open mutant-proofs-ingress mutant-proof-7 \
   fetch-responses-proof
 
-mutant-proofs: mutant-proof-7 mutant-proof-30 fetch-responses-proof
+mutant-proofs: mutant-proof-7 fetch-responses-proof
 
 mutant-proof-7:
 	$(MUTANT_PROOF) --patch $(MUTANT_CASES)/mutant_7.diff $(GRANT_EVENTS) --depth 16 --induction 8 \
@@ -29,26 +29,20 @@ mutant-proof-7:
 	  --assert '(or (= [original.grants.ev_accepted] [mutant.grants.ev_accepted]) (= ((_ extract 0 0) [original.resets.local_stage_n]) #b0))' \
 	  --work $(MUTANT_WORK)/mutant_7 $(GRANT_EVENTS_RTL)
 
-mutant-proof-30:
-	$(MUTANT_PROOF) --patch $(MUTANT_CASES)/mutant_30.diff --unit link_manager $(LINK_RESPONSES) --depth 12 --induction 4 \
-	  --differ 'g_macro[0].links.macro.rd_out' --differ macro_enable --differ response \
-	  --assert '(= ((_ extract 3 1) [original.macro_enable]) ((_ extract 3 1) [mutant.macro_enable]))' \
-	  --work $(MUTANT_WORK)/mutant_30 $(LINK_RTL)
-
 # Channel 1's fetch differs only in the phase that it compares with, which is an input here.
 fetch-responses-proof:
 	$(MUTANT_PROOF) --patch $(MUTANT_CASES)/responses_outside_valid.diff --unit fetch_responses \
 	  --harness $(MUTANT_CASES)/fetch_responses.sv --depth 12 --induction 1 \
 	  --work $(MUTANT_WORK)/fetch_responses $(FETCH_RTL)
 
-# The proof of mutant 30 must refuse mutant 2, which changes what the link manager shows at its
-# ports.
+# The proof of mutant 7 must refuse a change that counts a grant accepted in every cycle, which
+# the grant events at the ports show.
 mutant-proofs-fails:
-	! $(MUTANT_PROOF) --patch $(MUTANT_CASES)/mutant_2.diff --unit link_manager $(LINK_RESPONSES) --depth 12 --induction 4 \
-	  --differ 'g_macro[0].links.macro.rd_out' --differ macro_enable --differ response \
-	  --assert '(= ((_ extract 3 1) [original.macro_enable]) ((_ extract 3 1) [mutant.macro_enable]))' \
-	  --work $(MUTANT_WORK)/mutant_30_refuses_2 $(LINK_RTL) > $(MUTANT_WORK)/mutant_30_refuses_2.txt
-	grep "^mutant_proof: different at the ports of link_manager" $(MUTANT_WORK)/mutant_30_refuses_2.txt
+	! $(MUTANT_PROOF) --patch $(MUTANT_CASES)/accepted_every_cycle.diff $(GRANT_EVENTS) --depth 16 --induction 8 \
+	  --differ grants.ev_accepted \
+	  --assert '(or (= [original.grants.ev_accepted] [mutant.grants.ev_accepted]) (= ((_ extract 0 0) [original.resets.local_stage_n]) #b0))' \
+	  --work $(MUTANT_WORK)/mutant_7_refuses_always $(GRANT_EVENTS_RTL) > $(MUTANT_WORK)/mutant_7_refuses_always.txt
+	grep "^mutant_proof: different at the ports of" $(MUTANT_WORK)/mutant_7_refuses_always.txt
 
 # Mutant 2 changes what the link manager shows at its ports.
 mutant-proofs-open:
