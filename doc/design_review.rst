@@ -350,3 +350,59 @@ worked through without a fault.
      - minor
      - Both figures corrected in the plan.
      - reading
+
+Release 1.3 review
+------------------
+
+Release 1.3 changed the plan in the link manager (a link read loop of 2
+cycles through follow-on reads from the response register), the buffer
+arbiter and cell fetch (a read slot left to a group only when its oldest
+write waits), the margin floor and the first header's bound (counted for
+part-filled cells at every width), the grant executor (a third grant register
+read ahead from the table) and the release of held first cells. These
+changes were read against the requirements in the same way. The oldest
+write's wait of 6 cycles, the stripes a channel keeps when both read one
+group, the fetch-rate table, the follow-on read against a registered write,
+spill or fill at the same macro, a walk and the scan of its range, the
+header count for 10 cells, the least leads and the waiver's 29 words, the
+back-to-back start behind a burst of 2 words and the held cells were worked
+through without a fault. Walks of 8-byte frames on both channels at 3 ready
+cycles in 7, with ingress of 8-byte frames at the same time, kept both
+counters at 0. Row 3 of the release 1.2 review is closed by the new floor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 12 28 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The grant behind the head takes no margin by the count of the words
+       left in a burst filled by one envelope, with ``SYNC_WORDS`` 0. Its
+       envelope of 792 bytes over 8-byte frames is accepted about 200 cycles
+       before its burst, but the cell fetch loads a range only once the last
+       stripe of the range ahead has landed, and the head's stripes wait for
+       the quantum buffer's credit, so the walk starts 15 words before the
+       end of the head's burst. With channel 1's link reads beside it, the
+       header is ready one cycle after its slot, one idle is sent and
+       ``OVERRUN0`` counts (256 bits, PCS ready on 3 adjacent cycles of 7).
+     - major
+     - None in the RTL of this release, because the review ran while the
+       release was signed off. The waiver should count from the cycle in
+       which the fetch loads the range, or be refused while the range ahead
+       is still fetched. The interface states the case.
+     - a directed run of the review at 256 bits, not in the bench
+   * - 2
+     - The plan claimed 19 cycles in reserve for a header in 10 cells, but
+       from the third cell on the range ends within 64 bytes of the cell's
+       start, so the walk takes its loop of 4 cycles even with the macro
+       free. Five link reads that lose a cycle to ingress or the free list
+       put the header in cycle 63, where the PCS can take 28 words, one more
+       than the floor.
+     - minor
+     - The plan drops the reserve and the interface states that the floor
+       covers 4 lost link cycles.
+     - derived only

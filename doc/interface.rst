@@ -437,8 +437,9 @@ such a late envelope is fetched, and it is
 
 F is the most words that the PCS can take, at 3 in 7 cycles, from the cycle
 before a later envelope is reserved until its header is ready, whatever the
-lengths of the frames among the first 64 bytes of the envelope ("Calypso-MCRS
-plan", section "Envelope margin"). ``ENV_MARGIN`` reads back as written, and a value below F acts as F. So an envelope of fewer
+lengths of the frames among the first 64 bytes of the envelope, with up to 4
+cycles that the link reads of those cells lose to ingress and free-list
+traffic ("Calypso-MCRS plan", section "Envelope margin"). ``ENV_MARGIN`` reads back as written, and a value below F acts as F. So an envelope of fewer
 than 65528 bytes that ends inside a frame ends at most M words before the end
 of its burst. When B is 0
 the channel reserves nothing and tries again in each later cycle, while W is at
@@ -455,7 +456,13 @@ words beyond the burst are not sent and ``OVERRUNn`` is counted.
 
 The fetch keeps up with the PCS for every frame length and every ready
 pattern that "Streams" allows, whichever bank groups the cells of a range lie
-in, so neither counter moves in operation within this specification.
+in, so neither counter moves in operation within this specification, with
+one exception. The first envelope of the grant behind the head that takes no
+margin by the words left in the burst before (the third case above) is
+fetched only once the range ahead has been read. With ``SYNC_WORDS`` 0,
+frames that fill few bytes of their cells and the other channel reading at
+the same time, its header can then come one slot late, and ``UNDERRUNn`` and
+``OVERRUNn`` count.
 
 Reservations of one queue are made one at a time. When both channels reserve
 from one queue in the same cycle, channel 0 takes the first range. If channel 0

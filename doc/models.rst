@@ -264,11 +264,12 @@ stripe in every cycle. With 3 stripes and a drain of one stripe every 4
 cycles, the run passed 12 million states in 5 minutes without an error but did
 not finish, so that case is not proved.
 
-The RTL now bounds the wait by another rule. No channel reads one group in 4
-of its slots in a row, so seven cycles in a row that read the write's group
-cannot happen, and the oldest write waits at most 6 cycles. The model still
-holds each channel to 2 stripes and does not check this rule, which rests on
-the bench assertions below.
+The RTL now bounds the wait by another rule. When the oldest write of a group
+has been held by reads of that group for 2 or 3 cycles, the arbiter flags the
+group, and the channel whose turn it is leaves its next slot on that group
+empty, so the oldest write waits at most 6 cycles. The model still holds
+each channel to 2 stripes and does not check this rule, which rests on the
+bench assertions below.
 
 .. list-table:: Bench cases from these counterexamples
    :header-rows: 1
@@ -285,8 +286,8 @@ the bench assertions below.
      - Both channels read cells of one group back to back while ingress
        writes to that group, with the PCS ready high in every cycle it may be.
        A bench assertion bounds the write's wait at 6 cycles, and another
-       holds every channel to reading one group in at most 3 of 4 slots in
-       a row.
+       holds every channel off a group in the slot that it leaves to a
+       waiting write.
 
 What the specification and the RTL must take up
 -----------------------------------------------

@@ -498,10 +498,13 @@ its quanta counted, header ready                   58
 In the 59 cycles from cycle -1 to cycle 57 the PCS can take at most 8 x 3 + 3
 = 27 words, which is the floor at every width (``HEADER_CYCLES`` 58 in the
 RTL). The channel uses the larger of ``ENV_MARGIN`` and the floor, so with the
-reset value of 16 the margin in force is 27 words. A link read that loses
-more than its loop to ingress or to the free list adds to this count, and
-with follow-on reads the loop is 2 cycles whenever the macro is free, which
-leaves 19 cycles in reserve for 10 cells.
+reset value of 16 the margin in force is 27 words. The count leaves no
+cycles in reserve for 10 cells, because from the third cell on the range ends
+within 64 bytes of the cell's start, and the walk then asks for each entry
+through the arbitration. The floor still covers a header ready in cycle 62,
+so up to 4 cycles that the link reads of these cells lose to ingress or to
+the free list. A fifth puts the header in cycle 63, where the PCS can take 28
+words.
 
 A first envelope goes without the margin only while the fetch lead still
 covers it. The fetch lead above counts from step 3 to a reservation accepted
@@ -1358,6 +1361,11 @@ Not run, measured or fixed yet:
 * A grant that reaches the grant pins 10 to 8 cycles before the last word of
   the burst before begins 1 or 2 ready slots after the first slot after it
   ("Design review", section "Release 1.2 review").
+* The waiver of the grant behind the head counts from step 3, but the cell
+  fetch loads the range only once the range ahead has landed. With
+  ``SYNC_WORDS`` 0, part-filled cells and the other channel's link reads, the
+  header of such an envelope can come a slot late and the burst can end
+  inside it ("Design review", section "Release 1.3 review").
 * The bounded searches of mutants 1 and 102 on ingress run only in ``make
   mutant-proofs-ingress`` and had not ended after 45 minutes.
 * Global routing ends with 163 tracks of overflow on the head's layout (132
