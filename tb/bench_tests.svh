@@ -259,6 +259,7 @@ endtask
 
 `include "bench_run_workload.svh"
 `include "bench_run_registers.svh"
+`include "bench_case_one_group_writes.svh"
 `include "bench_run_traffic.svh"
 // The directed runs of the project's test target. Sign-off builds the bench without them,
 // because it runs only its twelve runs, and with them the largest file that the simulator
