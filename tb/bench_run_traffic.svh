@@ -27,7 +27,6 @@ task automatic run_ingress();
   background_reads = 0;
   drain();
   final_check("ingress errors");
-  one_group_writes_waiting();
 endtask
 
 task automatic fill_table(int n, int count, logic [31:0] first, int length, int spacing);

@@ -339,6 +339,7 @@ initial begin
     "held_cell_order": run_held_cell_order();
     "one_group_cells": run_one_group_cells();
     "behind_lead_crossing": run_behind_lead_crossing();
+    "one_group_both_channels": one_group_writes_waiting();
 `endif
     default: fail($sformatf("unknown test %s", test_name));
   endcase

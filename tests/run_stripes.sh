@@ -76,6 +76,9 @@ runs=(
   "+test=one_group_cells"
   # the grant behind the head crossing its leads near the end of the burst before
   "+test=behind_lead_crossing"
+  # Both channels on ranges of 8-byte frames in one bank group while writes of that group
+  # wait. It sends idles inside both envelopes at 256 bits, a listed miss.
+  "+test=one_group_both_channels"
 )
 
 rtl=(rtl/calypso_pkg.sv)
