@@ -259,6 +259,7 @@ endtask
 
 `include "bench_run_workload.svh"
 `include "bench_run_registers.svh"
+`include "bench_case_one_group_writes.svh"
 `include "bench_run_traffic.svh"
 // The directed runs of the project's test target. Sign-off builds the bench without them,
 // because it runs only its twelve runs, and with them the largest file that the simulator
@@ -338,6 +339,7 @@ initial begin
     "held_cell_order": run_held_cell_order();
     "one_group_cells": run_one_group_cells();
     "behind_lead_crossing": run_behind_lead_crossing();
+    "one_group_both_channels": one_group_writes_waiting();
 `endif
     default: fail($sformatf("unknown test %s", test_name));
   endcase
