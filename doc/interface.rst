@@ -457,7 +457,10 @@ words beyond the burst are not sent and ``OVERRUNn`` is counted.
 The fetch keeps up with the PCS for every frame length and every ready
 pattern that "Streams" allows, whichever bank groups the cells of a range lie
 in, so neither counter moves in operation within this specification, with
-one exception. The first envelope of the grant behind the head that takes no
+two exceptions. When both channels read ranges of frames of 8 bytes whose
+cells lie in one bank group at the same time, while cell writes of that group
+wait, the fetch falls short and idles can come inside both envelopes. The
+first envelope of the grant behind the head that takes no
 margin by the words left in the burst before (the third case above) is
 fetched only once the range ahead has been read. With ``SYNC_WORDS`` 0,
 frames that fill few bytes of their cells and the other channel reading at
