@@ -1363,9 +1363,10 @@ Not run, measured or fixed yet:
   ("Design review", section "Release 1.2 review").
 * When both channels read 8-byte frames whose cells lie in one bank group
   while writes of that group wait, each channel keeps 3.43 stripes in 8
-  cycles, exactly what the PCS takes at 3 in 7, and the link reads that the
-  group's writes and both walks share leave it short. The directed run
-  ``one_group_both_channels`` sends idles inside both envelopes at 256 bits.
+  cycles, exactly what the PCS takes at 3 in 7, so no lost cycle is covered.
+  The directed run ``one_group_both_channels`` sends idles inside both
+  envelopes at 256 bits. Which lost cycles bring it short has not been
+  traced.
 * The waiver of the grant behind the head counts from step 3, but the cell
   fetch loads the range only once the range ahead has landed. With
   ``SYNC_WORDS`` 0, part-filled cells and the other channel's link reads, the
