@@ -1302,7 +1302,7 @@ own test target, and the reference model in ``model/`` writes the case files of
 ``tests/cases/`` and checks itself. The test target also runs the 16
 ``random`` seeds that failed once in the regression before the base layers
 of release 1.2, because the sign-off command takes twelve runs at most.
-Nineteen directed runs go there for the same reason. ``behind_short_burst``
+Twenty directed runs go there for the same reason. ``behind_short_burst``
 and its three variants (``_lead32``, ``_tick3``, ``_shared``) reserve a long
 grant's first envelope during a short burst and check that a header that
 follows idles belongs to an envelope sized with the margin.
@@ -1314,7 +1314,8 @@ send frames that fill few bytes of their cells, at 2 and at 3 ready cycles in
 one envelope of 2360 bytes, which needs the link walk of 2 cycles a cell.
 ``one_group_cells`` sends frames of 17 and 18 bytes whose cells all lie in one
 bank group at 128 bits, where the fetch must keep every slot that no write
-needs. ``margin_floor_512`` sizes later envelopes with the floor over frames
+needs, and ``one_group_both_channels`` has both channels read 8-byte frames of
+one group while writes of that group wait, a listed miss (below). ``margin_floor_512`` sizes later envelopes with the floor over frames
 of 11 to 40 bytes, whose headers come from part-filled cells.
 ``chain_after_3_words`` and ``chain_after_2_words`` chain grants behind bursts
 of 3 and 2 words and check that each burst begins in the first slot after the

@@ -11,6 +11,12 @@ figures.
 =======  ==========  ============================  ==========================
 release  commit      run record                    what it brought
 =======  ==========  ============================  ==========================
+1.3      @REL        "Release 1.3 run"             five RTL faults of 1.2
+                                                   mended and the one-group
+                                                   limit, a link read loop
+                                                   of 2 cycles, a margin
+                                                   floor for part-filled
+                                                   cells
 1.2      394273f     "Release 1.2 run"             spare cells and a metal
                                                    revision for fixes in
                                                    metal, seven RTL faults
@@ -49,6 +55,103 @@ files of both corners, the SDC of both modes, the pin order for both
 neighbors and the port budgets. The integration notes describe each view and
 how the chip should use it. ``make handoff-diff HANDOFF_OLD=<folder>``
 compares the views with those of an earlier release.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit @REL, built from the RTL in full. It mends five faults
+of release 1.2 that broke the interface with legal input, and a limit that
+1.2 listed: bursts behind bursts of 2 and 3 words now start back to back and
+their grants never expire while the laser stays on, the margin waiver at 512
+bits holds only where the fetch is covered, the link walk reads a cell every
+2 cycles, the margin floor counts headers whose bytes lie in part-filled
+cells, a channel leaves a read slot to a write only when that write waits,
+and a first cell held for the other channel is freed whatever other cells
+wait. In a clone of the commit, ``make signoff SIGNOFF_ARGS=--release``
+printed SIGNOFF PASS and every own check passed, and ``make handoff`` and
+``make handoff-diff`` against 1.2 followed (run record "Release 1.3 run").
+
+What changed
+~~~~~~~~~~~~
+
+- RTL, each mend with a run of ``make test`` that fails on the RTL of
+  release 1.2 (run record "Mends of the RTL for release 1.3"). The grant
+  executor reads the grant behind the head ahead from the table into a third
+  register. The link manager follows a walk or scan response to the next
+  entry from its response register in a free macro cycle. The buffer
+  arbiter flags a group whose oldest write has waited 2 or 3 cycles, and
+  only then does a channel leave its slot on that group. The margin floor F
+  is 27 words at every width and the first header's bound 63 cycles after
+  step 3. At 512 bits the grant behind the head needs 4 sync words for the
+  waiver. The cell fetch releases any held first cell whose wait has ended.
+- Specification. "Calypso-MCRS interface" states each mended rule once: the
+  begin and the laser behind bursts of any length (section "Execution",
+  steps 1, 3, 4 and 5), the least lead for the 63-cycle bound, the waiver's
+  29 words and the 512-bit rule, F = 27 and the fetch rate (section
+  "Envelopes"), and the freeing of held cells (section "Buffer and cells").
+- Registers. ``ENV_MARGIN`` still resets to 16, and values below 27 now act
+  as 27 at every width, against 15 at 128 and 256 bits and 12 at 512 before. With the
+  reset value, every later envelope leaves up to 11 more words of its burst
+  unused.
+- Bench. Nine directed runs joined ``make test``, one of them a listed miss
+  (below). The bench and the reference model take the new floor and bound,
+  the bench parses bursts without sync words by the begin rule, and
+  ``make test-cases`` no longer compares the ECO trial patches with the
+  model's case files. The proof of mutant 30 is dropped, since the 2-cycle
+  loop makes that mutant visible at the link manager's ports.
+
+What the chip must change
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing at the pins. The integration notes, section "Release 1.3", give the
+comparison of the views with those of release 1.2: no pin added, removed or
+moved, the same outline and obstructions, and new timing models, so the
+chip must be timed again. Firmware that sets ``FETCH_LEAD`` or
+``LASER_LEAD`` near the least value must be checked against the new bound.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The stripe width is 256 bits, which misses the planned 512 ("Calypso-MCRS
+  plan", section "Design"). Only 256 bits is laid out.
+- Both channels reading 8-byte frames whose cells lie in one bank group,
+  while writes of that group wait, fall short of the PCS at 3 ready cycles
+  in 7. The directed run ``one_group_both_channels`` fails at 256 bits.
+- The first envelope of the grant behind the head, waived by the words left
+  in a burst filled by one envelope, is fetched only once the range ahead
+  has been read, and with no sync words, part-filled cells and the other
+  channel reading it can come a slot late and overrun its burst ("Design
+  review", section "Release 1.3 review"). The margin floor covers up to 4
+  link cycles lost to ingress and free-list traffic for a header in 10 cells.
+- A grant that reaches the grant pins 10 to 8 cycles before the last word of
+  the burst before begins 1 or 2 ready slots late, and a frame that waits at
+  the input while its queue's limit is raised can be judged by the old limit
+  ("Design review", section "Release 1.2 review").
+- Global routing ends with @OVF tracks of overflow, spread thinly, which
+  detailed routing clears with no marker.
+- The SRAMs are the platform's abstract macros with typical-only timing views.
+  Every path that touches them, the power figure and the IR drop are
+  estimates, and the macros' power is the specification's figure.
+- ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the
+  cells' pins and extracted no device. The DRC deck's rule classes that stock
+  blocks break are not judged.
+- Power comes from a bench run without cell delays, so glitch power is left
+  out.
+- The bus repeaters are placed by the flow's timing repair, not by a script
+  at the planned spacing. The bus-plan check holds every bus's longest wire
+  between repeaters to the limit that the plan derives from its delay per mm.
+- Four drawn mutants survive the sign-off command's bench. Mutant 2 (the
+  link manager's tail bypass) is caught by the project's link-entry check in
+  ``make test``. Mutant 7 (the arbiter flags a group when no write waits)
+  shows at the ports only when both channels read one group while its
+  writes wait, where the mended RTL itself falls short (above). Mutant 8 is
+  the change of mutant 7 of the earlier draws and is proved equal at its
+  unit's ports. Mutant 9 (channel 1's walk may follow on with its 4 records
+  full) changes nothing that a reachable state shows: an entry never
+  returns while the records are full, which the fetch asserts.
+- The trial patches of the metal-only ECO stage in ``tests/cases/`` were run
+  on the candidate layout of commit 3706c2b before release 1.2, not on this
+  layout. They stay outside the build and CI.
 
 Release 1.2
 -----------
