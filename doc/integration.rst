@@ -299,6 +299,36 @@ cases named above. A late first envelope now leaves up to the margin of its
 burst as idles, which an OLT that follows the interface already allows for.
 No register, port or reset rule changed.
 
+Release 1.3
+-----------
+
+The views of release 1.3 ("Calypso-MCRS releases", section "Release 1.3")
+differ from those of 1.2 as follows.
+
+- Software. ``ID`` and ``METAL_REV`` read as in 1.2. ``ENV_MARGIN`` values
+  below 27 now act as 27 at every width, so with the reset value each later
+  envelope can leave up to 11 more words of its burst unused.
+- Grants. The first header's bound is 63 cycles after step 3, so the least
+  ``FETCH_LEAD`` and ``LASER_LEAD`` of "Calypso-MCRS interface", section
+  "Execution", are higher than in 1.2 (8 ticks instead of 4 for the
+  workload's tick of 7 cycles with 4 sync words). The reset value of 32
+  ticks still covers any tick of 2 cycles or more. Firmware that sets the
+  leads should be checked against the new bound.
+- Scan. The chains hold @SCAN flops, against 20,690 in 1.2, so the chip's scan
+  patterns must be generated again.
+- Clock. The mean insertion delay at the 20,788 register clock pins is
+  311.1 ps at SS and 187.6 ps at FF in the flow's clock report, against
+  329.2 and 198.1 ps for release 1.2.
+
+In a clean clone of the release layout (final DEF sha256 96b21fd1...),
+``make handoff`` passed, and ``make handoff-diff`` against the views of
+release 1.2 found no pin added, removed or moved and the same outline and
+obstructions. 1,630 arcs at SS and 1,628 at FF moved by more than 1 ps, most
+at the far ends of the tables (a load of 92 fF), 536 pins changed
+capacitance by more than 0.3 fF, and 1,660 constraint lines differ in each
+mode, only in the register named by ``-reference_pin``. The chip must be
+timed again with the new models.
+
 Release 1.2
 -----------
 
