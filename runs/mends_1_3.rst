@@ -122,6 +122,6 @@ to 4016 (held cells), 5001 to 5100 at 128 bits and 5001 to 5040 at 256 and
 512 (slot yield), and 1001 to 1030 at 256 (link loop) all passed. No random
 regression ran on the merged RTL.
 
-Not run: the equivalence of a follow-on read's timing with the Murphi model
-of the read pipeline, which does not model the link manager's follow-on
-reads or the slot yield.
+Not run: ``make model``. The Murphi models were not changed, and the model of
+the read pipeline contains neither the slot yield nor the follow-on link
+reads ("Protocol models").
