@@ -737,7 +737,7 @@ Floorplan
          pass-through orange, channel 0 red, channel 1 purple, link manager
          and scheduler teal, arbiter, register file and report yellow
 
-The picture shows the final layout of release 1.2
+The picture shows the final layout of release 1.3
 without wires: the 40 macros in grey, the registers of each unit in colour
 (cell buffer groups and their stations in the pin channels blue, the write
 station and ingress green, the three pass-through stations orange, channel 0

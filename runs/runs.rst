@@ -449,3 +449,23 @@ standard cells only; the 40 macros add 24,227 um2 to every run.
      - 163
      - 0
      - 15,621 (sign-off); 27 of 30 and 18 of 20 mutants
+   * - `mends of the RTL for release 1.3 <mends_1_3.rst>`_, the bench's new runs on 6597493 and on the mended RTL
+     - 6597493, d085a56
+     - 128, 256, 512
+     - bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every new run fails on 6597493 and passes on the mended RTL, 47 of 47 at each width; ``one_group_both_channels`` fails (listed miss)
+   * - `release 1.3 run <release_1_3.rst>`_, ``signoff run --record`` on 34c9e85, then ``make signoff`` with the release bars on 456caf2, hand-off and its comparison with 1.2
+     - 34c9e85, 456caf2
+     - 256
+     - sign-off, SIGNOFF PASS
+     - +12.4 (sign-off)
+     - 0
+     - +16.8 (sign-off, FF)
+     - 140
+     - 0
+     - 15,809 (sign-off); 26 of 30 and 17 of 20 mutants
