@@ -1352,16 +1352,16 @@ model``, outside CI.
 
 Not run, measured or fixed yet:
 
-* One drawn mutant (2, the link manager's tail bypass) survives the sign-off
-  command's bench, and no proof shows that it changes nothing at the ports.
-  It changes only the timing of link reads, which the interface leaves free,
-  and in one random run it sends a header one ready slot earlier than the
-  design. The link-entry check of the bench's own RTL builds catches it, but the
-  sign-off command's builds leave that check out. The run record "Proofs of
-  the surviving mutants" gives the figures.
-* A grant that reaches the grant pins 10 to 8 cycles before the last word of
-  the burst before begins 1 or 2 ready slots after the first slot after it
-  ("Design review", section "Release 1.2 review").
+* Four drawn mutants survive the sign-off command's bench. Mutant 2 (the
+  link manager's tail bypass) changes only the timing of link reads, which
+  the interface leaves free, and the link-entry check of the bench's own RTL
+  builds catches it, but the sign-off command's builds leave that check out.
+  Mutant 7 (the arbiter flags a group when no write waits) shows only where
+  both channels read one group while its writes wait, the case below.
+  Mutant 8 is proved equal at its unit's ports (``make mutant-proofs``).
+  Mutant 9 (channel 1's walk may follow on with its 4 records full) needs an
+  entry that returns while the records are full, which no reachable state
+  gives and the cell fetch asserts against.
 * When both channels read 8-byte frames whose cells lie in one bank group
   while writes of that group wait, each channel keeps 3.43 stripes in 8
   cycles, exactly what the PCS takes at 3 in 7, so no lost cycle is covered.
@@ -1375,9 +1375,8 @@ Not run, measured or fixed yet:
   inside it ("Design review", section "Release 1.3 review").
 * The bounded searches of mutants 1 and 102 on ingress run only in ``make
   mutant-proofs-ingress`` and had not ended after 45 minutes.
-* Global routing ends with 163 tracks of overflow on the head's layout (132
-  on the candidate of commit 3706c2b, 42 on that of release 1.1), on gcell
-  edges with one track each,
-  which detailed routing clears without a marker. Four rounds of attempts
+* Global routing ends with 140 tracks of overflow on the layout of release
+  1.3 (163 on that of release 1.2, 42 on that of release 1.1), which
+  detailed routing clears without a marker. Four rounds of attempts
   and what was found of the cause are in the run record "Global-route
   overflow".
