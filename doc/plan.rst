@@ -1362,6 +1362,9 @@ Not run, measured or fixed yet:
   Mutant 9 (channel 1's walk may follow on with its 4 records full) needs an
   entry that returns while the records are full, which no reachable state
   gives and the cell fetch asserts against.
+* A grant that reaches the grant pins 10 to 8 cycles before the last word of
+  the burst before begins 1 or 2 ready slots after the first slot after it
+  ("Design review", section "Release 1.2 review").
 * When both channels read 8-byte frames whose cells lie in one bank group
   while writes of that group wait, each channel keeps 3.43 stripes in 8
   cycles, exactly what the PCS takes at 3 in 7, so no lost cycle is covered.
