@@ -54,6 +54,7 @@ module fetch_responses
   output logic [9:0] rd_cell,
   output logic [1:0] rd_access,
   input  logic land,
+  input  logic [3:0] write_waiting,
   output logic [$clog2(STRIPE_BYTES)-1:0] land_offset,
   output logic [$clog2(STRIPE_BYTES):0] land_count,
   output logic land_frame_end,
