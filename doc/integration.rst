@@ -314,8 +314,9 @@ differ from those of 1.2 as follows.
   workload's tick of 7 cycles with 4 sync words). The reset value of 32
   ticks still covers any tick of 2 cycles or more. Firmware that sets the
   leads should be checked against the new bound.
-- Scan. The chains hold @SCAN flops, against 20,690 in 1.2, so the chip's scan
-  patterns must be generated again.
+- Scan. The chains hold 1,732 or 1,733 flops each, 20,788 in all with the 48
+  spare flops, against 1,724 or 1,725 in 1.2, so the chip's scan patterns
+  must be generated again.
 - Clock. The mean insertion delay at the 20,788 register clock pins is
   311.1 ps at SS and 187.6 ps at FF in the flow's clock report, against
   329.2 and 198.1 ps for release 1.2.

@@ -11,7 +11,7 @@ figures.
 =======  ==========  ============================  ==========================
 release  commit      run record                    what it brought
 =======  ==========  ============================  ==========================
-1.3      @REL        "Release 1.3 run"             five RTL faults of 1.2
+1.3      7967ba7     "Release 1.3 run"             five RTL faults of 1.2
                                                    mended and the one-group
                                                    limit, a link read loop
                                                    of 2 cycles, a margin
@@ -59,7 +59,7 @@ compares the views with those of an earlier release.
 Release 1.3
 -----------
 
-Release 1.3 is commit @REL, built from the RTL in full. It mends five faults
+Release 1.3 is commit 7967ba7, built from the RTL in full. It mends five faults
 of release 1.2 that broke the interface with legal input, and a limit that
 1.2 listed: bursts behind bursts of 2 and 3 words now start back to back and
 their grants never expire while the laser stays on, the margin waiver at 512
@@ -67,9 +67,12 @@ bits holds only where the fetch is covered, the link walk reads a cell every
 2 cycles, the margin floor counts headers whose bytes lie in part-filled
 cells, a channel leaves a read slot to a write only when that write waits,
 and a first cell held for the other channel is freed whatever other cells
-wait. In a clone of the commit, ``make signoff SIGNOFF_ARGS=--release``
-printed SIGNOFF PASS and every own check passed, and ``make handoff`` and
-``make handoff-diff`` against 1.2 followed (run record "Release 1.3 run").
+wait. In a clone of commit 456caf2, which has the same design, bench and
+record, ``make signoff SIGNOFF_ARGS=--release`` printed SIGNOFF PASS and 24
+of the 25 own checks passed. The proofs of the surviving mutants failed
+because a proof harness lacked a port that the mends added, and passed in
+the same clone on 7967ba7, which adds it. ``make handoff`` and ``make
+handoff-diff`` against 1.2 followed (run record "Release 1.3 run").
 
 What changed
 ~~~~~~~~~~~~
@@ -127,7 +130,7 @@ Known limitations
   the burst before begins 1 or 2 ready slots late, and a frame that waits at
   the input while its queue's limit is raised can be judged by the old limit
   ("Design review", section "Release 1.2 review").
-- Global routing ends with @OVF tracks of overflow, spread thinly, which
+- Global routing ends with 140 tracks of overflow, spread thinly, which
   detailed routing clears with no marker.
 - The SRAMs are the platform's abstract macros with typical-only timing views.
   Every path that touches them, the power figure and the IR drop are
@@ -423,6 +426,10 @@ failing test. These followed.
 - Commit f73e211, release 1.2. Seven faults that broke the interface with
   legal input, and a scan's read of an unwritten link entry, each shown by a
   failing run of ``make test`` (section "Release 1.2", "What changed").
+- Commit 34c9e85, release 1.3. Five faults of release 1.2 that broke the
+  interface with legal input, and the one-group limit that it listed, each
+  shown by a failing run of ``make test`` (section "Release 1.3", "What
+  changed").
 
 =========  ==================================  ========  =========
 commit     RTL                                 cells     registers
@@ -433,6 +440,7 @@ bf3f240    header waits for two stripes        74,877    19,817
 b32f101    late first envelope takes margin    76,293    19,825
 2253c79    ``METAL_REV`` register              75,677    19,825
 f73e211    release 1.2 mends                   81,777    20,642
+34c9e85    release 1.3 mends                   83,334    20,740
 =========  ==================================  ========  =========
 
 The cell counts are the synthesis script's own, with macros. The sign-off
@@ -458,4 +466,5 @@ Release 1.1 run                e9e25cf   PASS, release   release 1.1
 Release 1.2 candidate run      f73e211   no verdict      the mended RTL laid out, own
                                                          checks, record not ended
 Release 1.2 run                394273f   PASS, release   release 1.2
+Release 1.3 run                456caf2   PASS, release   release 1.3 (7967ba7)
 =============================  ========  ==============  =====================================

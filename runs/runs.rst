@@ -459,8 +459,8 @@ standard cells only; the 40 macros add 24,227 um2 to every run.
      - 
      - 
      - every new run fails on 6597493 and passes on the mended RTL, 47 of 47 at each width; ``one_group_both_channels`` fails (listed miss)
-   * - `release 1.3 run <release_1_3.rst>`_, ``signoff run --record`` on 34c9e85, then ``make signoff`` with the release bars on 456caf2, hand-off and its comparison with 1.2
-     - 34c9e85, 456caf2
+   * - `release 1.3 run <release_1_3.rst>`_, ``signoff run --record`` on 34c9e85, then ``make signoff`` with the release bars on 456caf2, the mutant proofs on 7967ba7, hand-off and its comparison with 1.2
+     - 34c9e85, 456caf2, 7967ba7
      - 256
      - sign-off, SIGNOFF PASS
      - +12.4 (sign-off)
