@@ -168,7 +168,14 @@ takes link responses only with their valid could not elaborate its harness
 ("cannot read fetch_responses"): the harness connects the fetch by name and
 lacked the ``write_waiting`` input that the slot yield added. Commit 7967ba7
 declares it, and ``make mutant-proofs`` then passed in the same clone with
-the same empty HOME and bare PATH: @PROOFS
+the same empty HOME and bare PATH:
+
+.. code-block:: text
+
+   mutant_proof: equal at the ports of grant_events up to depth 16, 206 s
+   mutant_proof: induction over 8 steps holds, so the sides are equal without bound, 65 s
+   mutant_proof: equal at the ports of fetch_responses up to depth 12, 14 s
+   mutant_proof: induction over 1 steps holds, so the sides are equal without bound, 1 s
 
 Hand-off
 --------
