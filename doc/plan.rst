@@ -552,10 +552,7 @@ stripe of the header goes out while the envelope ahead still has 5 quanta to
 send, and the header is at least 14 cycles after that take.
 
 Any other first envelope takes the margin, like those reserved during the
-burst. Seed 52 of the ``random`` run at 128 bits shows one such case. Queue
-0 was empty at step 3, a frame arrived 6 cycles before the burst began, and
-the envelope, sized without the margin, needed 189 words where 188 were
-left.
+burst.
 
 The scheduler makes one exception to the waiver. A first envelope that the
 executor gives without the margin (``rsv_grace``) takes it all the same when
