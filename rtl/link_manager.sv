@@ -90,7 +90,9 @@ module link_manager (
 
   // Macro inputs
   logic [3:0] access_enable;
+  logic [3:0] access_write;
   logic [3:0][7:0] access_address;
+  logic [3:0][31:0] access_data;
   logic [3:0] macro_enable;
   logic [3:0] macro_write;
   logic [3:0][7:0] macro_address;
@@ -169,11 +171,11 @@ module link_manager (
     picked_group = picked_cell[1:0];
   end
 
-  // Fill return from the free list
+  // Fill return from the free list, one cycle after its read
   logic fill_return;
   logic [1:0] fill_group;
 
-  assign fill_return = fill_stage == 2'd2;
+  assign fill_return = fill_stage == 2'd1;
   assign fill_group = fill_cell[1:0];
 
   always_comb begin
@@ -181,19 +183,39 @@ module link_manager (
       cache_room[g] = (cache_count[g] + 3'(fill_reserved[g])) < 3'(CACHE_DEPTH);
   end
 
+  // Free-list writes and reads go straight to the macro pins in a cycle that
+  // neither a registered access nor a follow-on read takes, so they never
+  // cost a link read its macro cycle.
   logic release_to_cache;
+  logic spill_wanted;
   logic release_spill;
   logic release_done;
   logic fill_issue;
+  logic [3:0] list_open;
+  logic [3:0] follow_macro;
+  logic [3:0] spill_macro;
+  logic [3:0] fill_macro;
 
+  assign list_open = ~access_enable & ~follow_macro;
   assign release_to_cache = release_any && cache_room[picked_group]
                             && !(fill_return && fill_group == picked_group);
-  assign release_spill = release_any && !release_to_cache && !fill_busy && !ingress_macro[picked_group];
+  assign spill_wanted = release_any && !release_to_cache && !fill_busy;
+  assign release_spill = spill_wanted && list_open[picked_group];
   assign release_done = release_to_cache || release_spill;
-  // The fill must also leave room for a cell pushed into its group in this cycle
-  assign fill_issue = !fresh_left && list_count != 11'd0 && !fill_busy && !release_spill
+  // The fill must also leave room for a cell pushed into its group in this
+  // cycle, and it waits while a released cell goes to the list.
+  assign fill_issue = !fresh_left && list_count != 11'd0 && !fill_busy && !spill_wanted
                       && (cache_count[list_head[1:0]] + 3'(cache_push[list_head[1:0]])) < 3'(CACHE_DEPTH)
-                      && !ingress_macro[list_head[1:0]];
+                      && list_open[list_head[1:0]];
+
+  always_comb begin
+    spill_macro = 4'd0;
+    fill_macro = 4'd0;
+    if (release_spill)
+      spill_macro[picked_group] = 1'b1;
+    if (fill_issue)
+      fill_macro[list_head[1:0]] = 1'b1;
+  end
 
   // The tail that the copy will link from, as the tail registers will hold
   // it: set by an allocation of the same queue now in its second cycle,
@@ -297,8 +319,6 @@ module link_manager (
         fill_stage <= 2'd1;
         fill_cell <= list_head;
         fill_reserved[list_head[1:0]] <= 1'b1;
-      end else if (fill_stage == 2'd1) begin
-        fill_stage <= 2'd2;
       end else if (fill_return) begin
         fill_busy <= 1'b0;
         fill_stage <= 2'd0;
@@ -346,15 +366,9 @@ module link_manager (
   logic [3:0] follow_open;
   logic [3:0] follow;
   logic [3:0] wants_macro;
-  logic [3:0] list_macro;
   logic [1:0] read_turn;
 
   always_comb begin
-    list_macro = 4'd0;
-    if (release_spill)
-      list_macro[picked_group] = 1'b1;
-    if (fill_issue)
-      list_macro[list_head[1:0]] = 1'b1;
     for (int i = 0; i < 4; i++) begin
       bypass[i] = read_req[i] && client_tail_ready[i] && client_tail_valid[i] && client_tail_cell[i] == read_cell[i];
       wants_macro[i] = read_req[i] && client_tail_ready[i] && !bypass[i];
@@ -366,7 +380,7 @@ module link_manager (
   logic [3:0][1:0] client_macro;
 
   always_comb begin
-    macro_taken = ingress_macro | list_macro;
+    macro_taken = ingress_macro;
     client_grant = 4'd0;
     // Scans (odd clients) first, because a scan holds its queue locked
     for (int step = 0; step < 4; step++) begin
@@ -408,11 +422,11 @@ module link_manager (
   always_ff @(posedge clk) begin
     if (reset) begin
       access_enable <= 4'd0;
-      macro_write <= 4'd0;
+      access_write <= 4'd0;
     end else begin
       for (int m = 0; m < 4; m++) begin
-        access_enable[m] <= ingress_macro[m] || list_macro[m] || client_hit[m];
-        macro_write[m] <= ingress_macro[m] || (release_spill && picked_group == 2'(m));
+        access_enable[m] <= ingress_macro[m] || client_hit[m];
+        access_write[m] <= ingress_macro[m];
       end
     end
   end
@@ -421,12 +435,7 @@ module link_manager (
     for (int m = 0; m < 4; m++) begin
       if (ingress_macro[m]) begin
         access_address[m] <= tail_write_cell[9:2];
-        macro_data[m] <= entry(taken_cell, tail_last[taken_queue], tail_bytes[taken_queue]);
-      end else if (release_spill && picked_group == 2'(m)) begin
-        access_address[m] <= picked_cell[9:2];
-        macro_data[m] <= entry(list_head, 1'b0, 7'd0);
-      end else if (fill_issue && list_head[1:0] == 2'(m)) begin
-        access_address[m] <= list_head[9:2];
+        access_data[m] <= entry(taken_cell, tail_last[taken_queue], tail_bytes[taken_queue]);
       end else begin
         access_address[m] <= client_row[m];
       end
@@ -481,15 +490,22 @@ module link_manager (
   // driven from the response register straight to the macro pins. That is
   // allowed only in a cycle in which the macro has no registered access, or
   // reads the same row, and only for a cell that is not the queue's tail, so
-  // every other user keeps its slot and the tail rule holds. A client that
-  // cannot follow asks through the arbitration.
+  // the ingress writes keep their slot and the tail rule holds. A client
+  // that cannot follow asks through the arbitration.
   //
-  // Scans go first at the pins as in the arbitration, and nothing else holds
-  // a scan back, so a walk stays behind the scan of its own range. That scan
-  // must read each entry before the walk's landed reads free the cell.
-  logic [3:0] follow_macro;
+  // Scans go first, the two channels taking turns from cycle to cycle, so
+  // neither channel's scan loses its macro to the other's more often. A walk
+  // reads the links only for a range without a scan.
   logic [3:0][7:0] follow_row;
   logic [3:0] follow_claimed;
+  logic follow_turn;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      follow_turn <= 1'b0;
+    else
+      follow_turn <= ~follow_turn;
+  end
 
   always_comb begin
     follow_open = 4'd0;
@@ -500,10 +516,10 @@ module link_manager (
     for (int step = 0; step < 4; step++) begin
       int i;
       logic [1:0] m;
-      i = (step < 2) ? step * 2 + 1 : (step - 2) * 2;
+      i = ((int'(follow_turn) + step) % 2) * 2 + ((step < 2) ? 1 : 0);
       m = response[i][1:0];
       follow_open[i] = read_ahead[i] && read_valid[i] && client_tail_ready[i] && !follow_claimed[m]
-                       && (!access_enable[m] || (!macro_write[m] && access_address[m] == response[i][9:2]));
+                       && (!access_enable[m] || (!access_write[m] && access_address[m] == response[i][9:2]));
       if (follow_open[i])
         follow_claimed[m] = 1'b1;
       follow[i] = follow_open[i] && !(client_tail_valid[i] && client_tail_cell[i] == response[i][9:0]);
@@ -514,10 +530,20 @@ module link_manager (
     end
   end
 
+  // Macro pins
   always_comb begin
     for (int m = 0; m < 4; m++) begin
-      macro_enable[m] = access_enable[m] || follow_macro[m];
-      macro_address[m] = follow_macro[m] ? follow_row[m] : access_address[m];
+      macro_enable[m] = access_enable[m] || follow_macro[m] || spill_macro[m] || fill_macro[m];
+      macro_write[m] = (access_enable[m] && access_write[m]) || spill_macro[m];
+      if (follow_macro[m])
+        macro_address[m] = follow_row[m];
+      else if (spill_macro[m])
+        macro_address[m] = picked_cell[9:2];
+      else if (fill_macro[m])
+        macro_address[m] = list_head[9:2];
+      else
+        macro_address[m] = access_address[m];
+      macro_data[m] = spill_macro[m] ? entry(list_head, 1'b0, 7'd0) : access_data[m];
     end
   end
 
