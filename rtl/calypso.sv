@@ -310,6 +310,8 @@ module calypso
   logic [1:0] fetch_done;
   logic [1:0][3:0] fetch_done_queue;
   logic [1:0] envelope_retired;
+  logic [1:0][1:0] grant_queue_valid;
+  logic [1:0][1:0][3:0] grant_queue;
 
   env_scheduler scheduler (
     .clk(clk),
@@ -445,6 +447,10 @@ module calypso
       .envelope_retired(envelope_retired[n]),
       .other_done(fetch_done[1 - n]),
       .other_done_queue(fetch_done_queue[1 - n]),
+      .other_queue_valid(grant_queue_valid[1 - n]),
+      .other_queue(grant_queue[1 - n]),
+      .grant_queue_valid(grant_queue_valid[n]),
+      .grant_queue(grant_queue[n]),
       .link_req(link_req[2*n +: 2]),
       .link_ahead(link_ahead[2*n +: 2]),
       .link_queue(link_queue[2*n +: 2]),

@@ -1,10 +1,11 @@
 // Cell fetch of a channel. A reservation gives a start position and a length
-// in bytes. The walk follows the link entries of the range cell by cell, and
-// the issue stage requests the stripes that hold bytes of the range, in the
+// in bytes. A scan follows the link entries of the range cell by cell and
+// finds where it ends, which gives the queue's next position, and it hands
+// each entry to the walk through a short list. The walk turns the entries into
+// cell records, reading the links itself only for a range that is not scanned,
+// and the issue stage requests the stripes that hold bytes of the range, in the
 // channel's phase and only while the quantum buffer has room for what the
-// stripe will push. A separate scan follows the same links without reading
-// stripes, so that the queue's next position is known long before the range
-// has been read. Cells whose last byte the range covers are released when
+// stripe will push. Cells whose last byte the range covers are released when
 // their read has landed; a shared first cell waits until the other channel's
 // earlier reservation of the queue has landed all its reads.
 module cell_fetch
@@ -26,9 +27,12 @@ module cell_fetch
   input  logic [1:0] start_wait_other,
   input  logic other_done,
   input  logic [3:0] other_done_queue,
+  input  logic [1:0] other_queue_valid,
+  input  logic [1:0][3:0] other_queue,
   output logic fetch_done,
   output logic [3:0] fetch_done_queue,
   output logic busy,
+  output logic idle,
 
   // Position scan
   output logic scan_done,
@@ -107,6 +111,10 @@ module cell_fetch
     logic [15:0] bytes;
     logic [9:0] cell_index;
     logic [5:0] offset;
+    logic scanned;
+    logic scan_tag;
+    logic limited;
+    logic [4:0] limit;
     logic [1:0] wait_left;
   } reservation_t;
 
@@ -119,6 +127,9 @@ module cell_fetch
   logic [3:0] range_queue;
   logic [1:0] wait_left;
   logic other_match_range;
+  logic scan_tag;
+  logic drop_pending;
+  logic [4:0] scan_pushed;
 
   function automatic logic [1:0] count_down(logic [1:0] left, logic [3:0] queue_index, logic done,
                                             logic [3:0] done_queue);
@@ -134,6 +145,13 @@ module cell_fetch
       pending[pending_write].bytes <= start_bytes;
       pending[pending_write].cell_index <= start_cell;
       pending[pending_write].offset <= start_offset;
+      pending[pending_write].scanned <= start_scan;
+      pending[pending_write].scan_tag <= start_scan ? ~scan_tag : scan_tag;
+      pending[pending_write].limited <= 1'b0;
+    end
+    if (drop_pending) begin
+      pending[~pending_write].limited <= 1'b1;
+      pending[~pending_write].limit <= scan_pushed + 5'(entry_push);
     end
     for (int i = 0; i < 2; i++) begin
       if (start_valid && pending_write == 1'(i))
@@ -168,6 +186,12 @@ module cell_fetch
   logic [5:0] walk_lo;
   logic [16:0] walk_rem;
   logic walk_first;
+  logic walk_scanned;
+  logic walk_tag;
+  logic walk_source_valid;
+  logic [9:0] walk_source_next;
+  logic walk_source_last;
+  logic [6:0] walk_source_bytes;
 
   // Cell records
   typedef struct packed {
@@ -189,15 +213,65 @@ module cell_fetch
   logic record_push;
   logic record_pop;
 
-  // The next entry is requested in the cycle its pointer arrives, but only
-  // when the range is sure to go on past the cell that returns, so that no
-  // entry outside the range is read. Every entry requested has a record slot.
-  // walk_ahead says so a cycle early, so that the link manager can read that
-  // entry straight from its response register and grant it in that cycle.
-  assign walk_step = walk_valid && walk_active;
+  // Entries of a scanned range come from the scan's list, one a cycle while a
+  // record slot is free. When one of the other channel's next two grants is
+  // for the queue that we scan and walk, it may wait for the end of our
+  // range, so the scan stops filling the list and runs on alone, and the walk
+  // reads the links itself once it has taken the entries that the list still
+  // holds.
+  localparam int ENTRIES = 16;
+  localparam int ENTRY_BITS = $clog2(ENTRIES);
+
+  typedef struct packed {
+    logic [9:0] next;
+    logic last;
+    logic [6:0] bytes;
+  } entry_t;
+
+  entry_t entries [ENTRIES];
+  logic [ENTRY_BITS-1:0] entry_write;
+  logic [ENTRY_BITS-1:0] entry_read;
+  logic [ENTRY_BITS:0] entry_count;
+  logic entry_push;
+  logic entry_pop;
+  entry_t entry_head;
+
+  assign entry_head = entries[entry_read];
+
+  logic scan_hurry;
+  logic scan_dropping;
+  logic [ENTRY_BITS:0] entries_left;
+  logic drop_start;
+  logic drop_walk;
+  logic walk_limited;
+  logic walk_switch;
+
+  always_comb begin
+    if (walk_scanned) begin
+      walk_source_valid = entry_count != '0 && record_count != 3'(RECORDS) && (!walk_limited || entries_left != '0);
+      walk_source_next = entry_head.next;
+      walk_source_last = entry_head.last;
+      walk_source_bytes = entry_head.bytes;
+    end else begin
+      walk_source_valid = walk_valid;
+      walk_source_next = walk_next;
+      walk_source_last = walk_last;
+      walk_source_bytes = walk_bytes;
+    end
+  end
+
+  // Without a scan the walk reads the links. The next entry is requested in
+  // the cycle its pointer arrives, but only when the range is sure to go on
+  // past the cell that returns, so that no entry outside the range is read.
+  // Every entry requested has a record slot. walk_ahead says so a cycle early,
+  // so that the link manager can read that entry straight from its response
+  // register and grant it in that cycle.
+  assign walk_step = walk_source_valid && walk_active;
+  assign entry_pop = walk_step && walk_scanned;
   assign walk_queue = range_queue;
   assign walk_cell = walk_step ? walk_next : walk_at;
-  assign walk_req = walk_active && (walk_step ? walk_ahead : !walk_pending && record_count != 3'(RECORDS));
+  assign walk_req = walk_active && !walk_scanned
+                    && (walk_step ? walk_ahead : !walk_pending && record_count != 3'(RECORDS));
 
   logic [6:0] walk_avail;
   logic walk_ends;
@@ -205,15 +279,15 @@ module cell_fetch
   logic [6:0] walk_hi_last;
   record_t walk_record;
 
-  assign walk_avail = walk_bytes - 7'(walk_lo);
+  assign walk_avail = walk_source_bytes - 7'(walk_lo);
   assign walk_ends = walk_rem <= 17'(walk_avail);
-  assign walk_hi = walk_ends ? 7'(walk_lo) + walk_rem[6:0] : walk_bytes;
+  assign walk_hi = walk_ends ? 7'(walk_lo) + walk_rem[6:0] : walk_source_bytes;
   assign walk_hi_last = walk_hi - 7'd1;
 
   always_comb begin
     walk_record.index = walk_at;
-    walk_record.release_cell = walk_hi == walk_bytes;
-    walk_record.frame_end = walk_last && walk_hi == walk_bytes;
+    walk_record.release_cell = walk_hi == walk_source_bytes;
+    walk_record.frame_end = walk_source_last && walk_hi == walk_source_bytes;
     walk_record.range_end = walk_ends;
     walk_record.shared = walk_first && walk_lo != 6'd0;
     walk_record.first_access = 2'(7'(walk_lo) >> SHIFT);
@@ -246,8 +320,9 @@ module cell_fetch
       walk_lo <= pending[pending_read].offset;
       walk_rem <= 17'(pending[pending_read].bytes);
       walk_first <= 1'b1;
+      walk_tag <= pending[pending_read].scan_tag;
     end else if (walk_step && !walk_ends) begin
-      walk_at <= walk_next;
+      walk_at <= walk_source_next;
       walk_lo <= 6'd0;
       walk_rem <= walk_rem - 17'(walk_avail);
       walk_first <= 1'b0;
@@ -259,7 +334,7 @@ module cell_fetch
   // entry it is used with returns at least 2 cycles after the count moved.
   // The record slot is counted as it will stand in the next cycle.
   always_ff @(posedge clk) begin
-    walk_ahead <= walk_active && walk_rem > 17'(7'd64 - 7'(walk_lo))
+    walk_ahead <= walk_active && !walk_scanned && walk_rem > 17'(7'd64 - 7'(walk_lo))
                   && (record_count + 3'(record_push) - 3'(record_pop)) < 3'(RECORDS - 1);
   end
 
@@ -602,7 +677,9 @@ module cell_fetch
   // arrives only when the range is known to go past the cell even if the
   // cell is full (scan_far). Otherwise the request waits for the registered
   // range compare and goes out a cycle later, so the scan never reads an
-  // entry past the end of its range, which may not be written yet.
+  // entry past the end of its range, which may not be written yet. The scan
+  // waits while the entry list has no room for the entry that it would read,
+  // which keeps it at most ENTRIES cells ahead of the walk.
   logic scan_active;
   logic scan_pending;
   logic [9:0] scan_at;
@@ -621,8 +698,30 @@ module cell_fetch
 
   assign scan_step = scan_valid && scan_active;
   assign scan_cell = scan_step ? scan_next : scan_at;
-  assign scan_req = scan_active && (!scan_pending || (scan_step && scan_far));
-  assign scan_ahead = scan_active && scan_far;
+  assign scan_req = scan_active && ((!scan_pending && (scan_dropping || entry_count < (ENTRY_BITS+1)'(ENTRIES)))
+                                    || (scan_step && scan_far
+                                        && (scan_dropping || entry_count < (ENTRY_BITS+1)'(ENTRIES - 1))));
+  assign scan_ahead = scan_active && scan_far && (scan_dropping || entry_count < (ENTRY_BITS+1)'(ENTRIES - 1));
+  assign entry_push = scan_step && !scan_dropping;
+
+  always_ff @(posedge clk) begin
+    if (entry_push)
+      entries[entry_write] <= '{next: scan_next, last: scan_last, bytes: scan_bytes};
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      entry_write <= '0;
+      entry_read <= '0;
+      entry_count <= '0;
+    end else begin
+      if (entry_push)
+        entry_write <= entry_write + 1'b1;
+      if (entry_pop)
+        entry_read <= entry_read + 1'b1;
+      entry_count <= entry_count + (ENTRY_BITS+1)'(entry_push) - (ENTRY_BITS+1)'(entry_pop);
+    end
+  end
   assign scan_avail = scan_bytes - 7'(scan_lo);
 
   // scan_far follows the position a cycle late. That is safe because a link
@@ -677,8 +776,73 @@ module cell_fetch
     scan_done_queue <= scan_queue;
   end
 
+  // Scan list hand-over
+  // The range of the scan is either the one that the walk takes its
+  // entries for, and then the list holds only its entries, or the latest
+  // reservation, still waiting, whose entries follow those of the walk.
+  assign drop_start = scan_active && !scan_dropping && scan_hurry && !reader_load
+                      && entry_count >= (ENTRY_BITS+1)'(ENTRIES - 1);
+  assign drop_walk = drop_start && walk_active && walk_scanned && walk_tag == scan_tag;
+  assign drop_pending = drop_start && !drop_walk;
+  assign walk_switch = walk_active && walk_scanned && walk_limited && entries_left == '0;
+
+  always_ff @(posedge clk) begin
+    scan_hurry <= (other_queue_valid[0] && other_queue[0] == scan_queue)
+                  || (other_queue_valid[1] && other_queue[1] == scan_queue);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      scan_tag <= 1'b0;
+      scan_dropping <= 1'b0;
+    end else begin
+      if (start_valid && start_scan) begin
+        scan_tag <= ~scan_tag;
+        scan_dropping <= 1'b0;
+      end else if (drop_start) begin
+        scan_dropping <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_valid && start_scan)
+      scan_pushed <= 5'd0;
+    else if (entry_push && scan_pushed != 5'd31)
+      scan_pushed <= scan_pushed + 5'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reader_load)
+      entries_left <= pending[pending_read].limit;
+    else if (drop_walk)
+      entries_left <= entry_count + (ENTRY_BITS+1)'(entry_push) - (ENTRY_BITS+1)'(entry_pop);
+    else if (entry_pop && entries_left != '0)
+      entries_left <= entries_left - 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reader_load) begin
+      walk_scanned <= pending[pending_read].scanned;
+      walk_limited <= pending[pending_read].limited;
+    end else begin
+      if (walk_switch)
+        walk_scanned <= 1'b0;
+      if (drop_walk)
+        walk_limited <= 1'b1;
+    end
+  end
+
   assign busy = scan_active || scan_pending || (2'(reader_active) + pending_count) >= 2'd2
                 || deferred_count >= 3'd3 || release_count >= 4'd5;
+
+  // No range in the walk or behind it, so a reservation now starts at once
+  always_ff @(posedge clk) begin
+    if (reset)
+      idle <= 1'b0;
+    else
+      idle <= !reader_active && pending_count == 2'd0 && !start_valid;
+  end
 
   // Fetch invariants
   always_ff @(posedge clk) begin
@@ -699,6 +863,10 @@ module cell_fetch
         else $error("quantum credit beyond the buffer");
       assert (!(land_defer && deferred_count == 3'd4))
         else $error("deferred release overflow");
+      assert (!(entry_push && entry_count == (ENTRY_BITS+1)'(ENTRIES)))
+        else $error("scan entry list overflow");
+      assert (!(walk_active && walk_scanned && walk_valid))
+        else $error("link response for a walk that takes its entries from the scan");
     end
   end
 

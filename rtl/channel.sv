@@ -57,6 +57,10 @@ module channel
   output logic envelope_retired,
   input  logic other_done,
   input  logic [3:0] other_done_queue,
+  input  logic [1:0] other_queue_valid,
+  input  logic [1:0][3:0] other_queue,
+  output logic [1:0] grant_queue_valid,
+  output logic [1:0][3:0] grant_queue,
 
   // Link entry reads, walk and scan
   output logic [1:0] link_req,
@@ -159,6 +163,7 @@ module channel
   logic [2:0] desc_count;
   logic [1:0] rsv_tag;
   logic fetch_busy;
+  logic fetch_idle;
 
   grant_exec executor (
     .clk(clk),
@@ -193,6 +198,9 @@ module channel
     .rsv_bytes(rsv_bytes),
     .rsv_tag(rsv_tag),
     .fetch_busy(fetch_busy),
+    .fetch_idle(fetch_idle),
+    .grant_queue_valid(grant_queue_valid),
+    .grant_queue(grant_queue),
     .slots_held(slots_held),
     .ev_expired(events[EV_GNT_EXPIRED]),
     .ev_bursts(events[EV_BURSTS])
@@ -219,9 +227,12 @@ module channel
     .start_wait_other(rsv_wait_other),
     .other_done(other_done),
     .other_done_queue(other_done_queue),
+    .other_queue_valid(other_queue_valid),
+    .other_queue(other_queue),
     .fetch_done(fetch_done),
     .fetch_done_queue(fetch_done_queue),
     .busy(fetch_busy),
+    .idle(fetch_idle),
     .scan_done(scan_done),
     .scan_done_queue(scan_done_queue),
     .scan_end_cell(scan_end_cell),

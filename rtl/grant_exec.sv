@@ -52,6 +52,9 @@ module grant_exec
   input  logic [15:0] rsv_bytes,
   output logic [1:0] rsv_tag,
   input  logic fetch_busy,
+  input  logic fetch_idle,
+  output logic [1:0] grant_queue_valid,
+  output logic [1:0][3:0] grant_queue,
 
   output logic [1:0] slots_held,
 
@@ -130,6 +133,8 @@ module grant_exec
   logic head_ready;
 
   assign head_ready = head_valid && head_age == 2'd2;
+  assign grant_queue_valid = {next_valid, head_valid};
+  assign grant_queue = {next_queue, head_queue};
 
   // Head state
   typedef enum logic [1:0] {
@@ -372,8 +377,10 @@ module grant_exec
   // 3. The head is covered when it crosses its lead exactly, which a jump
   // of the local time can skip. The grant behind is covered when it crosses
   // its lead during the head's burst, or by the words left in that burst,
-  // of which the room and a count by time give lower bounds. Any later
-  // reservation keeps the margin.
+  // of which the room and a count by time give lower bounds. Either way the
+  // cell fetch must hold no range at step 3, because it loads a range only
+  // once the one ahead has landed, and until then the count has not begun.
+  // Any later reservation keeps the margin.
   localparam logic [2:0] FIRST_GRACE = 3'd5;
   localparam int GRACE_CYCLES = HEADER_CYCLES + int'(FIRST_GRACE);
 
@@ -485,8 +492,8 @@ module grant_exec
     if (reset || (head_pop && !context_next))
       grace <= 3'd0;
     else if (next_begin)
-      grace <= (drain_covers && (next_crossed || room_covers || sure_covers)) ? FIRST_GRACE : 3'd0;
-    else if (lead_crossed)
+      grace <= (drain_covers && fetch_idle && (next_crossed || room_covers || sure_covers)) ? FIRST_GRACE : 3'd0;
+    else if (lead_crossed && fetch_idle)
       grace <= FIRST_GRACE;
     else if (response_current)
       grace <= 3'd0;
