@@ -1,6 +1,7 @@
 // Link manager. It hands out free cells, keeps the tail of every queue and
 // the link entry of every cell (next cell of the queue, last cell of a frame,
-// bytes in the cell) in four 256x32 macros, cell c in macro c[1:0]. Free cells
+// bytes in the cell) in four 256x32 macros, cell c in row c[9:2] of macro
+// c[1:0] ^ c[3:2], so the cells of one bank group spread over all four. Free cells
 // wait in a small cache per group, filled from a fresh-cell counter until
 // every cell has been used once and from a free list linked through the
 // entries after that, so no entry is read before it is written. The entry of
@@ -114,6 +115,13 @@ module link_manager (
     return {14'd0, bytes, last, next};
   endfunction
 
+  // A bank group's cells differ in bits 9:2 only, so with the macro taken
+  // from bits 1:0 alone the link reads and free-list writes of a range in one
+  // group would all meet at one macro.
+  function automatic logic [1:0] link_macro(logic [9:0] index);
+    return index[1:0] ^ index[3:2];
+  endfunction
+
   // Ingress write of the previous tail's entry, never delayed. The cache
   // gives up the cell in the cycle of the allocation; the tail registers and
   // the entry write follow one cycle later from a copy of the request, which
@@ -149,7 +157,7 @@ module link_manager (
   always_comb begin
     ingress_macro = 4'd0;
     if (tail_write)
-      ingress_macro[tail_write_cell[1:0]] = 1'b1;
+      ingress_macro[link_macro(tail_write_cell)] = 1'b1;
   end
 
   // Release selection, alternating between the channels
@@ -200,21 +208,24 @@ module link_manager (
   assign release_to_cache = release_any && cache_room[picked_group]
                             && !(fill_return && fill_group == picked_group);
   assign spill_wanted = release_any && !release_to_cache && !fill_busy;
-  assign release_spill = spill_wanted && list_open[picked_group];
+  // A released cell can be the tail whose entry the ingress writes in the
+  // next cycle, so no spill goes to the macro of that write. Its free-list
+  // link then comes after the queue's link.
+  assign release_spill = spill_wanted && list_open[link_macro(picked_cell)] && !ingress_macro[link_macro(picked_cell)];
   assign release_done = release_to_cache || release_spill;
   // The fill must also leave room for a cell pushed into its group in this
   // cycle, and it waits while a released cell goes to the list.
   assign fill_issue = !fresh_left && list_count != 11'd0 && !fill_busy && !spill_wanted
                       && (cache_count[list_head[1:0]] + 3'(cache_push[list_head[1:0]])) < 3'(CACHE_DEPTH)
-                      && list_open[list_head[1:0]];
+                      && list_open[link_macro(list_head)];
 
   always_comb begin
     spill_macro = 4'd0;
     fill_macro = 4'd0;
     if (release_spill)
-      spill_macro[picked_group] = 1'b1;
+      spill_macro[link_macro(picked_cell)] = 1'b1;
     if (fill_issue)
-      fill_macro[list_head[1:0]] = 1'b1;
+      fill_macro[link_macro(list_head)] = 1'b1;
   end
 
   // The tail that the copy will link from, as the tail registers will hold
@@ -326,7 +337,7 @@ module link_manager (
       end
 
       if (fill_return)
-        list_head <= macro_read[fill_group][9:0];
+        list_head <= macro_read[link_macro(fill_cell)][9:0];
       else if (release_spill)
         list_head <= picked_cell;
 
@@ -386,13 +397,13 @@ module link_manager (
     for (int step = 0; step < 4; step++) begin
       int i;
       i = (step < 2) ? ((int'(read_turn[0]) + step) % 2) * 2 + 1 : ((int'(read_turn[0]) + step) % 2) * 2;
-      if (wants_macro[i] && !follow_open[i] && !macro_taken[read_cell[i][1:0]]) begin
+      if (wants_macro[i] && !follow_open[i] && !macro_taken[link_macro(read_cell[i])]) begin
         client_grant[i] = 1'b1;
-        macro_taken[read_cell[i][1:0]] = 1'b1;
+        macro_taken[link_macro(read_cell[i])] = 1'b1;
       end
     end
     for (int i = 0; i < 4; i++)
-      client_macro[i] = read_cell[i][1:0];
+      client_macro[i] = link_macro(read_cell[i]);
   end
 
   assign read_grant = client_grant | bypass | follow;
@@ -471,7 +482,7 @@ module link_manager (
       pending_macro[i] <= client_macro[i];
       pending_tail[i] <= entry(10'd0, client_tail_last[i], client_tail_bytes[i]);
       landing_bypass[i] <= pending_bypass[i] && !follow[i];
-      landing_macro[i] <= follow[i] ? response[i][1:0] : pending_macro[i];
+      landing_macro[i] <= follow[i] ? link_macro(response[i][9:0]) : pending_macro[i];
       landing_tail[i] <= pending_tail[i];
       response[i] <= landing_bypass[i] ? landing_tail[i] : macro_read[landing_macro[i]];
     end
@@ -517,7 +528,7 @@ module link_manager (
       int i;
       logic [1:0] m;
       i = ((int'(follow_turn) + step) % 2) * 2 + ((step < 2) ? 1 : 0);
-      m = response[i][1:0];
+      m = link_macro(response[i][9:0]);
       follow_open[i] = read_ahead[i] && read_valid[i] && client_tail_ready[i] && !follow_claimed[m]
                        && (!access_enable[m] || (!access_write[m] && access_address[m] == response[i][9:2]));
       if (follow_open[i])
