@@ -260,24 +260,28 @@ module cell_fetch
     end
   end
 
+  logic [6:0] walk_avail;
+  logic walk_ends;
+  logic walk_goes_on;
+  logic [6:0] walk_hi;
+  logic [6:0] walk_hi_last;
+  record_t walk_record;
+
   // Without a scan the walk reads the links. The next entry is requested in
-  // the cycle its pointer arrives, but only when the range is sure to go on
+  // the cycle its pointer arrives, but only once the range is known to go on
   // past the cell that returns, so that no entry outside the range is read.
-  // Every entry requested has a record slot. walk_ahead says so a cycle early,
-  // so that the link manager can read that entry straight from its response
-  // register and grant it in that cycle.
+  // Every entry requested has a record slot. walk_ahead says so a cycle early
+  // when the range goes past the cell even if it is full, so that the link
+  // manager can read that entry straight from its response register.
+  // Otherwise the cell's byte count decides, and the request goes through
+  // the arbitration.
   assign walk_step = walk_source_valid && walk_active;
   assign entry_pop = walk_step && walk_scanned;
   assign walk_queue = range_queue;
   assign walk_cell = walk_step ? walk_next : walk_at;
+  assign walk_goes_on = !walk_ends && record_count < 3'(RECORDS - 1);
   assign walk_req = walk_active && !walk_scanned
-                    && (walk_step ? walk_ahead : !walk_pending && record_count != 3'(RECORDS));
-
-  logic [6:0] walk_avail;
-  logic walk_ends;
-  logic [6:0] walk_hi;
-  logic [6:0] walk_hi_last;
-  record_t walk_record;
+                    && (walk_step ? walk_ahead || walk_goes_on : !walk_pending && record_count != 3'(RECORDS));
 
   assign walk_avail = walk_source_bytes - 7'(walk_lo);
   assign walk_ends = walk_rem <= 17'(walk_avail);
@@ -674,12 +678,13 @@ module cell_fetch
   end
 
   // Position scan. The next entry is requested in the cycle its pointer
-  // arrives only when the range is known to go past the cell even if the
-  // cell is full (scan_far). Otherwise the request waits for the registered
-  // range compare and goes out a cycle later, so the scan never reads an
-  // entry past the end of its range, which may not be written yet. The scan
-  // waits while the entry list has no room for the entry that it would read,
-  // which keeps it at most ENTRIES cells ahead of the walk.
+  // arrives, as a follow-on read when the range is known to go past the cell
+  // even if the cell is full (scan_far), and otherwise through the
+  // arbitration once the cell's byte count shows that the range goes on, so
+  // the scan never reads an entry past the end of its range, which may not be
+  // written yet. The scan waits while the entry list has no room for the
+  // entry that it would read, which keeps it at most ENTRIES cells ahead of
+  // the walk.
   logic scan_active;
   logic scan_pending;
   logic [9:0] scan_at;
@@ -688,6 +693,7 @@ module cell_fetch
   logic [6:0] scan_avail;
   logic scan_step;
   logic scan_far;
+  logic scan_goes_on;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -699,7 +705,7 @@ module cell_fetch
   assign scan_step = scan_valid && scan_active;
   assign scan_cell = scan_step ? scan_next : scan_at;
   assign scan_req = scan_active && ((!scan_pending && (scan_dropping || entry_count < (ENTRY_BITS+1)'(ENTRIES)))
-                                    || (scan_step && scan_far
+                                    || (scan_step && scan_goes_on
                                         && (scan_dropping || entry_count < (ENTRY_BITS+1)'(ENTRIES - 1))));
   assign scan_ahead = scan_active && scan_far && (scan_dropping || entry_count < (ENTRY_BITS+1)'(ENTRIES - 1));
   assign entry_push = scan_step && !scan_dropping;
@@ -723,6 +729,8 @@ module cell_fetch
     end
   end
   assign scan_avail = scan_bytes - 7'(scan_lo);
+  // Without scan_far the range lies within 64 bytes of the cell's start
+  assign scan_goes_on = scan_far || scan_rem[6:0] > scan_avail;
 
   // scan_far follows the position a cycle late. That is safe because a link
   // response comes at least two cycles after its request.
