@@ -20,6 +20,7 @@ module link_entry_check (
   // and cleared when the cell is handed out or freed. Frees are applied one cycle late, so
   // that a read issued in the cycle of the free is judged as it stood then.
   bit linked [1024];
+  bit [1:0] spilled;
   bit [1:0] freed;
   logic [1:0][9:0] freed_cell;
   logic [3:0] granted;
@@ -80,7 +81,14 @@ module link_entry_check (
     if (reset)
       linked = '{default: 1'b0};
 
-    freed <= reset ? 2'b00 : release_valid & release_ready;
+    // A spill writes the released cell's entry (its free-list link) in the cycle of the
+    // release, and that write counts as made after the free, so the bit stays set.
+    for (int k = 0; k < 2; k++) begin
+      spilled[k] = chip_enable[release_cell[k][1:0]] && write_enable[release_cell[k][1:0]]
+                   && address[release_cell[k][1:0]] == release_cell[k][9:2];
+    end
+
+    freed <= reset ? 2'b00 : release_valid & release_ready & ~spilled;
     freed_cell <= release_cell;
     granted <= read_grant;
     granted_cell <= read_cell;
