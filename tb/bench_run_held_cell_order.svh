@@ -79,7 +79,10 @@ task automatic run_held_cell_order();
         && chs[0].env_left > 1000)) begin
     fail("channel 0 is not early in its first envelope of queue 4 when queue 6 is judged");
   end else begin
-    expect_value("payload length of channel 0's first envelope of queue 4", chs[0].env.length, 8 * (1800 - cfg_sync_words - 1));
+    // Channel 0's PCS stops inside its envelope of queue 6, so that range is still being fetched
+    // at step 3 of the grant of queue 4, and its first envelope takes the margin.
+    expect_value("payload length of channel 0's first envelope of queue 4", chs[0].env.length,
+                 8 * (1800 - cfg_sync_words - envelope_margin() - 1));
   end
   held = int'(queue_cells_model(6));
   judged = cyc;
