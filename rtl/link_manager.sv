@@ -374,6 +374,7 @@ module link_manager (
   end
 
   logic [3:0] bypass;
+  logic [3:0] follow_want;
   logic [3:0] follow_open;
   logic [3:0] follow;
   logic [3:0] wants_macro;
@@ -397,7 +398,7 @@ module link_manager (
     for (int step = 0; step < 4; step++) begin
       int i;
       i = (step < 2) ? ((int'(read_turn[0]) + step) % 2) * 2 + 1 : ((int'(read_turn[0]) + step) % 2) * 2;
-      if (wants_macro[i] && !follow_open[i] && !macro_taken[link_macro(read_cell[i])]) begin
+      if (wants_macro[i] && !follow_want[i] && !macro_taken[link_macro(read_cell[i])]) begin
         client_grant[i] = 1'b1;
         macro_taken[link_macro(read_cell[i])] = 1'b1;
       end
@@ -502,13 +503,18 @@ module link_manager (
   // allowed only in a cycle in which the macro has no registered access, or
   // reads the same row, and only for a cell that is not the queue's tail, so
   // the ingress writes keep their slot and the tail rule holds. A client
-  // that cannot follow asks through the arbitration.
+  // whose macro is taken asks through the arbitration in the same cycle,
+  // and one that loses its macro to another follow-on read asks in the
+  // next, which keeps the arbitration off the order below.
   //
   // Scans go first, the two channels taking turns from cycle to cycle, so
   // neither channel's scan loses its macro to the other's more often. A walk
   // reads the links only for a range without a scan.
   logic [3:0][7:0] follow_row;
-  logic [3:0] follow_claimed;
+  logic [3:0] follow_tail;
+  logic [3:0][1:0] follow_at;
+  logic [3:0][3:0] same_macro;
+  logic [1:0][3:0] order_open;
   logic follow_turn;
 
   always_ff @(posedge clk) begin
@@ -518,25 +524,54 @@ module link_manager (
       follow_turn <= ~follow_turn;
   end
 
+  // Candidates, each against the registered access of its macro
   always_comb begin
-    follow_open = 4'd0;
-    follow = 4'd0;
-    follow_claimed = 4'd0;
+    for (int i = 0; i < 4; i++) begin
+      follow_at[i] = link_macro(response[i][9:0]);
+      follow_want[i] = read_ahead[i] && read_valid[i] && client_tail_ready[i]
+                       && (!access_enable[follow_at[i]]
+                           || (!access_write[follow_at[i]] && access_address[follow_at[i]] == response[i][9:2]));
+      follow_tail[i] = client_tail_valid[i] && client_tail_cell[i] == response[i][9:0];
+    end
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 4; j++)
+        same_macro[i][j] = follow_at[i] == follow_at[j];
+    end
+  end
+
+  // One follow-on read a macro, in both orders
+  always_comb begin
+    for (int t = 0; t < 2; t++) begin
+      int first_scan;
+      int second_scan;
+      int first_walk;
+      int second_walk;
+      first_scan = t * 2 + 1;
+      second_scan = 3 - t * 2;
+      first_walk = t * 2;
+      second_walk = 2 - t * 2;
+      order_open[t][first_scan] = follow_want[first_scan];
+      order_open[t][second_scan] = follow_want[second_scan]
+                                   && !(follow_want[first_scan] && same_macro[second_scan][first_scan]);
+      order_open[t][first_walk] = follow_want[first_walk]
+                                  && !(order_open[t][first_scan] && same_macro[first_walk][first_scan])
+                                  && !(order_open[t][second_scan] && same_macro[first_walk][second_scan]);
+      order_open[t][second_walk] = follow_want[second_walk]
+                                   && !(order_open[t][first_scan] && same_macro[second_walk][first_scan])
+                                   && !(order_open[t][second_scan] && same_macro[second_walk][second_scan])
+                                   && !(order_open[t][first_walk] && same_macro[second_walk][first_walk]);
+    end
+  end
+
+  always_comb begin
+    follow_open = order_open[follow_turn];
     follow_macro = 4'd0;
     follow_row = '0;
-    for (int step = 0; step < 4; step++) begin
-      int i;
-      logic [1:0] m;
-      i = ((int'(follow_turn) + step) % 2) * 2 + ((step < 2) ? 1 : 0);
-      m = link_macro(response[i][9:0]);
-      follow_open[i] = read_ahead[i] && read_valid[i] && client_tail_ready[i] && !follow_claimed[m]
-                       && (!access_enable[m] || (!access_write[m] && access_address[m] == response[i][9:2]));
-      if (follow_open[i])
-        follow_claimed[m] = 1'b1;
-      follow[i] = follow_open[i] && !(client_tail_valid[i] && client_tail_cell[i] == response[i][9:0]);
+    for (int i = 0; i < 4; i++) begin
+      follow[i] = follow_open[i] && !follow_tail[i];
       if (follow[i]) begin
-        follow_macro[m] = 1'b1;
-        follow_row[m] = response[i][9:2];
+        follow_macro[follow_at[i]] = 1'b1;
+        follow_row[follow_at[i]] = response[i][9:2];
       end
     end
   end
