@@ -418,13 +418,17 @@ and when step 3 came in one of these ways:
   during the burst before;
 - for the grant behind the head, during the burst before while that burst
   still had at least 29 words to take, counted with the grant's own
-  ``SYNC_WORDS``. The block can take the margin here too.
+  ``SYNC_WORDS``.
 
-At ``STRIPE_BITS`` 512 the grant behind the head takes no margin in either of
-the last two ways only while ``SYNC_WORDS`` is at least 4. With fewer sync
-words its first envelope takes the margin, because the header's quanta from
-inside a cell need two stripes, which the quantum buffer takes only as the
-envelope ahead drains.
+The grant behind the head takes no margin in either of the last two ways
+only when the channel has read every envelope of the burst before from the
+buffer by step 3, because the channel fetches one range after the other.
+While it has not, its first envelope takes the margin. So the block can take
+the margin in these two ways, and a verifier cannot tell from the ports
+which one applies. At ``STRIPE_BITS`` 512 it also takes the margin there
+while ``SYNC_WORDS`` is below 4, because the header's quanta from inside a
+cell need two stripes, which the quantum buffer takes only as the envelope
+ahead drains.
 
 Every other first envelope takes the margin like every other envelope,
 because its fetch can outlast the sync words. That happens when its queue was
@@ -437,9 +441,9 @@ such a late envelope is fetched, and it is
 
 F is the most words that the PCS can take, at 3 in 7 cycles, from the cycle
 before a later envelope is reserved until its header is ready, whatever the
-lengths of the frames among the first 64 bytes of the envelope, with up to 4
-cycles that the link reads of those cells lose to ingress and free-list
-traffic ("Calypso-MCRS plan", section "Envelope margin"). ``ENV_MARGIN`` reads back as written, and a value below F acts as F. So an envelope of fewer
+lengths of the frames among the first 64 bytes of the envelope, with up to 8
+cycles that the link reads of those cells lose to ingress writes and to the
+other channel's link reads ("Calypso-MCRS plan", section "Envelope margin"). ``ENV_MARGIN`` reads back as written, and a value below F acts as F. So an envelope of fewer
 than 65528 bytes that ends inside a frame ends at most M words before the end
 of its burst. When B is 0
 the channel reserves nothing and tries again in each later cycle, while W is at
@@ -456,16 +460,8 @@ words beyond the burst are not sent and ``OVERRUNn`` is counted.
 
 The fetch keeps up with the PCS for every frame length and every ready
 pattern that "Streams" allows, whichever bank groups the cells of a range lie
-in, so neither counter moves in operation within this specification, with
-two exceptions. When both channels read ranges of frames of 8 bytes whose
-cells lie in one bank group at the same time, while cell writes of that group
-wait, the fetch falls short and idles can come inside both envelopes. The
-first envelope of the grant behind the head that takes no
-margin by the words left in the burst before (the third case above) is
-fetched only once the range ahead has been read. With ``SYNC_WORDS`` 0,
-frames that fill few bytes of their cells and the other channel reading at
-the same time, its header can then come one slot late, and ``UNDERRUNn`` and
-``OVERRUNn`` count.
+in and with both channels reading at once, so neither counter moves in
+operation within this specification.
 
 Reservations of one queue are made one at a time. When both channels reserve
 from one queue in the same cycle, channel 0 takes the first range. If channel 0

@@ -68,8 +68,8 @@ bank group (x4)     8 macros with command, holding and     8 x 256x64 macros,   
                     capture registers, one clock gate      526 + S flops            ``sram_256x64.sv``
 channel (x2)        grant port and table, executor, cell   2 x 64x28 macros,        ``channel.sv``,
                     fetch, staging with its own clock      quantum buffer of        ``grant_table.sv``,
-                    gate, byte aligner, envelope           16 quanta                ``grant_exec.sv``,
-                    formatter with CRC-8, PCS output                                ``cell_fetch.sv``,
+                    gate, byte aligner, envelope           16 quanta, scan list     ``grant_exec.sv``,
+                    formatter with CRC-8, PCS output       of 16 link entries       ``cell_fetch.sv``,
                                                                                     ``staging.sv``,
                                                                                     ``byte_aligner.sv``,
                                                                                     ``env_formatter.sv``,
@@ -414,10 +414,11 @@ tick of 16 ns                 22.6        4            3 ticks
 
 The reset value of 32 ticks covers these. It does not cover one case.
 When both channels take from one queue, a reservation that leaves bytes
-behind locks the queue until its scan has found where the range ends, at
-2 to 3 cycles a cell, so a range of 256 cells holds the other channel's
-reservation for about 510 to 770 cycles. That channel then sends idles, which
-count in the grant's length. For back-to-back bursts the executor reserves the next
+behind locks the queue until its scan has found where the range ends. Once
+one of the other channel's next two grants is for that queue, the scan runs
+at 2 to 3 cycles a cell (see "Fetch rate" below), so a range of 256 cells can
+hold the other channel's reservation for about 510 to 770 cycles. That channel
+then sends idles, which count in the grant's length. For back-to-back bursts the executor reserves the next
 grant's first envelope during the current burst, once that burst has no room
 for another envelope and the grant has reached both leads, so the fetch lead
 matters only for a burst that follows a gap.
@@ -479,35 +480,36 @@ last cell can hold a single byte, so the first 64 bytes of an envelope can lie
 in as many as 10 cells: the last byte of a full cell, the one-byte tail of the
 same frame, seven frames of 8 bytes and 6 bytes of the next. At 256 and 512
 bits each of these cells holds one stripe of the range, and at 128 bits the
-header's 32 bytes lie in fewer cells, so the walk sets the pace. We count each
-cell after the first with the walk's loop of 3 cycles, the loop when a
-follow-on read loses its macro (see "Fetch rate" below), and 4 cycles where
-the range ends within 64 bytes of the start of the cell before, because the
-walk then asks for the next entry one cycle after the pointer arrives.
+header's 32 bytes lie in fewer cells, so the link reads set the pace. We count
+each cell after the first with a loop of 3 cycles, which is the loop through
+the arbitration, taken when a follow-on read finds its macro busy and where
+the range ends within 64 bytes of the start of the cell before (see "Fetch
+rate" below). The walk takes each entry from the scan's list in the cycle
+after the scan has it, or reads it itself with the same loop.
 
 =================================================  ========
 step, 10 cells                                     cycle
 =================================================  ========
 first cell record counted                          11
 second record, a loop of 3 cycles                  14
-records 3 to 10, a loop of 4 cycles each           46
-last stripe of the header issued                   49
-its quanta counted, header ready                   58
+records 3 to 10, a loop of 3 cycles each           38
+last stripe of the header issued                   41
+its quanta counted, header ready                   50
 =================================================  ========
 
-In the 59 cycles from cycle -1 to cycle 57 the PCS can take at most 8 x 3 + 3
-= 27 words, which is the floor at every width (``HEADER_CYCLES`` 58 in the
-RTL). The channel uses the larger of ``ENV_MARGIN`` and the floor, so with the
-reset value of 16 the margin in force is 27 words. The count leaves no
-cycles in reserve for 10 cells, because from the third cell on the range ends
-within 64 bytes of the cell's start, and the walk then asks for each entry
-through the arbitration. The floor still covers a header ready in cycle 62,
-so up to 4 cycles that the link reads of these cells lose to ingress or to
-the free list. A fifth puts the header in cycle 63, where the PCS can take 28
-words.
+The floor F is kept at the figure of a header ready in cycle 58. In the 59
+cycles from cycle -1 to cycle 57 the PCS can take at most 8 x 3 + 3 = 27
+words, which is the floor at every width (``HEADER_CYCLES`` 58 in the RTL).
+The channel uses the larger of ``ENV_MARGIN`` and the floor, so with the reset
+value of 16 the margin in force is 27 words. The count above leaves 8 cycles
+in reserve for 10 cells, which covers 8 cycles that the link reads of these
+cells lose to ingress tail writes, to reads granted through the arbitration
+or to the other channel's follow-on reads. Free-list traffic takes no link
+read's macro cycle. A ninth lost cycle puts the header in cycle 59, where the
+PCS can take 28 words.
 
 A first envelope goes without the margin only while the fetch lead still
-covers it. The fetch lead above counts from step 3 to a reservation accepted
+covers it and its fetch starts at once. The fetch lead above counts from step 3 to a reservation accepted
 in cycle 1, or in cycle 5 when the scheduler is busy with the other channel,
 so the executor waives the margin only for an acceptance within 5 cycles of
 step 3 and before the burst begins. The header is then ready at most 63
@@ -517,8 +519,12 @@ lead, with the difference equal to that lead, so a jump of ``mpcp_time`` into
 the lead waives nothing.
 
 For the grant behind the head, step 3 comes once the head's burst has
-closed its room and the grant has reached both leads. Its fetch is covered
-when that is the cycle in which it crosses its lead, or when enough words of
+closed its room and the grant has reached both leads. The channel fetches one
+range after the other, so a range accepted while the head's last range is
+still being read waits until that range has landed, and the count below would
+begin too early. The executor therefore waives the margin for the grant behind
+only when the cell fetch holds no range at step 3. Its fetch is then covered
+when step 3 is the cycle in which it crosses its lead, or when enough words of
 the head's burst are left. Its header is then word W + ``SYNC_WORDS`` of the
 PCS, counted from the cycle before step 3, where W is the words left. At 3
 words in 7 cycles the PCS needs at least 65 cycles for word 29, which covers
@@ -569,55 +575,83 @@ Fetch rate
 
 Once an envelope's header is out, its quanta must follow on every ready slot,
 so the fetch has to bring the range's bytes at least as fast as the PCS takes
-them. Every frame starts a new cell, and every cell costs one link read and
+them. Every frame starts a new cell, and every cell costs one link entry and
 one stripe for each access that holds bytes of the range. A run of short
 frames is therefore the hard case. With frames of 8 bytes each quantum is a
 cell of its own, and at 3 ready cycles in 7 the PCS takes 3.43 cells in 8
-cycles.
+cycles, on each channel and on both at once.
 
-The walk asks for the next link entry in the cycle in which the entry of the
-cell before arrives. One cycle ahead, the cell fetch also tells the link
-manager that the range is sure to go on past that cell and that a record slot
-is free. With that flag the link manager reads the next entry in the cycle in
-which the entry arrives, by driving the row from its response register
-through a short mux to the macro pins. The next entry then arrives 2 cycles
-after the one before, so the walk reads a cell every 2 cycles. The scan uses
-the same path with its own flag.
+Each channel follows the links of a range once. The scan reads the entry of
+every cell of its range and pushes it into a list of 16 entries, and the walk
+takes the entries of a scanned range from that list, one a cycle while a
+record slot is free. The scan waits while the list is full, so it stays at
+most 16 cells ahead of the walk. Because the walk only takes entries that the
+scan has read, the scan reads each entry of its range before the walk's landed
+reads free the cell. The walk reads the links itself only for a range without
+a scan, which is one that takes every stored byte of its queue, so no other
+reservation waits for its end.
+
+A link read asks for the next entry in the cycle in which the entry before
+arrives. When the range goes on past that cell even if the cell is full, the
+cell fetch flags this one cycle ahead, and the link manager reads the next
+entry in the cycle in which the entry arrives, by driving the row from its
+response register through a short mux to the macro pins. The next entry then
+arrives 2 cycles after the one before, so one chase reads a cell every 2
+cycles. Within 64 bytes of the end of the range the cell's byte count decides
+whether the range goes on, and the request goes through the arbitration, so
+the entry comes 3 cycles after the one before.
 
 Such a follow-on read takes only a macro cycle without a registered access,
 or one that already reads the same row, and never reads the queue's tail,
-which the tail registers serve. Otherwise the entry is requested through the
-arbitration, where ingress writes and free-list traffic go first, and comes
-back 3 cycles after its grant. Scans go first at the pins as they do in the
-arbitration, and the quantum buffer never holds a scan back, so the scan of a
-range stays ahead of its walk. This matters because the scan must read each
-entry of its range before the walk's landed reads free the cell.
+which the tail registers serve. The registered accesses are the ingress tail
+writes, which are never delayed, and reads granted through the arbitration.
+Free-list writes and reads go to the macro pins in the cycle in which they are
+decided, after the follow-on reads, so they never take a link read's macro
+cycle. Among the follow-on reads the scans go first, and the channel that
+goes first alternates every cycle. Cell c's entry is row ``c[9:2]`` of macro
+``c[1:0] ^ c[3:2]``. The cells of one bank group share ``c[1:0]``, so with
+the macro taken from ``c[1:0]`` alone a range in one group would put every link
+read and free-list write of both channels on one macro, which takes one access
+a cycle.
 
-The issue stage can use every one of the channel's slots, one every 2
-cycles, but for those that it leaves to a waiting write. The quantum
-buffer's credit never binds for short cells, because a stripe's pushes come
-back about 10 cycles after its credit is taken.
+A reservation that leaves bytes behind locks its queue until its scan has
+found the end of the range, and the scan now keeps pace with the walk. When
+one of the other channel's next two grants is for the queue being scanned, that
+channel may have to wait for the end. The scan then stops filling the list
+once the list is full and runs on alone at a cell every 2 to 3 cycles, and the
+walk reads the links itself after the entries that the list holds. Such a
+channel has two chases until the scan is done.
 
 =========================================  ===================
 bound on one channel                       in 8 cycles
 =========================================  ===================
-link read loop, 2 cycles a cell            4 cells
+link chase, 2 cycles a cell                4 cells
 request phase                              4 stripes
 range in one group, writes always waiting  3.43 stripes
 PCS at 2 in 7, frames of 8 bytes           2.29 cells
 PCS at 3 in 7, frames of 8 bytes           3.43 cells
 =========================================  ===================
 
-With the PCS taking r words a cycle and cells of b bytes on average, the walk
-keeps up when b is at least 16 r. At 3 ready cycles in 7 that is 6.9 bytes a
-cell, so every frame length is covered while the follow-on reads get their
-macro cycles. Frames of 8 bytes leave 17% to spare, which is one lost macro
-cycle in every 3 cells, and a mix of 8 to 10 bytes (9 bytes a cell on
-average) leaves 31%. The stripes keep up at 3 in 7 for every frame length
-while no other channel reads the range's group. When both channels read one
-group and its writes always wait, a channel keeps 3.43 stripes in 8 cycles.
-That covers the 3.23 that frames of 17 bytes need at 128 bits (two stripes a
-cell), and it leaves no margin for frames of 8 bytes, which need exactly 3.43.
+With the PCS taking r words a cycle and cells of b bytes on average, one
+chase keeps up when b is at least 16 r. At 3 ready cycles in 7 that is 6.9
+bytes a cell, so every frame length is covered while the follow-on reads get
+their macro cycles. Frames of 8 bytes leave 17% to spare, which is one lost
+macro cycle in every 3 cells, and a mix of 8 to 10 bytes (9 bytes a cell on
+average) leaves 31%. A channel's follow-on read can lose its macro only to an
+ingress tail write, to a read granted through the arbitration, or to the
+other channel's chase when both read the same macro in a cycle in which the
+other goes first. A read that loses to the registered access asks through
+the arbitration at once and costs one cycle, and one that loses to the other
+chase asks in the next cycle and costs two.
+
+The stripes keep up at 3 in 7 for every frame length while no other channel
+reads the range's group. When both channels read one group and its writes
+always wait, a channel keeps 3.43 stripes in 8 cycles. That covers the 3.23
+that frames of 17 bytes need at 128 bits (two stripes a cell). Frames of 8
+bytes need exactly 3.43, so there the channel keeps up only while it issues a
+stripe in every slot that it keeps. Its chase brings 4 cells in 8 cycles and
+the quantum buffer's credit does not bind, so that holds, but with no cycle in
+reserve.
 
 Throughput budget
 -----------------
