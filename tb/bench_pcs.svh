@@ -300,7 +300,9 @@ function automatic void payload_quantum(channel_state c, int t, logic [63:0] dat
   valid = e.length - 8 * c.env_quantum;
   if (valid > 8)
     valid = 8;
-  if (ctrl[7:4] != 4'h0 || (!ctrl[3] && ctrl[2:0] != 3'h0))
+  if (ctrl == CTRL_IDLE)
+    fail($sformatf("pcs%0d sends an idle inside an envelope of %0d bytes, with %0d of its quanta due", c.n, e.length, c.env_left));
+  else if (ctrl[7:4] != 4'h0 || (!ctrl[3] && ctrl[2:0] != 3'h0))
     fail($sformatf("pcs%0d word %02h/%016h inside an envelope is not a payload quantum", c.n, ctrl, data));
   for (int i = 0; i < 8; i++) begin
     if (i < valid)
