@@ -79,6 +79,8 @@ runs=(
   # Both channels on ranges of 8-byte frames in one bank group while writes of that group
   # wait. It sends idles inside both envelopes at 256 bits, a listed miss.
   "+test=one_group_both_channels"
+  # both channels on ranges of frames of 8 to 10 bytes, after the free list has left its reset order
+  "+test=both_channels_small"
 )
 
 rtl=(rtl/calypso_pkg.sv)
