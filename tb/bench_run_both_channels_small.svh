@@ -19,6 +19,22 @@ function automatic int both_small_draw(int low, int high);
   return value;
 endfunction
 
+// UNDERRUNn and OVERRUNn of both channels, all four printed, because the bench prints only the
+// first failure of each kind once many errors have come
+task automatic both_small_counters(string where);
+  logic [31:0] values [4];
+  for (int n = 0; n < 2; n++) begin
+    reg_read_wait(A_GNT + 12'(16 * n + G_UNDERRUN), values[2 * n]);
+    reg_read_wait(A_GNT + 12'(16 * n + G_OVERRUN), values[2 * n + 1]);
+  end
+  $display("BENCH %s: UNDERRUN0 %0d, OVERRUN0 %0d, UNDERRUN1 %0d, OVERRUN1 %0d", where, values[0], values[1], values[2],
+           values[3]);
+  for (int n = 0; n < 2; n++) begin
+    expect_value($sformatf("%s: UNDERRUN%0d", where, n), values[2 * n], 0);
+    expect_value($sformatf("%s: OVERRUN%0d", where, n), values[2 * n + 1], 0);
+  end
+endtask
+
 // One round: 420 frames into each of queues 0 and 1, then on each channel a grant of 300 to 350
 // words for its own queue and one of 600 words behind it, which empties the queue. The first
 // envelope of the first grant fills that burst, and the second grant takes the rest.
@@ -80,7 +96,7 @@ task automatic both_small_round(int round, int scale);
   header_logging = 0;
 
   // every byte out, in one envelope a burst
-  underrun_overrun_check(where);
+  both_small_counters(where);
   for (int n = 0; n < 2; n++) begin
     want = 8 * (lengths[n] - sync_words - 1);
     checks++;
