@@ -16,9 +16,10 @@ module link_entry_check (
   input  logic [3:0][7:0] address
 );
 
-  // Cell c's entry is row c[9:2] of macro c[1:0]. A bit is set by a write at the macro port
-  // and cleared when the cell is handed out or freed. Frees are applied one cycle late, so
-  // that a read issued in the cycle of the free is judged as it stood then.
+  // Cell c's entry is row c[9:2] of macro c[1:0] ^ c[3:2], so row a of macro m holds cell
+  // {a, m ^ a[1:0]}. A bit is set by a write at the macro port and cleared when the cell is
+  // handed out or freed. Frees are applied one cycle late, so that a read issued in the cycle
+  // of the free is judged as it stood then.
   bit linked [1024];
   bit [1:0] spilled;
   bit [1:0] freed;
@@ -27,6 +28,14 @@ module link_entry_check (
   logic [3:0][9:0] granted_cell;
   int reset_cycles = 0;
   bit armed = 1'b0;
+
+  function automatic logic [1:0] cell_macro(logic [9:0] index);
+    return index[1:0] ^ index[3:2];
+  endfunction
+
+  function automatic logic [9:0] port_cell(int m, logic [7:0] row);
+    return {row, 2'(m) ^ row[1:0]};
+  endfunction
 
   function automatic string reader(logic [9:0] index);
     string names;
@@ -55,9 +64,9 @@ module link_entry_check (
     // Reads at the port
     if (armed) begin
       for (int m = 0; m < 4; m++) begin
-        if (chip_enable[m] && !write_enable[m] && !linked[{address[m], 2'(m)}])
+        if (chip_enable[m] && !write_enable[m] && !linked[port_cell(m, address[m])])
           $error("link macro read of cell 0x%03h for %s, but its entry is not written since the cell was handed out",
-                 {address[m], 2'(m)}, reader({address[m], 2'(m)}));
+                 port_cell(m, address[m]), reader(port_cell(m, address[m])));
       end
     end
 
@@ -70,7 +79,7 @@ module link_entry_check (
     // Writes at the port
     for (int m = 0; m < 4; m++) begin
       if (chip_enable[m] && write_enable[m])
-        linked[{address[m], 2'(m)}] = 1'b1;
+        linked[port_cell(m, address[m])] = 1'b1;
     end
 
     // Allocation
@@ -84,8 +93,8 @@ module link_entry_check (
     // A spill writes the released cell's entry (its free-list link) in the cycle of the
     // release, and that write counts as made after the free, so the bit stays set.
     for (int k = 0; k < 2; k++) begin
-      spilled[k] = chip_enable[release_cell[k][1:0]] && write_enable[release_cell[k][1:0]]
-                   && address[release_cell[k][1:0]] == release_cell[k][9:2];
+      spilled[k] = chip_enable[cell_macro(release_cell[k])] && write_enable[cell_macro(release_cell[k])]
+                   && address[cell_macro(release_cell[k])] == release_cell[k][9:2];
     end
 
     freed <= reset ? 2'b00 : release_valid & release_ready & ~spilled;
