@@ -30,9 +30,12 @@ mutant-proof-7:
 	  --work $(MUTANT_WORK)/mutant_7 $(GRANT_EVENTS_RTL)
 
 # Channel 1's fetch differs only in the phase that it compares with, which is an input here.
+# The walk's cell is compared only with its request, because the walk of a scanned range
+# steps on entries from the scan's list and its cell output then carries whatever response
+# register the link manager holds, which nothing reads without the request.
 fetch-responses-proof:
 	$(MUTANT_PROOF) --patch $(MUTANT_CASES)/responses_outside_valid.diff --unit fetch_responses \
-	  --harness $(MUTANT_CASES)/fetch_responses.sv --depth 12 --induction 1 \
+	  --harness $(MUTANT_CASES)/fetch_responses.sv --depth 12 --induction 1 --qualify walk_cell=walk_req \
 	  --work $(MUTANT_WORK)/fetch_responses $(FETCH_RTL)
 
 # The proof of mutant 7 must refuse a change that counts a grant accepted in every cycle, which

@@ -16,9 +16,12 @@ module fetch_responses
   input  logic [1:0] start_wait_other,
   input  logic other_done,
   input  logic [3:0] other_done_queue,
+  input  logic [1:0] other_queue_valid,
+  input  logic [1:0][3:0] other_queue,
   output logic fetch_done,
   output logic [3:0] fetch_done_queue,
   output logic busy,
+  output logic idle,
 
   // Position scan
   output logic scan_done,
