@@ -284,6 +284,7 @@ endtask
 `include "bench_run_held_cell_order.svh"
 `include "bench_run_one_group_cells.svh"
 `include "bench_run_behind_lead_crossing.svh"
+`include "bench_run_behind_fetch_busy.svh"
 `endif
 
 initial begin
@@ -340,6 +341,7 @@ initial begin
     "one_group_cells": run_one_group_cells();
     "behind_lead_crossing": run_behind_lead_crossing();
     "one_group_both_channels": one_group_writes_waiting();
+    "behind_fetch_busy": run_behind_fetch_busy();
 `endif
     default: fail($sformatf("unknown test %s", test_name));
   endcase
