@@ -79,6 +79,9 @@ runs=(
   # Both channels on ranges of 8-byte frames in one bank group while writes of that group
   # wait. It sends idles inside both envelopes at 256 bits, a listed miss.
   "+test=one_group_both_channels"
+  # The first envelope of a grant behind the head, whose fetch waits for the range ahead while
+  # the other channel reads frames of 8 to 10 bytes, with 1 and 0 sync words.
+  "+test=behind_fetch_busy"
 )
 
 rtl=(rtl/calypso_pkg.sv)
