@@ -285,6 +285,7 @@ endtask
 `include "bench_run_one_group_cells.svh"
 `include "bench_run_behind_lead_crossing.svh"
 `include "bench_run_both_channels_small.svh"
+`include "bench_run_behind_fetch_busy.svh"
 `endif
 
 initial begin
@@ -342,6 +343,7 @@ initial begin
     "behind_lead_crossing": run_behind_lead_crossing();
     "one_group_both_channels": one_group_writes_waiting();
     "both_channels_small": run_both_channels_small();
+    "behind_fetch_busy": run_behind_fetch_busy();
 `endif
     default: fail($sformatf("unknown test %s", test_name));
   endcase

@@ -76,11 +76,13 @@ runs=(
   "+test=one_group_cells"
   # the grant behind the head crossing its leads near the end of the burst before
   "+test=behind_lead_crossing"
-  # Both channels on ranges of 8-byte frames in one bank group while writes of that group
-  # wait. It sends idles inside both envelopes at 256 bits, a listed miss.
+  # both channels on ranges of 8-byte frames in one bank group while writes of that group wait
   "+test=one_group_both_channels"
   # both channels on ranges of frames of 8 to 10 bytes, after the free list has left its reset order
   "+test=both_channels_small"
+  # The first envelope of a grant behind the head, whose fetch waits for the range ahead while
+  # the other channel reads frames of 8 to 10 bytes, with 1 and 0 sync words.
+  "+test=behind_fetch_busy"
 )
 
 rtl=(rtl/calypso_pkg.sv)
