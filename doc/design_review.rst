@@ -406,3 +406,104 @@ counters at 0. Row 3 of the release 1.2 review is closed by the new floor.
      - The plan drops the reserve and the interface states that the floor
        covers 4 lost link cycles.
      - derived only
+
+Release 1.4 review
+------------------
+
+Release 1.4 changed the plan in the cell fetch (the scan hands every link
+entry to the walk through a list of 16 entries, so each channel follows a
+range once, and the scan runs alone when the other channel may wait for its
+queue), the link manager (free-list writes and reads only in macro cycles that
+no link read takes, the scans' turn, the macro ``c[1:0] ^ c[3:2]`` of a cell,
+a spill held while the ingress writes the same macro in the next cycle), the
+margin floor's count for 10 cells and the waiver of the grant behind the head,
+now only with a fetch that holds no range. These changes were read against
+the requirements in the same way, and worked through in runs of the bench
+and throwaway stimulus at 128, 256 and 512 bits. Both channels scanning
+8-byte frames in different groups and in one group, with ingress of short
+frames at full rate, the scan that runs alone while the other channel waits
+for its queue, the list across two ranges of one channel with a dropped range
+still waiting, later envelopes at the floor over mixes of 65-byte and 8-byte
+frames, the ordering of a spill and an ingress tail write, spills and fills
+against follow-on reads, and the registered empty-fetch flag were worked
+through without a fault. Rows 1 and 2 of the release 1.3 review are closed:
+the waiver needs a fetch that holds no range, and the count for 10 cells now
+leaves a reserve.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 12 28 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The bench's link-entry check still placed cell c's entry in macro
+       ``c[1:0]``, so on the plan's placement it judged the wrong cells and
+       failed 47 of 48 runs at 256 bits with false reports.
+     - major
+     - The check maps a macro port to cell ``{a, m ^ a[1:0]}`` (commit
+       6fafddc, before the release's runs).
+     - ``make test``, every run
+   * - 2
+     - Both channels read all of queues 0 and 2, filled with 8-byte frames
+       from reset in a rotation of 8 queues, so their cells keep their
+       entries in macros 0 and 2 only. PCS ready in 3 adjacent cycles of 7 on
+       both, grants of 150 words with the same start. The caches are full, so
+       every release is a free-list write; one is taken a cycle from the
+       channels in turn, a third find their macro busy, up to 5 wait a
+       channel and hold its stripe issue. Idles come inside both envelopes
+       from cycle 5226, ``UNDERRUN0`` and ``UNDERRUN1`` read 6, at every
+       width.
+     - major
+     - None in the RTL of this release, because the review ran while the
+       release was signed off. A release should be able to go ahead of the
+       follow-on reads once a channel has releases waiting, the other
+       channel's release should be tried when the picked one's macro is
+       busy, and waiting releases should not hold the stripe issue. The
+       interface states the case as an exception.
+     - ``both_channels_macro_pairs``, a listed miss of ``make test``
+   * - 3
+     - The plan put a header in cycle 59 at 28 words, but the PCS takes no
+       more than 27 words up to cycle 61, so the floor covers a header ready
+       in cycle 62: 12 cycles in reserve over the count of 50, not 8.
+     - minor
+     - The plan and the interface give 12 cycles.
+     - derived only
+   * - 4
+     - The scans' turn flips every cycle, but two chases that follow on every
+       2 cycles meet only in cycles of one parity, so the same channel wins
+       every meeting, against the fairness that the plan and a comment of the
+       link manager claimed.
+     - minor
+     - The plan states the behaviour. The RTL keeps it, since a loss costs
+       the losing chase 2 cycles and the count of the floor covers it; the
+       turn could flip on a meeting instead.
+     - derived only
+   * - 5
+     - The plan's list of what is open, the README and the test list still
+       called ``one_group_both_channels`` a listed miss and the waiver of the
+       grant behind open, which the release mends.
+     - minor
+     - The documents give the measured state.
+     - ``make test``
+   * - 6
+     - The plan said that the walk reads the links only for a range without a
+       scan, but it also reads them for the rest of a range whose scan stopped
+       filling the list, and it left that scan out of what a follow-on read
+       can lose to.
+     - minor
+     - The plan names both.
+     - derived only
+   * - 7
+     - Whether the grant behind the head takes the margin depends on the
+       fetch's progress, which the ports do not show, so a verifier cannot
+       predict that envelope's length exactly.
+     - minor
+     - None: the interface states that the block can take the margin in
+       those two ways, which bounds the length between the two sizes, and
+       the bench accepts either and checks that a header after idles belongs
+       to an envelope sized with the margin.
+     - ``behind_fetch_busy``, ``held_cell_order``

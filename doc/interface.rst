@@ -441,7 +441,7 @@ such a late envelope is fetched, and it is
 
 F is the most words that the PCS can take, at 3 in 7 cycles, from the cycle
 before a later envelope is reserved until its header is ready, whatever the
-lengths of the frames among the first 64 bytes of the envelope, with up to 8
+lengths of the frames among the first 64 bytes of the envelope, with up to 12
 cycles that the link reads of those cells lose to ingress writes and to the
 other channel's link reads ("Calypso-MCRS plan", section "Envelope margin"). ``ENV_MARGIN`` reads back as written, and a value below F acts as F. So an envelope of fewer
 than 65528 bytes that ends inside a frame ends at most M words before the end
@@ -461,7 +461,15 @@ words beyond the burst are not sent and ``OVERRUNn`` is counted.
 The fetch keeps up with the PCS for every frame length and every ready
 pattern that "Streams" allows, whichever bank groups the cells of a range lie
 in and with both channels reading at once, so neither counter moves in
-operation within this specification.
+operation within this specification, with one exception. When both channels
+read ranges of 8-byte frames at 3 ready cycles in 7 while no cell is handed
+out, every cell that they free goes back to the free list, and for some
+placements of the frames in the buffer (which cells a frame gets is not
+visible at the ports) the cells come back more slowly than they are freed.
+The fetch then falls behind, idles can come inside both envelopes, and
+``UNDERRUNn`` and ``OVERRUNn`` count. Frames stored into queues 0 to 7 in turn
+from reset and read from queues 0 and 2 on both channels at once give such a
+placement.
 
 Reservations of one queue are made one at a time. When both channels reserve
 from one queue in the same cycle, channel 0 takes the first range. If channel 0

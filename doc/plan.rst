@@ -501,12 +501,14 @@ The floor F is kept at the figure of a header ready in cycle 58. In the 59
 cycles from cycle -1 to cycle 57 the PCS can take at most 8 x 3 + 3 = 27
 words, which is the floor at every width (``HEADER_CYCLES`` 58 in the RTL).
 The channel uses the larger of ``ENV_MARGIN`` and the floor, so with the reset
-value of 16 the margin in force is 27 words. The count above leaves 8 cycles
-in reserve for 10 cells, which covers 8 cycles that the link reads of these
-cells lose to ingress tail writes, to reads granted through the arbitration
-or to the other channel's follow-on reads. Free-list traffic takes no link
-read's macro cycle. A ninth lost cycle puts the header in cycle 59, where the
-PCS can take 28 words.
+value of 16 the margin in force is 27 words. The PCS takes no more than 27
+words up to cycle 61 (63 cycles, 9 x 3), so the floor covers a header ready
+in cycle 62, which leaves 12 cycles in reserve over the count above for 10
+cells. They cover link reads of these cells that lose their macro to ingress
+tail writes, to reads granted through the arbitration or to the other
+channel's follow-on reads. Free-list traffic takes no link read's macro
+cycle. A thirteenth lost cycle puts the header in cycle 63, where the PCS can
+take 28 words.
 
 A first envelope goes without the margin only while the fetch lead still
 covers it and its fetch starts at once. The fetch lead above counts from step 3 to a reservation accepted
@@ -587,9 +589,10 @@ takes the entries of a scanned range from that list, one a cycle while a
 record slot is free. The scan waits while the list is full, so it stays at
 most 16 cells ahead of the walk. Because the walk only takes entries that the
 scan has read, the scan reads each entry of its range before the walk's landed
-reads free the cell. The walk reads the links itself only for a range without
-a scan, which is one that takes every stored byte of its queue, so no other
-reservation waits for its end.
+reads free the cell. The walk reads the links itself for a range without a
+scan, which is one that takes every stored byte of its queue, so no other
+reservation waits for its end, and for the rest of a range whose scan has
+stopped filling the list (below).
 
 A link read asks for the next entry in the cycle in which the entry before
 arrives. When the range goes on past that cell even if the cell is full, the
@@ -608,7 +611,9 @@ writes, which are never delayed, and reads granted through the arbitration.
 Free-list writes and reads go to the macro pins in the cycle in which they are
 decided, after the follow-on reads, so they never take a link read's macro
 cycle. Among the follow-on reads the scans go first, and the channel that
-goes first alternates every cycle. Cell c's entry is row ``c[9:2]`` of macro
+goes first alternates every cycle. Two chases that both follow on every 2
+cycles meet only in cycles of one parity, so the same channel wins all their
+meetings until one of them falls out of step. Cell c's entry is row ``c[9:2]`` of macro
 ``c[1:0] ^ c[3:2]``. The cells of one bank group share ``c[1:0]``, so with
 the macro taken from ``c[1:0]`` alone a range in one group would put every link
 read and free-list write of both channels on one macro, which takes one access
@@ -638,9 +643,22 @@ bytes a cell, so every frame length is covered while the follow-on reads get
 their macro cycles. Frames of 8 bytes leave 17% to spare, which is one lost
 macro cycle in every 3 cells, and a mix of 8 to 10 bytes (9 bytes a cell on
 average) leaves 31%. A channel's follow-on read can lose its macro only to an
-ingress tail write, to a read granted through the arbitration, or to the
-other channel's chase when both read the same macro in a cycle in which the
-other goes first. A read that loses to the registered access asks through
+ingress tail write, to a read granted through the arbitration, to the other
+channel's chase when both read the same macro in a cycle in which the other
+goes first, or to its own scan while that runs alone. A read of the queue's
+tail is served by the tail registers in the same cycle and loses nothing.
+
+Every cell that a range frees goes back through the link manager, into a
+free-cell cache or, when that is full, onto the free list by a write of its
+entry. With no cell handed out, both channels at 3 in 7 on 8-byte frames free
+6/7 of a cell a cycle, all of them writes. The link manager takes one release
+a cycle, from the two channels in turn, and writes it only in a macro cycle
+that no link read takes. When the cells of both ranges keep their entries in
+the same two macros, a third of the picked releases find their macro busy,
+up to 5 wait on each channel, and a channel issues no stripe while its
+reads in flight and waiting releases are more than 6. The fetch then falls
+behind the PCS, the one exception that "Calypso-MCRS interface", section
+"Envelopes", states. A read that loses to the registered access asks through
 the arbitration at once and costs one cycle, and one that loses to the other
 chase asks in the next cycle and costs two.
 
@@ -662,7 +680,8 @@ Gb/s. 50 Gb/s of frame data takes 96.93% of that, which leaves 3.07% of the
 slots for sync words, headers, padding, idles and gaps.
 
 The workload run sets the following, and the budget below is derived for it.
-The figures that the run prints are not kept in a run record yet.
+The figures that the run printed for release 1.4 are in the run record
+"Release 1.4 run".
 
 ====================  ========================================================
 setting               value in the workload run
@@ -691,16 +710,17 @@ that is about 13.6 to 15.6 KB of frame data.
 Each burst then carries, in order:
 
 1. 4 sync words.
-2. A first envelope, reserved during the previous burst, that takes every
-   stored byte of its queue (``B = min(QUEUE_BYTES, 8 * 2043)``). It ends
-   at the end of a frame, so its last quantum carries up to 7 bytes of
-   padding.
-3. One or two later envelopes, reserved when the one before has been
-   fetched, each bounded by the words left less ``ENV_MARGIN`` (see "Envelope
-   margin" above). These end at a quantum boundary and carry no padding unless
-   the queue runs empty.
-4. At most ``ENV_MARGIN + 1`` = 17 idles at the end, where the words left
-   are too few for another envelope.
+2. A first envelope, reserved during the previous burst. The last range of
+   that burst is still being fetched at step 3, so the envelope takes the
+   margin M = 27 (see "Envelope margin" above), ``B = min(QUEUE_BYTES, 8 *
+   (2043 - 27))``. Where it takes every stored byte of its queue it ends at
+   the end of a frame, and its last quantum carries up to 7 bytes of padding.
+   Otherwise it ends at a quantum boundary, M words before the end.
+3. Later envelopes, reserved when the one before has been fetched, each
+   bounded by the words left less M. These end at a quantum boundary and
+   carry no padding unless the queue runs empty.
+4. At most M + 1 = 28 idles at the end, where the words left are too few
+   for another envelope.
 
 The next burst starts on the next slot. 2048 words at 2 of 7 take exactly the
 7168 cycles of the grant, and the formatter begins a back-to-back burst on the
@@ -710,18 +730,18 @@ ready slot after the last word, so there is no gap between grants.
 overhead of one burst               words               share
 ==================================  ==================  ===========
 sync words                          4                   0.20%
-headers                             2 to 3              0.15%
-idles at the end                    up to 17            0.83%
+headers                             1 to 3              0.15%
+idles at the end                    up to 28            1.37%
 padding                             up to 21 bytes      0.13%
 gaps between grants                 0                   0
-total                               up to 26.6          1.30%
+total                               up to 37.6          1.84%
 ==================================  ==================  ===========
 
-Frame data then takes at least 98.7% of the slots, which is 25.45 Gb/s a
-channel and 50.91 Gb/s for both. That is above the 50 Gb/s goal, with 1.77%
+Frame data then takes at least 98.16% of the slots, which is 25.32 Gb/s a
+channel and 50.63 Gb/s for both. That is above the 50 Gb/s goal, with 1.23%
 of the slots in reserve. The channel figure counts headers and quanta but not
-sync words and idles, so it is at least (2048 - 4 - 17) / 2048 x 25.79 =
-25.53 Gb/s against its goal of 25.
+sync words and idles, so it is at least (2048 - 4 - 28) / 2048 x 25.79 =
+25.39 Gb/s against its goal of 25.
 
 Reset
 -----
@@ -1333,7 +1353,7 @@ own test target, and the reference model in ``model/`` writes the case files of
 ``tests/cases/`` and checks itself. The test target also runs the 16
 ``random`` seeds that failed once in the regression before the base layers
 of release 1.2, because the sign-off command takes twelve runs at most.
-Twenty directed runs go there for the same reason. ``behind_short_burst``
+Twenty-two directed runs go there for the same reason. ``behind_short_burst``
 and its three variants (``_lead32``, ``_tick3``, ``_shared``) reserve a long
 grant's first envelope during a short burst and check that a header that
 follows idles belongs to an envelope sized with the margin.
@@ -1346,8 +1366,12 @@ one envelope of 2360 bytes, which needs the link walk of 2 cycles a cell.
 ``one_group_cells`` sends frames of 17 and 18 bytes whose cells all lie in one
 bank group at 128 bits, where the fetch must keep every slot that no write
 needs, and ``one_group_both_channels`` has both channels read 8-byte frames of
-one group while writes of that group wait, a listed miss (below). ``margin_floor_512`` sizes later envelopes with the floor over frames
-of 11 to 40 bytes, whose headers come from part-filled cells.
+one group while writes of that group wait. ``both_channels_small`` has both
+channels read ranges of frames of 8 to 10 bytes in four rounds, after the free
+list has left its reset order, and checks that no idle comes inside an
+envelope and that the counters stay 0. ``margin_floor_512`` sizes later
+envelopes with the floor over frames of 11 to 40 bytes, whose headers come
+from part-filled cells.
 ``chain_after_3_words`` and ``chain_after_2_words`` chain grants behind bursts
 of 3 and 2 words and check that each burst begins in the first slot after the
 one before and that no grant expires, and ``chain_cut_512`` checks the first
@@ -1359,7 +1383,11 @@ their fetch lead and checks that their queue's bytes go out later.
 ``behind_lead_crossing`` lets the grant behind the head cross its fetch lead
 in the last 12 or 7 words of the burst before, with 2 to 5 sync words, and
 checks that its first envelope takes no margin, except at 512 bits with fewer
-than 4 sync words, where it must take it.
+than 4 sync words, where it must take it. ``behind_fetch_busy`` reserves the
+first envelope of the grant behind the head while the range ahead, a frame
+of 1985 bytes in full cells, is still fetched and the other channel reads
+frames of 8 to 10 bytes, and checks that no quantum is cut and that a header
+after idles belongs to an envelope sized with the margin.
 ``limit_lowered`` lowers a
 full queue's limit below its cells and checks that a raise of another queue
 which would give those cells away is refused. ``shared_queue_wait`` gives
@@ -1397,16 +1425,20 @@ Not run, measured or fixed yet:
   the burst before begins 1 or 2 ready slots after the first slot after it
   ("Design review", section "Release 1.2 review").
 * When both channels read 8-byte frames whose cells lie in one bank group
-  while writes of that group wait, each channel keeps 3.43 stripes in 8
-  cycles, exactly what the PCS takes at 3 in 7, so no lost cycle is covered.
-  The directed run ``one_group_both_channels`` sends idles inside both
-  envelopes at 256 bits. Which lost cycles bring it short has not been
-  traced.
-* The waiver of the grant behind the head counts from step 3, but the cell
-  fetch loads the range only once the range ahead has landed. With
-  ``SYNC_WORDS`` 0, part-filled cells and the other channel's link reads, the
-  header of such an envelope can come a slot late and the burst can end
-  inside it ("Design review", section "Release 1.3 review").
+  while writes of that group always wait, each channel keeps 3.43 stripes in
+  8 cycles, exactly what the PCS takes at 3 in 7 ("Fetch rate"). The bench's
+  ``one_group_both_channels`` has the group's writes wait for about one cell
+  in 34 cycles, so the case in which they always wait has not been run.
+* Both channels reading 8-byte frames at 3 in 7 with no cell handed out,
+  where the cells of both ranges keep their entries in two of the four link
+  macros, fall behind the PCS, because the released cells come back to the
+  free list more slowly than they are freed ("Fetch rate"; "Design review",
+  section "Release 1.4 review"). The directed run ``both_channels_macro_pairs``
+  is a listed miss. Not mended in this release.
+* A link read that loses its macro to the other channel's follow-on read
+  asks through the arbitration a cycle later; the margin floor's count of 8
+  lost cycles covers four such losses among a header's 10 cells, and no
+  bound is derived for more.
 * The bounded searches of mutants 1 and 102 on ingress run only in ``make
   mutant-proofs-ingress`` and had not ended after 45 minutes.
 * Global routing ends with 140 tracks of overflow on the layout of release
