@@ -507,9 +507,11 @@ module link_manager (
   // and one that loses its macro to another follow-on read asks in the
   // next, which keeps the arbitration off the order below.
   //
-  // Scans go first, the two channels taking turns from cycle to cycle, so
-  // neither channel's scan loses its macro to the other's more often. A walk
-  // reads the links only for a range without a scan.
+  // Scans go first, the two channels taking turns from cycle to cycle. Two
+  // chases that follow on every 2 cycles meet in cycles of one parity only,
+  // so one channel wins all their meetings until they fall out of step. A
+  // walk reads the links only for a range without a scan, or after its scan
+  // has stopped filling the list.
   logic [3:0][7:0] follow_row;
   logic [3:0] follow_tail;
   logic [3:0][1:0] follow_at;
