@@ -286,6 +286,7 @@ endtask
 `include "bench_run_behind_lead_crossing.svh"
 `include "bench_run_both_channels_small.svh"
 `include "bench_run_behind_fetch_busy.svh"
+`include "bench_run_both_channels_macro_pairs.svh"
 `endif
 
 initial begin
@@ -344,6 +345,7 @@ initial begin
     "one_group_both_channels": one_group_writes_waiting();
     "both_channels_small": run_both_channels_small();
     "behind_fetch_busy": run_behind_fetch_busy();
+    "both_channels_macro_pairs": run_both_channels_macro_pairs();
 `endif
     default: fail($sformatf("unknown test %s", test_name));
   endcase
