@@ -83,6 +83,8 @@ runs=(
   # The first envelope of a grant behind the head, whose fetch waits for the range ahead while
   # the other channel reads frames of 8 to 10 bytes, with 1 and 0 sync words.
   "+test=behind_fetch_busy"
+  # listed miss: both channels on two queues whose cells share two link macros underrun on this RTL
+  "+test=both_channels_macro_pairs"
 )
 
 rtl=(rtl/calypso_pkg.sv)
