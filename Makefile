@@ -83,7 +83,7 @@ $(FLOW_WORK)/grt.sig: FORCE
 $(FLOW_WORK)/route.sig: FORCE
 	$(call signature,$(ROUTE_INPUTS),$(FLOW_DONT_USE))
 $(FLOW_WORK)/eco.sig: FORCE
-	$(call signature,$(ECO_INPUTS),$(FLOW_DONT_USE) $(ECO_HOLD_MARGIN))
+	$(call signature,$(ECO_INPUTS),$(FLOW_DONT_USE) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN))
 $(FLOW_WORK)/final.sig: FORCE
 	$(call signature,$(FINAL_INPUTS),$(FLOW_DONT_USE))
 
@@ -171,8 +171,11 @@ $(FLOW_WORK)/route_drc.txt: $(RESULTS)/5_route.odb flow/check_route.tcl
 # The ECO times the functional mode on the parasitics that sign-off extracts, and repairs hold
 # with 10 ps in hand. With both corners in one session the port budgets count from a register
 # that is 2 ps later at the fast corner than the one sign-off picks there, so sign-off reads
-# up to 3 ps less.
+# up to 3 ps less. Setup is repaired with 12 ps in hand: the nets that the ECO routes again
+# and the metal fill after it have cost up to 5.4 ps of setup at the slow corner against the
+# ECO's parasitics, and with 6 ps in hand the final layout still missed by 0.1 ps.
 ECO_HOLD_MARGIN = 10
+ECO_SETUP_MARGIN = 12
 ECO_DIR = $(FLOW_WORK)/eco
 ECO_DEF = $(ECO_DIR)/$(DESIGN)_eco.def
 ECO_REPORTS = $(FLOW_WORK)/eco_timing.txt $(FLOW_WORK)/eco_drc.txt
@@ -195,7 +198,7 @@ $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_route.odb $(ECO_DIR)/routed.spef $(FLOW_WOR
 	rm -f $(RESULTS)/5_4_* $(RESULTS)/6_*
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco STAGE_ODB=5_route.odb \
 	  ECO_SPEF=$(abspath $(ECO_DIR)/routed.spef) ECO_SDC=$(CURDIR)/constraints/func.sdc \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) > $(ECO_DIR)/eco.log
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) > $(ECO_DIR)/eco.log
 	grep "^eco:" $(ECO_DIR)/eco.log
 
 $(ECO_DEF): $(RESULTS)/5_4_eco.odb flow/write_def.tcl

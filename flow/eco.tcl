@@ -60,9 +60,33 @@ source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 
+# Clock-tree buffers whose input slew passes the clock-slew limit take the next smaller
+# buffer, which lowers the load on the net that drives them. The limit is taken 2 ps lower
+# because metal fill, added after this stage, raises the slew that the final layout shows.
+set smaller_buffer {BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set slew_bound [expr {$clock_slew_limit - 2.0}]
+set clock_resized 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $smaller_buffer $master]} {
+    continue
+  }
+  set input [$inst findITerm A]
+  if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getSigType] ne "CLOCK"} {
+    continue
+  }
+  set pin [get_pins [$inst getName]/A]
+  set slew [tcl::mathfunc::max [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+  if {$slew > $slew_bound} {
+    replace_cell [$inst getName] [dict get $smaller_buffer $master]
+    incr clock_resized
+  }
+}
+puts "eco: $clock_resized clock buffers take a smaller size for the slew at their inputs"
+
 # Slew and load, setup, then hold with the ECO's margin
 repair_design
-repair_timing -setup -setup_margin 0 -skip_last_gasp
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # repair_timing can leave a few hold ends behind. Each gets a buffer in front of its pin, an
