@@ -108,8 +108,16 @@ loaded. Mode, case analysis and the SRAM derates made no difference.
 
 So ``make eco`` first extracts the routed DEF with the same rules and via
 resistances as sign-off (``flow/extract.tcl``, whose SPEF equals sign-off's apart
-from its header), reads it at both corners with the functional constraints, and
-repairs slew, capacitance, setup and then hold with 10 ps in hand. Ends that the
+from its header), reads it at both corners with the functional constraints.
+Every clock-tree buffer whose input slew passes the clock-slew limit less 2 ps
+takes the next smaller buffer (``BUFx12f`` to ``BUFx10`` to ``BUFx8``), which
+lowers the load on the net that drives it. The 2 ps are for the metal fill
+that comes after the stage. On the layout of the release 1.4 candidate two
+inputs under one ``BUFx12f`` that drives nine others read 60.1 and 60.3 ps,
+and after the rule 58.5 ps was the worst. The stage then repairs slew,
+capacitance and setup, with 12 ps in hand, and hold with 10 ps. The setup margin is
+large because the nets that the stage routes again and the fill cost up to
+5.4 ps at the slow corner against the stage's own parasitics. Ends that the
 repair leaves get an RVT ``BUFx2`` in front of the pin, because the kit's
 delay cells are among the cells not to be used. Unchanged cells are locked
 while the new and resized ones are legalized, the wires of every net whose pins
