@@ -443,6 +443,105 @@ task automatic queue_frame(int queue, int length);
   ing_next_id++;
 endtask
 
+// Shared first cells of queues 4 and 6 held at once by channel 1, freed in the other order
+//
+// Channel 0 takes a range of queue 6 and then one of queue 4, and its PCS stops inside the first,
+// so both ranges are still being read when channel 1 takes the rest of each of their last cells.
+// Each queue is judged 40 cycles after channel 0 has taken the last quantum of its range (24
+// cycles of reservation guard and 16 more), once the bench sees it at rest.
+task automatic held_cells_two_queues();
+  int lengths [2] = '{200, 204};
+  int bursts [2];
+  int range_end [2];
+  int queues [2] = '{6, 4};
+  int held;
+  logic [31:0] cells;
+  logic [31:0] start;
+  tick_div = 7;
+  traffic_defaults();
+  reg_write_wait(A_SYNC_WORDS, 4);
+  reg_write_wait(A_LASER_LEAD, 12);
+  reg_write_wait(A_FETCH_LEAD, 8);
+  reg_write_wait(A_GRANT_SCALE, 32768);
+  fixed_ready(7'b0001001);
+  fill_queue(4, 1, 2048);
+  fill_queue(6, 1, 2048);
+  wait_queue_bytes(4, 2048);
+  wait_queue_bytes(6, 2048);
+  for (int n = 0; n < 2; n++)
+    bursts[n] = chs[n].bursts;
+
+  // channel 0: queue 6, then queue 4 from the end of that grant; channel 1: queue 4, then queue 6
+  header_log[0].delete();
+  header_log[1].delete();
+  header_logging = 1;
+  start = mpcp_now + 32'(lead_max() + 40);
+  grant_push(0, '{start: start, length: 16'(lengths[0]), llid: 8'd6, mode: 2'd0, at: -1, want: V_ACCEPT});
+  start = grant_end(start, lengths[0], cfg_grant_scale);
+  grant_push(0, '{start: start, length: 16'(lengths[1]), llid: 8'd4, mode: 2'd0, at: -1, want: V_ACCEPT});
+  start = start + 32'd30;
+  grant_push(1, '{start: start, length: 16'd60, llid: 8'd4, mode: 2'd0, at: -1, want: V_ACCEPT});
+  start = grant_end(start, 60, cfg_grant_scale);
+  grant_push(1, '{start: start, length: 16'd60, llid: 8'd6, mode: 2'd0, at: -1, want: V_ACCEPT});
+
+  // Channel 0's PCS stops 100 cycles into its first envelope and goes on once channel 1 is done.
+  // Channel 1 takes 1 word in 7 meanwhile, so that its second burst starts during its first.
+  while (!(chs[0].in_burst && chs[0].env != null))
+    @(negedge clk);
+  wait_cycle(chs[0].env.header_cycle + 100);
+  chs[0].pattern = 7'b0000000;
+  chs[1].pattern = 7'b0000001;
+  while (chs[1].bursts < bursts[1] + 2)
+    @(negedge clk);
+  chs[0].pattern = 7'b0001001;
+  chs[1].pattern = 7'b0001001;
+
+  // Both of channel 0's ranges end inside a cell (1560 and 1376 bytes), and both of channel 1's
+  // envelopes start in those cells and take the margin, because those cells hold bytes that
+  // channel 0 has not yet read.
+  checks++;
+  if (header_log[0].size() != 1 || header_log[1].size() != 2) begin
+    fail($sformatf("channels 0 and 1 sent %0d and %0d headers before channel 0 went on, 1 and 2 were wanted",
+                   header_log[0].size(), header_log[1].size()));
+  end else begin
+    expect_value("payload length of channel 0's envelope of queue 6", header_log[0][0][15:0], 8 * (lengths[0] - 5));
+    for (int i = 0; i < 2; i++) begin
+      expect_value($sformatf("queue of channel 1's envelope %0d", i), header_log[1][i][63:60], i == 0 ? 4 : 6);
+      expect_value($sformatf("continuation bit of channel 1's envelope %0d", i), header_log[1][i][51], 1);
+      expect_value($sformatf("payload length of channel 1's envelope %0d", i), header_log[1][i][15:0],
+                   8 * (60 - cfg_sync_words - envelope_margin() - 1));
+    end
+  end
+
+  // queue 6 is freed first, then queue 4, as channel 0's ranges land
+  for (int k = 0; k < 2; k++) begin
+    while (chs[0].bursts < bursts[0] + k + 1)
+      @(negedge clk);
+    range_end[k] = chs[0].burst_end;
+    while (cyc < range_end[k] + 40 || !queue_quiet(queues[k]))
+      @(negedge clk);
+    held = int'(queue_cells_model(queues[k]));
+    reg_read_wait(A_QUEUE_CELLS + 12'(queues[k]), cells);
+    $display("BENCH channel 0 took the last quantum of its range of queue %0d in cycle %0d, QUEUE_CELLS[%0d] reads %0d in cycle %0d",
+             queues[k], range_end[k], queues[k], cells, cyc);
+    expect_value($sformatf("QUEUE_CELLS[%0d] once channel 0's range of it has landed", queues[k]), cells, held);
+  end
+  checks++;
+  if (quiet_value(A_FREE_CELLS) < 0)
+    fail("the buffer is not at rest after channel 0's ranges");
+  else
+    reg_check(A_FREE_CELLS, quiet_value(A_FREE_CELLS), "FREE_CELLS once both held cells are freed");
+
+  // A held cell released under the wrong queue can leave both counts right, when the range of
+  // the other queue then frees the same cell again and keeps its own. The drain and the final
+  // check show that as lost or corrupted frames and counts.
+  wait_channels_idle();
+  header_logging = 0;
+  traffic_defaults();
+  drain();
+  final_check("held cells of queues 4 and 6 on channel 1");
+endtask
+
 task automatic run_queues();
   int limits [16];
   int drops;
@@ -535,6 +634,8 @@ task automatic run_queues();
   reg_read_wait(A_QUEUE_CELLS + 12'd5, value);
   if (value + 32 <= 64)
     fail($sformatf("queue 5 holds only %0d cells and yet dropped frames", value));
+
+  held_cells_two_queues();
 endtask
 
 task automatic run_reset();
