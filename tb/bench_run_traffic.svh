@@ -299,6 +299,44 @@ task automatic own_cell_first_envelope();
   end
 endtask
 
+// A grant behind a burst of 10 words on channel 1 that reaches both leads before that burst begins
+//
+// None of the ways without the margin applies to its first envelope: it reached its leads before
+// the burst ahead began, and that burst never had 29 words to take with 4 sync words. Channel 1
+// takes 1 word in 7, so that the grant's start passes during the short burst and the two bursts
+// run back to back.
+task automatic margin_behind_short_burst();
+  int queue = 11;
+  int lengths [2] = '{10, 100};
+  logic [31:0] start;
+  tick_div = 7;
+  traffic_defaults();
+  reg_write_wait(A_SYNC_WORDS, 4);
+  reg_write_wait(A_LASER_LEAD, 12);
+  reg_write_wait(A_FETCH_LEAD, 8);
+  reg_write_wait(A_GRANT_SCALE, 32768);
+  fixed_ready(7'b0000001);
+  fill_queue(queue, 1, 2048);
+  wait_queue_bytes(queue, 2048);
+  header_log[1].delete();
+  header_logging = 1;
+  start = mpcp_now + 32'(lead_max() + 40);
+  grant_push(1, '{start: start, length: 16'(lengths[0]), llid: 8'(queue), mode: 2'd0, at: -1, want: V_ACCEPT});
+  start = grant_end(start, lengths[0], cfg_grant_scale);
+  grant_push(1, '{start: start, length: 16'(lengths[1]), llid: 8'(queue), mode: 2'd0, at: -1, want: V_ACCEPT});
+  wait_channels_idle();
+  header_logging = 0;
+  checks++;
+  if (header_log[1].size() != 2) begin
+    fail($sformatf("channel 1 sent %0d headers in a short burst and the burst behind it, 2 were wanted", header_log[1].size()));
+  end else begin
+    expect_value("payload length of the envelope of a burst of 10 words", header_log[1][0][15:0], 8 * (lengths[0] - 5));
+    expect_value("payload length of the first envelope behind a burst of 10 words", header_log[1][1][15:0],
+                 8 * (lengths[1] - cfg_sync_words - envelope_margin() - 1));
+  end
+  traffic_defaults();
+endtask
+
 task automatic run_envelopes();
   int split_queues [4] = '{0, 5, 10, 15};
   int margins [2] = '{0, 8};
@@ -374,7 +412,9 @@ task automatic run_envelopes();
       scan_among_waiting(n, q);
   drain();
   own_cell_first_envelope();
-  final_check("scans among waiting queues and a first envelope in a cell of its own");
+  margin_behind_short_burst();
+  drain();
+  final_check("scans among waiting queues, a first envelope in a cell of its own and one behind a short burst");
 endtask
 
 // one short burst on channel n that leaves bytes of the queue behind, so that its scan ends
