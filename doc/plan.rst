@@ -1319,9 +1319,14 @@ envelopes     both channels on the same LLIDs, so that frames split
               that holds the whole buffer, ``ENV_MARGIN`` 0 and 8,
               under the floor F, and a first envelope that starts in a
               cell holding none of the other channel's range, which takes
-              no margin while that channel still reads the queue
+              no margin while that channel still reads the queue, and a
+              grant behind a burst of 10 words that reaches both leads
+              before that burst begins, whose first envelope must take the
+              margin and whose burst follows back to back
 queues        an empty and a full buffer, a queue at its limit, a lowered
-              limit, ungranted queues while others flow
+              limit, ungranted queues while others flow, and first cells of
+              queues 4 and 6 that channel 1 holds at once for channel 0's
+              ranges, which land in the other order
 reset         resets at the minimum length in mid-frame and mid-burst, in
               each cycle of a transfer, accesses in the first cycles after
               reset, long and back-to-back resets
