@@ -56,6 +56,105 @@ neighbors and the port budgets. The integration notes describe each view and
 how the chip should use it. ``make handoff-diff HANDOFF_OLD=<folder>``
 compares the views with those of an earlier release.
 
+Release 1.4, in preparation
+---------------------------
+
+The candidate for release 1.4 is the RTL, constraints and flow of commit
+d13bb9c, built from the RTL in full. It mends the two faults of release 1.3
+that the interface of 1.3 listed as exceptions: the first envelope of the
+grant behind the head now takes no margin only when the fetch holds no range
+at step 3, and the fetch keeps up when both channels read ranges of small
+frames, also in one bank group. It is not released. In a clean clone of
+d13bb9c, ``signoff run --record`` printed SIGNOFF FAIL with 27 checks passed
+and one failed: the bench caught 25 of the 30 mutants drawn over all modules
+(83.3%, at least 85%), and 18 of the 20 in control logic (run record "Release
+1.4 candidate run"). The design review of the candidate found one more input
+on which the fetch falls behind (below).
+
+What changed
+~~~~~~~~~~~~
+
+- RTL, each mend with a run of ``make test`` that fails on the RTL of
+  release 1.3 (run record "Mends of the RTL for release 1.4"). The cell
+  fetch's scan hands every link entry that it reads to the walk through a
+  list of 16 entries, so each channel reads a range's links once, and the
+  scan runs alone when the other channel may wait for the end of its range.
+  The link manager writes and reads the free list only in macro cycles that
+  no link read takes, lets the two channels' scans take turns, places cell
+  c's entry in macro ``c[1:0] ^ c[3:2]``, and near a range's end takes the
+  next read through the arbitration in the cycle of the response. The grant
+  executor waives the margin for the grant behind the head only when the
+  cell fetch holds no range, and it tells the other channel the queues of
+  its next two grants.
+- Specification. "Calypso-MCRS interface", section "Envelopes", states when
+  the grant behind the head takes the margin, that F covers 8 lost link
+  cycles, and that the fetch keeps up with both channels reading at once,
+  without the two exceptions of 1.3.
+- Bench. Two directed runs joined ``make test`` (``behind_fetch_busy`` and
+  ``both_channels_small``); ``one_group_both_channels``, the listed miss of
+  1.3, passes. ``held_cell_order`` expects the margin where the range ahead
+  is still fetched, and the link-entry check follows the new placement.
+
+What the chip must change
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing at the pins. The integration notes, section "Release 1.4", give the
+comparison of the views with those of release 1.3. The first envelope of a
+burst behind another can now be sized with the margin where 1.3 waived it,
+so such a burst can leave up to 28 words unused at its end. In the bench's
+workload run, where every burst follows another, each channel's figure fell
+from 25.74 to 25.40 Gb/s and the ingress figure from 52.12 to 51.26 Gb/s.
+Bursts that follow a gap are as before.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The stripe width is 256 bits, which misses the planned 512 ("Calypso-MCRS
+  plan", section "Design"). Only 256 bits is laid out.
+- Both channels reading 8-byte frames whose cells lie in one bank group
+  while that group's writes always wait keep 3.43 stripes in 8 cycles,
+  exactly what the PCS takes at 3 in 7, so no cycle is in reserve. The bench
+  runs such a group with writes waiting for about one cell in 34 cycles.
+- Both channels reading 8-byte frames at 3 ready cycles in 7, with no cell
+  handed out, fall behind the PCS when the cells of both ranges keep their
+  link entries in two of the four link macros, because the released cells
+  come back to the free list more slowly than they are freed ("Design
+  review", section "Release 1.4 review", row 2). ``both_channels_macro_pairs``
+  is a listed miss of ``make test``.
+- A grant that reaches the grant pins 10 to 8 cycles before the last word of
+  the burst before begins 1 or 2 ready slots late, and a frame that waits at
+  the input while its queue's limit is raised can be judged by the old limit
+  ("Design review", section "Release 1.2 review").
+- Global routing ends with 96 tracks of overflow, spread thinly, which
+  detailed routing clears with no marker.
+- The SRAMs are the platform's abstract macros with typical-only timing views.
+  Every path that touches them, the power figure and the IR drop are
+  estimates, and the macros' power is the specification's figure.
+- ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the
+  cells' pins and extracted no device. The DRC deck's rule classes that stock
+  blocks break are not judged.
+- Power comes from a bench run without cell delays, so glitch power is left
+  out.
+- The bus repeaters are placed by the flow's timing repair, not by a script
+  at the planned spacing. The bus-plan check holds every bus's longest wire
+  between repeaters to the limit that the plan derives from its delay per mm.
+- The candidate's sign-off run caught 25 of the 30 drawn mutants, 26 being
+  needed. Survivors: 2 (the link manager's tail bypass, caught by the
+  link-entry check of ``make test``), 8 (the arbiter flags a group when no
+  write waits), 9 (proved equal at its unit's ports), 27 (the slot of a
+  first cell that channel 1 holds) and 31 (channel 1's walk following on
+  with its records full, a state that no run reaches), and 104 and 105 of
+  the control draw. The sign-off runs ``queues`` and ``envelopes`` now hold
+  two first cells for channel 1 at once and chain a grant behind a 10-word
+  burst, aimed at 27 and 104; no whole sign-off run has judged them.
+
+- The Murphi models of "Protocol models" were not changed or run
+  for the scan list, the free-list timing or the new placement of link
+  entries, nor for the follow-on reads and slot yield of 1.3.
+- The trial patches of the metal-only ECO stage in ``tests/cases/`` were run
+  on the candidate layout of commit 3706c2b before release 1.2, not on this
+  layout. They stay outside the build and CI.
+
 Release 1.3
 -----------
 

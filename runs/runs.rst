@@ -469,3 +469,34 @@ standard cells only; the 40 macros add 24,227 um2 to every run.
      - 140
      - 0
      - 15,809 (sign-off); 26 of 30 and 17 of 20 mutants
+
+   * - `mends of the RTL for release 1.4 <mends_1_4.rst>`_, the bench's new runs on febbe2a and on the mended RTL
+     - febbe2a, cd93f1b
+     - 128, 256, 512
+     - bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every new run fails on febbe2a and passes on the mended RTL, 50 of 50 at each width; ``both_channels_macro_pairs`` from the design review fails (listed miss)
+   * - `release 1.4 candidate run <release_1_4_candidate.rst>`_, ``signoff run --record`` on d13bb9c and the own checks
+     - d13bb9c
+     - 256
+     - sign-off, SIGNOFF FAIL (mutants)
+     - +4.0 (sign-off)
+     - 0
+     - +16.7 (sign-off, FF)
+     - 96
+     - 0
+     - 16,202 (sign-off); 25 of 30 and 18 of 20 mutants; clock slew 60.3 ps over the 60 ps limit
+   * - same, with the ECO's clock-slew rule and 12 ps of setup margin
+     - 1a77b1f
+     - 256
+     - final, flow timing and sign-off timing group
+     - +5.3 (flow)
+     - 0
+     - +17.2 (flow, FF)
+     - 96
+     - 0
+     - clock slew 58.5 ps
