@@ -1416,16 +1416,20 @@ model``, outside CI.
 
 Not run, measured or fixed yet:
 
-* Four drawn mutants survive the sign-off command's bench. Mutant 2 (the
-  link manager's tail bypass) changes only the timing of link reads, which
-  the interface leaves free, and the link-entry check of the bench's own RTL
-  builds catches it, but the sign-off command's builds leave that check out.
-  Mutant 7 (the arbiter flags a group when no write waits) shows only where
-  both channels read one group while its writes wait, the case below.
-  Mutant 8 is proved equal at its unit's ports (``make mutant-proofs``).
-  Mutant 9 (channel 1's walk may follow on with its 4 records full) needs an
-  entry that returns while the records are full, which no reachable state
-  gives and the cell fetch asserts against.
+* In the release 1.4 candidate's run the sign-off command's bench caught 25
+  of the 30 drawn mutants. Mutant 2 (the link manager's tail bypass) changes
+  only the timing of link reads, which the interface leaves free, and the
+  link-entry check of the bench's own RTL builds catches it, but the sign-off
+  command's builds leave that check out. Mutant 8 (the arbiter flags a group
+  when no write waits) shows only where both channels read one group while
+  its writes wait. Mutant 9 is proved equal at its unit's ports (``make
+  mutant-proofs``). Mutant 31 (channel 1's walk may follow on with its 4
+  records full) needs an entry that returns while the records are full,
+  which no reachable state gives and the cell fetch asserts against. Mutant
+  27 (the slot of a first cell held by channel 1) and mutants 104 and 105 of
+  the control draw have new phases in the ``queues`` and ``envelopes`` runs,
+  seen to catch them on hand-made copies of the RTL; no whole sign-off run
+  has judged them yet.
 * A grant that reaches the grant pins 10 to 8 cycles before the last word of
   the burst before begins 1 or 2 ready slots after the first slot after it
   ("Design review", section "Release 1.2 review").
