@@ -116,8 +116,13 @@ read +5.3 ps, hold +17.2 ps at FF (final DEF sha256 aea295bd...). The worst
 path runs from the link manager's release turn to a link macro's address,
 the free-list write that now goes to the pins in the cycle of its decision.
 The sign-off command's timing group (``signoff run --only timing``) on that
-layout in the RTL branch's worktree passed slack (36 of 36 items),
-electrical, parasitics and corners.
+layout in the RTL branch's worktree passed all 8 of its checks, with setup
++9.5 ps and hold +16.7 ps at the worst corner:
+
+.. code-block:: text
+
+   figures: period_ns=0.709 setup_slack_ns=0.009456 hold_slack_ns=0.01674 timed_endpoints=91786
+   SIGNOFF PARTIAL calypso (not signed off): 8 passed; not run: lock, design, bench, ...
 
 Not run
 -------

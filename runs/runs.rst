@@ -494,7 +494,7 @@ standard cells only; the 40 macros add 24,227 um2 to every run.
      - 1a77b1f
      - 256
      - final, flow timing and sign-off timing group
-     - +5.3 (flow)
+     - +5.3 (flow), +9.5 (sign-off)
      - 0
      - +17.2 (flow, FF)
      - 96
