@@ -146,7 +146,9 @@ Known limitations
   with its records full, a state that no run reaches), and 104 and 105 of
   the control draw. The sign-off runs ``queues`` and ``envelopes`` now hold
   two first cells for channel 1 at once and chain a grant behind a 10-word
-  burst, aimed at 27 and 104; no whole sign-off run has judged them.
+  burst, aimed at 27 and 104. With them the sign-off command's mutants check
+  in a CI dry run of commit 04454ab caught 26 of 30 (survivors 2, 8, 9 and
+  31) and 20 of 20; no whole run with the release bars has judged them.
 
 - The Murphi models of "Protocol models" were not changed or run
   for the scan list, the free-list timing or the new placement of link

@@ -124,6 +124,16 @@ layout in the RTL branch's worktree passed all 8 of its checks, with setup
    figures: period_ns=0.709 setup_slack_ns=0.009456 hold_slack_ns=0.01674 timed_endpoints=91786
    SIGNOFF PARTIAL calypso (not signed off): 8 passed; not run: lock, design, bench, ...
 
+CI dry run
+----------
+
+``.ci/run`` in a clean clone of commit 04454ab (the head's flow and bench,
+with the ECO's clock-slew rule and the new phases of ``queues`` and
+``envelopes``), with an empty HOME and a bare PATH: ``ci-layout: 16 passed, 0
+failed`` and ``ci-function: passed``, 44 minutes. Its flow built the same
+final DEF as the worktree (sha256 aea295bd...). The mutants check caught 26 of
+30 (86.7%, survivors 2, 8, 9 and 31) and 20 of 20 in control logic.
+
 Not run
 -------
 
