@@ -160,24 +160,22 @@ module link_manager (
       ingress_macro[link_macro(tail_write_cell)] = 1'b1;
   end
 
-  // Release selection, alternating between the channels
+  // Release selection. A release that the cache can take, or whose macro has
+  // no registered access, goes ahead of one that has to wait. Follow-on reads
+  // come too late in the cycle to weigh in the choice, so while both channels
+  // have a release waiting the turn passes at every cycle, and one that loses
+  // its macro to a follow-on read lets the other try in the next.
   logic release_turn;
   logic release_pick;
   logic release_any;
+  logic [1:0][1:0] release_group;
+  logic [1:0][1:0] release_macro;
+  logic [1:0] release_cacheable;
+  logic [1:0] release_spillable;
+  logic [1:0] release_can;
   logic [9:0] picked_cell;
   logic [3:0] picked_queue;
   logic [1:0] picked_group;
-
-  always_comb begin
-    release_any = release_valid != 2'b00;
-    if (release_valid == 2'b11)
-      release_pick = release_turn;
-    else
-      release_pick = release_valid[1];
-    picked_cell = release_cell[release_pick];
-    picked_queue = release_queue[release_pick];
-    picked_group = picked_cell[1:0];
-  end
 
   // Fill return from the free list, one cycle after its read
   logic fill_return;
@@ -205,13 +203,38 @@ module link_manager (
   logic [3:0] fill_macro;
 
   assign list_open = ~access_enable & ~follow_macro;
-  assign release_to_cache = release_any && cache_room[picked_group]
-                            && !(fill_return && fill_group == picked_group);
-  assign spill_wanted = release_any && !release_to_cache && !fill_busy;
   // A released cell can be the tail whose entry the ingress writes in the
   // next cycle, so no spill goes to the macro of that write. Its free-list
   // link then comes after the queue's link.
-  assign release_spill = spill_wanted && list_open[link_macro(picked_cell)] && !ingress_macro[link_macro(picked_cell)];
+  always_comb begin
+    release_any = release_valid != 2'b00;
+    for (int i = 0; i < 2; i++) begin
+      release_group[i] = release_cell[i][1:0];
+      release_macro[i] = link_macro(release_cell[i]);
+      release_cacheable[i] = release_valid[i] && cache_room[release_group[i]]
+                             && !(fill_return && fill_group == release_group[i]);
+      release_spillable[i] = release_valid[i] && !release_cacheable[i] && !fill_busy
+                             && !access_enable[release_macro[i]] && !ingress_macro[release_macro[i]];
+      release_can[i] = release_cacheable[i] || release_spillable[i];
+    end
+    if (release_can == 2'b11)
+      release_pick = release_turn;
+    else if (release_can != 2'b00)
+      release_pick = release_can[1];
+    else if (release_valid == 2'b11)
+      release_pick = release_turn;
+    else
+      release_pick = release_valid[1];
+    picked_cell = release_cell[release_pick];
+    picked_queue = release_queue[release_pick];
+    picked_group = release_group[release_pick];
+  end
+
+  // Any release that the caches can't take holds the fill, which keeps the
+  // fill decision off the choice of release.
+  assign release_to_cache = release_cacheable[release_pick];
+  assign spill_wanted = (release_valid & ~release_cacheable) != 2'b00 && !fill_busy;
+  assign release_spill = release_spillable[release_pick] && !follow_macro[release_macro[release_pick]];
   assign release_done = release_to_cache || release_spill;
   // The fill must also leave room for a cell pushed into its group in this
   // cycle, and it waits while a released cell goes to the list.
@@ -223,7 +246,7 @@ module link_manager (
     spill_macro = 4'd0;
     fill_macro = 4'd0;
     if (release_spill)
-      spill_macro[link_macro(picked_cell)] = 1'b1;
+      spill_macro[release_macro[release_pick]] = 1'b1;
     if (fill_issue)
       fill_macro[link_macro(list_head)] = 1'b1;
   end
@@ -585,13 +608,13 @@ module link_manager (
       macro_write[m] = (access_enable[m] && access_write[m]) || spill_macro[m];
       if (follow_macro[m])
         macro_address[m] = follow_row[m];
-      else if (spill_macro[m])
-        macro_address[m] = picked_cell[9:2];
-      else if (fill_macro[m])
-        macro_address[m] = list_head[9:2];
-      else
+      else if (access_enable[m])
         macro_address[m] = access_address[m];
-      macro_data[m] = spill_macro[m] ? entry(list_head, 1'b0, 7'd0) : access_data[m];
+      else if (spill_wanted)
+        macro_address[m] = picked_cell[9:2];
+      else
+        macro_address[m] = list_head[9:2];
+      macro_data[m] = access_enable[m] ? access_data[m] : entry(list_head, 1'b0, 7'd0);
     end
   end
 
@@ -637,7 +660,7 @@ module link_manager (
       queue_cells <= '0;
       free_cells <= 11'd1024;
     end else begin
-      if (release_valid == 2'b11 && release_done)
+      if (release_valid == 2'b11)
         release_turn <= ~release_turn;
       for (int q = 0; q < 16; q++) begin
         queue_cells[q] <= queue_cells[q] + 11'(cell_start_valid && cell_start_queue == 4'(q))
