@@ -428,7 +428,11 @@ frames, the ordering of a spill and an ingress tail write, spills and fills
 against follow-on reads, and the registered empty-fetch flag were worked
 through without a fault. Rows 1 and 2 of the release 1.3 review are closed:
 the waiver needs a fetch that holds no range, and the count for 10 cells now
-leaves a reserve.
+leaves a reserve. The link manager's choice of release, changed for row 2,
+was read and run in the same way, with both channels on two queues whose
+entries share macros 0 and 2 or 1 and 3, ready patterns apart and in phase,
+ingress of short frames during the bursts and frames of 8 to 10 bytes. Row 8
+came from it.
 
 .. list-table::
    :header-rows: 1
@@ -458,13 +462,10 @@ leaves a reserve.
        from cycle 5226, ``UNDERRUN0`` and ``UNDERRUN1`` read 6, at every
        width.
      - major
-     - None in the RTL of this release, because the review ran while the
-       release was signed off. A release should be able to go ahead of the
-       follow-on reads once a channel has releases waiting, the other
-       channel's release should be tried when the picked one's macro is
-       busy, and waiting releases should not hold the stripe issue. The
-       interface states the case as an exception.
-     - ``both_channels_macro_pairs``, a listed miss of ``make test``
+     - A release that the cache can take, or whose macro has no registered
+       access, goes ahead of one that waits, and the turn passes every cycle
+       while both channels have a release waiting (commit 43b66b9).
+     - ``both_channels_macro_pairs``
    * - 3
      - The plan put a header in cycle 59 at 28 words, but the PCS takes no
        more than 27 words up to cycle 61, so the floor covers a header ready
@@ -507,3 +508,17 @@ leaves a reserve.
        the bench accepts either and checks that a header after idles belongs
        to an envelope sized with the margin.
      - ``behind_fetch_busy``, ``held_cell_order``
+   * - 8
+     - Both channels read all of two queues of
+       8-byte frames whose cells keep their entries in one link macro
+       (rounds of frames of 1, 4, 1 and 10 cells into queues 0, 1, 5 and 2
+       from reset, queues 0 and 5 read), PCS ready in 3 adjacent cycles of
+       7, caches full. The macro would need about 1.7 accesses a cycle for
+       the link reads and free-list writes of both channels. Idles come
+       inside both envelopes at every width.
+     - major
+     - None in this release. A range's freed cells could go back to the
+       free list as one chain, already linked through their entries, with
+       one write for the chain. The interface states the case as an
+       exception.
+     - ``both_channels_one_macro``, a listed miss of ``make test``

@@ -467,9 +467,10 @@ out, every cell that they free goes back to the free list, and for some
 placements of the frames in the buffer (which cells a frame gets is not
 visible at the ports) the cells come back more slowly than they are freed.
 The fetch then falls behind, idles can come inside both envelopes, and
-``UNDERRUNn`` and ``OVERRUNn`` count. Frames stored into queues 0 to 7 in turn
-from reset and read from queues 0 and 2 on both channels at once give such a
-placement.
+``UNDERRUNn`` and ``OVERRUNn`` count. After a reset, rounds of four frames,
+of 8 bytes into queue 0, 256 bytes into queue 1, 8 bytes into queue 5 and 640
+bytes into queue 2, with queues 0 and 5 then read on both channels at once,
+give such a placement.
 
 Reservations of one queue are made one at a time. When both channels reserve
 from one queue in the same cycle, channel 0 takes the first range. If channel 0

@@ -652,15 +652,23 @@ Every cell that a range frees goes back through the link manager, into a
 free-cell cache or, when that is full, onto the free list by a write of its
 entry. With no cell handed out, both channels at 3 in 7 on 8-byte frames free
 6/7 of a cell a cycle, all of them writes. The link manager takes one release
-a cycle, from the two channels in turn, and writes it only in a macro cycle
-that no link read takes. When the cells of both ranges keep their entries in
-the same two macros, a third of the picked releases find their macro busy,
-up to 5 wait on each channel, and a channel issues no stripe while its
-reads in flight and waiting releases are more than 6. The fetch then falls
-behind the PCS, the one exception that "Calypso-MCRS interface", section
-"Envelopes", states. A read that loses to the registered access asks through
-the arbitration at once and costs one cycle, and one that loses to the other
-chase asks in the next cycle and costs two.
+a cycle and writes it only in a macro cycle that no link read takes. A
+release that the cache can take, or whose macro has no registered access,
+goes ahead of one that must wait. The follow-on reads are decided too late in
+the cycle to weigh in that choice, so while both channels have a release
+waiting the turn passes every cycle, and a release that loses its macro to a
+follow-on read lets the other channel's release try in the next. When the
+cells of both ranges keep their entries in the same two macros, the two
+macros then see about 0.86 link reads and 0.86 writes a cycle between them,
+and the releases keep up (``both_channels_macro_pairs``). When they keep
+them in one macro, that macro would need about 1.7 accesses a cycle. The
+releases then back up, a channel issues no stripe while its reads in flight
+and waiting releases are more than 6, and the fetch falls behind the PCS, the
+one exception that "Calypso-MCRS interface", section "Envelopes", states.
+Handing a range's freed cells back to the free list as one chain, with one
+entry write for the chain, would remove it. A read that loses to the
+registered access asks through the arbitration at once and costs one cycle,
+and one that loses to the other chase asks in the next cycle and costs two.
 
 The stripes keep up at 3 in 7 for every frame length while no other channel
 reads the range's group. When both channels read one group and its writes
@@ -1440,11 +1448,11 @@ Not run, measured or fixed yet:
   ``one_group_both_channels`` has the group's writes wait for about one cell
   in 34 cycles, so the case in which they always wait has not been run.
 * Both channels reading 8-byte frames at 3 in 7 with no cell handed out,
-  where the cells of both ranges keep their entries in two of the four link
-  macros, fall behind the PCS, because the released cells come back to the
-  free list more slowly than they are freed ("Fetch rate"; "Design review",
-  section "Release 1.4 review"). The directed run ``both_channels_macro_pairs``
-  is a listed miss. Not mended in this release.
+  where the cells of both ranges keep their entries in one link macro, fall
+  behind the PCS, because that macro can't take every link read and every
+  free-list write ("Fetch rate"; "Design review", section "Release 1.4
+  review"). The directed run ``both_channels_one_macro`` is a listed miss.
+  Not mended in this release.
 * A link read that loses its macro to the other channel's follow-on read
   asks through the arbitration a cycle later; the margin floor's count of 8
   lost cycles covers four such losses among a header's 10 cells, and no

@@ -117,10 +117,10 @@ Known limitations
   runs such a group with writes waiting for about one cell in 34 cycles.
 - Both channels reading 8-byte frames at 3 ready cycles in 7, with no cell
   handed out, fall behind the PCS when the cells of both ranges keep their
-  link entries in two of the four link macros, because the released cells
-  come back to the free list more slowly than they are freed ("Design
-  review", section "Release 1.4 review", row 2). ``both_channels_macro_pairs``
-  is a listed miss of ``make test``.
+  link entries in one of the four link macros, because that macro can't take
+  all their link reads and free-list writes ("Design review", section
+  "Release 1.4 review", row 8). ``both_channels_one_macro`` is a listed miss
+  of ``make test``.
 - A grant that reaches the grant pins 10 to 8 cycles before the last word of
   the burst before begins 1 or 2 ready slots late, and a frame that waits at
   the input while its queue's limit is raised can be judged by the old limit
