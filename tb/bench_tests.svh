@@ -287,6 +287,7 @@ endtask
 `include "bench_run_both_channels_small.svh"
 `include "bench_run_behind_fetch_busy.svh"
 `include "bench_run_both_channels_macro_pairs.svh"
+`include "bench_run_both_channels_one_macro.svh"
 `endif
 
 initial begin
@@ -346,6 +347,7 @@ initial begin
     "both_channels_small": run_both_channels_small();
     "behind_fetch_busy": run_behind_fetch_busy();
     "both_channels_macro_pairs": run_both_channels_macro_pairs();
+    "both_channels_one_macro": run_both_channels_one_macro();
 `endif
     default: fail($sformatf("unknown test %s", test_name));
   endcase
