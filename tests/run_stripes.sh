@@ -85,6 +85,8 @@ runs=(
   "+test=behind_fetch_busy"
   # listed miss: both channels on two queues whose cells share two link macros underrun on this RTL
   "+test=both_channels_macro_pairs"
+  # listed miss: both channels on two queues whose link entries share one macro need about 1.7 of its accesses a cycle
+  "+test=both_channels_one_macro"
 )
 
 rtl=(rtl/calypso_pkg.sv)
