@@ -83,7 +83,7 @@ runs=(
   # The first envelope of a grant behind the head, whose fetch waits for the range ahead while
   # the other channel reads frames of 8 to 10 bytes, with 1 and 0 sync words.
   "+test=behind_fetch_busy"
-  # listed miss: both channels on two queues whose cells share two link macros underrun on this RTL
+  # both channels on two queues of 8-byte frames whose link entries share two macros, PCS ready in 3 of 7 cycles
   "+test=both_channels_macro_pairs"
   # listed miss: both channels on two queues whose link entries share one macro need about 1.7 of its accesses a cycle
   "+test=both_channels_one_macro"
