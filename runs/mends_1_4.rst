@@ -106,3 +106,56 @@ Two throwaway probes, not kept in the bench, also passed at 256 and 512
 bits: both channels granted the same queue of frames of 8 to 10 bytes at 3
 ready cycles in 7, and each channel its own such queue while frames of 8
 bytes arrived back to back into eight other queues.
+
+The release choice
+------------------
+
+The design review of the candidate found the input of ``both_channels_macro_pairs``: both
+channels read all of two queues of 8-byte frames, filled in a rotation of 8
+queues from reset, whose cells keep their link entries in two of the four
+macros. With the caches full, every release is a free-list write. The link
+manager picked the release by a turn that passed only when a release was
+taken, so the picked release waited for its macro while the other channel's
+could have gone. Up to 5 releases a channel backed up and held the stripe
+issue.
+
+A release that the cache can take, or whose macro has no registered access,
+now goes first, and the turn passes in every cycle in which both channels
+have a release waiting (43b66b9). A first version also weighed the cycle's
+follow-on reads in the choice. It passed the same runs, but synthesis then
+estimated the macro enable 133 ps past the clock, on a path from the
+response registers through the follow-on order and the choice. The version
+kept leaves the follow-on reads to the next cycle's turn, and the estimate
+misses the clock by 18 ps at a PCS output port, as before.
+
+=======================================================  =============  =======
+``both_channels_macro_pairs``                            1.4 candidate  43b66b9
+=======================================================  =============  =======
+``UNDERRUN0`` / ``UNDERRUN1``, 256 bits, queues 0 and 2  6 / 6          0 / 0
+result at 128, 256 and 512 bits                          fail           pass
+=======================================================  =============  =======
+
+Throwaway variants of the review's stimulus at 256 bits also passed on
+43b66b9: queues 0 and 2, 5 and 7, 1 and 3 in a rotation of 8 queues and 0
+and 2 in a rotation of 4, ready patterns in phase, apart and spread, the
+second channel's grant 1 or 3 ticks later, frames of 8 to 10 bytes, three
+grants a channel, and frames of 8 bytes arriving back to back into four
+other queues during the bursts. A variant that passes the turn every cycle
+without weighing the registered accesses failed that last one (``UNDERRUN0``
+3).
+
+Reasoning about the same loads then gave one placement that no choice of
+release covers. When the cells of both ranges keep their entries in one
+macro, the link reads and free-list writes of both channels need about 1.7
+accesses a cycle from a macro that gives one. The directed run
+``both_channels_one_macro`` fills rounds of frames of 1, 4, 1 and 10 cells
+into queues 0, 1, 5 and 2 from reset and reads queues 0 and 5 on both
+channels. It fails at 128, 256 and 512 bits on 43b66b9 with the same first
+line ("pcs0 sends an idle inside an envelope of 448 bytes, with 17 of its
+quanta due", cycle 8054) and ``UNDERRUN0`` 11, ``UNDERRUN1`` 9. With only
+channel 0 granted, or with frames of 320 and 576 bytes in place of 256 and
+640, which move queue 5's cells to macro 3, a throwaway copy of it passes. It
+is a listed miss of ``make test``, the interface's one exception and row 8 of the release 1.4 review.
+
+``make test``'s list on 43b66b9, with ``random`` seeds 6001 to 6004 added,
+passed 55 of 55 runs at each of 128, 256 and 512 bits.
