@@ -299,6 +299,34 @@ cases named above. A late first envelope now leaves up to the margin of its
 burst as idles, which an OLT that follows the interface already allows for.
 No register, port or reset rule changed.
 
+Release 1.4
+-----------
+
+The views of release 1.4 ("Calypso-MCRS releases", section "Release 1.4")
+differ from those of 1.3 as follows.
+
+- Software. ``ID`` and ``METAL_REV`` read as in 1.3, and no register
+  changed.
+- Envelopes. The first envelope of the grant behind the head takes the margin
+  unless the cell fetch holds no range at step 3, so a burst that follows
+  another can leave up to 28 words unused at its end where 1.3 waived the
+  margin. In the bench's workload run, where every burst follows another,
+  each channel carried 25.40 Gb/s against 25.74 in 1.3.
+- Scan. The chains hold 1,788 or 1,789 flops each, 21,457 in all with the 48
+  spare flops, against 1,732 or 1,733 in 1.3, so the chip's scan patterns
+  must be generated again.
+- Clock. The mean insertion delay at the 21,457 register clock pins is
+  341.3 ps at SS and 208.0 ps at FF in the flow's clock report, against
+  311.1 and 187.6 ps for release 1.3.
+
+In a clean clone of the release layout (final DEF sha256 fed70668...),
+``make handoff`` passed, and ``make handoff-diff`` against the views of
+release 1.3 found no pin added, removed or moved and the same outline and
+obstructions. 1,630 arcs at SS and 1,629 at FF moved by more than 1 ps, 497
+pins changed capacitance by more than 0.3 fF, and 1,660 constraint lines
+differ in each mode, only in the register named by ``-reference_pin``. The
+chip must be timed again with the new models.
+
 Release 1.3
 -----------
 

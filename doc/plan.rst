@@ -796,7 +796,7 @@ Floorplan
          pass-through orange, channel 0 red, channel 1 purple, link manager
          and scheduler teal, arbiter, register file and report yellow
 
-The picture shows the final layout of release 1.3
+The picture shows the final layout of release 1.4
 without wires: the 40 macros in grey, the registers of each unit in colour
 (cell buffer groups and their stations in the pin channels blue, the write
 station and ingress green, the three pass-through stations orange, channel 0
@@ -1424,21 +1424,17 @@ model``, outside CI.
 
 Not run, measured or fixed yet:
 
-* In the release 1.4 candidate's run the sign-off command's bench caught 25
-  of the 30 drawn mutants. Mutant 2 (the link manager's tail bypass) changes
-  only the timing of link reads, which the interface leaves free, and the
-  link-entry check of the bench's own RTL builds catches it, but the sign-off
-  command's builds leave that check out. Mutant 8 (the arbiter flags a group
-  when no write waits) shows only where both channels read one group while
-  its writes wait. Mutant 9 is proved equal at its unit's ports (``make
-  mutant-proofs``). Mutant 31 (channel 1's walk may follow on with its 4
-  records full) needs an entry that returns while the records are full,
-  which no reachable state gives and the cell fetch asserts against. Mutant
-  27 (the slot of a first cell held by channel 1) and mutants 104 and 105 of
-  the control draw have new phases in the ``queues`` and ``envelopes`` runs,
-  seen to catch them on hand-made copies of the RTL. With them the sign-off
-  command's mutants check caught 26 of 30 and 20 of 20 in a CI dry run of
-  commit 04454ab.
+* In the release 1.4 run the sign-off command's bench caught 26 of the 30
+  drawn mutants and 20 of 20 in control logic. Mutant 2 (the link manager's
+  tail bypass) changes only the timing of link reads, which the interface
+  leaves free, and the link-entry check of the bench's own RTL builds
+  catches it, but the sign-off command's builds leave that check out.
+  Mutant 8 (the arbiter flags a group when no write waits) shows only where
+  both channels read one group while its writes wait. Mutant 9 is proved
+  equal at its unit's ports (``make mutant-proofs``). Mutant 31 (channel 1's
+  walk may follow on with its 4 records full) needs an entry that returns
+  while the records are full, which no reachable state gives and the cell
+  fetch asserts against.
 * A grant that reaches the grant pins 10 to 8 cycles before the last word of
   the burst before begins 1 or 2 ready slots after the first slot after it
   ("Design review", section "Release 1.2 review").
@@ -1459,8 +1455,8 @@ Not run, measured or fixed yet:
   bound is derived for more.
 * The bounded searches of mutants 1 and 102 on ingress run only in ``make
   mutant-proofs-ingress`` and had not ended after 45 minutes.
-* Global routing ends with 140 tracks of overflow on the layout of release
-  1.3 (163 on that of release 1.2, 42 on that of release 1.1), which
+* Global routing ends with 101 tracks of overflow on the layout of release
+  1.4 (140 on that of release 1.3, 42 on that of release 1.1), which
   detailed routing clears without a marker. Four rounds of attempts
   and what was found of the cause are in the run record "Global-route
   overflow".

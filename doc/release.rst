@@ -11,6 +11,12 @@ figures.
 =======  ==========  ============================  ==========================
 release  commit      run record                    what it brought
 =======  ==========  ============================  ==========================
+1.4      8db0b25     "Release 1.4 run"             the two faults that 1.3
+                                                   listed as exceptions
+                                                   mended, one link chase a
+                                                   channel, a release choice
+                                                   that lets one that can go
+                                                   pass one that waits
 1.3      7967ba7     "Release 1.3 run"             five RTL faults of 1.2
                                                    mended and the one-group
                                                    limit, a link read loop
@@ -56,20 +62,22 @@ neighbors and the port budgets. The integration notes describe each view and
 how the chip should use it. ``make handoff-diff HANDOFF_OLD=<folder>``
 compares the views with those of an earlier release.
 
-Release 1.4, in preparation
----------------------------
+Release 1.4
+-----------
 
-The candidate for release 1.4 is the RTL, constraints and flow of commit
-d13bb9c, built from the RTL in full. It mends the two faults of release 1.3
+Release 1.4 is commit 8db0b25, with the RTL, constraints and flow of commit
+36c3bbd, built from the RTL in full. It mends the two faults of release 1.3
 that the interface of 1.3 listed as exceptions: the first envelope of the
 grant behind the head now takes no margin only when the fetch holds no range
 at step 3, and the fetch keeps up when both channels read ranges of small
-frames, also in one bank group. It is not released. In a clean clone of
-d13bb9c, ``signoff run --record`` printed SIGNOFF FAIL with 27 checks passed
-and one failed: the bench caught 25 of the 30 mutants drawn over all modules
-(83.3%, at least 85%), and 18 of the 20 in control logic (run record "Release
-1.4 candidate run"). The design review of the candidate found one more input
-on which the fetch falls behind (below).
+frames, also in one bank group and with their link entries in two of the
+four link macros. One placement is left on which it falls behind, with both
+ranges' link entries in one macro, which the interface states as its one
+exception. In a clone of its commit the sign-off command with the release
+bars printed SIGNOFF PASS, and every own check passed (run record "Release
+1.4 run"). The candidate of commit d13bb9c, which the design review of
+release 1.4 read, was not released (run record "Release 1.4 candidate
+run").
 
 What changed
 ~~~~~~~~~~~~
@@ -82,18 +90,26 @@ What changed
   The link manager writes and reads the free list only in macro cycles that
   no link read takes, lets the two channels' scans take turns, places cell
   c's entry in macro ``c[1:0] ^ c[3:2]``, and near a range's end takes the
-  next read through the arbitration in the cycle of the response. The grant
-  executor waives the margin for the grant behind the head only when the
-  cell fetch holds no range, and it tells the other channel the queues of
-  its next two grants.
+  next read through the arbitration in the cycle of the response. A release
+  that the cache can take, or whose macro has no registered access, goes
+  ahead of one that waits, and the turn between the channels' releases
+  passes every cycle. The grant executor waives the margin for the grant
+  behind the head only when the cell fetch holds no range, and it tells the
+  other channel the queues of its next two grants.
+- Flow. The ECO stage gives a clock-tree buffer whose input slew passes 58 ps
+  the next smaller size and repairs setup with 12 ps in hand.
 - Specification. "Calypso-MCRS interface", section "Envelopes", states when
-  the grant behind the head takes the margin, that F covers 8 lost link
+  the grant behind the head takes the margin, that F covers 12 lost link
   cycles, and that the fetch keeps up with both channels reading at once,
-  without the two exceptions of 1.3.
-- Bench. Two directed runs joined ``make test`` (``behind_fetch_busy`` and
-  ``both_channels_small``); ``one_group_both_channels``, the listed miss of
-  1.3, passes. ``held_cell_order`` expects the margin where the range ahead
-  is still fetched, and the link-entry check follows the new placement.
+  without the two exceptions of 1.3 and with one new exception.
+- Bench. Four directed runs joined ``make test`` (``behind_fetch_busy``,
+  ``both_channels_small``, ``both_channels_macro_pairs`` and
+  ``both_channels_one_macro``, the last a listed miss);
+  ``one_group_both_channels``, the listed miss of 1.3, passes.
+  ``held_cell_order`` expects the margin where the range ahead is still
+  fetched, the link-entry check follows the new placement, and the sign-off
+  runs ``queues`` and ``envelopes`` gained phases for three mutants that
+  survived the candidate's draw.
 
 What the chip must change
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -125,7 +141,7 @@ Known limitations
   the burst before begins 1 or 2 ready slots late, and a frame that waits at
   the input while its queue's limit is raised can be judged by the old limit
   ("Design review", section "Release 1.2 review").
-- Global routing ends with 96 tracks of overflow, spread thinly, which
+- Global routing ends with 101 tracks of overflow, spread thinly, which
   detailed routing clears with no marker.
 - The SRAMs are the platform's abstract macros with typical-only timing views.
   Every path that touches them, the power figure and the IR drop are
@@ -138,21 +154,15 @@ Known limitations
 - The bus repeaters are placed by the flow's timing repair, not by a script
   at the planned spacing. The bus-plan check holds every bus's longest wire
   between repeaters to the limit that the plan derives from its delay per mm.
-- The candidate's sign-off run caught 25 of the 30 drawn mutants, 26 being
-  needed. Survivors: 2 (the link manager's tail bypass, caught by the
+- The release run caught 26 of the 30 drawn mutants and 20 of 20 in control
+  logic. Survivors: 2 (the link manager's tail bypass, caught by the
   link-entry check of ``make test``), 8 (the arbiter flags a group when no
-  write waits), 9 (proved equal at its unit's ports), 27 (the slot of a
-  first cell that channel 1 holds) and 31 (channel 1's walk following on
-  with its records full, a state that no run reaches), and 104 and 105 of
-  the control draw. The sign-off runs ``queues`` and ``envelopes`` now hold
-  two first cells for channel 1 at once and chain a grant behind a 10-word
-  burst, aimed at 27 and 104. With them the sign-off command's mutants check
-  in a CI dry run of commit 04454ab caught 26 of 30 (survivors 2, 8, 9 and
-  31) and 20 of 20; no whole run with the release bars has judged them.
-
+  write waits), 9 (proved equal at its unit's ports) and 31 (channel 1's
+  walk following on with its records full, a state that no run reaches).
 - The Murphi models of "Protocol models" were not changed or run
-  for the scan list, the free-list timing or the new placement of link
-  entries, nor for the follow-on reads and slot yield of 1.3.
+  for the scan list, the free-list timing and release choice or the new
+  placement of link entries, nor for the follow-on reads and slot yield of
+  1.3.
 - The trial patches of the metal-only ECO stage in ``tests/cases/`` were run
   on the candidate layout of commit 3706c2b before release 1.2, not on this
   layout. They stay outside the build and CI.

@@ -124,7 +124,7 @@ checks the sentence as it stands. The ten runs of the test target pass that
 check at every width, so none of them meets the case.
 
 The margin for a late first envelope
------------------------------------
+------------------------------------
 
 The proposed wording was taken into "Calypso-MCRS interface", section
 "Envelopes", in a form that the executor can test in the cycle of the

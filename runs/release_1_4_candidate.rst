@@ -23,7 +23,7 @@ Layout
    route  -            -           -            -             -         -         0
    final  0.3 / 0.0    42.9 / 0.0  144.6 / 0.0  17.2 / 0.0    40785     -         -
 
-Synthesis gives 86,796 cells with macros, 21,409 of them registers (83,294
+Synthesis gives 86,796 cells without macros, 21,409 of them registers (83,294
 and 20,740 for release 1.3). The scan list of 16 entries and the bookkeeping
 of a scan that runs alone add about 670 registers in the two channels. The first
 synthesis of the mends estimated the clock missed by 86 ps on a path from

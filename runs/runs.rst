@@ -500,3 +500,23 @@ standard cells only; the 40 macros add 24,227 um2 to every run.
      - 96
      - 0
      - clock slew 58.5 ps
+   * - mends of the RTL for release 1.4, the release choice (`run record <mends_1_4.rst>`_, section "The release choice")
+     - 43b66b9, c221829
+     - 128, 256, 512
+     - bench, synthesis
+     - -18 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - ``both_channels_macro_pairs`` fails on the candidate and passes; 51 of 52 at each width, ``both_channels_one_macro`` fails (listed miss); a first version estimated -133 ps
+   * - `release 1.4 run <release_1_4.rst>`_, ``signoff run --record`` on 36c3bbd, then ``make signoff`` with the release bars on fa58c8c, gate-level runs, hand-off and its comparison with 1.3
+     - 36c3bbd, fa58c8c, 8db0b25
+     - 256
+     - sign-off, SIGNOFF PASS
+     - +22.9 (sign-off)
+     - 0
+     - +17.0 (sign-off, FF)
+     - 101
+     - 0
+     - 16,310 (sign-off); 26 of 30 and 20 of 20 mutants; clock slew 58.8 ps
