@@ -200,6 +200,15 @@ due", cycle 8054). The ``random`` run with seeds 6001 to 6040 at 256 bits
 and 6001 to 6020 at 128 and 512 passed on the RTL of 43b66b9, run from the
 built benches directly.
 
+CI dry run
+----------
+
+``.ci/run`` in a clean clone of commit b82413c (the release's documents on
+8db0b25), with an empty HOME and a bare PATH: ``ci-layout: 16 passed, 0
+failed`` and ``ci-function: passed``, 30 minutes. Its flow built the same
+final DEF (sha256 fed70668...). The mutants check caught 26 of 30 (86.7%,
+survivors 2, 8, 9 and 31) and 20 of 20 in control logic.
+
 Not run
 -------
 
