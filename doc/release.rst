@@ -541,6 +541,10 @@ failing test. These followed.
   interface with legal input, and the one-group limit that it listed, each
   shown by a failing run of ``make test`` (section "Release 1.3", "What
   changed").
+- Commit 36c3bbd, release 1.4. The two faults of release 1.3 that its
+  interface listed as exceptions, and the choice between the channels'
+  releases that the design review of the 1.4 candidate found, each shown by
+  a failing run of ``make test`` (section "Release 1.4", "What changed").
 
 =========  ==================================  ========  =========
 commit     RTL                                 cells     registers
@@ -552,6 +556,7 @@ b32f101    late first envelope takes margin    76,293    19,825
 2253c79    ``METAL_REV`` register              75,677    19,825
 f73e211    release 1.2 mends                   81,777    20,642
 34c9e85    release 1.3 mends                   83,334    20,740
+36c3bbd    release 1.4 mends                   87,120    21,409
 =========  ==================================  ========  =========
 
 The cell counts are the synthesis script's own, with macros. The sign-off
@@ -578,4 +583,7 @@ Release 1.2 candidate run      f73e211   no verdict      the mended RTL laid out
                                                          checks, record not ended
 Release 1.2 run                394273f   PASS, release   release 1.2
 Release 1.3 run                456caf2   PASS, release   release 1.3 (7967ba7)
+Release 1.4 candidate run      d13bb9c   FAIL            the 1.4 mends laid out, mutants and
+                                                         clock slew left open
+Release 1.4 run                fa58c8c   PASS, release   release 1.4 (8db0b25)
 =============================  ========  ==============  =====================================
