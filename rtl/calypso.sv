@@ -247,6 +247,7 @@ module calypso
   logic [1:0] release_valid;
   logic [1:0][9:0] release_cell;
   logic [1:0][3:0] release_queue;
+  logic [1:0] release_follows;
   logic [1:0] release_ready;
   logic [3:0] link_req;
   logic [3:0] link_ahead;
@@ -273,6 +274,7 @@ module calypso
     .release_valid(release_valid),
     .release_cell(release_cell),
     .release_queue(release_queue),
+    .release_follows(release_follows),
     .release_ready(release_ready),
     .read_req(link_req),
     .read_ahead(link_ahead),
@@ -463,6 +465,7 @@ module calypso
       .release_valid(release_valid[n]),
       .release_cell(release_cell[n]),
       .release_queue(release_queue[n]),
+      .release_follows(release_follows[n]),
       .release_ready(release_ready[n]),
       .phase(phase),
       .rd_req(rd_req[n]),

@@ -79,6 +79,7 @@ module cell_fetch
   output logic release_valid,
   output logic [9:0] release_cell,
   output logic [3:0] release_queue,
+  output logic release_follows,
   input  logic release_ready
 );
 
@@ -197,6 +198,7 @@ module cell_fetch
   typedef struct packed {
     logic [9:0] index;
     logic release_cell;
+    logic inner;
     logic frame_end;
     logic range_end;
     logic shared;
@@ -291,6 +293,7 @@ module cell_fetch
   always_comb begin
     walk_record.index = walk_at;
     walk_record.release_cell = walk_hi == walk_source_bytes;
+    walk_record.inner = !walk_first;
     walk_record.frame_end = walk_source_last && walk_hi == walk_source_bytes;
     walk_record.range_end = walk_ends;
     walk_record.shared = walk_first && walk_lo != 6'd0;
@@ -412,6 +415,7 @@ module cell_fetch
     logic frame_end;
     logic range_end;
     logic release_cell;
+    logic inner;
     logic shared;
     logic group_held;
   } candidate_t;
@@ -436,6 +440,7 @@ module cell_fetch
     candidate.frame_end <= head.frame_end && is_last_access;
     candidate.range_end <= head.range_end && is_last_access;
     candidate.release_cell <= head.release_cell && is_last_access;
+    candidate.inner <= head.inner;
     candidate.shared <= head.shared;
     // slot left to a write that the arbiter flags as waiting
     candidate.group_held <= write_waiting[head.index[1:0]];
@@ -489,6 +494,7 @@ module cell_fetch
     logic frame_end;
     logic range_end;
     logic release_cell;
+    logic inner;
     logic shared;
     logic [9:0] index;
   } meta_t;
@@ -505,6 +511,7 @@ module cell_fetch
       meta[meta_write].frame_end <= candidate.frame_end;
       meta[meta_write].range_end <= candidate.range_end;
       meta[meta_write].release_cell <= candidate.release_cell;
+      meta[meta_write].inner <= candidate.inner;
       meta[meta_write].shared <= candidate.shared;
       meta[meta_write].index <= candidate.index;
     end
@@ -632,6 +639,7 @@ module cell_fetch
 
   logic [9:0] release_cells [8];
   logic [3:0] release_queues [8];
+  logic [7:0] release_chained;
   logic [2:0] release_write;
   logic [2:0] release_read;
   logic release_push;
@@ -642,10 +650,27 @@ module cell_fetch
   assign release_push = land_release || deferred_release;
   assign release_pop = release_count != 4'd0 && (!release_valid || release_ready);
 
+  // A released cell follows the one released before it when that one is the
+  // cell before it in the same range. The earlier cell's link entry then
+  // points at this one, so the link manager can free both as one chain.
+  // Lands come in record order, and only a held first cell or a deferred
+  // release can come between two cells of a range.
+  logic chainable;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      chainable <= 1'b0;
+    else if (land_release)
+      chainable <= 1'b1;
+    else if (land_defer || deferred_release)
+      chainable <= 1'b0;
+  end
+
   always_ff @(posedge clk) begin
     if (release_push) begin
       release_cells[release_write] <= land_release ? meta_head.index : deferred_cell[deferred_read];
       release_queues[release_write] <= land_release ? range_queue : deferred_queue[deferred_read];
+      release_chained[release_write] <= land_release && meta_head.inner && chainable;
     end
   end
 
@@ -674,6 +699,7 @@ module cell_fetch
     if (release_pop) begin
       release_cell <= release_cells[release_read];
       release_queue <= release_queues[release_read];
+      release_follows <= release_chained[release_read];
     end
   end
 

@@ -77,6 +77,7 @@ module channel
   output logic release_valid,
   output logic [9:0] release_cell,
   output logic [3:0] release_queue,
+  output logic release_follows,
   input  logic release_ready,
 
   // Buffer reads
@@ -270,6 +271,7 @@ module channel
     .release_valid(release_valid),
     .release_cell(release_cell),
     .release_queue(release_queue),
+    .release_follows(release_follows),
     .release_ready(release_ready)
   );
 

@@ -4,9 +4,11 @@
 // c[1:0] ^ c[3:2], so the cells of one bank group spread over all four. Free cells
 // wait in a small cache per group, filled from a fresh-cell counter until
 // every cell has been used once and from a free list linked through the
-// entries after that, so no entry is read before it is written. The entry of
-// a queue's tail is written only when the next cell of the queue is taken, so
-// a read of the tail is served from the tail registers.
+// entries after that, so no entry is read before it is written. Freed cells
+// that the caches can't take join the list as chains in the order of their
+// range, with one entry write a chain. The entry of a queue's tail is
+// written only when the next cell of the queue is taken, so a read of the
+// tail is served from the tail registers.
 module link_manager (
   input  logic clk,
   input  logic reset,
@@ -28,6 +30,7 @@ module link_manager (
   input  logic [1:0] release_valid,
   input  logic [1:0][9:0] release_cell,
   input  logic [1:0][3:0] release_queue,
+  input  logic [1:0] release_follows,
   output logic [1:0] release_ready,
 
   // Entry reads
@@ -160,18 +163,18 @@ module link_manager (
       ingress_macro[link_macro(tail_write_cell)] = 1'b1;
   end
 
-  // Release selection. A release that the cache can take, or whose macro has
-  // no registered access, goes ahead of one that has to wait. Follow-on reads
-  // come too late in the cycle to weigh in the choice, so while both channels
-  // have a release waiting the turn passes at every cycle, and one that loses
-  // its macro to a follow-on read lets the other try in the next.
+  // Release selection. A release that the cache can take, that extends its
+  // channel's chain or that opens one goes ahead of one that has to wait.
+  // Follow-on reads come too late in the cycle to weigh in the choice, so
+  // while both channels have a release waiting the turn passes at every
+  // cycle, and one whose flush loses its macro to a follow-on read lets the
+  // other try in the next.
   logic release_turn;
   logic release_pick;
-  logic release_any;
   logic [1:0][1:0] release_group;
-  logic [1:0][1:0] release_macro;
   logic [1:0] release_cacheable;
-  logic [1:0] release_spillable;
+  logic [1:0] release_extends;
+  logic [1:0] release_opens;
   logic [1:0] release_can;
   logic [9:0] picked_cell;
   logic [3:0] picked_queue;
@@ -189,33 +192,70 @@ module link_manager (
       cache_room[g] = (cache_count[g] + 3'(fill_reserved[g])) < 3'(CACHE_DEPTH);
   end
 
+  // Chains of freed cells. A channel frees the cells of a range in their
+  // order, and each cell's entry already points at the next one, so the
+  // cells that the caches can't take are gathered into a chain per channel
+  // and go onto the free list with one write, of the last cell's entry. A
+  // chain is flushed when it reaches CHAIN_LIMIT cells, when the channel's
+  // next release does not follow it, when a release of the channel went to
+  // a cache, and when the list runs empty.
+  localparam int CHAIN_LIMIT = 32;
+
+  logic [1:0] chain_valid;
+  logic [1:0] chain_open;
+  logic [1:0][9:0] chain_head;
+  logic [1:0][9:0] chain_tail;
+  logic [1:0][5:0] chain_count;
+  logic [1:0] flush_want;
+  logic [1:0] flush_slot;
+  logic [1:0] flush_ready;
+  logic flush_pick;
+  logic flush_turn;
+  logic flush_go;
+  logic [9:0] flush_cell;
+
   // Free-list writes and reads go straight to the macro pins in a cycle that
   // neither a registered access nor a follow-on read takes, so they never
   // cost a link read its macro cycle.
   logic release_to_cache;
-  logic spill_wanted;
-  logic release_spill;
   logic release_done;
   logic fill_issue;
   logic [3:0] list_open;
   logic [3:0] follow_macro;
-  logic [3:0] spill_macro;
+  logic [3:0] flush_macro;
   logic [3:0] fill_macro;
 
   assign list_open = ~access_enable & ~follow_macro;
-  // A released cell can be the tail whose entry the ingress writes in the
-  // next cycle, so no spill goes to the macro of that write. Its free-list
-  // link then comes after the queue's link.
+
+  // A flushed tail can be a queue's tail whose entry the ingress wrote after
+  // the release. That write holds the macro as a registered access, so the
+  // flush that overwrites it comes later.
   always_comb begin
-    release_any = release_valid != 2'b00;
+    for (int i = 0; i < 2; i++) begin
+      flush_want[i] = chain_valid[i] && (!chain_open[i] || chain_count[i] == 6'(CHAIN_LIMIT) || list_count == 11'd0
+                                         || (release_valid[i] && !release_follows[i]));
+      flush_slot[i] = flush_want[i] && !fill_busy && !access_enable[link_macro(chain_tail[i])];
+    end
+    flush_pick = (flush_slot == 2'b11) ? flush_turn : flush_slot[1];
+    for (int i = 0; i < 2; i++)
+      flush_ready[i] = flush_slot[i] && flush_pick == 1'(i);
+    flush_cell = chain_tail[flush_pick];
+  end
+
+  assign flush_go = flush_slot[flush_pick] && !follow_macro[link_macro(flush_cell)];
+
+  // A release opens a chain where its channel has none, or where the chain
+  // is flushed in the same cycle.
+  always_comb begin
     for (int i = 0; i < 2; i++) begin
       release_group[i] = release_cell[i][1:0];
-      release_macro[i] = link_macro(release_cell[i]);
       release_cacheable[i] = release_valid[i] && cache_room[release_group[i]]
                              && !(fill_return && fill_group == release_group[i]);
-      release_spillable[i] = release_valid[i] && !release_cacheable[i] && !fill_busy
-                             && !access_enable[release_macro[i]] && !ingress_macro[release_macro[i]];
-      release_can[i] = release_cacheable[i] || release_spillable[i];
+      release_extends[i] = release_valid[i] && !release_cacheable[i] && release_follows[i] && chain_valid[i]
+                           && chain_open[i] && chain_count[i] != 6'(CHAIN_LIMIT) && !flush_ready[i];
+      release_opens[i] = release_valid[i] && !release_cacheable[i] && !release_extends[i]
+                         && (!chain_valid[i] || flush_ready[i]);
+      release_can[i] = release_cacheable[i] || release_extends[i] || release_opens[i];
     end
     if (release_can == 2'b11)
       release_pick = release_turn;
@@ -230,25 +270,58 @@ module link_manager (
     picked_group = release_group[release_pick];
   end
 
-  // Any release that the caches can't take holds the fill, which keeps the
-  // fill decision off the choice of release.
   assign release_to_cache = release_cacheable[release_pick];
-  assign spill_wanted = (release_valid & ~release_cacheable) != 2'b00 && !fill_busy;
-  assign release_spill = release_spillable[release_pick] && !follow_macro[release_macro[release_pick]];
-  assign release_done = release_to_cache || release_spill;
-  // The fill must also leave room for a cell pushed into its group in this
-  // cycle, and it waits while a released cell goes to the list.
-  assign fill_issue = !fresh_left && list_count != 11'd0 && !fill_busy && !spill_wanted
+  assign release_done = release_to_cache || release_extends[release_pick]
+                        || (release_opens[release_pick] && (!chain_valid[release_pick] || flush_go));
+
+  // The fill waits while a chain is to be flushed, because both move the
+  // list head. It must also leave room for a cell pushed into its group in
+  // this cycle.
+  assign fill_issue = !fresh_left && list_count != 11'd0 && !fill_busy && flush_want == 2'b00
                       && (cache_count[list_head[1:0]] + 3'(cache_push[list_head[1:0]])) < 3'(CACHE_DEPTH)
                       && list_open[link_macro(list_head)];
 
   always_comb begin
-    spill_macro = 4'd0;
+    flush_macro = 4'd0;
     fill_macro = 4'd0;
-    if (release_spill)
-      spill_macro[release_macro[release_pick]] = 1'b1;
+    if (flush_go)
+      flush_macro[link_macro(flush_cell)] = 1'b1;
     if (fill_issue)
       fill_macro[link_macro(list_head)] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      chain_valid <= 2'b00;
+      flush_turn <= 1'b0;
+    end else begin
+      if (flush_slot == 2'b11)
+        flush_turn <= ~flush_turn;
+      for (int i = 0; i < 2; i++) begin
+        if (release_done && release_pick == 1'(i) && release_opens[i])
+          chain_valid[i] <= 1'b1;
+        else if (flush_go && flush_pick == 1'(i))
+          chain_valid[i] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      if (release_done && release_pick == 1'(i)) begin
+        if (release_opens[i]) begin
+          chain_open[i] <= 1'b1;
+          chain_head[i] <= release_cell[i];
+          chain_tail[i] <= release_cell[i];
+          chain_count[i] <= 6'd1;
+        end else if (release_extends[i]) begin
+          chain_tail[i] <= release_cell[i];
+          chain_count[i] <= chain_count[i] + 6'd1;
+        end else begin
+          chain_open[i] <= 1'b0;
+        end
+      end
+    end
   end
 
   // The tail that the copy will link from, as the tail registers will hold
@@ -361,10 +434,10 @@ module link_manager (
 
       if (fill_return)
         list_head <= macro_read[link_macro(fill_cell)][9:0];
-      else if (release_spill)
-        list_head <= picked_cell;
+      else if (flush_go)
+        list_head <= chain_head[flush_pick];
 
-      list_count <= list_count + 11'(release_spill) - 11'(fill_return);
+      list_count <= list_count + (flush_go ? 11'(chain_count[flush_pick]) : 11'd0) - 11'(fill_return);
     end
   end
 
@@ -604,14 +677,14 @@ module link_manager (
   // Macro pins
   always_comb begin
     for (int m = 0; m < 4; m++) begin
-      macro_enable[m] = access_enable[m] || follow_macro[m] || spill_macro[m] || fill_macro[m];
-      macro_write[m] = (access_enable[m] && access_write[m]) || spill_macro[m];
+      macro_enable[m] = access_enable[m] || follow_macro[m] || flush_macro[m] || fill_macro[m];
+      macro_write[m] = (access_enable[m] && access_write[m]) || flush_macro[m];
       if (follow_macro[m])
         macro_address[m] = follow_row[m];
       else if (access_enable[m])
         macro_address[m] = access_address[m];
-      else if (spill_wanted)
-        macro_address[m] = picked_cell[9:2];
+      else if (flush_slot != 2'b00)
+        macro_address[m] = flush_cell[9:2];
       else
         macro_address[m] = list_head[9:2];
       macro_data[m] = access_enable[m] ? access_data[m] : entry(list_head, 1'b0, 7'd0);
@@ -691,6 +764,16 @@ module link_manager (
         else $error("release of a cell that is already free");
       assert (!(release_done && list_count != 11'd0 && list_head == picked_cell))
         else $error("release of the free list head");
+      for (int i = 0; i < 2; i++) begin
+        assert (!(release_done && chain_valid[i] && (chain_head[i] == picked_cell || chain_tail[i] == picked_cell)))
+          else $error("release of a cell that is already in a chain");
+        assert (!(chain_valid[i] && (chain_count[i] == 6'd0 || chain_count[i] > 6'(CHAIN_LIMIT))))
+          else $error("chain length out of range");
+      end
+      assert (!(flush_go && fill_busy))
+        else $error("chain flushed while a fill is in flight");
+      assert (list_count + 11'(chain_valid[0] ? chain_count[0] : 6'd0) + 11'(chain_valid[1] ? chain_count[1] : 6'd0) <= 11'd1024)
+        else $error("more cells in the free list and chains than the buffer holds");
       assert (!(released && queue_cells[released_queue] == 11'd0))
         else $error("release from a queue that holds no cell");
       assert (!(cell_start_valid && free_cells == 11'd0 && !released))

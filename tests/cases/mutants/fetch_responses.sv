@@ -68,6 +68,7 @@ module fetch_responses
   output logic release_valid,
   output logic [9:0] release_cell,
   output logic [3:0] release_queue,
+  output logic release_follows,
   input  logic release_ready,
 
   // Other responses
