@@ -461,16 +461,7 @@ words beyond the burst are not sent and ``OVERRUNn`` is counted.
 The fetch keeps up with the PCS for every frame length and every ready
 pattern that "Streams" allows, whichever bank groups the cells of a range lie
 in and with both channels reading at once, so neither counter moves in
-operation within this specification, with one exception. When both channels
-read ranges of 8-byte frames at 3 ready cycles in 7 while no cell is handed
-out, every cell that they free goes back to the free list, and for some
-placements of the frames in the buffer (which cells a frame gets is not
-visible at the ports) the cells come back more slowly than they are freed.
-The fetch then falls behind, idles can come inside both envelopes, and
-``UNDERRUNn`` and ``OVERRUNn`` count. After a reset, rounds of four frames,
-of 8 bytes into queue 0, 256 bytes into queue 1, 8 bytes into queue 5 and 640
-bytes into queue 2, with queues 0 and 5 then read on both channels at once,
-give such a placement.
+operation within this specification.
 
 Reservations of one queue are made one at a time. When both channels reserve
 from one queue in the same cycle, channel 0 takes the first range. If channel 0

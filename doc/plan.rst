@@ -647,28 +647,36 @@ ingress tail write, to a read granted through the arbitration, to the other
 channel's chase when both read the same macro in a cycle in which the other
 goes first, or to its own scan while that runs alone. A read of the queue's
 tail is served by the tail registers in the same cycle and loses nothing.
+A read that loses to the registered access asks through the arbitration at
+once and costs one cycle, and one that loses to the other chase asks in the
+next cycle and costs two.
 
-Every cell that a range frees goes back through the link manager, into a
-free-cell cache or, when that is full, onto the free list by a write of its
-entry. With no cell handed out, both channels at 3 in 7 on 8-byte frames free
-6/7 of a cell a cycle, all of them writes. The link manager takes one release
-a cycle and writes it only in a macro cycle that no link read takes. A
-release that the cache can take, or whose macro has no registered access,
-goes ahead of one that must wait. The follow-on reads are decided too late in
-the cycle to weigh in that choice, so while both channels have a release
-waiting the turn passes every cycle, and a release that loses its macro to a
-follow-on read lets the other channel's release try in the next. When the
-cells of both ranges keep their entries in the same two macros, the two
-macros then see about 0.86 link reads and 0.86 writes a cycle between them,
-and the releases keep up (``both_channels_macro_pairs``). When they keep
-them in one macro, that macro would need about 1.7 accesses a cycle. The
-releases then back up, a channel issues no stripe while its reads in flight
-and waiting releases are more than 6, and the fetch falls behind the PCS, the
-one exception that "Calypso-MCRS interface", section "Envelopes", states.
-Handing a range's freed cells back to the free list as one chain, with one
-entry write for the chain, would remove it. A read that loses to the
-registered access asks through the arbitration at once and costs one cycle,
-and one that loses to the other chase asks in the next cycle and costs two.
+Every cell that a range frees goes back through the link manager. A
+free-cell cache takes it where it has room. Otherwise the cell joins a chain
+of its channel. The cell fetch flags each released cell that follows the one
+it released just before as the next cell of the same range, so the earlier
+cell's link entry already points at it, and the chain grows without an
+access to the macros. A chain goes onto the free list with one write, of its
+last cell's entry with the old list head, when it holds 32 cells, when the
+channel's next release does not follow it, after a release of the channel
+went to a cache, or when the list is empty. The flush writes in a macro cycle
+that no link read takes, and the fill waits while a chain is to be flushed,
+because both move the list head. A release that does not follow opens the
+channel's new chain in the cycle in which the old one is flushed.
+
+With no cell handed out, both channels at 3 in 7 on 8-byte frames free 6/7
+of a cell a cycle. One write in 32 cells, and one for each range, is then
+about 0.03 writes a cycle, against 0.86 when each freed cell was written. So
+even with the entries of both ranges in one macro, that macro sees about 0.86
+link reads and 0.03 writes a cycle, and the releases keep up
+(``both_channels_one_macro``, ``both_channels_two_macros``,
+``both_channels_macro_pairs``). The link manager takes one release a cycle.
+A cache push or a chain extension never waits for a macro, so a release
+waits only for the other channel's release of the same cycle, where the turn
+passes each cycle, or for the flush that opens its channel's next chain. The
+follow-on reads are decided too late in the cycle to weigh in the choice, so
+a release whose flush loses its macro to a follow-on read lets the other
+channel's release try in the next cycle.
 
 The stripes keep up at 3 in 7 for every frame length while no other channel
 reads the range's group. When both channels read one group and its writes
