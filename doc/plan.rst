@@ -792,7 +792,8 @@ clock gates are open during reset, so every group's valid flags are cleared,
 and the macro enables are held low, so no macro is written from an old
 command. Reset empties the buffer by setting the fresh-cell counter to 0, so
 no SRAM needs clearing, and it empties the grant tables, the quantum buffers,
-the scheduler's reservations, the bank-busy stages and the queue tails.
+the scheduler's reservations, the bank-busy stages, the queue tails, the
+free-cell caches, the free list and the chains of freed cells.
 
 Floorplan
 ---------
@@ -1451,15 +1452,9 @@ Not run, measured or fixed yet:
   8 cycles, exactly what the PCS takes at 3 in 7 ("Fetch rate"). The bench's
   ``one_group_both_channels`` has the group's writes wait for about one cell
   in 34 cycles, so the case in which they always wait has not been run.
-* Both channels reading 8-byte frames at 3 in 7 with no cell handed out,
-  where the cells of both ranges keep their entries in one link macro, fall
-  behind the PCS, because that macro can't take every link read and every
-  free-list write ("Fetch rate"; "Design review", section "Release 1.4
-  review"). The directed run ``both_channels_one_macro`` is a listed miss.
-  Not mended in this release.
 * A link read that loses its macro to the other channel's follow-on read
-  asks through the arbitration a cycle later; the margin floor's count of 8
-  lost cycles covers four such losses among a header's 10 cells, and no
+  asks through the arbitration a cycle later; the margin floor's reserve of
+  12 lost cycles covers six such losses among a header's 10 cells, and no
   bound is derived for more.
 * The bounded searches of mutants 1 and 102 on ingress run only in ``make
   mutant-proofs-ingress`` and had not ended after 45 minutes.
