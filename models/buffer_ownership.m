@@ -22,6 +22,7 @@ type
   stream_t: 0..CELLS*QUANTA;
   piece_t: 0..RESERVE_MAX-1;
   length_t: 0..RESERVE_MAX;
+  order_t: 0..CELLS-1;
 
   cell_state_t: enum { FRESH, HELD, FREE };
   link_kind_t: enum { UNWRITTEN, QUEUE_LINK, FREE_LINK };
@@ -67,6 +68,14 @@ type
     length: length_t;
   end;
 
+  -- cells in the order in which they were freed
+  chain_t: record
+    valid: boolean;
+    open: boolean;
+    length: count_t;
+    cells: array [order_t] of cell_t;
+  end;
+
 var
   -- buffer and link entries
   cell: array [cell_t] of cell_rec_t;
@@ -75,8 +84,11 @@ var
   -- link manager
   fresh: count_t;
   free_head: cell_t;
-  free_tail: cell_t;
   free_count: count_t;
+  free_order: array [order_t] of cell_t;  -- list from the head, for the checks
+  cache_valid: boolean;
+  cache_cell: cell_t;
+  chain: array [channel_t] of chain_t;
   queue_cells: count_t;
   tail: cell_t;
   tail_valid: boolean;
@@ -170,30 +182,103 @@ begin
   return (b + SEQS - a) % SEQS > 0 & (b + SEQS - a) % SEQS < SEQS / 2;
 end;
 
-procedure free_cell(c: cell_t);
+procedure clear_chain(n: channel_t);
+begin
+  undefine chain[n];
+  chain[n].valid := false;
+end;
+
+-- Once a chain can't grow, its last entry is dead until the flush writes it.
+procedure close_chain(n: channel_t);
+begin
+  if chain[n].valid then
+    chain[n].open := false;
+    undefine link[chain[n].cells[chain[n].length - 1]].next;
+  end;
+end;
+
+-- One write puts a chain onto the free list, into the entry of its last cell.
+-- The entries inside the chain are the ones the queue wrote.
+procedure flush_chain(n: channel_t);
+var
+  last: cell_t;
+begin
+  assert chain[n].valid "flush without a chain";
+  last := chain[n].cells[chain[n].length - 1];
+  cover "a chain that ends in a queue's former tail is flushed" link[last].kind = UNWRITTEN;
+
+  assert cell[last].state = FREE "a chain holds a cell that is not free";
+  link[last].kind := FREE_LINK;
+  if free_count > 0 then
+    link[last].next := free_head;
+  else
+    undefine link[last].next;
+  end;
+
+  -- chain goes ahead of the list
+  for k := CELLS - 1 to 0 by -1 do
+    if k >= chain[n].length & k < free_count + chain[n].length then
+      free_order[k] := free_order[k - chain[n].length];
+    end;
+  end;
+  for k: order_t do
+    if k < chain[n].length then
+      free_order[k] := chain[n].cells[k];
+    end;
+  end;
+  free_head := chain[n].cells[0];
+  free_count := free_count + chain[n].length;
+  clear_chain(n);
+end;
+
+-- A free follows when its cell is the next one of the reservation after the
+-- cell that the channel freed just before, so that cell's entry points at it.
+procedure free_cell(n: channel_t; c: cell_t; landed: boolean; follows: boolean; to_cache: boolean);
+var
+  last: cell_t;
 begin
   assert cell[c].state = HELD "a cell not held is freed";
   cell[c].state := FREE;
   undefine cell[c].written;
   undefine cell[c].data;
-  link[c].kind := UNWRITTEN;
-  undefine link[c].next;
-  undefine link[c].last;
-  undefine link[c].units;
-
-  if free_count > 0 then
-    assert cell[free_tail].state = FREE "free list tail is not free";
-    link[free_tail].kind := FREE_LINK;
-    link[free_tail].next := c;
-  else
-    free_head := c;
-  end;
-  free_tail := c;
-  free_count := free_count + 1;
   queue_cells := queue_cells - 1;
 
+  if to_cache then
+    assert !cache_valid "the cache is full";
+    cover "a free to the cache closes a chain" chain[n].valid & chain[n].open;
+    cache_valid := true;
+    cache_cell := c;
+    undefine link[c];
+    link[c].kind := UNWRITTEN;
+    close_chain(n);
+  else
+    undefine link[c].last;
+    undefine link[c].units;
+    if follows & chain[n].valid & chain[n].open then
+      last := chain[n].cells[chain[n].length - 1];
+      assert link[last].kind = QUEUE_LINK & link[last].next = c "a chain grows by a cell that its last cell does not point at";
+      chain[n].cells[chain[n].length] := c;
+      chain[n].length := chain[n].length + 1;
+      cover "a chain of two cells" chain[n].length = 2;
+    else
+      if chain[n].valid then
+        flush_chain(n);
+      end;
+      chain[n].valid := true;
+      chain[n].open := true;
+      chain[n].length := 1;
+      chain[n].cells[0] := c;
+
+      -- The next free after a deferred one never follows, as in the cell
+      -- fetch, so the chain that a deferred free opens can't grow.
+      if !landed then
+        close_chain(n);
+      end;
+    end;
+  end;
+
   -- Freeing the tail empties the queue's list, so that the next allocation
-  -- writes no link entry into a cell that is now on the free list.
+  -- writes no link entry into a cell that is now free.
   if tail_valid & tail = c then
     tail_valid := false;
     undefine tail;
@@ -210,6 +295,10 @@ procedure clear_slot(n: channel_t);
 begin
   undefine slot[n];
   slot[n].active := false;
+
+  -- The channel's next free is the first cell of a reservation or a deferred
+  -- free, and neither follows. Closing the chain here keeps the states down.
+  close_chain(n);
 end;
 
 procedure olt_receive(seq: seq_t; start: tag_t; length: length_t);
@@ -250,8 +339,10 @@ begin
 
   fresh := 0;
   undefine free_head;
-  undefine free_tail;
   free_count := 0;
+  undefine free_order;
+  cache_valid := false;
+  undefine cache_cell;
   queue_cells := 0;
   undefine tail;
   tail_valid := false;
@@ -273,6 +364,7 @@ begin
   next_seq := 0;
 
   for n: channel_t do
+    clear_chain(n);
     clear_slot(n);
   end;
 
@@ -301,26 +393,34 @@ ruleset length: 1..FRAME_MAX do
 end;
 
 rule "cell allocated"
-  frame_active & !fill_valid
+  frame_active & !fill_valid & (fresh < CELLS | cache_valid | free_count > 0)
 ==>
 var
   c: cell_t;
 begin
-  assert fresh < CELLS | free_count > 0 "ingress waits for a cell";
-
   if fresh < CELLS then
     c := fresh;
     fresh := fresh + 1;
+  elsif cache_valid then
+    c := cache_cell;
+    cache_valid := false;
+    undefine cache_cell;
   else
     c := free_head;
     cover "a cell is taken from a free list of two or more" free_count > 1;
     if free_count > 1 then
-      assert link[c].kind = FREE_LINK "free list is broken";
+      assert link[c].kind != UNWRITTEN "free list entry is not written";
+      assert cell[link[c].next].state = FREE & link[c].next = free_order[1] "free list entry does not point at the next free cell";
       free_head := link[c].next;
     else
       undefine free_head;
-      undefine free_tail;
     end;
+    for k: order_t do
+      if k + 1 < free_count then
+        free_order[k] := free_order[k + 1];
+      end;
+    end;
+    undefine free_order[free_count - 1];
     free_count := free_count - 1;
   end;
 
@@ -332,7 +432,7 @@ begin
   queue_cells := queue_cells + 1;
 
   if tail_valid then
-    assert cell[tail].state = HELD "link entry of a cell not held is written";
+    assert cell[tail].state = HELD "ingress writes the link entry of a free cell";
     link[tail].kind := QUEUE_LINK;
     link[tail].next := c;
     link[tail].last := tail_last;
@@ -440,9 +540,12 @@ end;
 
 -- channel fetch
 
-ruleset n: channel_t do
+ruleset n: channel_t; to_cache: boolean do
   rule "read lands"
     slot[n].active & slot[n].landed < slot[n].length
+    & (to_cache -> !cache_valid
+                   & slot[n].reads[slot[n].landed].frees
+                   & !still_to_read(other(n), slot[n].reads[slot[n].landed].cell))
   ==>
   var
     c: cell_t;
@@ -462,8 +565,9 @@ ruleset n: channel_t do
           assert c = slot[n].reads[0].cell & slot[n].reads[0].quantum > 0 "a cell other than the first is shared";
           assert slot[other(n)].reads[slot[other(n)].length - 1].cell = c "the other reservation goes past the shared cell";
           deferred[n][c] := true;
+          close_chain(n);
         else
-          free_cell(c);
+          free_cell(n, c, true, c != slot[n].reads[0].cell, to_cache);
         end;
       end;
     end;
@@ -476,20 +580,63 @@ ruleset n: channel_t do
   end;
 end;
 
-ruleset n: channel_t; c: cell_t do
+ruleset n: channel_t; c: cell_t; to_cache: boolean do
   rule "deferred free"
-    deferred[n][c] & !still_to_read(other(n), c)
+    deferred[n][c] & !still_to_read(other(n), c) & (to_cache -> !cache_valid)
   ==>
   begin
     deferred[n][c] := false;
-    free_cell(c);
+    free_cell(n, c, false, false, to_cache);
+  end;
+end;
+
+-- link manager
+
+ruleset n: channel_t do
+  rule "chain flushed"
+    chain[n].valid
+  ==>
+  begin
+    flush_chain(n);
   end;
 end;
 
 -- invariants
 
+function chain_cells(n: channel_t): count_t;
+begin
+  if chain[n].valid then
+    return chain[n].length;
+  end;
+  return 0;
+end;
+
+-- places that hold the cell: free list, cache and chains
+function places(c: cell_t): count_t;
+var
+  found: count_t;
+begin
+  found := 0;
+  for k: order_t do
+    if k < free_count & free_order[k] = c then
+      found := found + 1;
+    end;
+  end;
+  if cache_valid & cache_cell = c then
+    found := found + 1;
+  end;
+  for n: channel_t do
+    for k: order_t do
+      if chain[n].valid & k < chain[n].length & chain[n].cells[k] = c then
+        found := found + 1;
+      end;
+    end;
+  end;
+  return found;
+end;
+
 invariant "cell counts"
-  free_count + queue_cells = fresh
+  free_count + (cache_valid ? 1 : 0) + chain_cells(0) + chain_cells(1) + queue_cells = fresh
   & forall c: cell_t do
       (c < fresh) = (cell[c].state != FRESH)
     end
@@ -497,21 +644,31 @@ invariant "cell counts"
       + (cell[1].state = HELD ? 1 : 0)
       + (cell[2].state = HELD ? 1 : 0);
 
-invariant "free list holds exactly the free cells"
+invariant "every free cell is in one place"
+  forall c: cell_t do
+    places(c) = (cell[c].state = FREE ? 1 : 0)
+  end;
+
+invariant "the free list follows its entries"
   free_count = 0
-  | (cell[free_head].state = FREE
-     & (free_count = 1 -> free_head = free_tail)
-     & (free_count >= 2 -> link[free_head].kind = FREE_LINK
-                           & cell[link[free_head].next].state = FREE
-                           & link[free_head].next != free_head
-                           & (free_count = 2 -> link[free_head].next = free_tail))
-     & (free_count = 3 -> link[link[free_head].next].kind = FREE_LINK
-                           & link[link[free_head].next].next = free_tail
-                           & free_tail != free_head
-                           & free_tail != link[free_head].next))
-  & free_count = (cell[0].state = FREE ? 1 : 0)
-               + (cell[1].state = FREE ? 1 : 0)
-               + (cell[2].state = FREE ? 1 : 0);
+  | (free_head = free_order[0]
+     & forall k: order_t do
+         k + 1 < free_count -> link[free_order[k]].kind != UNWRITTEN
+                              & link[free_order[k]].next = free_order[k + 1]
+       end);
+
+invariant "a chain is linked in order"
+  forall n: channel_t do
+    chain[n].valid -> chain[n].length >= 1
+                      & forall k: order_t do
+                          k + 1 < chain[n].length -> link[chain[n].cells[k]].kind = QUEUE_LINK
+                                                     & link[chain[n].cells[k]].next = chain[n].cells[k + 1]
+                        end
+  end;
+
+invariant "ingress waits only for a chain"
+  (frame_active & !fill_valid & fresh = CELLS & !cache_valid & free_count = 0)
+  -> (chain[0].valid | chain[1].valid);
 
 invariant "deferred frees name held cells"
   forall n: channel_t do
@@ -531,6 +688,9 @@ invariant "published quanta are the stored and unreserved ones"
 liveness "the buffer can drain"
   queue_cells = 0 & !frame_active & !slot[0].active & !slot[1].active;
 
+liveness "every chain can reach the free list"
+  !chain[0].valid & !chain[1].valid;
+
 -- cases that must be reached
 
 cover "both channels hold reads of one cell"
@@ -538,3 +698,6 @@ cover "both channels hold reads of one cell"
 
 cover "a free waits for the other channel"
   exists n: channel_t do exists c: cell_t do deferred[n][c] end end;
+
+cover "ingress waits for a chain to be flushed"
+  frame_active & !fill_valid & fresh = CELLS & !cache_valid & free_count = 0;
