@@ -295,10 +295,6 @@ procedure clear_slot(n: channel_t);
 begin
   undefine slot[n];
   slot[n].active := false;
-
-  -- The channel's next free is the first cell of a reservation or a deferred
-  -- free, and neither follows. Closing the chain here keeps the states down.
-  close_chain(n);
 end;
 
 procedure olt_receive(seq: seq_t; start: tag_t; length: length_t);
