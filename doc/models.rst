@@ -21,8 +21,8 @@ checker, so this also checks that no unit looks at stale state.
      - time
      - result
    * - ``buffer_ownership.m``
-     - 1,197,633
-     - 14 s
+     - 8,544,975
+     - 175 s
      - no error, liveness proved, all covers hit
    * - ``read_pipeline.m``
      - 4,469,732
@@ -40,6 +40,33 @@ in full (``QUEUE_CELLS + 2 <= 3``), as at ingress. A quantum carries its
 position in the queue's byte stream modulo 8 and its frame-end marker.
 Sequence numbers are kept modulo 4.
 
+Free cells are kept in three places, as in the link manager: a cache, a chain
+for each channel and the free list. The model has one cache of one cell, where
+the block has a cache of 4 cells for each bank group. The free list is last in,
+first out. Its head is a register, and every other cell on it is found through
+the link entry of the cell before it. A freed cell can go to the cache while
+the cache is empty. Otherwise it joins its channel's chain or opens a new one.
+
+A free follows when its cell is the next cell of the reservation after the cell
+that the channel freed just before, so the earlier cell's entry already points
+at it. A free that follows joins the chain and writes no link entry. Any other
+free flushes the channel's chain, if there is one, and opens a new chain with
+its cell. A flush puts the whole chain onto the free list with one write. The
+entry of the chain's last cell gets the list head, and the chain's first cell
+becomes the head. The entries inside the chain are the ones that ingress wrote
+for the queue, and the free list follows them. A chain stops growing after a
+free of its channel goes to the cache, after a read of the channel is deferred
+and after a deferred free of the channel goes ahead. The channel's next free
+then flushes it.
+
+For example, a frame of 3 quanta is stored in cells 1 and 2. Channel 1
+reserves the first quantum of cell 1, and channel 0 the last quantum of cell 1
+and the only quantum of cell 2. Channel 1's read lands first. When channel 0's
+reads land and neither cell goes to the cache, cell 1 opens a chain and cell 2
+joins it. The flush writes cell 2's entry only, and the free list is then
+cell 1, cell 2 and the old head, with cell 1's entry still pointing at cell 2
+as ingress wrote it.
+
 Each rule is one message or one step of a unit:
 
 .. list-table::
@@ -51,8 +78,10 @@ Each rule is one message or one step of a unit:
    * - frame arrives
      - ingress takes a frame of 1 to 3 quanta, or drops it at the limit
    * - cell allocated
-     - the link manager hands out the next fresh cell, or else the head of the
-       free list, and writes the old tail's link entry from the tail registers
+     - the link manager hands out the next fresh cell, or else the cell in the
+       cache, or else the head of the free list, and writes the old tail's link
+       entry from the tail registers. Ingress waits while the only free cells
+       are in chains.
    * - cell written
      - the cell's data is in the macros; after the last cell of a frame the
        frame is published in ``QUEUE_BYTES``
@@ -62,14 +91,21 @@ Each rule is one message or one step of a unit:
        and the next sequence number
    * - read lands
      - a quantum lands in the channel; the reservation that covers a cell's
-       last quantum frees the cell, or defers the free while the other channel
-       still has a read of it to land
+       last quantum frees the cell into the cache or a chain, or defers the
+       free while the other channel still has a read of it to land
    * - deferred free
-     - the deferred free goes ahead once the other channel's read has landed
+     - the deferred free goes ahead once the other channel's read has landed,
+       into the cache or a new chain
+   * - chain flushed
+     - a channel's chain goes onto the free list, in any state in which the
+       chain exists
 
 A read may land at any time after the reservation, and the two channels run at
-any relative speed. The OLT is modelled as a receiver that puts envelopes in
-sequence order and checks that each one starts where the one before it ended.
+any relative speed. While the cache is empty a free can go either to the cache
+or to a chain, because in the block the room in a cache depends on the cell's
+bank group and on the fill from the free list. The OLT is modelled as a
+receiver that puts envelopes in sequence order and checks that each one starts
+where the one before it ended.
 
 The model checks the following, at every step or in every state:
 
@@ -81,10 +117,19 @@ The model checks the following, at every step or in every state:
      - check
    * - ownership
      - no read or link-entry read of a cell that is not held, no read of an
-       unwritten cell, no link entry written into a cell that is not held, no
-       free of a cell that is not held, the free list holds exactly the free
-       cells in order, and the fresh counter, free list and queue count add up
-       to the buffer
+       unwritten cell, no free of a cell that is not held, and no link entry
+       written into a cell that is not held, except the flush's write into the
+       last cell of its chain
+   * - free cells
+     - the fresh counter, free list, cache, chains and queue count add up to
+       the buffer, and every free cell is in exactly one of the free list, the
+       cache and the chains. The free list follows its entries from the head,
+       and every entry that an allocation follows points at the free cell that
+       is next in the list.
+   * - chains
+     - the cells of a chain are linked in order by the entries that ingress
+       wrote, a cell joins a chain only where the chain's last entry points at
+       it, and ingress waits for a cell only while a chain holds one
    * - data
      - each quantum that lands is the one written at that position of the
        stream, with the right frame-end marker
@@ -94,11 +139,14 @@ The model checks the following, at every step or in every state:
    * - deadlock
      - every state has a step that changes it (a dropped frame changes
        nothing), and from every state the buffer can drain to no held cell
-       (a liveness property)
+       and every chain can reach the free list (two liveness properties)
 
 The covers show that a free waits for the other channel, that both channels
 hold reads of one cell, and that cells are taken from a free list of two or
-more.
+more. For the chains they show a chain of two cells, the flush of a chain that
+ends in a queue's former tail, a free to the cache that closes a chain, and
+ingress waiting for a flush. Before the chains were added the model had
+1,197,633 states and ran in 13 s.
 
 The model leaves out the byte level. A quantum that holds the end of one frame
 and the start of the next covers two cells, which is the same to the protocol
@@ -111,11 +159,26 @@ next cell is allocated). A second queue and its sharing of the free list are
 left out, because two queues with limits that add up to 3 cells allow no frame
 of 2 cells.
 
+The free path is cut down as well. There is no fill of the cache from the free
+list, since an allocation takes the cache or the list head directly. A chain
+holds at most 2 cells here, because a reservation covers at most 2 cells, so
+the chain limit of 32 cells is never reached. A flush can happen in any state,
+which covers every reason the block has for one (the limit, a free that does
+not follow, a free to a cache and an empty list) and every macro cycle that it
+waits for. In the block the old tail's entry is written one cycle after the
+allocation, and the tail can be freed in that cycle. The write then goes into
+a free cell. That is harmless in a cache, because the cell's entry is written
+again before anything reads it, and in a chain because the link manager
+flushes only in a cycle in which the macro has no registered access, so the
+flush overwrites the stale entry. The model writes the entry in the allocation
+step and does not check that order.
+
 Decisions
 ~~~~~~~~~
 
 The ownership rule leaves open how the scheduler finds the cell of its next
-read position. The following was chosen, and the model checks it:
+read position, and the free path leaves open when a free may join a chain. The
+following was chosen, and the model checks it:
 
 1. The scheduler walks the link entries of a range when it reserves it, and
    hands the channel the cells together with their frame ends.
@@ -127,11 +190,23 @@ read position. The following was chosen, and the model checks it:
    reservation is then the one just before, and it ends in that cell. The
    model asserts this, so the RTL can defer the free with one comparison
    against the other channel's last cell instead of searching its range.
+4. A free follows when the cell fetch flags it (``release_follows``).
+   The cell is not the first cell of its reservation, and the channel's free
+   before it came with its read. A deferred read or a deferred free of the
+   channel in between clears the flag. The link manager adds a free that
+   follows to the chain only while the chain is open, and a free to the cache
+   closes it.
+5. Allocation takes the fresh counter first, then the cache, then the list
+   head.
+6. A flush onto an empty list writes an entry that is never read, and the
+   model leaves its next cell undefined. The model also leaves the last entry
+   of a chain that can no longer grow undefined until the flush writes it.
 
 Counterexamples
 ~~~~~~~~~~~~~~~
 
 The protocol as first stated failed in two ways, and one rule had to be added.
+With the chains the model found no new counterexample at this size.
 
 **The tail cell is freed and then linked.** A frame of 2 quanta is stored in
 cell 0 and published. Channel 1 reserves both quanta, both land, and cell 0 is
@@ -183,6 +258,67 @@ other channel holds an envelope of that queue that is half the sequence space
        channel 0 sends more than 128 short envelopes of the same queue. The
        scoreboard rebuilds the stream in sequence order and must find it
        whole.
+
+Chain rules
+~~~~~~~~~~~
+
+Each rule that closes a chain was taken out of the model in turn, and each
+time the model failed the check that a chain grows only by the cell that its
+last entry points at. The traces are short:
+
+**A free to the cache leaves the chain open** (3,590 states). A frame of 2
+quanta is in cell 0, and channel 0 reserves both quanta. A frame of 1 quantum
+gets cell 1, so cell 0's entry points at cell 1. Cell 0 is freed and opens
+channel 0's chain. A frame of 1 quantum gets cell 2. Channel 0 reserves cells
+1 and 2, one quantum each. Cell 1 goes to the cache, and cell 2 follows it.
+Had it joined the chain, the flush would have put cell 1 on the free list
+while it was in the cache, so that it could be handed out twice, and cell 2
+would have been lost.
+
+**A deferred read leaves the chain open** (3,833 states). A frame of 2 quanta
+is in cell 0, and channel 0 reads it in two reservations. Cell 0 is still the
+tail when it is freed, so its entry is unwritten, and it opens channel 0's
+chain. Frames of 2 quanta and 1 quantum get cells 1 and 2. Channel 1 reserves
+quantum 0 of cell 1, and channel 0 reserves quantum 1 of cell 1 and cell 2.
+Channel 0's read of cell 1 lands first, so its free waits for channel 1. Then
+cell 2 lands. It is not the first cell of its reservation, but the cell freed
+before it on channel 0 is cell 0, and joining would put cell 0's unwritten
+entry into the free list.
+
+**A deferred free opens a chain that can grow** (12,805 states). A frame of 2
+quanta is in cell 0. Channel 0 reserves quantum 0 and channel 1 quantum 1. A
+frame of 3 quanta gets cells 1 and 2. Channel 1's read lands first, so its free
+of cell 0 waits, and then channel 0's read lands. Channel 0 reserves quantum 0
+of cell 1, and channel 1 reserves quantum 1 of cell 1 and cell 2. Channel 1's
+read of cell 1 lands and its free waits for channel 0. The deferred free of
+cell 0 goes ahead and opens channel 1's chain, and channel 1's read of cell 2
+lands. Joining would put cell 2 behind cell 0, whose entry points at cell 1,
+which is still held.
+
+The cell fetch avoids the second and third case with its flag, and the link
+manager avoids the first by closing the chain. A wider rule also passed, in
+which a free that is not the first of its reservation joins whenever the
+chain's last cell is the cell before it in the reservation, even after a
+deferred read or a deferred free (8,703,215 states, 178 s). So the fetch's
+flag is stricter than it needs to be, but it keeps the link manager from
+comparing cell numbers.
+
+.. list-table:: Bench cases for the chain rules (not yet in the bench)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - bench case
+   * - free to a cache
+     - Both channels read ranges of two or more cells while the caches are
+       nearly full, so that the first cell of a range goes to a cache and the
+       cells after it go to a chain. The free list must hand out every cell
+       once, and ``FREE_CELLS`` must return to 1024.
+   * - deferred read and deferred free
+     - Ranges start inside a cell whose earlier quanta the other channel has
+       reserved, with that channel's PCS ready held low for a while, and go on
+       into further cells, so that the free of the shared cell waits while the
+       cells after it are freed. The same checks apply.
 
 Read pipeline
 -------------
@@ -305,3 +441,9 @@ What the specification and the RTL must take up
   specification gives a bound on the write's wait by another rule.
 * The link manager forwards a link entry that is written and read in the same
   cycle.
+* The cell fetch flags a free as following only for a cell that is not the
+  first of its range, and clears the flag on a deferred read and a deferred
+  release. The link manager closes a channel's chain after a release of that
+  channel to a cache.
+* The link manager flushes a chain whose last cell is a former tail only after
+  ingress has written that cell's entry.
