@@ -210,6 +210,13 @@ task automatic finish_bench();
     $display("BENCH %0d envelopes cut at the margin, %0d at 65528 bytes", margin_cuts, length_cuts);
   if (rpt_words > 0)
     $display("BENCH %0d report words, closest %0d cycles apart", rpt_words, rpt_min_gap);
+`ifdef CALYPSO_LINK_CHECK
+  $display("BENCH link entries: %0d releases into chains, %0d to a cache while the channel's chain held cells; %0d flushes, %0d of 32 cells, %0d onto an empty list (%0d after fills had emptied it); %0d fill reads",
+           dut.links.link_entry_check.chained_releases, dut.links.link_entry_check.cached_in_chain,
+           dut.links.link_entry_check.flushes, dut.links.link_entry_check.full_flushes,
+           dut.links.link_entry_check.empty_flushes, dut.links.link_entry_check.ran_empty_flushes,
+           dut.links.link_entry_check.fill_reads);
+`endif
   if (checks < 100)
     fail($sformatf("only %0d checks were made", checks));
   if (errors == 0)
