@@ -295,6 +295,7 @@ endtask
 `include "bench_run_behind_fetch_busy.svh"
 `include "bench_run_both_channels_macro_pairs.svh"
 `include "bench_run_both_channels_one_macro.svh"
+`include "bench_run_chains_list_empty.svh"
 `endif
 
 initial begin
@@ -355,6 +356,7 @@ initial begin
     "behind_fetch_busy": run_behind_fetch_busy();
     "both_channels_macro_pairs": run_both_channels_macro_pairs();
     "both_channels_one_macro": run_both_channels_one_macro();
+    "chains_list_empty": run_chains_list_empty();
 `endif
     default: fail($sformatf("unknown test %s", test_name));
   endcase

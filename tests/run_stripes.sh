@@ -87,6 +87,9 @@ runs=(
   "+test=both_channels_macro_pairs"
   # listed miss: both channels on two queues whose link entries share one macro need about 1.7 of its accesses a cycle
   "+test=both_channels_one_macro"
+  # both channels on frames of 8 to 10 bytes from a full buffer while ingress takes the cells back,
+  # so that the free list runs empty while chains are open
+  "+test=chains_list_empty"
 )
 
 rtl=(rtl/calypso_pkg.sv)
