@@ -1366,7 +1366,7 @@ own test target, and the reference model in ``model/`` writes the case files of
 ``tests/cases/`` and checks itself. The test target also runs the 16
 ``random`` seeds that failed once in the regression before the base layers
 of release 1.2, because the sign-off command takes twelve runs at most.
-Twenty-two directed runs go there for the same reason. ``behind_short_burst``
+Twenty-five directed runs go there for the same reason. ``behind_short_burst``
 and its three variants (``_lead32``, ``_tick3``, ``_shared``) reserve a long
 grant's first envelope during a short burst and check that a header that
 follows idles belongs to an envelope sized with the margin.
@@ -1382,7 +1382,13 @@ needs, and ``one_group_both_channels`` has both channels read 8-byte frames of
 one group while writes of that group wait. ``both_channels_small`` has both
 channels read ranges of frames of 8 to 10 bytes in four rounds, after the free
 list has left its reset order, and checks that no idle comes inside an
-envelope and that the counters stay 0. ``margin_floor_512`` sizes later
+envelope and that the counters stay 0. ``chains_list_empty`` does the same in
+three rounds that each start with all 1024 cells holding frames, while
+ingress offers 8-byte frames to another queue whose limit the bench raises as
+the reads free cells. It also checks that the link-entry check (below) saw,
+during the bursts, a chain flushed onto a free list that fills had emptied,
+chains of 32 cells and releases to a cache while the channel's chain held
+cells. ``margin_floor_512`` sizes later
 envelopes with the floor over frames of 11 to 40 bytes, whose headers come
 from part-filled cells.
 ``chain_after_3_words`` and ``chain_after_2_words`` chain grants behind bursts
@@ -1418,8 +1424,15 @@ pass-through output with the input of 3 cycles before, in every cycle. In the
 project's own RTL builds (``tests/run_stripes.sh``) a check bound into the link
 manager fails any read of a link macro for a cell whose entry has not been
 written since the cell was handed out, which holds a queue's tail to its tail
-registers and the link macros to rule 1 of "Ownership and freeing". The
-Murphi models of the buffer protocol and the read pipeline run with ``make
+registers and the link macros to rule 1 of "Ownership and freeing". The same
+check keeps its own copy of both release chains and of the free list, built
+from the entry writes at the macro pins and the link manager's release,
+flush and fill signals. It fails a release that extends a chain unless it
+follows the channel's previous release and is the cell that the chain's last
+entry points at, a flush that writes any entry but its chain's last one or
+any link but the list head, a fill read of any cell but the list head, an
+entry write inside a chain or on the list, and a client read of a free cell.
+The Murphi models of the buffer protocol and the read pipeline run with ``make
 model``, outside CI.
 
 Not run, measured or fixed yet:
