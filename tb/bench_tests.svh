@@ -210,6 +210,13 @@ task automatic finish_bench();
     $display("BENCH %0d envelopes cut at the margin, %0d at 65528 bytes", margin_cuts, length_cuts);
   if (rpt_words > 0)
     $display("BENCH %0d report words, closest %0d cycles apart", rpt_words, rpt_min_gap);
+`ifdef CALYPSO_LINK_CHECK
+  $display("BENCH link entries: %0d releases into chains, %0d to a cache while the channel's chain held cells; %0d flushes, %0d of 32 cells, %0d onto an empty list (%0d after fills had emptied it); %0d fill reads",
+           dut.links.link_entry_check.chained_releases, dut.links.link_entry_check.cached_in_chain,
+           dut.links.link_entry_check.flushes, dut.links.link_entry_check.full_flushes,
+           dut.links.link_entry_check.empty_flushes, dut.links.link_entry_check.ran_empty_flushes,
+           dut.links.link_entry_check.fill_reads);
+`endif
   if (checks < 100)
     fail($sformatf("only %0d checks were made", checks));
   if (errors == 0)
@@ -288,6 +295,7 @@ endtask
 `include "bench_run_behind_fetch_busy.svh"
 `include "bench_run_both_channels_macro_pairs.svh"
 `include "bench_run_both_channels_one_macro.svh"
+`include "bench_run_chains_list_empty.svh"
 `endif
 
 initial begin
@@ -348,6 +356,7 @@ initial begin
     "behind_fetch_busy": run_behind_fetch_busy();
     "both_channels_macro_pairs": run_both_channels_macro_pairs();
     "both_channels_one_macro": run_both_channels_one_macro();
+    "chains_list_empty": run_chains_list_empty();
 `endif
     default: fail($sformatf("unknown test %s", test_name));
   endcase
