@@ -87,6 +87,8 @@ runs=(
   "+test=both_channels_macro_pairs"
   # listed miss: both channels on two queues whose link entries share one macro need about 1.7 of its accesses a cycle
   "+test=both_channels_one_macro"
+  # listed miss: the same macro with ingress during the bursts takes both channels' link reads and the link writes of the cells that ingress takes
+  "+test=both_channels_one_macro_ingress"
 )
 
 rtl=(rtl/calypso_pkg.sv)
