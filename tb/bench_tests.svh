@@ -296,6 +296,7 @@ endtask
 `include "bench_run_both_channels_macro_pairs.svh"
 `include "bench_run_both_channels_one_macro.svh"
 `include "bench_run_chains_list_empty.svh"
+`include "bench_run_both_channels_one_macro_ingress.svh"
 `endif
 
 initial begin
@@ -357,6 +358,7 @@ initial begin
     "both_channels_macro_pairs": run_both_channels_macro_pairs();
     "both_channels_one_macro": run_both_channels_one_macro();
     "chains_list_empty": run_chains_list_empty();
+    "both_channels_one_macro_ingress": run_both_channels_one_macro_ingress();
 `endif
     default: fail($sformatf("unknown test %s", test_name));
   endcase

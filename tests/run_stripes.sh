@@ -90,6 +90,8 @@ runs=(
   # both channels on frames of 8 to 10 bytes from a full buffer while ingress takes the cells back,
   # so that the free list runs empty while chains are open
   "+test=chains_list_empty"
+  # listed miss: the same macro with ingress during the bursts takes both channels' link reads and the link writes of the cells that ingress takes
+  "+test=both_channels_one_macro_ingress"
 )
 
 rtl=(rtl/calypso_pkg.sv)
