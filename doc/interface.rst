@@ -461,7 +461,25 @@ words beyond the burst are not sent and ``OVERRUNn`` is counted.
 The fetch keeps up with the PCS for every frame length and every ready
 pattern that "Streams" allows, whichever bank groups the cells of a range lie
 in and with both channels reading at once, so neither counter moves in
-operation within this specification.
+operation within this specification, with one exception. The link entry of
+each cell lies in one of four link macros, each of which takes one access a
+cycle, and which cells a frame gets is not visible at the ports. When both
+channels read ranges of 8-byte frames at 3 ready cycles in 7 whose cells all
+keep their entries in one macro, their link reads take about 0.86 of that
+macro's cycles. Ingress that takes cells while they read writes one link
+entry for each cell that it takes, in the macro of its queue's previous
+tail, and once the cells that the channels free are taken again these
+writes fall on the same macro. With the other link traffic they can then
+need more than one access a cycle, the fetch falls behind, idles can come
+inside both envelopes, and ``UNDERRUNn`` and ``OVERRUNn`` count. In the
+testbench at 256 bits that happened with cells taken at one in 8 cycles
+(frames of 72 bytes at 51 Gb/s, or of 512 bytes at one word a cycle), and
+not at one in 16 cycles (72 bytes at 25 Gb/s). After a
+reset, 96 frames of 8 bytes into queue 7, sent on channel 0, then 58 rounds
+of seven frames (8 bytes into queue 0, 256 into queue 2, 8 into queue 5, 256
+into queue 2, 8 into queue 0, 256 into queue 2, 8 into queue 5), with queues
+0 and 5 then read on both channels at once while frames of 72 bytes arrive
+for them at one word a cycle, give such a case.
 
 Reservations of one queue are made one at a time. When both channels reserve
 from one queue in the same cycle, channel 0 takes the first range. If channel 0

@@ -678,6 +678,27 @@ follow-on reads are decided too late in the cycle to weigh in the choice, so
 a release whose flush loses its macro to a follow-on read lets the other
 channel's release try in the next cycle.
 
+With both ranges in one macro, a release that opens a chain still waits for
+a cycle of that macro for the old chain's flush. In
+``both_channels_one_macro`` up to 7 releases of one channel waited, and the
+release count held that channel's stripe issue for 3 cycles (a probe of the
+release list, run record "Mends of the RTL for release 1.5").
+
+Ingress takes macro cycles as well. Each cell that it takes writes the entry
+of its queue's previous tail, as a registered access that a follow-on read
+yields to, and each release that a cache takes while its channel holds a
+chain closes the chain, which costs a flush. Once the cells that the
+channels free are taken again, their queues' tails keep their entries in the
+macro that the channels read, so with both ranges in one macro and ingress
+taking r cells a cycle, that macro needs about 0.86 + r accesses a cycle for
+the link reads and tail writes alone, and up to r flushes more. At r = 1/8
+(72-byte frames at 51 Gb/s, or 512-byte frames at one word a cycle) the
+fetch falls behind (``both_channels_one_macro_ingress``), and at r = 1/16 it
+kept up. That is the exception that "Calypso-MCRS interface", section
+"Envelopes", states. With the entries of a range spread over the four macros,
+as they are unless the fill order gathers them, each macro sees about a
+quarter of this on average.
+
 The stripes keep up at 3 in 7 for every frame length while no other channel
 reads the range's group. When both channels read one group and its writes
 always wait, a channel keeps 3.43 stripes in 8 cycles. That covers the 3.23
