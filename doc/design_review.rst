@@ -517,8 +517,77 @@ came from it.
        the link reads and free-list writes of both channels. Idles come
        inside both envelopes at every width.
      - major
-     - None in this release. A range's freed cells could go back to the
-       free list as one chain, already linked through their entries, with
-       one write for the chain. The interface states the case as an
+     - Mended in release 1.5. A channel's freed cells that the caches can't
+       take go back to the free list as chains, already linked through
+       their entries, with one write for a chain (commit 64afbfe).
+     - ``both_channels_one_macro``
+
+Release 1.5 review
+------------------
+
+Release 1.5 changed the plan in the link manager and the cell fetch: freed
+cells that the caches can't take are gathered into a chain per channel and
+go onto the free list with one write of the chain's last entry, and the fill
+waits while a chain is to be flushed. The change was read against the
+requirements, the plan and the interface, and worked through in throwaway
+runs of the bench at 256 bits. Both channels on one link macro without
+ingress, both scans running alone on one macro, shared first cells and
+deferred releases among short ranges under heavy ingress, four resets of 8
+cycles in mid-burst with chains open, short ranges that each cost a flush, a
+queue's tail freed while ingress writes its entry, the list running empty
+with chains open, and the arithmetic of F = 27 and of the 63-cycle bound
+were worked through without a fault beyond those below. The buffer
+ownership model was extended with the chains and passed ("Protocol
+models").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 12 28 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - From reset, 96 frames of 8 bytes into queue 7, sent on channel 0,
+       then 58 rounds of seven frames (8 bytes into queue 0, 256 into queue
+       2, 8 into queue 5, 256 into 2, 8 into 0, 256 into 2, 8 into 5), so
+       that the cells of queues 0 and 5 keep their entries in macro 0. Both
+       channels read queues 0 and 5 at once (grants of 130 words, PCS ready
+       in 3 adjacent cycles of 7) while frames of 72 bytes arrive for them
+       at one word a cycle. The freed cells are taken again, so each cell
+       that ingress takes writes an entry in macro 0, which then needs about
+       0.86 + 0.22 accesses a cycle. Idles come inside both envelopes,
+       ``UNDERRUN0`` 18 and ``UNDERRUN1`` 10, at every width.
+     - major
+     - None in this release. The ingress tail writes could wait for a free
+       macro cycle within the cycles before the new cell's frame is
+       published, and a release could open a second chain while the first
+       waits for its flush. The interface states the case as its one
        exception.
-     - ``both_channels_one_macro``, a listed miss of ``make test``
+     - ``both_channels_one_macro_ingress``, a listed miss of ``make test``
+   * - 2
+     - The bench's link-entry check cleared a freed cell's written state and
+       expected a spill write for it, so the fill reads of a chain's inner
+       cells, whose entries still hold the queue's link, failed it.
+     - major
+     - The check keeps its own copy of both chains and of the free list,
+       built from the entry writes at the macro pins, and judges releases,
+       flushes and fill reads against them (commit c94dcba, before the
+       release's runs).
+     - ``make test``, every run
+   * - 3
+     - The plan gave the margin floor a reserve of 12 lost link cycles in
+       "Envelope margin" and of 8 in its list of what is not run.
+     - minor
+     - One figure, 12 cycles, which cover six losses to the other channel's
+       chase (commit cce6744).
+     - derived only
+   * - 4
+     - The plan's "Reset" did not say that reset empties the chains, the
+       caches and the free list.
+     - minor
+     - The plan lists them (commit cce6744).
+     - a throwaway run of the review (four resets of 8 cycles in mid-burst),
+       not in the bench
