@@ -288,6 +288,7 @@ endtask
 `include "bench_run_behind_fetch_busy.svh"
 `include "bench_run_both_channels_macro_pairs.svh"
 `include "bench_run_both_channels_one_macro.svh"
+`include "bench_run_both_channels_two_macros.svh"
 `endif
 
 initial begin
@@ -348,6 +349,7 @@ initial begin
     "behind_fetch_busy": run_behind_fetch_busy();
     "both_channels_macro_pairs": run_both_channels_macro_pairs();
     "both_channels_one_macro": run_both_channels_one_macro();
+    "both_channels_two_macros": run_both_channels_two_macros();
 `endif
     default: fail($sformatf("unknown test %s", test_name));
   endcase
