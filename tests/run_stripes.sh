@@ -85,6 +85,8 @@ runs=(
   "+test=behind_fetch_busy"
   # both channels on two queues of 8-byte frames whose link entries share two macros, PCS ready in 3 of 7 cycles
   "+test=both_channels_macro_pairs"
+  # both channels on frames of 8 to 10 bytes behind frames of 1985 bytes, in two settings of six rounds
+  "+test=both_channels_two_macros"
   # listed miss: both channels on two queues whose link entries share one macro need about 1.7 of its accesses a cycle
   "+test=both_channels_one_macro"
 )
