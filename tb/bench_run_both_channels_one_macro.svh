@@ -35,7 +35,7 @@ task automatic run_both_channels_one_macro();
   limits[5] = 88;
   set_limits(limits);
   reg_write_wait(A_SYNC_WORDS, 4);
-  reg_write_wait(A_FETCH_LEAD, fetch_lead_floor() + 10);
+  short_burst_setup(4, fetch_lead_floor() + 10, fetch_lead_floor() + 10, full_time_scale());
   fixed_ready(7'b0000111);
 
   // 16 cells a round
