@@ -297,6 +297,7 @@ endtask
 `include "bench_run_both_channels_one_macro.svh"
 `include "bench_run_chains_list_empty.svh"
 `include "bench_run_both_channels_one_macro_ingress.svh"
+`include "bench_run_both_channels_two_macros.svh"
 `endif
 
 initial begin
@@ -359,6 +360,7 @@ initial begin
     "both_channels_one_macro": run_both_channels_one_macro();
     "chains_list_empty": run_chains_list_empty();
     "both_channels_one_macro_ingress": run_both_channels_one_macro_ingress();
+    "both_channels_two_macros": run_both_channels_two_macros();
 `endif
     default: fail($sformatf("unknown test %s", test_name));
   endcase

@@ -85,13 +85,16 @@ runs=(
   "+test=behind_fetch_busy"
   # both channels on two queues of 8-byte frames whose link entries share two macros, PCS ready in 3 of 7 cycles
   "+test=both_channels_macro_pairs"
-  # listed miss: both channels on two queues whose link entries share one macro need about 1.7 of its accesses a cycle
+  # both channels on frames of 8 to 10 bytes behind frames of 1985 bytes, in two settings of six rounds
+  "+test=both_channels_two_macros"
+  # both channels on two queues of 8-byte frames whose link entries share one macro
   "+test=both_channels_one_macro"
+  # listed miss: the same macro with ingress during the bursts takes both channels' link reads and
+  # the link writes of the cells that ingress takes
+  "+test=both_channels_one_macro_ingress"
   # both channels on frames of 8 to 10 bytes from a full buffer while ingress takes the cells back,
   # so that the free list runs empty while chains are open
   "+test=chains_list_empty"
-  # listed miss: the same macro with ingress during the bursts takes both channels' link reads and the link writes of the cells that ingress takes
-  "+test=both_channels_one_macro_ingress"
 )
 
 rtl=(rtl/calypso_pkg.sv)
