@@ -299,6 +299,34 @@ cases named above. A late first envelope now leaves up to the margin of its
 burst as idles, which an OLT that follows the interface already allows for.
 No register, port or reset rule changed.
 
+Release 1.5
+-----------
+
+The views of release 1.5 ("Calypso-MCRS releases", section "Release 1.5")
+differ from those of 1.4 as follows.
+
+- Software. ``ID`` and ``METAL_REV`` read as in 1.4, and no register
+  changed.
+- Envelopes. With no cell handed out, the fetch now keeps up when both
+  channels read ranges of small frames whose link entries lie in one or two
+  of the four link macros. The one exception left is such a placement in one
+  macro while ingress takes cells at a high rate ("Calypso-MCRS interface",
+  section "Envelopes"). The workload run's figures are those of 1.4.
+- Scan. The chains hold 1,796 flops each, 21,552 in all with the 48 spare
+  flops, against 1,788 or 1,789 in 1.4, so the chip's scan patterns must be
+  generated again.
+- Clock. The mean insertion delay at the 21,552 register clock pins is
+  340.5 ps at SS and 206.5 ps at FF in the flow's clock report, against
+  341.3 and 208.0 ps for release 1.4.
+
+In a clean clone of the release layout (final DEF sha256 2c64afb2...),
+``make handoff`` passed, and ``make handoff-diff`` against the views of
+release 1.4 found no pin added, removed or moved and the same outline and
+obstructions. 1,624 arcs at SS and 1,608 at FF moved by more than 1 ps, 469
+pins changed capacitance by more than 0.3 fF, and 1,660 constraint lines
+differ in each mode, only in the register named by ``-reference_pin``. The
+chip must be timed again with the new models.
+
 Release 1.4
 -----------
 
