@@ -21,8 +21,8 @@ lost its macro to a follow-on read in step with the chases. The releases
 backed up, and the cell fetch issues no stripe while its reads in flight and
 waiting releases are more than 6. A probe of the cell fetch (a count of the
 cycles in which only that term held a ready stripe, and of the most releases
-waiting, added to a scratch copy) shows it on fc83cb2 and on the mend, at
-256 bits:
+waiting, added to a scratch copy built without the link-entry check) shows
+it on fc83cb2 and on the mend, with the bench of this release at 256 bits:
 
 .. list-table::
    :header-rows: 1
@@ -31,6 +31,9 @@ waiting, added to a scratch copy) shows it on fc83cb2 and on the mend, at
    * - run
      - fc83cb2, channel 0 / 1: cycles held, most waiting
      - mend, channel 0 / 1
+   * - ``both_channels_two_macros``
+     - 80 / 78 cycles, 7 / 7
+     - 0 / 0, 1 / 2
    * - ``both_channels_one_macro``
      - 44 / 27 cycles, 7 / 6
      - 3 / 0 cycles, 7 / 4
@@ -40,6 +43,9 @@ waiting, added to a scratch copy) shows it on fc83cb2 and on the mend, at
    * - ``both_channels_small``
      - 0 / 0, 4 / 4
      - 0 / 0, 1 / 1
+   * - ``chains_list_empty``
+     - 38 / 8 cycles, 6 / 6
+     - 0 / 0, 1 / 2
    * - ``workload``, ``small_cells_8_10``, ``random`` seed 1
      - 0 / 0, at most 1
      - 0 / 0, at most 1
@@ -77,6 +83,12 @@ states ("Protocol models").
 Runs
 ----
 
+The runs of ``make test`` were built from this release's bench, with the
+link-entry check, on the mended RTL at 128, 256 and 512 bits: 54 of 55 pass
+at each width, and ``both_channels_one_macro_ingress`` fails (listed miss).
+For fc83cb2 the same bench was built without the check, which needs the
+link manager's new signals.
+
 .. list-table::
    :header-rows: 1
    :widths: 24 40 36
@@ -98,7 +110,8 @@ Runs
      - passes at 128, 256 and 512
    * - ``both_channels_one_macro_ingress`` (design review of release 1.5,
        row 1)
-     - fails at every width
+     - "pcs1 sends an idle inside an envelope of 928 bytes, with 78 of its
+       quanta due" (cycle 9551), at every width
      - fails at every width (listed miss): "pcs0 sends an idle inside an
        envelope of 928 bytes, with 51 of its quanta due" (cycle 9614),
        ``UNDERRUN0`` 18, ``UNDERRUN1`` 10
