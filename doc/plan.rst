@@ -717,8 +717,8 @@ Gb/s. 50 Gb/s of frame data takes 96.93% of that, which leaves 3.07% of the
 slots for sync words, headers, padding, idles and gaps.
 
 The workload run sets the following, and the budget below is derived for it.
-The figures that the run printed for release 1.4 are in the run record
-"Release 1.4 run".
+The figures that the run printed for release 1.5 are in the run record
+"Release 1.5 run".
 
 ====================  ========================================================
 setting               value in the workload run
@@ -826,7 +826,7 @@ Floorplan
          pass-through orange, channel 0 red, channel 1 purple, link manager
          and scheduler teal, arbiter, register file and report yellow
 
-The picture shows the final layout of release 1.4
+The picture shows the final layout of release 1.5
 without wires: the 40 macros in grey, the registers of each unit in colour
 (cell buffer groups and their stations in the pin channels blue, the write
 station and ingress green, the three pass-through stations orange, channel 0
