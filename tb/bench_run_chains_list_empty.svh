@@ -45,8 +45,8 @@ endtask
 task automatic list_empty_round(int round, int scale);
   int limits [16];
   int sync_words;
-  int laser_lead;
-  int fetch_lead;
+  int laser_ticks;
+  int fetch_ticks;
   int bytes [2];
   int lengths [2];
   int want;
@@ -58,12 +58,12 @@ task automatic list_empty_round(int round, int scale);
   string where;
   where = $sformatf("chains with the free list empty, round %0d", round);
 
-  // settings of the round
+  // Settings of the round. At 7 cycles a tick and up to 4 sync words, the laser and the fetch
+  // need to start at least 9 ticks ahead of the burst for its first header to be in time.
   sync_words = both_small_draw(0, 4);
-  reg_write_wait(A_SYNC_WORDS, sync_words);
-  laser_lead = fetch_lead_floor() + both_small_draw(0, 6);
-  fetch_lead = fetch_lead_floor() + both_small_draw(0, 6);
-  short_burst_setup(sync_words, laser_lead, fetch_lead, scale);
+  laser_ticks = 9 + both_small_draw(0, 6);
+  fetch_ticks = 9 + both_small_draw(0, 6);
+  short_burst_setup(sync_words, laser_ticks, fetch_ticks, scale);
   limits = '{default: 0};
   limits[0] = LIST_EMPTY_READ_LIMIT;
   limits[1] = LIST_EMPTY_READ_LIMIT;
@@ -103,7 +103,7 @@ task automatic list_empty_round(int round, int scale);
   reg_write_wait(A_QUEUE_LIMIT + 12'd1, 0);
 
   // grants, the two first starts 0 to 40 ticks apart
-  start[0] = mpcp_now + 32'(lead_max() + 4);
+  start[0] = mpcp_now + 32'((laser_ticks > fetch_ticks ? laser_ticks : fetch_ticks) + 4);
   start[1] = start[0] + 32'(both_small_draw(0, 40));
   for (int n = 0; n < 2; n++)
     lengths[n] = both_small_draw(300, 350);
@@ -162,7 +162,12 @@ task automatic list_empty_round(int round, int scale);
                      LIST_EMPTY_FRAMES + 1, n));
   end
   reg_read_wait(A_QUEUE_LIMIT + 12'd3, value);
-  $display("BENCH round %0d: queue 3 raised to %0d cells, %0d frames of it stored", round, value, qs[3].frames.size());
+  length = 0;
+  foreach (qs[3].frames[i])
+    if (qs[3].frames[i].status == F_TAKEN)
+      length++;
+  $display("BENCH round %0d: queue 3 raised to %0d cells, %0d frames taken and %0d offered while its limit changed",
+           round, value, length, qs[3].frames.size() - length);
 
   // queues 2 and 3 out before the next fill
   drain();

@@ -267,7 +267,7 @@ module link_entry_check (
       end
     end
 
-    // A read issued in the cycle of a release is judged as the cell stood then
+    // A read at the pins in the cycle after a release is judged as the cell stood before it
     released <= armed && !reset && release_done;
     released_cell <= release_cell[release_pick];
     granted <= read_grant;
