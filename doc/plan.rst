@@ -1396,7 +1396,7 @@ own test target, and the reference model in ``model/`` writes the case files of
 ``tests/cases/`` and checks itself. The test target also runs the 16
 ``random`` seeds that failed once in the regression before the base layers
 of release 1.2, because the sign-off command takes twelve runs at most.
-Twenty-five directed runs go there for the same reason. ``behind_short_burst``
+Twenty-seven directed runs go there for the same reason. ``behind_short_burst``
 and its three variants (``_lead32``, ``_tick3``, ``_shared``) reserve a long
 grant's first envelope during a short burst and check that a header that
 follows idles belongs to an envelope sized with the margin.
@@ -1418,7 +1418,12 @@ ingress offers 8-byte frames to another queue whose limit the bench raises as
 the reads free cells. It also checks that the link-entry check (below) saw,
 during the bursts, a chain flushed onto a free list that fills had emptied,
 chains of 32 cells and releases to a cache while the channel's chain held
-cells. ``margin_floor_512`` sizes later
+cells. ``both_channels_macro_pairs``, ``both_channels_two_macros`` and
+``both_channels_one_macro`` have both channels read 8-byte or 8-to-10-byte
+frames whose link entries the fill order puts in two macros or in one, and
+``both_channels_one_macro_ingress``, a listed miss, adds ingress into the
+same queues during the bursts (the exception of "Calypso-MCRS interface",
+section "Envelopes"). ``margin_floor_512`` sizes later
 envelopes with the floor over frames of 11 to 40 bytes, whose headers come
 from part-filled cells.
 ``chain_after_3_words`` and ``chain_after_2_words`` chain grants behind bursts
