@@ -1334,8 +1334,13 @@ The following rules are part of the design.
    wait of the oldest write to 6 cycles.
 9. The link manager forwards a link entry that is written and read in the
    same cycle.
+10. A freed cell joins its channel's chain only when it is the next cell of
+    the same range after the cell that the channel freed just before it. A
+    free to a cache, a deferred read and a deferred release stop the chain
+    from growing, and a chain whose last cell is a queue's former tail is
+    flushed only after ingress has written that cell's entry.
 
-All nine rules are held in the RTL. For rule 2 the envelope scheduler keeps,
+All ten rules are held in the RTL. For rule 2 the envelope scheduler keeps,
 for each queue, the channels whose latest reservation holds bytes of the cell
 at the read position. A range that ends inside a cell holds it, and the
 earlier holders keep it when the range lies within that one cell. A
@@ -1472,14 +1477,14 @@ model``, outside CI.
 
 Not run, measured or fixed yet:
 
-* In the release 1.4 run the sign-off command's bench caught 26 of the 30
+* In the release 1.5 run the sign-off command's bench caught 26 of the 30
   drawn mutants and 20 of 20 in control logic. Mutant 2 (the link manager's
   tail bypass) changes only the timing of link reads, which the interface
   leaves free, and the link-entry check of the bench's own RTL builds
   catches it, but the sign-off command's builds leave that check out.
   Mutant 8 (the arbiter flags a group when no write waits) shows only where
   both channels read one group while its writes wait. Mutant 9 is proved
-  equal at its unit's ports (``make mutant-proofs``). Mutant 31 (channel 1's
+  equal at its unit's ports (``make mutant-proofs``). Mutant 32 (channel 1's
   walk may follow on with its 4 records full) needs an entry that returns
   while the records are full, which no reachable state gives and the cell
   fetch asserts against.

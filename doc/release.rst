@@ -11,6 +11,10 @@ figures.
 =======  ==========  ============================  ==========================
 release  commit      run record                    what it brought
 =======  ==========  ============================  ==========================
+1.5      XXXXXXX     "Release 1.5 run"             the fault that 1.4 listed
+                                                   as its exception mended,
+                                                   freed cells back to the
+                                                   free list as chains
 1.4      8db0b25     "Release 1.4 run"             the two faults that 1.3
                                                    listed as exceptions
                                                    mended, one link chase a
@@ -61,6 +65,103 @@ files of both corners, the SDC of both modes, the pin order for both
 neighbors and the port budgets. The integration notes describe each view and
 how the chip should use it. ``make handoff-diff HANDOFF_OLD=<folder>``
 compares the views with those of an earlier release.
+
+Release 1.5
+-----------
+
+Release 1.5 is commit XXXXXXX, with the RTL, constraints and flow of commit
+d0249f0, built from the RTL in full. It mends the fault of release 1.4 that
+the interface of 1.4 listed as its exception, both channels reading small
+frames whose cells keep their link entries in one link macro, and the same
+fault with the entries in two macros, which 1.4 did not list. A channel's
+freed cells that the caches can't take now go back to the free list as
+chains, already linked through their entries, with one write for a chain.
+One input is left on which the fetch falls behind, both channels reading one
+link macro while ingress takes cells at a high rate, which the interface
+states as its one exception. In a clone of its commit the sign-off command
+with the release bars printed SIGNOFF PASS, and every own check passed (run
+record "Release 1.5 run").
+
+What changed
+~~~~~~~~~~~~
+
+- RTL, with runs of ``make test`` that fail on the RTL of release 1.4 (run
+  record "Mends of the RTL for release 1.5"). The cell fetch flags a release
+  that follows the one before it on its port as the next cell of the same
+  range. The link manager puts a release that no cache can take into its
+  channel's chain without an access to the macros, and puts a chain onto
+  the free list with one write of its last cell's entry, at 32 cells, when
+  the channel's next release does not follow, after a release of the channel
+  went to a cache, or when the list is empty. The spill of each freed cell
+  is gone.
+- Specification. "Calypso-MCRS interface", section "Envelopes", states that
+  the fetch keeps up with both channels reading at once, with one new
+  exception, and the plan's "Fetch rate" counts the macro load with chains
+  and with ingress.
+- Bench. Three directed runs joined ``make test``
+  (``both_channels_two_macros``, ``chains_list_empty`` and
+  ``both_channels_one_macro_ingress``, the last a listed miss);
+  ``both_channels_one_macro``, the listed miss of 1.4, passes, with the
+  leads and grant time that the interface gave it. The link-entry check
+  keeps its own copy of both chains and of the free list.
+- Models. The buffer ownership model has the chains, a cache and a
+  last-in first-out free list, and found no error ("Protocol models").
+
+What the chip must change
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing at the pins. The integration notes, section "Release 1.5", give the
+comparison of the views with those of release 1.4. The workload run's
+figures are those of 1.4.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The stripe width is 256 bits, which misses the planned 512 ("Calypso-MCRS
+  plan", section "Design"). Only 256 bits is laid out.
+- Both channels reading 8-byte frames whose cells lie in one bank group
+  while that group's writes always wait keep 3.43 stripes in 8 cycles,
+  exactly what the PCS takes at 3 in 7, so no cycle is in reserve. The bench
+  runs such a group with writes waiting for about one cell in 34 cycles.
+- Both channels reading 8-byte frames at 3 ready cycles in 7 whose cells
+  keep their link entries in one of the four link macros fall behind the PCS
+  while ingress takes cells at one in 8 cycles, because each cell that
+  ingress takes writes the entry of its queue's previous tail in that macro
+  ("Design review", section "Release 1.5 review", row 1).
+  ``both_channels_one_macro_ingress`` is a listed miss of ``make test``.
+- With both ranges' entries in one macro and no ingress, a release that
+  opens a chain waits for a free cycle of that macro for the old chain's
+  flush. ``both_channels_one_macro`` passes with up to 7 releases of one
+  channel waiting.
+- A grant that reaches the grant pins 10 to 8 cycles before the last word of
+  the burst before begins 1 or 2 ready slots late, and a frame that waits at
+  the input while its queue's limit is raised can be judged by the old limit
+  ("Design review", section "Release 1.2 review").
+- Global routing ends with 122 tracks of overflow, which detailed routing
+  clears with no marker.
+- The SRAMs are the platform's abstract macros with typical-only timing views.
+  Every path that touches them, the power figure and the IR drop are
+  estimates, and the macros' power is the specification's figure.
+- ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the
+  cells' pins and extracted no device. The DRC deck's rule classes that stock
+  blocks break are not judged.
+- Power comes from a bench run without cell delays, so glitch power is left
+  out.
+- The bus repeaters are placed by the flow's timing repair, not by a script
+  at the planned spacing. The bus-plan check holds every bus's longest wire
+  between repeaters to the limit that the plan derives from its delay per mm.
+- The release run caught 26 of the 30 drawn mutants and 20 of 20 in control
+  logic. Survivors: 2 (the link manager's tail bypass, caught by the
+  link-entry check of ``make test``), 8 (the arbiter flags a group when no
+  write waits), 9 (proved equal at its unit's ports) and 32 (channel 1's
+  walk following on with its records full, a state that no run reaches).
+- The buffer ownership model of "Protocol models" has the chains, but the
+  Murphi models were not changed or run for the scan list, the timing of
+  free-list traffic or the placement of link entries, nor for the follow-on
+  reads and slot yield of 1.3.
+- The trial patches of the metal-only ECO stage in ``tests/cases/`` were run
+  on the candidate layout of commit 3706c2b before release 1.2, not on this
+  layout. They stay outside the build and CI.
 
 Release 1.4
 -----------
@@ -545,6 +646,10 @@ failing test. These followed.
   interface listed as exceptions, and the choice between the channels'
   releases that the design review of the 1.4 candidate found, each shown by
   a failing run of ``make test`` (section "Release 1.4", "What changed").
+- Commit 64afbfe, release 1.5. The fault of release 1.4 that its interface
+  listed as its exception, and the same fault with the link entries in two
+  macros, each shown by a failing run of ``make test`` (section "Release
+  1.5", "What changed").
 
 =========  ==================================  ========  =========
 commit     RTL                                 cells     registers
@@ -557,6 +662,7 @@ b32f101    late first envelope takes margin    76,293    19,825
 f73e211    release 1.2 mends                   81,777    20,642
 34c9e85    release 1.3 mends                   83,334    20,740
 36c3bbd    release 1.4 mends                   87,120    21,409
+64afbfe    chains of freed cells               86,815    21,504
 =========  ==================================  ========  =========
 
 The cell counts are the synthesis script's own, with macros. The sign-off
@@ -586,4 +692,5 @@ Release 1.3 run                456caf2   PASS, release   release 1.3 (7967ba7)
 Release 1.4 candidate run      d13bb9c   FAIL            the 1.4 mends laid out, mutants and
                                                          clock slew left open
 Release 1.4 run                fa58c8c   PASS, release   release 1.4 (8db0b25)
+Release 1.5 run                42c4838   PASS, release   release 1.5 (XXXXXXX)
 =============================  ========  ==============  =====================================

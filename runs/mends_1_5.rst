@@ -116,6 +116,13 @@ link manager's new signals.
        envelope of 928 bytes, with 51 of its quanta due" (cycle 9614),
        ``UNDERRUN0`` 18, ``UNDERRUN1`` 10
 
+``random`` seeds 6001 to 6040 at 256 bits and 6001 to 6020 at 128 and 512
+pass on the mended RTL with the check (80 of 80). With mutant 2's patch
+(``tests/cases/mutants/mutant_2.diff``, the tail bypass of channel 0's scan)
+on a copy, the check fails 8 runs of the list at 256 bits, for example
+``envelopes``: "link macro read of cell 0x04a for channel 0 scan, but its
+entry is not written since the cell was handed out".
+
 The failure of ``both_channels_two_macros`` at 256 bits on fc83cb2 rests on
 one cycle of the bench's set-up: it comes only when the head grant's start
 tick is odd, and a version of the run that read the lasers one cycle later

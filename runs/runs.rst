@@ -520,3 +520,23 @@ standard cells only; the 40 macros add 24,227 um2 to every run.
      - 101
      - 0
      - 16,310 (sign-off); 26 of 30 and 20 of 20 mutants; clock slew 58.8 ps
+   * - `mends of the RTL for release 1.5 <mends_1_5.rst>`_, chains of freed cells, the bench's new runs on fc83cb2 and on the mended RTL
+     - 64afbfe, 6072e3f
+     - 128, 256, 512
+     - bench, synthesis
+     - -70 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - ``both_channels_two_macros`` and ``both_channels_one_macro`` fail on fc83cb2 and pass; 54 of 55 at each width, ``both_channels_one_macro_ingress`` fails (listed miss)
+   * - `release 1.5 run <release_1_5.rst>`_, ``signoff run --record`` on 2d959a0, then ``make signoff`` with the release bars on 42c4838, gate-level runs, hand-off and its comparison with 1.4
+     - d0249f0, 2d959a0, 42c4838
+     - 256
+     - sign-off, SIGNOFF PASS
+     - +19.9 (sign-off)
+     - 0
+     - +17.9 (sign-off, FF)
+     - 122
+     - 0
+     - 16,558 (sign-off); 26 of 30 and 20 of 20 mutants
