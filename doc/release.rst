@@ -11,7 +11,7 @@ figures.
 =======  ==========  ============================  ==========================
 release  commit      run record                    what it brought
 =======  ==========  ============================  ==========================
-1.5      XXXXXXX     "Release 1.5 run"             the fault that 1.4 listed
+1.5      42c4838     "Release 1.5 run"             the fault that 1.4 listed
                                                    as its exception mended,
                                                    freed cells back to the
                                                    free list as chains
@@ -69,7 +69,7 @@ compares the views with those of an earlier release.
 Release 1.5
 -----------
 
-Release 1.5 is commit XXXXXXX, with the RTL, constraints and flow of commit
+Release 1.5 is commit 42c4838, with the RTL, constraints and flow of commit
 d0249f0, built from the RTL in full. It mends the fault of release 1.4 that
 the interface of 1.4 listed as its exception, both channels reading small
 frames whose cells keep their link entries in one link macro, and the same
@@ -692,5 +692,5 @@ Release 1.3 run                456caf2   PASS, release   release 1.3 (7967ba7)
 Release 1.4 candidate run      d13bb9c   FAIL            the 1.4 mends laid out, mutants and
                                                          clock slew left open
 Release 1.4 run                fa58c8c   PASS, release   release 1.4 (8db0b25)
-Release 1.5 run                42c4838   PASS, release   release 1.5 (XXXXXXX)
+Release 1.5 run                42c4838   PASS, release   release 1.5 (42c4838)
 =============================  ========  ==============  =====================================

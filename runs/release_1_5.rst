@@ -1,7 +1,7 @@
 Release 1.5 run
 ===============
 
-Release 1.5 is commit XXXXXXX. Its RTL, constraints and flow are those of
+Release 1.5 is commit 42c4838. Its RTL, constraints and flow are those of
 commit d0249f0, the merge of the chains of freed cells ("Mends of the RTL for
 release 1.5"). Later commits add the bench's runs and link-entry check, the
 buffer ownership model, documents and run records, and 42c4838 adds the
@@ -90,3 +90,91 @@ mutant    change                                              why it survives
 
 Mutant 32 is mutant 31 of release 1.4, on the line where the cell fetch's
 new flag moved it.
+
+Sign-off
+--------
+
+``make signoff THREADS=8 SIGNOFF_ARGS="--release -j 12"`` on 42c4838, 69
+minutes with the own checks. ``make final`` rebuilt nothing.
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 1432 s
+   PASS  slack        36 of 36 items passed, 1508 s
+   PASS  gatesim      24 of 24 items passed, 3140 s
+   PASS  mutants      2 of 2 items passed, 3142 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS calypso: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+=======  ===========  ===========  ==========  ==========
+mode     setup SS     setup FF     hold SS     hold FF
+=======  ===========  ===========  ==========  ==========
+func     +19.9 ps     +156.3 ps    +41.3 ps    +17.9 ps
+shift    +3,119.6 ps  +3,299.2 ps  +41.3 ps    +17.9 ps
+=======  ===========  ===========  ==========  ==========
+
+=====================================  ==========================================
+figure                                 release 1.5 (release 1.4)
+=====================================  ==========================================
+synthesized cells, registers           86,775 and 21,504 without macros
+                                       (87,080 and 21,409)
+placed cells, cell area                109,132, 16,558 um2 (108,579, 16,310 um2)
+port-register skew                     12.5 ps, limit 35.5 (14.4)
+static IR drop                         2.76% (19.3 mV), the worse rail, at
+                                       208.3 mW (2.75% at 207.4 mW)
+coverage                               99.1% of lines, 98.6% of branches
+                                       (99.2%, 98.7%)
+mutants                                26 of 30, 20 of 20 in control logic
+                                       (26 of 30, 20 of 20)
+DRC deck                               0 judged violations; 127,009 markers in
+                                       the rule classes that stock blocks break
+workload at 256 bits                   51.263, 25.40, 25.40 Gb/s
+                                       (51.263, 25.40, 25.40)
+=====================================  ==========================================
+
+Every figure of the release run equals the record run's but the run times.
+
+Own checks
+----------
+
+``make signoff`` ended with "signoff: 25 passed, 0 failed", and each
+seen-to-fail case failed as it must.
+
+=========================  ===================================================
+check                      result
+=========================  ===================================================
+``check-floorplan``        0 failed; starting utilization 61.96% at RTL
+                           freeze, every register a scan flop (21,552)
+``check-slack``            flow's final report: setup +17.7 ps SS, +156.2 ps
+                           FF; hold +41.4 ps SS, +18.8 ps FF
+``equivalence``            final netlist equivalent to the RTL
+``check-scan``             12 of 12 chains, 21,552 flops shifted, each 1,796
+                           long
+``check-reset-x``          no control output unknown in 1,100 cycles
+``latency``                farthest group 0 (188.2 um): every hop +56.9 ps
+                           setup SS, +21.6 ps hold FF; any group +32.1 /
+                           +21.6 ps; pass-through +34.0 / +27.7 ps
+``check-busplan``          19 stations and 7 buses within tolerance, write
+                           bus 168.3 um between repeaters of 220
+``vt-share``               SLVT 13.05% of 109,132 logic cells
+``check-clock-slew``       55.0 ps SS, 40.9 ps FF, over 1,077 tree cells and
+                           21,592 clock pins, both modes
+``check-spares``           612 spares and 87 ties, 0.106 mW at SS
+``check-dont-use``         no cell of the don't-use list in the layout
+``mutant-proofs``          mutant 9 equal at its unit's ports; the fetch takes
+                           link responses only with their valid; mutant 2
+                           differs at the link manager's ports (depth 20)
+=========================  ===================================================
+
+Hand-off
+--------
+
+In the same clone, ``make handoff`` passed in 69 s, ``make handoff-fails``
+and ``make handoff-diff-fails`` failed as they must, and ``make
+handoff-diff`` against the views of release 1.4 (built from 8db0b25 in a
+clean clone, final DEF fed70668..., the release 1.4 layout) gave:
+
+.. code-block:: text
+
+   handoff-diff: pins 0 added, 0 removed, 0 moved; outline 0 changed; obstructions 0 shapes changed; arcs moved ss 1624, ff 1608; arcs added/removed ss 0/0, ff 0/0; capacitance ss 469, ff 469; sdc lines func -1660 +1660, shift -1660 +1660
+   handoff-diff: floorplan unchanged, timing changed, re-time the chip
