@@ -116,7 +116,8 @@ that comes after the stage. On the layout of the release 1.4 candidate two
 inputs under one ``BUFx12f`` that drives nine others read 60.1 and 60.3 ps,
 and after the rule 58.5 ps was the worst. On the layout of release 1.4 the
 rule resized two buffers, and the worst clock slew was 58.8 ps at SS ("Release
-1.4 run"). The stage then repairs slew,
+1.4 run"). On that of release 1.5 it resized none, and the worst was 55.0 ps
+("Release 1.5 run"). The stage then repairs slew,
 capacitance and setup, with 12 ps in hand, and hold with 10 ps. The setup margin is
 large because the nets that the stage routes again and the fill cost up to
 5.4 ps at the slow corner against the stage's own parasitics. Ends that the

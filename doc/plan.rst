@@ -1502,8 +1502,9 @@ Not run, measured or fixed yet:
   bound is derived for more.
 * The bounded searches of mutants 1 and 102 on ingress run only in ``make
   mutant-proofs-ingress`` and had not ended after 45 minutes.
-* Global routing ends with 101 tracks of overflow on the layout of release
-  1.4 (140 on that of release 1.3, 42 on that of release 1.1), which
+* Global routing ends with 122 tracks of overflow on the layout of release
+  1.5 (101 on that of release 1.4, 140 on that of release 1.3, 42 on that of
+  release 1.1), which
   detailed routing clears without a marker. Four rounds of attempts
   and what was found of the cause are in the run record "Global-route
   overflow".
