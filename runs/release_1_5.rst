@@ -178,3 +178,10 @@ clean clone, final DEF fed70668..., the release 1.4 layout) gave:
 
    handoff-diff: pins 0 added, 0 removed, 0 moved; outline 0 changed; obstructions 0 shapes changed; arcs moved ss 1624, ff 1608; arcs added/removed ss 0/0, ff 0/0; capacitance ss 469, ff 469; sdc lines func -1660 +1660, shift -1660 +1660
    handoff-diff: floorplan unchanged, timing changed, re-time the chip
+
+Gate-level runs
+---------------
+
+``make gate-level GATE_JOBS=2`` on the final netlist in the same clone: the
+twelve sign-off runs from the six start states of seeds 11 to 16, 72 of 72
+passed (bench built in 34 minutes beside the CI dry run, runs 12 minutes).
