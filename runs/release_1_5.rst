@@ -185,3 +185,11 @@ Gate-level runs
 ``make gate-level GATE_JOBS=2`` on the final netlist in the same clone: the
 twelve sign-off runs from the six start states of seeds 11 to 16, 72 of 72
 passed (bench built in 34 minutes beside the CI dry run, runs 12 minutes).
+
+CI dry run
+----------
+
+``.ci/run`` in a clean clone of d632946 with the lock beside it, an empty HOME
+and a bare PATH, beside the gate-level runs: ``ci-layout`` 16 passed, 0
+failed, and ``ci-function`` passed (mutants 26 of 30 and 20 of 20), in 41
+minutes. Its flow built the same final DEF (2c64afb2...).
